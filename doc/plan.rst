@@ -1,0 +1,734 @@
+Roseburg-DR design specification
+================================
+
+Roseburg-DR sits behind the trigger ASIC's track finder and removes duplicate
+track candidates. An event brings up to 128 candidates, one 512-bit beat a
+cycle. Every candidate is written to an event buffer of eight SRAMs and put
+into a systolic chain of 128 cells that runs through eight identical tiles.
+Each cell holds one track and compares it with every other track of the event
+as it passes. When two tracks share a hit, the track with the lower residual on
+that layer keeps it, and a track left with fewer than four hits is dropped.
+When the hits of a track change, the Kalman engine in its tile refits the
+track from its record in the SRAMs and returns six new residuals, and the chain
+compares again, three sweeps at most. The survivors leave on a second 512-bit
+stream on the east edge.
+
+The block runs at 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, in ASAP7. It has
+two levels. The tile (``dr_tile``, sign-off name ``tile``) is hardened once
+and placed eight times as ``u_tile_0`` to ``u_tile_7``. The top (``dr_top``,
+sign-off name ``top``) holds the tiles, the SRAMs and the shared logic.
+
+The size is set by ``CELLS_PER_TILE`` in ``dr_pkg``. It is 16, and the design
+is also built and simulated at 6 and at 18. The capacity of an event is eight
+times that value (128 at 16). The track index is the position of a candidate
+in its event, counted from 0, and is 7 bits wide up to a capacity of 128 and 8
+bits above. The ports, stream protocols and registers are given in
+:doc:`interface`, and the refit arithmetic in :doc:`refit`.
+
+
+Record
+------
+
+A candidate and a survivor are both one 512-bit record. Bits that a candidate
+does not use are sent as 0 and ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits
+     - field
+     - meaning
+   * - 56k+11 to 56k
+     - hit id, layer k
+     - k from 0 to 5, unsigned
+   * - 56k+27 to 56k+12
+     - phi, layer k
+     - hit coordinate
+   * - 56k+43 to 56k+28
+     - z, layer k
+     - hit coordinate
+   * - 56k+55 to 56k+44
+     - residual, layer k
+     - unsigned, saturating at 4095
+   * - 341 to 336
+     - hit mask
+     - bit k set when layer k has a hit
+   * - 501 to 342
+     - helix and covariance
+     - layout and scaling in :doc:`refit`
+   * - 509 to 502
+     - track index
+     - survivors only
+   * - 510
+     - empty event
+     - survivors only
+   * - 511
+     - truncated event
+     - survivors only, set on every beat of a flagged event
+
+A survivor beat is the stored record with four changes. The residual fields
+hold the residuals of the newest fit of the track (the finder's if it was never
+refitted), the hit mask holds the final kept mask, bits 509 to 502 hold the
+track index, and bit 511 holds the event's truncated flag. The helix,
+covariance and coordinates are the finder's, unchanged. The helix and
+covariance are referred to a radius in the middle of the tracker, and their
+widths were set by checking one- and two-hit removals against double precision
+(see :doc:`refit`). The rest of the design passes bits 501 to 342 through
+untouched.
+
+
+Duplicate removal
+-----------------
+
+Chain
+~~~~~
+
+Each cell holds a stored track and a token register. The stored track contains
+the hit ids, the original mask, the kept mask, the mask of the newest fit, the
+residuals, a pending residual set, the track index and an alive flag. A token
+carries the hit ids, residuals, original mask, kept mask, index, alive flag and
+event parity of one track, and moves one cell a cycle. The 128 cells form a
+ring. It runs west to east through the top row of tiles (tiles 0 to 3), turns
+in the east strip, runs east to west through the bottom row (tiles 4 to 7) and
+turns in the west strip back to the head. The registers at the tile
+boundaries and in the turns add empty slots to the ring, 12 in all, so a token
+takes P = 140 cycles to go round. Every token moves in lockstep, so empty
+slots change no result. When the survivor stream has no credit the whole ring
+holds for that cycle.
+
+Cell k of the ring is cell k mod 16 of tile k / 16. Tile 7 therefore holds
+cells 112 to 127, the last ones that a candidate reaches.
+
+Claim rule
+~~~~~~~~~~
+
+Two tracks A and B meet on layer L when both are alive, both have bit L of
+their original mask set, and their hit ids on L are equal. The track with the
+smaller pair (residual on L, track index) keeps the hit. The residual is
+compared first as a 12-bit unsigned number, and the index breaks a tie. The
+other track loses layer L.
+
+In sweep s the kept mask of a track is its original mask without every layer
+that it loses to some track that was alive when sweep s began. The residuals
+used are those in force when the sweep began. A dropped track takes part in no
+later sweep, so its hits become free for the others.
+
+Sweeps
+~~~~~~
+
+Sweep 1 is the load pass. Candidate j enters at the head and travels to the
+first free cell, passing the tracks stored before it, so each pair of tracks
+meets once. The cell clears the bits its own track loses, and the token clears
+the bits that the passing track loses. The cell that stores the passing track
+takes over the mask in the token. Sweep 1 uses the residuals in the records.
+
+Sweeps 2 and 3 are rotations. Every cell copies its track into its token, and
+all tokens go round once, so every cell meets every other track and derives its
+own kept mask. A cell that holds no track, or a dropped one, sends an empty
+token.
+
+A kept mask is final once every track of the sweep has passed the cell. In the
+load pass that is when the event's last candidate has gone by. In a rotation
+it is when the rotation ends. Then the cell compares the kept mask with the
+mask of its newest fit, which starts as the original mask. When they differ
+and the kept mask has at least ``min_hits`` bits, the cell asks for one refit.
+A cell asks at most once a sweep. The refit result lands in the pending
+residual set and the fit mask becomes the kept mask. The pending residuals are
+taken over when the last refit of the sweep has landed, so every cell starts
+the next sweep with the same view.
+
+At the end of a sweep a track whose kept mask has fewer than ``min_hits`` bits
+is dropped. This includes a track that had fewer than ``min_hits`` original
+hits, which is dropped at the end of sweep 1. A sweep has changed something
+when a kept mask differs from the same track's kept mask at the end of the
+previous sweep (for sweep 1, from its original mask) or when a track was
+dropped. The event is finished after a sweep that changed nothing, or after
+``max_sweeps`` sweeps. The refits of a sweep are always completed before the
+next sweep or the drain, including those of the last sweep.
+
+The drain is one more rotation. Tokens leave the ring at the tail in the west
+strip, and the index, kept mask and residuals of each survivor go east along
+the spine to the output, where they are merged with the record read from the
+SRAMs. Survivors of an event leave in descending track index, which is the
+order in which their tokens reach the tail. The next event's candidates follow
+the draining tokens into the freed cells, so the drain overlaps the next load.
+Tracks of different events never meet, because every token carries its
+event's parity.
+
+Example
+~~~~~~~
+
+Three candidates with six hits each, ``min_hits`` 4 and ``max_sweeps`` 3. Masks
+are written with layer 5 on the left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - track
+     - hit ids, layers 0 to 5
+     - residuals, layers 0 to 5
+   * - 0
+     - 100 200 300 400 500 600
+     - 4 4 4 4 4 4
+   * - 1
+     - 100 200 300 410 510 610
+     - 6 6 6 2 2 2
+   * - 2
+     - 120 220 300 420 510 620
+     - 3 3 5 3 3 3
+
+In sweep 1 hit 300 on layer 2 goes to track 0 (residual 4 against 6 and 5).
+Track 1 also loses layers 0 and 1 to track 0, and track 2 loses layer 4 to
+track 1 (2 against 3). Track 1 keeps 111000, three hits, so it asks for no
+refit and is dropped at the end of the sweep. Track 2 keeps 101011 and is
+refitted without layers 2 and 4. Suppose the refit returns residuals 2 2 7 3 1
+2, where 7 and 1 are the unbiased residuals of the removed hits.
+
+In sweep 2 track 1 is gone, so hit 510 on layer 4 is free and track 2 keeps it.
+Track 2 still loses layer 2 to track 0 (7 against 4). Its kept mask 111011
+differs from its fit mask 101011, so it is refitted again without layer 2
+alone. Sweep 3 gives track 2 the same mask 111011 as its newest fit, nothing
+changes, and the event is finished. Track 2 leaves first with mask 111011 and
+the residuals of its second refit, then track 0 with mask 111111. The counters
+advance by one event in and out, three candidates, three sweeps, one refit of
+each kind and two survivors.
+
+
+Refit
+-----
+
+The Kalman engine starts from the finder's helix and covariance in the record
+and removes the original hits that the kept mask leaves out, one or two. Two
+hits are removed together, as one update with a 2x2 innovation matrix. The
+r-phi and r-z blocks are updated side by side. The engine then computes all six
+residuals from the new helix, including the unbiased residuals of the removed
+hits, which lets a later sweep win a hit back. The arithmetic, the record
+layout of the helix and covariance, and the pipeline schedule are in
+:doc:`refit`. The reference model gives the same bits.
+
+A refit takes at most 37 cycles from the claim leaving its cell to the
+residuals landing in it, when no other refit is in flight. The path is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - step
+     - cycles
+   * - claim registered in the cell
+     - 1
+   * - tile refit queue to the tile port
+     - 2
+   * - arbiter at the top, request wins the SRAM port, ``refit_req_ready``
+     - 1
+   * - SRAM address register
+     - 1
+   * - SRAM read into the register at the macros
+     - 1
+   * - refit bus, two spine stages
+     - 2
+   * - tile input register
+     - 1
+   * - Kalman engine, two hits removed and six residuals
+     - 24
+   * - residuals back to the cell
+     - 2
+   * - total
+     - 35
+
+This leaves 2 cycles of the 37. The engine accepts a new refit every 4 cycles.
+A tile raises ``refit_req_valid`` for its oldest waiting request. The top
+asserts ``refit_req_ready`` only in the cycle in which that request wins the
+SRAM port, and the record then reaches the tile a fixed number of cycles later
+on a bus that has no ready. After each ready the tile raises no new request for
+4 cycles, so records reach a tile at least 4 cycles apart and the engine always
+takes them. The exact timing is given in :doc:`interface`.
+
+
+Event buffer
+------------
+
+Eight ``fakeram_256x64`` macros (16.72 by 42.0 um, one read-write port, pins on
+the west edge on M4) sit behind the wrapper ``dr_sram_256x64``. Record r of an
+event is stored at one address in all eight macros, with bits 64k+63 to 64k in
+macro k, so one access reads or writes a whole record.
+
+Up to 16 cells a tile an event fits in one half of the 256 words. The half is
+chosen by the event's parity and the record is at address 128 times the parity
+plus the track index. The buffer then holds two events. Above 16 cells a tile
+the words are used as a ring of 256 records, released one by one, so one full
+event and the start of the next fit.
+
+A half (above 16, a record slot) is busy from its event's first write until
+that event's last survivor record has been read, or until its drain ends when
+it has no survivor. The first candidate of an event leaves the input buffer
+only into a free half, so a later event never overwrites one that is still
+draining, however short the events are.
+
+The port takes one access a cycle. When several meet in one cycle they are
+served in this order:
+
+#. survivor read of the draining event,
+#. candidate write,
+#. refit read.
+
+Input credits are returned only for write slots that the port can give, so a
+drain paces the next load. The refit reads of an event start only after its
+last candidate has been written, so a record is always written before it is
+read. MBIST owns the port in MBIST mode, and takes it only when the chain, the
+buffer and the output are idle and candidate credits are held back, so it meets
+no other access. In scan mode the macro outputs are replaced by the registered
+write data.
+
+The macro's Liberty model is typical only, with a clock to output delay of
+218 ps. Every figure in this document that rests on it is an estimate.
+
+
+Configuration
+-------------
+
+The cuts (``min_hits``, ``max_sweeps``) and the layer constants are written
+over AXI4-Lite. The top takes one snapshot of them when an event's first
+candidate is ready to leave the input buffer, that is when it heads the buffer,
+a half is free and the chain takes a new event. The snapshot is sent to every
+tile as one beat on the refit bus, flagged by ``refit_rec_config``, and the
+candidate is held until the beat has landed in every tile. No refit is in
+flight then, so the tiles take the beat straight into use. The top and the
+tiles therefore change configuration at the same candidate, also for the first
+event after reset and after a write in an idle gap. A write takes effect at the
+first event whose snapshot follows it.
+
+
+Events out of the ordinary
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - more beats than the capacity
+     - the first beats are kept, the rest are taken, credited and counted
+       (``CANDIDATES_DROPPED``), and the event is flagged
+   * - ``cand_sop`` while an event is open
+     - the open event is closed and flagged, and the beat starts a new event
+   * - a beat without ``cand_sop`` while no event is open
+     - dropped, credited and counted (``CANDIDATES_OUTSIDE``)
+   * - ``cand_sop`` and ``cand_eop`` on one beat
+     - an event of one candidate
+   * - no survivor
+     - one beat with bit 510 set, bit 511 the truncated flag, every other bit
+       0, and ``surv_sop`` and ``surv_eop`` both set
+
+A flagged event has bit 511 set on every one of its survivor beats and counts
+once in ``EVENTS_TRUNCATED``. The output therefore keeps one entry for every
+event that entered.
+
+
+Throughput
+----------
+
+Workload
+~~~~~~~~
+
+The workload is a sequence of events of 128 candidates each, sent back to back
+with credits permitting, at 16 cells a tile, with the reset configuration. In
+each event about half of the tracks lose hits in sweep 1 (R1 = 64 refits, 8 in
+each tile), fewer in sweep 2 (R2 = 24, at most 3 in one tile) and sweep 3 (R3 =
+8, at most 1 in one tile), every tile refits in every sweep, and about 80
+tracks survive. The model generates it as the ``workload`` case, and the
+testbench runs it as ``+test=workload``. That run prints ``FIGURE
+event_interval_cycles`` and ``FIGURE survivor_latency_cycles`` and gives the
+switching activity for the power analysis. The requirements are one event every
+1,080 cycles and the last survivor within 1,100 cycles of the event's last
+candidate.
+
+Interval and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The symbols are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - symbol
+     - meaning
+     - value
+   * - N
+     - candidates in the event
+     - 128
+   * - P
+     - ring length in slots, 128 cells and 12 empty slots
+     - 140
+   * - S
+     - survivors of the previous event, whose reads come first at the port
+     - 
+   * - K
+     - snapshot to the first candidate leaving the input buffer
+     - 5
+   * - L
+     - refit from claim to landing without contention
+     - 35
+   * - I
+     - engine interval
+     - 4
+   * - R_s, r_s
+     - refits in sweep s, and the most in one tile
+     - 
+   * - d
+     - cycles by which the busiest tile's first refitting cell is final
+       before the load ends
+     - 0 to 15
+   * - B
+     - input register and the longest wait of the last candidate in the
+       input buffer
+     - 9
+   * - O
+     - SRAM read of the last survivor and the output registers
+     - 4
+
+The load takes N write slots plus the S survivor reads of the previous event,
+which come first at the port, and the last candidate then needs P cycles to
+reach its cell. In the load pass a cell asks for its refit as soon as the last
+candidate has passed it, so the refits overlap the end of the load and only the
+busiest tile's tail sticks out. In a rotation every cell's mask is final at the
+same moment, and the tail is set either by the port, one refit read a cycle,
+or by the busiest engine. So the tails are
+
+.. math::
+
+   t_1 = \max(0,\; I (r_1 - 1) + L - d), \qquad
+   t_s = \max(R_s - 1,\; I (r_s - 1)) + L \quad (s = 2, 3),
+
+with t_s = 0 for a sweep that has no refit. The interval between events and
+the latency from the last candidate to the last survivor are
+
+.. math::
+
+   T = K + N + S + P + t_1 + \sum_{s \ge 2} (P + t_s), \qquad
+   \Lambda = B + P + t_1 + \sum_{s \ge 2} (P + t_s) + P + O.
+
+In the latency the last P cycles are the drain rotation that brings the
+lowest-index survivor to the tail. The drain's reads are part of S in the next
+interval. For the event in which every track is refitted, S is taken from an
+identical event before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 8 8 8 10 10
+
+   * - event
+     - S
+     - t_1
+     - t_2
+     - t_3
+     - d
+     - T
+     - latency
+   * - workload (R 64, 24, 8 and r 8, 3, 1)
+     - 80
+     - 63
+     - 58
+     - 42
+     - 0
+     - 796
+     - 736
+   * - one busy tile (16 refits in tile 7 in each sweep)
+     - 80
+     - 80
+     - 95
+     - 95
+     - 15
+     - 903
+     - 843
+   * - every track refitted in every sweep, all surviving
+     - 128
+     - 80
+     - 162
+     - 162
+     - 15
+     - 1,085
+     - 977
+   * - limit
+     -
+     -
+     -
+     -
+     -
+     - 1,080
+     - 1,100
+
+The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
+refits only after the load. With the interval at 4 and the load-pass refits
+overlapping the load it has 177 cycles of margin. The event in which every
+track is refitted in every sweep and every track survives is bound by the SRAM
+port. Back to back, its estimate is 1,085 cycles, 5 over the interval, and
+each empty slot of the ring adds 3 cycles to it. It stays an open point until
+the testbench measures it on the RTL. The testbench runs both worst cases
+back to back, and the measured figures decide. When an event needs more than
+the interval the block holds back candidate credits, so nothing is lost. Every
+latency is within the limit with at least 123 cycles to spare.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 20 30
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - ``clk``
+     - port ``clk``
+     - 740.7 ps, 10 ns in shift and capture
+     - tiles, SRAMs, chain, MBIST and all other logic
+   * - ``axi_clk``
+     - output of ``u_axi_clock_gate``, which gates ``clk`` with
+       ``axi_aclken``
+     - 1481.5 ps
+     - AXI4-Lite slave and configuration registers
+   * - ``tck``
+     - port ``jtag_tck``
+     - 20 ns, asynchronous
+     - TAP
+
+``axi_aclken`` is high in every second core cycle, the one that ends on a
+rising edge of the chip's 675 MHz AXI clock, so ``axi_clk`` has its rising
+edges on every second ``clk`` edge. Paths between ``clk`` and ``axi_clk`` are
+synchronous, single-cycle paths of the faster clock. The counters run on
+``clk``, and a write clears a counter at the ``clk`` edge that is also the
+``axi_clk`` edge ending the write. The only crossings are between ``tck`` and
+``clk``: the MBIST start level, which goes through a two-flop synchronizer into
+``clk``, and the MBIST done flag, which goes through one into ``tck``. The
+MBIST result is static while done is high and is read only behind the
+synchronized done flag, so its bits need no synchronizer.
+
+
+Resets
+------
+
+``rst_n`` asserts the core reset at once and releases it through a two-flop
+synchronizer, so the core leaves reset two ``clk`` edges after ``rst_n``
+rises. Every register except the synchronizers and the TAP has a synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset. While the
+core reset is asserted the AXI clock gate is held open, so ``axi_clk`` runs
+and the AXI registers see the reset whatever ``axi_aclken`` does.
+``jtag_trst_n`` resets the TAP asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - reset
+     - what it does alone
+     - minimum length
+   * - ``rst_n``
+     - Clears the chain, input buffer, event buffer state, refit queues and
+       engines, output, credit counts, AXI slave, registers (to their reset
+       values) and counters (to 0), and the MBIST engine and its result. An
+       open AXI transfer is dropped without a response. The SRAM contents are
+       kept but no longer belong to any event. The TAP keeps its state and
+       its MBIST start level. If that level is still high, a new MBIST run is
+       requested after the release.
+     - 16 ``clk`` cycles with ``clk`` running
+   * - ``jtag_trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected and drops the
+       MBIST start level. A run in progress stops and releases the SRAM port,
+       and candidate credits resume. The core, the registers, the streams and
+       an MBIST result already held are not touched.
+     - one ``tck`` period (20 ns)
+
+The 16 cycles cover the two synchronizer stages and one clock edge of every
+synchronous reset in both clock domains, with margin for the gate latch, which
+must see the open enable before ``axi_clk`` passes an edge. While the core
+reset is asserted no port accepts a transfer: ``cand_credit`` is low,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and
+``surv_credit`` is ignored. The credit restart after reset is part of the
+stream protocols in :doc:`interface`.
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - mode
+     - ``clk``
+     - case analysis
+     - purpose
+   * - func
+     - 740.7 ps
+     - ``scan_mode`` 0, ``scan_en`` 0, MBIST select 0
+     - normal operation
+   * - mbist
+     - 740.7 ps
+     - ``scan_mode`` 0, ``scan_en`` 0, MBIST select 1
+     - March C- at speed
+   * - tap
+     - 740.7 ps
+     - ``scan_mode`` 0, ``scan_en`` 0, MBIST select free
+     - TAP at 50 MHz, MBIST control and status
+   * - shift
+     - 10 ns
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - scan shift on the ``clk`` root
+   * - capture
+     - 10 ns
+     - ``scan_mode`` 1, ``scan_en`` 0
+     - scan capture
+
+The tile has func, shift and capture only. In the test modes the AXI clock
+gate is open, so ``axi_clk`` is not a separate clock there. With ``scan_mode``
+high the clock gates are forced open, the core reset follows ``rst_n``
+directly, the SRAM outputs are bypassed and the MBIST start level is blocked.
+
+
+Floorplan
+---------
+
+The die is about 5:3, wider than tall. The tiles stand in two rows of four with
+channels of 12 um at most between them. The top row is placed R0 and the bottom
+row R180, so that every tile's south edge, which carries its spine ports, faces
+the spine, and the ring runs east along the top row and west along the bottom
+row. The spine between the rows holds the eight SRAMs in a line, in pairs whose
+pin edges face a shared strip of interface logic, and the arbiter, chain
+control, AXI, TAP and MBIST logic. A west strip holds the candidate pins, their
+port registers, the chain head and the tail. An east strip holds the survivor
+pins, their port registers and the east turn. The AXI4-Lite, JTAG, scan, clock
+and reset pins are on the south edge and reach the spine through the channels,
+or over the bottom tiles on M7 with no repeater over a tile.
+
+The sizes below are estimates from the planned cell counts. The tile outline
+is set from a scan-inserted trial synthesis, and the die, spine and pin spacing
+follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - derivation
+   * - tile cell area
+     - about 38,000 cells, of which about 8,900 are scan flops at 0.36 um2
+       (3,200 um2) and the rest average about 0.093 um2 (2,700 um2), about
+       5,900 um2 in all
+   * - tile core
+     - 5,900 / 0.68 = 8,680 um2, a square of 93.2 um (345 rows of 0.27 um)
+   * - tile outline
+     - about 94 um square with the boundary margin
+   * - spine
+     - about 75 um high: the 42.0 um macros and about 33 um of logic rows and
+       horizontal buses (candidate write data, refit bus and survivor
+       records, 512 bits each)
+   * - die height
+     - 2 x 94 + 75 + 2 x 5 um edge margin, about 274 um
+   * - die width
+     - 4 x 94 + 3 x 12 um channels + about 22 um for each of the west and east
+       strips, about 456 um
+   * - aspect
+     - 456 / 274 = 1.66, against 5:3 = 1.67
+
+The SRAM pairs take 8 x 16.72 um of macro width and four strips of interface
+logic, about 175 um of the spine's 412 um, and stand under the middle tiles so
+that the refit bus reaches every tile within two stages.
+
+
+Power and IR drop
+-----------------
+
+The supply comes from a bump array at 50 um pitch over the whole die. The tile
+grid has M1 rails and straps on M5 and M6, with its power pins on M6. The top
+puts M7 straps onto the tiles' M6 pins and the spine grid, and a mesh on M8 and
+M9 ties them to the bumps. Tiles route signals on M1 to M6, and the top on M1
+to M7.
+
+The static IR-drop limit is 3% per rail at 1.25 times the power of a full
+event with heavy sharing, where every cell compares and all eight engines run.
+The drop scales with the current, so the limit is 3% / 1.25 = 2.4% at the
+workload's power. The tile's drop adds to the drop in the top's grid above it,
+so the 2.4% is shared as 0.8% inside the tile and 1.6% in the top grid, both
+at the power of the workload run. Each SRAM is taken at 3 mW, 24 mW for the
+eight. That figure rests on the typical-only SRAM model and is an estimate.
+
+
+Threshold voltages
+------------------
+
+SLVT cells are at most 28% of the cells of each level, and the rest are RVT
+or LVT. SLVT is meant for the chain step (six 12-bit
+compares, the residual claim and the hit count in one cycle), the multiplier
+stages of the engine and the candidate input path, which arrives with 35% of
+the period left.
+
+
+Scan
+----
+
+There are 32 scan chains, shifted at 100 MHz on the ``clk`` root. Each tile
+has four chains (``scan_in[3:0]`` to ``scan_out[3:0]`` of the tile). Each top
+chain is a segment of top flops, a lockup latch, one chain of one tile, and the
+tile's exit lockup latch. A lockup latch is also placed where a chain passes
+between ``clk`` and ``axi_clk`` flops. The chains are ordered by placement and
+their lengths are within 2% of each other. With about 8,900 scan flops a tile
+each tile chain has about 2,225 flops, and the top's own flops are shared out
+among the 32 segments to balance the lengths. The TAP registers and the
+synchronizers with asynchronous resets are not scanned.
+
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - item
+     - plan
+     - limit or margin
+   * - refit without contention
+     - 35 cycles
+     - 37, 2 to spare
+   * - Kalman engine latency
+     - 24 cycles
+     - 24
+   * - workload interval
+     - 796 cycles
+     - 1,080, 284 to spare
+   * - workload latency
+     - 736 cycles
+     - 1,100, 364 to spare
+   * - one-busy-tile interval
+     - 903 cycles
+     - 1,080, 177 to spare
+   * - every-track-refitted interval
+     - 1,085 cycles
+     - 1,080, 5 over (estimate)
+   * - input buffer
+     - 8 entries
+     - 
+   * - event buffer
+     - 2 events of 128 records
+     - 
+   * - tile cells
+     - 38,000
+     - 76,000 sign-off bar
+   * - top cells of its own
+     - 26,000
+     - 52,000 sign-off bar
+   * - tile utilization
+     - 68%
+     - 
+   * - IR drop, tile and top
+     - 0.8% and 1.6%
+     - 2.4% at the workload's power
+   * - SLVT share
+     - at most 28%
+     - 
