@@ -1,0 +1,34 @@
+# libraries, design and constraints of one stage
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+
+foreach lib [concat $lib_files $macro_libs] {
+    read_liberty $lib
+}
+
+if {[string match *.odb $::env(FLOW_IN)]} {
+    read_db $::env(FLOW_IN)
+} else {
+    read_lef -tech $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef -library $lef
+    }
+    read_verilog $::env(FLOW_IN)
+    link_design $design
+}
+
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+# routing layers, once the floorplan has tracks
+proc set_layers {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_layers
+}
+
+# settings of the place-and-route tool itself, where the build gives them
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+    source $::env(FLOW_HOOK)
+}

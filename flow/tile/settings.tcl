@@ -1,0 +1,49 @@
+# dr_tile layout settings, by stage
+
+set design dr_tile
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# cells: three flavours, RVT first
+set vt_tags {R L SL}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_tags { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+
+# Liberty at one corner a session: SS unless FLOW_CORNER names TT or FF
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set lib_files {}
+foreach vt {RVT LVT SLVT} {
+    lappend lib_files \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+set macro_lefs {}
+set macro_libs {}
+# repair may size scan flops, clock gates and latches, but takes no cell of the smallest drives
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*}
+
+# floorplan: a square core of 349 rows by 1745 sites (94.23 um), from the trial synthesis with scan
+# flops at 68% (runs/trial_synthesis.rst)
+set site asap7sc7p5t
+set core_rows 349
+set core_sites 1745
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing: signals M2 to M6, the clock on M4 to M6
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# scan: four chains, each ending in a lockup latch
+set scan_chains 4
+set scan_flop SDFHx1_ASAP7_75t_R
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# placement
+set place_density 0.72
+set buffer_cell BUFx4_ASAP7_75t_R
