@@ -1,0 +1,112 @@
+# dr_top floorplan: die from the tile's size, tiles in two rows, SRAMs on the spine, rows and taps
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.270
+
+proc snap {value step} {
+    expr {round(ceil($value / $step - 1e-6)) * $step}
+}
+
+proc instances_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend names [$inst getName]
+        }
+    }
+    lsort -dictionary $names
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# Sizes
+lassign [master_size dr_tile] tile_width tile_height
+lassign [master_size fakeram_256x64] sram_width sram_height
+set channel [snap $channel_width $site_width]
+set west_strip [snap $west_strip_width $site_width]
+set east_strip [snap $east_strip_width $site_width]
+set spine [snap $spine_height $row_height]
+set sram_strip [snap $sram_strip_width $site_width]
+set die_width [expr {$west_strip + 4 * $tile_width + 3 * $channel + $east_strip}]
+set die_height [expr {2 * $tile_height + $spine}]
+set spine_bottom $tile_height
+set spine_top [expr {$tile_height + $spine}]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+set_layers
+
+# Tiles
+# The ring runs east along the top row and west along the bottom row. The bottom row is turned R180, so
+# every tile's spine edge faces the spine and its chain input faces the tile before it.
+proc column_x {column} {
+    expr {$::west_strip + $column * ($::tile_width + $::channel)}
+}
+
+foreach tile [instances_of dr_tile] {
+    regexp {u_tile_(\d+)} $tile -> index
+    if {$index < 4} {
+        place_macro -macro_name $tile -location [list [column_x $index] $spine_top] -orientation R0 -exact
+    } else {
+        place_macro -macro_name $tile -location [list [column_x [expr {7 - $index}]] 0] -orientation R180 -exact
+    }
+}
+
+# SRAMs
+# Each pair straddles one tile column in the middle of the spine, pin edges facing the strip that holds
+# their address, data and read registers and the hold buffers of their inputs.
+set sram_y [snap [expr {$spine_bottom + ($spine - $sram_height) / 2}] $row_height]
+foreach sram [instances_of fakeram_256x64] {
+    regexp {u_sram_(\d+)} $sram -> index
+    set centre [expr {[column_x [expr {$index / 2}]] + $tile_width / 2}]
+    if {$index % 2 == 0} {
+        set x [snap [expr {$centre - $sram_strip / 2 - $sram_width}] $site_width]
+        place_macro -macro_name $sram -location [list $x $sram_y] -orientation MY -exact
+    } else {
+        set x [snap [expr {$centre + $sram_strip / 2}] $site_width]
+        place_macro -macro_name $sram -location [list $x $sram_y] -orientation R0 -exact
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Rows stop short of every macro by the halo, which keeps cells off the macros' edges
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Summary
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set report [open $::env(FLOW_REPORTS)/1_floorplan.rpt w]
+puts $report [format "die %.3f x %.3f um (%.3f:1), spine %.3f um, channels %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $spine $channel]
+puts $report [format "tile %.3f x %.3f um, west strip %.3f um, east strip %.3f um" \
+    $tile_width $tile_height $west_strip $east_strip]
+puts $report [format "top cells %.1f um2 in %.1f um2 of rows, %.1f%%" \
+    $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+close $report
+puts [exec cat $::env(FLOW_REPORTS)/1_floorplan.rpt]
+
+source flow/common/save.tcl

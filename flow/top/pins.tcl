@@ -1,0 +1,61 @@
+# dr_top pins: candidate stream west, survivor stream east, the rest south under the bottom tiles
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+
+proc ports_matching {pattern} {
+    set names {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[regexp $pattern [$port getName]]} {
+            lappend names [$port getName]
+        }
+    }
+    return $names
+}
+
+proc scan_pins {tiles} {
+    set names {}
+    foreach tile $tiles {
+        for {set chain [expr {$::chains_per_tile * $tile}]} {$chain < $::chains_per_tile * ($tile + 1)} {incr chain} {
+            lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+        }
+    }
+    return $names
+}
+
+# Clock and reset at the south centre, in the middle channel
+set centre_x [expr {$die_width / 2}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$centre_x - 0.64}] 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$centre_x + 0.64}] 0] -force_to_die_boundary
+
+# South pins on M7, which runs north over the bottom tiles to the spine with no cell on the way. Each tile
+# column takes the scan pins of its two tiles, and the middle columns the AXI4-Lite and JTAG pins.
+set south_columns [list \
+    [scan_pins {0 7}] \
+    [concat [scan_pins {1 6}] [ports_matching {^axi_(aclken|aw|w|b)}]] \
+    [concat [scan_pins {2 5}] [ports_matching {^axi_(ar|r)}] [ports_matching {^(jtag_|scan_en|scan_mode)}]] \
+    [scan_pins {3 4}]]
+foreach column {0 1 2 3} pins $south_columns {
+    set box [[$block findInst u_tile_[expr {7 - $column}]] getBBox]
+    set left [expr {[ord::dbu_to_microns [$box xMin]] + 2.0}]
+    set step [expr {([ord::dbu_to_microns [$box dx]] - 4.0) / [llength $pins]}]
+    set x [expr {$left + $step / 2}]
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+}
+
+# The streams' pins spread over 180 um, centred on the spine
+set spine_bottom [ord::dbu_to_microns [[[$block findInst u_tile_4] getBBox] yMax]]
+set spine_top [ord::dbu_to_microns [[[$block findInst u_tile_0] getBBox] yMin]]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set side_low [expr {$spine_middle - 90.0}]
+set side_high [expr {$spine_middle + 90.0}]
+set_io_pin_constraint -pin_names [ports_matching {^cand_}] -region left:$side_low-$side_high
+set_io_pin_constraint -pin_names [ports_matching {^surv_}] -region right:$side_low-$side_high
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical -min_distance 0.192
+
+source flow/common/save.tcl

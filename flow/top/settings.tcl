@@ -1,0 +1,62 @@
+# dr_top layout settings, by stage
+
+set design dr_top
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# cells: three flavours, RVT first
+set vt_tags {R L SL}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_tags { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+
+# Liberty at one corner a session: SS unless FLOW_CORNER names TT or FF
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set lib_files {}
+foreach vt {RVT LVT SLVT} {
+    lappend lib_files \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# macros: the hardened tile from its own flow, and the kit's SRAM, which has a typical view only
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile/views"}]
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $tile_views/dr_tile.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib $tile_views/dr_tile_$corner.lib]
+
+# repair may size scan flops, clock gates and latches, but takes no cell of the smallest drives
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*}
+
+# floorplan (the sizes are derived in runs/top_floorplan.rst)
+set site asap7sc7p5t
+set channel_width 10.0
+set west_strip_width 26.0
+set east_strip_width 24.0
+set spine_height 86.4
+set sram_strip_width 10.8
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing: signals M2 to M7, the clock on M4 to M7; M8 and M9 carry power only
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical M7
+
+# power: bumps at 50 um over the die, mesh pairs on M8 and M9 at half that
+set bump_pitch 50.0
+set mesh_width 1.6
+set mesh_gap 2.4
+
+# scan: 32 chains, four through each tile
+set scan_chains 32
+set chains_per_tile 4
+set scan_flop SDFHx1_ASAP7_75t_R
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# placement
+set place_density 0.55
+set buffer_cell BUFx4_ASAP7_75t_R

@@ -1,0 +1,69 @@
+# dr_top: synthesis against the tile's views, and the layout flow, one database a stage
+
+TOP        := $(BUILD)/top
+TOP_SYNTH  := $(SYNTH_DIR)/dr_top
+TOP_SDC    := constraints/top/func.sdc
+TOP_SDCS   := $(wildcard constraints/top/*.sdc)
+TOP_COMMON := flow/top/settings.tcl flow/common/open.tcl flow/common/save.tcl $(TOP_SDCS)
+
+# The tile's views come from its own flow; TILE_VIEWS can name others of the same form
+export TILE_VIEWS ?= $(TILE)/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/dr_tile.lef $(TILE_VIEWS)/dr_tile_SS.lib
+
+# The tile is a macro here, so its own modules stay out of the top's synthesis
+TOP_FILES       := $(call design_files,designs/top.json)
+TILE_ONLY_FILES := $(filter rtl/dr_tile.sv rtl/dr_chain_cell.sv rtl/dr_refit_queue.sv rtl/dr_kalman%,$(TOP_FILES))
+TOP_MACRO_LIBS  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
+
+.PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-global-place top-scan-stitch \
+        top-place top-place-repair top-early top-check clean-top
+
+synth-top: $(TOP_SYNTH)/netlist.v
+
+$(TOP_SYNTH)/netlist.v: $(TOP_FILES) $(TOP_SDCS) $(TILE_VIEW_FILES) tools/synth.tcl designs/top.json
+	$(call synthesize,dr_top,$(filter-out $(TILE_ONLY_FILES),$(TOP_FILES)),$(TOP_SDC),$(TOP_SYNTH),$(TOP_MACRO_LIBS))
+
+top-floorplan:    $(TOP)/1_floorplan.odb
+top-pins:         $(TOP)/2_pins.odb
+top-grid:         $(TOP)/3_grid.odb
+top-scan-swap:    $(TOP)/4_scan_swap.odb
+top-global-place: $(TOP)/5_global_place.odb
+top-scan-stitch:  $(TOP)/6_scan_stitch.odb
+top-place:        $(TOP)/7_place.odb
+top-place-repair: $(TOP)/8_place_repair.odb
+
+$(TOP)/1_floorplan.odb: $(TOP_SYNTH)/netlist.v $(TILE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/floorplan.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/2_pins.odb: $(TOP)/1_floorplan.odb flow/top/pins.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/pins.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/3_grid.odb: $(TOP)/2_pins.odb flow/top/power_grid.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/power_grid.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/4_scan_swap.odb: $(TOP)/3_grid.odb flow/common/scan_swap.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/common/scan_swap.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/5_global_place.odb: $(TOP)/4_scan_swap.odb flow/common/global_place.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/common/global_place.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/scan_stitch.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/7_place.odb: $(TOP)/6_scan_stitch.odb flow/common/place.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/common/place.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/8_place_repair.odb: $(TOP)/7_place.odb flow/top/place_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/place_repair.tcl,$<,$@,$(TOP_SDC))
+
+# constraints and taps of the placed top, in every mode
+top-early: $(TOP)/8_place_repair.odb
+	signoff run signoff/top.toml --early $(TOP)/8_place_repair.def
+
+# floorplan and scan targets of the placed top
+top-check: $(TOP)/8_place_repair.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/8_place_repair.def \
+	    --settings flow/top/settings.tcl --reports $(TOP)/reports
+
+clean-top:
+	rm -rf $(TOP)
