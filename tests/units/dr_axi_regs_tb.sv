@@ -206,7 +206,7 @@ module dr_axi_regs_tb;
       end
       cycle++;
     end
-    while (!axi_bvalid) begin
+    while (!(axi_bvalid && axi_bready)) begin
       axi_edge();
     end
     response = axi_bresp;
@@ -222,7 +222,7 @@ module dr_axi_regs_tb;
     end
     axi_edge();
     axi_arvalid = 1'b0;
-    while (!axi_rvalid) begin
+    while (!(axi_rvalid && axi_rready)) begin
       axi_edge();
     end
     data = axi_rdata;
@@ -289,6 +289,142 @@ module dr_axi_regs_tb;
       axi_edges_in_reset++;
     end
   end
+
+  // Random response readiness
+  logic random_ready = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (random_ready) begin
+      #0.15;
+      axi_bready = 1'($urandom_range(0, 1));
+      axi_rready = 1'($urandom_range(0, 1));
+    end
+  end
+
+  // A response stays, unchanged, until it is taken
+  logic response_waits = 1'b0;
+  logic [1:0] waiting_response;
+  logic data_waits = 1'b0;
+  logic [33:0] waiting_data;
+
+  always @(posedge axi_clk) begin
+    if (core_rst_n && response_waits && (!axi_bvalid || axi_bresp !== waiting_response)) begin
+      $display("ERROR: write response changed before it was taken at %0t", $time);
+      errors++;
+    end
+    if (core_rst_n && data_waits && (!axi_rvalid || {axi_rresp, axi_rdata} !== waiting_data)) begin
+      $display("ERROR: read data changed before it was taken at %0t", $time);
+      errors++;
+    end
+    response_waits = core_rst_n && axi_bvalid && !axi_bready;
+    waiting_response = axi_bresp;
+    data_waits = core_rst_n && axi_rvalid && !axi_rready;
+    waiting_data = {axi_rresp, axi_rdata};
+  end
+
+  // Reference model of the writable registers
+  logic [31:0] model_geom [6];
+  logic [31:0] model_err [6];
+  logic [31:0] model_cuts;
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      value[8*lane +: 8] = strobe[lane] ? data[8*lane +: 8] : old[8*lane +: 8];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] clamp_cuts(input logic [31:0] data);
+    logic [2:0] hits;
+    logic [1:0] sweeps;
+    hits = data[2:0];
+    sweeps = data[5:4];
+    if (hits < 3'd4) begin
+      hits = 3'd4;
+    end
+    if (hits > 3'd6) begin
+      hits = 3'd6;
+    end
+    if (sweeps == 2'd0) begin
+      sweeps = 2'd1;
+    end
+    return {26'd0, sweeps, 1'b0, hits};
+  endfunction
+
+  // Expected read, and whether the address is mapped
+  function automatic logic [32:0] model_read(input logic [11:0] address);
+    logic [9:0] word;
+    word = address[11:2];
+    if (address[1:0] != 2'b00) begin
+      return {1'b0, 32'd0};
+    end
+    if (word == 10'h000) begin
+      return {1'b1, 32'h44520100};
+    end
+    if (word == 10'h001) begin
+      return {1'b1, PARAMS_EXPECTED};
+    end
+    if (word == 10'h002) begin
+      return {1'b1, model_cuts};
+    end
+    if (word == 10'h003) begin
+      return {1'b1, 29'd0, status};
+    end
+    if (word >= 10'h004 && word < 10'h00A) begin
+      return {1'b1, model_geom[word-10'h004]};
+    end
+    if (word >= 10'h00C && word < 10'h012) begin
+      return {1'b1, model_err[word-10'h00C]};
+    end
+    if (word >= 10'h020 && word < 10'h02A) begin
+      return {1'b1, 32'd0};
+    end
+    return {1'b0, 32'd0};
+  endfunction
+
+  task automatic model_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [9:0] word;
+    word = address[11:2];
+    if (address[1:0] == 2'b00) begin
+      if (word == 10'h002 && strobe[0]) begin
+        model_cuts = clamp_cuts(data);
+      end
+      if (word >= 10'h004 && word < 10'h00A) begin
+        model_geom[word-10'h004] = merge(model_geom[word-10'h004], data, strobe);
+      end
+      if (word >= 10'h00C && word < 10'h012) begin
+        model_err[word-10'h00C] = merge(model_err[word-10'h00C], data, strobe);
+      end
+    end
+  endtask
+
+  function automatic logic [11:0] random_address(input int kind);
+    int pick;
+    pick = $urandom_range(0, 99);
+    if (kind == 0) begin
+      // cuts and layer geometry
+      return (pick < 20) ? 12'h008 : 12'h010 + 12'(4 * $urandom_range(0, 5));
+    end
+    if (kind == 1) begin
+      // layer errors, identification and counters
+      if (pick < 50) begin
+        return 12'h030 + 12'(4 * $urandom_range(0, 5));
+      end
+      if (pick < 70) begin
+        return 12'(4 * $urandom_range(0, 3));
+      end
+      return 12'h080 + 12'(4 * $urandom_range(0, 9));
+    end
+    // anything at all, mostly unmapped
+    if (pick < 40) begin
+      return 12'($urandom_range(0, 4095));
+    end
+    if (pick < 70) begin
+      return 12'h028 + 12'(4 * $urandom_range(0, 1));
+    end
+    return 12'h048 + 12'(4 * $urandom_range(0, 13));
+  endfunction
 
   initial begin
     // Reset, with the AXI clock enable low the whole time
@@ -505,6 +641,92 @@ module dr_axi_regs_tb;
     #0.3;
     increment[9] = 1'b0;
     read_expect(12'h0A4, 32'd100);
+
+    // Random traffic: writes to cuts and geometry against reads of the rest, side by side,
+    // with random channel order, strobes and response readiness
+    for (int index = 0; index < 10; index++) begin
+      write_ok(12'h080 + 12'(4 * index), 32'h0, 4'hF);
+    end
+    for (int layer = 0; layer < 6; layer++) begin
+      model_geom[layer] = cfg_layer_geom[32*layer +: 32];
+      model_err[layer] = cfg_layer_err[32*layer +: 32];
+    end
+    model_cuts = {26'd0, cfg_max_sweeps, 1'b0, cfg_min_hits};
+    random_ready = 1'b1;
+    fork
+      begin
+        for (int step = 0; step < 150; step++) begin
+          logic [11:0] address;
+          logic [31:0] value;
+          logic [3:0] strobe;
+          // the unmapped writes stay off the registers that the other thread reads
+          if (step % 5 == 4) begin
+            do begin
+              address = random_address(2);
+            end while (model_read(address) >= 33'h1_0000_0000);
+          end else begin
+            address = random_address(0);
+          end
+          value = $urandom;
+          strobe = 4'($urandom_range(0, 15));
+          axi_write(address, value, strobe, $urandom_range(0, 2), $urandom_range(0, 3), response);
+          check($sformatf("random write response at %03h", address), response, model_read(address) >= 33'h1_0000_0000 ? OKAY : SLVERR);
+          model_write(address, value, strobe);
+        end
+      end
+      begin
+        for (int step = 0; step < 150; step++) begin
+          logic [11:0] address;
+          logic [32:0] want;
+          address = random_address((step % 4 == 3) ? 2 : 1);
+          if (address[11:2] == 10'h002 || (address[11:2] >= 10'h004 && address[11:2] < 10'h00A)) begin
+            address = 12'h000;
+          end
+          want = model_read(address);
+          axi_read(address, data, response);
+          check($sformatf("random read response at %03h", address), response, want[32] ? OKAY : SLVERR);
+          check($sformatf("random read data at %03h", address), data, want[31:0]);
+          repeat ($urandom_range(0, 2)) axi_edge();
+        end
+      end
+    join
+    random_ready = 1'b0;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    axi_edge();
+    for (int layer = 0; layer < 6; layer++) begin
+      read_expect(12'h010 + 12'(4 * layer), model_geom[layer]);
+      read_expect(12'h030 + 12'(4 * layer), model_err[layer]);
+    end
+    read_expect(12'h008, model_cuts);
+
+    // Reset in each core cycle of a write, at the minimum length of 16 cycles
+    for (int offset = 0; offset < 8; offset++) begin
+      write_ok(12'h040, 32'h1111_1111, 4'hF);
+      pulse(0, 2);
+      axi_awvalid = 1'b1;
+      axi_awaddr = 12'h040;
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h7777_7777;
+      axi_wstrb = 4'hF;
+      axi_edge();
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      repeat (offset) @(posedge clk);
+      #0.4;
+      rst_n = 1'b0;
+      #0.1;
+      check("ready drops with the reset", {axi_awready, axi_wready, axi_arready}, 3'b000);
+      repeat (16) @(posedge clk);
+      #0.3;
+      rst_n = 1'b1;
+      wait (core_rst_n);
+      #0.1;
+      check("no response after the reset", {axi_bvalid, axi_rvalid}, 2'b00);
+      check("ready after the reset", {axi_awready, axi_wready, axi_arready}, 3'b111);
+      read_expect(12'h040, ERR_RESET[127:96]);
+      read_expect(12'h080, 32'd0);
+    end
 
     // Reset with a write half done and the AXI clock enable low
     axi_awvalid = 1'b1;

@@ -39,9 +39,14 @@ fi
 run_bench() {
   name=$1
   shift
+  rm -rf "${out:?}/$name"
   mkdir -p "$out/$name"
-  verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -j "$threads" --top-module "${name}_tb" \
-    -Mdir "$out/$name" -o tb "$@" "tests/units/${name}_tb.sv" > "$out/$name/build.log" 2>&1
+  if ! verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -j "$threads" --top-module "${name}_tb" \
+      -Mdir "$out/$name" -o tb "$@" "tests/units/${name}_tb.sv" > "$out/$name/build.log" 2>&1; then
+    grep '%Error' "$out/$name/build.log" | head -n 5
+    echo "$name: FAIL (build)"
+    return 1
+  fi
   "$out/$name/tb" > "$out/$name/run.log" 2>&1 || true
   grep -v '^-' "$out/$name/run.log"
   if [ "$(grep -v '^-' "$out/$name/run.log" | tail -n 1)" != "BENCH PASS" ]; then
