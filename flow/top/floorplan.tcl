@@ -75,9 +75,30 @@ foreach sram [instances_of fakeram_256x64] {
     }
 }
 
+# Each macro must lie inside the die, on the site grid, and clear of every other
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "[$inst getName] lies outside the die"
+    }
+    if {[$box xMin] % round($site_width * $dbu) || [$box yMin] % round($row_height * $dbu)} {
+        error "[$inst getName] is off the site grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "[$inst getName] overlaps [$other getName]"
+        }
     }
 }
 
@@ -86,7 +107,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # Summary
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

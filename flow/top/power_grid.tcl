@@ -52,6 +52,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Every supply shape must reach the bumps' mesh
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 # Feed points for sign-off: five points along the strap under each 16 um bump pad
 set bump_file [open [file dirname $::env(FLOW_OUT)]/bumps.toml w]
 puts $bump_file "\[power\]"

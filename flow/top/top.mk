@@ -16,7 +16,7 @@ TILE_ONLY_FILES := $(filter rtl/dr_tile.sv rtl/dr_chain_cell.sv rtl/dr_refit_que
 TOP_MACRO_LIBS  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
 
 .PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-global-place top-scan-stitch \
-        top-place top-place-repair top-early top-check clean-top
+        top-place top-place-repair top-early check-floorplan-tile check-floorplan-top clean-top
 
 synth-top: $(TOP_SYNTH)/netlist.v
 
@@ -60,10 +60,22 @@ $(TOP)/8_place_repair.odb: $(TOP)/7_place.odb flow/top/place_repair.tcl flow/com
 top-early: $(TOP)/8_place_repair.odb
 	signoff run signoff/top.toml --early $(TOP)/8_place_repair.def
 
-# floorplan and scan targets of the placed top
-top-check: $(TOP)/8_place_repair.odb
+# floorplan and scan targets of each placed level
+CELL_LEF_ARGS := $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+check-floorplan-tile: $(TILE)/7_place.odb
+	python3 scripts/check_floorplan.py --level tile --def $(TILE)/7_place.def \
+	    --settings flow/tile/settings.tcl $(CELL_LEF_ARGS)
+
+check-floorplan-top: $(TOP)/8_place_repair.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/8_place_repair.def \
-	    --settings flow/top/settings.tcl --reports $(TOP)/reports
+	    --settings flow/top/settings.tcl --tile-def $(TILE)/7_place.def $(CELL_LEF_ARGS) \
+	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(TILE_VIEWS)/dr_tile.lef
 
 clean-top:
 	rm -rf $(TOP)
+
+# CI: both levels' design checks, flows, early sign-off and floorplan checks (CI_MUTANTS=1 adds mutants)
+.PHONY: ci
+ci:
+	python3 scripts/ci_steps.py
