@@ -18,7 +18,7 @@ set arbiter_share   0.60
 set scan_in_share   0.40
 
 # The scan outputs follow the lockup latches, which open half a cycle after the last flops, and
-# nothing reads them in functional use: they keep the whole cycle here.
-set scan_out_share  0.0
+# nothing reads them in functional use: they keep most of the cycle here.
+set scan_out_share  0.10
 
 source constraints/tile/common.sdc
