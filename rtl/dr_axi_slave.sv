@@ -7,6 +7,7 @@
 module dr_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
 
   input  logic [11:0] axi_awaddr,
   input  logic        axi_awvalid,
@@ -40,6 +41,7 @@ module dr_axi_slave (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  logic accepting;
   logic write_address_held;
   logic write_data_held;
   logic read_address_held;
@@ -47,10 +49,21 @@ module dr_axi_slave (
   logic write_data_taken;
   logic read_address_taken;
 
-  // Ready while the channel is free; rst_n gates them at once when the reset asserts
-  assign axi_awready = rst_n && !write_address_held && !axi_bvalid;
-  assign axi_wready = rst_n && !write_data_held && !axi_bvalid;
-  assign axi_arready = rst_n && !read_address_held && !axi_rvalid;
+  // Open for transfers from the first AXI edge after the core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= 1'b1;
+    end
+  end
+
+  // The reset pin closes the channels at once when it asserts, before the first edge of the
+  // core reset. The core reset itself is a clk register that can release between AXI edges,
+  // so it reaches the ports only through the accepting register.
+  assign axi_awready = rst_n_pin && accepting && !write_address_held && !axi_bvalid;
+  assign axi_wready = rst_n_pin && accepting && !write_data_held && !axi_bvalid;
+  assign axi_arready = rst_n_pin && accepting && !read_address_held && !axi_rvalid;
 
   assign write_address_taken = axi_awvalid && axi_awready;
   assign write_data_taken = axi_wvalid && axi_wready;

@@ -1,9 +1,8 @@
 // Register file: identification, cuts, layer constants, status and event counters.
 // Configuration registers are written on the AXI clock. The counters run on the core
-// clock, because their increments are one-cycle pulses there, and a write clears a
-// counter at the core edge that is also the AXI edge, so that it acts exactly once.
-// The AXI clock is the core clock with every second edge removed, so both sides read
-// each other directly.
+// clock, because their increments are one-cycle pulses there. The AXI clock is the core
+// clock with every second edge removed, so both sides read each other directly, and a
+// counter is cleared only at the second core edge of the write, which is the AXI edge.
 module dr_regs
   import dr_pkg::*;
 #(
@@ -12,7 +11,6 @@ module dr_regs
 ) (
   input  logic         clk,
   input  logic         axi_clk,
-  input  logic         axi_aclken,
   input  logic         rst_n,
 
   input  logic         reg_write,
@@ -71,6 +69,7 @@ module dr_regs
   logic [2:0] written_min_hits;
   logic [1:0] written_max_sweeps;
   logic [COUNTERS-1:0] counter_increment;
+  logic [COUNTERS-1:0] clear_armed;
   logic [COUNTERS-1:0] counter_clear;
   logic [31:0] counter [COUNTERS];
   logic [31:0] read_value;
@@ -139,13 +138,20 @@ module dr_regs
     count_events_in
   };
 
-  // The write is held for a whole AXI cycle, so the clear is taken only at the core edge
-  // where axi_aclken is high, which is the AXI edge that ends the write.
-  always_comb begin
+  // A write is held for one AXI cycle, two core cycles. The first core edge arms the clear
+  // and the second, the AXI edge that ends the write, applies it. A read at that edge then
+  // still sees the count before the clear.
+  always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
-      counter_clear[index] = write_enable && axi_aclken && (write_word == WORD_COUNTER + 10'(index));
+      if (!rst_n) begin
+        clear_armed[index] <= 1'b0;
+      end else begin
+        clear_armed[index] <= write_enable && (write_word == WORD_COUNTER + 10'(index));
+      end
     end
   end
+
+  assign counter_clear = clear_armed & {COUNTERS{reg_write}};
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++) begin

@@ -70,6 +70,7 @@ module dr_axi_regs_tb;
   dr_axi_slave u_axi_slave (
     .clk(axi_clk),
     .rst_n(core_rst_n),
+    .rst_n_pin(rst_n),
     .axi_awaddr(axi_awaddr),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -101,7 +102,6 @@ module dr_axi_regs_tb;
   dr_regs u_regs (
     .clk(clk),
     .axi_clk(axi_clk),
-    .axi_aclken(axi_aclken),
     .rst_n(core_rst_n),
     .reg_write(reg_write),
     .reg_write_address(reg_write_address),
@@ -723,6 +723,8 @@ module dr_axi_regs_tb;
       wait (core_rst_n);
       #0.1;
       check("no response after the reset", {axi_bvalid, axi_rvalid}, 2'b00);
+      check("closed until the first AXI edge", {axi_awready, axi_wready, axi_arready}, 3'b000);
+      axi_edge();
       check("ready after the reset", {axi_awready, axi_wready, axi_arready}, 3'b111);
       read_expect(12'h040, ERR_RESET[127:96]);
       read_expect(12'h080, 32'd0);
@@ -756,8 +758,10 @@ module dr_axi_regs_tb;
     aclken_running = 1'b1;
     wait (core_rst_n);
     #0.1;
-    check("ready right after reset", {axi_awready, axi_wready, axi_arready}, 3'b111);
+    check("closed until the first AXI edge", {axi_awready, axi_wready, axi_arready}, 3'b000);
     check("no response from before the reset", {axi_bvalid, axi_rvalid}, 2'b00);
+    axi_edge();
+    check("ready from the first AXI edge after reset", {axi_awready, axi_wready, axi_arready}, 3'b111);
     axi_edge();
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;

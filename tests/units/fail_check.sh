@@ -35,6 +35,6 @@ broken dr_tap dr_tap.sv "s/status_shift <= done_tck ? {mbist_result, 1'b1} : '0;
   "the result captured without the done flag" || status=1
 broken dr_mbist dr_mbist.sv "s/if (mismatch\[macro\] && !fail\[macro\]) begin/if (mismatch[macro]) begin/" \
   "the last failing address kept instead of the first" || status=1
-broken dr_axi_regs dr_regs.sv "s/counter_clear\[index\] = write_enable \&\& axi_aclken/counter_clear[index] = write_enable \&\& !axi_aclken/" \
-  "a counter clear taken at the core edge between AXI edges" || status=1
+broken dr_axi_regs dr_regs.sv "s/assign counter_clear = clear_armed \& {COUNTERS{reg_write}};/assign counter_clear = {COUNTERS{reg_write}};/" \
+  "a counter clear taken at both core edges of the write" || status=1
 exit $status
