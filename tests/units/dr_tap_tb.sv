@@ -80,6 +80,34 @@ module dr_tap_tb;
     move(1'b0);
   endtask
 
+  // As shift, with a stay in Pause after pause_at bits and a return through Exit2
+  task automatic shift_with_pause(input logic ir, input int width, input int pause_at, input logic [127:0] data_in,
+                                  output logic [127:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    move(1'b1);
+    if (ir) begin
+      move(1'b1);
+    end
+    move(1'b0);
+    move(1'b0);
+    for (int index = 0; index < width; index++) begin
+      clock_tms(index == width - 1 || index == pause_at - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+      if (index == pause_at - 1) begin
+        // Exit1, three cycles in Pause, Exit2, back to Shift
+        move(1'b0);
+        move(1'b0);
+        check("TDO low in Pause", tdo, 1'b0);
+        move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+  endtask
+
   task automatic load_instruction(input logic [3:0] code, output logic [3:0] captured);
     logic [127:0] out;
     shift(1'b1, 4, {124'd0, code}, out);
@@ -105,6 +133,12 @@ module dr_tap_tb;
     check("IDCODE", out[31:0], EXPECTED_IDCODE);
     shift(1'b0, 40, 128'hA5, out);
     check("IDCODE length 32", out[39:32], 8'hA5);
+
+    // Pause in the middle of both shifts, with TDO low while paused
+    shift_with_pause(1'b1, 4, 2, 128'h1, out);
+    check("IR capture through Pause-IR", out[3:0], 4'b0001);
+    shift_with_pause(1'b0, 32, 13, 128'd0, out);
+    check("IDCODE through Pause-DR", out[31:0], EXPECTED_IDCODE);
 
     // BYPASS: one captured zero, then TDI one cycle late
     load_instruction(4'hF, captured);
