@@ -28,10 +28,11 @@ define pnr_stage
 	    || { tail -30 $(dir $(4))logs/$(basename $(notdir $(4))).log; exit 1; }
 endef
 
-# a script on a saved database, with no database written: $(call pnr_script,LEVEL,SCRIPT,INPUT,LOG,SDC)
+# a script on a saved database, with no database written, at one corner (SS if none):
+# $(call pnr_script,LEVEL,SCRIPT,INPUT,LOG,SDC,CORNER)
 define pnr_script
 	mkdir -p $(dir $(4)) $(dir $(3))reports
-	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_SDC=$(5) FLOW_REPORTS=$(dir $(3))reports \
+	FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_SDC=$(5) FLOW_REPORTS=$(dir $(3))reports FLOW_CORNER=$(or $(6),SS) \
 	$(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(2) > $(4) 2>&1 \
 	    || { tail -30 $(4); exit 1; }
 endef
