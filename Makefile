@@ -60,11 +60,15 @@ $(TILE)/6_scan_stitch.odb: $(TILE)/5_global_place.odb flow/common/scan_stitch.tc
 $(TILE)/7_place.odb: $(TILE)/6_scan_stitch.odb flow/common/place.tcl flow/common/report_timing.tcl $(TILE_COMMON)
 	$(call pnr_stage,tile,flow/common/place.tcl,$<,$@,$(TILE_SDC))
 
-# abstract and timing views for the top, from the latest tile database
-TILE_VIEWS_FROM ?= $(lastword $(sort $(wildcard $(TILE)/[0-9]_*.odb)))
+# abstract and timing views for the top, one session a corner, from the last stage run so far
+TILE_VIEWS_FROM ?= $(TILE)/7_place.odb
 
-tile-views:
-	$(call pnr_script,tile,flow/common/views.tcl,$(TILE_VIEWS_FROM),$(TILE)/logs/views.log,$(TILE_SDC))
+tile-views: $(TILE)/views/dr_tile.lef
+
+$(TILE)/views/dr_tile.lef: $(TILE_VIEWS_FROM) flow/common/views.tcl $(TILE_COMMON)
+	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_SS.log,$(TILE_SDC),SS)
+	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_TT.log,$(TILE_SDC),TT)
+	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_FF.log,$(TILE_SDC),FF)
 
 clean-tile:
 	rm -rf $(TILE)
