@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a concrete failing case, and the plan was fixed
 before the RTL was written. A second review of the fixed plan found the five
 faults in the second table. Every fix is part of :doc:`plan` and
-:doc:`interface`. The last column names the testbench run (by its case name),
-the assertion or the flow check that covers the case.
+:doc:`interface`. The column "covered by" names the testbench run by its
+plusarg (with the model's case in parentheses), the RTL assertion or the flow
+check that covers the case.
 
 First review
 ------------
@@ -27,15 +28,16 @@ First review
      - high
      - The token carries a kept mask, and the cell that stores the track takes
        it over.
-     - ``identical_tracks``, and random events against the reference model
-       (``random_small``)
+     - ``+test=cases`` (``identical_tracks``, ``random_small``),
+       ``+test=directed``
    * - 2
      - Events of 128, 1 and 128 candidates. The third event's writes
        overwrote the first event's records before its survivors were read.
      - high
      - A buffer half is busy from its event's first write to its last survivor
        read, and a new event starts only into a free half.
-     - ``seq_128_1_128``, ``seq_100_10_10``
+     - ``+test=cases`` (``seq_128_1_128``, ``seq_100_10_10``),
+       ``+test=directed``
    * - 3
      - A heavy event drained while the next one loaded. Writes had priority,
        so survivor reads waited and the last survivor left 1,130 to 1,260
@@ -44,22 +46,23 @@ First review
      - Port order survivor read, candidate write, refit read. Credits only for
        write slots that the port can give. The bounds are derived with the
        port included.
-     - ``workload`` (interval and latency figures), ``heavy_pair``
+     - ``+test=workload`` (interval and latency figures), ``+test=cases``
+       (``heavy_pair``)
    * - 4
      - A track refitted after sweep 1 asked again at the start of sweep 2 on a
        partial mask, and the refit with all six hits was taken over.
      - medium
      - A cell asks once a sweep, when its mask is final, against the mask of
        its newest fit.
-     - assertion of at most one request for each cell in each sweep,
-       ``late_winner``
+     - assertion ``a_one_request_per_sweep`` in the chain cell,
+       ``+test=cases`` (``late_winner``)
    * - 5
      - At full rate the chain is never idle, so a layer constant written in
        one event never reached the tiles while the top used it.
      - medium
      - The configuration goes to the tiles on the refit bus (replaced by the
        snapshot of second-review case 3).
-     - ``config_mid_event``
+     - ``+test=cases`` (``config_mid_event``)
    * - 6
      - At 6 cells a tile a 60-candidate event filled the cells and the end
        flag never came. MBIST started in traffic took the port while credits
@@ -68,7 +71,8 @@ First review
      - Beats past the capacity are taken, credited, counted and flagged. A
        start flag in an open event closes it. MBIST starts only with the chain
        idle and credits held.
-     - ``over_capacity``, ``sop_inside``, ``outside``, MBIST start in traffic
+     - ``+test=cases`` (``over_capacity``, ``sop_inside``, ``outside``),
+       ``+test=directed``, ``+test=mbist_traffic``
    * - 7
      - ``rst_n`` alone with the input buffer full left the finder's credit
        count wrong, and an open AXI write kept ``axi_bvalid`` through a reset
@@ -78,38 +82,37 @@ First review
        Survivor credits start from 0 and the receiver resets with ``rst_n``.
        The AXI clock gate is held open during reset. Minimum reset lengths
        are given.
-     - reset runs: ``rst_n`` with the input buffer full, with an AXI write
-       open and ``axi_aclken`` low, and an access in the first cycle after
-       release
+     - ``+test=reset_core``, ``+test=reset_min``, ``+test=reset_phase``
    * - 8
      - Two hits removed one after the other took about 31 engine cycles and
        42 for the refit, against 37.
      - high
      - Both hits are removed in one update with a 2x2 innovation matrix, and
        the engine takes at most 24 cycles.
-     - assertion that every uncontended refit lands within 37 cycles, the
-       engine's unit testbench
+     - assertion ``a_refit_latency`` in the tile, the engine's unit
+       testbench
    * - 9
      - At 18 cells a tile two events need 288 records in 256 words, and
        track 130 was sent as index 2.
      - medium
      - The index width follows the capacity, and above 16 cells a tile the
        buffer is a ring of 256 records.
-     - the testbench at 6 and 18 cells a tile
+     - the testbench at 6 and 18 cells a tile (case files for both sizes
+       are generated, the make target is open)
    * - 10
      - 38,000 cells with 8,900 scan flops need about 5,900 um2, 73% of a 90 um
        tile against 68%.
      - medium
      - The tile outline is taken from a scan-inserted trial synthesis (about
        93 to 95 um).
-     - floorplan check of the placed tile's utilization
+     - the floorplan check of the placed tile in CI
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 26 8 28 18 16
+   :widths: 4 24 8 26 20 18
 
    * - #
      - failing case
@@ -124,17 +127,17 @@ Second review
        tracker, and their widths are set by checking one- and two-hit
        removals against double precision.
      - the engine's unit testbench against the reference model
-     - layout and check in :doc:`refit`
+     - layout and width check in :doc:`refit`
    * - 2
      - A short event after a full one. Records reached a tile one cycle apart
        while the engine took one every 8 cycles, and one was lost.
      - high
-     - ``refit_req_ready`` only in the cycle the request wins the port, a
+     - ``refit_req_ready`` only in the cycle the request holds the port, a
        fixed latency to the tile, and no new request for 4 cycles after a
        ready.
-     - ``seq_128_1_128``, assertion that records reach a tile at least 4
-       cycles apart
-     - specified in :doc:`interface`
+     - ``+test=cases`` (``seq_128_1_128``), ``+test=directed``
+     - specified in :doc:`interface` and in the RTL. No assertion checks the
+       spacing of records at a tile yet.
    * - 3
      - The tiles used the old configuration for the first event after reset
        and after a write in an idle gap.
@@ -142,21 +145,26 @@ Second review
      - One snapshot for the top and the tiles when an event's first candidate
        is ready to leave the input buffer, sent on the refit bus, with the
        candidate held until every tile has it.
-     - ``config_mid_event``, ``empty_event``, ``random_small``
-     - specified in :doc:`plan`
+     - ``+test=cases`` (``config_mid_event``, ``empty_event``,
+       ``random_small``)
+     - specified in :doc:`plan` and in the RTL. A write that lands one cycle
+       after the snapshot reaches the tiles for that event but not the top,
+       which is open.
    * - 4
      - Neighbouring blocks left reset in different cycles, and initial
        credits were lost.
      - high
      - Release skew at most 8 cycles, and each credit sender waits 16 cycles
        after its own release.
-     - reset runs with a skewed release
-     - specified in :doc:`interface` and :doc:`integration`
+     - ``+test=skew`` (receiver released 8 cycles before and after the
+       block)
+     - specified in :doc:`interface` and :doc:`integration`, and in the RTL
    * - 5
      - 16 refits in tile 7 in each of three sweeps gave an interval of 1,123
        cycles against 1,080.
      - high
      - Engine interval 4, and load-pass refits overlap the load.
-     - ``refit_one_tile``, ``pathological``
-     - bound derived in :doc:`plan`, 903 cycles for this case, and the
-       every-track case open at an estimated 1,085
+     - ``+test=intervals`` (``refit_one_tile``, ``pathological``)
+     - bound derived in :doc:`plan`, 916 cycles for this case. Two events
+       back to back with every track refitted stay about 18 cycles over, and
+       the RTL grants one tile a refit every 7 cycles, not 4. Both are open.

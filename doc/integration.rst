@@ -73,9 +73,9 @@ Reset
 
 ``rst_n`` resets the core and the AXI logic. It must be low for at least 16
 ``clk`` cycles with ``clk`` running. It asserts at once and is released
-through a synchronizer inside the block. ``jtag_trst_n`` resets the TAP alone
-and must be low for at least one TCK period (20 ns). :doc:`plan` says what
-each reset alone does.
+through a synchronizer inside the block. ``jtag_trst_n`` resets the TAP alone,
+must be low for at least one TCK period (20 ns) and must be released while
+``jtag_tms`` is high. :doc:`plan` says what each reset alone does.
 
 The block's count of survivor credits starts from 0 at every reset, so the
 survivor receiver must be reset with the same ``rst_n``. The finder's count of

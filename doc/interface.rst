@@ -205,11 +205,13 @@ each beat that leaves it. A beat sent without a credit is a protocol error and
 its outcome is not defined.
 
 ``cand_credit`` is low while the core reset is asserted, and beats are ignored
-then. After the core reset is released the block waits 16 cycles and then
-sends 8 credits, one a cycle. From then on it sends one credit for each beat
-that leaves the input buffer, that is when the event buffer port gives the beat
-a write slot. A beat dropped as outside an event, or past the capacity, still
-leaves the buffer and is credited. The finder's credit count must therefore
+then. The core reset is released at the second rising edge of ``clk`` after
+``rst_n`` rises. The block then waits 16 cycles and sends 8 credits, one a
+cycle, so the finder sees them at the 20th to 27th rising edges after ``rst_n``
+rises. From then on it sends one credit for each beat that leaves the input
+buffer, two cycles after it leaves. A stored beat leaves when the event buffer
+port gives it a write slot. A beat dropped as outside an event, or past the
+capacity, still leaves the buffer and is credited. The finder's credit count must therefore
 start from 0 at every ``rst_n``. The finder must not return to reset more than
 8 cycles before or after the block (see `Reset release`_).
 
@@ -230,10 +232,14 @@ Survivor stream
 ---------------
 
 The block sends a beat only while it holds a credit, one credit a beat. Each
-cycle with ``surv_credit`` high gives one credit. The block's count starts at 0
-with the core reset, and ``surv_credit`` is ignored while the core reset is
-asserted. The receiver must be reset with ``rst_n``, and after its own release
-from reset it must wait at least 16 cycles before it sends its first credits.
+cycle with ``surv_credit`` high gives one credit, which the block can use two
+cycles later. The block's count starts at 0 with the core reset, and
+``surv_credit`` is ignored while the core reset is asserted. The count is 8
+bits wide, so the receiver must never have more than 255 credits outstanding.
+The receiver must be reset with ``rst_n``, and after its own release from
+reset it must wait at least 16 cycles before it sends its first credits. While
+the receiver gives no credits the block stops the chain once its output queue
+fills, and stops taking candidates soon after.
 
 The beats of one event are sent in descending track index, with ``surv_sop``
 on the first and ``surv_eop`` on the last. An event with no survivor sends one
@@ -420,24 +426,32 @@ are served as follows.
 Refit request and record
 ------------------------
 
-Each tile has one request port to the top and receives records on a bus shared
-by all tiles, with one valid for each tile.
+Each tile has its own request port to the top and receives records on a bus
+that is shared by all tiles, with one valid for each tile. Every tile port
+meets a register inside the tile.
 
 A tile raises ``refit_req_valid`` with ``refit_req_track`` (the track index)
-and ``refit_req_mask`` (the kept mask) and holds them until
-``refit_req_ready``. The top asserts ``refit_req_ready`` for exactly one cycle,
-the cycle in which the request wins the SRAM port. The record then arrives on
-``refit_rec_valid``, ``refit_rec_track`` and ``refit_rec_data`` of that tile a
-fixed 4 cycles after the ready, with ``refit_rec_config`` low. The record bus
-has no ready and cannot be stalled. After a ready in cycle c the tile keeps
-``refit_req_valid`` low in cycles c+1 to c+3, so the next ready comes at c+4 at
-the earliest and records reach a tile at least 4 cycles apart, which is the
-engine interval. A tile has at most one request for each of its cells in a
-sweep, and the top counts each granted request in ``REFITS_ONE`` or
-``REFITS_TWO`` from the number of original hits that the mask leaves out.
+and ``refit_req_mask`` (the kept mask) and holds them until it has seen
+``refit_req_ready``. The top arbitrates round robin among the tiles that
+request, in a cycle that no survivor read or candidate write takes, and
+asserts ``refit_req_ready`` to the winner for exactly one cycle, the next one,
+in which its read holds the SRAM port. The record then arrives on
+``refit_rec_valid``, ``refit_rec_track`` and ``refit_rec_data`` of that tile
+exactly 4 cycles after the ready, with ``refit_rec_config`` low. The record bus
+has no ready and cannot be stalled.
+
+The tile sees the ready through its input register, so ``refit_req_valid`` is
+still high in the cycle after the ready, and the top ignores the tile's
+request in that cycle. After a ready the tile raises no new request for at
+least 4 cycles, so records reach a tile at least 4 cycles apart, which is the
+engine interval. Each cell asks at most once a sweep. The top counts each
+record read in ``REFITS_ONE`` or ``REFITS_TWO`` from the number of original
+hits that the mask leaves out. A refit that leaves none out, because the track
+has won back every hit it lost, is counted in neither.
 
 The configuration beat uses the same bus with ``refit_rec_config`` high and
-every tile's valid high in the same cycle. Its data is:
+every tile's valid high in the same cycle. It is sent only when no refit is in
+flight. Its data is:
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +470,9 @@ every tile's valid high in the same cycle. Its data is:
    * - all others
      - 0
 
-The tiles take the beat into their active configuration. It is sent when no
-refit is in flight, and the first candidate of the event waits until it has
-landed in every tile.
+The tiles take the beat straight into their active configuration. The first
+candidate of the event leaves the input buffer 7 cycles after the beat has
+left the chain control, when it has landed in every tile.
 
 
 Tile ports
@@ -485,24 +499,24 @@ The tile is drawn in its own orientation. In the bottom row it is turned by
      - 1
      - in
      - south
-     - core reset from the top's synchronizer, synchronous
+     - core reset from the top's synchronizer, used synchronously
    * - ``chain_in_valid``
      - 1
      - in
      - west
      - a token is on ``chain_in_token``
    * - ``chain_in_token``
-     - token
+     - ``TOKEN_W``
      - in
      - west
-     - hit ids, residuals, original mask, kept mask, index, alive, parity
+     - one token, taken into the tile's boundary register
    * - ``chain_out_valid``
      - 1
      - out
      - east
      - a token is on ``chain_out_token``
    * - ``chain_out_token``
-     - token
+     - ``TOKEN_W``
      - out
      - east
      - as ``chain_in_token``
@@ -546,16 +560,88 @@ The tile is drawn in its own orientation. In the bottom row it is turned by
      - in
      - south
      - the record, or the configuration beat
+   * - ``ctrl_advance``, ``ctrl_rotate``, ``ctrl_drain``, ``ctrl_commit``
+     - 1 each
+     - in
+     - south
+     - chain control pulses, see below
+   * - ``status_busy``, ``status_changed``
+     - 1, 1
+     - out
+     - south
+     - registered status for the chain control
    * - ``scan_in``, ``scan_out``
      - 4, 4
      - in, out
      - south
-     - the tile's four scan chains
+     - the tile's four scan chains, ``scan_out`` 0 in the RTL
    * - ``scan_en``, ``scan_mode``
      - 1, 1
      - in
      - south
      - scan shift enable and test mode
+
+
+Chain control of the tiles
+--------------------------
+
+The chain control at the top drives every tile with the same four pulses and
+reads two status bits from each. Each tile registers them at its edge, and the
+top delays its own ring registers by one cycle to match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - signal
+     - meaning
+   * - ``ctrl_advance``
+     - the ring moves one slot. It is low while the survivor output queue
+       holds the ring.
+   * - ``ctrl_rotate``
+     - with ``ctrl_advance``, every cell with a live track puts it into its
+       token and a rotation starts
+   * - ``ctrl_drain``
+     - with ``ctrl_advance``, every cell with a live track sends it as a drain
+       token and becomes free
+   * - ``ctrl_commit``
+     - every cell takes over its pending residuals, and the sweep ends
+   * - ``status_busy``
+     - some cell of the tile has a final mask still to act on, a request
+       waiting or a refit in flight
+   * - ``status_changed``
+     - some cell's kept mask differs from its fit mask in this sweep, or its
+       track was dropped
+
+The token is ``TOKEN_W`` bits wide, 167 bits up to a capacity of 128 and 168
+above. At 16 cells a tile its fields are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - field
+   * - 166 to 165
+     - kind, 1 load, 2 rotation, 3 drain
+   * - 164
+     - last candidate of the event
+   * - 163
+     - event parity
+   * - 162 to 156
+     - track index
+   * - 155 to 150
+     - original mask
+   * - 149 to 144
+     - kept mask
+   * - 143 to 72
+     - hit ids, layer k at 72+12k
+   * - 71 to 0
+     - residuals, layer k at 12k
+
+A slot with ``chain_in_valid`` low carries no track. It can still carry a load
+token with the last flag set, which ends the load pass of an event that was
+closed by a start flag.
 
 
 TAP
@@ -602,6 +688,11 @@ the pin has no enable.
 The start level drops with ``jtag_trst_n`` and in Test-Logic-Reset. The result
 is only captured behind the done flag, synchronized into TCK, so it is static
 whenever it is read.
+
+``jtag_trst_n`` may be asserted at any time, but it must be released while
+``jtag_tms`` is high. The TAP then stays in Test-Logic-Reset at the first TCK
+edges after the release, whatever their timing, so the release needs no
+recovery margin against TCK.
 
 MBIST run
 ~~~~~~~~~

@@ -86,16 +86,17 @@ Chain
 
 Each cell holds a stored track and a token register. The stored track contains
 the hit ids, the original mask, the kept mask, the mask of the newest fit, the
-residuals, a pending residual set, the track index and an alive flag. A token
-carries the hit ids, residuals, original mask, kept mask, index, alive flag and
-event parity of one track, and moves one cell a cycle. The 128 cells form a
-ring. It runs west to east through the top row of tiles (tiles 0 to 3), turns
-in the east strip, runs east to west through the bottom row (tiles 4 to 7) and
-turns in the west strip back to the head. The registers at the tile
-boundaries and in the turns add empty slots to the ring, 12 in all, so a token
-takes P = 140 cycles to go round. Every token moves in lockstep, so empty
-slots change no result. When the survivor stream has no credit the whole ring
-holds for that cycle.
+residuals, a pending residual set, the track index, the event parity and an
+alive flag. A token carries the hit ids, residuals, original mask, kept mask,
+index and event parity of one track, its kind (load, rotation or drain) and a
+flag that marks the event's last candidate. It moves one slot a cycle. The
+128 cells form a ring. It runs west to east through the top row of tiles
+(tiles 0 to 3), turns in the east strip, runs east to west through the bottom
+row (tiles 4 to 7) and turns in the west strip back to the head. A boundary
+register at the west edge of every tile, the head, the east turn and the tail
+add 11 empty slots, so the ring has P = 139 slots. Every token moves in
+lockstep, so empty slots change no result. When the survivor output queue
+fills because the receiver has no credits, the whole ring holds.
 
 Cell k of the ring is cell k mod 16 of tile k / 16. Tile 7 therefore holds
 cells 112 to 127, the last ones that a candidate reaches.
@@ -118,15 +119,14 @@ Sweeps
 ~~~~~~
 
 Sweep 1 is the load pass. Candidate j enters at the head and travels to the
-first free cell, passing the tracks stored before it, so each pair of tracks
-meets once. The cell clears the bits its own track loses, and the token clears
+first free cell, which is cell j, passing the tracks stored before it, so each
+pair of tracks meets once. The cell clears the bits its own track loses, and the token clears
 the bits that the passing track loses. The cell that stores the passing track
 takes over the mask in the token. Sweep 1 uses the residuals in the records.
 
 Sweeps 2 and 3 are rotations. Every cell copies its track into its token, and
 all tokens go round once, so every cell meets every other track and derives its
-own kept mask. A cell that holds no track, or a dropped one, sends an empty
-token.
+own kept mask. A cell that holds no track, or a dropped one, sends no token.
 
 A kept mask is final once every track of the sweep has passed the cell. In the
 load pass that is when the event's last candidate has gone by. In a rotation
@@ -138,9 +138,10 @@ residual set and the fit mask becomes the kept mask. The pending residuals are
 taken over when the last refit of the sweep has landed, so every cell starts
 the next sweep with the same view.
 
-At the end of a sweep a track whose kept mask has fewer than ``min_hits`` bits
-is dropped. This includes a track that had fewer than ``min_hits`` original
-hits, which is dropped at the end of sweep 1. A sweep has changed something
+A track whose final kept mask has fewer than ``min_hits`` bits is dropped.
+This includes a track that had fewer than ``min_hits`` original hits, which is
+dropped in sweep 1. Every track of the sweep has passed the cell by then, so
+dropping at once gives the same result as dropping at the end of the sweep. A sweep has changed something
 when a kept mask differs from the same track's kept mask at the end of the
 previous sweep (for sweep 1, from its original mask) or when a track was
 dropped. The event is finished after a sweep that changed nothing, or after
@@ -208,7 +209,8 @@ layout of the helix and covariance, and the pipeline schedule are in
 :doc:`refit`. The reference model gives the same bits.
 
 A refit takes at most 37 cycles from the claim leaving its cell to the
-residuals landing in it, when no other refit is in flight. The path is:
+residuals landing in it, when no other refit is in flight. The path, one
+register a cycle, is:
 
 .. list-table::
    :header-rows: 1
@@ -216,15 +218,17 @@ residuals landing in it, when no other refit is in flight. The path is:
 
    * - step
      - cycles
-   * - claim registered in the cell
+   * - final kept mask registered in the cell
      - 1
-   * - tile refit queue to the tile port
-     - 2
-   * - arbiter at the top, request wins the SRAM port, ``refit_req_ready``
+   * - request registered in the cell
      - 1
-   * - SRAM address register
+   * - tile refit queue, ``refit_req_valid`` at the tile port
      - 1
-   * - SRAM read into the register at the macros
+   * - arbiter at the top and SRAM input register
+     - 1
+   * - SRAM access, ``refit_req_ready`` at the tile port
+     - 1
+   * - SRAM read register
      - 1
    * - refit bus, two spine stages
      - 2
@@ -232,18 +236,20 @@ residuals landing in it, when no other refit is in flight. The path is:
      - 1
    * - Kalman engine, two hits removed and six residuals
      - 24
-   * - residuals back to the cell
-     - 2
+   * - landing register in the tile
+     - 1
+   * - pending residuals in the cell
+     - 1
    * - total
      - 35
 
 This leaves 2 cycles of the 37. The engine accepts a new refit every 4 cycles.
-A tile raises ``refit_req_valid`` for its oldest waiting request. The top
-asserts ``refit_req_ready`` only in the cycle in which that request wins the
-SRAM port, and the record then reaches the tile a fixed number of cycles later
-on a bus that has no ready. After each ready the tile raises no new request for
-4 cycles, so records reach a tile at least 4 cycles apart and the engine always
-takes them. The exact timing is given in :doc:`interface`.
+A tile raises ``refit_req_valid`` for its lowest waiting cell. The top asserts
+``refit_req_ready`` only in the cycle in which that request's read holds the
+SRAM port, and the record then reaches the tile a fixed 4 cycles later on a
+bus that has no ready. After each ready the tile raises no new request for at
+least 4 cycles, so records reach a tile at least 4 cycles apart and the engine
+always takes them. The exact timing is given in :doc:`interface`.
 
 
 Event buffer
@@ -256,15 +262,17 @@ macro k, so one access reads or writes a whole record.
 
 Up to 16 cells a tile an event fits in one half of the 256 words. The half is
 chosen by the event's parity and the record is at address 128 times the parity
-plus the track index. The buffer then holds two events. Above 16 cells a tile
-the words are used as a ring of 256 records, released one by one, so one full
-event and the start of the next fit.
+plus the track index. The buffer then holds two events. A half is busy from
+its event's first write until the read of its last survivor record has been
+issued, or until its drain ends when it has no survivor. The first candidate
+of an event leaves the input buffer only into a free half, so a later event
+never overwrites one that is still draining, however short the events are.
 
-A half (above 16, a record slot) is busy from its event's first write until
-that event's last survivor record has been read, or until its drain ends when
-it has no survivor. The first candidate of an event leaves the input buffer
-only into a free half, so a later event never overwrites one that is still
-draining, however short the events are.
+Above 16 cells a tile the words are used as a ring of 256 records, and each
+event takes the records after the previous one. A candidate is written only
+while fewer than 256 records are in use, and an event's records are released
+together at the end of its drain, so one full event and the start of the next
+fit.
 
 The port takes one access a cycle. When several meet in one cycle they are
 served in this order:
@@ -333,144 +341,130 @@ Throughput
 Workload
 ~~~~~~~~
 
-The workload is a sequence of events of 128 candidates each, sent back to back
-with credits permitting, at 16 cells a tile, with the reset configuration. In
-each event about half of the tracks lose hits in sweep 1 (R1 = 64 refits, 8 in
-each tile), fewer in sweep 2 (R2 = 24, at most 3 in one tile) and sweep 3 (R3 =
-8, at most 1 in one tile), every tile refits in every sweep, and about 80
-tracks survive. The model generates it as the ``workload`` case, and the
-testbench runs it as ``+test=workload``. That run prints ``FIGURE
-event_interval_cycles`` and ``FIGURE survivor_latency_cycles`` and gives the
-switching activity for the power analysis. The requirements are one event every
-1,080 cycles and the last survivor within 1,100 cycles of the event's last
-candidate.
+The workload is the model's ``workload`` case at 16 cells a tile and the reset
+configuration: 12 events of 128 candidates with heavy sharing, sent back to
+back as fast as credits allow. Every tile refits in every sweep, and every
+event runs three sweeps. In the generated case the events have 57 to 70
+refits in sweep 1, 47 to 59 in sweep 2 and 16 to 19 in sweep 3, at most 14,
+13 and 3 of them in one tile, and 77 to 82 survivors. The testbench run
+``+test=workload`` plays it, prints ``FIGURE event_interval_cycles`` (the mean
+spacing of the events' first candidates after the first event) and ``FIGURE
+survivor_latency_cycles`` (the longest time from an event's last candidate to
+its last survivor), and gives the switching activity for the power analysis.
+The requirements are one event every 1,080 cycles and the last survivor within
+1,100 cycles of the event's last candidate.
 
-Interval and latency
-~~~~~~~~~~~~~~~~~~~~
+Event sequence
+~~~~~~~~~~~~~~
 
-The symbols are:
+The chain control runs every event through the same sequence:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 65 20
+#. start, when the first candidate is ready to leave the input buffer (1
+   cycle), and the configuration beat to the tiles (7 cycles),
+#. the load, one candidate a cycle into the chain and the event buffer, and
+   one cycle more for each survivor read of the previous event, which comes
+   first at the port,
+#. for each sweep, a pass of 144 cycles (the ring of 139 slots and 5 cycles
+   for the head and the control registers), 7 cycles for the last requests to
+   reach the control, a wait until the sweep's last refit has landed (at least
+   1 cycle) and a commit cycle,
+#. one cycle to start each rotation, and one to start the drain.
 
-   * - symbol
-     - meaning
-     - value
-   * - N
-     - candidates in the event
-     - 128
-   * - P
-     - ring length in slots, 128 cells and 12 empty slots
-     - 140
-   * - S
-     - survivors of the previous event, whose reads come first at the port
-     - 
-   * - K
-     - snapshot to the first candidate leaving the input buffer
-     - 5
-   * - L
-     - refit from claim to landing without contention
-     - 35
-   * - I
-     - engine interval
-     - 4
-   * - R_s, r_s
-     - refits in sweep s, and the most in one tile
-     - 
-   * - d
-     - cycles by which the busiest tile's first refitting cell is final
-       before the load ends
-     - 0 to 15
-   * - B
-     - input register and the longest wait of the last candidate in the
-       input buffer
-     - 9
-   * - O
-     - SRAM read of the last survivor and the output registers
-     - 4
-
-The load takes N write slots plus the S survivor reads of the previous event,
-which come first at the port, and the last candidate then needs P cycles to
-reach its cell. In the load pass a cell asks for its refit as soon as the last
-candidate has passed it, so the refits overlap the end of the load and only the
-busiest tile's tail sticks out. In a rotation every cell's mask is final at the
-same moment, and the tail is set either by the port, one refit read a cycle,
-or by the busiest engine. So the tails are
+The drain of one event overlaps the load of the next, so the interval between
+events is the sequence up to the drain start. The refit wait x_s of a sweep
+follows from the refit pipeline. In a rotation every cell's mask becomes final
+10 cycles before the 7 settle cycles end, and a single refit then lands 26
+cycles after them. R_s refits need R_s read cycles at the port, and a tile
+with r_s of them needs I (r_s - 1) cycles more than one, where I is the
+spacing of the refit requests of one tile (4, the engine interval). In the
+load pass a cell asks for its refit as soon as the last candidate has passed
+it. The last cell's mask is final 2 cycles later in the pass than in a
+rotation, and the r_1 refitting cells of the busiest tile become final at
+least r_1 - 1 cycles apart, so that tile's tail is shorter by that much. This
+gives
 
 .. math::
 
-   t_1 = \max(0,\; I (r_1 - 1) + L - d), \qquad
-   t_s = \max(R_s - 1,\; I (r_s - 1)) + L \quad (s = 2, 3),
+   x_1 \le 24 + (I - 1)(r_1 - 1), \qquad
+   x_s = 26 + \max(R_s - 1,\; I (r_s - 1)) \quad (s \ge 2),
 
-with t_s = 0 for a sweep that has no refit. The interval between events and
-the latency from the last candidate to the last survivor are
+with x_s = 1 for a sweep without refits. With N candidates and S survivors of
+the previous event, the interval and the latency are
 
 .. math::
 
-   T = K + N + S + P + t_1 + \sum_{s \ge 2} (P + t_s), \qquad
-   \Lambda = B + P + t_1 + \sum_{s \ge 2} (P + t_s) + P + O.
+   T = N + S + 161 + x_1 + \sum_{s \ge 2} (153 + x_s), \qquad
+   \Lambda = 310 + x_1 + \sum_{s \ge 2} (153 + x_s).
 
-In the latency the last P cycles are the drain rotation that brings the
-lowest-index survivor to the tail. The drain's reads are part of S in the next
-interval. For the event in which every track is refitted, S is taken from an
-identical event before it.
+The constant 161 is 8 cycles of start and configuration, 152 for the pass,
+settle and commit of the load pass, and 1 for the drain start. A rotation adds
+its start cycle to the same 152. The constant 310 in the latency is 9 cycles
+for the last candidate in the input register and input buffer, 152, 1 for the
+drain start and 148 for the drain rotation, which brings the lowest-index
+survivor to the tail, its SRAM read and the output registers.
+
+The figures below are estimates from these formulas for the heaviest workload
+event and for the two worst cases that the testbench also runs
+(``+test=intervals``, cases ``refit_one_tile`` and ``pathological``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 8 8 8 8 8 10 10
+   :widths: 34 8 10 10 10 8 10 10
 
    * - event
      - S
-     - t_1
-     - t_2
-     - t_3
-     - d
+     - R_1, R_2, R_3
+     - r_1, r_2, r_3
+     - x_1, x_2, x_3
      - T
      - latency
-   * - workload (R 64, 24, 8 and r 8, 3, 1)
+     - margin on T
+   * - workload, heaviest event
      - 80
-     - 63
-     - 58
-     - 42
-     - 0
-     - 796
-     - 736
-   * - one busy tile (16 refits in tile 7 in each sweep)
+     - 70, 55, 19
+     - 14, 13, 3
+     - 63, 80, 44
+     - 862
+     - 803
+     - 218
+   * - 16 refits in one tile in every sweep
      - 80
+     - 65, 53, 16
+     - 16, 16, 16
+     - 69, 86, 86
+     - 916
+     - 857
+     - 164
+   * - every track refitted in every sweep, all surviving, after an event
+       with 80 survivors
      - 80
-     - 95
-     - 95
-     - 15
-     - 903
-     - 843
-   * - every track refitted in every sweep, all surviving
+     - 128, 128, 128
+     - 16, 16, 16
+     - 69, 153, 153
+     - 1,050
+     - 991
+     - 30
+   * - the same, back to back
      - 128
-     - 80
-     - 162
-     - 162
-     - 15
-     - 1,085
-     - 977
-   * - limit
-     -
-     -
-     -
-     -
-     -
-     - 1,080
-     - 1,100
+     - 128, 128, 128
+     - 16, 16, 16
+     - 69, 153, 153
+     - 1,098
+     - 991
+     - -18
 
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
 refits only after the load. With the interval at 4 and the load-pass refits
-overlapping the load it has 177 cycles of margin. The event in which every
-track is refitted in every sweep and every track survives is bound by the SRAM
-port. Back to back, its estimate is 1,085 cycles, 5 over the interval, and
-each empty slot of the ring adds 3 cycles to it. It stays an open point until
-the testbench measures it on the RTL. The testbench runs both worst cases
-back to back, and the measured figures decide. When an event needs more than
-the interval the block holds back candidate credits, so nothing is lost. Every
-latency is within the limit with at least 123 cycles to spare.
+overlapping the load it is at 916. Every latency is within 1,100 cycles.
+
+The event in which every track is refitted in every sweep and every track
+survives is bound by the SRAM port, which must serve 128 refit reads after
+each rotation, and by the survivor reads of the previous event during its
+load. It fits the interval when the event before it has at most 110
+survivors. Two such events back to back take about 1,098 cycles each, 18 over
+the interval, and the block then holds back candidate credits, so no
+candidate is lost. Whether that case must meet the interval is an open point
+of the design.
 
 
 Clocks
@@ -542,7 +536,7 @@ and the AXI registers see the reset whatever ``axi_aclken`` does.
        MBIST start level. A run in progress stops and releases the SRAM port,
        and candidate credits resume. The core, the registers, the streams and
        an MBIST result already held are not touched.
-     - one ``tck`` period (20 ns)
+     - one ``tck`` period (20 ns), released with ``jtag_tms`` high
 
 The 16 cycles cover the two synchronizer stages and one clock edge of every
 synchronous reset in both clock domains, with margin for the gate latch, which
@@ -681,54 +675,3 @@ their lengths are within 2% of each other. With about 8,900 scan flops a tile
 each tile chain has about 2,225 flops, and the top's own flops are shared out
 among the 32 segments to balance the lengths. The TAP registers and the
 synchronizers with asynchronous resets are not scanned.
-
-
-Main sizes and margins
-----------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 25 30
-
-   * - item
-     - plan
-     - limit or margin
-   * - refit without contention
-     - 35 cycles
-     - 37, 2 to spare
-   * - Kalman engine latency
-     - 24 cycles
-     - 24
-   * - workload interval
-     - 796 cycles
-     - 1,080, 284 to spare
-   * - workload latency
-     - 736 cycles
-     - 1,100, 364 to spare
-   * - one-busy-tile interval
-     - 903 cycles
-     - 1,080, 177 to spare
-   * - every-track-refitted interval
-     - 1,085 cycles
-     - 1,080, 5 over (estimate)
-   * - input buffer
-     - 8 entries
-     - 
-   * - event buffer
-     - 2 events of 128 records
-     - 
-   * - tile cells
-     - 38,000
-     - 76,000 sign-off bar
-   * - top cells of its own
-     - 26,000
-     - 52,000 sign-off bar
-   * - tile utilization
-     - 68%
-     - 
-   * - IR drop, tile and top
-     - 0.8% and 1.6%
-     - 2.4% at the workload's power
-   * - SLVT share
-     - at most 28%
-     - 
