@@ -165,6 +165,6 @@ Second review
      - high
      - Engine interval 4, and load-pass refits overlap the load.
      - ``+test=intervals`` (``refit_one_tile``, ``pathological``)
-     - bound derived in :doc:`plan`, 916 cycles for this case. Two events
-       back to back with every track refitted stay about 18 cycles over, and
+     - bound derived in :doc:`plan`, 914 cycles for this case. Two events
+       back to back with every track refitted stay about 16 cycles over, and
        the RTL grants one tile a refit every 7 cycles, not 4. Both are open.

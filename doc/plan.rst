@@ -373,19 +373,19 @@ The chain control runs every event through the same sequence:
 The drain of one event overlaps the load of the next, so the interval between
 events is the sequence up to the drain start. The refit wait x_s of a sweep
 follows from the refit pipeline. In a rotation every cell's mask becomes final
-10 cycles before the 7 settle cycles end, and a single refit then lands 26
-cycles after them. R_s refits need R_s read cycles at the port, and a tile
-with r_s of them needs I (r_s - 1) cycles more than one, where I is the
-spacing of the refit requests of one tile (4, the engine interval). In the
+10 cycles before the 7 settle cycles end, and the control sees a single refit
+landed 26 cycles after they end. R_s refits need R_s read cycles at the port,
+and a tile with r_s of them needs I (r_s - 1) cycles more than one, where I is
+the spacing of the refit requests of one tile (4, the engine interval). In the
 load pass a cell asks for its refit as soon as the last candidate has passed
-it. The last cell's mask is final 2 cycles later in the pass than in a
+it. The last cell's mask is final 4 cycles earlier in the pass than in a
 rotation, and the r_1 refitting cells of the busiest tile become final at
 least r_1 - 1 cycles apart, so that tile's tail is shorter by that much. This
 gives
 
 .. math::
 
-   x_1 \le 24 + (I - 1)(r_1 - 1), \qquad
+   x_1 \le 22 + (I - 1)(r_1 - 1), \qquad
    x_s = 26 + \max(R_s - 1,\; I (r_s - 1)) \quad (s \ge 2),
 
 with x_s = 1 for a sweep without refits. With N candidates and S survivors of
@@ -394,14 +394,18 @@ the previous event, the interval and the latency are
 .. math::
 
    T = N + S + 161 + x_1 + \sum_{s \ge 2} (153 + x_s), \qquad
-   \Lambda = 310 + x_1 + \sum_{s \ge 2} (153 + x_s).
+   \Lambda = 308 + x_1 + \sum_{s \ge 2} (153 + x_s).
 
 The constant 161 is 8 cycles of start and configuration, 152 for the pass,
 settle and commit of the load pass, and 1 for the drain start. A rotation adds
-its start cycle to the same 152. The constant 310 in the latency is 9 cycles
-for the last candidate in the input register and input buffer, 152, 1 for the
-drain start and 148 for the drain rotation, which brings the lowest-index
-survivor to the tail, its SRAM read and the output registers.
+its start cycle to the same 152. The constant 308 in the latency is 9 cycles
+for the last candidate in the input register and input buffer, 153 for the
+pass, settle and commit of the load pass and the drain start, and 146 from the
+drain start to the last survivor beat. In that time the drain rotation brings
+the lowest-index survivor and the end marker to the tail, and the survivor is
+read and sent through the output registers. The survivor reads of the previous
+event start a few cycles before the load, so S slightly overstates their
+cost.
 
 The figures below are estimates from these formulas for the heaviest workload
 event and for the two worst cases that the testbench also runs
@@ -423,48 +427,53 @@ event and for the two worst cases that the testbench also runs
      - 80
      - 70, 55, 19
      - 14, 13, 3
-     - 63, 80, 44
-     - 862
-     - 803
-     - 218
+     - 61, 80, 44
+     - 860
+     - 799
+     - 220
    * - 16 refits in one tile in every sweep
      - 80
      - 65, 53, 16
      - 16, 16, 16
-     - 69, 86, 86
-     - 916
-     - 857
-     - 164
+     - 67, 86, 86
+     - 914
+     - 853
+     - 166
    * - every track refitted in every sweep, all surviving, after an event
        with 80 survivors
      - 80
      - 128, 128, 128
      - 16, 16, 16
-     - 69, 153, 153
-     - 1,050
-     - 991
-     - 30
+     - 67, 153, 153
+     - 1,048
+     - 987
+     - 32
    * - the same, back to back
      - 128
      - 128, 128, 128
      - 16, 16, 16
-     - 69, 153, 153
-     - 1,098
-     - 991
-     - -18
+     - 67, 153, 153
+     - 1,096
+     - 987
+     - -16
 
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
 refits only after the load. With the interval at 4 and the load-pass refits
-overlapping the load it is at 916. Every latency is within 1,100 cycles.
+overlapping the load it is at 914. Every latency is within 1,100 cycles.
 
 The event in which every track is refitted in every sweep and every track
 survives is bound by the SRAM port, which must serve 128 refit reads after
 each rotation, and by the survivor reads of the previous event during its
-load. It fits the interval when the event before it has at most 110
-survivors. Two such events back to back take about 1,098 cycles each, 18 over
+load. It fits the interval when the event before it has at most 112
+survivors. Two such events back to back take about 1,096 cycles each, 16 over
 the interval, and the block then holds back candidate credits, so no
 candidate is lost. Whether that case must meet the interval is an open point
 of the design.
+
+The refit queue of the tile in the RTL grants one tile a refit every 7 cycles
+at most, not every 4. With I = 7 the formulas give 929 cycles for the heaviest
+workload event, 1,049 for the one-busy-tile event and 1,141 for two
+every-track events back to back. This is an open point of the RTL.
 
 
 Clocks
