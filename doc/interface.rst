@@ -264,8 +264,11 @@ AXI4-Lite slave
 The slave takes one write and one read at a time. The write address and the
 write data are taken in either order. ``axi_awready`` is high while no write
 address is held and no response is waiting, ``axi_wready`` likewise for the
-data, and ``axi_arready`` while no read is held or waiting. All three are low
-while the core reset is asserted. Once both address and data are held, the
+data, and ``axi_arready`` while no read is held or waiting. All three drop at
+once when ``rst_n`` falls, stay low while the core reset is asserted, and rise
+at the first AXI edge after the core reset is released, so the first transfer
+after a reset is taken at the second AXI edge after the release. Once both
+address and data are held, the
 write is done in the next AXI cycle and ``axi_bvalid`` rises at the AXI edge
 that ends it, which is the edge at which the register changes. A read is done
 in the AXI cycle after its address handshake, and ``axi_rvalid`` rises with the
