@@ -5,7 +5,11 @@
 set crossing_bound 740.7
 
 proc register_data_pins {pattern} {
-    get_pins -of_objects [get_cells -filter "is_sequential == true" $pattern] -filter "direction == input && is_clock == false"
+    set pins [get_pins $pattern/D]
+    if {![llength $pins]} {
+        error "no register matches $pattern"
+    }
+    return $pins
 }
 
 # The MBIST start level is a static TCK register, taken into clk by a two-flop synchronizer
@@ -22,3 +26,10 @@ set_false_path -hold -from [get_clocks clk] -to $done_sync
 set status_capture [register_data_pins u_tap.status_shift*]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $status_capture
 set_false_path -hold -from [get_clocks clk] -to $status_capture
+
+# TRST clears the TAP at once and is released with TMS high, so the TAP stays in Test-Logic-Reset whichever
+# TCK edge the release meets. Its delay is bounded to one TCK period, half of it outside, and its removal is
+# not checked.
+set trst [get_ports jtag_trst_n]
+set_max_delay -ignore_clock_latency 20000 -from $trst
+set_false_path -hold -from $trst
