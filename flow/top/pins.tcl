@@ -1,4 +1,4 @@
-# dr_top pins: candidate stream west, survivor stream east, the rest south under the bottom tiles
+# dr_top pins: the south pins under the bottom tiles; the streams' pins come after global placement
 source flow/common/open.tcl
 
 set block [ord::get_db_block]
@@ -48,14 +48,6 @@ foreach column {0 1 2 3} pins $south_columns {
     }
 }
 
-# The streams' pins spread over 180 um, centred on the spine
-set spine_bottom [ord::dbu_to_microns [[[$block findInst u_tile_4] getBBox] yMax]]
-set spine_top [ord::dbu_to_microns [[[$block findInst u_tile_0] getBBox] yMin]]
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-set side_low [expr {$spine_middle - 90.0}]
-set side_high [expr {$spine_middle + 90.0}]
-set_io_pin_constraint -pin_names [ports_matching {^cand_}] -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names [ports_matching {^surv_}] -region right:$side_low-$side_high
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical -min_distance 0.192
+# The stream pins follow their port registers after the first global placement
 
 source flow/common/save.tcl

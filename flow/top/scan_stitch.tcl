@@ -70,7 +70,7 @@ foreach column_flops [split_even [lsort -real -index 1 $flops] 4] column {0 1 2 
 
 set clock_net [[$block findBTerm clk] getNet]
 set latch_master [$db findMaster $lockup_latch]
-set report [open $::env(FLOW_REPORTS)/6_scan_stitch.rpt w]
+set report [open $::env(FLOW_REPORTS)/7_scan_stitch.rpt w]
 for {set tile 0} {$tile < $tiles} {incr tile} {
     set tile_inst [$block findInst u_tile_$tile]
     set segments [split_even [lsort -real -index 1 [dict get $by_tile $tile]] $chains_per_tile]

@@ -15,7 +15,7 @@ TOP_FILES       := $(call design_files,designs/top.json)
 TILE_ONLY_FILES := $(filter rtl/dr_tile.sv rtl/dr_chain_cell.sv rtl/dr_refit_queue.sv rtl/dr_kalman%,$(TOP_FILES))
 TOP_MACRO_LIBS  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
 
-.PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-global-place top-scan-stitch \
+.PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-strips top-global-place top-scan-stitch \
         top-place top-place-repair top-early check-floorplan-tile check-floorplan-top clean-top
 
 synth-top: $(TOP_SYNTH)/netlist.v
@@ -27,10 +27,11 @@ top-floorplan:    $(TOP)/1_floorplan.odb
 top-pins:         $(TOP)/2_pins.odb
 top-grid:         $(TOP)/3_grid.odb
 top-scan-swap:    $(TOP)/4_scan_swap.odb
-top-global-place: $(TOP)/5_global_place.odb
-top-scan-stitch:  $(TOP)/6_scan_stitch.odb
-top-place:        $(TOP)/7_place.odb
-top-place-repair: $(TOP)/8_place_repair.odb
+top-strips:       $(TOP)/5_strips.odb
+top-global-place: $(TOP)/6_global_place.odb
+top-scan-stitch:  $(TOP)/7_scan_stitch.odb
+top-place:        $(TOP)/8_place.odb
+top-place-repair: $(TOP)/9_place_repair.odb
 
 $(TOP)/1_floorplan.odb: $(TOP_SYNTH)/netlist.v $(TILE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/floorplan.tcl,$<,$@,$(TOP_SDC))
@@ -44,21 +45,24 @@ $(TOP)/3_grid.odb: $(TOP)/2_pins.odb flow/top/power_grid.tcl $(TOP_COMMON)
 $(TOP)/4_scan_swap.odb: $(TOP)/3_grid.odb flow/common/scan_swap.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/common/scan_swap.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/5_global_place.odb: $(TOP)/4_scan_swap.odb flow/common/global_place.tcl $(TOP_COMMON)
-	$(call pnr_stage,top,flow/common/global_place.tcl,$<,$@,$(TOP_SDC))
+$(TOP)/5_strips.odb: $(TOP)/4_scan_swap.odb flow/top/strips.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/strips.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON)
+$(TOP)/6_global_place.odb: $(TOP)/5_strips.odb flow/top/global_place.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/global_place.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/7_scan_stitch.odb: $(TOP)/6_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/scan_stitch.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/7_place.odb: $(TOP)/6_scan_stitch.odb flow/common/place.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+$(TOP)/8_place.odb: $(TOP)/7_scan_stitch.odb flow/common/place.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/common/place.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/8_place_repair.odb: $(TOP)/7_place.odb flow/top/place_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+$(TOP)/9_place_repair.odb: $(TOP)/8_place.odb flow/top/place_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/place_repair.tcl,$<,$@,$(TOP_SDC))
 
 # constraints and taps of the placed top, in every mode
-top-early: $(TOP)/8_place_repair.odb
-	signoff run signoff/top.toml --early $(TOP)/8_place_repair.def
+top-early: $(TOP)/9_place_repair.odb
+	signoff run signoff/top.toml --early $(TOP)/9_place_repair.def
 
 # floorplan and scan targets of each placed level
 CELL_LEF_ARGS := $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -67,8 +71,8 @@ check-floorplan-tile: $(TILE)/7_place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE)/7_place.def \
 	    --settings flow/tile/settings.tcl $(CELL_LEF_ARGS)
 
-check-floorplan-top: $(TOP)/8_place_repair.odb
-	python3 scripts/check_floorplan.py --level top --def $(TOP)/8_place_repair.def \
+check-floorplan-top: $(TOP)/9_place_repair.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/9_place_repair.def \
 	    --settings flow/top/settings.tcl --tile-def $(TILE)/7_place.def $(CELL_LEF_ARGS) \
 	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(TILE_VIEWS)/dr_tile.lef
 
