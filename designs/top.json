@@ -1,0 +1,88 @@
+{
+  "top": "dr_top",
+  "files": [
+    "rtl/dr_pkg.sv",
+    "rtl/dr_axi_slave.sv",
+    "rtl/dr_cand_in.sv",
+    "rtl/dr_chain_cell.sv",
+    "rtl/dr_chain_control.sv",
+    "rtl/dr_chain_head.sv",
+    "rtl/dr_chain_turn.sv",
+    "rtl/dr_clock_gate.sv",
+    "rtl/dr_event_buffer.sv",
+    "rtl/dr_mbist.sv",
+    "rtl/dr_refit_arbiter.sv",
+    "rtl/dr_refit_queue.sv",
+    "rtl/dr_regs.sv",
+    "rtl/dr_reset_sync.sv",
+    "rtl/dr_scan_control.sv",
+    "rtl/dr_sram_256x64.sv",
+    "rtl/dr_surv_out.sv",
+    "rtl/dr_sync.sv",
+    "rtl/dr_tap.sv",
+    "rtl/dr_tile.sv",
+    "rtl/dr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dr_tb",
+    "files": [
+      "tb/dr_tb_pkg.sv",
+      "tb/dr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/c16"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dr_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "dr_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "constraints/top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

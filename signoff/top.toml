@@ -1,0 +1,87 @@
+# dr_top, which holds the eight tiles, the event buffer's SRAMs and the shared logic
+include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
+design = "designs/top.json"
+
+[files]
+synth = "build/synth/dr_top/netlist.v"
+def = "build/top/9_place_repair.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/top/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/top/tap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/top/capture.sdc"]
+
+# the hardened tile, from its own flow
+[[macro]]
+name = "dr_tile"
+lef = "build/tile/views/dr_tile.lef"
+gds = "build/tile/views/dr_tile.gds"
+lib = { slow = "build/tile/views/dr_tile_SS.lib", typical = "build/tile/views/dr_tile_TT.lib", fast = "build/tile/views/dr_tile_FF.lib" }
+
+# the kit's SRAM, with the bench's own model
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# TCK crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start"]
+reason = "the MBIST start level leaves the TAP on tck and is taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "the MBIST done flag is taken into tck by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail*", "u_mbist.first_fail_address*"]
+reason = "the MBIST result is static from before done rises, and the TAP captures it only while the synchronized done flag is high"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "the core reset asserts at once and is released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode the tester drives the core reset directly, through the synchronizer's bypass"
+
+# scan flops are swapped in and stitched by the layout flow; the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains through the tiles; the RTL ties scan outputs low"
+
+# a lockup latch ahead of each tile's chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain's top segment ends in a lockup latch that holds its last bit for half a cycle into the tile"
+
+# the AXI4-Lite slave sends only OKAY and SLVERR
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "only OKAY and SLVERR are sent, so the low bit of each response is always 0"
