@@ -12,9 +12,9 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all synth-tile tile-floorplan tile-pins tile-grid tile-scan-swap tile-global-place \
-        tile-scan-stitch tile-place tile-views clean-tile
+        tile-scan-stitch tile-place tile-cts tile-route tile-views clean-tile
 
-all: tile-place
+all: tile-views
 
 # tile synthesis
 TILE_FILES := $(call design_files,designs/tile.json)
@@ -38,6 +38,8 @@ tile-scan-swap:    $(TILE)/4_scan_swap.odb
 tile-global-place: $(TILE)/5_global_place.odb
 tile-scan-stitch:  $(TILE)/6_scan_stitch.odb
 tile-place:        $(TILE)/7_place.odb
+tile-cts:          $(TILE)/8_cts.odb
+tile-route:        $(TILE)/9_route.odb
 
 $(TILE)/1_floorplan.odb: $(TILE_SYNTH)/netlist.v flow/tile/floorplan.tcl $(TILE_COMMON)
 	$(call pnr_stage,tile,flow/tile/floorplan.tcl,$<,$@,$(TILE_SDC))
@@ -60,8 +62,14 @@ $(TILE)/6_scan_stitch.odb: $(TILE)/5_global_place.odb flow/common/scan_stitch.tc
 $(TILE)/7_place.odb: $(TILE)/6_scan_stitch.odb flow/common/place.tcl flow/common/report_timing.tcl $(TILE_COMMON)
 	$(call pnr_stage,tile,flow/common/place.tcl,$<,$@,$(TILE_SDC))
 
-# abstract and timing views for the top, one session a corner, from the last stage run so far
-TILE_VIEWS_FROM ?= $(TILE)/7_place.odb
+$(TILE)/8_cts.odb: $(TILE)/7_place.odb flow/common/cts.tcl flow/common/report_timing.tcl $(TILE_COMMON)
+	$(call pnr_stage,tile,flow/common/cts.tcl,$<,$@,$(TILE_SDC))
+
+$(TILE)/9_route.odb: $(TILE)/8_cts.odb flow/common/route.tcl flow/common/report_timing.tcl $(TILE_COMMON)
+	$(call pnr_stage,tile,flow/common/route.tcl,$<,$@,$(TILE_SDC))
+
+# abstract and timing views for the top, one session a corner, from the routed tile
+TILE_VIEWS_FROM ?= $(TILE)/9_route.odb
 
 tile-views: $(TILE)/views/dr_tile.lef
 

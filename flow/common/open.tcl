@@ -16,7 +16,11 @@ if {[string match *.odb $::env(FLOW_IN)]} {
     link_design $design
 }
 
+# Behind the clock tree the port budgets count from its mean arrival at the registers
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 # routing layers, once the floorplan has tracks

@@ -1,6 +1,8 @@
 # timing, area and flavour mix of a stage, at the slow corner with derates and uncertainty
 set stage [file rootname [file tail $::env(FLOW_OUT)]]
-estimate_parasitics -placement
+if {![info exists extracted] || !$extracted} {
+    estimate_parasitics -placement
+}
 
 set report $::env(FLOW_REPORTS)/${stage}_timing.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report

@@ -47,3 +47,13 @@ set lockup_latch DLLx1_ASAP7_75t_R
 # placement
 set place_density 0.72
 set buffer_cell BUFx4_ASAP7_75t_R
+
+# clock tree and repair: register clock pins within 60 ps of slew at the typical corner, and some
+# hold in hand for flat timing across the levels
+set clock_max_slew 60
+set clock_max_skew 30
+set hold_margin 10
+
+# routing: fillers without decaps in the gaps of the rows
+set filler_cells [lmap vt $vt_tags { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]
+set filler_cells [concat {*}$filler_cells]
