@@ -1,0 +1,378 @@
+// Chain control: takes beats from the input buffer, runs the load pass and the sweeps of one
+// event, and starts its drain. A new event first sends the configuration snapshot to the tiles,
+// then each candidate goes into the head and into the event buffer in the same cycle. A sweep
+// ends one ring length after its last token, once every refit it asked for has landed; the
+// tiles then take over their pending residuals, and the control starts the next rotation or the
+// drain. Control pulses reach the tiles one register later than they leave here, so the top's
+// own ring registers use the copies delayed by one cycle (ring_*).
+module dr_chain_control
+  import dr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Input buffer
+  input  logic head_valid,
+  input  logic head_sop,
+  input  logic head_eop,
+  input  logic inbuf_empty,
+  input  logic credits_held,
+  output logic pop,
+
+  // Configuration registers
+  input  logic [2:0] cfg_min_hits,
+  input  logic [1:0] cfg_max_sweeps,
+  input  logic [191:0] cfg_layer_geom,
+  input  logic [191:0] cfg_layer_err,
+  output logic config_send,
+  output logic [RECORD_W-1:0] config_beat,
+
+  // Tiles
+  output logic ctrl_advance,
+  output logic ctrl_rotate,
+  output logic ctrl_drain,
+  output logic ctrl_commit,
+  input  logic [NUM_TILES-1:0] status_busy,
+  input  logic [NUM_TILES-1:0] status_changed,
+
+  // Head, with the tiles' timing
+  output logic ring_advance,
+  output logic ring_drain,
+  output logic insert_candidate,
+  output logic insert_marker,
+  output logic [TRACK_W-1:0] insert_index,
+  output logic insert_parity,
+  output logic insert_last,
+
+  // Event buffer
+  input  logic survivor_read,
+  output logic candidate_write,
+  output logic [SRAM_ADDRESS_W-1:0] candidate_address,
+  output logic [SRAM_ADDRESS_W-1:0] sweep_base,
+  input  logic refit_idle,
+
+  // Survivor output
+  input  logic ring_hold,
+  output logic [SRAM_ADDRESS_W-1:0] drain_base,
+  output logic drain_truncated,
+  input  logic drain_done,
+  input  logic drain_parity,
+  input  logic [TRACK_W-1:0] drain_last_index,
+  input  logic output_idle,
+
+  // MBIST
+  input  logic mbist_request,
+  input  logic mbist_select,
+  output logic mbist_grant,
+
+  // Counters and status
+  output logic count_events_in,
+  output logic count_candidates_in,
+  output logic count_candidates_dropped,
+  output logic count_candidates_outside,
+  output logic count_events_truncated,
+  output logic count_sweeps,
+  output logic event_in_chain
+);
+
+  localparam int COUNT_W = TRACK_W + 1;
+  localparam logic [COUNT_W-1:0] LAST_SLOT = COUNT_W'(CAPACITY - 1);
+  localparam int TIMER_W = $clog2(RING_SLOTS + 8);
+
+  // Configuration beat: in the tiles before the event's first candidate can reach them
+  localparam logic [TIMER_W-1:0] CONFIG_CYCLES = TIMER_W'(6);
+  // A sweep is over one ring length after its last token starts, with margin for the head
+  localparam logic [TIMER_W-1:0] PASS_ADVANCES = TIMER_W'(RING_SLOTS + 4);
+  // Requests of the last cells reach the status registers here within four cycles
+  localparam logic [TIMER_W-1:0] SETTLE_CYCLES = TIMER_W'(6);
+
+  typedef enum logic [3:0] {
+    IDLE = 4'd0,
+    CONFIG = 4'd1,
+    LOAD = 4'd2,
+    PASS = 4'd3,
+    SETTLE = 4'd4,
+    REFITS = 4'd5,
+    COMMIT = 4'd6,
+    ROTATE = 4'd7,
+    DRAIN = 4'd8
+  } state_t;
+
+  state_t state;
+  logic [TIMER_W-1:0] timer;
+
+  // Event at the input and in the chain
+  logic open;
+  logic [COUNT_W-1:0] count;
+  logic parity;
+  logic next_parity;
+  logic truncated;
+  logic [SRAM_ADDRESS_W-1:0] base;
+  logic [1:0] sweep;
+  logic [1:0] max_sweeps;
+
+  // Event buffer occupancy: halves by parity, or a count of records in the ring
+  logic [1:0] half_busy;
+  logic [SRAM_ADDRESS_W:0] used;
+  logic [SRAM_ADDRESS_W-1:0] next_base;
+  logic space;
+  logic buffer_idle;
+
+  assign space = RING_BUFFER ? (used < (SRAM_ADDRESS_W + 1)'(SRAM_WORDS)) : 1'b1;
+  assign buffer_idle = (half_busy == '0) && (used == '0);
+
+  // Drain marker contents: the event's parity and last index, used to free its records
+  logic drain_marker_parity;
+  logic [TRACK_W-1:0] drain_marker_index;
+
+  // Beats at the head of the input buffer
+  logic start;
+  logic store;
+  logic first_store;
+  logic close_with_marker;
+  logic close_plain;
+  logic drop_past;
+  logic drop_outside;
+  logic last_store;
+
+  assign start = (state == IDLE) && head_valid && head_sop && !open && !mbist_grant && !mbist_select
+                 && (RING_BUFFER || !half_busy[next_parity]);
+  assign first_store = (state == LOAD) && !open;
+  assign store = (state == LOAD) && head_valid && (first_store || !head_sop) && ring_advance && !survivor_read && space;
+  assign last_store = head_eop || (count == LAST_SLOT);
+  assign close_with_marker = (state == LOAD) && head_valid && open && head_sop && ring_advance;
+  assign close_plain = (state != LOAD) && head_valid && open && head_sop;
+  assign drop_past = (state != LOAD) && head_valid && open && !head_sop;
+  assign drop_outside = head_valid && !open && !head_sop;
+  assign pop = store || drop_past || drop_outside;
+
+  assign insert_candidate = store;
+  assign insert_marker = close_with_marker;
+  assign insert_index = ring_drain ? drain_marker_index : TRACK_W'(count);
+  assign insert_parity = ring_drain ? drain_marker_parity : parity;
+  assign insert_last = last_store;
+  assign candidate_write = store;
+  assign candidate_address = base + SRAM_ADDRESS_W'(count);
+  assign sweep_base = base;
+
+  // Advance and control pulses
+  logic advance_next;
+  logic sweep_changed;
+
+  assign advance_next = !ring_hold;
+  assign sweep_changed = |status_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_advance <= 1'b0;
+      ctrl_rotate <= 1'b0;
+      ctrl_drain <= 1'b0;
+      ctrl_commit <= 1'b0;
+      ring_advance <= 1'b0;
+      ring_drain <= 1'b0;
+    end else begin
+      ctrl_advance <= advance_next;
+      ctrl_rotate <= (state == ROTATE) && advance_next;
+      ctrl_drain <= (state == DRAIN) && advance_next;
+      ctrl_commit <= (state == COMMIT);
+      ring_advance <= ctrl_advance;
+      ring_drain <= ctrl_drain;
+    end
+  end
+
+  // Sequence of one event
+  logic busy_any;
+
+  assign busy_any = |status_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      timer <= '0;
+      sweep <= '0;
+      max_sweeps <= MAX_SWEEPS_RESET;
+      config_send <= 1'b0;
+    end else begin
+      config_send <= start;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= CONFIG;
+            timer <= CONFIG_CYCLES;
+            max_sweeps <= cfg_max_sweeps;
+          end
+        end
+        CONFIG: begin
+          timer <= timer - 1'b1;
+          if (timer == '0) begin
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          sweep <= 2'd1;
+          if ((store && last_store) || close_with_marker) begin
+            state <= PASS;
+            timer <= PASS_ADVANCES;
+          end
+        end
+        PASS: begin
+          if (ring_advance) begin
+            timer <= timer - 1'b1;
+          end
+          if (timer == '0) begin
+            state <= SETTLE;
+            timer <= SETTLE_CYCLES;
+          end
+        end
+        SETTLE: begin
+          timer <= timer - 1'b1;
+          if (timer == '0) begin
+            state <= REFITS;
+          end
+        end
+        REFITS: begin
+          if (!busy_any && refit_idle) begin
+            state <= COMMIT;
+          end
+        end
+        COMMIT: begin
+          if (sweep_changed && (sweep < max_sweeps)) begin
+            state <= ROTATE;
+            sweep <= sweep + 2'd1;
+          end else begin
+            state <= DRAIN;
+          end
+        end
+        ROTATE: begin
+          if (advance_next) begin
+            state <= PASS;
+            timer <= PASS_ADVANCES;
+          end
+        end
+        DRAIN: begin
+          if (advance_next) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Event bookkeeping
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      count <= '0;
+      parity <= 1'b0;
+      next_parity <= 1'b0;
+      truncated <= 1'b0;
+      base <= '0;
+      next_base <= '0;
+      drain_base <= '0;
+      drain_truncated <= 1'b0;
+      drain_marker_parity <= 1'b0;
+      drain_marker_index <= '0;
+    end else begin
+      if (start) begin
+        count <= '0;
+        truncated <= 1'b0;
+        parity <= next_parity;
+        next_parity <= !next_parity;
+        base <= RING_BUFFER ? next_base : {next_parity, {(SRAM_ADDRESS_W - 1){1'b0}}};
+      end
+
+      if (store) begin
+        count <= count + 1'b1;
+        open <= !head_eop;
+        if ((count == LAST_SLOT) && !head_eop) begin
+          truncated <= 1'b1;
+        end
+        if (last_store) begin
+          next_base <= base + SRAM_ADDRESS_W'(count + 1'b1);
+        end
+      end else if (close_with_marker) begin
+        open <= 1'b0;
+        truncated <= 1'b1;
+        next_base <= base + SRAM_ADDRESS_W'(count);
+      end else if (close_plain) begin
+        open <= 1'b0;
+      end else if (drop_past && head_eop) begin
+        open <= 1'b0;
+      end
+
+      if ((state == DRAIN) && advance_next) begin
+        drain_base <= base;
+        drain_truncated <= truncated;
+        drain_marker_parity <= parity;
+        drain_marker_index <= TRACK_W'(count - 1'b1);
+      end
+    end
+  end
+
+  // Buffer occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_busy <= '0;
+      used <= '0;
+    end else if (RING_BUFFER) begin
+      used <= used + (SRAM_ADDRESS_W + 1)'(store)
+              - (drain_done ? (SRAM_ADDRESS_W + 1)'(drain_last_index) + 1'b1 : '0);
+    end else begin
+      if (store && first_store) begin
+        half_busy[parity] <= 1'b1;
+      end
+      if (drain_done) begin
+        half_busy[drain_parity] <= 1'b0;
+      end
+    end
+  end
+
+  // MBIST takes the port only with everything idle, and keeps it while it asks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_grant <= 1'b0;
+    end else begin
+      mbist_grant <= mbist_request && (mbist_grant || (credits_held && inbuf_empty && (state == IDLE) && !open
+                                                       && buffer_idle && output_idle && refit_idle));
+    end
+  end
+
+  // Configuration beat
+  always_comb begin
+    config_beat = '0;
+    config_beat[LAYER_GEOM_OFFSET +: 192] = cfg_layer_geom;
+    config_beat[LAYER_ERR_OFFSET +: 192] = cfg_layer_err;
+    config_beat[MIN_HITS_OFFSET +: 3] = cfg_min_hits;
+    config_beat[MAX_SWEEPS_OFFSET +: 2] = cfg_max_sweeps;
+  end
+
+  // Counter pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_events_in <= 1'b0;
+      count_candidates_in <= 1'b0;
+      count_candidates_dropped <= 1'b0;
+      count_candidates_outside <= 1'b0;
+      count_events_truncated <= 1'b0;
+      count_sweeps <= 1'b0;
+    end else begin
+      count_events_in <= store && first_store;
+      count_candidates_in <= store;
+      count_candidates_dropped <= drop_past;
+      count_candidates_outside <= drop_outside;
+      count_events_truncated <= (store && (count == LAST_SLOT) && !head_eop) || close_with_marker;
+      count_sweeps <= (state == COMMIT);
+    end
+  end
+
+  assign event_in_chain = (state != IDLE) || open || !buffer_idle || !output_idle;
+
+  a_store_in_capacity: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !store || (count <= LAST_SLOT)
+  );
+
+endmodule

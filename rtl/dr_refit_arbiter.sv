@@ -1,0 +1,172 @@
+// Refit requests of the eight tiles, served round robin in the port cycles that survivor reads
+// and candidate writes leave free. The winner's ready is registered, so that the tile sees it
+// in the cycle its record read holds the port. The record is read three cycles later and goes
+// out on the 512-bit refit bus through two spine stages, with one valid for each tile. The
+// configuration beat takes the same bus, to every tile at once.
+module dr_refit_arbiter
+  import dr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [NUM_TILES-1:0] req_valid,
+  input  logic [NUM_TILES-1:0][TRACK_W-1:0] req_track,
+  input  logic [NUM_TILES-1:0][NUM_LAYERS-1:0] req_mask,
+  output logic [NUM_TILES-1:0] req_ready,
+
+  input  logic port_taken,
+  input  logic [SRAM_ADDRESS_W-1:0] sweep_base,
+  output logic refit_read,
+  output logic [SRAM_ADDRESS_W-1:0] refit_address,
+  input  logic [RECORD_W-1:0] read_data,
+
+  input  logic config_send,
+  input  logic [RECORD_W-1:0] config_beat,
+
+  output logic [NUM_TILES-1:0] rec_valid,
+  output logic rec_config,
+  output logic [TRACK_W-1:0] rec_track,
+  output logic [RECORD_W-1:0] rec_data,
+
+  output logic count_refits_one,
+  output logic count_refits_two,
+  output logic idle
+);
+
+  localparam int TILE_W = $clog2(NUM_TILES);
+  localparam int READ_STAGES = 3;
+
+  // Round robin; a tile's request stays up for two cycles after its grant, so it is skipped then
+  logic [NUM_TILES-1:0] granted_1;
+  logic [NUM_TILES-1:0] granted_2;
+  logic [NUM_TILES-1:0] eligible;
+  logic [TILE_W-1:0] first;
+  logic [TILE_W-1:0] winner;
+  logic found;
+
+  assign eligible = req_valid & ~granted_1 & ~granted_2;
+
+  always_comb begin
+    winner = first;
+    found = 1'b0;
+    for (int offset = NUM_TILES - 1; offset >= 0; offset--) begin
+      if (eligible[TILE_W'(32'(first) + offset)]) begin
+        winner = TILE_W'(32'(first) + offset);
+        found = 1'b1;
+      end
+    end
+  end
+
+  logic grant;
+  logic [NUM_TILES-1:0] grant_vector;
+
+  assign grant = found && !port_taken && !config_send;
+  assign grant_vector = grant ? (NUM_TILES'(1) << winner) : '0;
+  assign refit_read = grant;
+  assign refit_address = sweep_base + SRAM_ADDRESS_W'(req_track[winner]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first <= '0;
+      granted_1 <= '0;
+      granted_2 <= '0;
+      req_ready <= '0;
+    end else begin
+      if (grant) begin
+        first <= winner + 1'b1;
+      end
+      granted_1 <= grant_vector;
+      granted_2 <= granted_1;
+      req_ready <= grant_vector;
+    end
+  end
+
+  // Read pipeline up to the read registers of the macros
+  logic [READ_STAGES-1:0] read_valid;
+  logic [TILE_W-1:0] read_tile [READ_STAGES];
+  logic [TRACK_W-1:0] read_track [READ_STAGES];
+  logic [NUM_LAYERS-1:0] read_mask [READ_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[READ_STAGES-2:0], grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_tile[0] <= winner;
+    read_track[0] <= req_track[winner];
+    read_mask[0] <= req_mask[winner];
+    for (int stage = 1; stage < READ_STAGES; stage++) begin
+      read_tile[stage] <= read_tile[stage-1];
+      read_track[stage] <= read_track[stage-1];
+      read_mask[stage] <= read_mask[stage-1];
+    end
+  end
+
+  logic record_ready;
+  logic [TILE_W-1:0] record_tile;
+  logic [TRACK_W-1:0] record_track;
+  logic [NUM_LAYERS-1:0] record_mask;
+
+  assign record_ready = read_valid[READ_STAGES-1];
+  assign record_tile = read_tile[READ_STAGES-1];
+  assign record_track = read_track[READ_STAGES-1];
+  assign record_mask = read_mask[READ_STAGES-1];
+
+  // Refits by the number of hits removed
+  logic [2:0] removed;
+
+  assign removed = count_hits(read_data[MASK_OFFSET +: NUM_LAYERS] & ~record_mask);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_refits_one <= 1'b0;
+      count_refits_two <= 1'b0;
+    end else begin
+      count_refits_one <= record_ready && (removed == 3'd1);
+      count_refits_two <= record_ready && (removed == 3'd2);
+    end
+  end
+
+  // Spine stages
+  logic [NUM_TILES-1:0] spine_valid;
+  logic spine_config;
+  logic [TRACK_W-1:0] spine_track;
+  logic [RECORD_W-1:0] spine_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_valid <= '0;
+      spine_config <= 1'b0;
+      rec_valid <= '0;
+      rec_config <= 1'b0;
+    end else begin
+      if (config_send) begin
+        spine_valid <= '1;
+      end else begin
+        spine_valid <= record_ready ? (NUM_TILES'(1) << record_tile) : '0;
+      end
+      spine_config <= config_send;
+      rec_valid <= spine_valid;
+      rec_config <= spine_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_track <= record_track;
+    spine_data <= config_send ? config_beat : read_data;
+    rec_track <= spine_track;
+    rec_data <= spine_data;
+  end
+
+  assign idle = (read_valid == '0) && (spine_valid == '0) && (rec_valid == '0) && (granted_1 == '0) && (granted_2 == '0);
+
+  a_config_alone: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !config_send || ((read_valid == '0) && (req_valid == '0))
+  );
+
+endmodule
