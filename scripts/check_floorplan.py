@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed level and its flow settings to the floorplan and scan targets of the plan."""
 import argparse
-import math
+import os
 import re
 import sys
 
@@ -362,6 +362,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's flow settings (Tcl)")
     parser.add_argument("--lef", action="append", required=True, help="LEF files of cells and macros")
     parser.add_argument("--tile-def", help="placed DEF of the tile, for the chains through it (top)")
+    parser.add_argument("--bumps", nargs=2, metavar=("BUILT", "COMMITTED"),
+                        help="feed points written by the power grid and those that sign-off reads (top)")
     args = parser.parse_args()
 
     check = Check()
@@ -375,12 +377,18 @@ def main():
     check_layers(check, args.level, design, settings)
     if args.level == "top":
         tile_lengths = None
-        if args.tile_def:
+        if args.tile_def and os.path.exists(args.tile_def):
             tile_flops = chain_lengths(read_def(args.tile_def), TILE_CHAINS)
             tile_lengths = [item[0] for item in tile_flops]
             print("        tile chains %s flops" % tile_lengths)
         check(tile_lengths is not None, "the tile's placed DEF is read for the chains through it")
         check_top(check, design, macros, settings, tile_lengths)
+        if args.bumps:
+            built, committed = ([line for line in open(path) if not line.startswith("#")] if os.path.exists(path)
+                                else None for path in args.bumps)
+            check(built is not None and built == committed, "sign-off's bump feed points are those of this grid")
+        else:
+            check(False, "the bump feed points are compared (--bumps)")
     else:
         check_tile(check, design, macros, settings)
     print("floorplan check: %d items passed, %d failed" % (check.passes, check.failures))

@@ -18,7 +18,7 @@ STEPS = [
     ("early-tile", ["signoff", "run", "signoff/tile.toml", "--early", "build/tile/7_place.def"], ["flow-tile"], 20),
     ("floorplan-tile", ["make", "-o", "build/tile/7_place.odb", "check-floorplan-tile"], ["flow-tile"], 5),
     ("flow-top", ["make", "top-place-repair"], ["flow-tile"], 60),
-    ("early-top", ["signoff", "run", "signoff/top.toml", "--early", "build/top/9_place_repair.def"], ["flow-top"], 30),
+    ("early-top", ["make", "-o", "build/top/9_place_repair.odb", "top-early"], ["flow-top"], 30),
     ("floorplan-top", ["make", "-o", "build/top/9_place_repair.odb", "check-floorplan-top"], ["flow-top"], 5),
 ]
 

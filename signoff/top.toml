@@ -2,6 +2,9 @@
 include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
 
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/synth/dr_top/netlist.v"
 def = "build/top/9_place_repair.def"
@@ -29,9 +32,9 @@ sdc = ["constraints/top/capture.sdc"]
 # the hardened tile, from its own flow
 [[macro]]
 name = "dr_tile"
-lef = "build/tile/views/dr_tile.lef"
-gds = "build/tile/views/dr_tile.gds"
-lib = { slow = "build/tile/views/dr_tile_SS.lib", typical = "build/tile/views/dr_tile_TT.lib", fast = "build/tile/views/dr_tile_FF.lib" }
+lef = "$tile_views/dr_tile.lef"
+gds = "$tile_views/dr_tile.gds"
+lib = { slow = "$tile_views/dr_tile_SS.lib", typical = "$tile_views/dr_tile_TT.lib", fast = "$tile_views/dr_tile_FF.lib" }
 
 # the kit's SRAM, with the bench's own model
 [[macro]]

@@ -80,9 +80,10 @@ set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 
-# The chains shift only in scan mode and nothing samples scan_out otherwise, so outside the test modes its
-# setup is not checked; hold stays.
+# The chains shift only in scan mode, where the tester drives scan_in and samples scan_out, so outside the
+# test modes their setup is not checked; hold stays.
 if {!$test_mode} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -setup -to $scan_out
 }
 

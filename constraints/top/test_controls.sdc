@@ -1,7 +1,9 @@
 # Test controls held by the mode (scan_mode_value, scan_enable_value, mbist_select_value)
 
-# Scan
+# The tester raises scan mode for shift and capture alone
 set_case_analysis $scan_mode_value [get_ports scan_mode]
+
+# Scan enable selects the chains' inputs while they shift
 set_case_analysis $scan_enable_value [get_ports scan_en]
 
 # The MBIST select register steers the SRAM inputs between the event buffer and the MBIST controller. It is

@@ -62,7 +62,7 @@ $(TOP)/9_place_repair.odb: $(TOP)/8_place.odb flow/top/place_repair.tcl flow/com
 
 # constraints and taps of the placed top, in every mode
 top-early: $(TOP)/9_place_repair.odb
-	signoff run signoff/top.toml --early $(TOP)/9_place_repair.def
+	signoff run signoff/top.toml --early $(TOP)/9_place_repair.def -D tile_views=$(TILE_VIEWS)
 
 # floorplan and scan targets of each placed level
 CELL_LEF_ARGS := $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -74,7 +74,8 @@ check-floorplan-tile: $(TILE)/7_place.odb
 check-floorplan-top: $(TOP)/9_place_repair.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/9_place_repair.def \
 	    --settings flow/top/settings.tcl --tile-def $(TILE)/7_place.def $(CELL_LEF_ARGS) \
-	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(TILE_VIEWS)/dr_tile.lef
+	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(TILE_VIEWS)/dr_tile.lef \
+	    --bumps $(TOP)/bumps.toml signoff/top_bumps.toml
 
 clean-top:
 	rm -rf $(TOP)
