@@ -51,6 +51,7 @@ module dr_chain_cell
   // Token register
   token_kind_t out_kind;
   logic out_last;
+  logic out_turned;
   logic out_parity;
   logic [TRACK_W-1:0] out_index;
   logic [NUM_LAYERS-1:0] out_original;
@@ -85,7 +86,7 @@ module dr_chain_cell
   logic [NUM_LAYERS-1:0] cell_loses;
   logic [NUM_LAYERS-1:0] token_loses;
 
-  assign lower_index = index < token_in.index;
+  assign lower_index = (token_in.kind == KIND_LOAD) || token_in.turned;
 
   always_comb begin
     for (int layer = 0; layer < NUM_LAYERS; layer++) begin
@@ -177,6 +178,7 @@ module dr_chain_cell
   always_ff @(posedge clk) begin
     if (advance) begin
       if (drain || rotate) begin
+        out_turned <= 1'b0;
         out_parity <= parity;
         out_index <= index;
         out_original <= original;
@@ -184,6 +186,7 @@ module dr_chain_cell
         out_hit_ids <= hit_ids;
         out_residuals <= residuals;
       end else begin
+        out_turned <= token_in.turned;
         out_parity <= token_in.parity;
         out_index <= token_in.index;
         out_original <= token_in.original;
@@ -222,6 +225,7 @@ module dr_chain_cell
 
   assign token_out.kind = out_kind;
   assign token_out.last = out_last;
+  assign token_out.turned = out_turned;
   assign token_out.parity = out_parity;
   assign token_out.index = out_index;
   assign token_out.original = out_original;
@@ -245,6 +249,11 @@ module dr_chain_cell
       requested <= 1'b1;
     end
   end
+
+  a_index_order: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(step && meet) || (lower_index == (index < token_in.index))
+  );
 
   a_one_request_per_sweep: assert property (
     @(posedge clk) disable iff (!rst_n)

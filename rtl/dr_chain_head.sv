@@ -63,6 +63,7 @@ module dr_chain_head
   always_comb begin
     candidate.kind = KIND_LOAD;
     candidate.last = insert_last;
+    candidate.turned = 1'b0;
     candidate.parity = insert_parity;
     candidate.index = insert_index;
     candidate.original = candidate_mask;
@@ -82,6 +83,7 @@ module dr_chain_head
     if (turning) begin
       next_valid = 1'b1;
       next_token = tail_token;
+      next_token.turned = 1'b1;
     end else if (drain) begin
       next_token.kind = KIND_DRAIN;
       next_token.last = 1'b1;

@@ -50,9 +50,12 @@ package dr_pkg;
     KIND_DRAIN = 2'd3
   } token_kind_t;
 
+  // A rotating token is marked when it turns at the head: it then comes from a higher index
+  // than every cell it meets, and below the head from a lower one, so no index compare is needed
   typedef struct packed {
     token_kind_t kind;
     logic last;
+    logic turned;
     logic parity;
     logic [TRACK_W-1:0] index;
     logic [NUM_LAYERS-1:0] original;
