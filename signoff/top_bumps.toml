@@ -1,5 +1,5 @@
 # Feed points of the bump array, written by flow/top/power_grid.tcl as build/top/bumps.toml; copy it here
 # again whenever the die changes (scripts/check_floorplan.py compares the two)
 [power]
-sources.VDD = [["M9", 26.123, 31.160], ["M9", 26.123, 34.160], ["M9", 26.123, 37.160], ["M9", 26.123, 40.160], ["M9", 26.123, 43.160], ["M9", 26.123, 131.160], ["M9", 26.123, 134.160], ["M9", 26.123, 137.160], ["M9", 26.123, 140.160], ["M9", 26.123, 143.160], ["M9", 26.123, 231.160], ["M9", 26.123, 234.160], ["M9", 26.123, 237.160], ["M9", 26.123, 240.160], ["M9", 26.123, 243.160], ["M9", 76.123, 81.160], ["M9", 76.123, 84.160], ["M9", 76.123, 87.160], ["M9", 76.123, 90.160], ["M9", 76.123, 93.160], ["M9", 76.123, 181.160], ["M9", 76.123, 184.160], ["M9", 76.123, 187.160], ["M9", 76.123, 190.160], ["M9", 76.123, 193.160], ["M9", 126.123, 31.160], ["M9", 126.123, 34.160], ["M9", 126.123, 37.160], ["M9", 126.123, 40.160], ["M9", 126.123, 43.160], ["M9", 126.123, 131.160], ["M9", 126.123, 134.160], ["M9", 126.123, 137.160], ["M9", 126.123, 140.160], ["M9", 126.123, 143.160], ["M9", 126.123, 231.160], ["M9", 126.123, 234.160], ["M9", 126.123, 237.160], ["M9", 126.123, 240.160], ["M9", 126.123, 243.160], ["M9", 176.123, 81.160], ["M9", 176.123, 84.160], ["M9", 176.123, 87.160], ["M9", 176.123, 90.160], ["M9", 176.123, 93.160], ["M9", 176.123, 181.160], ["M9", 176.123, 184.160], ["M9", 176.123, 187.160], ["M9", 176.123, 190.160], ["M9", 176.123, 193.160], ["M9", 226.123, 31.160], ["M9", 226.123, 34.160], ["M9", 226.123, 37.160], ["M9", 226.123, 40.160], ["M9", 226.123, 43.160], ["M9", 226.123, 131.160], ["M9", 226.123, 134.160], ["M9", 226.123, 137.160], ["M9", 226.123, 140.160], ["M9", 226.123, 143.160], ["M9", 226.123, 231.160], ["M9", 226.123, 234.160], ["M9", 226.123, 237.160], ["M9", 226.123, 240.160], ["M9", 226.123, 243.160], ["M9", 276.123, 81.160], ["M9", 276.123, 84.160], ["M9", 276.123, 87.160], ["M9", 276.123, 90.160], ["M9", 276.123, 93.160], ["M9", 276.123, 181.160], ["M9", 276.123, 184.160], ["M9", 276.123, 187.160], ["M9", 276.123, 190.160], ["M9", 276.123, 193.160], ["M9", 326.123, 31.160], ["M9", 326.123, 34.160], ["M9", 326.123, 37.160], ["M9", 326.123, 40.160], ["M9", 326.123, 43.160], ["M9", 326.123, 131.160], ["M9", 326.123, 134.160], ["M9", 326.123, 137.160], ["M9", 326.123, 140.160], ["M9", 326.123, 143.160], ["M9", 326.123, 231.160], ["M9", 326.123, 234.160], ["M9", 326.123, 237.160], ["M9", 326.123, 240.160], ["M9", 326.123, 243.160], ["M9", 376.123, 81.160], ["M9", 376.123, 84.160], ["M9", 376.123, 87.160], ["M9", 376.123, 90.160], ["M9", 376.123, 93.160], ["M9", 376.123, 181.160], ["M9", 376.123, 184.160], ["M9", 376.123, 187.160], ["M9", 376.123, 190.160], ["M9", 376.123, 193.160], ["M9", 426.123, 31.160], ["M9", 426.123, 34.160], ["M9", 426.123, 37.160], ["M9", 426.123, 40.160], ["M9", 426.123, 43.160], ["M9", 426.123, 131.160], ["M9", 426.123, 134.160], ["M9", 426.123, 137.160], ["M9", 426.123, 140.160], ["M9", 426.123, 143.160], ["M9", 426.123, 231.160], ["M9", 426.123, 234.160], ["M9", 426.123, 237.160], ["M9", 426.123, 240.160], ["M9", 426.123, 243.160]]
-sources.VSS = [["M9", 30.123, 81.160], ["M9", 30.123, 84.160], ["M9", 30.123, 87.160], ["M9", 30.123, 90.160], ["M9", 30.123, 93.160], ["M9", 30.123, 181.160], ["M9", 30.123, 184.160], ["M9", 30.123, 187.160], ["M9", 30.123, 190.160], ["M9", 30.123, 193.160], ["M9", 80.123, 31.160], ["M9", 80.123, 34.160], ["M9", 80.123, 37.160], ["M9", 80.123, 40.160], ["M9", 80.123, 43.160], ["M9", 80.123, 131.160], ["M9", 80.123, 134.160], ["M9", 80.123, 137.160], ["M9", 80.123, 140.160], ["M9", 80.123, 143.160], ["M9", 80.123, 231.160], ["M9", 80.123, 234.160], ["M9", 80.123, 237.160], ["M9", 80.123, 240.160], ["M9", 80.123, 243.160], ["M9", 130.123, 81.160], ["M9", 130.123, 84.160], ["M9", 130.123, 87.160], ["M9", 130.123, 90.160], ["M9", 130.123, 93.160], ["M9", 130.123, 181.160], ["M9", 130.123, 184.160], ["M9", 130.123, 187.160], ["M9", 130.123, 190.160], ["M9", 130.123, 193.160], ["M9", 180.123, 31.160], ["M9", 180.123, 34.160], ["M9", 180.123, 37.160], ["M9", 180.123, 40.160], ["M9", 180.123, 43.160], ["M9", 180.123, 131.160], ["M9", 180.123, 134.160], ["M9", 180.123, 137.160], ["M9", 180.123, 140.160], ["M9", 180.123, 143.160], ["M9", 180.123, 231.160], ["M9", 180.123, 234.160], ["M9", 180.123, 237.160], ["M9", 180.123, 240.160], ["M9", 180.123, 243.160], ["M9", 230.123, 81.160], ["M9", 230.123, 84.160], ["M9", 230.123, 87.160], ["M9", 230.123, 90.160], ["M9", 230.123, 93.160], ["M9", 230.123, 181.160], ["M9", 230.123, 184.160], ["M9", 230.123, 187.160], ["M9", 230.123, 190.160], ["M9", 230.123, 193.160], ["M9", 280.123, 31.160], ["M9", 280.123, 34.160], ["M9", 280.123, 37.160], ["M9", 280.123, 40.160], ["M9", 280.123, 43.160], ["M9", 280.123, 131.160], ["M9", 280.123, 134.160], ["M9", 280.123, 137.160], ["M9", 280.123, 140.160], ["M9", 280.123, 143.160], ["M9", 280.123, 231.160], ["M9", 280.123, 234.160], ["M9", 280.123, 237.160], ["M9", 280.123, 240.160], ["M9", 280.123, 243.160], ["M9", 330.123, 81.160], ["M9", 330.123, 84.160], ["M9", 330.123, 87.160], ["M9", 330.123, 90.160], ["M9", 330.123, 93.160], ["M9", 330.123, 181.160], ["M9", 330.123, 184.160], ["M9", 330.123, 187.160], ["M9", 330.123, 190.160], ["M9", 330.123, 193.160], ["M9", 380.123, 31.160], ["M9", 380.123, 34.160], ["M9", 380.123, 37.160], ["M9", 380.123, 40.160], ["M9", 380.123, 43.160], ["M9", 380.123, 131.160], ["M9", 380.123, 134.160], ["M9", 380.123, 137.160], ["M9", 380.123, 140.160], ["M9", 380.123, 143.160], ["M9", 380.123, 231.160], ["M9", 380.123, 234.160], ["M9", 380.123, 237.160], ["M9", 380.123, 240.160], ["M9", 380.123, 243.160], ["M9", 430.123, 81.160], ["M9", 430.123, 84.160], ["M9", 430.123, 87.160], ["M9", 430.123, 90.160], ["M9", 430.123, 93.160], ["M9", 430.123, 181.160], ["M9", 430.123, 184.160], ["M9", 430.123, 187.160], ["M9", 430.123, 190.160], ["M9", 430.123, 193.160]]
+sources.VDD = [["M9", 30.875, 33.590], ["M9", 30.875, 36.590], ["M9", 30.875, 39.590], ["M9", 30.875, 42.590], ["M9", 30.875, 45.590], ["M9", 30.875, 133.590], ["M9", 30.875, 136.590], ["M9", 30.875, 139.590], ["M9", 30.875, 142.590], ["M9", 30.875, 145.590], ["M9", 30.875, 233.590], ["M9", 30.875, 236.590], ["M9", 30.875, 239.590], ["M9", 30.875, 242.590], ["M9", 30.875, 245.590], ["M9", 80.875, 83.590], ["M9", 80.875, 86.590], ["M9", 80.875, 89.590], ["M9", 80.875, 92.590], ["M9", 80.875, 95.590], ["M9", 80.875, 183.590], ["M9", 80.875, 186.590], ["M9", 80.875, 189.590], ["M9", 80.875, 192.590], ["M9", 80.875, 195.590], ["M9", 130.875, 33.590], ["M9", 130.875, 36.590], ["M9", 130.875, 39.590], ["M9", 130.875, 42.590], ["M9", 130.875, 45.590], ["M9", 130.875, 133.590], ["M9", 130.875, 136.590], ["M9", 130.875, 139.590], ["M9", 130.875, 142.590], ["M9", 130.875, 145.590], ["M9", 130.875, 233.590], ["M9", 130.875, 236.590], ["M9", 130.875, 239.590], ["M9", 130.875, 242.590], ["M9", 130.875, 245.590], ["M9", 180.875, 83.590], ["M9", 180.875, 86.590], ["M9", 180.875, 89.590], ["M9", 180.875, 92.590], ["M9", 180.875, 95.590], ["M9", 180.875, 183.590], ["M9", 180.875, 186.590], ["M9", 180.875, 189.590], ["M9", 180.875, 192.590], ["M9", 180.875, 195.590], ["M9", 230.875, 33.590], ["M9", 230.875, 36.590], ["M9", 230.875, 39.590], ["M9", 230.875, 42.590], ["M9", 230.875, 45.590], ["M9", 230.875, 133.590], ["M9", 230.875, 136.590], ["M9", 230.875, 139.590], ["M9", 230.875, 142.590], ["M9", 230.875, 145.590], ["M9", 230.875, 233.590], ["M9", 230.875, 236.590], ["M9", 230.875, 239.590], ["M9", 230.875, 242.590], ["M9", 230.875, 245.590], ["M9", 280.875, 83.590], ["M9", 280.875, 86.590], ["M9", 280.875, 89.590], ["M9", 280.875, 92.590], ["M9", 280.875, 95.590], ["M9", 280.875, 183.590], ["M9", 280.875, 186.590], ["M9", 280.875, 189.590], ["M9", 280.875, 192.590], ["M9", 280.875, 195.590], ["M9", 330.875, 33.590], ["M9", 330.875, 36.590], ["M9", 330.875, 39.590], ["M9", 330.875, 42.590], ["M9", 330.875, 45.590], ["M9", 330.875, 133.590], ["M9", 330.875, 136.590], ["M9", 330.875, 139.590], ["M9", 330.875, 142.590], ["M9", 330.875, 145.590], ["M9", 330.875, 233.590], ["M9", 330.875, 236.590], ["M9", 330.875, 239.590], ["M9", 330.875, 242.590], ["M9", 330.875, 245.590], ["M9", 380.875, 83.590], ["M9", 380.875, 86.590], ["M9", 380.875, 89.590], ["M9", 380.875, 92.590], ["M9", 380.875, 95.590], ["M9", 380.875, 183.590], ["M9", 380.875, 186.590], ["M9", 380.875, 189.590], ["M9", 380.875, 192.590], ["M9", 380.875, 195.590], ["M9", 430.875, 33.590], ["M9", 430.875, 36.590], ["M9", 430.875, 39.590], ["M9", 430.875, 42.590], ["M9", 430.875, 45.590], ["M9", 430.875, 133.590], ["M9", 430.875, 136.590], ["M9", 430.875, 139.590], ["M9", 430.875, 142.590], ["M9", 430.875, 145.590], ["M9", 430.875, 233.590], ["M9", 430.875, 236.590], ["M9", 430.875, 239.590], ["M9", 430.875, 242.590], ["M9", 430.875, 245.590]]
+sources.VSS = [["M9", 34.875, 83.590], ["M9", 34.875, 86.590], ["M9", 34.875, 89.590], ["M9", 34.875, 92.590], ["M9", 34.875, 95.590], ["M9", 34.875, 183.590], ["M9", 34.875, 186.590], ["M9", 34.875, 189.590], ["M9", 34.875, 192.590], ["M9", 34.875, 195.590], ["M9", 84.875, 33.590], ["M9", 84.875, 36.590], ["M9", 84.875, 39.590], ["M9", 84.875, 42.590], ["M9", 84.875, 45.590], ["M9", 84.875, 133.590], ["M9", 84.875, 136.590], ["M9", 84.875, 139.590], ["M9", 84.875, 142.590], ["M9", 84.875, 145.590], ["M9", 84.875, 233.590], ["M9", 84.875, 236.590], ["M9", 84.875, 239.590], ["M9", 84.875, 242.590], ["M9", 84.875, 245.590], ["M9", 134.875, 83.590], ["M9", 134.875, 86.590], ["M9", 134.875, 89.590], ["M9", 134.875, 92.590], ["M9", 134.875, 95.590], ["M9", 134.875, 183.590], ["M9", 134.875, 186.590], ["M9", 134.875, 189.590], ["M9", 134.875, 192.590], ["M9", 134.875, 195.590], ["M9", 184.875, 33.590], ["M9", 184.875, 36.590], ["M9", 184.875, 39.590], ["M9", 184.875, 42.590], ["M9", 184.875, 45.590], ["M9", 184.875, 133.590], ["M9", 184.875, 136.590], ["M9", 184.875, 139.590], ["M9", 184.875, 142.590], ["M9", 184.875, 145.590], ["M9", 184.875, 233.590], ["M9", 184.875, 236.590], ["M9", 184.875, 239.590], ["M9", 184.875, 242.590], ["M9", 184.875, 245.590], ["M9", 234.875, 83.590], ["M9", 234.875, 86.590], ["M9", 234.875, 89.590], ["M9", 234.875, 92.590], ["M9", 234.875, 95.590], ["M9", 234.875, 183.590], ["M9", 234.875, 186.590], ["M9", 234.875, 189.590], ["M9", 234.875, 192.590], ["M9", 234.875, 195.590], ["M9", 284.875, 33.590], ["M9", 284.875, 36.590], ["M9", 284.875, 39.590], ["M9", 284.875, 42.590], ["M9", 284.875, 45.590], ["M9", 284.875, 133.590], ["M9", 284.875, 136.590], ["M9", 284.875, 139.590], ["M9", 284.875, 142.590], ["M9", 284.875, 145.590], ["M9", 284.875, 233.590], ["M9", 284.875, 236.590], ["M9", 284.875, 239.590], ["M9", 284.875, 242.590], ["M9", 284.875, 245.590], ["M9", 334.875, 83.590], ["M9", 334.875, 86.590], ["M9", 334.875, 89.590], ["M9", 334.875, 92.590], ["M9", 334.875, 95.590], ["M9", 334.875, 183.590], ["M9", 334.875, 186.590], ["M9", 334.875, 189.590], ["M9", 334.875, 192.590], ["M9", 334.875, 195.590], ["M9", 384.875, 33.590], ["M9", 384.875, 36.590], ["M9", 384.875, 39.590], ["M9", 384.875, 42.590], ["M9", 384.875, 45.590], ["M9", 384.875, 133.590], ["M9", 384.875, 136.590], ["M9", 384.875, 139.590], ["M9", 384.875, 142.590], ["M9", 384.875, 145.590], ["M9", 384.875, 233.590], ["M9", 384.875, 236.590], ["M9", 384.875, 239.590], ["M9", 384.875, 242.590], ["M9", 384.875, 245.590], ["M9", 434.875, 83.590], ["M9", 434.875, 86.590], ["M9", 434.875, 89.590], ["M9", 434.875, 92.590], ["M9", 434.875, 95.590], ["M9", 434.875, 183.590], ["M9", 434.875, 186.590], ["M9", 434.875, 189.590], ["M9", 434.875, 192.590], ["M9", 434.875, 195.590]]
