@@ -63,18 +63,26 @@ module dr_regs
   localparam logic [2:0] MIN_HITS_HIGH = 3'd6;
   localparam logic [1:0] MAX_SWEEPS_LOW = 2'd1;
 
+  logic local_rst_n;
   logic write_enable;
   logic [9:0] write_word;
   logic [9:0] read_word;
   logic [2:0] written_min_hits;
   logic [1:0] written_max_sweeps;
   logic [COUNTERS-1:0] counter_increment;
+  logic [COUNTERS-1:0] increment_q;
   logic [COUNTERS-1:0] clear_armed;
   logic [COUNTERS-1:0] counter_clear;
-  logic [31:0] counter [COUNTERS];
+  logic [7:0] counter_byte [COUNTERS][4];
+  logic [2:0] byte_full [COUNTERS];
+  logic [3:0] byte_carry [COUNTERS];
   logic [31:0] read_value;
   logic read_mapped;
-  logic [3:0] read_counter_index;
+
+  // Own copy of the core reset, to keep its tree off the counters' carry paths
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // An address that is not word aligned is unmapped
   assign write_enable = reg_write && (reg_write_address[1:0] == 2'b00);
@@ -86,7 +94,7 @@ module dr_regs
   assign written_max_sweeps = reg_write_data[5:4];
 
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cfg_min_hits <= MIN_HITS_RESET;
       cfg_max_sweeps <= MAX_SWEEPS_RESET;
     end else if (write_enable && write_word == WORD_CUTS && reg_write_strobe[0]) begin
@@ -107,7 +115,7 @@ module dr_regs
 
   // Layer constants, byte writes
   always_ff @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cfg_layer_geom <= LAYER_GEOM_RESET;
       cfg_layer_err <= LAYER_ERR_RESET;
     end else if (write_enable) begin
@@ -143,7 +151,7 @@ module dr_regs
   // still sees the count before the clear.
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         clear_armed[index] <= 1'b0;
       end else begin
         clear_armed[index] <= write_enable && (write_word == WORD_COUNTER + 10'(index));
@@ -153,40 +161,86 @@ module dr_regs
 
   assign counter_clear = clear_armed & {COUNTERS{reg_write}};
 
+  // The increments come from all over the core, so they are registered here first
   always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      increment_q <= '0;
+    end else begin
+      increment_q <= counter_increment;
+    end
+  end
+
+  // Each counter is four bytes. A byte's carry out is a register that is set as the byte
+  // reaches all ones, so the longest carry in one cycle is eight bits, and every byte still
+  // moves at the same edge as the increment.
+  always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
-      if (!rst_n || counter_clear[index]) begin
-        counter[index] <= '0;
-      end else if (counter_increment[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+      byte_carry[index][0] = 1'b1;
+      for (int part = 1; part < 4; part++) begin
+        byte_carry[index][part] = byte_carry[index][part-1] && byte_full[index][part-1];
       end
     end
   end
 
-  // Read multiplexer, word addresses only
-  assign read_counter_index = 4'(read_word - WORD_COUNTER);
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (!local_rst_n || counter_clear[index]) begin
+        for (int part = 0; part < 4; part++) begin
+          counter_byte[index][part] <= '0;
+        end
+        byte_full[index] <= '0;
+      end else if (increment_q[index]) begin
+        for (int part = 0; part < 4; part++) begin
+          if (byte_carry[index][part]) begin
+            counter_byte[index][part] <= counter_byte[index][part] + 8'd1;
+          end
+        end
+        for (int part = 0; part < 3; part++) begin
+          if (byte_carry[index][part]) begin
+            byte_full[index][part] <= (counter_byte[index][part] == 8'hFE);
+          end
+        end
+      end
+    end
+  end
 
+  // Read multiplexer
   always_comb begin
     read_value = '0;
-    read_mapped = 1'b1;
-    if (reg_read_address[1:0] != 2'b00) begin
-      read_mapped = 1'b0;
-    end else if (read_word == WORD_ID) begin
-      read_value = ID_VALUE;
-    end else if (read_word == WORD_PARAMS) begin
-      read_value = PARAMS_VALUE;
-    end else if (read_word == WORD_CUTS) begin
-      read_value = {26'd0, cfg_max_sweeps, 1'b0, cfg_min_hits};
-    end else if (read_word == WORD_STATUS) begin
-      read_value = {29'd0, status_mbist_requested, status_mbist_active, status_event_in_chain};
-    end else if (read_word >= WORD_LAYER_GEOM && read_word < WORD_LAYER_GEOM + 10'(LAYERS)) begin
-      read_value = cfg_layer_geom[32*(read_word-WORD_LAYER_GEOM) +: 32];
-    end else if (read_word >= WORD_LAYER_ERR && read_word < WORD_LAYER_ERR + 10'(LAYERS)) begin
-      read_value = cfg_layer_err[32*(read_word-WORD_LAYER_ERR) +: 32];
-    end else if (read_word >= WORD_COUNTER && read_word < WORD_COUNTER + 10'(COUNTERS)) begin
-      read_value = counter[read_counter_index];
-    end else begin
-      read_mapped = 1'b0;
+    read_mapped = 1'b0;
+    if (reg_read_address[1:0] == 2'b00) begin
+      if (read_word == WORD_ID) begin
+        read_value = ID_VALUE;
+        read_mapped = 1'b1;
+      end
+      if (read_word == WORD_PARAMS) begin
+        read_value = PARAMS_VALUE;
+        read_mapped = 1'b1;
+      end
+      if (read_word == WORD_CUTS) begin
+        read_value = {26'd0, cfg_max_sweeps, 1'b0, cfg_min_hits};
+        read_mapped = 1'b1;
+      end
+      if (read_word == WORD_STATUS) begin
+        read_value = {29'd0, status_mbist_requested, status_mbist_active, status_event_in_chain};
+        read_mapped = 1'b1;
+      end
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        if (read_word == WORD_LAYER_GEOM + 10'(layer)) begin
+          read_value = cfg_layer_geom[32*layer +: 32];
+          read_mapped = 1'b1;
+        end
+        if (read_word == WORD_LAYER_ERR + 10'(layer)) begin
+          read_value = cfg_layer_err[32*layer +: 32];
+          read_mapped = 1'b1;
+        end
+      end
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (read_word == WORD_COUNTER + 10'(index)) begin
+          read_value = {counter_byte[index][3], counter_byte[index][2], counter_byte[index][1], counter_byte[index][0]};
+          read_mapped = 1'b1;
+        end
+      end
     end
   end
 

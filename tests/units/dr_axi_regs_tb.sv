@@ -170,6 +170,17 @@ module dr_axi_regs_tb;
     #0.2;
   endtask
 
+  // Load a counter between two core edges, with its byte carries to match
+  task automatic preload(input int index, input logic [31:0] value);
+    @(negedge clk);
+    for (int part = 0; part < 4; part++) begin
+      u_regs.counter_byte[index][part] = value[8*part +: 8];
+    end
+    for (int part = 0; part < 3; part++) begin
+      u_regs.byte_full[index][part] = (value[8*part +: 8] == 8'hFF);
+    end
+  endtask
+
   // Write with the address and data channels in a chosen order
   // order 0: together, 1: address first, 2: data first; gap: AXI cycles between them
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -556,72 +567,74 @@ module dr_axi_regs_tb;
     read_expect(12'h080, 32'd1);
     read_expect(12'h088, 32'd3);
 
-    // An increment in the core cycle that ends at the clearing edge is lost
-    // An increment one core cycle earlier is counted and then cleared
-    // An increment in the core cycle after it counts
-    for (int offset = 0; offset < 3; offset++) begin
+    // The counters register their increments, so a pulse in one core cycle moves the counter
+    // at the end of the next. Clear at the AXI edge E1 that ends the write, with the counter's
+    // own increment at the core edge before E1 (counted, then cleared), at E1 (lost) and after
+    // E1 (counted).
+    for (int offset = -1; offset <= 1; offset++) begin
       pulse(7, 5);
+      axi_edge();
       axi_awvalid = 1'b1;
       axi_awaddr = 12'h09C;
       axi_wvalid = 1'b1;
       axi_wdata = 32'h0;
       axi_wstrb = 4'hF;
+      core_edge();
+      if (offset == -1) begin
+        increment[7] = 1'b1;
+      end
       axi_edge();
+      increment[7] = 1'b0;
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       check("clear under way", reg_write, 1'b1);
-      // now just after the AXI edge E0; the clear acts at E1, two core edges later
       if (offset == 0) begin
-        #0.1;
         increment[7] = 1'b1;
-        core_edge();
-        increment[7] = 1'b0;
-        core_edge();
-      end else if (offset == 1) begin
-        core_edge();
-        increment[7] = 1'b1;
-        core_edge();
-        increment[7] = 1'b0;
-      end else begin
-        core_edge();
-        core_edge();
-        increment[7] = 1'b1;
-        core_edge();
-        increment[7] = 1'b0;
       end
+      core_edge();
+      increment[7] = 1'b0;
+      if (offset == 1) begin
+        increment[7] = 1'b1;
+      end
+      core_edge();
+      increment[7] = 1'b0;
+      check("clear done", axi_bvalid, 1'b1);
       while (axi_bvalid) begin
         axi_edge();
       end
-      read_expect(12'h09C, (offset == 2) ? 32'd1 : 32'd0);
+      read_expect(12'h09C, (offset == 1) ? 32'd1 : 32'd0);
     end
 
-    // A read in the cycle of an increment returns the value before it
+    // A read at the edge of an increment returns the value before it
     write_ok(12'h0A0, 32'h0, 4'hF);
     pulse(8, 3);
+    axi_edge();
     axi_arvalid = 1'b1;
     axi_araddr = 12'h0A0;
     axi_edge();
     axi_arvalid = 1'b0;
-    core_edge();
     increment[8] = 1'b1;
     core_edge();
     increment[8] = 1'b0;
+    core_edge();
     check("rvalid with the increment", axi_rvalid, 1'b1);
     check("read before the increment", axi_rdata, 32'd3);
     axi_edge();
     read_expect(12'h0A0, 32'd4);
 
-    // An increment one core cycle before the sampling edge is seen
+    // An increment at the core edge between the two AXI edges of a read is seen
+    axi_edge();
     axi_arvalid = 1'b1;
     axi_araddr = 12'h0A0;
-    axi_edge();
-    axi_arvalid = 1'b0;
-    #0.1;
+    core_edge();
     increment[8] = 1'b1;
-    core_edge();
+    axi_edge();
     increment[8] = 1'b0;
+    axi_arvalid = 1'b0;
     core_edge();
-    check("read after the earlier increment", axi_rdata, 32'd5);
+    core_edge();
+    check("rvalid after the mid-cycle increment", axi_rvalid, 1'b1);
+    check("read after the mid-cycle increment", axi_rdata, 32'd5);
     axi_edge();
 
     // A write and a read of one register at the same edge: the read sees the old value
@@ -631,6 +644,24 @@ module dr_axi_regs_tb;
     write_and_read_together(12'h0A0, 32'h0, data);
     check("joint read of a counter", data, 32'd5);
     read_expect(12'h0A0, 32'd0);
+
+    // Carries between the bytes, and the wrap, from values loaded into the counter
+    preload(9, 32'h0000_00FE);
+    pulse(9, 2);
+    read_expect(12'h0A4, 32'h0000_0100);
+    pulse(9, 1);
+    read_expect(12'h0A4, 32'h0000_0101);
+    preload(9, 32'h00FF_FFFD);
+    pulse(9, 3);
+    read_expect(12'h0A4, 32'h0100_0000);
+    preload(9, 32'hFFFF_FFFE);
+    pulse(9, 2);
+    read_expect(12'h0A4, 32'h0000_0000);
+    pulse(9, 1);
+    read_expect(12'h0A4, 32'h0000_0001);
+    preload(9, 32'h1234_FFFF);
+    pulse(9, 1);
+    read_expect(12'h0A4, 32'h1235_0000);
 
     // Counters keep counting at full rate, one a core cycle
     write_ok(12'h0A4, 32'h0, 4'hF);
