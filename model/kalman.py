@@ -66,18 +66,22 @@ def mantissa(block):
 def exponent_limit(block):
     return (1 << FIELD[block + '_exponent'][1]) - 1
 
-# Geometry in Q1.14, variances in Q14.2
-GEOMETRY_FRACTION = 14
+
+# Layer constants: u in Q1.14, w in Q1.10, variances in Q14.2
+U_FRACTION = 14
+W_FRACTION = 10
+W_BITS = 12
 VARIANCE_FRACTION = 2
 
-# Engine arithmetic
-RESIDUAL_FRACTION = 4          # residuals and the new helix in 1/16 of a coordinate unit
-NORMAL_BITS = 18               # innovation terms are scaled below 2**18
-GAIN_FRACTION = 20             # fraction bits of s = R^-1 r
-GAIN_BITS = 24
-HELIX_BITS = 22
-INNOVATION_RESIDUAL_BITS = 20
-MANTISSA_BITS = 18             # normalized adj(R) r
+# Engine arithmetic. Residuals and helix are in quarter coordinate units.
+RESIDUAL_FRACTION = 2
+HELIX_BITS = {'d0': 18, 'phi0': 16, 'curvature': 12, 'z0': 18, 'cot_theta': 18}
+PROJECTION_FRACTION = 11       # C h and h C h in units of 2**(e - 11)
+PROJECTION_BITS = 15
+INNOVATION_BITS = 14           # biased residuals of the removed hits
+NORMAL_BITS = 14               # innovation terms lie below 2**14 after scaling
+VECTOR_BITS = 15               # adj(R) r, normalized
+GAIN_SHIFT = 15                # (adj(R) r) / det keeps 15 bits
 RECIPROCAL_SEGMENTS = 64
 RECIPROCAL_FRACTION = 9
 
@@ -95,10 +99,13 @@ def default_geometry():
     return u, phi_variance, z_variance
 
 
-def geometry_word(u):
-    code = round(u * (1 << GEOMETRY_FRACTION))
-    square = round(u * u * (1 << GEOMETRY_FRACTION))
-    return ((square & 0xFFFF) << 16) | (code & 0xFFFF)
+def geometry_word(u, w=None):
+    """LAYER_GEOM: u in [15:0] (Q1.14), w in [27:16] (Q1.10), w = u * u unless given."""
+    if w is None:
+        w = u * u
+    code = round(u * (1 << U_FRACTION))
+    square = round(w * (1 << W_FRACTION))
+    return ((square & ((1 << W_BITS) - 1)) << 16) | (code & 0xFFFF)
 
 
 def error_word(phi_variance, z_variance):
@@ -146,17 +153,25 @@ class Layers:
 
     def __init__(self, cfg):
         self.u = [to_signed(word, 16) for word in cfg['layer_geom']]
-        self.w = [to_signed(word >> 16, 16) for word in cfg['layer_geom']]
+        self.w = [to_signed(word >> 16, W_BITS) for word in cfg['layer_geom']]
         self.phi_variance = [word & 0xFFFF for word in cfg['layer_err']]
         self.z_variance = [(word >> 16) & 0xFFFF for word in cfg['layer_err']]
         self.phi_shift = [sigma_shift(code) for code in self.phi_variance]
         self.z_shift = [sigma_shift(code) for code in self.z_variance]
 
     def rows(self, block):
-        one = 1 << GEOMETRY_FRACTION
+        """Residual path: 1, u and w in Q1.14."""
+        one = 1 << U_FRACTION
         if block == 'phi':
-            return [(one, self.u[k], self.w[k]) for k in range(LAYERS)]
+            return [(one, self.u[k], self.w[k] << (U_FRACTION - W_FRACTION)) for k in range(LAYERS)]
         return [(one, self.u[k]) for k in range(LAYERS)]
+
+    def short_rows(self, block):
+        """Covariance path: 1, u and w in Q1.10."""
+        one = 1 << W_FRACTION
+        if block == 'phi':
+            return [(one, self.u[k] >> (U_FRACTION - W_FRACTION), self.w[k]) for k in range(LAYERS)]
+        return [(one, self.u[k] >> (U_FRACTION - W_FRACTION)) for k in range(LAYERS)]
 
     def variances(self, block):
         return self.phi_variance if block == 'phi' else self.z_variance
@@ -174,8 +189,8 @@ def _reciprocal_tables():
     step = 1 << RECIPROCAL_FRACTION
     for segment in range(RECIPROCAL_SEGMENTS):
         low = (1 << 15) + segment * step
-        start = round((1 << 31) / low)
-        end = round((1 << 31) / (low + step))
+        start = round((1 << 30) / low)
+        end = round((1 << 30) / (low + step))
         base.append(start)
         slope.append(start - end)
     return base, slope
@@ -185,7 +200,7 @@ RECIPROCAL_BASE, RECIPROCAL_SLOPE = _reciprocal_tables()
 
 
 def reciprocal(mantissa):
-    """About 2**31 / mantissa, for a 16-bit mantissa with its top bit set."""
+    """About 2**30 / mantissa, for a 16-bit mantissa with its top bit set."""
     segment = (mantissa >> RECIPROCAL_FRACTION) & (RECIPROCAL_SEGMENTS - 1)
     fraction = mantissa & ((1 << RECIPROCAL_FRACTION) - 1)
     return RECIPROCAL_BASE[segment] - ((RECIPROCAL_SLOPE[segment] * fraction) >> RECIPROCAL_FRACTION)
@@ -228,92 +243,94 @@ def covariance_integers(record, block):
 
 
 def helix_units(record, block):
-    """Helix of one block in 1/16 of a coordinate unit."""
+    """Helix of one block in quarter coordinate units."""
     names = PHI_HELIX if block == 'phi' else Z_HELIX
     return [get_field(record, name) << (RESIDUAL_FRACTION - HELIX_FRACTION[name]) for name in names]
 
 
 def layer_residual(measurement, helix, row):
-    """Signed residual of one layer, in 1/16 of a coordinate unit."""
-    total = measurement << (RESIDUAL_FRACTION + GEOMETRY_FRACTION)
+    """Signed residual of one layer, in quarter coordinate units."""
+    total = measurement << (RESIDUAL_FRACTION + U_FRACTION)
     for parameter, coefficient in zip(helix, row):
         total -= parameter * coefficient
-    return total >> GEOMETRY_FRACTION
+    return total >> U_FRACTION
+
+
+def sigma_units(value, sigma_shift_of_layer):
+    """A quarter-unit magnitude in sixteenths of the layer's standard deviation."""
+    return shift(value, sigma_shift_of_layer - 2)
 
 
 def residual_code(phi_residual, z_residual, phi_shift, z_shift):
-    total = (abs(phi_residual) >> phi_shift) + (abs(z_residual) >> z_shift)
+    total = sigma_units(abs(phi_residual), phi_shift) + sigma_units(abs(z_residual), z_shift)
     return min(RESIDUAL_MAX, total)
 
 
 # Removal of one or two hits from one block
 def remove_hits(record, block, removed, measurements, layers):
-    """New helix of the block in 1/16 units, or None where the innovation is not positive."""
+    """New helix of the block in quarter units, or None where the refit is degenerate."""
     rows = layers.rows(block)
+    short = layers.short_rows(block)
     variances = layers.variances(block)
     helix = helix_units(record, block)
     c, exponent = covariance_integers(record, block)
     size = len(helix)
 
-    # P = C h for each removed layer, in units of 2**(e - 14)
+    # P = C h of each removed layer, in units of 2**(e - 11)
     gains = []
     for layer in removed:
         column = []
         for i in range(size):
-            total = sum(c[i][l] * rows[layer][l] for l in range(size))
-            column.append(total >> mantissa(block))
+            total = sum(c[i][l] * short[layer][l] for l in range(size))
+            column.append(saturate(total >> (mantissa(block) + W_FRACTION - PROJECTION_FRACTION), PROJECTION_BITS))
         gains.append(column)
 
     # Biased residuals of the removed hits
-    innovations = []
-    for layer in removed:
-        value = layer_residual(measurements[layer], helix, rows[layer])
-        innovations.append(saturate(value, INNOVATION_RESIDUAL_BITS))
+    innovations = [saturate(layer_residual(measurements[layer], helix, rows[layer]), INNOVATION_BITS)
+                   for layer in removed]
 
-    # Scale of the innovation matrix: the variances in units of 2**(e - 14), shifted below 2**18
+    # Variances in the same units, both shifted right by `normal` to stay below 2**14
+    scale = PROJECTION_FRACTION - VARIANCE_FRACTION - exponent
     largest = max(variances[layer] for layer in removed)
-    scale = 12 - exponent
     normal = max(0, largest.bit_length() + scale - NORMAL_BITS)
     variance = [shift(variances[layer], normal - scale) for layer in removed]
 
-    # T = h C h for the removed pairs, then R = V - T
+    # R = V - h C h
     def projected(a, b):
-        total = sum(gains[b][l] * rows[removed[a]][l] for l in range(size))
-        return (total >> GEOMETRY_FRACTION) >> normal
+        total = sum(gains[b][l] * short[removed[a]][l] for l in range(size))
+        return total >> (W_FRACTION + normal)
 
+    r_aa = saturate(variance[0] - projected(0, 0), NORMAL_BITS + 1)
     if len(removed) == 1:
-        r_aa = variance[0] - projected(0, 0)
         if r_aa <= 0:
             return None
         determinant = r_aa
-        adjugate_residual = [innovations[0]]
+        vector = [innovations[0]]
     else:
-        r_aa = variance[0] - projected(0, 0)
-        r_bb = variance[1] - projected(1, 1)
-        r_ab = -projected(0, 1)
+        r_bb = saturate(variance[1] - projected(1, 1), NORMAL_BITS + 1)
+        r_ab = saturate(-projected(0, 1), NORMAL_BITS + 1)
         determinant = r_aa * r_bb - r_ab * r_ab
         if r_aa <= 0 or determinant <= 0:
             return None
-        adjugate_residual = [r_bb * innovations[0] - r_ab * innovations[1],
-                             r_aa * innovations[1] - r_ab * innovations[0]]
+        vector = [r_bb * innovations[0] - r_ab * innovations[1],
+                  r_aa * innovations[1] - r_ab * innovations[0]]
 
-    # s = R^-1 r through the reciprocal of the determinant
+    # s = adj(R) r / det, with the reciprocal of the normalized determinant
     top = determinant.bit_length() - 1
-    normalized = shift(determinant, top - 15)
-    inverse = reciprocal(normalized)
-    spread = max(magnitude_bits(value) for value in adjugate_residual)
-    vector_shift = max(0, spread - (MANTISSA_BITS - 1))
-    solved = []
-    for value in adjugate_residual:
-        product = (value >> vector_shift) * inverse
-        solved.append(saturate(shift(product, 16 + top - GAIN_FRACTION - vector_shift), GAIN_BITS))
+    inverse = reciprocal(shift(determinant, top - 15))
+    spread = max(magnitude_bits(value) for value in vector)
+    vector_shift = spread - (VECTOR_BITS - 1)
+    solved = [(shift(value, vector_shift) * inverse) >> GAIN_SHIFT for value in vector]
 
-    # x' = x - P s
+    # x' = x - P s; a gain too large to scale down counts as degenerate
+    correction_shift = top + 15 + normal - GAIN_SHIFT - vector_shift
+    if correction_shift < 0:
+        return None
+    names = PHI_HELIX if block == 'phi' else Z_HELIX
     new_helix = []
     for i in range(size):
-        correction = sum(gains[j][i] * solved[j] for j in range(len(removed)))
-        correction >>= GAIN_FRACTION + normal
-        new_helix.append(saturate(helix[i] - correction, HELIX_BITS))
+        correction = sum(gains[j][i] * solved[j] for j in range(len(removed))) >> correction_shift
+        new_helix.append(saturate(helix[i] - correction, HELIX_BITS[names[i]]))
     return new_helix
 
 
@@ -394,7 +411,7 @@ def invert(matrix):
 
 
 def float_rows(layers, block):
-    scale = float(1 << GEOMETRY_FRACTION)
+    scale = float(1 << U_FRACTION)
     return [tuple(value / scale for value in row) for row in layers.rows(block)]
 
 
