@@ -30,6 +30,12 @@ module dr_cand_in
   localparam int COUNT_W = POINTER_W + 1;
   localparam logic [4:0] STARTUP_CYCLES = 5'd16;
 
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // West port registers
   logic port_valid;
   logic port_sop;
@@ -37,7 +43,7 @@ module dr_cand_in
   logic [RECORD_W-1:0] port_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       port_valid <= 1'b0;
       port_sop <= 1'b0;
       port_eop <= 1'b0;
@@ -61,7 +67,7 @@ module dr_cand_in
   logic [COUNT_W-1:0] count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -94,7 +100,7 @@ module dr_cand_in
   logic input_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       input_open <= 1'b0;
     end else if (port_valid && port_eop) begin
       input_open <= 1'b0;
@@ -114,7 +120,7 @@ module dr_cand_in
   assign send = started && (owed != '0) && !credits_held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       startup <= '0;
       started <= 1'b0;
       owed <= '0;
@@ -134,12 +140,12 @@ module dr_cand_in
   end
 
   a_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     !port_valid || (count < COUNT_W'(INBUF_DEPTH)) || pop
   );
 
   a_pop_only_when_full: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     !pop || head_valid
   );
 

@@ -1,10 +1,10 @@
 // Chain control: takes beats from the input buffer, runs the load pass and the sweeps of one
-// event, and starts its drain. A new event first sends the configuration snapshot to the tiles,
-// then each candidate goes into the head and into the event buffer in the same cycle. A sweep
-// ends one ring length after its last token, once every refit it asked for has landed; the
-// tiles then take over their pending residuals, and the control starts the next rotation or the
-// drain. Control pulses reach the tiles one register later than they leave here, so the top's
-// own ring registers use the copies delayed by one cycle (ring_*).
+// event, and starts its drain. A new event sends its configuration snapshot to the tiles on the
+// refit bus, ahead of all its refit records, and each candidate then goes into the head and into
+// the event buffer in the same cycle. A sweep ends one ring length after its last token, once
+// every refit it asked for has landed; the tiles then take over their pending residuals, and the
+// control starts the next rotation or the drain. Control pulses reach the tiles one register
+// later than they leave here, so the top's own ring registers use copies delayed by one cycle.
 module dr_chain_control
   import dr_pkg::*;
 (
@@ -76,26 +76,32 @@ module dr_chain_control
 );
 
   localparam int COUNT_W = TRACK_W + 1;
+
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
   localparam logic [COUNT_W-1:0] LAST_SLOT = COUNT_W'(CAPACITY - 1);
   localparam int TIMER_W = $clog2(RING_SLOTS + 8);
 
-  // Configuration beat: in the tiles before the event's first candidate can reach them
-  localparam logic [TIMER_W-1:0] CONFIG_CYCLES = TIMER_W'(6);
-  // A sweep is over one ring length after its last token starts, with margin for the head
-  localparam logic [TIMER_W-1:0] PASS_ADVANCES = TIMER_W'(RING_SLOTS + 4);
-  // Requests of the last cells reach the status registers here within four cycles
-  localparam logic [TIMER_W-1:0] SETTLE_CYCLES = TIMER_W'(6);
+  // Advances until every mask of a sweep is final. The load's last token is in the head after
+  // its insertion and meets the last cell (three slots before the head) RING_SLOTS - 3 advances
+  // later. A rotation's own tokens are back RING_SLOTS advances after the copy, which the tiles
+  // make two cycles after the control leaves ROTATE. The tiles' status shows a final mask two
+  // cycles after its compare, which SETTLE covers.
+  localparam logic [TIMER_W-1:0] LOAD_ADVANCES = TIMER_W'(RING_SLOTS - 2);
+  localparam logic [TIMER_W-1:0] ROTATE_ADVANCES = TIMER_W'(RING_SLOTS + 2);
 
-  typedef enum logic [3:0] {
-    IDLE = 4'd0,
-    CONFIG = 4'd1,
-    LOAD = 4'd2,
-    PASS = 4'd3,
-    SETTLE = 4'd4,
-    REFITS = 4'd5,
-    COMMIT = 4'd6,
-    ROTATE = 4'd7,
-    DRAIN = 4'd8
+  typedef enum logic [2:0] {
+    IDLE = 3'd0,
+    LOAD = 3'd1,
+    PASS = 3'd2,
+    SETTLE = 3'd3,
+    REFITS = 3'd4,
+    COMMIT = 3'd5,
+    ROTATE = 3'd6,
+    DRAIN = 3'd7
   } state_t;
 
   state_t state;
@@ -138,13 +144,15 @@ module dr_chain_control
   assign start = (state == IDLE) && head_valid && head_sop && !open && !mbist_grant && !mbist_select
                  && (RING_BUFFER || !half_busy[next_parity]);
   assign first_store = (state == LOAD) && !open;
-  assign store = (state == LOAD) && head_valid && (first_store || !head_sop) && ring_advance && !survivor_read && space;
+  assign store = (state == LOAD) && head_valid && (first_store || !head_sop) && ring_advance && !ring_drain
+                 && !survivor_read && space;
   assign last_store = head_eop || (count == LAST_SLOT);
-  assign close_with_marker = (state == LOAD) && head_valid && open && head_sop && ring_advance;
+  assign close_with_marker = (state == LOAD) && head_valid && open && head_sop && ring_advance && !ring_drain;
   assign close_plain = (state != LOAD) && head_valid && open && head_sop;
   assign drop_past = (state != LOAD) && head_valid && open && !head_sop;
   assign drop_outside = head_valid && !open && !head_sop;
   assign pop = store || drop_past || drop_outside;
+  assign config_send = start;
 
   assign insert_candidate = store;
   assign insert_marker = close_with_marker;
@@ -163,7 +171,7 @@ module dr_chain_control
   assign sweep_changed = |status_changed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ctrl_advance <= 1'b0;
       ctrl_rotate <= 1'b0;
       ctrl_drain <= 1'b0;
@@ -186,49 +194,36 @@ module dr_chain_control
   assign busy_any = |status_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= IDLE;
       timer <= '0;
       sweep <= '0;
       max_sweeps <= MAX_SWEEPS_RESET;
-      config_send <= 1'b0;
     end else begin
-      config_send <= start;
       case (state)
         IDLE: begin
           if (start) begin
-            state <= CONFIG;
-            timer <= CONFIG_CYCLES;
-            max_sweeps <= cfg_max_sweeps;
-          end
-        end
-        CONFIG: begin
-          timer <= timer - 1'b1;
-          if (timer == '0) begin
             state <= LOAD;
+            max_sweeps <= cfg_max_sweeps;
           end
         end
         LOAD: begin
           sweep <= 2'd1;
           if ((store && last_store) || close_with_marker) begin
             state <= PASS;
-            timer <= PASS_ADVANCES;
+            timer <= LOAD_ADVANCES;
           end
         end
         PASS: begin
           if (ring_advance) begin
             timer <= timer - 1'b1;
-          end
-          if (timer == '0) begin
-            state <= SETTLE;
-            timer <= SETTLE_CYCLES;
+            if (timer == TIMER_W'(1)) begin
+              state <= SETTLE;
+            end
           end
         end
         SETTLE: begin
-          timer <= timer - 1'b1;
-          if (timer == '0) begin
-            state <= REFITS;
-          end
+          state <= REFITS;
         end
         REFITS: begin
           if (!busy_any && refit_idle) begin
@@ -246,7 +241,7 @@ module dr_chain_control
         ROTATE: begin
           if (advance_next) begin
             state <= PASS;
-            timer <= PASS_ADVANCES;
+            timer <= ROTATE_ADVANCES;
           end
         end
         DRAIN: begin
@@ -263,7 +258,7 @@ module dr_chain_control
 
   // Event bookkeeping
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       open <= 1'b0;
       count <= '0;
       parity <= 1'b0;
@@ -314,7 +309,7 @@ module dr_chain_control
 
   // Buffer occupancy
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       half_busy <= '0;
       used <= '0;
     end else if (RING_BUFFER) begin
@@ -332,7 +327,7 @@ module dr_chain_control
 
   // MBIST takes the port only with everything idle, and keeps it while it asks
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       mbist_grant <= 1'b0;
     end else begin
       mbist_grant <= mbist_request && (mbist_grant || (credits_held && inbuf_empty && (state == IDLE) && !open
@@ -351,7 +346,7 @@ module dr_chain_control
 
   // Counter pulses
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       count_events_in <= 1'b0;
       count_candidates_in <= 1'b0;
       count_candidates_dropped <= 1'b0;
@@ -371,7 +366,7 @@ module dr_chain_control
   assign event_in_chain = (state != IDLE) || open || !buffer_idle || !output_idle;
 
   a_store_in_capacity: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     !store || (count <= LAST_SLOT)
   );
 

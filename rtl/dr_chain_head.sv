@@ -1,7 +1,8 @@
-// Head and tail of the ring in the west strip. The tail register takes the last tile's token.
-// A rotating token turns from the tail into the head register; a draining token or the drain
-// marker leaves at the tail towards the survivor output. Otherwise the head takes what the
-// chain control inserts: a new candidate, the end-of-load marker or the drain marker.
+// Head and tail of the ring in the west strip. The tail register takes the last tile's token and
+// the turn register carries it half way up the west turn. From there a rotating token turns into
+// the head register, and a draining token or the drain marker leaves towards the survivor output.
+// Otherwise the head takes what the chain control inserts: a new candidate, the end-of-load
+// marker or the drain marker.
 module dr_chain_head
   import dr_pkg::*;
 (
@@ -22,37 +23,51 @@ module dr_chain_head
 
   input  logic tail_in_valid,
   input  logic [TOKEN_W-1:0] tail_in_token,
-  output logic tail_valid,
-  output token_t tail_token,
-  output logic tail_push
+  output logic turn_valid,
+  output token_t turn_token,
+  output logic turn_push
 );
 
-  // Tail register
-  logic [2:0] tail_flags;
-  logic [TOKEN_W-4:0] tail_payload;
+  logic reset_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  // Tail and turn registers
+  logic tail_valid;
+  logic [2:0] tail_flags;
+  logic [TOKEN_W-4:0] tail_payload;
+  logic [2:0] turn_flags;
+  logic [TOKEN_W-4:0] turn_payload;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       tail_valid <= 1'b0;
       tail_flags <= {KIND_DRAIN, 1'b0};
+      turn_valid <= 1'b0;
+      turn_flags <= {KIND_DRAIN, 1'b0};
     end else if (advance) begin
       tail_valid <= tail_in_valid;
       tail_flags <= tail_in_token[TOKEN_W-1 -: 3];
+      turn_valid <= tail_valid;
+      turn_flags <= tail_flags;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       tail_payload <= tail_in_token[TOKEN_W-4:0];
+      turn_payload <= tail_payload;
     end
   end
 
-  assign tail_token = {tail_flags, tail_payload};
+  assign turn_token = {turn_flags, turn_payload};
 
   logic turning;
 
-  assign turning = tail_valid && (tail_token.kind == KIND_ROTATE);
-  assign tail_push = advance && (tail_token.kind == KIND_DRAIN) && (tail_valid || tail_token.last);
+  assign turning = turn_valid && (turn_token.kind == KIND_ROTATE);
+  assign turn_push = advance && (turn_token.kind == KIND_DRAIN) && (turn_valid || turn_token.last);
 
   // New candidate token
   token_t candidate;
@@ -82,7 +97,7 @@ module dr_chain_head
     next_token.last = 1'b0;
     if (turning) begin
       next_valid = 1'b1;
-      next_token = tail_token;
+      next_token = turn_token;
       next_token.turned = 1'b1;
     end else if (drain) begin
       next_token.kind = KIND_DRAIN;
@@ -99,7 +114,7 @@ module dr_chain_head
   logic [TOKEN_W-4:0] head_payload;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       head_valid <= 1'b0;
       head_flags <= {KIND_DRAIN, 1'b0};
     end else if (advance) begin
@@ -117,12 +132,17 @@ module dr_chain_head
   assign head_token = {head_flags, head_payload};
 
   a_turn_alone: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     !(advance && turning) || !(drain || insert_candidate || insert_marker)
   );
 
+  a_insert_alone: assert property (
+    @(posedge clk) disable iff (!reset_n)
+    !(drain && (insert_candidate || insert_marker))
+  );
+
   a_insert_on_advance: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     !(insert_candidate || insert_marker || drain) || advance
   );
 

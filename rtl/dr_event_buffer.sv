@@ -26,6 +26,12 @@ module dr_event_buffer
   output logic [RECORD_W-1:0] read_data
 );
 
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Port mux
   logic enable;
   logic write;
@@ -57,7 +63,7 @@ module dr_event_buffer
   // Macros
   dr_sram_256x64 u_sram_0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -68,7 +74,7 @@ module dr_event_buffer
 
   dr_sram_256x64 u_sram_1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -79,7 +85,7 @@ module dr_event_buffer
 
   dr_sram_256x64 u_sram_2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -90,7 +96,7 @@ module dr_event_buffer
 
   dr_sram_256x64 u_sram_3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -101,7 +107,7 @@ module dr_event_buffer
 
   dr_sram_256x64 u_sram_4 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -112,7 +118,7 @@ module dr_event_buffer
 
   dr_sram_256x64 u_sram_5 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -123,7 +129,7 @@ module dr_event_buffer
 
   dr_sram_256x64 u_sram_6 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -134,7 +140,7 @@ module dr_event_buffer
 
   dr_sram_256x64 u_sram_7 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bypass(sram_bypass),
     .enable(enable),
     .write(write),
@@ -144,7 +150,7 @@ module dr_event_buffer
   );
 
   a_one_requester: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     mbist_select || ((32'(survivor_read) + 32'(candidate_write) + 32'(refit_read)) <= 1)
   );
 

@@ -18,8 +18,9 @@ package dr_pkg;
   localparam int SRAM_WORDS = 256;
   localparam int SRAM_ADDRESS_W = 8;
 
-  // Ring slots: a boundary register in every tile, and the head, east turn and tail
-  localparam int RING_SLOTS = NUM_TILES * (CELLS_PER_TILE + 1) + 3;
+  // Ring slots: a boundary register in every tile, the head, the east turn, the tail and one
+  // register half way round the west turn
+  localparam int RING_SLOTS = NUM_TILES * (CELLS_PER_TILE + 1) + 4;
 
   // Record layout
   localparam int RECORD_W = 512;

@@ -1,8 +1,8 @@
-// Refit requests of the eight tiles, served round robin in the port cycles that survivor reads
-// and candidate writes leave free. The winner's ready is registered, so that the tile sees it
-// in the cycle its record read holds the port. The record is read three cycles later and goes
-// out on the 512-bit refit bus through two spine stages, with one valid for each tile. The
-// configuration beat takes the same bus, to every tile at once.
+// Refit requests of the eight tiles, registered at the spine and served round robin in the port
+// cycles that survivor reads and candidate writes leave free. The winner's ready is registered,
+// so that the tile sees it in the cycle its record read holds the port. The record is read
+// three cycles later and goes out on the 512-bit refit bus through two spine stages, with one
+// valid for each tile. The configuration beat takes the same bus, to every tile at once.
 module dr_refit_arbiter
   import dr_pkg::*;
 (
@@ -36,15 +36,41 @@ module dr_refit_arbiter
   localparam int TILE_W = $clog2(NUM_TILES);
   localparam int READ_STAGES = 3;
 
-  // Round robin; a tile's request stays up for two cycles after its grant, so it is skipped then
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Requests at the spine
+  logic [NUM_TILES-1:0] request;
+  logic [NUM_TILES-1:0][TRACK_W-1:0] request_track;
+  logic [NUM_TILES-1:0][NUM_LAYERS-1:0] request_mask;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request <= '0;
+    end else begin
+      request <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_track <= req_track;
+    request_mask <= req_mask;
+  end
+
+  // Round robin. A granted request is seen here for three more cycles before the tile's next one,
+  // and skipping it for those cycles also keeps one tile's records four cycles apart.
   logic [NUM_TILES-1:0] granted_1;
   logic [NUM_TILES-1:0] granted_2;
+  logic [NUM_TILES-1:0] granted_3;
   logic [NUM_TILES-1:0] eligible;
   logic [TILE_W-1:0] first;
   logic [TILE_W-1:0] winner;
   logic found;
 
-  assign eligible = req_valid & ~granted_1 & ~granted_2;
+  assign eligible = request & ~granted_1 & ~granted_2 & ~granted_3;
 
   always_comb begin
     winner = first;
@@ -63,13 +89,14 @@ module dr_refit_arbiter
   assign grant = found && !port_taken && !config_send;
   assign grant_vector = grant ? (NUM_TILES'(1) << winner) : '0;
   assign refit_read = grant;
-  assign refit_address = sweep_base + SRAM_ADDRESS_W'(req_track[winner]);
+  assign refit_address = sweep_base + SRAM_ADDRESS_W'(request_track[winner]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       first <= '0;
       granted_1 <= '0;
       granted_2 <= '0;
+      granted_3 <= '0;
       req_ready <= '0;
     end else begin
       if (grant) begin
@@ -77,6 +104,7 @@ module dr_refit_arbiter
       end
       granted_1 <= grant_vector;
       granted_2 <= granted_1;
+      granted_3 <= granted_2;
       req_ready <= grant_vector;
     end
   end
@@ -88,7 +116,7 @@ module dr_refit_arbiter
   logic [NUM_LAYERS-1:0] read_mask [READ_STAGES];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_valid <= '0;
     end else begin
       read_valid <= {read_valid[READ_STAGES-2:0], grant};
@@ -97,8 +125,8 @@ module dr_refit_arbiter
 
   always_ff @(posedge clk) begin
     read_tile[0] <= winner;
-    read_track[0] <= req_track[winner];
-    read_mask[0] <= req_mask[winner];
+    read_track[0] <= request_track[winner];
+    read_mask[0] <= request_mask[winner];
     for (int stage = 1; stage < READ_STAGES; stage++) begin
       read_tile[stage] <= read_tile[stage-1];
       read_track[stage] <= read_track[stage-1];
@@ -122,7 +150,7 @@ module dr_refit_arbiter
   assign removed = count_hits(read_data[MASK_OFFSET +: NUM_LAYERS] & ~record_mask);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       count_refits_one <= 1'b0;
       count_refits_two <= 1'b0;
     end else begin
@@ -138,7 +166,7 @@ module dr_refit_arbiter
   logic [RECORD_W-1:0] spine_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       spine_valid <= '0;
       spine_config <= 1'b0;
       rec_valid <= '0;
@@ -162,11 +190,11 @@ module dr_refit_arbiter
     rec_data <= spine_data;
   end
 
-  assign idle = (read_valid == '0) && (spine_valid == '0) && (rec_valid == '0) && (granted_1 == '0) && (granted_2 == '0);
+  assign idle = (read_valid == '0) && (spine_valid == '0) && (rec_valid == '0);
 
   a_config_alone: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    !config_send || ((read_valid == '0) && (req_valid == '0))
+    @(posedge clk) disable iff (!reset_n)
+    !config_send || ((read_valid == '0) && (request == '0) && (req_valid == '0))
   );
 
 endmodule

@@ -1,7 +1,7 @@
 // Refit requests of the tile's cells, sent to the top one at a time. The lowest requesting
 // cell is taken into the port registers and stays there until the top answers with ready in
-// the cycle the request wins the event buffer port. The port then stays quiet for a few
-// cycles so that records reach the Kalman engine no faster than it accepts them, and the
+// the cycle the request wins the event buffer port; the next request follows at once. The
+// top spaces one tile's grants four cycles apart, which is the engine's interval, and the
 // kept mask of the granted request is held for the engine until its record arrives.
 module dr_refit_queue
   import dr_pkg::*;
@@ -24,15 +24,10 @@ module dr_refit_queue
   output logic [NUM_LAYERS-1:0] record_mask
 );
 
-  // Quiet cycles after a grant; with the two cycles of the round trip the next record is at
-  // least seven cycles behind, above the engine's interval of four
-  localparam logic [1:0] GAP_CYCLES = 2'd3;
-
-  logic [1:0] gap;
   logic open;
   logic [CELLS-1:0] first;
 
-  assign open = !req_valid && (gap == '0);
+  assign open = !req_valid || req_ready;
 
   // Lowest requesting cell
   always_comb begin
@@ -62,17 +57,8 @@ module dr_refit_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      gap <= '0;
-    end else if (req_ready) begin
-      req_valid <= 1'b0;
-      gap <= GAP_CYCLES;
-    end else begin
-      if (open && (cell_request != '0)) begin
-        req_valid <= 1'b1;
-      end
-      if (gap != '0) begin
-        gap <= gap - 2'd1;
-      end
+    end else if (open) begin
+      req_valid <= cell_request != '0;
     end
   end
 

@@ -1,5 +1,5 @@
-// Survivor output. Draining tokens leave the ring at the tail into a small queue, which holds
-// back the ring when it fills. A survivor is read from the event buffer once a credit is there
+// Survivor output. Draining tokens leave the ring in the west turn and come along the spine
+// into a small queue, which holds back the ring when it fills. A survivor is read from the event buffer once a credit is there
 // and the next entry is known, so that the end of the event can be flagged on its last beat.
 // The record read back is merged with the token's kept mask, residuals and index and sent from
 // the port registers at the east edge. An event without survivors sends one empty beat.
@@ -38,10 +38,43 @@ module dr_surv_out
   localparam int DEPTH = 8;
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W = POINTER_W + 1;
-  localparam int READ_STAGES = 4;
+  // The request reads the port one cycle later, and the record spends three more in the buffer
+  // and one in the record register here
+  localparam int READ_STAGES = 5;
 
-  // Holding the ring takes two cycles to act, and up to three more tokens can arrive by then
-  localparam logic [COUNT_W-1:0] HOLD_LEVEL = COUNT_W'(DEPTH - 3);
+  // Holding the ring takes two cycles to act, and with the tap register up to three more tokens
+  // arrive by then; one more entry is kept spare
+  localparam logic [COUNT_W-1:0] HOLD_LEVEL = COUNT_W'(DEPTH - 4);
+
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Tap register on the way from the west turn
+  logic tap_push;
+  logic tap_valid;
+  logic tap_parity;
+  logic [TRACK_W-1:0] tap_index;
+  logic [NUM_LAYERS-1:0] tap_kept;
+  logic [NUM_LAYERS*RESIDUAL_W-1:0] tap_residuals;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tap_push <= 1'b0;
+    end else begin
+      tap_push <= tail_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_valid <= tail_valid;
+    tap_parity <= tail_token.parity;
+    tap_index <= tail_token.index;
+    tap_kept <= tail_token.kept;
+    tap_residuals <= tail_token.residuals;
+  end
 
   typedef struct packed {
     logic marker;
@@ -64,33 +97,33 @@ module dr_surv_out
   logic pop;
 
   always_comb begin
-    incoming.marker = !tail_valid;
+    incoming.marker = !tap_valid;
     incoming.truncated = drain_truncated;
-    incoming.parity = tail_token.parity;
-    incoming.address = drain_base + SRAM_ADDRESS_W'(tail_token.index);
-    incoming.index = tail_token.index;
-    incoming.kept = tail_token.kept;
-    incoming.residuals = tail_token.residuals;
+    incoming.parity = tap_parity;
+    incoming.address = drain_base + SRAM_ADDRESS_W'(tap_index);
+    incoming.index = tap_index;
+    incoming.kept = tap_kept;
+    incoming.residuals = tap_residuals;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (tail_push) begin
+      if (tap_push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + COUNT_W'(tail_push) - COUNT_W'(pop);
+      count <= count + COUNT_W'(tap_push) - COUNT_W'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tail_push) begin
+    if (tap_push) begin
       queue[write_pointer] <= incoming;
     end
   end
@@ -105,7 +138,7 @@ module dr_surv_out
   logic issue;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_in <= 1'b0;
       credits <= '0;
     end else begin
@@ -127,7 +160,7 @@ module dr_surv_out
   assign pop = issue_survivor || close_event;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       any_sent <= 1'b0;
       survivor_read <= 1'b0;
       drain_done <= 1'b0;
@@ -156,7 +189,7 @@ module dr_surv_out
   entry_t beat_entry [READ_STAGES];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= '0;
     end else begin
       beat_valid <= {beat_valid[READ_STAGES-2:0], issue};
@@ -176,14 +209,20 @@ module dr_surv_out
     end
   end
 
-  // Merge with the record
+  // Merge with the record, registered first after its way along the spine
+  logic [RECORD_W-1:0] record;
   logic [RECORD_W-1:0] merged;
+
+  always_ff @(posedge clk) begin
+    record <= read_data;
+  end
+
   entry_t last_entry;
 
   assign last_entry = beat_entry[READ_STAGES-1];
 
   always_comb begin
-    merged = read_data;
+    merged = record;
     for (int layer = 0; layer < NUM_LAYERS; layer++) begin
       merged[layer*LAYER_STRIDE + RESIDUAL_OFFSET +: RESIDUAL_W] = last_entry.residuals[layer*RESIDUAL_W +: RESIDUAL_W];
     end
@@ -200,7 +239,7 @@ module dr_surv_out
 
   // East port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       surv_valid <= 1'b0;
       surv_sop <= 1'b0;
       surv_eop <= 1'b0;
@@ -220,8 +259,8 @@ module dr_surv_out
   assign idle = (count == '0) && (beat_valid == '0) && !surv_valid;
 
   a_queue_room: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    !tail_push || (count < COUNT_W'(DEPTH)) || pop
+    @(posedge clk) disable iff (!reset_n)
+    !tap_push || (count < COUNT_W'(DEPTH)) || pop
   );
 
 endmodule

@@ -41,6 +41,13 @@ module dr_tile
   // Scan chains are stitched in the netlist
   assign scan_out = '0;
 
+  // Reset, registered at the edge like every other spine input
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Edge registers
   logic in_valid;
   token_kind_t in_kind;
@@ -58,7 +65,7 @@ module dr_tile
   logic [RECORD_W-1:0] record_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_valid <= 1'b0;
       in_kind <= KIND_DRAIN;
       in_last <= 1'b0;
@@ -100,7 +107,7 @@ module dr_tile
   logic [2:0] min_hits;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       min_hits <= MIN_HITS_RESET;
     end else if (record_valid && record_config) begin
       min_hits <= record_data[MIN_HITS_OFFSET +: 3];
@@ -116,7 +123,7 @@ module dr_tile
   logic [NUM_LAYERS*RESIDUAL_W-1:0] landing_residuals;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       landing_valid <= 1'b0;
     end else begin
       landing_valid <= engine_valid;
@@ -144,7 +151,7 @@ module dr_tile
   for (genvar k = 0; k < CELLS; k++) begin : g_cell
     dr_chain_cell u_cell (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .advance(advance),
       .rotate(rotate),
       .drain(drain),
@@ -176,7 +183,7 @@ module dr_tile
     .CELLS(CELLS)
   ) u_refit_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .cell_request(cell_request),
     .cell_index(cell_index),
     .cell_kept(cell_kept),
@@ -191,7 +198,7 @@ module dr_tile
   // Kalman engine
   dr_kalman_engine u_kalman (
     .clk(clk),
-    .rst_n_sync(rst_n),
+    .rst_n_sync(reset_n),
     .cfg_valid(record_valid && record_config),
     .cfg_data(record_data),
     .in_valid(record_valid && !record_config),
@@ -205,7 +212,7 @@ module dr_tile
 
   // Status towards the chain control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       status_busy <= 1'b0;
       status_changed <= 1'b0;
     end else begin
@@ -240,7 +247,7 @@ module dr_tile
                         && (cell_busy == request_rise) && !refit_req_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request_before <= '0;
       timing_active <= 1'b0;
       timing_age <= '0;
@@ -252,7 +259,7 @@ module dr_tile
         timing_active <= 1'b1;
         timing_track <= rise_index;
         timing_age <= 8'd3;
-        timing_allowance <= 8'd35;
+        timing_allowance <= 8'd34;
       end else if (timing_active) begin
         timing_age <= timing_age + 8'd1;
         if (refit_req_valid && !refit_req_ready && !ready) begin
@@ -265,8 +272,26 @@ module dr_tile
     end
   end
 
+  // One tile's refit records come at least four cycles apart, the engine's interval
+  logic [2:0] record_gap;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_gap <= 3'd7;
+    end else if (record_valid && !record_config) begin
+      record_gap <= '0;
+    end else if (record_gap != 3'd7) begin
+      record_gap <= record_gap + 3'd1;
+    end
+  end
+
+  a_record_spacing: assert property (
+    @(posedge clk) disable iff (!reset_n)
+    !(record_valid && !record_config) || (record_gap >= 3'd3)
+  );
+
   a_refit_latency: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_n)
     !(timing_active && landing_valid && (landing_track == timing_track)) || (timing_age <= timing_allowance)
   );
 

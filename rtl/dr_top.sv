@@ -354,9 +354,9 @@ module dr_top
     .head_token(tile_in_token[0]),
     .tail_in_valid(tile_out_valid[7]),
     .tail_in_token(tile_out_token[7]),
-    .tail_valid(tail_valid),
-    .tail_token(tail_token),
-    .tail_push(tail_push)
+    .turn_valid(tail_valid),
+    .turn_token(tail_token),
+    .turn_push(tail_push)
   );
 
   dr_chain_turn u_east_turn (
