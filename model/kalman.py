@@ -76,14 +76,14 @@ VARIANCE_FRACTION = 2
 # Engine arithmetic. Residuals and helix are in quarter coordinate units.
 RESIDUAL_FRACTION = 2
 HELIX_BITS = {'d0': 18, 'phi0': 16, 'curvature': 12, 'z0': 18, 'cot_theta': 18}
-PROJECTION_FRACTION = 11       # C h and h C h in units of 2**(e - 11)
-PROJECTION_BITS = 15
-INNOVATION_BITS = 14           # biased residuals of the removed hits
-NORMAL_BITS = 14               # innovation terms lie below 2**14 after scaling
-VECTOR_BITS = 15               # adj(R) r, normalized
-GAIN_SHIFT = 15                # (adj(R) r) / det keeps 15 bits
-RECIPROCAL_SEGMENTS = 64
-RECIPROCAL_FRACTION = 9
+PROJECTION_FRACTION = 10       # C h and h C h in units of 2**(e - 10)
+PROJECTION_BITS = 14
+INNOVATION_BITS = 13           # biased residuals of the removed hits
+NORMAL_BITS = 11               # innovation terms lie below 2**11 after scaling
+VECTOR_BITS = 12               # adj(R) r, normalized
+GAIN_SHIFT = 12                # bits dropped from (adj(R) r) times the reciprocal
+RECIPROCAL_INDEX = 7           # bits after the leading one that address the reciprocal table
+RECIPROCAL_GUARD = 6
 
 stats = {'refits': 0, 'degenerate': 0}
 
@@ -182,28 +182,22 @@ def sigma_shift(variance_code):
     return max(0, (variance_code.bit_length() - 1) // 2 - 1)
 
 
-# Reciprocal: a chord on each of 64 segments of [1, 2), mantissa of 16 bits
-def _reciprocal_tables():
-    base = []
-    slope = []
-    step = 1 << RECIPROCAL_FRACTION
-    for segment in range(RECIPROCAL_SEGMENTS):
-        low = (1 << 15) + segment * step
-        start = round((1 << 30) / low)
-        end = round((1 << 30) / (low + step))
-        base.append(start)
-        slope.append(start - end)
-    return base, slope
+# Reciprocal of a mantissa in [1, 2): a table on the bits after the leading one, taken at the middle
+# of each step
+def _reciprocal_table():
+    steps = 1 << RECIPROCAL_INDEX
+    scale = 1 << (2 * RECIPROCAL_INDEX + RECIPROCAL_GUARD + 2)
+    return [(scale // (2 * steps + 2 * index + 1) + 1) >> 1 for index in range(steps)]
 
 
-RECIPROCAL_BASE, RECIPROCAL_SLOPE = _reciprocal_tables()
+RECIPROCAL_TABLE = _reciprocal_table()
 
 
-def reciprocal(mantissa):
-    """About 2**30 / mantissa, for a 16-bit mantissa with its top bit set."""
-    segment = (mantissa >> RECIPROCAL_FRACTION) & (RECIPROCAL_SEGMENTS - 1)
-    fraction = mantissa & ((1 << RECIPROCAL_FRACTION) - 1)
-    return RECIPROCAL_BASE[segment] - ((RECIPROCAL_SLOPE[segment] * fraction) >> RECIPROCAL_FRACTION)
+def reciprocal(determinant):
+    """Exponent and table value with 1 / determinant = value * 2**-(exponent + INDEX + GUARD)."""
+    top = determinant.bit_length() - 1
+    index = shift(determinant, top - RECIPROCAL_INDEX) - (1 << RECIPROCAL_INDEX)
+    return top, RECIPROCAL_TABLE[index]
 
 
 # Record fields
@@ -276,7 +270,7 @@ def remove_hits(record, block, removed, measurements, layers):
     c, exponent = covariance_integers(record, block)
     size = len(helix)
 
-    # P = C h of each removed layer, in units of 2**(e - 11)
+    # P = C h of each removed layer, in units of 2**(e - 10)
     gains = []
     for layer in removed:
         column = []
@@ -289,15 +283,15 @@ def remove_hits(record, block, removed, measurements, layers):
     innovations = [saturate(layer_residual(measurements[layer], helix, rows[layer]), INNOVATION_BITS)
                    for layer in removed]
 
-    # Variances in the same units, both shifted right by `normal` to stay below 2**14
+    # Variances in the same units, all shifted right by `normal` to stay below 2**11
     scale = PROJECTION_FRACTION - VARIANCE_FRACTION - exponent
     largest = max(variances[layer] for layer in removed)
     normal = max(0, largest.bit_length() + scale - NORMAL_BITS)
     variance = [shift(variances[layer], normal - scale) for layer in removed]
 
-    # R = V - h C h
+    # R = V - h C h, with the cross term taken as h_b . (C h_a)
     def projected(a, b):
-        total = sum(gains[b][l] * short[removed[a]][l] for l in range(size))
+        total = sum(gains[a][l] * short[removed[b]][l] for l in range(size))
         return total >> (W_FRACTION + normal)
 
     r_aa = saturate(variance[0] - projected(0, 0), NORMAL_BITS + 1)
@@ -316,14 +310,13 @@ def remove_hits(record, block, removed, measurements, layers):
                   r_aa * innovations[1] - r_ab * innovations[0]]
 
     # s = adj(R) r / det, with the reciprocal of the normalized determinant
-    top = determinant.bit_length() - 1
-    inverse = reciprocal(shift(determinant, top - 15))
+    top, inverse = reciprocal(determinant)
     spread = max(magnitude_bits(value) for value in vector)
     vector_shift = spread - (VECTOR_BITS - 1)
     solved = [(shift(value, vector_shift) * inverse) >> GAIN_SHIFT for value in vector]
 
     # x' = x - P s; a gain too large to scale down counts as degenerate
-    correction_shift = top + 15 + normal - GAIN_SHIFT - vector_shift
+    correction_shift = top + RECIPROCAL_INDEX + RECIPROCAL_GUARD + normal - GAIN_SHIFT - vector_shift
     if correction_shift < 0:
         return None
     names = PHI_HELIX if block == 'phi' else Z_HELIX
