@@ -133,23 +133,23 @@ Second review
        while the engine took one every 8 cycles, and one was lost.
      - high
      - ``refit_req_ready`` only in the cycle the request holds the port, a
-       fixed latency to the tile, and no new request for 4 cycles after a
-       ready.
-     - ``+test=cases`` (``seq_128_1_128``), ``+test=directed``
-     - specified in :doc:`interface` and in the RTL. No assertion checks the
-       spacing of records at a tile yet.
+       fixed latency to the tile, and one tile granted at most once every 4
+       cycles.
+     - assertion ``a_record_spacing`` in the tile, ``+test=cases``
+       (``seq_128_1_128``), ``+test=directed``
+     - specified in :doc:`interface` and in the RTL
    * - 3
      - The tiles used the old configuration for the first event after reset
        and after a write in an idle gap.
      - medium
      - One snapshot for the top and the tiles when an event's first candidate
-       is ready to leave the input buffer, sent on the refit bus, with the
-       candidate held until every tile has it.
+       is ready to leave the input buffer, sent on the refit bus ahead of all
+       the event's refit records.
      - ``+test=cases`` (``config_mid_event``, ``empty_event``,
        ``random_small``)
-     - specified in :doc:`plan` and in the RTL. A write that lands one cycle
-       after the snapshot reaches the tiles for that event but not the top,
-       which is open.
+     - specified in :doc:`plan` and in the RTL. The candidate is not held,
+       because the bus keeps its order and the tiles need the values only
+       later.
    * - 4
      - Neighbouring blocks left reset in different cycles, and initial
        credits were lost.
@@ -166,5 +166,5 @@ Second review
      - Engine interval 4, and load-pass refits overlap the load.
      - ``+test=intervals`` (``refit_one_tile``, ``pathological``)
      - bound derived in :doc:`plan`, 914 cycles for this case. Two events
-       back to back with every track refitted stay about 16 cycles over, and
-       the RTL grants one tile a refit every 7 cycles, not 4. Both are open.
+       back to back with every track refitted stay about 16 cycles over,
+       which is open.

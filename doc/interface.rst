@@ -206,14 +206,14 @@ its outcome is not defined.
 
 ``cand_credit`` is low while the core reset is asserted, and beats are ignored
 then. The core reset is released at the second rising edge of ``clk`` after
-``rst_n`` rises. The block then waits 16 cycles and sends 8 credits, one a
-cycle, so the finder sees them at the 20th to 27th rising edges after ``rst_n``
-rises. From then on it sends one credit for each beat that leaves the input
+``rst_n`` rises, and the input unit, which registers it once more, one edge
+later. The unit then waits 16 cycles and sends 8 credits, one a cycle, so the
+finder sees them at the 21st to 28th rising edges after ``rst_n`` rises. From then on it sends one credit for each beat that leaves the input
 buffer, two cycles after it leaves. A stored beat leaves when the event buffer
 port gives it a write slot. A beat dropped as outside an event, or past the
-capacity, still leaves the buffer and is credited. The finder's credit count must therefore
-start from 0 at every ``rst_n``. The finder must not return to reset more than
-8 cycles before or after the block (see `Reset release`_).
+capacity, still leaves the buffer and is credited. The finder's credit count
+must therefore start from 0 at every ``rst_n``. The finder must not leave
+reset more than 8 cycles before or after the block (see `Reset release`_).
 
 While MBIST is requested, the block stops sending credits at the first point
 where no event is open at the input. An event that is open keeps getting
@@ -435,19 +435,20 @@ meets a register inside the tile.
 
 A tile raises ``refit_req_valid`` with ``refit_req_track`` (the track index)
 and ``refit_req_mask`` (the kept mask) and holds them until it has seen
-``refit_req_ready``. The top arbitrates round robin among the tiles that
-request, in a cycle that no survivor read or candidate write takes, and
-asserts ``refit_req_ready`` to the winner for exactly one cycle, the next one,
-in which its read holds the SRAM port. The record then arrives on
-``refit_rec_valid``, ``refit_rec_track`` and ``refit_rec_data`` of that tile
-exactly 4 cycles after the ready, with ``refit_rec_config`` low. The record bus
-has no ready and cannot be stalled.
+``refit_req_ready``. The top registers the requests at the spine and
+arbitrates round robin among the tiles that request, in a cycle that no
+survivor read or candidate write takes. It asserts ``refit_req_ready`` to the
+winner for exactly one cycle, the next one, in which its read holds the SRAM
+port. The record then arrives on ``refit_rec_valid``, ``refit_rec_track`` and
+``refit_rec_data`` of that tile exactly 4 cycles after the ready, with
+``refit_rec_config`` low. The record bus has no ready and cannot be stalled.
 
-The tile sees the ready through its input register, so ``refit_req_valid`` is
-still high in the cycle after the ready, and the top ignores the tile's
-request in that cycle. After a ready the tile raises no new request for at
-least 4 cycles, so records reach a tile at least 4 cycles apart, which is the
-engine interval. Each cell asks at most once a sweep. The top counts each
+The tile sees the ready through its input register, so its port still shows
+the granted request in the cycle after the ready. From the second cycle after
+the ready it shows the next request, if it has one. The top ignores a tile for
+the 3 cycles after each grant, so one tile is granted at most once every 4
+cycles and its records arrive at least 4 cycles apart, which is the engine
+interval. Each cell asks at most once a sweep. The top counts each
 record read in ``REFITS_ONE`` or ``REFITS_TWO`` from the number of original
 hits that the mask leaves out. A refit that leaves none out, because the track
 has won back every hit it lost, is counted in neither.
@@ -473,9 +474,9 @@ flight. Its data is:
    * - all others
      - 0
 
-The tiles take the beat straight into their active configuration. The first
-candidate of the event leaves the input buffer 7 cycles after the beat has
-left the chain control, when it has landed in every tile.
+The beat leaves the chain control in the cycle in which the event starts and
+reaches the tile ports 2 cycles later, and the tiles take it into their active
+configuration. The first candidate of the event does not wait for it.
 
 
 Tile ports
@@ -616,7 +617,7 @@ top delays its own ring registers by one cycle to match.
      - some cell's kept mask differs from its fit mask in this sweep, or its
        track was dropped
 
-The token is ``TOKEN_W`` bits wide, 167 bits up to a capacity of 128 and 168
+The token is ``TOKEN_W`` bits wide, 168 bits up to a capacity of 128 and 169
 above. At 16 cells a tile its fields are:
 
 .. list-table::
@@ -625,10 +626,13 @@ above. At 16 cells a tile its fields are:
 
    * - bits
      - field
-   * - 166 to 165
+   * - 167 to 166
      - kind, 1 load, 2 rotation, 3 drain
-   * - 164
+   * - 165
      - last candidate of the event
+   * - 164
+     - turned, a rotating token that has passed the head, so its index is
+       higher than those of the cells it meets from then on
    * - 163
      - event parity
    * - 162 to 156

@@ -88,13 +88,15 @@ Each cell holds a stored track and a token register. The stored track contains
 the hit ids, the original mask, the kept mask, the mask of the newest fit, the
 residuals, a pending residual set, the track index, the event parity and an
 alive flag. A token carries the hit ids, residuals, original mask, kept mask,
-index and event parity of one track, its kind (load, rotation or drain) and a
-flag that marks the event's last candidate. It moves one slot a cycle. The
+index and event parity of one track, its kind (load, rotation or drain), a
+flag that marks the event's last candidate and a flag that marks a rotating
+token that has passed the head. It moves one slot a cycle. The
 128 cells form a ring. It runs west to east through the top row of tiles
 (tiles 0 to 3), turns in the east strip, runs east to west through the bottom
 row (tiles 4 to 7) and turns in the west strip back to the head. A boundary
-register at the west edge of every tile, the head, the east turn and the tail
-add 11 empty slots, so the ring has P = 139 slots. Every token moves in
+register at the west edge of every tile, the head, the east turn, the tail and
+a register half way round the west turn add 12 empty slots, so the ring has
+P = 140 slots. Every token moves in
 lockstep, so empty slots change no result. When the survivor output queue
 fills because the receiver has no credits, the whole ring holds.
 
@@ -120,9 +122,10 @@ Sweeps
 
 Sweep 1 is the load pass. Candidate j enters at the head and travels to the
 first free cell, which is cell j, passing the tracks stored before it, so each
-pair of tracks meets once. The cell clears the bits its own track loses, and the token clears
-the bits that the passing track loses. The cell that stores the passing track
-takes over the mask in the token. Sweep 1 uses the residuals in the records.
+pair of tracks meets once. The cell clears the bits its own track loses, and
+the token clears the bits that the passing track loses. The cell that stores
+the passing track takes over the mask in the token. Sweep 1 uses the residuals
+in the records.
 
 Sweeps 2 and 3 are rotations. Every cell copies its track into its token, and
 all tokens go round once, so every cell meets every other track and derives its
@@ -141,12 +144,13 @@ the next sweep with the same view.
 A track whose final kept mask has fewer than ``min_hits`` bits is dropped.
 This includes a track that had fewer than ``min_hits`` original hits, which is
 dropped in sweep 1. Every track of the sweep has passed the cell by then, so
-dropping at once gives the same result as dropping at the end of the sweep. A sweep has changed something
-when a kept mask differs from the same track's kept mask at the end of the
-previous sweep (for sweep 1, from its original mask) or when a track was
-dropped. The event is finished after a sweep that changed nothing, or after
-``max_sweeps`` sweeps. The refits of a sweep are always completed before the
-next sweep or the drain, including those of the last sweep.
+dropping at once gives the same result as dropping at the end of the sweep.
+A sweep has changed something when a kept mask differs from the same track's
+kept mask at the end of the previous sweep (for sweep 1, from its original
+mask) or when a track was dropped. The event is finished after a sweep that
+changed nothing, or after ``max_sweeps`` sweeps. The refits of a sweep are
+always completed before the next sweep or the drain, including those of the
+last sweep.
 
 The drain is one more rotation. Tokens leave the ring at the tail in the west
 strip, and the index, kept mask and residuals of each survivor go east along
@@ -182,7 +186,7 @@ are written with layer 5 on the left.
 In sweep 1 hit 300 on layer 2 goes to track 0 (residual 4 against 6 and 5).
 Track 1 also loses layers 0 and 1 to track 0, and track 2 loses layer 4 to
 track 1 (2 against 3). Track 1 keeps 111000, three hits, so it asks for no
-refit and is dropped at the end of the sweep. Track 2 keeps 101011 and is
+refit and is dropped. Track 2 keeps 101011 and is
 refitted without layers 2 and 4. Suppose the refit returns residuals 2 2 7 3 1
 2, where 7 and 1 are the unbiased residuals of the removed hits.
 
@@ -224,7 +228,9 @@ register a cycle, is:
      - 1
    * - tile refit queue, ``refit_req_valid`` at the tile port
      - 1
-   * - arbiter at the top and SRAM input register
+   * - request register at the spine
+     - 1
+   * - arbiter and SRAM input register
      - 1
    * - SRAM access, ``refit_req_ready`` at the tile port
      - 1
@@ -241,15 +247,16 @@ register a cycle, is:
    * - pending residuals in the cell
      - 1
    * - total
-     - 35
+     - 36
 
-This leaves 2 cycles of the 37. The engine accepts a new refit every 4 cycles.
-A tile raises ``refit_req_valid`` for its lowest waiting cell. The top asserts
-``refit_req_ready`` only in the cycle in which that request's read holds the
-SRAM port, and the record then reaches the tile a fixed 4 cycles later on a
-bus that has no ready. After each ready the tile raises no new request for at
-least 4 cycles, so records reach a tile at least 4 cycles apart and the engine
-always takes them. The exact timing is given in :doc:`interface`.
+This leaves 1 cycle of the 37, with the engine at its limit of 24 cycles. The
+engine accepts a new refit every 4 cycles. A tile offers the request of its
+lowest waiting cell on ``refit_req_valid``. The top asserts ``refit_req_ready``
+only in the cycle in which that request's read holds the SRAM port, and the
+record then reaches the tile a fixed 4 cycles later on a bus that has no
+ready. The top grants one tile at most once every 4 cycles, so records reach a
+tile at least 4 cycles apart and the engine always takes them. The exact
+timing is given in :doc:`interface`.
 
 
 Event buffer
@@ -300,12 +307,15 @@ The cuts (``min_hits``, ``max_sweeps``) and the layer constants are written
 over AXI4-Lite. The top takes one snapshot of them when an event's first
 candidate is ready to leave the input buffer, that is when it heads the buffer,
 a half is free and the chain takes a new event. The snapshot is sent to every
-tile as one beat on the refit bus, flagged by ``refit_rec_config``, and the
-candidate is held until the beat has landed in every tile. No refit is in
-flight then, so the tiles take the beat straight into use. The top and the
-tiles therefore change configuration at the same candidate, also for the first
-event after reset and after a write in an idle gap. A write takes effect at the
-first event whose snapshot follows it.
+tile in the same cycle as one beat on the refit bus, flagged by
+``refit_rec_config``. No refit is in flight then, so the tiles take the beat
+into use when it arrives. The candidate does not wait for it. The bus keeps
+its order, so the beat reaches every tile ahead of all refit records of the
+event, and the tiles use ``min_hits`` only when a load-pass mask is final,
+more than 100 cycles later. The top and the tiles therefore work on the same
+snapshot for the whole event, also for the first event after reset and after
+a write in an idle gap. A write takes effect at the first event whose
+snapshot follows it.
 
 
 Events out of the ordinary
@@ -359,57 +369,59 @@ Event sequence
 
 The chain control runs every event through the same sequence:
 
-#. start, when the first candidate is ready to leave the input buffer (1
-   cycle), and the configuration beat to the tiles (7 cycles),
+#. start, when the first candidate is ready to leave the input buffer. The
+   configuration beat leaves in the same cycle, and the first candidate
+   follows in the next cycle in which the head is free, which is 2 cycles
+   after the start while the previous event's drain begins.
 #. the load, one candidate a cycle into the chain and the event buffer, and
    one cycle more for each survivor read of the previous event, which comes
    first at the port,
-#. for each sweep, a pass of 144 cycles (the ring of 139 slots and 5 cycles
-   for the head and the control registers), 7 cycles for the last requests to
-   reach the control, a wait until the sweep's last refit has landed (at least
-   1 cycle) and a commit cycle,
+#. for each sweep, a pass that ends in the cycle in which the last mask of
+   the sweep becomes final (138 cycles after the last candidate in the load
+   pass, 142 cycles after the start of a rotation), one settle cycle, a wait
+   until the sweep's last refit has landed and the tiles report idle, and a
+   commit cycle,
 #. one cycle to start each rotation, and one to start the drain.
 
 The drain of one event overlaps the load of the next, so the interval between
 events is the sequence up to the drain start. The refit wait x_s of a sweep
-follows from the refit pipeline. In a rotation every cell's mask becomes final
-10 cycles before the 7 settle cycles end, and the control sees a single refit
-landed 26 cycles after they end. R_s refits need R_s read cycles at the port,
-and a tile with r_s of them needs I (r_s - 1) cycles more than one, where I is
-the spacing of the refit requests of one tile (4, the engine interval). In the
-load pass a cell asks for its refit as soon as the last candidate has passed
-it. The last cell's mask is final 4 cycles earlier in the pass than in a
-rotation, and the r_1 refitting cells of the busiest tile become final at
-least r_1 - 1 cycles apart, so that tile's tail is shorter by that much. This
-gives
+follows from the refit pipeline. Without refits it is 2 cycles. A single
+refit in a cell whose mask becomes final in the pass's last cycle ends the
+wait after 36 cycles. R_s refits need R_s read cycles at the port, and a tile
+with r_s of them needs I (r_s - 1) cycles more than one, where I = 4 is the
+engine interval. In a rotation every mask becomes final in the pass's last
+cycle. In the load pass a cell asks for its refit as soon as the last
+candidate has passed it, and the r_1 refitting cells of the busiest tile
+become final at least r_1 - 1 cycles apart, so that tile's tail is shorter by
+that much. This gives
 
 .. math::
 
-   x_1 \le 22 + (I - 1)(r_1 - 1), \qquad
-   x_s = 26 + \max(R_s - 1,\; I (r_s - 1)) \quad (s \ge 2),
+   x_1 \le 36 + (I - 1)(r_1 - 1), \qquad
+   x_s = 36 + \max(R_s - 1,\; I (r_s - 1)) \quad (s \ge 2).
 
-with x_s = 1 for a sweep without refits. With N candidates and S survivors of
-the previous event, the interval and the latency are
+With N candidates and S survivors of the previous event, the interval and the
+latency are
 
 .. math::
 
-   T = N + S + 161 + x_1 + \sum_{s \ge 2} (153 + x_s), \qquad
-   \Lambda = 308 + x_1 + \sum_{s \ge 2} (153 + x_s).
+   T = N + S + 143 + x_1 + \sum_{s \ge 2} (145 + x_s), \qquad
+   \Lambda = 299 + x_1 + \sum_{s \ge 2} (145 + x_s).
 
-The constant 161 is 8 cycles of start and configuration, 152 for the pass,
-settle and commit of the load pass, and 1 for the drain start. A rotation adds
-its start cycle to the same 152. The constant 308 in the latency is 9 cycles
-for the last candidate in the input register and input buffer, 153 for the
-pass, settle and commit of the load pass and the drain start, and 146 from the
-drain start to the last survivor beat. In that time the drain rotation brings
-the lowest-index survivor and the end marker to the tail, and the survivor is
-read and sent through the output registers. The survivor reads of the previous
-event start a few cycles before the load, so S slightly overstates their
-cost.
+The constant 143 is 2 cycles for the start, 138 for the load pass, one settle,
+one commit and one drain start cycle. A rotation takes its start cycle, 142
+cycles of pass, one settle and one commit cycle, 145 in all. The constant 299
+in the latency is 9 cycles for the last candidate in the input register and
+input buffer, 141 for the load pass, settle, commit and drain start, and 149
+from the drain start to the last survivor beat. In that time the drain
+rotation brings the lowest-index survivor and the end marker through the west
+turn to the output, and the survivor is read and sent through the output
+registers.
 
-The figures below are estimates from these formulas for the heaviest workload
-event and for the two worst cases that the testbench also runs
-(``+test=intervals``, cases ``refit_one_tile`` and ``pathological``).
+The figures below are estimates from these formulas, with an engine latency
+of 24 cycles, for the heaviest workload event and for the two worst cases
+that the testbench also runs (``+test=intervals``, cases ``refit_one_tile``
+and ``pathological``).
 
 .. list-table::
    :header-rows: 1
@@ -427,34 +439,34 @@ event and for the two worst cases that the testbench also runs
      - 80
      - 70, 55, 19
      - 14, 13, 3
-     - 61, 80, 44
+     - 75, 90, 54
      - 860
-     - 799
+     - 808
      - 220
    * - 16 refits in one tile in every sweep
      - 80
      - 65, 53, 16
      - 16, 16, 16
-     - 67, 86, 86
+     - 81, 96, 96
      - 914
-     - 853
+     - 862
      - 166
    * - every track refitted in every sweep, all surviving, after an event
        with 80 survivors
      - 80
      - 128, 128, 128
      - 16, 16, 16
-     - 67, 153, 153
+     - 81, 163, 163
      - 1,048
-     - 987
+     - 996
      - 32
    * - the same, back to back
      - 128
      - 128, 128, 128
      - 16, 16, 16
-     - 67, 153, 153
+     - 81, 163, 163
      - 1,096
-     - 987
+     - 996
      - -16
 
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
@@ -469,11 +481,6 @@ survivors. Two such events back to back take about 1,096 cycles each, 16 over
 the interval, and the block then holds back candidate credits, so no
 candidate is lost. Whether that case must meet the interval is an open point
 of the design.
-
-The refit queue of the tile in the RTL grants one tile a refit every 7 cycles
-at most, not every 4. With I = 7 the formulas give 929 cycles for the heaviest
-workload event, 1,049 for the one-busy-tile event and 1,141 for two
-every-track events back to back. This is an open point of the RTL.
 
 
 Clocks
