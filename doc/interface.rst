@@ -313,13 +313,18 @@ Registers
    * - 0x010 + 4k
      - ``LAYER_GEOM[k]``
      - RW
-     - k from 0 to 5. Layer geometry for the refit, meaning and reset value
-       in :doc:`refit`. Bytes are written by ``axi_wstrb``.
+     - k from 0 to 5. [15:0] u_k, the layer radius referred to the middle of
+       the tracker, signed with 14 fraction bits. [27:16] w_k, normally u_k
+       squared, signed with 10 fraction bits. [31:28] read back as written
+       and not used. Reset values for k = 0 to 5: 0x0400C000, 0x01EDD394,
+       0x0077EA2A, 0x000403C4, 0x00CD1C9D, 0x04004000.
    * - 0x030 + 4k
      - ``LAYER_ERR[k]``
      - RW
-     - k from 0 to 5. Layer errors for the refit, meaning and reset value in
-       :doc:`refit`. Bytes are written by ``axi_wstrb``.
+     - k from 0 to 5. [15:0] phi variance and [31:16] z variance of the
+       layer's hits, unsigned with 2 fraction bits, in coordinate units
+       squared. Reset values 0x01000040 for layers 0 to 2 and 0x40000040 for
+       layers 3 to 5.
    * - 0x080
      - ``EVENTS_IN``
      - counter
@@ -360,6 +365,9 @@ Registers
      - ``SWEEPS``
      - counter
      - sweeps run, the load pass included
+
+Bytes of ``LAYER_GEOM`` and ``LAYER_ERR`` are written by ``axi_wstrb``. Their
+use in the refit is given in :doc:`refit`.
 
 Counters are 32 bits wide, start at 0, count on ``clk`` and wrap. Reading
 never changes them. Any write to a counter clears it, whatever the data and

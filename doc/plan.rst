@@ -44,19 +44,50 @@ does not use are sent as 0 and ignored.
      - k from 0 to 5, unsigned
    * - 56k+27 to 56k+12
      - phi, layer k
-     - hit coordinate
+     - signed, sector-local, in coordinate units
    * - 56k+43 to 56k+28
      - z, layer k
-     - hit coordinate
+     - signed, in coordinate units
    * - 56k+55 to 56k+44
      - residual, layer k
-     - unsigned, saturating at 4095
+     - unsigned, in sixteenths of a standard deviation, saturating at 4095,
+       0 for a layer without a hit
    * - 341 to 336
      - hit mask
      - bit k set when layer k has a hit
-   * - 501 to 342
-     - helix and covariance
-     - layout and scaling in :doc:`refit`
+   * - 359 to 342
+     - d0, phi at the reference radius
+     - signed 18 bits, 2 fraction bits
+   * - 374 to 360
+     - phi0, slope of phi
+     - signed 15 bits, 1 fraction bit
+   * - 385 to 375
+     - curvature
+     - signed 11 bits, 1 fraction bit
+   * - 401 to 386
+     - z0, z at the reference radius
+     - signed 16 bits
+   * - 417 to 402
+     - cot theta, slope of z
+     - signed 16 bits
+   * - 420 to 418
+     - r-phi covariance exponent
+     - unsigned 3 bits
+   * - 447 to 421
+     - r-phi covariance, diagonal terms c00, c11, c22
+     - unsigned 9 bits each, c00 lowest
+   * - 474 to 448
+     - r-phi covariance, off-diagonal terms c01, c02, c12
+     - signed 9 bits each, c01 lowest
+   * - 477 to 475
+     - r-z covariance exponent
+     - unsigned 3 bits
+   * - 493 to 478
+     - r-z covariance, diagonal terms c00, c11
+     - unsigned 8 bits each, c00 lowest
+   * - 501 to 494
+     - r-z covariance, off-diagonal term c01
+     - signed 8 bits
    * - 509 to 502
      - track index
      - survivors only
@@ -73,9 +104,10 @@ refitted), the hit mask holds the final kept mask, bits 509 to 502 hold the
 track index, and bit 511 holds the event's truncated flag. The helix,
 covariance and coordinates are the finder's, unchanged. The helix and
 covariance are referred to a radius in the middle of the tracker, and their
-widths were set by checking one- and two-hit removals against double precision
-(see :doc:`refit`). The rest of the design passes bits 501 to 342 through
-untouched.
+widths were set by checking one- and two-hit removals against double
+precision. Their scaling, the exponent rule of the covariance blocks and the
+residual formula are given in :doc:`refit`. The rest of the design passes bits
+501 to 342 through untouched.
 
 
 Duplicate removal
