@@ -648,13 +648,14 @@ pins, their port registers and the east turn. The AXI4-Lite, JTAG, scan, clock
 and reset pins are on the south edge and reach the spine through the channels,
 or over the bottom tiles on M7 with no repeater over a tile.
 
-The sizes below are estimates from the planned cell counts. The tile outline
-is set from a scan-inserted trial synthesis, and the die, spine and pin spacing
-follow from it.
+The sizes below are estimates. The tile outline rests on the planned cell
+count and the tile flow's trial synthesis, and the die, spine and strips follow
+from it as the record "Top floorplan and first placement" in the runs derives
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
    * - item
      - derivation
@@ -663,34 +664,45 @@ follow from it.
        (3,200 um2) and the rest average about 0.093 um2 (2,700 um2), about
        5,900 um2 in all
    * - tile core
-     - 5,900 / 0.68 = 8,680 um2, a square of 93.2 um (345 rows of 0.27 um)
+     - 5,900 / 0.68 = 8,680 um2, a square of 93.2 um. The tile flow takes
+       349 rows of 0.27 um by 1,745 sites of 0.054 um, a square of 94.23 um,
+       from its trial synthesis with scan flops at 68%.
    * - tile outline
-     - about 94 um square with the boundary margin
-   * - spine
-     - about 75 um high: the 42.0 um macros and about 33 um of logic rows and
-       horizontal buses (candidate write data, refit bus and survivor
-       records, 512 bits each)
-   * - die height
-     - 2 x 94 + 75 + 2 x 5 um edge margin, about 274 um
+     - 94.23 um and a margin of 1.08 um on each side, 96.39 um square
+   * - channels
+     - 10.044 um, under the limit of 12 um. They carry the clock, the supply
+       straps and the wires of the south pins.
+   * - west and east strips
+     - 26.028 um and 24.030 um, for the stream pins, the 515 port registers
+       of each stream, the head, tail and turns
    * - die width
-     - 4 x 94 + 3 x 12 um channels + about 22 um for each of the west and east
-       strips, about 456 um
+     - 26.028 + 4 x 96.39 + 3 x 10.044 + 24.030 = 465.75 um
+   * - spine
+     - 86.4 um. Three 512-bit buses run along it (candidate write data,
+       refit records and survivor records), about 1,536 wires, which need
+       about 43 um of M4 and M6 tracks at full use and about 86 um at half
+       use. The 42.0 um SRAMs leave 22 um of rows above and below them.
+   * - die height
+     - 2 x 96.39 + 86.4 = 279.18 um
    * - aspect
-     - 456 / 274 = 1.66, against 5:3 = 1.67
+     - 465.75 / 279.18 = 1.668, against 5:3 = 1.667
 
-The SRAM pairs take 8 x 16.72 um of macro width and four strips of interface
-logic, about 175 um of the spine's 412 um, and stand under the middle tiles so
-that the refit bus reaches every tile within two stages.
+One SRAM pair stands under each tile column, in the middle of the spine. The
+left macro of a pair is mirrored so that both pin edges face a 10.8 um strip
+between them, which holds their address, data and read registers.
 
 
 Power and IR drop
 -----------------
 
-The supply comes from a bump array at 50 um pitch over the whole die. The tile
-grid has M1 rails and straps on M5 and M6, with its power pins on M6. The top
-puts M7 straps onto the tiles' M6 pins and the spine grid, and a mesh on M8 and
-M9 ties them to the bumps. Tiles route signals on M1 to M6, and the top on M1
-to M7.
+The supply comes from a bump array at 50 um pitch over the whole die, 9
+columns by 5 rows with VDD and VSS alternating (23 and 22 bumps), centred on
+the die. The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its
+power pins on the M6 straps. The top has the same rails and M5 and M6 straps
+between the macros, M7 straps at 10.8 um over everything and onto the tiles'
+M6 pins, and a mesh on M8 and M9 with one VDD and one VSS pair on every bump
+column and row, so every bump lands on a strap of its own rail. Tiles route
+signals on M1 to M6, and the top on M1 to M7.
 
 The static IR-drop limit is 3% per rail at 1.25 times the power of a full
 event with heavy sharing, where every cell compares and all eight engines run.
