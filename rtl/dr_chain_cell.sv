@@ -113,6 +113,11 @@ module dr_chain_cell
   assign enough_hits = count_hits(kept) >= min_hits;
   assign mask_differs = kept != fit;
 
+  // A sweep's end takes over the pending residuals in the cycle the next rotation or drain starts
+  logic [NUM_LAYERS*RESIDUAL_W-1:0] current_residuals;
+
+  assign current_residuals = (commit && pending_valid) ? pending : residuals;
+
   // Control state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,7 +189,7 @@ module dr_chain_cell
         out_original <= original;
         out_kept <= drain ? kept : original;
         out_hit_ids <= hit_ids;
-        out_residuals <= residuals;
+        out_residuals <= current_residuals;
       end else begin
         out_turned <= token_in.turned;
         out_parity <= token_in.parity;

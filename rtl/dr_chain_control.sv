@@ -88,7 +88,7 @@ module dr_chain_control
   // Advances until every mask of a sweep is final. The load's last token is in the head after
   // its insertion and meets the last cell (three slots before the head) RING_SLOTS - 3 advances
   // later. A rotation's own tokens are back RING_SLOTS advances after the copy, which the tiles
-  // make two cycles after the control leaves ROTATE. The tiles' status shows a final mask two
+  // make two cycles after the control ends the sweep. The tiles' status shows a final mask two
   // cycles after its compare, which SETTLE covers.
   localparam logic [TIMER_W-1:0] LOAD_ADVANCES = TIMER_W'(RING_SLOTS - 2);
   localparam logic [TIMER_W-1:0] ROTATE_ADVANCES = TIMER_W'(RING_SLOTS + 2);
@@ -98,10 +98,7 @@ module dr_chain_control
     LOAD = 3'd1,
     PASS = 3'd2,
     SETTLE = 3'd3,
-    REFITS = 3'd4,
-    COMMIT = 3'd5,
-    ROTATE = 3'd6,
-    DRAIN = 3'd7
+    REFITS = 3'd4
   } state_t;
 
   state_t state;
@@ -131,6 +128,20 @@ module dr_chain_control
   logic drain_marker_parity;
   logic [TRACK_W-1:0] drain_marker_index;
 
+  // End of a sweep: the tiles take over their pending residuals and, in the same cycle, start
+  // the next rotation or the drain
+  logic sweep_done;
+  logic go_on;
+  logic issue_rotate;
+  logic issue_drain;
+  logic chain_free;
+
+  assign sweep_done = (state == REFITS) && !(|status_busy) && refit_idle && !ring_hold;
+  assign go_on = (|status_changed) && (sweep < max_sweeps);
+  assign issue_rotate = sweep_done && go_on;
+  assign issue_drain = sweep_done && !go_on;
+  assign chain_free = (state == IDLE) || issue_drain;
+
   // Beats at the head of the input buffer
   logic start;
   logic store;
@@ -141,7 +152,7 @@ module dr_chain_control
   logic drop_outside;
   logic last_store;
 
-  assign start = (state == IDLE) && head_valid && head_sop && !open && !mbist_grant && !mbist_select
+  assign start = chain_free && head_valid && head_sop && !open && !mbist_grant && !mbist_select
                  && (RING_BUFFER || !half_busy[next_parity]);
   assign first_store = (state == LOAD) && !open;
   assign store = (state == LOAD) && head_valid && (first_store || !head_sop) && ring_advance && !ring_drain
@@ -165,10 +176,8 @@ module dr_chain_control
 
   // Advance and control pulses
   logic advance_next;
-  logic sweep_changed;
 
   assign advance_next = !ring_hold;
-  assign sweep_changed = |status_changed;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -180,19 +189,15 @@ module dr_chain_control
       ring_drain <= 1'b0;
     end else begin
       ctrl_advance <= advance_next;
-      ctrl_rotate <= (state == ROTATE) && advance_next;
-      ctrl_drain <= (state == DRAIN) && advance_next;
-      ctrl_commit <= (state == COMMIT);
+      ctrl_rotate <= issue_rotate;
+      ctrl_drain <= issue_drain;
+      ctrl_commit <= sweep_done;
       ring_advance <= ctrl_advance;
       ring_drain <= ctrl_drain;
     end
   end
 
   // Sequence of one event
-  logic busy_any;
-
-  assign busy_any = |status_busy;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
@@ -226,27 +231,15 @@ module dr_chain_control
           state <= REFITS;
         end
         REFITS: begin
-          if (!busy_any && refit_idle) begin
-            state <= COMMIT;
-          end
-        end
-        COMMIT: begin
-          if (sweep_changed && (sweep < max_sweeps)) begin
-            state <= ROTATE;
-            sweep <= sweep + 2'd1;
-          end else begin
-            state <= DRAIN;
-          end
-        end
-        ROTATE: begin
-          if (advance_next) begin
+          if (issue_rotate) begin
             state <= PASS;
             timer <= ROTATE_ADVANCES;
+            sweep <= sweep + 2'd1;
+          end else if (issue_drain) begin
+            state <= start ? LOAD : IDLE;
           end
-        end
-        DRAIN: begin
-          if (advance_next) begin
-            state <= IDLE;
+          if (start) begin
+            max_sweeps <= cfg_max_sweeps;
           end
         end
         default: begin
@@ -298,7 +291,7 @@ module dr_chain_control
         open <= 1'b0;
       end
 
-      if ((state == DRAIN) && advance_next) begin
+      if (issue_drain) begin
         drain_base <= base;
         drain_truncated <= truncated;
         drain_marker_parity <= parity;
@@ -359,7 +352,7 @@ module dr_chain_control
       count_candidates_dropped <= drop_past;
       count_candidates_outside <= drop_outside;
       count_events_truncated <= (store && (count == LAST_SLOT) && !head_eop) || close_with_marker;
-      count_sweeps <= (state == COMMIT);
+      count_sweeps <= sweep_done;
     end
   end
 

@@ -114,26 +114,10 @@ module dr_tile
     end
   end
 
-  // Refit results back to the cells
-  logic engine_valid;
-  logic [TRACK_W-1:0] engine_track;
-  logic [NUM_LAYERS*RESIDUAL_W-1:0] engine_residuals;
+  // Refit results, straight from the engine's output register to the cells
   logic landing_valid;
   logic [TRACK_W-1:0] landing_track;
   logic [NUM_LAYERS*RESIDUAL_W-1:0] landing_residuals;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      landing_valid <= 1'b0;
-    end else begin
-      landing_valid <= engine_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    landing_track <= engine_track;
-    landing_residuals <= engine_residuals;
-  end
 
   // Cells
   logic [CELLS:0] link_valid;
@@ -205,9 +189,9 @@ module dr_tile
     .in_track(record_track),
     .in_mask(record_mask),
     .in_record(record_data),
-    .out_valid(engine_valid),
-    .out_track(engine_track),
-    .out_residuals(engine_residuals)
+    .out_valid(landing_valid),
+    .out_track(landing_track),
+    .out_residuals(landing_residuals)
   );
 
   // Status towards the chain control
