@@ -1,12 +1,12 @@
 Roseburg-DR integration notes
 =============================
 
-Roseburg-DR is a hard block of about 466 by 279 um (estimate, see
-:doc:`plan`) that sits between the track finder and the survivor receiver of
-the trigger ASIC. It takes candidates on its west edge and sends survivors on
-its east edge, and its control, test, clock and reset pins are on the south
-edge. These notes list what the chip must provide around it. The ports and
-protocols themselves are in :doc:`interface`.
+Roseburg-DR is a hard block of about 466 by 279 um (estimate, see :doc:`plan`)
+that sits between the track finder and the survivor receiver of the trigger
+ASIC. It takes candidates on its west edge and sends survivors on its east
+edge, and its control, test, clock and reset pins are on the south edge. These
+notes list what the chip must provide around it. The ports and protocols
+themselves are in :doc:`interface`.
 
 
 Pins
@@ -41,9 +41,9 @@ Pins
      - ``clk``, ``rst_n``
      -
 
-The candidate budget leaves no room for a retiming flop between the finder
-and the block, so the finder's output flops must be placed near the west edge
-and clocked from the same tree as the block's ``clk`` pin. The block uses every
+The candidate budget leaves no room for a retiming flop between the finder and
+the block, so the finder's output flops must be placed near the west edge and
+clocked from the same tree as the block's ``clk`` pin. The block uses every
 metal layer: signals on M1 to M7 and power on M8 and M9. Chip signals must not
 be routed over it.
 
@@ -52,18 +52,17 @@ Clock
 -----
 
 The block has one clock root, the ``clk`` pin at the centre of the south edge.
-Its tree runs north into the spine and along it to the tiles, the SRAMs and
-the port registers at both ends. The chip clock must reach that pin at
-1.35 GHz in functional use and at 100 MHz in scan shift and capture. The
-insertion delay from the pin to the port registers is given in the delivered
-Liberty view.
+Its tree runs north into the spine and along it to the tiles, the SRAMs and the
+port registers at both ends. The chip clock must reach that pin at 1.35 GHz in
+functional use and at 100 MHz in scan shift and capture. The insertion delay
+from the pin to the port registers is given in the delivered Liberty view.
 
-``axi_aclken`` comes from the chip's clock controller, is timed to ``clk``,
-and must be high in every second ``clk`` cycle, exactly the cycle that ends on
-a rising edge of the 675 MHz AXI clock. The AXI master must run on that
-675 MHz clock, whose rising edges are those ``clk`` edges. The block gates its
-own ``axi_clk`` from ``clk`` with it. With the wrong phase, every AXI transfer
-is taken one core cycle off the master's clock and fails timing.
+``axi_aclken`` comes from the chip's clock controller, is timed to ``clk``, and
+must be high in every second ``clk`` cycle, exactly the cycle that ends on a
+rising edge of the 675 MHz AXI clock. The AXI master must run on that 675 MHz
+clock, whose rising edges are those ``clk`` edges. The block gates its own
+``axi_clk`` from ``clk`` with it. With the wrong phase, every AXI transfer is
+taken one core cycle off the master's clock and fails timing.
 
 ``jtag_tck`` is asynchronous to ``clk`` at 50 MHz.
 
@@ -72,18 +71,18 @@ Reset
 -----
 
 ``rst_n`` resets the core and the AXI logic. It must be low for at least 16
-``clk`` cycles with ``clk`` running. It asserts at once and is released
-through a synchronizer inside the block. ``jtag_trst_n`` resets the TAP alone,
-must be low for at least one TCK period (20 ns) and must be released while
-``jtag_tms`` is high. :doc:`plan` says what each reset alone does.
+``clk`` cycles with ``clk`` running. It asserts at once and is released through
+a synchronizer inside the block. ``jtag_trst_n`` resets the TAP alone, must be
+low for at least one TCK period (20 ns) and must be released while ``jtag_tms``
+is high. :doc:`plan` says what each reset alone does.
 
 The block's count of survivor credits starts from 0 at every reset, so the
 survivor receiver must be reset with the same ``rst_n``. The finder's count of
 candidate credits must start from 0 at every ``rst_n`` too. The block, the
 finder and the survivor receiver must leave reset within 8 ``clk`` cycles of
-each other. Every credit sender, the block included, waits 16 cycles after
-its own release before it sends the first credit, so no credit reaches a
-neighbour that is still in reset. The block sends 8 candidate credits then.
+each other. Every credit sender, the block included, waits 16 cycles after its
+own release before it sends the first credit, so no credit reaches a neighbour
+that is still in reset. The block sends 8 candidate credits then.
 
 
 Test
@@ -97,10 +96,10 @@ it enters and leaves the tile. The TAP is not scanned, and with ``scan_mode``
 high the MBIST start is blocked and the SRAM outputs are bypassed. The chain
 order and lengths come with the scan netlist and the test-pin description.
 
-The TAP is an IEEE 1149.1 TAP with a 4-bit instruction register. Its IDCODE
-is 0x1D501001 with manufacturer field 0, which the chip team assigns. TDO is
-driven low outside the shift states rather than tri-stated, so a chip-level
-TAP chain must select it with its own multiplexer.
+The TAP is an IEEE 1149.1 TAP with a 4-bit instruction register. Its IDCODE is
+0x1D501001 with manufacturer field 0, which the chip team assigns. TDO is
+driven low outside the shift states rather than tri-stated, so a chip-level TAP
+chain must select it with its own multiplexer.
 
 The SRAMs are tested by March C- at speed through the TAP:
 
@@ -120,15 +119,14 @@ above, so no candidate is lost.
 Power
 -----
 
-The block takes its supply from a bump array at 50 um pitch over the whole
-die, 9 columns by 5 rows centred on it, with VDD and VSS alternating (23 VDD
-and 22 VSS bumps). Each bump lands on a strap of its own rail in the block's
-M8 and M9 mesh. The static IR drop inside the block is kept within 2.4% per
-rail at the workload's power (0.8% in the tiles and 1.6% in the top grid),
-which is 3% at 1.25 times that power. The
-drop in the chip's own bumps and package is outside that budget. Each SRAM is
-taken at 3 mW. The block's power at the workload is given with the delivered
-views.
+The block takes its supply from a bump array at 50 um pitch over the whole die,
+9 columns by 5 rows centred on it, with VDD and VSS alternating (23 VDD and 22
+VSS bumps). Each bump lands on a strap of its own rail in the block's M8 and M9
+mesh. The static IR drop inside the block is kept within 2.4% per rail at the
+workload's power (0.8% in the tiles and 1.6% in the top grid), which is 3% at
+1.25 times that power. The drop in the chip's own bumps and package is outside
+that budget. Each SRAM is taken at 3 mW. The block's power at the workload is
+given with the delivered views.
 
 
 Deliverables

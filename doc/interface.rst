@@ -198,22 +198,23 @@ Candidate stream
 ----------------
 
 A beat is transferred in every cycle in which ``cand_valid`` is high.
-``cand_sop`` and ``cand_eop`` are read only with ``cand_valid``. The finder
-may send a beat only while it holds a credit, and each beat uses one. The
-block has an input buffer of 8 beats (``INBUF_DEPTH``) and gives one credit for
-each beat that leaves it. A beat sent without a credit is a protocol error and
-its outcome is not defined.
+``cand_sop`` and ``cand_eop`` are read only with ``cand_valid``. The finder may
+send a beat only while it holds a credit, and each beat uses one. The block has
+an input buffer of 8 beats (``INBUF_DEPTH``) and gives one credit for each beat
+that leaves it. A beat sent without a credit is a protocol error and its
+outcome is not defined.
 
 ``cand_credit`` is low while the core reset is asserted, and beats are ignored
 then. The core reset is released at the second rising edge of ``clk`` after
 ``rst_n`` rises, and the input unit, which registers it once more, one edge
 later. The unit then waits 16 cycles and sends 8 credits, one a cycle, so the
-finder sees them at the 21st to 28th rising edges after ``rst_n`` rises. From then on it sends one credit for each beat that leaves the input
-buffer, two cycles after it leaves. A stored beat leaves when the event buffer
-port gives it a write slot. A beat dropped as outside an event, or past the
-capacity, still leaves the buffer and is credited. The finder's credit count
-must therefore start from 0 at every ``rst_n``. The finder must not leave
-reset more than 8 cycles before or after the block (see `Reset release`_).
+finder sees them at the 21st to 28th rising edges after ``rst_n`` rises. From
+then on it sends one credit for each beat that leaves the input buffer, two
+cycles after it leaves. A stored beat leaves when the event buffer port gives
+it a write slot. A beat dropped as outside an event, or past the capacity,
+still leaves the buffer and is credited. The finder's credit count must
+therefore start from 0 at every ``rst_n``. The finder must not leave reset more
+than 8 cycles before or after the block (see `Reset release`_).
 
 While MBIST is requested, the block stops sending credits at the first point
 where no event is open at the input. An event that is open keeps getting
@@ -236,17 +237,17 @@ cycle with ``surv_credit`` high gives one credit, which the block can use two
 cycles later. The block's count starts at 0 with the core reset, and
 ``surv_credit`` is ignored while the core reset is asserted. The count is 8
 bits wide, so the receiver must never have more than 255 credits outstanding.
-The receiver must be reset with ``rst_n``, and after its own release from
-reset it must wait at least 16 cycles before it sends its first credits. While
-the receiver gives no credits the block stops the chain once its output queue
+The receiver must be reset with ``rst_n``, and after its own release from reset
+it must wait at least 16 cycles before it sends its first credits. While the
+receiver gives no credits the block stops the chain once its output queue
 fills, and stops taking candidates soon after.
 
-The beats of one event are sent in descending track index, with ``surv_sop``
-on the first and ``surv_eop`` on the last. An event with no survivor sends one
-beat with bit 510 set, bit 511 set if the event was flagged, every other bit
-0, and both ``surv_sop`` and ``surv_eop``. Beats of one event may be separated
-by idle cycles, and events leave in the order they came in. The beat format is
-in :doc:`plan`.
+The beats of one event are sent in descending track index, with ``surv_sop`` on
+the first and ``surv_eop`` on the last. An event with no survivor sends one
+beat with bit 510 set, bit 511 set if the event was flagged, every other bit 0,
+and both ``surv_sop`` and ``surv_eop``. Beats of one event may be separated by
+idle cycles, and events leave in the order they came in. The beat format is in
+:doc:`plan`.
 
 
 Reset release
@@ -268,12 +269,11 @@ data, and ``axi_arready`` while no read is held or waiting. All three drop at
 once when ``rst_n`` falls, stay low while the core reset is asserted, and rise
 at the first AXI edge after the core reset is released, so the first transfer
 after a reset is taken at the second AXI edge after the release. Once both
-address and data are held, the
-write is done in the next AXI cycle and ``axi_bvalid`` rises at the AXI edge
-that ends it, which is the edge at which the register changes. A read is done
-in the AXI cycle after its address handshake, and ``axi_rvalid`` rises with the
-data at the edge that ends that cycle. The register is sampled just before that
-edge.
+address and data are held, the write is done in the next AXI cycle and
+``axi_bvalid`` rises at the AXI edge that ends it, which is the edge at which
+the register changes. A read is done in the AXI cycle after its address
+handshake, and ``axi_rvalid`` rises with the data at the edge that ends that
+cycle. The register is sampled just before that edge.
 
 Address bits 1 and 0 must be 0. A read or write of an unaligned or unmapped
 address gets SLVERR, and a read then returns 0. A write to a read-only register
@@ -369,9 +369,9 @@ Registers
 Bytes of ``LAYER_GEOM`` and ``LAYER_ERR`` are written by ``axi_wstrb``. Their
 use in the refit is given in :doc:`refit`.
 
-Counters are 32 bits wide, start at 0, count on ``clk`` and wrap. Reading
-never changes them. Any write to a counter clears it, whatever the data and
-the strobes.
+Counters are 32 bits wide, start at 0, count on ``clk`` and wrap. Reading never
+changes them. Any write to a counter clears it, whatever the data and the
+strobes.
 
 Same-cycle outcomes
 ~~~~~~~~~~~~~~~~~~~
@@ -443,23 +443,23 @@ meets a register inside the tile.
 
 A tile raises ``refit_req_valid`` with ``refit_req_track`` (the track index)
 and ``refit_req_mask`` (the kept mask) and holds them until it has seen
-``refit_req_ready``. The top registers the requests at the spine and
-arbitrates round robin among the tiles that request, in a cycle that no
-survivor read or candidate write takes. It asserts ``refit_req_ready`` to the
-winner for exactly one cycle, the next one, in which its read holds the SRAM
-port. The record then arrives on ``refit_rec_valid``, ``refit_rec_track`` and
-``refit_rec_data`` of that tile exactly 4 cycles after the ready, with
-``refit_rec_config`` low. The record bus has no ready and cannot be stalled.
+``refit_req_ready``. The top registers the requests at the spine and arbitrates
+round robin among the tiles that request, in a cycle that no survivor read or
+candidate write takes. It asserts ``refit_req_ready`` to the winner for exactly
+one cycle, the next one, in which its read holds the SRAM port. The record then
+arrives on ``refit_rec_valid``, ``refit_rec_track`` and ``refit_rec_data`` of
+that tile exactly 4 cycles after the ready, with ``refit_rec_config`` low. The
+record bus has no ready and cannot be stalled.
 
-The tile sees the ready through its input register, so its port still shows
-the granted request in the cycle after the ready. From the second cycle after
-the ready it shows the next request, if it has one. The top ignores a tile for
-the 3 cycles after each grant, so one tile is granted at most once every 4
-cycles and its records arrive at least 4 cycles apart, which is the engine
-interval. Each cell asks at most once a sweep. The top counts each
-record read in ``REFITS_ONE`` or ``REFITS_TWO`` from the number of original
-hits that the mask leaves out. A refit that leaves none out, because the track
-has won back every hit it lost, is counted in neither.
+The tile sees the ready through its input register, so its port still shows the
+granted request in the cycle after the ready. From the second cycle after the
+ready it shows the next request, if it has one. The top ignores a tile for the
+3 cycles after each grant, so one tile is granted at most once every 4 cycles
+and its records arrive at least 4 cycles apart, which is the engine interval.
+Each cell asks at most once a sweep. The top counts each record read in
+``REFITS_ONE`` or ``REFITS_TWO`` from the number of original hits that the mask
+leaves out. A refit that leaves none out, because the track has won back every
+hit it lost, is counted in neither.
 
 The configuration beat uses the same bus with ``refit_rec_config`` high and
 every tile's valid high in the same cycle. It is sent only when no refit is in
@@ -490,8 +490,8 @@ configuration. The first candidate of the event does not wait for it.
 Tile ports
 ----------
 
-The tile is drawn in its own orientation. In the bottom row it is turned by
-180 degrees, so its west edge faces east there.
+The tile is drawn in its own orientation. In the bottom row it is turned by 180
+degrees, so its west edge faces east there.
 
 .. list-table::
    :header-rows: 1
@@ -725,10 +725,10 @@ MBIST run
 #. Load ``MBIST_CTRL`` with 0. MBIST releases the port and credits resume.
    The result stays readable until the next start.
 
-``rst_n`` during a run clears the MBIST engine and its result, and if the
-start level is still high a new run is requested after the release. Dropping
-the start level, by ``MBIST_CTRL``, Test-Logic-Reset or ``jtag_trst_n``, stops
-a run at once and releases the port.
+``rst_n`` during a run clears the MBIST engine and its result, and if the start
+level is still high a new run is requested after the release. Dropping the
+start level, by ``MBIST_CTRL``, Test-Logic-Reset or ``jtag_trst_n``, stops a
+run at once and releases the port.
 
 
 Test pins

@@ -8,20 +8,20 @@ into a systolic chain of 128 cells that runs through eight identical tiles.
 Each cell holds one track and compares it with every other track of the event
 as it passes. When two tracks share a hit, the track with the lower residual on
 that layer keeps it, and a track left with fewer than four hits is dropped.
-When the hits of a track change, the Kalman engine in its tile refits the
-track from its record in the SRAMs and returns six new residuals, and the chain
+When the hits of a track change, the Kalman engine in its tile refits the track
+from its record in the SRAMs and returns six new residuals, and the chain
 compares again, three sweeps at most. The survivors leave on a second 512-bit
 stream on the east edge.
 
 The block runs at 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, in ASAP7. It has
-two levels. The tile (``dr_tile``, sign-off name ``tile``) is hardened once
-and placed eight times as ``u_tile_0`` to ``u_tile_7``. The top (``dr_top``,
+two levels. The tile (``dr_tile``, sign-off name ``tile``) is hardened once and
+placed eight times as ``u_tile_0`` to ``u_tile_7``. The top (``dr_top``,
 sign-off name ``top``) holds the tiles, the SRAMs and the shared logic.
 
 The size is set by ``CELLS_PER_TILE`` in ``dr_pkg``. It is 16, and the design
 is also built and simulated at 6 and at 18. The capacity of an event is eight
-times that value (128 at 16). The track index is the position of a candidate
-in its event, counted from 0, and is 7 bits wide up to a capacity of 128 and 8
+times that value (128 at 16). The track index is the position of a candidate in
+its event, counted from 0, and is 7 bits wide up to a capacity of 128 and 8
 bits above. The ports, stream protocols and registers are given in
 :doc:`interface`, and the refit arithmetic in :doc:`refit`.
 
@@ -104,10 +104,10 @@ refitted), the hit mask holds the final kept mask, bits 509 to 502 hold the
 track index, and bit 511 holds the event's truncated flag. The helix,
 covariance and coordinates are the finder's, unchanged. The helix and
 covariance are referred to a radius in the middle of the tracker, and their
-widths were set by checking one- and two-hit removals against double
-precision. Their scaling, the exponent rule of the covariance blocks and the
-residual formula are given in :doc:`refit`. The rest of the design passes bits
-501 to 342 through untouched.
+widths were set by checking one- and two-hit removals against double precision.
+Their scaling, the exponent rule of the covariance blocks and the residual
+formula are given in :doc:`refit`. The rest of the design passes bits 501 to
+342 through untouched.
 
 
 Duplicate removal
@@ -120,16 +120,15 @@ Each cell holds a stored track and a token register. The stored track contains
 the hit ids, the original mask, the kept mask, the mask of the newest fit, the
 residuals, a pending residual set, the track index, the event parity and an
 alive flag. A token carries the hit ids, residuals, original mask, kept mask,
-index and event parity of one track, its kind (load, rotation or drain), a
-flag that marks the event's last candidate and a flag that marks a rotating
-token that has passed the head. It moves one slot a cycle. The
-128 cells form a ring. It runs west to east through the top row of tiles
-(tiles 0 to 3), turns in the east strip, runs east to west through the bottom
-row (tiles 4 to 7) and turns in the west strip back to the head. A boundary
-register at the west edge of every tile, the head, the east turn, the tail and
-a register half way round the west turn add 12 empty slots, so the ring has
-P = 140 slots. Every token moves in
-lockstep, so empty slots change no result. When the survivor output queue
+index and event parity of one track, its kind (load, rotation or drain), a flag
+that marks the event's last candidate and a flag that marks a rotating token
+that has passed the head. It moves one slot a cycle. The 128 cells form a ring.
+It runs west to east through the top row of tiles (tiles 0 to 3), turns in the
+east strip, runs east to west through the bottom row (tiles 4 to 7) and turns
+in the west strip back to the head. A boundary register at the west edge of
+every tile, the head, the east turn, the tail and a register half way round the
+west turn add 12 empty slots, so the ring has P = 140 slots. Every token moves
+in lockstep, so empty slots change no result. When the survivor output queue
 fills because the receiver has no credits, the whole ring holds.
 
 Cell k of the ring is cell k mod 16 of tile k / 16. Tile 7 therefore holds
@@ -164,25 +163,25 @@ all tokens go round once, so every cell meets every other track and derives its
 own kept mask. A cell that holds no track, or a dropped one, sends no token.
 
 A kept mask is final once every track of the sweep has passed the cell. In the
-load pass that is when the event's last candidate has gone by. In a rotation
-it is when the rotation ends. Then the cell compares the kept mask with the
-mask of its newest fit, which starts as the original mask. When they differ
-and the kept mask has at least ``min_hits`` bits, the cell asks for one refit.
-A cell asks at most once a sweep. The refit result lands in the pending
-residual set and the fit mask becomes the kept mask. The pending residuals are
-taken over when the last refit of the sweep has landed, so every cell starts
-the next sweep with the same view.
+load pass that is when the event's last candidate has gone by. In a rotation it
+is when the rotation ends. Then the cell compares the kept mask with the mask
+of its newest fit, which starts as the original mask. When they differ and the
+kept mask has at least ``min_hits`` bits, the cell asks for one refit. A cell
+asks at most once a sweep. The refit result lands in the pending residual set
+and the fit mask becomes the kept mask. The pending residuals are taken over
+when the last refit of the sweep has landed, so every cell starts the next
+sweep with the same view.
 
-A track whose final kept mask has fewer than ``min_hits`` bits is dropped.
-This includes a track that had fewer than ``min_hits`` original hits, which is
+A track whose final kept mask has fewer than ``min_hits`` bits is dropped. This
+includes a track that had fewer than ``min_hits`` original hits, which is
 dropped in sweep 1. Every track of the sweep has passed the cell by then, so
-dropping at once gives the same result as dropping at the end of the sweep.
-A sweep has changed something when a kept mask differs from the same track's
-kept mask at the end of the previous sweep (for sweep 1, from its original
-mask) or when a track was dropped. The event is finished after a sweep that
-changed nothing, or after ``max_sweeps`` sweeps. The refits of a sweep are
-always completed before the next sweep or the drain, including those of the
-last sweep.
+dropping at once gives the same result as dropping at the end of the sweep. A
+sweep has changed something when a kept mask differs from the same track's kept
+mask at the end of the previous sweep (for sweep 1, from its original mask) or
+when a track was dropped. The event is finished after a sweep that changed
+nothing, or after ``max_sweeps`` sweeps. The refits of a sweep are always
+completed before the next sweep or the drain, including those of the last
+sweep.
 
 The drain is one more rotation. Tokens leave the ring at the tail in the west
 strip, and the index, kept mask and residuals of each survivor go east along
@@ -190,8 +189,8 @@ the spine to the output, where they are merged with the record read from the
 SRAMs. Survivors of an event leave in descending track index, which is the
 order in which their tokens reach the tail. The next event's candidates follow
 the draining tokens into the freed cells, so the drain overlaps the next load.
-Tracks of different events never meet, because every token carries its
-event's parity.
+Tracks of different events never meet, because every token carries its event's
+parity.
 
 Example
 ~~~~~~~
@@ -218,9 +217,9 @@ are written with layer 5 on the left.
 In sweep 1 hit 300 on layer 2 goes to track 0 (residual 4 against 6 and 5).
 Track 1 also loses layers 0 and 1 to track 0, and track 2 loses layer 4 to
 track 1 (2 against 3). Track 1 keeps 111000, three hits, so it asks for no
-refit and is dropped. Track 2 keeps 101011 and is
-refitted without layers 2 and 4. Suppose the refit returns residuals 2 2 7 3 1
-2, where 7 and 1 are the unbiased residuals of the removed hits.
+refit and is dropped. Track 2 keeps 101011 and is refitted without layers 2 and
+4. Suppose the refit returns residuals 2 2 7 3 1 2, where 7 and 1 are the
+unbiased residuals of the removed hits.
 
 In sweep 2 track 1 is gone, so hit 510 on layer 4 is free and track 2 keeps it.
 Track 2 still loses layer 2 to track 0 (7 against 4). Its kept mask 111011
@@ -285,10 +284,10 @@ This leaves 1 cycle of the 37, with the engine at its limit of 24 cycles. The
 engine accepts a new refit every 4 cycles. A tile offers the request of its
 lowest waiting cell on ``refit_req_valid``. The top asserts ``refit_req_ready``
 only in the cycle in which that request's read holds the SRAM port, and the
-record then reaches the tile a fixed 4 cycles later on a bus that has no
-ready. The top grants one tile at most once every 4 cycles, so records reach a
-tile at least 4 cycles apart and the engine always takes them. The exact
-timing is given in :doc:`interface`.
+record then reaches the tile a fixed 4 cycles later on a bus that has no ready.
+The top grants one tile at most once every 4 cycles, so records reach a tile at
+least 4 cycles apart and the engine always takes them. The exact timing is
+given in :doc:`interface`.
 
 
 Event buffer
@@ -301,11 +300,11 @@ macro k, so one access reads or writes a whole record.
 
 Up to 16 cells a tile an event fits in one half of the 256 words. The half is
 chosen by the event's parity and the record is at address 128 times the parity
-plus the track index. The buffer then holds two events. A half is busy from
-its event's first write until the read of its last survivor record has been
-issued, or until its drain ends when it has no survivor. The first candidate
-of an event leaves the input buffer only into a free half, so a later event
-never overwrites one that is still draining, however short the events are.
+plus the track index. The buffer then holds two events. A half is busy from its
+event's first write until the read of its last survivor record has been issued,
+or until its drain ends when it has no survivor. The first candidate of an
+event leaves the input buffer only into a free half, so a later event never
+overwrites one that is still draining, however short the events are.
 
 Above 16 cells a tile the words are used as a ring of 256 records, and each
 event takes the records after the previous one. A candidate is written only
@@ -328,8 +327,8 @@ buffer and the output are idle and candidate credits are held back, so it meets
 no other access. In scan mode the macro outputs are replaced by the registered
 write data.
 
-The macro's Liberty model is typical only, with a clock to output delay of
-218 ps. Every figure in this document that rests on it is an estimate.
+The macro's Liberty model is typical only, with a clock to output delay of 218
+ps. Every figure in this document that rests on it is an estimate.
 
 
 Configuration
@@ -341,13 +340,12 @@ candidate is ready to leave the input buffer, that is when it heads the buffer,
 a half is free and the chain takes a new event. The snapshot is sent to every
 tile in the same cycle as one beat on the refit bus, flagged by
 ``refit_rec_config``. No refit is in flight then, so the tiles take the beat
-into use when it arrives. The candidate does not wait for it. The bus keeps
-its order, so the beat reaches every tile ahead of all refit records of the
-event, and the tiles use ``min_hits`` only when a load-pass mask is final,
-more than 100 cycles later. The top and the tiles therefore work on the same
-snapshot for the whole event, also for the first event after reset and after
-a write in an idle gap. A write takes effect at the first event whose
-snapshot follows it.
+into use when it arrives. The candidate does not wait for it. The bus keeps its
+order, so the beat reaches every tile ahead of all refit records of the event,
+and the tiles use ``min_hits`` only when a load-pass mask is final, more than
+100 cycles later. The top and the tiles therefore work on the same snapshot for
+the whole event, also for the first event after reset and after a write in an
+idle gap. A write takes effect at the first event whose snapshot follows it.
 
 
 Events out of the ordinary
@@ -386,9 +384,9 @@ Workload
 The workload is the model's ``workload`` case at 16 cells a tile and the reset
 configuration: 12 events of 128 candidates with heavy sharing, sent back to
 back as fast as credits allow. Every tile refits in every sweep, and every
-event runs three sweeps. In the generated case the events have 57 to 70
-refits in sweep 1, 47 to 59 in sweep 2 and 16 to 19 in sweep 3, at most 14,
-13 and 3 of them in one tile, and 77 to 82 survivors. The testbench run
+event runs three sweeps. In the generated case the events have 57 to 70 refits
+in sweep 1, 47 to 59 in sweep 2 and 16 to 19 in sweep 3, at most 14, 13 and 3
+of them in one tile, and 77 to 82 survivors. The testbench run
 ``+test=workload`` plays it, prints ``FIGURE event_interval_cycles`` (the mean
 spacing of the events' first candidates after the first event) and ``FIGURE
 survivor_latency_cycles`` (the longest time from an event's last candidate to
@@ -417,15 +415,15 @@ The chain control runs every event through the same sequence:
 
 The drain of one event overlaps the load of the next, so the interval between
 events is the sequence up to the drain start. The refit wait x_s of a sweep
-follows from the refit pipeline. Without refits it is 2 cycles. A single
-refit in a cell whose mask becomes final in the pass's last cycle ends the
-wait after 36 cycles. R_s refits need R_s read cycles at the port, and a tile
-with r_s of them needs I (r_s - 1) cycles more than one, where I = 4 is the
-engine interval. In a rotation every mask becomes final in the pass's last
-cycle. In the load pass a cell asks for its refit as soon as the last
-candidate has passed it, and the r_1 refitting cells of the busiest tile
-become final at least r_1 - 1 cycles apart, so that tile's tail is shorter by
-that much. This gives
+follows from the refit pipeline. Without refits it is 2 cycles. A single refit
+in a cell whose mask becomes final in the pass's last cycle ends the wait after
+36 cycles. R_s refits need R_s read cycles at the port, and a tile with r_s of
+them needs I (r_s - 1) cycles more than one, where I = 4 is the engine
+interval. In a rotation every mask becomes final in the pass's last cycle. In
+the load pass a cell asks for its refit as soon as the last candidate has
+passed it, and the r_1 refitting cells of the busiest tile become final at
+least r_1 - 1 cycles apart, so that tile's tail is shorter by that much. This
+gives
 
 .. math::
 
@@ -445,15 +443,14 @@ one commit and one drain start cycle. A rotation takes its start cycle, 142
 cycles of pass, one settle and one commit cycle, 145 in all. The constant 299
 in the latency is 9 cycles for the last candidate in the input register and
 input buffer, 141 for the load pass, settle, commit and drain start, and 149
-from the drain start to the last survivor beat. In that time the drain
-rotation brings the lowest-index survivor and the end marker through the west
-turn to the output, and the survivor is read and sent through the output
-registers.
+from the drain start to the last survivor beat. In that time the drain rotation
+brings the lowest-index survivor and the end marker through the west turn to
+the output, and the survivor is read and sent through the output registers.
 
-The figures below are estimates from these formulas, with an engine latency
-of 24 cycles, for the heaviest workload event and for the two worst cases
-that the testbench also runs (``+test=intervals``, cases ``refit_one_tile``
-and ``pathological``).
+The figures below are estimates from these formulas, with an engine latency of
+24 cycles, for the heaviest workload event and for the two worst cases that the
+testbench also runs (``+test=intervals``, cases ``refit_one_tile`` and
+``pathological``).
 
 .. list-table::
    :header-rows: 1
@@ -506,13 +503,12 @@ refits only after the load. With the interval at 4 and the load-pass refits
 overlapping the load it is at 914. Every latency is within 1,100 cycles.
 
 The event in which every track is refitted in every sweep and every track
-survives is bound by the SRAM port, which must serve 128 refit reads after
-each rotation, and by the survivor reads of the previous event during its
-load. It fits the interval when the event before it has at most 112
-survivors. Two such events back to back take about 1,096 cycles each, 16 over
-the interval, and the block then holds back candidate credits, so no
-candidate is lost. Whether that case must meet the interval is an open point
-of the design.
+survives is bound by the SRAM port, which must serve 128 refit reads after each
+rotation, and by the survivor reads of the previous event during its load. It
+fits the interval when the event before it has at most 112 survivors. Two such
+events back to back take about 1,096 cycles each, 16 over the interval, and the
+block then holds back candidate credits, so no candidate is lost. Whether that
+case must meet the interval is an open point of the design.
 
 
 Clocks
@@ -556,12 +552,12 @@ Resets
 ------
 
 ``rst_n`` asserts the core reset at once and releases it through a two-flop
-synchronizer, so the core leaves reset two ``clk`` edges after ``rst_n``
-rises. Every register except the synchronizers and the TAP has a synchronous
-reset, because ASAP7 has no scan flop with an asynchronous reset. While the
-core reset is asserted the AXI clock gate is held open, so ``axi_clk`` runs
-and the AXI registers see the reset whatever ``axi_aclken`` does.
-``jtag_trst_n`` resets the TAP asynchronously.
+synchronizer, so the core leaves reset two ``clk`` edges after ``rst_n`` rises.
+Every register except the synchronizers and the TAP has a synchronous reset,
+because ASAP7 has no scan flop with an asynchronous reset. While the core reset
+is asserted the AXI clock gate is held open, so ``axi_clk`` runs and the AXI
+registers see the reset whatever ``axi_aclken`` does. ``jtag_trst_n`` resets
+the TAP asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -627,10 +623,10 @@ Modes
      - ``scan_mode`` 1, ``scan_en`` 0
      - scan capture
 
-The tile has func, shift and capture only. In the test modes the AXI clock
-gate is open, so ``axi_clk`` is not a separate clock there. With ``scan_mode``
-high the clock gates are forced open, the core reset follows ``rst_n``
-directly, the SRAM outputs are bypassed and the MBIST start level is blocked.
+The tile has func, shift and capture only. In the test modes the AXI clock gate
+is open, so ``axi_clk`` is not a separate clock there. With ``scan_mode`` high
+the clock gates are forced open, the core reset follows ``rst_n`` directly, the
+SRAM outputs are bypassed and the MBIST start level is blocked.
 
 
 Floorplan
@@ -648,10 +644,9 @@ pins, their port registers and the east turn. The AXI4-Lite, JTAG, scan, clock
 and reset pins are on the south edge and reach the spine through the channels,
 or over the bottom tiles on M7 with no repeater over a tile.
 
-The sizes below are estimates. The tile outline rests on the planned cell
-count and the tile flow's trial synthesis, and the die, spine and strips follow
-from it as the record "Top floorplan and first placement" in the runs derives
-them.
+The sizes below are estimates. The tile outline rests on the planned cell count
+and the tile flow's trial synthesis, and the die, spine and strips follow from
+it as the record "Top floorplan and first placement" in the runs derives them.
 
 .. list-table::
    :header-rows: 1
@@ -695,40 +690,39 @@ between them, which holds their address, data and read registers.
 Power and IR drop
 -----------------
 
-The supply comes from a bump array at 50 um pitch over the whole die, 9
-columns by 5 rows with VDD and VSS alternating (23 and 22 bumps), centred on
-the die. The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its
-power pins on the M6 straps. The top has the same rails and M5 and M6 straps
-between the macros, M7 straps at 10.8 um over everything and onto the tiles'
-M6 pins, and a mesh on M8 and M9 with one VDD and one VSS pair on every bump
-column and row, so every bump lands on a strap of its own rail. Tiles route
-signals on M1 to M6, and the top on M1 to M7.
+The supply comes from a bump array at 50 um pitch over the whole die, 9 columns
+by 5 rows with VDD and VSS alternating (23 and 22 bumps), centred on the die.
+The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its power
+pins on the M6 straps. The top has the same rails and M5 and M6 straps between
+the macros, M7 straps at 10.8 um over everything and onto the tiles' M6 pins,
+and a mesh on M8 and M9 with one VDD and one VSS pair on every bump column and
+row, so every bump lands on a strap of its own rail. Tiles route signals on M1
+to M6, and the top on M1 to M7.
 
-The static IR-drop limit is 3% per rail at 1.25 times the power of a full
-event with heavy sharing, where every cell compares and all eight engines run.
-The drop scales with the current, so the limit is 3% / 1.25 = 2.4% at the
+The static IR-drop limit is 3% per rail at 1.25 times the power of a full event
+with heavy sharing, where every cell compares and all eight engines run. The
+drop scales with the current, so the limit is 3% / 1.25 = 2.4% at the
 workload's power. The tile's drop adds to the drop in the top's grid above it,
-so the 2.4% is shared as 0.8% inside the tile and 1.6% in the top grid, both
-at the power of the workload run. Each SRAM is taken at 3 mW, 24 mW for the
-eight. That figure rests on the typical-only SRAM model and is an estimate.
+so the 2.4% is shared as 0.8% inside the tile and 1.6% in the top grid, both at
+the power of the workload run. Each SRAM is taken at 3 mW, 24 mW for the eight.
+That figure rests on the typical-only SRAM model and is an estimate.
 
 
 Threshold voltages
 ------------------
 
-SLVT cells are at most 28% of the cells of each level, and the rest are RVT
-or LVT. SLVT is meant for the chain step (six 12-bit
-compares, the residual claim and the hit count in one cycle), the multiplier
-stages of the engine and the candidate input path, which arrives with 35% of
-the period left.
+SLVT cells are at most 28% of the cells of each level, and the rest are RVT or
+LVT. SLVT is meant for the chain step (six 12-bit compares, the residual claim
+and the hit count in one cycle), the multiplier stages of the engine and the
+candidate input path, which arrives with 35% of the period left.
 
 
 Scan
 ----
 
-There are 32 scan chains, shifted at 100 MHz on the ``clk`` root. Each tile
-has four chains (``scan_in[3:0]`` to ``scan_out[3:0]`` of the tile). Each top
-chain is a segment of top flops, a lockup latch, one chain of one tile, and the
+There are 32 scan chains, shifted at 100 MHz on the ``clk`` root. Each tile has
+four chains (``scan_in[3:0]`` to ``scan_out[3:0]`` of the tile). Each top chain
+is a segment of top flops, a lockup latch, one chain of one tile, and the
 tile's exit lockup latch. A lockup latch is also placed where a chain passes
 between ``clk`` and ``axi_clk`` flops. The chains are ordered by placement and
 their lengths are within 2% of each other. With about 8,900 scan flops a tile
