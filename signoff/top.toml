@@ -7,7 +7,7 @@ tile_views = "build/tile/views"
 
 [files]
 synth = "build/synth/dr_top/netlist.v"
-def = "build/top/9_place_repair.def"
+def = "build/top/10_scan_repair.def"
 
 [[mode]]
 name = "func"

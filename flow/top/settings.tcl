@@ -60,3 +60,11 @@ set lockup_latch DLLx1_ASAP7_75t_R
 # placement
 set place_density 0.55
 set buffer_cell BUFx4_ASAP7_75t_R
+
+# clock tree: slew at the clock pins within sign-off's 60 ps, skew within its 30 ps at the port registers
+set clock_max_slew 60
+set clock_max_skew 30
+set hold_margin 10
+
+# routing: fillers without decaps in the gaps of the rows
+set filler_cells [concat {*}[lmap vt $vt_tags { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]

@@ -16,7 +16,7 @@ TILE_ONLY_FILES := $(filter rtl/dr_tile.sv rtl/dr_chain_cell.sv rtl/dr_refit_que
 TOP_MACRO_LIBS  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
 
 .PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-strips top-global-place top-scan-stitch \
-        top-place top-place-repair top-early check-floorplan-tile check-floorplan-top clean-top
+        top-place top-place-repair top-scan-repair top-early check-floorplan-tile check-floorplan-top clean-top
 
 synth-top: $(TOP_SYNTH)/netlist.v
 
@@ -32,6 +32,7 @@ top-global-place: $(TOP)/6_global_place.odb
 top-scan-stitch:  $(TOP)/7_scan_stitch.odb
 top-place:        $(TOP)/8_place.odb
 top-place-repair: $(TOP)/9_place_repair.odb
+top-scan-repair:  $(TOP)/10_scan_repair.odb
 
 $(TOP)/1_floorplan.odb: $(TOP_SYNTH)/netlist.v $(TILE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/floorplan.tcl,$<,$@,$(TOP_SDC))
@@ -60,9 +61,12 @@ $(TOP)/8_place.odb: $(TOP)/7_scan_stitch.odb flow/common/place.tcl flow/common/r
 $(TOP)/9_place_repair.odb: $(TOP)/8_place.odb flow/top/place_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/place_repair.tcl,$<,$@,$(TOP_SDC))
 
+$(TOP)/10_scan_repair.odb: $(TOP)/9_place_repair.odb flow/top/scan_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/scan_repair.tcl,$<,$@,constraints/top/shift.sdc)
+
 # constraints and taps of the placed top, in every mode
-top-early: $(TOP)/9_place_repair.odb
-	signoff run signoff/top.toml --early $(TOP)/9_place_repair.def -D tile_views=$(TILE_VIEWS)
+top-early: $(TOP)/10_scan_repair.odb
+	signoff run signoff/top.toml --early $(TOP)/10_scan_repair.def -D tile_views=$(TILE_VIEWS)
 
 # floorplan and scan targets of each placed level
 CELL_LEF_ARGS := $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -71,8 +75,8 @@ check-floorplan-tile: $(TILE)/7_place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE)/7_place.def \
 	    --settings flow/tile/settings.tcl $(CELL_LEF_ARGS)
 
-check-floorplan-top: $(TOP)/9_place_repair.odb
-	python3 scripts/check_floorplan.py --level top --def $(TOP)/9_place_repair.def \
+check-floorplan-top: $(TOP)/10_scan_repair.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/10_scan_repair.def \
 	    --settings flow/top/settings.tcl --tile-def $(TILE)/7_place.def $(CELL_LEF_ARGS) \
 	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --lef $(TILE_VIEWS)/dr_tile.lef \
 	    --bumps $(TOP)/bumps.toml signoff/top_bumps.toml
