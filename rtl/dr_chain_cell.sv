@@ -10,10 +10,10 @@ module dr_chain_cell
   input  logic clk,
   input  logic rst_n,
 
-  input  logic advance,
-  input  logic rotate,
-  input  logic drain,
-  input  logic commit,
+  input  logic ctrl_advance,
+  input  logic ctrl_rotate,
+  input  logic ctrl_drain,
+  input  logic ctrl_commit,
   input  logic [2:0] min_hits,
 
   input  logic token_in_valid,
@@ -32,6 +32,26 @@ module dr_chain_cell
   output logic busy,
   output logic changed
 );
+
+  // Control pulses, registered in every cell to keep their fanout local
+  logic advance;
+  logic rotate;
+  logic drain;
+  logic commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+      rotate <= 1'b0;
+      drain <= 1'b0;
+      commit <= 1'b0;
+    end else begin
+      advance <= ctrl_advance;
+      rotate <= ctrl_rotate;
+      drain <= ctrl_drain;
+      commit <= ctrl_commit;
+    end
+  end
 
   // Stored track
   logic occupied;
@@ -201,9 +221,11 @@ module dr_chain_cell
       end
     end
 
+    // A free cell follows every passing token, so that its data registers need only the step
+    // and the occupied flag as enable; what it holds counts only once it captures
     if (advance && rotate) begin
       kept <= original;
-    end else if (step && capture) begin
+    end else if (step && !occupied) begin
       parity <= token_in.parity;
       index <= token_in.index;
       original <= token_in.original;
@@ -223,7 +245,7 @@ module dr_chain_cell
       pending <= landing_residuals;
     end
 
-    if (commit && pending_valid && !(step && capture)) begin
+    if (commit && pending_valid && !(step && !occupied)) begin
       residuals <= pending;
     end
   end

@@ -1,8 +1,8 @@
 // One tile of the chain: CELLS_PER_TILE chain cells in a row, their refit queue and a Kalman
 // engine. Tokens enter through a boundary register on the west edge and leave from the last
 // cell's token register on the east edge, so no path crosses the tile edge. Control pulses,
-// the refit ready and the refit record are registered at the spine edge too, which the top
-// matches with one more register stage on its own ring registers.
+// the refit ready and the refit record are registered at the spine edge too (the control pulses
+// in each cell), which the top matches with one more register stage on its own ring registers.
 module dr_tile
   import dr_pkg::*;
 (
@@ -55,9 +55,6 @@ module dr_tile
   logic [TOKEN_W-4:0] in_payload;
   token_t in_token;
   logic advance;
-  logic rotate;
-  logic drain;
-  logic commit;
   logic ready;
   logic record_valid;
   logic record_config;
@@ -70,9 +67,6 @@ module dr_tile
       in_kind <= KIND_DRAIN;
       in_last <= 1'b0;
       advance <= 1'b0;
-      rotate <= 1'b0;
-      drain <= 1'b0;
-      commit <= 1'b0;
       ready <= 1'b0;
       record_valid <= 1'b0;
       record_config <= 1'b0;
@@ -83,9 +77,6 @@ module dr_tile
         in_last <= chain_in_token[TOKEN_W-3];
       end
       advance <= ctrl_advance;
-      rotate <= ctrl_rotate;
-      drain <= ctrl_drain;
-      commit <= ctrl_commit;
       ready <= refit_req_ready;
       record_valid <= refit_rec_valid;
       record_config <= refit_rec_config;
@@ -136,10 +127,10 @@ module dr_tile
     dr_chain_cell u_cell (
       .clk(clk),
       .rst_n(reset_n),
-      .advance(advance),
-      .rotate(rotate),
-      .drain(drain),
-      .commit(commit),
+      .ctrl_advance(ctrl_advance),
+      .ctrl_rotate(ctrl_rotate),
+      .ctrl_drain(ctrl_drain),
+      .ctrl_commit(ctrl_commit),
       .min_hits(min_hits),
       .token_in_valid(link_valid[k]),
       .token_in(link_token[k]),
