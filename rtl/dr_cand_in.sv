@@ -1,6 +1,6 @@
 // Candidate input: port registers at the west edge, the input buffer and the credit return.
 // Every beat is captured at the edge and written to the buffer, and the chain control takes
-// beats from its head. A credit is owed for each beat that leaves, and the buffer's depth is
+// beats from its head register. A credit is owed for each beat that leaves, and the buffer's depth is
 // owed once, 16 cycles after reset. Owed credits are held while MBIST asks for the port and
 // no event is open at the input, and go out one a cycle otherwise.
 module dr_cand_in
@@ -58,43 +58,60 @@ module dr_cand_in
     port_data <= cand_data;
   end
 
-  // Input buffer
-  logic [RECORD_W-1:0] buffer_data [INBUF_DEPTH];
-  logic [INBUF_DEPTH-1:0] buffer_sop;
-  logic [INBUF_DEPTH-1:0] buffer_eop;
+  // Input buffer: a head register, so that the chain control and the head read flops, and the
+  // other entries behind it
+  localparam int STORE_DEPTH = INBUF_DEPTH - 1;
+
+  logic [RECORD_W+1:0] store [STORE_DEPTH];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] stored;
+  logic refill;
+  logic from_store;
+  logic from_port;
+  logic to_store;
+
+  assign refill = pop || !head_valid;
+  assign from_store = refill && (stored != '0);
+  assign from_port = refill && (stored == '0) && port_valid;
+  assign to_store = port_valid && !from_port;
+
+  function automatic logic [POINTER_W-1:0] next_entry(input logic [POINTER_W-1:0] entry);
+    return (entry == POINTER_W'(STORE_DEPTH - 1)) ? '0 : entry + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      stored <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (port_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+      if (to_store) begin
+        write_pointer <= next_entry(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+      if (from_store) begin
+        read_pointer <= next_entry(read_pointer);
       end
-      count <= count + COUNT_W'(port_valid) - COUNT_W'(pop);
+      stored <= stored + COUNT_W'(to_store) - COUNT_W'(from_store);
+      if (refill) begin
+        head_valid <= (stored != '0) || port_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_valid) begin
-      buffer_data[write_pointer] <= port_data;
-      buffer_sop[write_pointer] <= port_sop;
-      buffer_eop[write_pointer] <= port_eop;
+    if (to_store) begin
+      store[write_pointer] <= {port_sop, port_eop, port_data};
+    end
+    if (from_store) begin
+      {head_sop, head_eop, head_data} <= store[read_pointer];
+    end else if (from_port) begin
+      {head_sop, head_eop, head_data} <= {port_sop, port_eop, port_data};
     end
   end
 
-  assign empty = (count == '0);
-  assign head_valid = !empty;
-  assign head_sop = buffer_sop[read_pointer];
-  assign head_eop = buffer_eop[read_pointer];
-  assign head_data = buffer_data[read_pointer];
+  assign empty = !head_valid;
 
   // Event open at the input, as the beats arrive
   logic input_open;
@@ -141,7 +158,7 @@ module dr_cand_in
 
   a_no_overflow: assert property (
     @(posedge clk) disable iff (!reset_n)
-    !port_valid || (count < COUNT_W'(INBUF_DEPTH)) || pop
+    !to_store || (stored < COUNT_W'(STORE_DEPTH)) || from_store
   );
 
   a_pop_only_when_full: assert property (
