@@ -2,8 +2,12 @@
   "top": "dr_tile",
   "files": [
     "rtl/dr_pkg.sv",
+    "rtl/dr_refit_pkg.sv",
     "rtl/dr_chain_cell.sv",
     "rtl/dr_refit_queue.sv",
+    "rtl/dr_kalman_multiplier.sv",
+    "rtl/dr_kalman_reciprocal.sv",
+    "rtl/dr_kalman_engine.sv",
     "rtl/dr_tile.sv"
   ],
   "inc": [],

@@ -24,11 +24,11 @@ set macro_libs {}
 # repair may size scan flops, clock gates and latches, but takes no cell of the smallest drives
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*}
 
-# floorplan: a square core of 349 rows by 1745 sites (94.23 um), from the trial synthesis with scan
-# flops at 68% (runs/trial_synthesis.rst)
+# floorplan: a square core of 467 rows by 2335 sites (126.09 um), which holds the trial synthesis
+# with scan flops and taps, 10,790 um2, at 68% (runs/trial_synthesis.rst)
 set site asap7sc7p5t
-set core_rows 349
-set core_sites 1745
+set core_rows 467
+set core_sites 2335
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
