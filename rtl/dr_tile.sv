@@ -265,6 +265,30 @@ module dr_tile
     !(record_valid && !record_config) || (record_gap >= 3'd3)
   );
 
+  // Every event's configuration beat arrives after the previous event's drain and before the
+  // event's first refit record
+  logic drain_seen;
+  logic config_due;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_seen <= 1'b0;
+      config_due <= 1'b1;
+    end else begin
+      drain_seen <= ctrl_drain;
+      if (record_valid && record_config) begin
+        config_due <= 1'b0;
+      end else if (drain_seen) begin
+        config_due <= 1'b1;
+      end
+    end
+  end
+
+  a_config_first: assert property (
+    @(posedge clk) disable iff (!reset_n)
+    !(record_valid && !record_config) || !config_due
+  );
+
   a_refit_latency: assert property (
     @(posedge clk) disable iff (!reset_n)
     !(timing_active && landing_valid && (landing_track == timing_track)) || (timing_age <= timing_allowance)
