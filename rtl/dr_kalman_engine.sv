@@ -64,11 +64,22 @@ module dr_kalman_engine
   logic start;
   logic capture;
 
+  // Copies of the phase drive the operand selects of each multiplier group, to keep their fan-out low
+  logic [1:0] g_phase;
+  logic [1:0] q_phase;
+  logic [1:0] r_phase;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       phase <= '0;
+      g_phase <= '0;
+      q_phase <= '0;
+      r_phase <= '0;
     end else begin
       phase <= phase + 2'd1;
+      g_phase <= phase + 2'd1;
+      q_phase <= phase + 2'd1;
+      r_phase <= phase + 2'd1;
     end
   end
 
@@ -311,7 +322,7 @@ module dr_kalman_engine
       g_a[unit] = '0;
       g_b[unit] = '0;
     end
-    case (phase)
+    case (g_phase)
       2'd0, 2'd1: begin
         // C h_j, j = phase
         g_a[0] = G_A_W'(f0_pc[0][1]);
@@ -322,14 +333,14 @@ module dr_kalman_engine
         g_a[5] = G_A_W'(f0_pc[2][2]);
         g_a[6] = G_A_W'(f0_zc[0][1]);
         g_a[7] = G_A_W'(f0_zc[1][1]);
-        g_b[0] = f0_short_u[phase[0]];
-        g_b[1] = f0_w[phase[0]];
-        g_b[2] = f0_short_u[phase[0]];
-        g_b[3] = f0_w[phase[0]];
-        g_b[4] = f0_short_u[phase[0]];
-        g_b[5] = f0_w[phase[0]];
-        g_b[6] = f0_short_u[phase[0]];
-        g_b[7] = f0_short_u[phase[0]];
+        g_b[0] = f0_short_u[g_phase[0]];
+        g_b[1] = f0_w[g_phase[0]];
+        g_b[2] = f0_short_u[g_phase[0]];
+        g_b[3] = f0_w[g_phase[0]];
+        g_b[4] = f0_short_u[g_phase[0]];
+        g_b[5] = f0_w[g_phase[0]];
+        g_b[6] = f0_short_u[g_phase[0]];
+        g_b[7] = f0_short_u[g_phase[0]];
       end
       2'd2: begin
         // h_a C h_a and h_b C h_a
@@ -438,23 +449,25 @@ module dr_kalman_engine
     z_pair_bb = ((G_PRODUCT_W+2)'(z_gain[1][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[6]);
   end
 
-  logic signed [G_PRODUCT_W+1:0] phi_t_aa;
-  logic signed [G_PRODUCT_W+1:0] phi_t_ab;
-  logic signed [G_PRODUCT_W+1:0] phi_t_bb;
-  logic signed [G_PRODUCT_W+1:0] z_t_aa;
-  logic signed [G_PRODUCT_W+1:0] z_t_ab;
-  logic signed [G_PRODUCT_W+1:0] z_t_bb;
+  localparam int T_W = G_PRODUCT_W + 2 - W_FRACTION;
+
+  logic signed [T_W-1:0] phi_t_aa;
+  logic signed [T_W-1:0] phi_t_ab;
+  logic signed [T_W-1:0] phi_t_bb;
+  logic signed [T_W-1:0] z_t_aa;
+  logic signed [T_W-1:0] z_t_ab;
+  logic signed [T_W-1:0] z_t_bb;
 
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
-      phi_t_aa <= phi_pair_aa >>> (W_FRACTION + phi_normal);
-      phi_t_ab <= phi_pair_ab >>> (W_FRACTION + phi_normal);
-      z_t_aa <= z_pair_aa >>> (W_FRACTION + z_normal);
-      z_t_ab <= z_pair_ab >>> (W_FRACTION + z_normal);
+      phi_t_aa <= T_W'(phi_pair_aa >>> W_FRACTION);
+      phi_t_ab <= T_W'(phi_pair_ab >>> W_FRACTION);
+      z_t_aa <= T_W'(z_pair_aa >>> W_FRACTION);
+      z_t_ab <= T_W'(z_pair_ab >>> W_FRACTION);
     end
     if (phase == 2'd0) begin
-      phi_t_bb <= phi_pair_bb >>> (W_FRACTION + f1_phi_normal);
-      z_t_bb <= z_pair_bb >>> (W_FRACTION + f1_z_normal);
+      phi_t_bb <= T_W'(phi_pair_bb >>> W_FRACTION);
+      z_t_bb <= T_W'(z_pair_bb >>> W_FRACTION);
     end
   end
 
@@ -499,7 +512,7 @@ module dr_kalman_engine
     z_layer[0] = '0;
     z_layer[1] = 3'd1;
     z_layer[2] = 3'd2;
-    case (phase)
+    case (r_phase)
       2'd0: begin
         phi_layer[0] = 3'd2;
         phi_layer[1] = 3'd3;
@@ -517,7 +530,7 @@ module dr_kalman_engine
   end
 
   always_comb begin
-    if (phase == 2'd2) begin
+    if (r_phase == 2'd2) begin
       for (int j = 0; j < 2; j++) begin
         ru_a[j] = f0_xp1;
         ru_b[j] = f0_u[j];
@@ -731,9 +744,9 @@ module dr_kalman_engine
   // R = V - h C h (offset 5)
   localparam int M_W = INNOVATION_MATRIX_W;
 
-  function automatic logic signed [M_W-1:0] saturate_matrix(input logic signed [G_PRODUCT_W+2:0] value);
-    logic signed [G_PRODUCT_W+2:0] top;
-    top = (G_PRODUCT_W+3)'((1 << (M_W - 1)) - 1);
+  function automatic logic signed [M_W-1:0] saturate_matrix(input logic signed [T_W:0] value);
+    logic signed [T_W:0] top;
+    top = (T_W+1)'((1 << (M_W - 1)) - 1);
     if (value > top) begin
       return M_W'(top);
     end else if (value < -top - 1) begin
@@ -751,12 +764,12 @@ module dr_kalman_engine
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
-      phi_r_aa <= saturate_matrix($signed({1'b0, f1_phi_scaled[0]}) - phi_t_aa);
-      phi_r_bb <= saturate_matrix($signed({1'b0, f1_phi_scaled[1]}) - phi_t_bb);
-      phi_r_ab <= saturate_matrix(-phi_t_ab);
-      z_r_aa <= saturate_matrix($signed({1'b0, f1_z_scaled[0]}) - z_t_aa);
-      z_r_bb <= saturate_matrix($signed({1'b0, f1_z_scaled[1]}) - z_t_bb);
-      z_r_ab <= saturate_matrix(-z_t_ab);
+      phi_r_aa <= saturate_matrix($signed({1'b0, f1_phi_scaled[0]}) - (phi_t_aa >>> f1_phi_normal));
+      phi_r_bb <= saturate_matrix($signed({1'b0, f1_phi_scaled[1]}) - (phi_t_bb >>> f1_phi_normal));
+      phi_r_ab <= saturate_matrix(-(phi_t_ab >>> f1_phi_normal));
+      z_r_aa <= saturate_matrix($signed({1'b0, f1_z_scaled[0]}) - (z_t_aa >>> f1_z_normal));
+      z_r_bb <= saturate_matrix($signed({1'b0, f1_z_scaled[1]}) - (z_t_bb >>> f1_z_normal));
+      z_r_ab <= saturate_matrix(-(z_t_ab >>> f1_z_normal));
     end
   end
 
@@ -786,7 +799,7 @@ module dr_kalman_engine
       q_a[unit] = '0;
       q_b[unit] = '0;
     end
-    case (phase)
+    case (q_phase)
       2'd0: begin
         // P s, phi
         for (int i = 0; i < 3; i++) begin
@@ -1109,21 +1122,27 @@ module dr_kalman_engine
 
   // x' = x - (P s >> shift), saturated; the finder's helix where nothing is removed or the block
   // is degenerate (offsets 14 and 15)
-  function automatic logic signed [31:0] correction(input logic signed [Q_PRODUCT_W:0] sum, input logic signed [7:0] amount);
-    logic signed [31:0] widened;
-    widened = 32'(sum);
-    return (amount > 8'sd31) ? (widened >>> 31) : (widened >>> amount[4:0]);
+  // A shift of 28 or more leaves only the sign of the 29-bit sum
+  function automatic logic signed [Q_PRODUCT_W:0] correction(input logic signed [Q_PRODUCT_W:0] sum,
+                                                            input logic signed [7:0] amount);
+    logic [4:0] limited;
+    limited = (amount > 8'sd28) ? 5'd28 : amount[4:0];
+    return sum >>> limited;
   endfunction
 
-  function automatic logic signed [31:0] saturated_difference(input logic signed [31:0] value, input int width);
-    logic signed [31:0] top;
-    top = (32'sd1 <<< (width - 1)) - 32'sd1;
-    if (value > top) begin
-      return top;
-    end else if (value < -top - 32'sd1) begin
-      return -top - 32'sd1;
+  function automatic logic signed [XZ0_W-1:0] refitted(input logic signed [XZ0_W-1:0] value,
+                                                       input logic signed [Q_PRODUCT_W:0] change,
+                                                       input int width);
+    logic signed [Q_PRODUCT_W+1:0] difference;
+    logic signed [Q_PRODUCT_W+1:0] top;
+    difference = (Q_PRODUCT_W+2)'(value) - (Q_PRODUCT_W+2)'(change);
+    top = ((Q_PRODUCT_W+2)'(1) <<< (width - 1)) - (Q_PRODUCT_W+2)'(1);
+    if (difference > top) begin
+      return XZ0_W'(top);
+    end else if (difference < -top - (Q_PRODUCT_W+2)'(1)) begin
+      return XZ0_W'(-top - (Q_PRODUCT_W+2)'(1));
     end
-    return value;
+    return XZ0_W'(difference);
   endfunction
 
   logic signed [Q_PRODUCT_W:0] phi_correction_sum [3];
@@ -1155,9 +1174,9 @@ module dr_kalman_engine
         new_xp1 <= f3_xp1;
         new_xp2 <= f3_xp2;
       end else begin
-        new_xp0 <= XP0_W'(saturated_difference(32'(f3_xp0) - correction(phi_correction_sum[0], f3_phi_correction_shift), XP0_W));
-        new_xp1 <= XP1_W'(saturated_difference(32'(f3_xp1) - correction(phi_correction_sum[1], f3_phi_correction_shift), XP1_W));
-        new_xp2 <= XP2_W'(saturated_difference(32'(f3_xp2) - correction(phi_correction_sum[2], f3_phi_correction_shift), XP2_W));
+        new_xp0 <= XP0_W'(refitted(XZ0_W'(f3_xp0), correction(phi_correction_sum[0], f3_phi_correction_shift), XP0_W));
+        new_xp1 <= XP1_W'(refitted(XZ0_W'(f3_xp1), correction(phi_correction_sum[1], f3_phi_correction_shift), XP1_W));
+        new_xp2 <= XP2_W'(refitted(XZ0_W'(f3_xp2), correction(phi_correction_sum[2], f3_phi_correction_shift), XP2_W));
       end
     end
     if (phase == 2'd3) begin
@@ -1165,8 +1184,8 @@ module dr_kalman_engine
         new_xz0 <= f3_xz0;
         new_xz1 <= f3_xz1;
       end else begin
-        new_xz0 <= XZ0_W'(saturated_difference(32'(f3_xz0) - correction(z_correction_sum[0], f3_z_correction_shift), XZ0_W));
-        new_xz1 <= XZ1_W'(saturated_difference(32'(f3_xz1) - correction(z_correction_sum[1], f3_z_correction_shift), XZ1_W));
+        new_xz0 <= refitted(f3_xz0, correction(z_correction_sum[0], f3_z_correction_shift), XZ0_W);
+        new_xz1 <= refitted(f3_xz1, correction(z_correction_sum[1], f3_z_correction_shift), XZ1_W);
       end
     end
   end
