@@ -2,3 +2,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utiliza
 top_floorplan_1,a1c663e,top,place,-307.7,-78907.6,1.3,,,,47647,
 top_floorplan_2,5495077,top,place,-439.7,-36568.3,-3.4,,,,50549,
 top_floorplan_3,03a61a4,top,place,-993.1,-155662.1,-0.1,,,8292,58402,18.4
+trial_synthesis,5ee466d,tile,synthesis,-53,,,,,9792,72200,
+tile_first_route,5ee466d,tile,place,-19.5,-120.5,20.0,,,11284,77927,71
+tile_first_route,5ee466d,tile,cts,4.1,0.0,9.9,,,11730,81563,74
+tile_first_route,5ee466d,tile,route,24.8,0.0,12.3,0,0,11761,82193,74

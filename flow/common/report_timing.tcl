@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 set summary [open $::env(FLOW_REPORTS)/${stage}_summary.rpt w]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-puts $summary [format "cells %d (no taps): RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells \
+puts $summary [format "cells %d (no taps): RVT %d, LVT %d, SLVT %d (%.1f%%, at most 28%%)" $cells \
     [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]]
 close $summary
 report_design_area
