@@ -259,9 +259,9 @@ register a cycle, is:
      - 1
    * - tile refit queue, ``refit_req_valid`` at the tile port
      - 1
-   * - request register at the spine
+   * - request register at the spine and arbitration
      - 1
-   * - arbiter and SRAM input register
+   * - SRAM input register
      - 1
    * - SRAM access, ``refit_req_ready`` at the tile port
      - 1
@@ -271,23 +271,23 @@ register a cycle, is:
      - 2
    * - tile input register
      - 1
-   * - Kalman engine, two hits removed and six residuals
-     - 24
-   * - landing register in the tile
-     - 1
+   * - Kalman engine to its output register
+     - 20 to 23
    * - pending residuals in the cell
      - 1
    * - total
-     - 36
+     - 31 to 34
 
-This leaves 1 cycle of the 37, with the engine at its limit of 24 cycles. The
-engine accepts a new refit every 4 cycles. A tile offers the request of its
-lowest waiting cell on ``refit_req_valid``. The top asserts ``refit_req_ready``
-only in the cycle in which that request's read holds the SRAM port, and the
-record then reaches the tile a fixed 4 cycles later on a bus that has no ready.
-The top grants one tile at most once every 4 cycles, so records reach a tile at
-least 4 cycles apart and the engine always takes them. The exact timing is
-given in :doc:`interface`.
+The engine starts a refit only at the start of its 4-cycle frame, so a record
+waits up to 3 cycles, and its latency is 20 to 23 cycles (24 at most by its
+specification). The path therefore leaves 3 to 6 cycles of the 37. The engine
+accepts a new refit every 4 cycles. A tile offers the request of its lowest
+waiting cell on ``refit_req_valid``. The top asserts ``refit_req_ready`` only in
+the cycle in which that request's read holds the SRAM port, and the record then
+reaches the tile a fixed 4 cycles later on a bus that has no ready. The top
+grants one tile at most once every 4 cycles, so records reach a tile at least 4
+cycles apart and the engine always takes them. The exact timing is given in
+:doc:`interface`.
 
 
 Event buffer
@@ -644,9 +644,14 @@ pins, their port registers and the east turn. The AXI4-Lite, JTAG, scan, clock
 and reset pins are on the south edge and reach the spine through the channels,
 or over the bottom tiles on M7 with no repeater over a tile.
 
-The sizes below are estimates. The tile outline rests on the planned cell count
-and the tile flow's trial synthesis, and the die, spine and strips follow from
-it as the record "Top floorplan and first placement" in the runs derives them.
+The plan sized the tile from about 38,000 placed cells, about 8,900 of them
+scan flops at 0.36 um2 and the rest at about 0.093 um2, so about 5,900 um2 of
+cells and a core of 5,900 / 0.68 = 8,680 um2, 93.2 um square. The first
+synthesis with the Kalman engine (the runs record "Trial synthesis: cell counts
+and the tile's outline") gave 72,200 cells and 12,843 flops, and the engine
+alone about 42,000 cells. The sizes below follow from that synthesis and are
+estimates until the tile is signed off. The die, spine and strips are derived
+as in the runs record "Top floorplan and first placement".
 
 .. list-table::
    :header-rows: 1
@@ -655,15 +660,12 @@ it as the record "Top floorplan and first placement" in the runs derives them.
    * - item
      - derivation
    * - tile cell area
-     - about 38,000 cells, of which about 8,900 are scan flops at 0.36 um2
-       (3,200 um2) and the rest average about 0.093 um2 (2,700 um2), about
-       5,900 um2 in all
+     - 10,790 um2 with the flops counted as scan flops and with the tap cells
    * - tile core
-     - 5,900 / 0.68 = 8,680 um2, a square of 93.2 um. The tile flow takes
-       349 rows of 0.27 um by 1,745 sites of 0.054 um, a square of 94.23 um,
-       from its trial synthesis with scan flops at 68%.
+     - 10,790 / 0.68 = 15,870 um2, taken as 467 rows of 0.27 um by 2,335
+       sites of 0.054 um, a square of 126.09 um at 67.9%
    * - tile outline
-     - 94.23 um and a margin of 1.08 um on each side, 96.39 um square
+     - 126.09 um and a margin of 1.08 um on each side, 128.25 um square
    * - channels
      - 10.044 um, under the limit of 12 um. They carry the clock, the supply
        straps and the wires of the south pins.
@@ -671,16 +673,17 @@ it as the record "Top floorplan and first placement" in the runs derives them.
      - 26.028 um and 24.030 um, for the stream pins, the 515 port registers
        of each stream, the head, tail and turns
    * - die width
-     - 26.028 + 4 x 96.39 + 3 x 10.044 + 24.030 = 465.75 um
+     - 26.028 + 4 x 128.25 + 3 x 10.044 + 24.030 = 593.19 um
    * - spine
-     - 86.4 um. Three 512-bit buses run along it (candidate write data,
-       refit records and survivor records), about 1,536 wires, which need
-       about 43 um of M4 and M6 tracks at full use and about 86 um at half
-       use. The 42.0 um SRAMs leave 22 um of rows above and below them.
+     - at least 86.4 um for routing: three 512-bit buses run along it
+       (candidate write data, refit records and survivor records), about
+       1,536 wires, which need about 43 um of M4 and M6 tracks at full use and
+       about 86 um at half use. It is raised to 99.63 um so that the die is
+       5:3. The 42.0 um SRAMs leave about 29 um of rows above and below them.
    * - die height
-     - 2 x 96.39 + 86.4 = 279.18 um
+     - 2 x 128.25 + 99.63 = 356.13 um
    * - aspect
-     - 465.75 / 279.18 = 1.668, against 5:3 = 1.667
+     - 593.19 / 356.13 = 1.666, against 5:3 = 1.667
 
 One SRAM pair stands under each tile column, in the middle of the spine. The
 left macro of a pair is mirrored so that both pin edges face a 10.8 um strip
@@ -690,8 +693,9 @@ between them, which holds their address, data and read registers.
 Power and IR drop
 -----------------
 
-The supply comes from a bump array at 50 um pitch over the whole die, 9 columns
-by 5 rows with VDD and VSS alternating (23 and 22 bumps), centred on the die.
+The supply comes from a bump array at 50 um pitch over the whole die, 11
+columns by 7 rows with VDD and VSS alternating (39 and 38 bumps), centred on the
+die.
 The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its power
 pins on the M6 straps. The top has the same rails and M5 and M6 straps between
 the macros, M7 straps at 10.8 um over everything and onto the tiles' M6 pins,
@@ -725,7 +729,9 @@ four chains (``scan_in[3:0]`` to ``scan_out[3:0]`` of the tile). Each top chain
 is a segment of top flops, a lockup latch, one chain of one tile, and the
 tile's exit lockup latch. A lockup latch is also placed where a chain passes
 between ``clk`` and ``axi_clk`` flops. The chains are ordered by placement and
-their lengths are within 2% of each other. With about 8,900 scan flops a tile
-each tile chain has about 2,225 flops, and the top's own flops are shared out
-among the 32 segments to balance the lengths. The TAP registers and the
+their lengths are within 2% of each other. With the flop counts of the trial
+synthesis (12,843 a tile and 11,192 at the top, about 114,000 in all) a chain
+has about 3,560 flops, of which about 3,210 are in its tile and about 350 in its
+top segment. 2% is then about 70 flops, and one load at 100 MHz takes about
+36 us. The TAP registers and the
 synchronizers with asynchronous resets are not scanned.
