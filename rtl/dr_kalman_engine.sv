@@ -3,7 +3,7 @@
 // parameters) and r-z (two) blocks run side by side through one pipeline of five 4-cycle frames.
 // Refits start only on frame boundaries of a free-running phase counter, so every multiplier can
 // serve a different step in each of the four phases; a record that arrives mid-frame waits in a
-// holding register for up to three cycles. Latency is 20 to 23 cycles, and a record may come every
+// holding register for up to three cycles. Latency is 21 to 24 cycles, and a record may come every
 // 4 cycles.
 module dr_kalman_engine
   import dr_refit_pkg::*;

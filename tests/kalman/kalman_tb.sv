@@ -107,9 +107,10 @@ module kalman_tb;
       $finish;
     end
 
-    repeat (4) @(posedge clk);
-    rst_n_sync <= 1'b1;
-    repeat (3) @(posedge clk);
+    // inputs change on the falling edge, away from the edge that samples them
+    repeat (4) @(negedge clk);
+    rst_n_sync = 1'b1;
+    repeat (3) @(negedge clk);
 
     while ($fgets(text, handle) != 0) begin
       line_number++;
@@ -127,34 +128,34 @@ module kalman_tb;
         end
         // the configuration changes only with no refit in flight
         while (expected.size() != 0) begin
-          @(posedge clk);
+          @(negedge clk);
         end
-        cfg_valid <= 1'b1;
-        cfg_data <= beat;
-        @(posedge clk);
-        cfg_valid <= 1'b0;
-        cfg_data <= '0;
+        cfg_valid = 1'b1;
+        cfg_data = beat;
+        @(negedge clk);
+        cfg_valid = 1'b0;
+        cfg_data = '0;
       end else if (kind == "refit") begin
         if ($sscanf(text, "refit %d %h %h %h %h", gap, track_value, kept_value, beat, residuals) != 5) begin
           $display("BENCH FAIL: line %0d unreadable", line_number);
           errors++;
           break;
         end
-        repeat (gap) @(posedge clk);
-        while (cycle + 1 - last_start < INTERVAL) begin
-          @(posedge clk);
+        repeat (gap) @(negedge clk);
+        while (cycle - last_start < INTERVAL) begin
+          @(negedge clk);
         end
-        in_valid <= 1'b1;
-        in_track <= track_value[TRACK_W-1:0];
-        in_mask <= kept_value[5:0];
-        in_record <= beat;
-        expected.push_back('{track: track_value[TRACK_W-1:0], residuals: residuals, start: cycle + 1,
+        in_valid = 1'b1;
+        in_track = track_value[TRACK_W-1:0];
+        in_mask = kept_value[5:0];
+        in_record = beat;
+        expected.push_back('{track: track_value[TRACK_W-1:0], residuals: residuals, start: cycle,
                              line: line_number});
-        last_start = cycle + 1;
-        @(posedge clk);
-        in_valid <= 1'b0;
-        in_record <= {16{32'hDEADBEEF}};
-        in_mask <= '0;
+        last_start = cycle;
+        @(negedge clk);
+        in_valid = 1'b0;
+        in_record = {16{32'hDEADBEEF}};
+        in_mask = '0;
       end else begin
         $display("BENCH FAIL: line %0d has an unknown kind %s", line_number, kind);
         errors++;
@@ -163,7 +164,7 @@ module kalman_tb;
     end
     $fclose(handle);
     input_done = 1'b1;
-    repeat (LATENCY_MAX + 4) @(posedge clk);
+    repeat (LATENCY_MAX + 4) @(negedge clk);
 
     if (expected.size() != 0) begin
       $display("BENCH FAIL: %0d refits gave no result", expected.size());
