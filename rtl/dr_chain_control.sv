@@ -53,8 +53,8 @@ module dr_chain_control
 
   // Survivor output
   input  logic ring_hold,
-  output logic [SRAM_ADDRESS_W-1:0] drain_base,
-  output logic drain_truncated,
+  output logic [1:0][SRAM_ADDRESS_W-1:0] drain_base,
+  output logic [1:0] drain_truncated,
   input  logic drain_done,
   input  logic drain_parity,
   input  logic [TRACK_W-1:0] drain_last_index,
@@ -260,7 +260,7 @@ module dr_chain_control
       base <= '0;
       next_base <= '0;
       drain_base <= '0;
-      drain_truncated <= 1'b0;
+      drain_truncated <= '0;
       drain_marker_parity <= 1'b0;
       drain_marker_index <= '0;
     end else begin
@@ -291,9 +291,10 @@ module dr_chain_control
         open <= 1'b0;
       end
 
+      // Kept by parity: the next event's drain can start before this one's last token has left
       if (issue_drain) begin
-        drain_base <= base;
-        drain_truncated <= truncated;
+        drain_base[parity] <= base;
+        drain_truncated[parity] <= truncated;
         drain_marker_parity <= parity;
         drain_marker_index <= TRACK_W'(count - 1'b1);
       end

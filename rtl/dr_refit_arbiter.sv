@@ -183,11 +183,16 @@ module dr_refit_arbiter
     end
   end
 
+  // The bus only moves with a record or the configuration beat
   always_ff @(posedge clk) begin
-    spine_track <= record_track;
-    spine_data <= config_send ? config_beat : read_data;
-    rec_track <= spine_track;
-    rec_data <= spine_data;
+    if (config_send || record_ready) begin
+      spine_track <= record_track;
+      spine_data <= config_send ? config_beat : read_data;
+    end
+    if (spine_valid != '0) begin
+      rec_track <= spine_track;
+      rec_data <= spine_data;
+    end
   end
 
   assign idle = (read_valid == '0) && (spine_valid == '0) && (rec_valid == '0);

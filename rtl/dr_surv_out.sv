@@ -12,8 +12,8 @@ module dr_surv_out
   input  logic tail_push,
   input  logic tail_valid,
   input  token_t tail_token,
-  input  logic [SRAM_ADDRESS_W-1:0] drain_base,
-  input  logic drain_truncated,
+  input  logic [1:0][SRAM_ADDRESS_W-1:0] drain_base,
+  input  logic [1:0] drain_truncated,
   output logic ring_hold,
 
   output logic survivor_read,
@@ -98,9 +98,9 @@ module dr_surv_out
 
   always_comb begin
     incoming.marker = !tap_valid;
-    incoming.truncated = drain_truncated;
+    incoming.truncated = drain_truncated[tap_parity];
     incoming.parity = tap_parity;
-    incoming.address = drain_base + SRAM_ADDRESS_W'(tap_index);
+    incoming.address = drain_base[tap_parity] + SRAM_ADDRESS_W'(tap_index);
     incoming.index = tap_index;
     incoming.kept = tap_kept;
     incoming.residuals = tap_residuals;
@@ -214,7 +214,9 @@ module dr_surv_out
   logic [RECORD_W-1:0] merged;
 
   always_ff @(posedge clk) begin
-    record <= read_data;
+    if (beat_valid[READ_STAGES-2]) begin
+      record <= read_data;
+    end
   end
 
   entry_t last_entry;
@@ -250,7 +252,9 @@ module dr_surv_out
       surv_valid <= beat_valid[READ_STAGES-1];
       surv_sop <= beat_valid[READ_STAGES-1] && beat_sop[READ_STAGES-1];
       surv_eop <= beat_valid[READ_STAGES-1] && beat_eop[READ_STAGES-1];
-      surv_data <= merged;
+      if (beat_valid[READ_STAGES-1]) begin
+        surv_data <= merged;
+      end
       count_events_out <= beat_valid[READ_STAGES-1] && beat_eop[READ_STAGES-1];
       count_survivors_out <= beat_valid[READ_STAGES-1] && !beat_empty[READ_STAGES-1];
     end

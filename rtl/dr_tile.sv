@@ -88,8 +88,10 @@ module dr_tile
     if (advance) begin
       in_payload <= chain_in_token[TOKEN_W-4:0];
     end
-    record_track <= refit_rec_track;
-    record_data <= refit_rec_data;
+    if (refit_rec_valid) begin
+      record_track <= refit_rec_track;
+      record_data <= refit_rec_data;
+    end
   end
 
   assign in_token = {in_kind, in_last, in_payload};

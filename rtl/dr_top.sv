@@ -271,8 +271,8 @@ module dr_top
   logic [SRAM_ADDRESS_W-1:0] refit_address;
   logic refit_idle;
   logic ring_hold;
-  logic [SRAM_ADDRESS_W-1:0] drain_base;
-  logic drain_truncated;
+  logic [1:0][SRAM_ADDRESS_W-1:0] drain_base;
+  logic [1:0] drain_truncated;
   logic drain_done;
   logic drain_parity;
   logic [TRACK_W-1:0] drain_last_index;
