@@ -110,8 +110,13 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--offset', type=float, default=3.0,
                         help='spread of the shift of a removed hit, in standard deviations')
+    parser.add_argument('--inner', action='store_true',
+                        help='refer the track model to the innermost layer instead of the mid-tracker radius')
     args = parser.parse_args()
     cfg = kalman.default_config()
+    if args.inner:
+        u, phi_variance, z_variance = kalman.default_geometry()
+        cfg['layer_geom'] = [kalman.geometry_word((value + 1.0) / 2.0) for value in u]
     rows = check(args.tracks, args.seed, args.offset, cfg)
     describe(rows, args.tracks)
     return 0
