@@ -6,3 +6,6 @@ trial_synthesis,5ee466d,tile,synthesis,-53,,,,,9792,72200,
 tile_first_route,5ee466d,tile,place,-19.5,-120.5,20.0,,,11284,77927,71
 tile_first_route,5ee466d,tile,cts,4.1,0.0,9.9,,,11730,81563,74
 tile_first_route,5ee466d,tile,route,24.8,0.0,12.3,0,0,11761,82193,74
+tile_engine_e826d74,e826d74,tile,place,-64.8,-29307.1,22.8,,,11087,76531,70
+tile_engine_e826d74,e826d74,tile,cts,2.5,0.0,10.1,,,11394,78816,72
+tile_engine_e826d74,e826d74,tile,route,11.1,0.0,12.9,0,0,11419,79400,72
