@@ -30,9 +30,11 @@ lassign [master_size fakeram_256x64] sram_width sram_height
 set channel [snap $channel_width $site_width]
 set west_strip [snap $west_strip_width $site_width]
 set east_strip [snap $east_strip_width $site_width]
-set spine [snap $spine_height $row_height]
 set sram_strip [snap $sram_strip_width $site_width]
 set die_width [expr {$west_strip + 4 * $tile_width + 3 * $channel + $east_strip}]
+
+# The spine takes what the 5:3 die leaves between the tile rows, and never less than its buses need
+set spine [snap [expr {max($spine_min_height, $die_width / $die_aspect - 2 * $tile_height)}] $row_height]
 set die_height [expr {2 * $tile_height + $spine}]
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine}]

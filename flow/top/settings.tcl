@@ -33,7 +33,8 @@ set site asap7sc7p5t
 set channel_width 10.0
 set west_strip_width 26.0
 set east_strip_width 24.0
-set spine_height 86.4
+set die_aspect [expr {5.0 / 3.0}]
+set spine_min_height 86.4
 set sram_strip_width 10.8
 set macro_halo_x 1.08
 set macro_halo_y 0.54

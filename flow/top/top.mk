@@ -15,7 +15,7 @@ TOP_FILES       := $(call design_files,designs/top.json)
 TILE_ONLY_FILES := $(filter rtl/dr_tile.sv rtl/dr_chain_cell.sv rtl/dr_refit_queue.sv rtl/dr_kalman%,$(TOP_FILES))
 TOP_MACRO_LIBS  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
 
-.PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-strips top-global-place top-scan-stitch \
+.PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-boundary top-global-place top-scan-stitch \
         top-place top-place-repair top-scan-repair top-early check-floorplan-tile check-floorplan-top clean-top
 
 synth-top: $(TOP_SYNTH)/netlist.v
@@ -27,7 +27,7 @@ top-floorplan:    $(TOP)/1_floorplan.odb
 top-pins:         $(TOP)/2_pins.odb
 top-grid:         $(TOP)/3_grid.odb
 top-scan-swap:    $(TOP)/4_scan_swap.odb
-top-strips:       $(TOP)/5_strips.odb
+top-boundary:     $(TOP)/5_boundary.odb
 top-global-place: $(TOP)/6_global_place.odb
 top-scan-stitch:  $(TOP)/7_scan_stitch.odb
 top-place:        $(TOP)/8_place.odb
@@ -46,10 +46,10 @@ $(TOP)/3_grid.odb: $(TOP)/2_pins.odb flow/top/power_grid.tcl $(TOP_COMMON)
 $(TOP)/4_scan_swap.odb: $(TOP)/3_grid.odb flow/common/scan_swap.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/common/scan_swap.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/5_strips.odb: $(TOP)/4_scan_swap.odb flow/top/strips.tcl $(TOP_COMMON)
-	$(call pnr_stage,top,flow/top/strips.tcl,$<,$@,$(TOP_SDC))
+$(TOP)/5_boundary.odb: $(TOP)/4_scan_swap.odb flow/top/boundary.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/boundary.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/6_global_place.odb: $(TOP)/5_strips.odb flow/top/global_place.tcl $(TOP_COMMON)
+$(TOP)/6_global_place.odb: $(TOP)/5_boundary.odb flow/top/global_place.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/global_place.tcl,$<,$@,$(TOP_SDC))
 
 $(TOP)/7_scan_stitch.odb: $(TOP)/6_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON)
