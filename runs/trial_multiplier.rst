@@ -19,17 +19,18 @@ the other terms of the sum added in the second, the same three products reach 62
 LVT, and the script meets 740.7 ps with 22% SLVT. A 4-to-1 operand select in front of a one-cycle
 14 by 14 multiply needs 46% SLVT, so the select belongs in the first of the two stages.
 
-=================================================== ======= ============ ================ ==========
-block                                               cells   RVT only     RVT and LVT      all three
-=================================================== ======= ============ ================ ==========
-16 x 16, one cycle                                  696     846 ps       653 ps           34% SLVT
-16 x 16, two stages (halves registered)             1,178                571 ps           28% SLVT
-three 18 x 16 products and a sum, one cycle         2,489                848 ps           67% SLVT
-three 18 x 16 products and a sum, two stages        2,749                620 ps           22% SLVT
-two-stage units: 10 x 12, 12 x 12, 15 x 12          425, 499, 589                         12-17%
-two-stage units: 15 x 15, 16 x 16, 18 x 16          699, 813, 907                         19-21%
-14 x 14 with a 4-to-1 operand select, one cycle     732                                   46% SLVT
-=================================================== ======= ============ ================ ==========
+=============================================== ============= ======== =========== ===========
+block                                           cells         RVT only RVT and LVT all three
+=============================================== ============= ======== =========== ===========
+16 x 16, one cycle                              696           846 ps   653 ps      34% SLVT
+16 x 16, two stages (halves registered)         813                    571 ps      19% SLVT
+20 x 20, two stages                             1,178                  676 ps      28% SLVT
+three 18 x 16 products and a sum, one cycle     2,489                  848 ps      67% SLVT
+three 18 x 16 products and a sum, two stages    2,749                  620 ps      22% SLVT
+two-stage units: 10 x 12, 12 x 12, 15 x 12      425, 499, 589                      12-17% SLVT
+two-stage units: 15 x 15, 16 x 16, 18 x 16      699, 813, 907                      19-21% SLVT
+14 x 14 with a 4-to-1 operand select, one cycle 732                                46% SLVT
+=============================================== ============= ======== =========== ===========
 
 The last column is the SLVT share that the project's script chose to meet 740.7 ps, where it met.
 
