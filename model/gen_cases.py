@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import casefile  # noqa: E402
+import dr_model  # noqa: E402
+import events  # noqa: E402
+import kalman  # noqa: E402
+
+SIZES = (16, 6, 18)
+
+
+class Case:
+    def __init__(self, name, cells_per_tile):
+        self.name = name
+        self.cells_per_tile = cells_per_tile
+        self.capacity = dr_model.capacity(cells_per_tile)
+        self.rng = random.Random('%s/%d' % (name, cells_per_tile))
+        self.config = kalman.default_config()
+        self.items = []
+        self.notes = []
+        self.checks = []
+
+    def check(self, description, test):
+        """A property the case is built to have, tested on the model's result."""
+        self.checks.append((description, test))
+
+    def scaled(self, count):
+        return max(1, count * self.capacity // 128)
+
+    def event(self, records, gap=0):
+        last = len(records) - 1
+        for position, record in enumerate(records):
+            self.items.append(('beat', int(position == 0), int(position == last), record))
+        if gap:
+            self.items.append(('gap', gap))
+
+    def beat(self, sop, eop, record):
+        self.items.append(('beat', sop, eop, record))
+
+    def write(self, address, data):
+        self.items.append(('cfg', address, data))
+
+    def gap(self, cycles):
+        self.items.append(('gap', cycles))
+
+    def drain(self):
+        self.items.append(('drain',))
+
+    def realistic(self, size, **controls):
+        return events.realistic_event(self.rng, self.config, size, **controls).records()
+
+
+# Cases
+
+def workload(case):
+    case.notes.append('sustained heavy sharing, back-to-back events of full capacity')
+    for _ in range(12):
+        case.event(events.heavy_event(case.rng, case.config, case.capacity, case.cells_per_tile).records())
+    case.drain()
+    case.check('every tile refits in every sweep', lambda block: all(
+        events.refits_in_every_tile(result, case.capacity, case.cells_per_tile) and len(result.sweeps) == 3
+        for result in block.events))
+
+
+def identical_tracks(case):
+    case.notes.append('two candidates with the same six hit ids, residuals 5 and 9, in both orders')
+    case.event(events.identical_pair(case.rng, case.config, 5, 9).records())
+    case.event(events.identical_pair(case.rng, case.config, 9, 5).records())
+    case.drain()
+    case.check('one survivor each', lambda block: [result.survivors for result in block.events] == [[0], [1]])
+
+
+def seq_128_1_128(case):
+    sizes = (case.capacity, 1, case.capacity)
+    case.notes.append('back-to-back events of %d, %d and %d candidates' % sizes)
+    for size in sizes:
+        case.event(case.realistic(size))
+    case.drain()
+
+
+def seq_100_10_10(case):
+    sizes = (case.scaled(100), case.scaled(10), case.scaled(10))
+    case.notes.append('back-to-back events of %d, %d and %d candidates' % sizes)
+    for size in sizes:
+        case.event(case.realistic(size))
+    case.drain()
+
+
+def heavy_pair(case):
+    case.notes.append('two heavy-sharing events back to back')
+    for _ in range(2):
+        case.event(events.heavy_event(case.rng, case.config, case.capacity, case.cells_per_tile).records())
+    case.drain()
+    case.check('every tile refits in every sweep', lambda block: all(
+        events.refits_in_every_tile(result, case.capacity, case.cells_per_tile) for result in block.events))
+
+
+def config_mid_event(case):
+    case.notes.append('LAYER_ERR[2] and min_hits written in the middle of a heavy event, '
+                      'in use from the next event on')
+    first = events.heavy_event(case.rng, case.config, case.capacity, case.cells_per_tile).records()
+    middle = len(first) // 2
+    for position, record in enumerate(first):
+        if position == middle:
+            case.write(dr_model.ADDR_LAYER_ERR + 8, 2 * case.config['layer_err'][2])
+            case.write(dr_model.ADDR_CUTS, 0x35)
+        case.beat(int(position == 0), int(position == len(first) - 1), record)
+    for _ in range(2):
+        case.event(events.heavy_event(case.rng, case.config, case.capacity, case.cells_per_tile).records())
+    case.drain()
+    case.check('new configuration from the second event on', lambda block: [
+        (result.config['min_hits'], result.config['layer_err'][2]) for result in block.events] == [
+        (4, case.config['layer_err'][2])] + [(5, 2 * case.config['layer_err'][2])] * 2)
+
+
+def over_capacity(case):
+    size = case.capacity + 2
+    case.notes.append('an event of %d beats against a capacity of %d, then a normal event' % (size, case.capacity))
+    case.event(case.realistic(size))
+    case.event(case.realistic(case.scaled(20)))
+    case.drain()
+    case.check('first event truncated, second not', lambda block: [
+        result.truncated for result in block.events] == [True, False])
+
+
+def sop_inside(case):
+    case.notes.append('a start flag inside an open event closes it as truncated')
+    for position, record in enumerate(case.realistic(11)):
+        case.beat(int(position == 0), 0, record)
+    case.event(case.realistic(10))
+    case.notes.append('a one-candidate event with three hits closed by a start flag, sent as a flagged empty beat')
+    lone = events.Event(case.rng, case.config)
+    lone.add(lone.hits_of(kalman.random_helix(case.rng)), mask=0b010101)
+    case.beat(1, 0, lone.records()[0])
+    case.event(case.realistic(4))
+    case.drain()
+    case.check('events 0 and 2 truncated, event 2 empty', lambda block: [
+        result.truncated for result in block.events] == [True, False, True, False]
+        and block.events[2].survivors == [])
+
+
+def outside(case):
+    case.notes.append('candidates before, between and after events are dropped')
+    stray = case.realistic(6)
+    case.beat(0, 0, stray[0])
+    case.beat(0, 1, stray[1])
+    case.event(case.realistic(8))
+    case.beat(0, 0, stray[2])
+    case.gap(5)
+    case.beat(0, 0, stray[3])
+    case.event(case.realistic(5))
+    case.beat(0, 1, stray[4])
+    case.beat(0, 0, stray[5])
+    case.drain()
+    case.check('six beats outside', lambda block: block.counters['CANDIDATES_OUTSIDE'] == 6)
+
+
+def empty_event(case):
+    case.notes.append('every candidate has three hits, so every track is dropped')
+    event = events.Event(case.rng, case.config)
+    for _ in range(5):
+        event.add(event.hits_of(kalman.random_helix(case.rng)), mask=case.rng.choice((0b000111, 0b101010, 0b110001)))
+    case.event(event.records())
+    case.event(case.realistic(6))
+    case.notes.append('min_hits raised to 6, and an event of five-hit candidates')
+    case.write(dr_model.ADDR_CUTS, 0x36)
+    event = events.Event(case.rng, case.config)
+    for _ in range(4):
+        event.true_track(missing=1)
+    case.event(event.records())
+    case.drain()
+    case.check('events 0 and 2 empty', lambda block: [
+        len(result.survivors) > 0 for result in block.events] == [False, True, False])
+
+
+def late_winner(case):
+    case.notes.append('losers refitted in the load pass whose winners reach them last in the next rotation')
+    layouts = ((12, ((5, 9), (0, 1), (10, 11))), (case.capacity, ((5, 9), (3, case.capacity - 1), (40, 41))))
+    for size, pairs in layouts:
+        case.event(events.late_winner_event(case.rng, case.config, size, pairs).records())
+    case.drain()
+    case.check('losers refitted in sweep 1, nothing changes in sweep 2', lambda block: all(
+        [sweep.refitted for sweep in result.sweeps] == [sorted(loser for loser, _ in pairs), []]
+        for result, (_, pairs) in zip(block.events, layouts)))
+
+
+def refit_one_tile(case):
+    case.notes.append('16 neighbouring candidates in one tile change in each of three sweeps')
+    case.event(events.refit_one_tile_event(case.rng, case.config, case.capacity, case.cells_per_tile).records())
+    case.drain()
+    last = 7 * case.cells_per_tile
+    case.check('the last tile refits all of its pairs in every sweep', lambda block: [
+        sorted(track for track in sweep.refitted if track >= last) for sweep in block.events[0].sweeps] == [
+        list(range(last, last + 2 * (case.cells_per_tile // 2)))] * 3)
+
+
+def pathological(case):
+    case.notes.append('every track is refitted in every sweep and every track survives')
+    for _ in range(3):
+        case.event(events.pathological_event(case.rng, case.config, case.capacity).records())
+    case.drain()
+    case.check('every track refitted in every sweep, every track survives', lambda block: all(
+        [sweep.refits for sweep in result.sweeps] == [case.capacity] * 3 and len(result.survivors) == case.capacity
+        for result in block.events))
+
+
+def random_small(case):
+    case.notes.append('random small events with register writes between them')
+    for number in range(30):
+        if number in (10, 20, 25):
+            case.write(dr_model.ADDR_CUTS, case.rng.choice((0x14, 0x24, 0x35, 0x34, 0x26)))
+        size = case.rng.randint(1, 12)
+        case.event(case.realistic(size, duplicate_share=case.rng.choice((0.0, 0.3, 0.5))),
+                   gap=case.rng.choice((0, 0, 0, 3, 40)))
+    case.write(dr_model.ADDR_CUTS, 0x34)
+    case.drain()
+
+
+CASES = [
+    ('workload', workload),
+    ('identical_tracks', identical_tracks),
+    ('seq_128_1_128', seq_128_1_128),
+    ('seq_100_10_10', seq_100_10_10),
+    ('heavy_pair', heavy_pair),
+    ('config_mid_event', config_mid_event),
+    ('over_capacity', over_capacity),
+    ('sop_inside', sop_inside),
+    ('outside', outside),
+    ('empty_event', empty_event),
+    ('late_winner', late_winner),
+    ('refit_one_tile', refit_one_tile),
+    ('pathological', pathological),
+    ('random_small', random_small),
+]
+
+
+def event_lines(block):
+    lines = []
+    previous = 0
+    for number, result in enumerate(block.events):
+        interval, latency = result.estimates(block.cells_per_tile, previous)
+        previous = len(result.survivors)
+        refits = '/'.join(str(sweep.refits) for sweep in result.sweeps)
+        per_tile = '/'.join(str(sweep.max_tile_refits) for sweep in result.sweeps)
+        lines.append('event %d: %d candidates%s, %d losing hits in sweep 1, %d sweeps, refits %s '
+                     '(most in one tile %s), %d survivors, estimated interval %d and latency %d cycles'
+                     % (number, len(result.candidates), ' truncated' if result.truncated else '',
+                        result.sweeps[0].losing_tracks, len(result.sweeps), refits, per_tile,
+                        len(result.survivors), interval, latency))
+    return lines
+
+
+def write_case(folder, name, build, cells_per_tile):
+    case = Case(name, cells_per_tile)
+    build(case)
+    block = dr_model.run_stimulus(case.items, cells_per_tile)
+    for description, test in case.checks:
+        if not test(block):
+            raise AssertionError('%s at %d cells a tile: not %s' % (name, cells_per_tile, description))
+    header = ['case %s, CELLS_PER_TILE %d, capacity %d' % (name, cells_per_tile, case.capacity)] + case.notes
+    casefile.write_stim(os.path.join(folder, name + '.stim'), case.items, header)
+    counters = [(counter, block.counters[counter]) for counter in dr_model.COUNTER_NAMES]
+    casefile.write_exp(os.path.join(folder, name + '.exp'), block.output, counters,
+                       header + ['count values are decimal'] + event_lines(block))
+    return block
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--out', default='tests/cases')
+    parser.add_argument('--sizes', type=int, nargs='+', default=SIZES)
+    parser.add_argument('--only', nargs='+', help='case names')
+    arguments = parser.parse_args()
+
+    for cells_per_tile in arguments.sizes:
+        folder = os.path.join(arguments.out, 'c%d' % cells_per_tile)
+        os.makedirs(folder, exist_ok=True)
+        summary = [casefile.GENERATED_LINE]
+        for name, build in CASES:
+            if arguments.only and name not in arguments.only:
+                continue
+            block = write_case(folder, name, build, cells_per_tile)
+            survivors = sum(len(result.survivors) for result in block.events)
+            summary.append('%-18s %3d events %5d beats out %5d survivors' % (
+                name, len(block.events), len(block.output), survivors))
+            summary += ['    ' + line for line in event_lines(block)]
+        if not arguments.only:
+            with open(os.path.join(folder, 'summary.txt'), 'w') as handle:
+                handle.write('\n'.join(summary) + '\n')
+        print('\n'.join(line for line in summary[1:] if not line.startswith(' ')))
+
+
+if __name__ == '__main__':
+    main()
