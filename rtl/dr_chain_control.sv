@@ -82,14 +82,29 @@ module dr_chain_control
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
+
+  // Tile status, registered here after its way along the spine
+  logic tiles_busy;
+  logic tiles_changed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tiles_busy <= 1'b0;
+      tiles_changed <= 1'b0;
+    end else begin
+      tiles_busy <= |status_busy;
+      tiles_changed <= |status_changed;
+    end
+  end
+
   localparam logic [COUNT_W-1:0] LAST_SLOT = COUNT_W'(CAPACITY - 1);
   localparam int TIMER_W = $clog2(RING_SLOTS + 8);
 
   // Advances until every mask of a sweep is final. The load's last token is in the head after
   // its insertion and meets the last cell (three slots before the head) RING_SLOTS - 3 advances
   // later. A rotation's own tokens are back RING_SLOTS advances after the copy, which the tiles
-  // make two cycles after the control ends the sweep. The tiles' status shows a final mask two
-  // cycles after its compare, which SETTLE covers.
+  // make two cycles after the control ends the sweep. The status registers here show a final
+  // mask three cycles after its compare, which the two cycles of SETTLE cover.
   localparam logic [TIMER_W-1:0] LOAD_ADVANCES = TIMER_W'(RING_SLOTS - 2);
   localparam logic [TIMER_W-1:0] ROTATE_ADVANCES = TIMER_W'(RING_SLOTS + 2);
 
@@ -98,7 +113,8 @@ module dr_chain_control
     LOAD = 3'd1,
     PASS = 3'd2,
     SETTLE = 3'd3,
-    REFITS = 3'd4
+    WAIT = 3'd4,
+    REFITS = 3'd5
   } state_t;
 
   state_t state;
@@ -136,8 +152,8 @@ module dr_chain_control
   logic issue_drain;
   logic chain_free;
 
-  assign sweep_done = (state == REFITS) && !(|status_busy) && refit_idle && !ring_hold;
-  assign go_on = (|status_changed) && (sweep < max_sweeps);
+  assign sweep_done = (state == REFITS) && !tiles_busy && refit_idle && !ring_hold;
+  assign go_on = tiles_changed && (sweep < max_sweeps);
   assign issue_rotate = sweep_done && go_on;
   assign issue_drain = sweep_done && !go_on;
   assign chain_free = (state == IDLE) || issue_drain;
@@ -228,6 +244,9 @@ module dr_chain_control
           end
         end
         SETTLE: begin
+          state <= WAIT;
+        end
+        WAIT: begin
           state <= REFITS;
         end
         REFITS: begin
