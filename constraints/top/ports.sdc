@@ -50,9 +50,11 @@ if {!$test_mode} {
     set_input_delay {*}$core -min 0 $aclken
 
     # The reset asserts at once through the synchronizer's clear, so it is bounded and has no hold check.
-    # The AXI4-Lite outputs follow it within one AXI cycle, half of which is outside.
-    set_input_delay {*}$core -max 0 $reset_in
-    set_input_delay {*}$core -min 0 $reset_in
+    # Its delay counts from the clock's edge at the pin, not from the tree's mean arrival, because the bound
+    # is on the wire and the synchronizer's clear alone. The AXI4-Lite outputs follow it within one AXI
+    # cycle, half of which is outside.
+    set_input_delay -clock clk -max 0 $reset_in
+    set_input_delay -clock clk -min 0 $reset_in
     set_max_delay -ignore_clock_latency $clk_period -from $reset_in
     set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from $reset_in -to $axi_out
     set_false_path -hold -from $reset_in
