@@ -83,6 +83,33 @@ module dr_kalman_engine
     end
   end
 
+  // One-hot copies of the phase for the enables of each part, to keep each copy's fan-out to a few
+  // hundred loads
+  logic [3:0] step_a;
+  logic [3:0] step_b;
+  logic [3:0] step_c;
+  logic [3:0] step_d;
+  logic [3:0] step_e;
+  logic [3:0] step_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      step_a <= 4'b0001;
+      step_b <= 4'b0001;
+      step_c <= 4'b0001;
+      step_d <= 4'b0001;
+      step_e <= 4'b0001;
+      step_r <= 4'b0001;
+    end else begin
+      step_a <= {step_a[2:0], step_a[3]};
+      step_b <= {step_b[2:0], step_b[3]};
+      step_c <= {step_c[2:0], step_c[3]};
+      step_d <= {step_d[2:0], step_d[3]};
+      step_e <= {step_e[2:0], step_e[3]};
+      step_r <= {step_r[2:0], step_r[3]};
+    end
+  end
+
   // A record that arrives in the last cycle of a frame goes straight into the pipeline
   assign start = (phase == 2'd3) && (pending || in_valid);
   assign capture = in_valid && !((phase == 2'd3) && !pending);
@@ -194,7 +221,7 @@ module dr_kalman_engine
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       f0_valid <= 1'b0;
-    end else if (phase == 2'd3) begin
+    end else if (step_a[3]) begin
       f0_valid <= start;
     end
   end
@@ -292,7 +319,7 @@ module dr_kalman_engine
   assign z_normal_next = normal_shift(z_largest, f0_z_exponent);
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (step_a[0]) begin
       phi_normal <= phi_normal_next;
       z_normal <= z_normal_next;
       for (int j = 0; j < 2; j++) begin
@@ -419,12 +446,12 @@ module dr_kalman_engine
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1 || phase == 2'd2) begin
+    if (step_a[1] || step_a[2]) begin
       for (int i = 0; i < 3; i++) begin
-        phi_gain[phase == 2'd2][i] <= saturate_projection(phi_gain_sum[i]);
+        phi_gain[step_a[2]][i] <= saturate_projection(phi_gain_sum[i]);
       end
       for (int i = 0; i < 2; i++) begin
-        z_gain[phase == 2'd2][i] <= saturate_projection(z_gain_sum[i]);
+        z_gain[step_a[2]][i] <= saturate_projection(z_gain_sum[i]);
       end
     end
   end
@@ -459,13 +486,13 @@ module dr_kalman_engine
   logic signed [T_W-1:0] z_t_bb;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_a[3]) begin
       phi_t_aa <= T_W'(phi_pair_aa >>> W_FRACTION);
       phi_t_ab <= T_W'(phi_pair_ab >>> W_FRACTION);
       z_t_aa <= T_W'(z_pair_aa >>> W_FRACTION);
       z_t_ab <= T_W'(z_pair_ab >>> W_FRACTION);
     end
-    if (phase == 2'd0) begin
+    if (step_a[0]) begin
       phi_t_bb <= T_W'(phi_pair_bb >>> W_FRACTION);
       z_t_bb <= T_W'(z_pair_bb >>> W_FRACTION);
     end
@@ -616,7 +643,7 @@ module dr_kalman_engine
   end
 
   always_comb begin
-    if (phase == 2'd3) begin
+    if (step_r[3]) begin
       for (int j = 0; j < 2; j++) begin
         phi_residual_hit[j] = f0_phi_hit[j];
         z_residual_hit[j] = f0_z_hit[j];
@@ -671,7 +698,7 @@ module dr_kalman_engine
   logic signed [RESIDUAL_W-1:0] z_residual [LAYERS];
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_r[3]) begin
       for (int j = 0; j < 2; j++) begin
         phi_innovation[j] <= saturate_innovation(phi_residual_sum[j] >>> U_FRACTION);
         z_innovation[j] <= saturate_innovation(z_residual_sum[j] >>> U_FRACTION);
@@ -680,7 +707,7 @@ module dr_kalman_engine
       for (int j = 0; j < 2; j++) begin
         phi_residual[phi_layer_q[j]] <= RESIDUAL_W'(phi_residual_sum[j] >>> U_FRACTION);
       end
-      if (phase != 2'd0) begin
+      if (!step_r[0]) begin
         for (int j = 0; j < 3; j++) begin
           z_residual[z_layer_q[j]] <= RESIDUAL_W'(z_residual_sum[j] >>> U_FRACTION);
         end
@@ -713,13 +740,13 @@ module dr_kalman_engine
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       f1_valid <= 1'b0;
-    end else if (phase == 2'd3) begin
+    end else if (step_b[3]) begin
       f1_valid <= f0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_b[3]) begin
       f1_hits <= f0_hits;
       f1_original <= f0_original;
       f1_removed <= f0_removed;
@@ -763,7 +790,7 @@ module dr_kalman_engine
   logic signed [M_W-1:0] z_r_ab;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (step_b[1]) begin
       phi_r_aa <= saturate_matrix($signed({1'b0, f1_phi_scaled[0]}) - (phi_t_aa >>> f1_phi_normal));
       phi_r_bb <= saturate_matrix($signed({1'b0, f1_phi_scaled[1]}) - (phi_t_bb >>> f1_phi_normal));
       phi_r_ab <= saturate_matrix(-(phi_t_ab >>> f1_phi_normal));
@@ -890,7 +917,7 @@ module dr_kalman_engine
   logic z_matrix_bad;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_c[3]) begin
       if (f1_two) begin
         phi_determinant <= (DET_W+1)'(q_product[0] - q_product[1]);
         z_determinant <= (DET_W+1)'(q_product[2] - q_product[3]);
@@ -908,7 +935,7 @@ module dr_kalman_engine
   logic signed [VECTOR_FULL_W:0] z_adjugate [2];
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (step_c[0]) begin
       if (f2_two) begin
         phi_adjugate[0] <= (VECTOR_FULL_W+1)'(q_product[0] - q_product[1]);
         phi_adjugate[1] <= (VECTOR_FULL_W+1)'(q_product[2] - q_product[3]);
@@ -948,13 +975,13 @@ module dr_kalman_engine
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       f2_valid <= 1'b0;
-    end else if (phase == 2'd3) begin
+    end else if (step_c[3]) begin
       f2_valid <= f1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_c[3]) begin
       f2_hits <= f1_hits;
       f2_original <= f1_original;
       f2_removed <= f1_removed;
@@ -1002,7 +1029,7 @@ module dr_kalman_engine
   logic z_determinant_bad;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (step_c[0]) begin
       phi_determinant_bad <= phi_matrix_bad || (phi_determinant <= 0);
       z_determinant_bad <= z_matrix_bad || (z_determinant <= 0);
     end
@@ -1039,7 +1066,7 @@ module dr_kalman_engine
   assign z_spread_next = spread_of(z_adjugate[0], z_adjugate[1]);
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (step_c[1]) begin
       phi_spread <= phi_spread_next;
       z_spread <= z_spread_next;
       for (int j = 0; j < 2; j++) begin
@@ -1054,7 +1081,7 @@ module dr_kalman_engine
   logic signed [7:0] z_correction_shift;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+    if (step_c[2]) begin
       phi_correction_shift <= 8'(phi_top) + 8'(f2_phi_normal) + 8'd12 - 8'(phi_spread);
       z_correction_shift <= 8'(z_top) + 8'(f2_z_normal) + 8'd12 - 8'(z_spread);
     end
@@ -1062,7 +1089,7 @@ module dr_kalman_engine
 
   // s = (v * reciprocal) >> 12 (offset 11)
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_c[3]) begin
       phi_solved[0] <= GAIN_W'(q_product[4] >>> GAIN_SHIFT);
       phi_solved[1] <= GAIN_W'(q_product[5] >>> GAIN_SHIFT);
       z_solved[0] <= GAIN_W'(q_product[6] >>> GAIN_SHIFT);
@@ -1092,14 +1119,14 @@ module dr_kalman_engine
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       f3_valid <= 1'b0;
-    end else if (phase == 2'd3) begin
+    end else if (step_d[3]) begin
       f3_valid <= f2_valid;
     end
   end
 
   // A correction shift below zero means a gain too large to scale: degenerate, as det <= 0
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_d[3]) begin
       f3_hits <= f2_hits;
       f3_original <= f2_original;
       f3_removed <= f2_removed;
@@ -1149,12 +1176,12 @@ module dr_kalman_engine
   logic signed [Q_PRODUCT_W:0] z_correction_sum [2];
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    if (step_d[1]) begin
       for (int i = 0; i < 3; i++) begin
         phi_correction_sum[i] <= (Q_PRODUCT_W+1)'(q_product[2 * i]) + (Q_PRODUCT_W+1)'(q_product[2 * i + 1]);
       end
     end
-    if (phase == 2'd2) begin
+    if (step_d[2]) begin
       for (int i = 0; i < 2; i++) begin
         z_correction_sum[i] <= (Q_PRODUCT_W+1)'(q_product[2 * i]) + (Q_PRODUCT_W+1)'(q_product[2 * i + 1]);
       end
@@ -1168,7 +1195,7 @@ module dr_kalman_engine
   assign z_keep = f3_skip || f3_z_bad;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+    if (step_d[2]) begin
       if (phi_keep) begin
         new_xp0 <= f3_xp0;
         new_xp1 <= f3_xp1;
@@ -1179,7 +1206,7 @@ module dr_kalman_engine
         new_xp2 <= XP2_W'(refitted(XZ0_W'(f3_xp2), correction(phi_correction_sum[2], f3_phi_correction_shift), XP2_W));
       end
     end
-    if (phase == 2'd3) begin
+    if (step_d[3]) begin
       if (z_keep) begin
         new_xz0 <= f3_xz0;
         new_xz1 <= f3_xz1;
@@ -1202,13 +1229,13 @@ module dr_kalman_engine
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       f4_valid <= 1'b0;
-    end else if (phase == 2'd3) begin
+    end else if (step_e[3]) begin
       f4_valid <= f3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_e[3]) begin
       f4_hits <= f3_hits;
       f4_original <= f3_original;
       f4_removed <= f3_removed;
@@ -1246,12 +1273,12 @@ module dr_kalman_engine
     if (!rst_n_sync) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= f4_valid && (phase == 2'd3);
+      out_valid <= f4_valid && (step_e[3]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (step_e[3]) begin
       out_track <= f4_track;
       for (int k = 0; k < LAYERS; k++) begin
         out_residuals[12 * k +: 12] <= code[k];
