@@ -22,7 +22,13 @@ module dr_cand_in
   output logic head_sop,
   output logic head_eop,
   output logic [RECORD_W-1:0] head_data,
-  input  logic pop,
+  input  logic take_loading,
+  input  logic take_open,
+  input  logic take_advance,
+  input  logic take_drain,
+  input  logic take_space,
+  input  logic take_survivor_read,
+  output logic pop,
   output logic empty
 );
 
@@ -57,6 +63,18 @@ module dr_cand_in
   always_ff @(posedge clk) begin
     port_data <= cand_data;
   end
+
+  // The chain control's take decision, repeated here on local copies of its registers so that
+  // the head register's enables start at flops nearby. The control's own decision must agree.
+  logic take_store;
+  logic take_drop_past;
+  logic take_drop_outside;
+
+  assign take_store = take_loading && head_valid && (!take_open || !head_sop) && take_advance && !take_drain
+                      && !take_survivor_read && take_space;
+  assign take_drop_past = !take_loading && head_valid && take_open && !head_sop;
+  assign take_drop_outside = head_valid && !take_open && !head_sop;
+  assign pop = take_store || take_drop_past || take_drop_outside;
 
   // Input buffer: a head register, so that the chain control and the head read flops, and the
   // other entries behind it

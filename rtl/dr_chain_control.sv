@@ -18,6 +18,11 @@ module dr_chain_control
   input  logic inbuf_empty,
   input  logic credits_held,
   output logic pop,
+  output logic take_loading,
+  output logic take_open,
+  output logic take_advance,
+  output logic take_drain,
+  output logic take_space,
 
   // Configuration registers
   input  logic [2:0] cfg_min_hits,
@@ -190,6 +195,41 @@ module dr_chain_control
   assign candidate_address = base + SRAM_ADDRESS_W'(count);
   assign sweep_base = base;
 
+  // Next values of the registers that decide a take, so that the input buffer can keep copies
+  logic open_next;
+  logic loading_next;
+  logic [SRAM_ADDRESS_W:0] used_next;
+
+  always_comb begin
+    open_next = open;
+    if (store) begin
+      open_next = !head_eop;
+    end else if (close_with_marker || close_plain || (drop_past && head_eop)) begin
+      open_next = 1'b0;
+    end
+  end
+
+  assign loading_next = start || ((state == LOAD) && !(store && last_store) && !close_with_marker);
+  assign used_next = used + (SRAM_ADDRESS_W + 1)'(store)
+                     - (drain_done ? (SRAM_ADDRESS_W + 1)'(drain_last_index) + 1'b1 : '0);
+
+  // The input buffer takes its beats on copies of these registers, placed by it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take_loading <= 1'b0;
+      take_open <= 1'b0;
+      take_advance <= 1'b0;
+      take_drain <= 1'b0;
+      take_space <= 1'b1;
+    end else begin
+      take_loading <= loading_next;
+      take_open <= open_next;
+      take_advance <= ctrl_advance;
+      take_drain <= ctrl_drain;
+      take_space <= RING_BUFFER ? (used_next < (SRAM_ADDRESS_W + 1)'(SRAM_WORDS)) : 1'b1;
+    end
+  end
+
   // Advance and control pulses
   logic advance_next;
 
@@ -291,9 +331,10 @@ module dr_chain_control
         base <= RING_BUFFER ? next_base : {next_parity, {(SRAM_ADDRESS_W - 1){1'b0}}};
       end
 
+      open <= open_next;
+
       if (store) begin
         count <= count + 1'b1;
-        open <= !head_eop;
         if ((count == LAST_SLOT) && !head_eop) begin
           truncated <= 1'b1;
         end
@@ -301,13 +342,8 @@ module dr_chain_control
           next_base <= base + SRAM_ADDRESS_W'(count + 1'b1);
         end
       end else if (close_with_marker) begin
-        open <= 1'b0;
         truncated <= 1'b1;
         next_base <= base + SRAM_ADDRESS_W'(count);
-      end else if (close_plain) begin
-        open <= 1'b0;
-      end else if (drop_past && head_eop) begin
-        open <= 1'b0;
       end
 
       // Kept by parity: the next event's drain can start before this one's last token has left
@@ -326,8 +362,7 @@ module dr_chain_control
       half_busy <= '0;
       used <= '0;
     end else if (RING_BUFFER) begin
-      used <= used + (SRAM_ADDRESS_W + 1)'(store)
-              - (drain_done ? (SRAM_ADDRESS_W + 1)'(drain_last_index) + 1'b1 : '0);
+      used <= used_next;
     end else begin
       if (store && first_store) begin
         half_busy[parity] <= 1'b1;

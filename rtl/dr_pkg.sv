@@ -1,16 +1,16 @@
 // Sizes, record layout and chain token of the duplicate-removal block
 package dr_pkg;
 
-  // Chain cells per tile: 16, or a size from 6 to 18 given on the command line
+  // Chain cells per tile: 6, or another size from 6 to 18 given on the command line
 `ifdef DR_CELLS_PER_TILE
   localparam int CELLS_PER_TILE = `DR_CELLS_PER_TILE;
 `else
-  localparam int CELLS_PER_TILE = 16;
+  localparam int CELLS_PER_TILE = 6;
 `endif
 
   localparam int NUM_TILES = 8;
   localparam int CAPACITY = NUM_TILES * CELLS_PER_TILE;
-  localparam int TRACK_W = (CAPACITY > 128) ? 8 : 7;
+  localparam int TRACK_W = $clog2(CAPACITY);
   localparam int INBUF_DEPTH = 8;
 
   // Above 128 records an event no longer fits one half of the buffer, which is then a ring

@@ -5,7 +5,9 @@
 // valid for each tile. The configuration beat takes the same bus, to every tile at once.
 module dr_refit_arbiter
   import dr_pkg::*;
-(
+#(
+  parameter int COLUMNS = NUM_TILES / 2
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -24,9 +26,9 @@ module dr_refit_arbiter
   input  logic [RECORD_W-1:0] config_beat,
 
   output logic [NUM_TILES-1:0] rec_valid,
-  output logic rec_config,
-  output logic [TRACK_W-1:0] rec_track,
-  output logic [RECORD_W-1:0] rec_data,
+  output logic [COLUMNS-1:0] rec_config,
+  output logic [COLUMNS-1:0][TRACK_W-1:0] rec_track,
+  output logic [COLUMNS-1:0][RECORD_W-1:0] rec_data,
 
   output logic count_refits_one,
   output logic count_refits_two,
@@ -159,7 +161,8 @@ module dr_refit_arbiter
     end
   end
 
-  // Spine stages
+  // Spine stages. The second is built once for each tile column, over the column, and column c
+  // feeds tile c in the top row and tile 7 - c in the bottom row.
   logic [NUM_TILES-1:0] spine_valid;
   logic spine_config;
   logic [TRACK_W-1:0] spine_track;
@@ -170,7 +173,7 @@ module dr_refit_arbiter
       spine_valid <= '0;
       spine_config <= 1'b0;
       rec_valid <= '0;
-      rec_config <= 1'b0;
+      rec_config <= '0;
     end else begin
       if (config_send) begin
         spine_valid <= '1;
@@ -179,7 +182,7 @@ module dr_refit_arbiter
       end
       spine_config <= config_send;
       rec_valid <= spine_valid;
-      rec_config <= spine_config;
+      rec_config <= {COLUMNS{spine_config}};
     end
   end
 
@@ -189,9 +192,14 @@ module dr_refit_arbiter
       spine_track <= record_track;
       spine_data <= config_send ? config_beat : read_data;
     end
-    if (spine_valid != '0) begin
-      rec_track <= spine_track;
-      rec_data <= spine_data;
+  end
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (spine_valid[column] || spine_valid[NUM_TILES-1-column]) begin
+        rec_track[column] <= spine_track;
+        rec_data[column] <= spine_data;
+      end
     end
   end
 

@@ -17,6 +17,7 @@ module dr_surv_out
   output logic ring_hold,
 
   output logic survivor_read,
+  output logic survivor_read_copy,
   output logic [SRAM_ADDRESS_W-1:0] survivor_address,
   input  logic [RECORD_W-1:0] read_data,
 
@@ -163,6 +164,7 @@ module dr_surv_out
     if (!reset_n) begin
       any_sent <= 1'b0;
       survivor_read <= 1'b0;
+      survivor_read_copy <= 1'b0;
       drain_done <= 1'b0;
     end else begin
       if (close_event) begin
@@ -171,6 +173,7 @@ module dr_surv_out
         any_sent <= 1'b1;
       end
       survivor_read <= issue_survivor;
+      survivor_read_copy <= issue_survivor;
       drain_done <= close_event;
     end
   end

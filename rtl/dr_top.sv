@@ -227,6 +227,13 @@ module dr_top
   logic [RECORD_W-1:0] head_data;
   logic pop;
   logic inbuf_empty;
+  logic control_pop;
+  logic take_loading;
+  logic take_open;
+  logic take_advance;
+  logic take_drain;
+  logic take_space;
+  logic survivor_read_copy;
 
   dr_cand_in u_cand_in (
     .clk(clk),
@@ -242,6 +249,12 @@ module dr_top
     .head_sop(head_sop),
     .head_eop(head_eop),
     .head_data(head_data),
+    .take_loading(take_loading),
+    .take_open(take_open),
+    .take_advance(take_advance),
+    .take_drain(take_drain),
+    .take_space(take_space),
+    .take_survivor_read(survivor_read_copy),
     .pop(pop),
     .empty(inbuf_empty)
   );
@@ -286,7 +299,12 @@ module dr_top
     .head_eop(head_eop),
     .inbuf_empty(inbuf_empty),
     .credits_held(credits_held),
-    .pop(pop),
+    .pop(control_pop),
+    .take_loading(take_loading),
+    .take_open(take_open),
+    .take_advance(take_advance),
+    .take_drain(take_drain),
+    .take_space(take_space),
     .cfg_min_hits(cfg_min_hits),
     .cfg_max_sweeps(cfg_max_sweeps),
     .cfg_layer_geom(cfg_layer_geom),
@@ -408,9 +426,9 @@ module dr_top
   logic [NUM_TILES-1:0][NUM_LAYERS-1:0] refit_req_mask;
   logic [NUM_TILES-1:0] refit_req_ready;
   logic [NUM_TILES-1:0] refit_rec_valid;
-  logic refit_rec_config;
-  logic [TRACK_W-1:0] refit_rec_track;
-  logic [RECORD_W-1:0] refit_rec_data;
+  logic [3:0] refit_rec_config;
+  logic [3:0][TRACK_W-1:0] refit_rec_track;
+  logic [3:0][RECORD_W-1:0] refit_rec_data;
 
   dr_refit_arbiter u_refit_arbiter (
     .clk(clk),
@@ -446,6 +464,7 @@ module dr_top
     .drain_truncated(drain_truncated),
     .ring_hold(ring_hold),
     .survivor_read(survivor_read),
+    .survivor_read_copy(survivor_read_copy),
     .survivor_address(survivor_address),
     .read_data(read_data),
     .drain_done(drain_done),
@@ -461,6 +480,11 @@ module dr_top
     .idle(output_idle)
   );
 
+  a_take_agrees: assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    pop == control_pop
+  );
+
   // Tiles: top row 0 to 3 west to east, bottom row 4 to 7 east to west
   dr_tile u_tile_0 (
     .clk(clk),
@@ -474,9 +498,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[0]),
     .refit_req_ready(refit_req_ready[0]),
     .refit_rec_valid(refit_rec_valid[0]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[0]),
+    .refit_rec_track(refit_rec_track[0]),
+    .refit_rec_data(refit_rec_data[0]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
@@ -501,9 +525,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[1]),
     .refit_req_ready(refit_req_ready[1]),
     .refit_rec_valid(refit_rec_valid[1]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[1]),
+    .refit_rec_track(refit_rec_track[1]),
+    .refit_rec_data(refit_rec_data[1]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
@@ -528,9 +552,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[2]),
     .refit_req_ready(refit_req_ready[2]),
     .refit_rec_valid(refit_rec_valid[2]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[2]),
+    .refit_rec_track(refit_rec_track[2]),
+    .refit_rec_data(refit_rec_data[2]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
@@ -555,9 +579,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[3]),
     .refit_req_ready(refit_req_ready[3]),
     .refit_rec_valid(refit_rec_valid[3]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[3]),
+    .refit_rec_track(refit_rec_track[3]),
+    .refit_rec_data(refit_rec_data[3]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
@@ -582,9 +606,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[4]),
     .refit_req_ready(refit_req_ready[4]),
     .refit_rec_valid(refit_rec_valid[4]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[3]),
+    .refit_rec_track(refit_rec_track[3]),
+    .refit_rec_data(refit_rec_data[3]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
@@ -609,9 +633,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[5]),
     .refit_req_ready(refit_req_ready[5]),
     .refit_rec_valid(refit_rec_valid[5]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[2]),
+    .refit_rec_track(refit_rec_track[2]),
+    .refit_rec_data(refit_rec_data[2]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
@@ -636,9 +660,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[6]),
     .refit_req_ready(refit_req_ready[6]),
     .refit_rec_valid(refit_rec_valid[6]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[1]),
+    .refit_rec_track(refit_rec_track[1]),
+    .refit_rec_data(refit_rec_data[1]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
@@ -663,9 +687,9 @@ module dr_top
     .refit_req_mask(refit_req_mask[7]),
     .refit_req_ready(refit_req_ready[7]),
     .refit_rec_valid(refit_rec_valid[7]),
-    .refit_rec_config(refit_rec_config),
-    .refit_rec_track(refit_rec_track),
-    .refit_rec_data(refit_rec_data),
+    .refit_rec_config(refit_rec_config[0]),
+    .refit_rec_track(refit_rec_track[0]),
+    .refit_rec_data(refit_rec_data[0]),
     .ctrl_advance(ctrl_advance),
     .ctrl_rotate(ctrl_rotate),
     .ctrl_drain(ctrl_drain),
