@@ -1,5 +1,5 @@
 # Feed points of the bump array, written by flow/top/power_grid.tcl as build/top/bumps.toml; copy it here
 # again whenever the die changes (scripts/check_floorplan.py compares the two)
 [power]
-sources.VDD = [["M9", 30.875, 33.590], ["M9", 30.875, 36.590], ["M9", 30.875, 39.590], ["M9", 30.875, 42.590], ["M9", 30.875, 45.590], ["M9", 30.875, 133.590], ["M9", 30.875, 136.590], ["M9", 30.875, 139.590], ["M9", 30.875, 142.590], ["M9", 30.875, 145.590], ["M9", 30.875, 233.590], ["M9", 30.875, 236.590], ["M9", 30.875, 239.590], ["M9", 30.875, 242.590], ["M9", 30.875, 245.590], ["M9", 80.875, 83.590], ["M9", 80.875, 86.590], ["M9", 80.875, 89.590], ["M9", 80.875, 92.590], ["M9", 80.875, 95.590], ["M9", 80.875, 183.590], ["M9", 80.875, 186.590], ["M9", 80.875, 189.590], ["M9", 80.875, 192.590], ["M9", 80.875, 195.590], ["M9", 130.875, 33.590], ["M9", 130.875, 36.590], ["M9", 130.875, 39.590], ["M9", 130.875, 42.590], ["M9", 130.875, 45.590], ["M9", 130.875, 133.590], ["M9", 130.875, 136.590], ["M9", 130.875, 139.590], ["M9", 130.875, 142.590], ["M9", 130.875, 145.590], ["M9", 130.875, 233.590], ["M9", 130.875, 236.590], ["M9", 130.875, 239.590], ["M9", 130.875, 242.590], ["M9", 130.875, 245.590], ["M9", 180.875, 83.590], ["M9", 180.875, 86.590], ["M9", 180.875, 89.590], ["M9", 180.875, 92.590], ["M9", 180.875, 95.590], ["M9", 180.875, 183.590], ["M9", 180.875, 186.590], ["M9", 180.875, 189.590], ["M9", 180.875, 192.590], ["M9", 180.875, 195.590], ["M9", 230.875, 33.590], ["M9", 230.875, 36.590], ["M9", 230.875, 39.590], ["M9", 230.875, 42.590], ["M9", 230.875, 45.590], ["M9", 230.875, 133.590], ["M9", 230.875, 136.590], ["M9", 230.875, 139.590], ["M9", 230.875, 142.590], ["M9", 230.875, 145.590], ["M9", 230.875, 233.590], ["M9", 230.875, 236.590], ["M9", 230.875, 239.590], ["M9", 230.875, 242.590], ["M9", 230.875, 245.590], ["M9", 280.875, 83.590], ["M9", 280.875, 86.590], ["M9", 280.875, 89.590], ["M9", 280.875, 92.590], ["M9", 280.875, 95.590], ["M9", 280.875, 183.590], ["M9", 280.875, 186.590], ["M9", 280.875, 189.590], ["M9", 280.875, 192.590], ["M9", 280.875, 195.590], ["M9", 330.875, 33.590], ["M9", 330.875, 36.590], ["M9", 330.875, 39.590], ["M9", 330.875, 42.590], ["M9", 330.875, 45.590], ["M9", 330.875, 133.590], ["M9", 330.875, 136.590], ["M9", 330.875, 139.590], ["M9", 330.875, 142.590], ["M9", 330.875, 145.590], ["M9", 330.875, 233.590], ["M9", 330.875, 236.590], ["M9", 330.875, 239.590], ["M9", 330.875, 242.590], ["M9", 330.875, 245.590], ["M9", 380.875, 83.590], ["M9", 380.875, 86.590], ["M9", 380.875, 89.590], ["M9", 380.875, 92.590], ["M9", 380.875, 95.590], ["M9", 380.875, 183.590], ["M9", 380.875, 186.590], ["M9", 380.875, 189.590], ["M9", 380.875, 192.590], ["M9", 380.875, 195.590], ["M9", 430.875, 33.590], ["M9", 430.875, 36.590], ["M9", 430.875, 39.590], ["M9", 430.875, 42.590], ["M9", 430.875, 45.590], ["M9", 430.875, 133.590], ["M9", 430.875, 136.590], ["M9", 430.875, 139.590], ["M9", 430.875, 142.590], ["M9", 430.875, 145.590], ["M9", 430.875, 233.590], ["M9", 430.875, 236.590], ["M9", 430.875, 239.590], ["M9", 430.875, 242.590], ["M9", 430.875, 245.590]]
-sources.VSS = [["M9", 34.875, 83.590], ["M9", 34.875, 86.590], ["M9", 34.875, 89.590], ["M9", 34.875, 92.590], ["M9", 34.875, 95.590], ["M9", 34.875, 183.590], ["M9", 34.875, 186.590], ["M9", 34.875, 189.590], ["M9", 34.875, 192.590], ["M9", 34.875, 195.590], ["M9", 84.875, 33.590], ["M9", 84.875, 36.590], ["M9", 84.875, 39.590], ["M9", 84.875, 42.590], ["M9", 84.875, 45.590], ["M9", 84.875, 133.590], ["M9", 84.875, 136.590], ["M9", 84.875, 139.590], ["M9", 84.875, 142.590], ["M9", 84.875, 145.590], ["M9", 84.875, 233.590], ["M9", 84.875, 236.590], ["M9", 84.875, 239.590], ["M9", 84.875, 242.590], ["M9", 84.875, 245.590], ["M9", 134.875, 83.590], ["M9", 134.875, 86.590], ["M9", 134.875, 89.590], ["M9", 134.875, 92.590], ["M9", 134.875, 95.590], ["M9", 134.875, 183.590], ["M9", 134.875, 186.590], ["M9", 134.875, 189.590], ["M9", 134.875, 192.590], ["M9", 134.875, 195.590], ["M9", 184.875, 33.590], ["M9", 184.875, 36.590], ["M9", 184.875, 39.590], ["M9", 184.875, 42.590], ["M9", 184.875, 45.590], ["M9", 184.875, 133.590], ["M9", 184.875, 136.590], ["M9", 184.875, 139.590], ["M9", 184.875, 142.590], ["M9", 184.875, 145.590], ["M9", 184.875, 233.590], ["M9", 184.875, 236.590], ["M9", 184.875, 239.590], ["M9", 184.875, 242.590], ["M9", 184.875, 245.590], ["M9", 234.875, 83.590], ["M9", 234.875, 86.590], ["M9", 234.875, 89.590], ["M9", 234.875, 92.590], ["M9", 234.875, 95.590], ["M9", 234.875, 183.590], ["M9", 234.875, 186.590], ["M9", 234.875, 189.590], ["M9", 234.875, 192.590], ["M9", 234.875, 195.590], ["M9", 284.875, 33.590], ["M9", 284.875, 36.590], ["M9", 284.875, 39.590], ["M9", 284.875, 42.590], ["M9", 284.875, 45.590], ["M9", 284.875, 133.590], ["M9", 284.875, 136.590], ["M9", 284.875, 139.590], ["M9", 284.875, 142.590], ["M9", 284.875, 145.590], ["M9", 284.875, 233.590], ["M9", 284.875, 236.590], ["M9", 284.875, 239.590], ["M9", 284.875, 242.590], ["M9", 284.875, 245.590], ["M9", 334.875, 83.590], ["M9", 334.875, 86.590], ["M9", 334.875, 89.590], ["M9", 334.875, 92.590], ["M9", 334.875, 95.590], ["M9", 334.875, 183.590], ["M9", 334.875, 186.590], ["M9", 334.875, 189.590], ["M9", 334.875, 192.590], ["M9", 334.875, 195.590], ["M9", 384.875, 33.590], ["M9", 384.875, 36.590], ["M9", 384.875, 39.590], ["M9", 384.875, 42.590], ["M9", 384.875, 45.590], ["M9", 384.875, 133.590], ["M9", 384.875, 136.590], ["M9", 384.875, 139.590], ["M9", 384.875, 142.590], ["M9", 384.875, 145.590], ["M9", 384.875, 233.590], ["M9", 384.875, 236.590], ["M9", 384.875, 239.590], ["M9", 384.875, 242.590], ["M9", 384.875, 245.590], ["M9", 434.875, 83.590], ["M9", 434.875, 86.590], ["M9", 434.875, 89.590], ["M9", 434.875, 92.590], ["M9", 434.875, 95.590], ["M9", 434.875, 183.590], ["M9", 434.875, 186.590], ["M9", 434.875, 189.590], ["M9", 434.875, 192.590], ["M9", 434.875, 195.590]]
+sources.VDD = [["M9", 44.595, 22.065], ["M9", 44.595, 25.065], ["M9", 44.595, 28.065], ["M9", 44.595, 31.065], ["M9", 44.595, 34.065], ["M9", 44.595, 122.065], ["M9", 44.595, 125.065], ["M9", 44.595, 128.065], ["M9", 44.595, 131.065], ["M9", 44.595, 134.065], ["M9", 44.595, 222.065], ["M9", 44.595, 225.065], ["M9", 44.595, 228.065], ["M9", 44.595, 231.065], ["M9", 44.595, 234.065], ["M9", 44.595, 322.065], ["M9", 44.595, 325.065], ["M9", 44.595, 328.065], ["M9", 44.595, 331.065], ["M9", 44.595, 334.065], ["M9", 94.595, 72.065], ["M9", 94.595, 75.065], ["M9", 94.595, 78.065], ["M9", 94.595, 81.065], ["M9", 94.595, 84.065], ["M9", 94.595, 172.065], ["M9", 94.595, 175.065], ["M9", 94.595, 178.065], ["M9", 94.595, 181.065], ["M9", 94.595, 184.065], ["M9", 94.595, 272.065], ["M9", 94.595, 275.065], ["M9", 94.595, 278.065], ["M9", 94.595, 281.065], ["M9", 94.595, 284.065], ["M9", 144.595, 22.065], ["M9", 144.595, 25.065], ["M9", 144.595, 28.065], ["M9", 144.595, 31.065], ["M9", 144.595, 34.065], ["M9", 144.595, 122.065], ["M9", 144.595, 125.065], ["M9", 144.595, 128.065], ["M9", 144.595, 131.065], ["M9", 144.595, 134.065], ["M9", 144.595, 222.065], ["M9", 144.595, 225.065], ["M9", 144.595, 228.065], ["M9", 144.595, 231.065], ["M9", 144.595, 234.065], ["M9", 144.595, 322.065], ["M9", 144.595, 325.065], ["M9", 144.595, 328.065], ["M9", 144.595, 331.065], ["M9", 144.595, 334.065], ["M9", 194.595, 72.065], ["M9", 194.595, 75.065], ["M9", 194.595, 78.065], ["M9", 194.595, 81.065], ["M9", 194.595, 84.065], ["M9", 194.595, 172.065], ["M9", 194.595, 175.065], ["M9", 194.595, 178.065], ["M9", 194.595, 181.065], ["M9", 194.595, 184.065], ["M9", 194.595, 272.065], ["M9", 194.595, 275.065], ["M9", 194.595, 278.065], ["M9", 194.595, 281.065], ["M9", 194.595, 284.065], ["M9", 244.595, 22.065], ["M9", 244.595, 25.065], ["M9", 244.595, 28.065], ["M9", 244.595, 31.065], ["M9", 244.595, 34.065], ["M9", 244.595, 122.065], ["M9", 244.595, 125.065], ["M9", 244.595, 128.065], ["M9", 244.595, 131.065], ["M9", 244.595, 134.065], ["M9", 244.595, 222.065], ["M9", 244.595, 225.065], ["M9", 244.595, 228.065], ["M9", 244.595, 231.065], ["M9", 244.595, 234.065], ["M9", 244.595, 322.065], ["M9", 244.595, 325.065], ["M9", 244.595, 328.065], ["M9", 244.595, 331.065], ["M9", 244.595, 334.065], ["M9", 294.595, 72.065], ["M9", 294.595, 75.065], ["M9", 294.595, 78.065], ["M9", 294.595, 81.065], ["M9", 294.595, 84.065], ["M9", 294.595, 172.065], ["M9", 294.595, 175.065], ["M9", 294.595, 178.065], ["M9", 294.595, 181.065], ["M9", 294.595, 184.065], ["M9", 294.595, 272.065], ["M9", 294.595, 275.065], ["M9", 294.595, 278.065], ["M9", 294.595, 281.065], ["M9", 294.595, 284.065], ["M9", 344.595, 22.065], ["M9", 344.595, 25.065], ["M9", 344.595, 28.065], ["M9", 344.595, 31.065], ["M9", 344.595, 34.065], ["M9", 344.595, 122.065], ["M9", 344.595, 125.065], ["M9", 344.595, 128.065], ["M9", 344.595, 131.065], ["M9", 344.595, 134.065], ["M9", 344.595, 222.065], ["M9", 344.595, 225.065], ["M9", 344.595, 228.065], ["M9", 344.595, 231.065], ["M9", 344.595, 234.065], ["M9", 344.595, 322.065], ["M9", 344.595, 325.065], ["M9", 344.595, 328.065], ["M9", 344.595, 331.065], ["M9", 344.595, 334.065], ["M9", 394.595, 72.065], ["M9", 394.595, 75.065], ["M9", 394.595, 78.065], ["M9", 394.595, 81.065], ["M9", 394.595, 84.065], ["M9", 394.595, 172.065], ["M9", 394.595, 175.065], ["M9", 394.595, 178.065], ["M9", 394.595, 181.065], ["M9", 394.595, 184.065], ["M9", 394.595, 272.065], ["M9", 394.595, 275.065], ["M9", 394.595, 278.065], ["M9", 394.595, 281.065], ["M9", 394.595, 284.065], ["M9", 444.595, 22.065], ["M9", 444.595, 25.065], ["M9", 444.595, 28.065], ["M9", 444.595, 31.065], ["M9", 444.595, 34.065], ["M9", 444.595, 122.065], ["M9", 444.595, 125.065], ["M9", 444.595, 128.065], ["M9", 444.595, 131.065], ["M9", 444.595, 134.065], ["M9", 444.595, 222.065], ["M9", 444.595, 225.065], ["M9", 444.595, 228.065], ["M9", 444.595, 231.065], ["M9", 444.595, 234.065], ["M9", 444.595, 322.065], ["M9", 444.595, 325.065], ["M9", 444.595, 328.065], ["M9", 444.595, 331.065], ["M9", 444.595, 334.065], ["M9", 494.595, 72.065], ["M9", 494.595, 75.065], ["M9", 494.595, 78.065], ["M9", 494.595, 81.065], ["M9", 494.595, 84.065], ["M9", 494.595, 172.065], ["M9", 494.595, 175.065], ["M9", 494.595, 178.065], ["M9", 494.595, 181.065], ["M9", 494.595, 184.065], ["M9", 494.595, 272.065], ["M9", 494.595, 275.065], ["M9", 494.595, 278.065], ["M9", 494.595, 281.065], ["M9", 494.595, 284.065], ["M9", 544.595, 22.065], ["M9", 544.595, 25.065], ["M9", 544.595, 28.065], ["M9", 544.595, 31.065], ["M9", 544.595, 34.065], ["M9", 544.595, 122.065], ["M9", 544.595, 125.065], ["M9", 544.595, 128.065], ["M9", 544.595, 131.065], ["M9", 544.595, 134.065], ["M9", 544.595, 222.065], ["M9", 544.595, 225.065], ["M9", 544.595, 228.065], ["M9", 544.595, 231.065], ["M9", 544.595, 234.065], ["M9", 544.595, 322.065], ["M9", 544.595, 325.065], ["M9", 544.595, 328.065], ["M9", 544.595, 331.065], ["M9", 544.595, 334.065]]
+sources.VSS = [["M9", 48.595, 72.065], ["M9", 48.595, 75.065], ["M9", 48.595, 78.065], ["M9", 48.595, 81.065], ["M9", 48.595, 84.065], ["M9", 48.595, 172.065], ["M9", 48.595, 175.065], ["M9", 48.595, 178.065], ["M9", 48.595, 181.065], ["M9", 48.595, 184.065], ["M9", 48.595, 272.065], ["M9", 48.595, 275.065], ["M9", 48.595, 278.065], ["M9", 48.595, 281.065], ["M9", 48.595, 284.065], ["M9", 98.595, 22.065], ["M9", 98.595, 25.065], ["M9", 98.595, 28.065], ["M9", 98.595, 31.065], ["M9", 98.595, 34.065], ["M9", 98.595, 122.065], ["M9", 98.595, 125.065], ["M9", 98.595, 128.065], ["M9", 98.595, 131.065], ["M9", 98.595, 134.065], ["M9", 98.595, 222.065], ["M9", 98.595, 225.065], ["M9", 98.595, 228.065], ["M9", 98.595, 231.065], ["M9", 98.595, 234.065], ["M9", 98.595, 322.065], ["M9", 98.595, 325.065], ["M9", 98.595, 328.065], ["M9", 98.595, 331.065], ["M9", 98.595, 334.065], ["M9", 148.595, 72.065], ["M9", 148.595, 75.065], ["M9", 148.595, 78.065], ["M9", 148.595, 81.065], ["M9", 148.595, 84.065], ["M9", 148.595, 172.065], ["M9", 148.595, 175.065], ["M9", 148.595, 178.065], ["M9", 148.595, 181.065], ["M9", 148.595, 184.065], ["M9", 148.595, 272.065], ["M9", 148.595, 275.065], ["M9", 148.595, 278.065], ["M9", 148.595, 281.065], ["M9", 148.595, 284.065], ["M9", 198.595, 22.065], ["M9", 198.595, 25.065], ["M9", 198.595, 28.065], ["M9", 198.595, 31.065], ["M9", 198.595, 34.065], ["M9", 198.595, 122.065], ["M9", 198.595, 125.065], ["M9", 198.595, 128.065], ["M9", 198.595, 131.065], ["M9", 198.595, 134.065], ["M9", 198.595, 222.065], ["M9", 198.595, 225.065], ["M9", 198.595, 228.065], ["M9", 198.595, 231.065], ["M9", 198.595, 234.065], ["M9", 198.595, 322.065], ["M9", 198.595, 325.065], ["M9", 198.595, 328.065], ["M9", 198.595, 331.065], ["M9", 198.595, 334.065], ["M9", 248.595, 72.065], ["M9", 248.595, 75.065], ["M9", 248.595, 78.065], ["M9", 248.595, 81.065], ["M9", 248.595, 84.065], ["M9", 248.595, 172.065], ["M9", 248.595, 175.065], ["M9", 248.595, 178.065], ["M9", 248.595, 181.065], ["M9", 248.595, 184.065], ["M9", 248.595, 272.065], ["M9", 248.595, 275.065], ["M9", 248.595, 278.065], ["M9", 248.595, 281.065], ["M9", 248.595, 284.065], ["M9", 298.595, 22.065], ["M9", 298.595, 25.065], ["M9", 298.595, 28.065], ["M9", 298.595, 31.065], ["M9", 298.595, 34.065], ["M9", 298.595, 122.065], ["M9", 298.595, 125.065], ["M9", 298.595, 128.065], ["M9", 298.595, 131.065], ["M9", 298.595, 134.065], ["M9", 298.595, 222.065], ["M9", 298.595, 225.065], ["M9", 298.595, 228.065], ["M9", 298.595, 231.065], ["M9", 298.595, 234.065], ["M9", 298.595, 322.065], ["M9", 298.595, 325.065], ["M9", 298.595, 328.065], ["M9", 298.595, 331.065], ["M9", 298.595, 334.065], ["M9", 348.595, 72.065], ["M9", 348.595, 75.065], ["M9", 348.595, 78.065], ["M9", 348.595, 81.065], ["M9", 348.595, 84.065], ["M9", 348.595, 172.065], ["M9", 348.595, 175.065], ["M9", 348.595, 178.065], ["M9", 348.595, 181.065], ["M9", 348.595, 184.065], ["M9", 348.595, 272.065], ["M9", 348.595, 275.065], ["M9", 348.595, 278.065], ["M9", 348.595, 281.065], ["M9", 348.595, 284.065], ["M9", 398.595, 22.065], ["M9", 398.595, 25.065], ["M9", 398.595, 28.065], ["M9", 398.595, 31.065], ["M9", 398.595, 34.065], ["M9", 398.595, 122.065], ["M9", 398.595, 125.065], ["M9", 398.595, 128.065], ["M9", 398.595, 131.065], ["M9", 398.595, 134.065], ["M9", 398.595, 222.065], ["M9", 398.595, 225.065], ["M9", 398.595, 228.065], ["M9", 398.595, 231.065], ["M9", 398.595, 234.065], ["M9", 398.595, 322.065], ["M9", 398.595, 325.065], ["M9", 398.595, 328.065], ["M9", 398.595, 331.065], ["M9", 398.595, 334.065], ["M9", 448.595, 72.065], ["M9", 448.595, 75.065], ["M9", 448.595, 78.065], ["M9", 448.595, 81.065], ["M9", 448.595, 84.065], ["M9", 448.595, 172.065], ["M9", 448.595, 175.065], ["M9", 448.595, 178.065], ["M9", 448.595, 181.065], ["M9", 448.595, 184.065], ["M9", 448.595, 272.065], ["M9", 448.595, 275.065], ["M9", 448.595, 278.065], ["M9", 448.595, 281.065], ["M9", 448.595, 284.065], ["M9", 498.595, 22.065], ["M9", 498.595, 25.065], ["M9", 498.595, 28.065], ["M9", 498.595, 31.065], ["M9", 498.595, 34.065], ["M9", 498.595, 122.065], ["M9", 498.595, 125.065], ["M9", 498.595, 128.065], ["M9", 498.595, 131.065], ["M9", 498.595, 134.065], ["M9", 498.595, 222.065], ["M9", 498.595, 225.065], ["M9", 498.595, 228.065], ["M9", 498.595, 231.065], ["M9", 498.595, 234.065], ["M9", 498.595, 322.065], ["M9", 498.595, 325.065], ["M9", 498.595, 328.065], ["M9", 498.595, 331.065], ["M9", 498.595, 334.065], ["M9", 548.595, 72.065], ["M9", 548.595, 75.065], ["M9", 548.595, 78.065], ["M9", 548.595, 81.065], ["M9", 548.595, 84.065], ["M9", 548.595, 172.065], ["M9", 548.595, 175.065], ["M9", 548.595, 178.065], ["M9", 548.595, 181.065], ["M9", 548.595, 184.065], ["M9", 548.595, 272.065], ["M9", 548.595, 275.065], ["M9", 548.595, 278.065], ["M9", 548.595, 281.065], ["M9", 548.595, 284.065]]

@@ -16,7 +16,7 @@ TILE_ONLY_FILES := $(filter rtl/dr_tile.sv rtl/dr_chain_cell.sv rtl/dr_refit_que
 TOP_MACRO_LIBS  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
 
 .PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-boundary top-global-place top-scan-stitch \
-        top-place top-place-repair top-scan-repair top-early check-floorplan-tile check-floorplan-top clean-top
+        top-place top-place-repair top-scan-repair top-cts top-early check-floorplan-tile check-floorplan-top clean-top
 
 synth-top: $(TOP_SYNTH)/netlist.v
 
@@ -33,6 +33,7 @@ top-scan-stitch:  $(TOP)/7_scan_stitch.odb
 top-place:        $(TOP)/8_place.odb
 top-place-repair: $(TOP)/9_place_repair.odb
 top-scan-repair:  $(TOP)/10_scan_repair.odb
+top-cts:          $(TOP)/11_cts.odb
 
 $(TOP)/1_floorplan.odb: $(TOP_SYNTH)/netlist.v $(TILE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/floorplan.tcl,$<,$@,$(TOP_SDC))
@@ -63,6 +64,9 @@ $(TOP)/9_place_repair.odb: $(TOP)/8_place.odb flow/top/place_repair.tcl flow/com
 
 $(TOP)/10_scan_repair.odb: $(TOP)/9_place_repair.odb flow/top/scan_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/scan_repair.tcl,$<,$@,constraints/top/shift.sdc)
+
+$(TOP)/11_cts.odb: $(TOP)/10_scan_repair.odb flow/common/cts.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/common/cts.tcl,$<,$@,$(TOP_SDC))
 
 # constraints and taps of the placed top, in every mode
 top-early: $(TOP)/10_scan_repair.odb
