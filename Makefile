@@ -12,7 +12,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all synth-tile tile-floorplan tile-pins tile-grid tile-scan-swap tile-global-place \
-        tile-scan-stitch tile-place tile-cts tile-route tile-views clean-tile
+        tile-scan-stitch tile-place tile-cts tile-route tile-views tile-equiv-synth tile-equiv clean-tile
 
 all: tile-views
 
@@ -77,6 +77,13 @@ $(TILE)/views/dr_tile.lef: $(TILE_VIEWS_FROM) flow/common/views.tcl $(TILE_COMMO
 	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_SS.log,$(TILE_SDC),SS)
 	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_TT.log,$(TILE_SDC),TT)
 	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_FF.log,$(TILE_SDC),FF)
+
+# equivalence of the synthesized and of the routed netlist with the RTL
+tile-equiv-synth: $(TILE_SYNTH)/netlist.v
+	$(call equivalence,dr_tile,$(TILE_FILES),$<,$(TILE_SYNTH)/stages,$(BUILD)/equiv/tile_synth)
+
+tile-equiv: $(TILE)/views/dr_tile.lef
+	$(call equivalence,dr_tile,$(TILE_FILES),$(TILE)/views/dr_tile.v,$(TILE_SYNTH)/stages,$(BUILD)/equiv/tile)
 
 clean-tile:
 	rm -rf $(TILE)
