@@ -25,7 +25,7 @@ STEPS = [
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--jobs", type=int, default=3, help="steps run side by side")
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CI_JOBS", "3")), help="steps run side by side")
     parser.add_argument("--only", nargs="*", help="names of steps to run; the steps they need must have run")
     args = parser.parse_args()
     os.makedirs(BUILD, exist_ok=True)
