@@ -245,7 +245,7 @@ module dr_chain_cell
       pending <= landing_residuals;
     end
 
-    if (commit && pending_valid && !(step && !occupied)) begin
+    if (commit && pending_valid) begin
       residuals <= pending;
     end
   end

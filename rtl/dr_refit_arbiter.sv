@@ -44,10 +44,11 @@ module dr_refit_arbiter
     reset_n <= rst_n;
   end
 
-  // Requests at the spine
+  // Requests at the spine, with their record addresses added up here already
   logic [NUM_TILES-1:0] request;
   logic [NUM_TILES-1:0][TRACK_W-1:0] request_track;
   logic [NUM_TILES-1:0][NUM_LAYERS-1:0] request_mask;
+  logic [NUM_TILES-1:0][SRAM_ADDRESS_W-1:0] request_address;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -60,6 +61,9 @@ module dr_refit_arbiter
   always_ff @(posedge clk) begin
     request_track <= req_track;
     request_mask <= req_mask;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      request_address[tile] <= sweep_base + SRAM_ADDRESS_W'(req_track[tile]);
+    end
   end
 
   // Round robin. A granted request is seen here for three more cycles before the tile's next one,
@@ -91,7 +95,7 @@ module dr_refit_arbiter
   assign grant = found && !port_taken && !config_send;
   assign grant_vector = grant ? (NUM_TILES'(1) << winner) : '0;
   assign refit_read = grant;
-  assign refit_address = sweep_base + SRAM_ADDRESS_W'(request_track[winner]);
+  assign refit_address = request_address[winner];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
