@@ -53,6 +53,20 @@ class Case:
     def drain(self):
         self.items.append(('drain',))
 
+    def dirty(self, record, others):
+        """Fills the layers outside the hit mask, and sometimes bits 511 to 502, with data to be ignored."""
+        mask = dr_model.hit_mask(record)
+        for layer in range(dr_model.LAYERS):
+            if not mask >> layer & 1:
+                used = [dr_model.hit_id(other, layer) for other in others if dr_model.hit_mask(other) >> layer & 1]
+                hit = self.rng.choice(used) if used else self.rng.randrange(4096)
+                fields = hit | self.rng.getrandbits(44) << 12
+                record &= ~(((1 << 56) - 1) << (56 * layer))
+                record |= fields << (56 * layer)
+        if self.rng.random() < 0.3:
+            record |= self.rng.getrandbits(10) << dr_model.INDEX_LSB
+        return record
+
     def realistic(self, size, **controls):
         return events.realistic_event(self.rng, self.config, size, **controls).records()
 
@@ -212,13 +226,16 @@ def pathological(case):
 
 
 def random_small(case):
-    case.notes.append('random small events with register writes between them')
+    case.notes.append('random small events with register writes between them, two of them clamped')
+    case.notes.append('layers outside the hit mask carry random fields, with hit ids that other tracks use')
+    case.notes.append('on that layer, and bits 511 to 502 of some candidates are random')
+    writes = {8: 0x07, 14: 0x24, 20: 0x03, 25: 0x35}
     for number in range(30):
-        if number in (10, 20, 25):
-            case.write(dr_model.ADDR_CUTS, case.rng.choice((0x14, 0x24, 0x35, 0x34, 0x26)))
+        if number in writes:
+            case.write(dr_model.ADDR_CUTS, writes[number])
         size = case.rng.randint(1, 12)
-        case.event(case.realistic(size, duplicate_share=case.rng.choice((0.0, 0.3, 0.5))),
-                   gap=case.rng.choice((0, 0, 0, 3, 40)))
+        records = case.realistic(size, duplicate_share=case.rng.choice((0.0, 0.3, 0.5)), missing_share=0.4)
+        case.event([case.dirty(record, records) for record in records], gap=case.rng.choice((0, 0, 0, 3, 40)))
     case.write(dr_model.ADDR_CUTS, 0x34)
     case.drain()
 
