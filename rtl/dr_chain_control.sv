@@ -88,19 +88,24 @@ module dr_chain_control
     reset_n <= rst_n;
   end
 
-  // Tile status, registered here after its way along the spine
+  // Tile status, registered here after its way along the spine, one register for each tile
+  logic [NUM_TILES-1:0] busy_tiles;
+  logic [NUM_TILES-1:0] changed_tiles;
   logic tiles_busy;
   logic tiles_changed;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tiles_busy <= 1'b0;
-      tiles_changed <= 1'b0;
+      busy_tiles <= '0;
+      changed_tiles <= '0;
     end else begin
-      tiles_busy <= |status_busy;
-      tiles_changed <= |status_changed;
+      busy_tiles <= status_busy;
+      changed_tiles <= status_changed;
     end
   end
+
+  assign tiles_busy = |busy_tiles;
+  assign tiles_changed = |changed_tiles;
 
   localparam logic [COUNT_W-1:0] LAST_SLOT = COUNT_W'(CAPACITY - 1);
   localparam int TIMER_W = $clog2(RING_SLOTS + 8);
