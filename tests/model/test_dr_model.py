@@ -1,6 +1,7 @@
 """Hand-worked events for the reference model."""
 
 import os
+import random
 import sys
 
 import pytest
@@ -144,3 +145,65 @@ def test_register_writes_apply_from_the_next_event():
     assert block.events[1].config['max_sweeps'] == 1
     assert block.counters['SURVIVORS_OUT'] == 1
 
+
+
+def pairwise_event(records, config):
+    """The claim rule read literally: every ordered pair of alive tracks, layer by layer."""
+    count = len(records)
+    original = [dr_model.hit_mask(value) for value in records]
+    residuals = [[dr_model.residual(value, layer) for layer in range(6)] for value in records]
+    fit = list(original)
+    previous = list(original)
+    alive = [True] * count
+    for _ in range(config['max_sweeps']):
+        kept = [original[a] if alive[a] else 0 for a in range(count)]
+        for a in range(count):
+            for b in range(count):
+                if a == b or not (alive[a] and alive[b]):
+                    continue
+                for layer in range(6):
+                    shared = original[a] >> layer & 1 and original[b] >> layer & 1
+                    same = dr_model.hit_id(records[a], layer) == dr_model.hit_id(records[b], layer)
+                    if shared and same and (residuals[b][layer], b) < (residuals[a][layer], a):
+                        kept[a] &= ~(1 << layer)
+        for a in range(count):
+            if alive[a] and kept[a] != fit[a] and dr_model.popcount(kept[a]) >= config['min_hits']:
+                residuals[a] = fake_refit(records[a], kept[a], config)
+                fit[a] = kept[a]
+        changed = False
+        for a in range(count):
+            if alive[a] and (kept[a] != previous[a] or dr_model.popcount(kept[a]) < config['min_hits']):
+                changed = True
+            if alive[a] and dr_model.popcount(kept[a]) < config['min_hits']:
+                alive[a] = False
+        previous = kept
+        if not changed:
+            break
+    return [a for a in reversed(range(count)) if alive[a]], previous, residuals
+
+
+def test_claims_agree_with_the_pairwise_rule():
+    rng = random.Random(7)
+    for _ in range(200):
+        count = rng.randint(1, 12)
+        records = [record([rng.randrange(4) for _ in range(6)], [rng.choice((5, 9, 100, 2000)) for _ in range(6)],
+                          mask=rng.choice((0x3F, 0x3F, 0x3E, 0x1D, 0x07))) for _ in range(count)]
+        config = dict(CONFIG, min_hits=rng.choice((4, 5)), max_sweeps=rng.choice((1, 2, 3)))
+        result = dr_model.run_event(records, 16, config)
+        survivors, kept, residuals = pairwise_event(records, config)
+
+        assert result.survivors == survivors
+        assert all(result.kept[track] == kept[track] for track in survivors)
+        assert all(result.residuals[track] == residuals[track] for track in survivors)
+
+
+def test_estimate_follows_the_throughput_formula():
+    # Workload row of the specification's table: R 64, 24, 8 and r 8, 3, 1 with 80 survivors before
+    result = dr_model.EventResult([0] * 128, False, CONFIG)
+    for number, (refits, busiest) in enumerate(((64, 8), (24, 3), (8, 1)), 1):
+        sweep = dr_model.SweepFigures(number)
+        sweep.refits = refits
+        sweep.refits_per_tile = {0: busiest}
+        result.sweeps.append(sweep)
+
+    assert result.estimates(16, 80) == (796, 736)
