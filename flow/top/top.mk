@@ -2,7 +2,9 @@
 
 TOP        := $(BUILD)/top
 TOP_SYNTH  := $(SYNTH_DIR)/dr_top
-TOP_SDC    := constraints/top/func.sdc
+# Synthesis and layout run in the TAP mode, whose free MBIST select times the functional and the MBIST
+# paths into the SRAMs together; the other modes differ from it only by case analysis
+TOP_SDC    := constraints/top/tap.sdc
 TOP_SDCS   := $(wildcard constraints/top/*.sdc)
 TOP_COMMON := flow/top/settings.tcl flow/common/open.tcl flow/common/save.tcl $(TOP_SDCS)
 
