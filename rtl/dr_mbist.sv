@@ -148,7 +148,8 @@ module dr_mbist #(
   end
 
   assign port_request = (state != IDLE);
-  assign active = (state == RUN) || (state == DRAIN);
+  // Active from the grant until the start level falls, the time that the port is MBIST's
+  assign active = (state == RUN) || (state == DRAIN) || (state == FINISHED);
 
   // Macro access, registered
   always_ff @(posedge clk) begin

@@ -137,6 +137,7 @@ module dr_mbist_tb;
     wait (port_request);
     repeat (5) @(posedge clk);
     check("no access before grant", accesses, 0);
+    check("not active before grant", active, 1'b0);
     port_grant = 1'b1;
     while (!done && cycles < 4 * ACCESSES) begin
       @(posedge clk);
@@ -146,7 +147,7 @@ module dr_mbist_tb;
     check("done", done, 1'b1);
     check("accesses", accesses, ACCESSES);
     check("gaps", gaps, 0);
-    check("active after done", active, 1'b0);
+    check("active until the start level falls", active, 1'b1);
     check("request held after done", port_request, 1'b1);
   endtask
 
@@ -154,6 +155,7 @@ module dr_mbist_tb;
     start_tck = 1'b0;
     repeat (4) @(posedge clk);
     check("request after start falls", port_request, 1'b0);
+    check("active after start falls", active, 1'b0);
     port_grant = 1'b0;
   endtask
 
