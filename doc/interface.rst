@@ -225,7 +225,7 @@ event, and a beat with ``cand_eop`` closes it. A beat with both is an event of
 one candidate. A beat with ``cand_sop`` while an event is open closes the open
 event as truncated and opens a new one. A beat without ``cand_sop`` while no
 event is open is dropped and counted. The first ``CAPACITY`` beats of an event
-(128 at 16 cells a tile) are stored, and later beats of the same event are
+(48 at 6 cells a tile) are stored, and later beats of the same event are
 dropped and counted, and the event is flagged.
 
 
@@ -298,7 +298,7 @@ Registers
      - ``PARAMS``
      - RO
      - [7:0] ``CELLS_PER_TILE``, [15:8] tiles (8), [23:16] ``CAPACITY``,
-       [31:24] ``INBUF_DEPTH`` (8). At 16 cells a tile it reads 0x08800810.
+       [31:24] ``INBUF_DEPTH`` (8). At 6 cells a tile it reads 0x08300806.
    * - 0x008
      - ``CUTS``
      - RW
@@ -625,8 +625,8 @@ top delays its own ring registers by one cycle to match.
      - some cell's kept mask differs from its fit mask in this sweep, or its
        track was dropped
 
-The token is ``TOKEN_W`` bits wide, 168 bits up to a capacity of 128 and 169
-above. At 16 cells a tile its fields are:
+The token is ``TOKEN_W`` = 161 + ``TRACK_W`` bits wide, 167 bits at 6 cells a
+tile. Its fields are, with their bits at 6 cells a tile:
 
 .. list-table::
    :header-rows: 1
@@ -634,17 +634,17 @@ above. At 16 cells a tile its fields are:
 
    * - bits
      - field
-   * - 167 to 166
+   * - 166 to 165
      - kind, 1 load, 2 rotation, 3 drain
-   * - 165
-     - last candidate of the event
    * - 164
+     - last candidate of the event
+   * - 163
      - turned, a rotating token that has passed the head, so its index is
        higher than those of the cells it meets from then on
-   * - 163
+   * - 162
      - event parity
-   * - 162 to 156
-     - track index
+   * - 161 to 156
+     - track index, ``TRACK_W`` bits
    * - 155 to 150
      - original mask
    * - 149 to 144

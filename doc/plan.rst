@@ -2,9 +2,10 @@ Roseburg-DR design specification
 ================================
 
 Roseburg-DR sits behind the trigger ASIC's track finder and removes duplicate
-track candidates. An event brings up to 128 candidates, one 512-bit beat a
-cycle. Every candidate is written to an event buffer of eight SRAMs and put
-into a systolic chain of 128 cells that runs through eight identical tiles.
+track candidates. An event brings its candidates one 512-bit beat a cycle.
+Every candidate is written to an event buffer of eight SRAMs and put into a
+systolic chain of cells that runs through eight identical tiles, one cell for
+each candidate of the event.
 Each cell holds one track and compares it with every other track of the event
 as it passes. When two tracks share a hit, the track with the lower residual on
 that layer keeps it, and a track left with fewer than four hits is dropped.
@@ -18,11 +19,16 @@ two levels. The tile (``dr_tile``, sign-off name ``tile``) is hardened once and
 placed eight times as ``u_tile_0`` to ``u_tile_7``. The top (``dr_top``,
 sign-off name ``top``) holds the tiles, the SRAMs and the shared logic.
 
-The size is set by ``CELLS_PER_TILE`` in ``dr_pkg``. It is 16, and the design
-is also built and simulated at 6 and at 18. The capacity of an event is eight
-times that value (128 at 16). The track index is the position of a candidate in
-its event, counted from 0, and is 7 bits wide up to a capacity of 128 and 8
-bits above. The ports, stream protocols and registers are given in
+The size is set by ``CELLS_PER_TILE`` in ``dr_pkg``, which may be 6 to 18, and
+the capacity of an event is eight times that value. The design is built at 6
+cells a tile, 48 candidates an event. The first synthesis at the planned 16
+counted about twice the 330,000 cells of the requirements, and 6 comes nearest
+to them (see Floorplan). The requirements state the throughput at 16 cells a
+tile, 128 candidates an event, so the design is also built and simulated at 16
+and at 18, and the throughput below is derived at 16. The track index is the
+position of a candidate in its event, counted from 0. Its width ``TRACK_W`` is
+the base-2 logarithm of the capacity, rounded up: 6 bits at 6 cells a tile, 7
+at 16 and 8 at 18. The ports, stream protocols and registers are given in
 :doc:`interface`, and the refit arithmetic in :doc:`refit`.
 
 
@@ -122,17 +128,19 @@ residuals, a pending residual set, the track index, the event parity and an
 alive flag. A token carries the hit ids, residuals, original mask, kept mask,
 index and event parity of one track, its kind (load, rotation or drain), a flag
 that marks the event's last candidate and a flag that marks a rotating token
-that has passed the head. It moves one slot a cycle. The 128 cells form a ring.
+that has passed the head. It moves one slot a cycle. The cells form a ring.
 It runs west to east through the top row of tiles (tiles 0 to 3), turns in the
 east strip, runs east to west through the bottom row (tiles 4 to 7) and turns
 in the west strip back to the head. A boundary register at the west edge of
 every tile, the head, the east turn, the tail and a register half way round the
-west turn add 12 empty slots, so the ring has P = 140 slots. Every token moves
+west turn add 12 empty slots, so the ring has P = 8 (``CELLS_PER_TILE`` + 1) + 4
+slots, 60 at 6 cells a tile and 140 at 16. Every token moves
 in lockstep, so empty slots change no result. When the survivor output queue
 fills because the receiver has no credits, the whole ring holds.
 
-Cell k of the ring is cell k mod 16 of tile k / 16. Tile 7 therefore holds
-cells 112 to 127, the last ones that a candidate reaches.
+Cell k of the ring is cell k mod ``CELLS_PER_TILE`` of tile k /
+``CELLS_PER_TILE``. Tile 7 therefore holds the last cells that a candidate
+reaches.
 
 Claim rule
 ~~~~~~~~~~
@@ -381,18 +389,24 @@ Throughput
 Workload
 ~~~~~~~~
 
-The workload is the model's ``workload`` case at 16 cells a tile and the reset
-configuration: 12 events of 128 candidates with heavy sharing, sent back to
-back as fast as credits allow. Every tile refits in every sweep, and every
-event runs three sweeps. In the generated case the events have 57 to 70 refits
-in sweep 1, 47 to 59 in sweep 2 and 16 to 19 in sweep 3, at most 14, 13 and 3
-of them in one tile, and 77 to 82 survivors. The testbench run
-``+test=workload`` plays it, prints ``FIGURE event_interval_cycles`` (the mean
-spacing of the events' first candidates after the first event) and ``FIGURE
-survivor_latency_cycles`` (the longest time from an event's last candidate to
-its last survivor), and gives the switching activity for the power analysis.
-The requirements are one event every 1,080 cycles and the last survivor within
-1,100 cycles of the event's last candidate.
+The requirements state the throughput at 16 cells a tile: one event of 128
+candidates every 1,080 cycles, and the last survivor within 1,100 cycles of
+the event's last candidate. The workload is the model's ``workload`` case with
+the reset configuration: 12 full events with heavy sharing, sent back to back
+as fast as credits allow. Every tile refits in every sweep, and every event
+runs three sweeps. At 16 cells a tile the generated events have 57 to 70
+refits in sweep 1, 47 to 59 in sweep 2 and 16 to 19 in sweep 3, at most 14, 13
+and 3 of them in one tile, and 77 to 82 survivors. At 6 cells a tile, the
+built size, they have 48 candidates, 23 to 29 refits in sweep 1, 18 to 24 in
+sweep 2 and 16 in sweep 3, at most 6, 5 and 2 in one tile, and 31 or 32
+survivors.
+
+The testbench run ``+test=workload`` plays it and prints ``FIGURE
+event_interval_cycles`` (the mean spacing of the events' first candidates after
+the first event) and ``FIGURE survivor_latency_cycles`` (the longest time from
+an event's last candidate to its last survivor). The sign-off run at 6 cells a
+tile also gives the switching activity for the power analysis, and the run at
+16 gives the figures that the requirements are stated for.
 
 Event sequence
 ~~~~~~~~~~~~~~
@@ -400,57 +414,58 @@ Event sequence
 The chain control runs every event through the same sequence:
 
 #. start, when the first candidate is ready to leave the input buffer. The
-   configuration beat leaves in the same cycle, and the first candidate
-   follows in the next cycle in which the head is free, which is 2 cycles
-   after the start while the previous event's drain begins.
-#. the load, one candidate a cycle into the chain and the event buffer, and
-   one cycle more for each survivor read of the previous event, which comes
-   first at the port,
+   configuration beat leaves in the same cycle. When the previous event's
+   drain starts in the same cycle, which is the usual case at full rate, the
+   drain marker takes the head one cycle after the first candidate.
+#. the load, one candidate a cycle into the chain and the event buffer, one
+   cycle for the drain marker, and one cycle more for each survivor read of
+   the previous event, which comes first at the port,
 #. for each sweep, a pass that ends in the cycle in which the last mask of
-   the sweep becomes final (138 cycles after the last candidate in the load
-   pass, 142 cycles after the start of a rotation), one settle cycle, a wait
-   until the sweep's last refit has landed and the tiles report idle, and a
-   commit cycle,
-#. one cycle to start each rotation, and one to start the drain.
+   the sweep becomes final (P - 2 cycles after the last candidate in the load
+   pass, P + 2 cycles after the start of a rotation), two cycles in which the
+   tiles' status reaches the control, and a wait x_s until the sweep's last
+   refit has landed and every tile reports idle. The cycle that ends the wait
+   also starts the next rotation or the drain.
 
 The drain of one event overlaps the load of the next, so the interval between
-events is the sequence up to the drain start. The refit wait x_s of a sweep
-follows from the refit pipeline. Without refits it is 2 cycles. A single refit
-in a cell whose mask becomes final in the pass's last cycle ends the wait after
-36 cycles. R_s refits need R_s read cycles at the port, and a tile with r_s of
-them needs I (r_s - 1) cycles more than one, where I = 4 is the engine
-interval. In a rotation every mask becomes final in the pass's last cycle. In
-the load pass a cell asks for its refit as soon as the last candidate has
-passed it, and the r_1 refitting cells of the busiest tile become final at
-least r_1 - 1 cycles apart, so that tile's tail is shorter by that much. This
-gives
+events is the sequence from one start to the next. The wait x_s follows from
+the refit pipeline. Without refits it is 2 cycles. A single refit in a cell
+whose mask becomes final in the pass's last cycle ends it after E + 11 cycles,
+where E is the engine latency (at most 23 cycles in this engine, see Refit). R_s
+refits need R_s read cycles at the port, and a tile with r_s of them needs I
+(r_s - 1) cycles more than one, where I = 4 is the engine interval. In a
+rotation every mask becomes final in the pass's last cycle. In the load pass a
+cell asks for its refit as soon as the last candidate has passed it, and the
+r_1 refitting cells of the busiest tile become final at least r_1 - 1 cycles
+apart, so that tile's tail is shorter by that much. This gives
 
 .. math::
 
-   x_1 \le 36 + (I - 1)(r_1 - 1), \qquad
-   x_s = 36 + \max(R_s - 1,\; I (r_s - 1)) \quad (s \ge 2).
+   x_1 \le E + 11 + (I - 1)(r_1 - 1), \qquad
+   x_s = E + 11 + \max(R_s - 1,\; I (r_s - 1)) \quad (s \ge 2).
 
 With N candidates and S survivors of the previous event, the interval and the
 latency are
 
 .. math::
 
-   T = N + S + 143 + x_1 + \sum_{s \ge 2} (145 + x_s), \qquad
-   \Lambda = 299 + x_1 + \sum_{s \ge 2} (145 + x_s).
+   T = N + S + P + 1 + x_1 + \sum_{s \ge 2} (P + 4 + x_s), \qquad
+   \Lambda \le 2P + 18 + x_1 + \sum_{s \ge 2} (P + 4 + x_s).
 
-The constant 143 is 2 cycles for the start, 138 for the load pass, one settle,
-one commit and one drain start cycle. A rotation takes its start cycle, 142
-cycles of pass, one settle and one commit cycle, 145 in all. The constant 299
-in the latency is 9 cycles for the last candidate in the input register and
-input buffer, 141 for the load pass, settle, commit and drain start, and 149
-from the drain start to the last survivor beat. In that time the drain rotation
-brings the lowest-index survivor and the end marker through the west turn to
-the output, and the survivor is read and sent through the output registers.
+In the latency, 9 cycles are the longest stay of the last candidate in the
+input register and input buffer, and P + 9 cycles bring the lowest-index
+survivor and the drain's end marker through the drain rotation and the west
+turn to the output queue, read the survivor's record and send it through the
+output registers. The survivor reads of the previous event start a few cycles
+after the first candidate of the load, and all of them fall within the load. The formulas are upper
+bounds, since x_1 assumes the busiest tile to be the last one and its refitting
+cells to be its last ones.
 
-The figures below are estimates from these formulas, with an engine latency of
-24 cycles, for the heaviest workload event and for the two worst cases that the
-testbench also runs (``+test=intervals``, cases ``refit_one_tile`` and
-``pathological``).
+The table gives the bounds with E = 23 at 16 cells a tile (P = 140) for the
+heaviest workload event and for the two worst cases that the testbench also
+runs at 16 (``+test=intervals``, cases ``refit_one_tile`` and
+``pathological``), and for the heaviest workload event at 6 cells a tile (P =
+60).
 
 .. list-table::
    :header-rows: 1
@@ -464,51 +479,60 @@ testbench also runs (``+test=intervals``, cases ``refit_one_tile`` and
      - T
      - latency
      - margin on T
-   * - workload, heaviest event
+   * - workload at 16, heaviest event
      - 80
      - 70, 55, 19
      - 14, 13, 3
-     - 75, 90, 54
-     - 860
-     - 808
-     - 220
-   * - 16 refits in one tile in every sweep
+     - 73, 88, 52
+     - 850
+     - 799
+     - 230
+   * - 16 refits in one tile in every sweep, at 16
      - 80
      - 65, 53, 16
      - 16, 16, 16
-     - 81, 96, 96
-     - 914
-     - 862
-     - 166
-   * - every track refitted in every sweep, all surviving, after an event
-       with 80 survivors
+     - 79, 94, 94
+     - 904
+     - 853
+     - 176
+   * - every track refitted in every sweep, all surviving, at 16, after an
+       event with 80 survivors
      - 80
      - 128, 128, 128
      - 16, 16, 16
-     - 81, 163, 163
-     - 1,048
-     - 996
-     - 32
+     - 79, 161, 161
+     - 1,038
+     - 987
+     - 42
    * - the same, back to back
      - 128
      - 128, 128, 128
      - 16, 16, 16
-     - 81, 163, 163
-     - 1,096
-     - 996
-     - -16
+     - 79, 161, 161
+     - 1,086
+     - 987
+     - -6
+   * - workload at 6, heaviest event
+     - 32
+     - 29, 23, 16
+     - 6, 5, 2
+     - 49, 56, 49
+     - 423
+     - 420
+     -
 
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
 refits only after the load. With the interval at 4 and the load-pass refits
-overlapping the load it is at 914. Every latency is within 1,100 cycles.
+overlapping the load, its bound is 904. Every latency is within 1,100 cycles.
 
 The event in which every track is refitted in every sweep and every track
-survives is bound by the SRAM port, which must serve 128 refit reads after each
-rotation, and by the survivor reads of the previous event during its load. It
-fits the interval when the event before it has at most 112 survivors. Two such
-events back to back take about 1,096 cycles each, 16 over the interval, and the
-block then holds back candidate credits, so no candidate is lost. Whether that
-case must meet the interval is an open point of the design.
+survives is bound by the SRAM port, which must serve 128 refit reads after
+each rotation, and by the survivor reads of the previous event during its load.
+Its bound meets the interval when the event before it has at most 122
+survivors. For two such events back to back the bound is 1,086 cycles, 6 over
+the interval. Whether such events meet the interval is therefore decided by
+the measured figure. When an event needs more than the interval, the block
+holds back candidate credits, so no candidate is lost.
 
 
 Clocks
@@ -718,7 +742,9 @@ Threshold voltages
 SLVT cells are at most 28% of the cells of each level, and the rest are RVT or
 LVT. SLVT is meant for the chain step (six 12-bit compares, the residual claim
 and the hit count in one cycle), the multiplier stages of the engine and the
-candidate input path, which arrives with 35% of the period left.
+candidate input path, which arrives with 35% of the period left. The trial
+synthesis of the tile put SLVT on 18.8% of its cells. Synthesis checks the
+share of every level and fails above 28%.
 
 
 Scan
