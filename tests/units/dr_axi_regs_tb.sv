@@ -6,7 +6,8 @@ module dr_axi_regs_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [191:0] GEOM_RESET = '0;
   localparam logic [191:0] ERR_RESET = '0;
-  localparam logic [31:0] PARAMS_EXPECTED = 32'h08_80_08_10;
+  // input buffer depth, capacity, tiles and cells a tile (0x08300806 at 6 cells, 0x08800810 at 16)
+  localparam logic [31:0] PARAMS_EXPECTED = {8'd8, 8'(8 * dr_pkg::CELLS_PER_TILE), 8'd8, 8'(dr_pkg::CELLS_PER_TILE)};
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
