@@ -97,8 +97,8 @@ First review
      - medium
      - The index width follows the capacity, and above 16 cells a tile the
        buffer is a ring of 256 records.
-     - the testbench at 6 and 18 cells a tile (case files for both sizes
-       are generated, the make target is open)
+     - the sign-off testbench at 6 cells a tile, and the same testbench at 16
+       and 18
    * - 10
      - 38,000 cells with 8,900 scan flops need about 5,900 um2, 73% of a 90 um
        tile against 68%.
@@ -165,6 +165,6 @@ Second review
      - high
      - Engine interval 4, and load-pass refits overlap the load.
      - ``+test=intervals`` (``refit_one_tile``, ``pathological``)
-     - bound derived in :doc:`plan`, 914 cycles for this case. Two events
-       back to back with every track refitted stay about 16 cycles over,
-       which is open.
+     - bound derived in :doc:`plan`, 904 cycles for this case at 16 cells a
+       tile. For two events back to back with every track refitted the bound
+       is 1,086, 6 over, and the measured figure decides.

@@ -309,7 +309,9 @@ Registers
      - ``STATUS``
      - RO
      - [0] an event is loading, sweeping or draining, or survivor beats are
-       still to be sent. [1] MBIST is running. [2] MBIST is requested.
+       still to be sent. [1] MBIST owns the SRAM port, from its grant until
+       the start level falls. [2] MBIST is requested, from the start level
+       until it falls.
    * - 0x010 + 4k
      - ``LAYER_GEOM[k]``
      - RW
@@ -722,8 +724,9 @@ MBIST run
    accesses, one a cycle, and a few cycles to compare the last reads, about
    1.9 us at 1.35 GHz.
 #. Poll ``MBIST_STATUS`` until bit 0 is 1, then read the result.
-#. Load ``MBIST_CTRL`` with 0. MBIST releases the port and credits resume.
-   The result stays readable until the next start.
+#. Load ``MBIST_CTRL`` with 0. MBIST releases the port, ``STATUS[1]`` and
+   ``STATUS[2]`` fall, and credits resume. The result stays readable until the
+   next start.
 
 ``rst_n`` during a run clears the MBIST engine and its result, and if the start
 level is still high a new run is requested after the release. Dropping the
