@@ -6,8 +6,13 @@
 module dr_regs
   import dr_pkg::*;
 #(
-  parameter logic [191:0] LAYER_GEOM_RESET = '0,
-  parameter logic [191:0] LAYER_ERR_RESET = '0
+  // Layer constants at reset, the refit design's defaults, layer 5 first
+  parameter logic [191:0] LAYER_GEOM_RESET = {
+    32'h04004000, 32'h00CD1C9D, 32'h000403C4, 32'h0077EA2A, 32'h01EDD394, 32'h0400C000
+  },
+  parameter logic [191:0] LAYER_ERR_RESET = {
+    32'h40000040, 32'h40000040, 32'h40000040, 32'h01000040, 32'h01000040, 32'h01000040
+  }
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -4,8 +4,13 @@ module dr_axi_regs_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam logic [191:0] GEOM_RESET = '0;
-  localparam logic [191:0] ERR_RESET = '0;
+  // Layer constants at reset (model/kalman.py, default_config), layer 5 first
+  localparam logic [191:0] GEOM_RESET = {
+    32'h04004000, 32'h00CD1C9D, 32'h000403C4, 32'h0077EA2A, 32'h01EDD394, 32'h0400C000
+  };
+  localparam logic [191:0] ERR_RESET = {
+    32'h40000040, 32'h40000040, 32'h40000040, 32'h01000040, 32'h01000040, 32'h01000040
+  };
   // input buffer depth, capacity, tiles and cells a tile (0x08300806 at 6 cells, 0x08800810 at 16)
   localparam logic [31:0] PARAMS_EXPECTED = {8'd8, 8'(8 * dr_pkg::CELLS_PER_TILE), 8'd8, 8'(dr_pkg::CELLS_PER_TILE)};
 
