@@ -1,9 +1,9 @@
 // March C- memory test of the eight event buffer macros, all at once, one access a cycle.
 // A start level from the TAP asks for the SRAM port, and the march runs once the chain
-// control grants it. Every read is compared a fixed number of cycles later against the
-// expected word, and each macro keeps a fail flag and its first failing address. At the
-// end the results and the done flag are held until the next start, and the port is
-// released when the start level falls.
+// control grants it, which then holds the grant until the request falls. Every read is
+// compared a fixed number of cycles later with the expected word, and each macro keeps a
+// fail flag and its first failing address. The results and the done flag are then held
+// until the next start, and the port is released when the start level falls.
 module dr_mbist #(
   parameter int READ_LATENCY = 3
 ) (
@@ -107,9 +107,7 @@ module dr_mbist #(
           end
         end
         RUN: begin
-          if (!port_grant) begin
-            state <= REQUEST;
-          end else if (element_two_access && !second_access) begin
+          if (element_two_access && !second_access) begin
             second_access <= 1'b1;
           end else begin
             second_access <= 1'b0;
@@ -128,9 +126,7 @@ module dr_mbist #(
           end
         end
         DRAIN: begin
-          if (!port_grant) begin
-            state <= REQUEST;
-          end else if (drain_count == 4'(DRAIN_CYCLES)) begin
+          if (drain_count == 4'(DRAIN_CYCLES)) begin
             state <= FINISHED;
             done <= 1'b1;
           end else begin
@@ -160,8 +156,8 @@ module dr_mbist #(
       sram_address <= '0;
       write_value <= 1'b0;
     end else begin
-      sram_select <= start && port_grant && ((state == RUN) || (state == DRAIN));
-      sram_enable <= start && port_grant && (state == RUN);
+      sram_select <= start && ((state == RUN) || (state == DRAIN));
+      sram_enable <= start && (state == RUN);
       sram_write <= access_write;
       sram_address <= address;
       write_value <= access_value;
@@ -179,11 +175,11 @@ module dr_mbist #(
         check_address[stage] <= '0;
       end
     end else begin
-      check_valid[0] <= start && port_grant && (state == RUN) && !access_write;
+      check_valid[0] <= start && (state == RUN) && !access_write;
       check_value[0] <= access_value;
       check_address[0] <= address;
       for (int stage = 1; stage <= READ_LATENCY; stage++) begin
-        check_valid[stage] <= check_valid[stage-1] && start && port_grant;
+        check_valid[stage] <= check_valid[stage-1] && start;
         check_value[stage] <= check_value[stage-1];
         check_address[stage] <= check_address[stage-1];
       end
@@ -200,7 +196,7 @@ module dr_mbist #(
       for (int macro = 0; macro < MACROS; macro++) begin
         mismatch[macro] <= |(sram_read_data[64*macro +: 64] ^ {64{check_value[READ_LATENCY]}});
       end
-      mismatch_valid <= check_valid[READ_LATENCY] && start && port_grant;
+      mismatch_valid <= check_valid[READ_LATENCY] && start;
       mismatch_address <= check_address[READ_LATENCY];
     end
   end
