@@ -56,8 +56,9 @@ module kalman_tb;
   int latency_count [LATENCY_MAX + 1];
   bit input_done = 1'b0;
 
+  // outputs count only once reset has acted
   always @(posedge clk) begin
-    if (out_valid) begin
+    if (out_valid && rst_n_sync) begin
       if (expected.size() == 0) begin
         $display("BENCH FAIL: result without a refit at cycle %0d", cycle);
         errors++;
