@@ -9,3 +9,6 @@ tile_first_route,5ee466d,tile,route,24.8,0.0,12.3,0,0,11761,82193,74
 tile_engine_e826d74,e826d74,tile,place,-64.8,-29307.1,22.8,,,11087,76531,70
 tile_engine_e826d74,e826d74,tile,cts,2.5,0.0,10.1,,,11394,78816,72
 tile_engine_e826d74,e826d74,tile,route,11.1,0.0,12.9,0,0,11419,79400,72
+top_boundary_1,ff6df1d,top,place,-1054.6,-238270.1,-3.4,,,,58467,
+top_boundary_2,ff6df1d,top,place,-125.8,-55849.8,12.3,,,,49446,
+top_boundary_3,6402e90,top,place,-46.4,-689.0,13.6,,,8828,55876,13.2

@@ -9,8 +9,10 @@ with the pin edges of a pair facing a shared strip for their registers and hold 
 Sizes
 -----
 
-The die is derived from the tile's outline, which comes from the tile's own flow (its abstract of
-07:01 gives 96.39 um square: a 94.23 um core and a 1.08 um margin).
+The die is derived from the tile's outline, which comes from the tile's own flow. This record used
+its abstract of 07:01 (96.39 um square: a 94.23 um core and a 1.08 um margin); the floorplan script
+derives the same sizes from whatever outline the tile's LEF gives, and top_boundary has the die of the
+routed tile.
 
 ============================ ========== ==========================================================
 item                         um         reason
