@@ -59,7 +59,7 @@ capture   253.9     0        13.6
 
 The 95 ends that still miss are in the input buffer's head multiplexer (56, at most -29 ps), the
 survivor record merge (19) and the refit arbiter's request address (6); the worst is the refit valid
-into u_tile_4 (-46 ps). The top's own cells take 8,830 um2 (9.5% of its rows), SLVT 18.1% of cells.
+into u_tile_4 (-46 ps). The top's own cells take 8,830 um2 (12.5% of its rows), SLVT 18.1% of cells.
 
 A first clock tree on the placement before the RTL changes (common cts.tcl) gave a latency of 342 to
 470 ps and a tree skew of 11 ps, but setup after it fell to -281 ps (TNS -116 ns): the candidate port
