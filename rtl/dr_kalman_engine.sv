@@ -1251,21 +1251,33 @@ module dr_kalman_engine
     return ({3'b0, magnitude} << 2) >> sigma;
   endfunction
 
-  logic [11:0] code [LAYERS];
+  // Three code units take layers 0 to 2 at offset 18 and layers 3 to 5 at offset 19
+  localparam int HALF = LAYERS / 2;
+
+  logic [11:0] code [HALF];
+  logic [11:0] first_codes [HALF];
 
   always_comb begin
-    for (int k = 0; k < LAYERS; k++) begin
+    for (int unit = 0; unit < HALF; unit++) begin
       logic [24:0] total;
-      total = 25'(sigma_units(phi_residual[k], phi_sigma[k])) + 25'(sigma_units(z_residual[k], z_sigma[k]));
-      if (!f4_original[k]) begin
-        code[k] = '0;
-      end else if (f4_fallback && f4_removed[k]) begin
-        code[k] = 12'(RESIDUAL_MAX);
+      int layer;
+      layer = step_e[3] ? unit + HALF : unit;
+      total = 25'(sigma_units(phi_residual[layer], phi_sigma[layer])) + 25'(sigma_units(z_residual[layer], z_sigma[layer]));
+      if (!f4_original[layer]) begin
+        code[unit] = '0;
+      end else if (f4_fallback && f4_removed[layer]) begin
+        code[unit] = 12'(RESIDUAL_MAX);
       end else if (total > 25'(RESIDUAL_MAX)) begin
-        code[k] = 12'(RESIDUAL_MAX);
+        code[unit] = 12'(RESIDUAL_MAX);
       end else begin
-        code[k] = total[11:0];
+        code[unit] = total[11:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_e[2]) begin
+      first_codes <= code;
     end
   end
 
@@ -1280,8 +1292,9 @@ module dr_kalman_engine
   always_ff @(posedge clk) begin
     if (step_e[3]) begin
       out_track <= f4_track;
-      for (int k = 0; k < LAYERS; k++) begin
-        out_residuals[12 * k +: 12] <= code[k];
+      for (int unit = 0; unit < HALF; unit++) begin
+        out_residuals[12 * unit +: 12] <= first_codes[unit];
+        out_residuals[12 * (unit + HALF) +: 12] <= code[unit];
       end
     end
   end
