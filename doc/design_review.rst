@@ -165,6 +165,6 @@ Second review
      - high
      - Engine interval 4, and load-pass refits overlap the load.
      - ``+test=intervals`` (``refit_one_tile``, ``pathological``)
-     - bound derived in :doc:`plan`, 904 cycles for this case at 16 cells a
+     - bound derived in :doc:`plan`, 907 cycles for this case at 16 cells a
        tile. For two events back to back with every track refitted the bound
-       is 1,086, 6 over, and the measured figure decides.
+       is 1,089, 9 over, and the measured figure decides.

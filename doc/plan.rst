@@ -280,15 +280,15 @@ register a cycle, is:
    * - tile input register
      - 1
    * - Kalman engine to its output register
-     - 20 to 23
+     - 21 to 24
    * - pending residuals in the cell
      - 1
    * - total
-     - 31 to 34
+     - 32 to 35
 
 The engine starts a refit only at the start of its 4-cycle frame, so a record
-waits up to 3 cycles, and its latency is 20 to 23 cycles (24 at most by its
-specification). The path therefore leaves 3 to 6 cycles of the 37. The engine
+waits up to 3 cycles, and its latency is 21 to 24 cycles. The path therefore
+leaves 2 to 5 cycles of the 37. The engine
 accepts a new refit every 4 cycles. A tile offers the request of its lowest
 waiting cell on ``refit_req_valid``. The top asserts ``refit_req_ready`` only in
 the cycle in which that request's read holds the SRAM port, and the record then
@@ -431,7 +431,7 @@ The drain of one event overlaps the load of the next, so the interval between
 events is the sequence from one start to the next. The wait x_s follows from
 the refit pipeline. Without refits it is 2 cycles. A single refit in a cell
 whose mask becomes final in the pass's last cycle ends it after E + 11 cycles,
-where E is the engine latency (at most 23 cycles in this engine, see Refit). R_s
+where E is the engine latency (at most 24 cycles, see Refit). R_s
 refits need R_s read cycles at the port, and a tile with r_s of them needs I
 (r_s - 1) cycles more than one, where I = 4 is the engine interval. In a
 rotation every mask becomes final in the pass's last cycle. In the load pass a
@@ -461,7 +461,7 @@ after the first candidate of the load, and all of them fall within the load. The
 bounds, since x_1 assumes the busiest tile to be the last one and its refitting
 cells to be its last ones.
 
-The table gives the bounds with E = 23 at 16 cells a tile (P = 140) for the
+The table gives the bounds with E = 24 at 16 cells a tile (P = 140) for the
 heaviest workload event and for the two worst cases that the testbench also
 runs at 16 (``+test=intervals``, cases ``refit_one_tile`` and
 ``pathological``), and for the heaviest workload event at 6 cells a tile (P =
@@ -483,53 +483,53 @@ runs at 16 (``+test=intervals``, cases ``refit_one_tile`` and
      - 80
      - 70, 55, 19
      - 14, 13, 3
-     - 73, 88, 52
-     - 850
-     - 799
-     - 230
+     - 74, 89, 53
+     - 853
+     - 802
+     - 227
    * - 16 refits in one tile in every sweep, at 16
      - 80
      - 65, 53, 16
      - 16, 16, 16
-     - 79, 94, 94
-     - 904
-     - 853
-     - 176
+     - 80, 95, 95
+     - 907
+     - 856
+     - 173
    * - every track refitted in every sweep, all surviving, at 16, after an
        event with 80 survivors
      - 80
      - 128, 128, 128
      - 16, 16, 16
-     - 79, 161, 161
-     - 1,038
-     - 987
-     - 42
+     - 80, 162, 162
+     - 1,041
+     - 990
+     - 39
    * - the same, back to back
      - 128
      - 128, 128, 128
      - 16, 16, 16
-     - 79, 161, 161
-     - 1,086
-     - 987
-     - -6
+     - 80, 162, 162
+     - 1,089
+     - 990
+     - -9
    * - workload at 6, heaviest event
      - 32
      - 29, 23, 16
      - 6, 5, 2
-     - 49, 56, 49
+     - 50, 57, 50
+     - 426
      - 423
-     - 420
      -
 
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
 refits only after the load. With the interval at 4 and the load-pass refits
-overlapping the load, its bound is 904. Every latency is within 1,100 cycles.
+overlapping the load, its bound is 907. Every latency is within 1,100 cycles.
 
 The event in which every track is refitted in every sweep and every track
 survives is bound by the SRAM port, which must serve 128 refit reads after
 each rotation, and by the survivor reads of the previous event during its load.
-Its bound meets the interval when the event before it has at most 122
-survivors. For two such events back to back the bound is 1,086 cycles, 6 over
+Its bound meets the interval when the event before it has at most 119
+survivors. For two such events back to back the bound is 1,089 cycles, 9 over
 the interval. Whether such events meet the interval is therefore decided by
 the measured figure. When an event needs more than the interval, the block
 holds back candidate credits, so no candidate is lost.
