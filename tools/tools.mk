@@ -9,9 +9,12 @@ SIM_TOOL   := poppy
 EQUIV_TOOL := eqcheck
 
 # synthesis of one level: $(call synthesize,TOP,FILES,SDC,OUTDIR,MACRO_LIBS)
+# It reads a copy of the RTL in OUTDIR/rtl, which the equivalence check takes as its reference too,
+# so that an edit made during a run cannot set the netlist against other RTL.
 define synthesize
-	mkdir -p $(4)
-	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_MACRO_LIBS='$(5)' \
+	rm -rf $(4)/rtl && mkdir -p $(4)/rtl
+	cp $(2) $(4)/rtl/
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(addprefix $(4)/rtl/,$(notdir $(2)))' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_MACRO_LIBS='$(5)' \
 	THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 \
 	    || { tail -30 $(4)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-04[0-2]|PROOF-001)\]' $(4)/synth.log || true
