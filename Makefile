@@ -12,7 +12,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 .PHONY: all synth-tile tile-floorplan tile-pins tile-grid tile-scan-swap tile-global-place \
-        tile-scan-stitch tile-place tile-cts tile-route tile-views tile-equiv-synth tile-equiv clean-tile
+        tile-scan-stitch tile-place tile-cts tile-route tile-views tile-gds tile-equiv-synth tile-equiv clean-tile
 
 all: tile-views
 
@@ -78,12 +78,30 @@ $(TILE)/views/dr_tile.lef: $(TILE_VIEWS_FROM) flow/common/views.tcl $(TILE_COMMO
 	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_TT.log,$(TILE_SDC),TT)
 	$(call pnr_script,tile,flow/common/views.tcl,$<,$(TILE)/logs/views_FF.log,$(TILE_SDC),FF)
 
+# GDS: the routed tile over the cells' layouts
+TILE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+tile-gds: $(TILE)/dr_tile.gds
+
+$(TILE)/dr_tile.gds: $(TILE)/9_route.odb flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def=$(TILE)/9_route.def -rd gds=$@ \
+	    -rd lefs=$(subst $(space),$(comma),$(TILE_LEFS)) -rd cells=$(subst $(space),$(comma),$(TILE_CELL_GDS)) \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt > $(TILE)/logs/gds.log 2>&1 || { tail -20 $(TILE)/logs/gds.log; exit 1; }
+	tail -1 $(TILE)/logs/gds.log
+
 # equivalence of the synthesized and of the routed netlist with the RTL
+# (against the copy of the RTL that the synthesis read)
+TILE_SYNTH_RTL = $(addprefix $(TILE_SYNTH)/rtl/,$(notdir $(TILE_FILES)))
+
 tile-equiv-synth: $(TILE_SYNTH)/netlist.v
-	$(call equivalence,dr_tile,$(TILE_FILES),$<,$(TILE_SYNTH)/stages,$(BUILD)/equiv/tile_synth)
+	$(call equivalence,dr_tile,$(TILE_SYNTH_RTL),$<,$(TILE_SYNTH)/stages,$(BUILD)/equiv/tile_synth)
 
 tile-equiv: $(TILE)/views/dr_tile.lef
-	$(call equivalence,dr_tile,$(TILE_FILES),$(TILE)/views/dr_tile.v,$(TILE_SYNTH)/stages,$(BUILD)/equiv/tile)
+	$(call equivalence,dr_tile,$(TILE_SYNTH_RTL),$(TILE)/views/dr_tile.v,$(TILE_SYNTH)/stages,$(BUILD)/equiv/tile)
 
 clean-tile:
 	rm -rf $(TILE)

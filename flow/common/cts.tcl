@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
+source flow/common/vt_cap.tcl
+limit_slvt $slvt_cap $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 set_wire_rc -clock -layer M5
 
+# the clock tree stage has spent the SLVT share
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
 global_route -congestion_report_file $::env(FLOW_REPORTS)/9_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin

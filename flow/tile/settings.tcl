@@ -24,11 +24,11 @@ set macro_libs {}
 # repair may size scan flops, clock gates and latches, but takes no cell of the smallest drives
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*}
 
-# floorplan: a square core of 467 rows by 2335 sites (126.09 um), which holds the trial synthesis
-# with scan flops and taps, 10,790 um2, at 68% (runs/trial_synthesis.rst)
+# floorplan: a square core of 392 rows by 1960 sites (105.84 um), which holds the synthesis at six
+# chain cells with scan flops and taps at 68% (runs/trial_synthesis.rst)
 set site asap7sc7p5t
-set core_rows 467
-set core_sites 2335
+set core_rows 392
+set core_sites 1960
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -53,6 +53,9 @@ set buffer_cell BUFx4_ASAP7_75t_R
 set clock_max_slew 60
 set clock_max_skew 30
 set hold_margin 10
+
+# SLVT on at most 28% of the cells: the clock tree stage keeps it to 27%, and later stages add none
+set slvt_cap 27
 
 # routing: fillers without decaps in the gaps of the rows
 set filler_cells [lmap vt $vt_tags { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]
