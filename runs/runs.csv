@@ -12,3 +12,7 @@ tile_engine_e826d74,e826d74,tile,route,11.1,0.0,12.9,0,0,11419,79400,72
 top_boundary_1,ff6df1d,top,place,-1054.6,-238270.1,-3.4,,,,58467,
 top_boundary_2,ff6df1d,top,place,-125.8,-55849.8,12.3,,,,49446,
 top_boundary_3,6402e90,top,place,-46.4,-689.0,13.6,,,8828,55876,13.2
+tile_slvt_cap,18f8785,tile,synthesis,-155,,,,,6851,49928,
+tile_slvt_cap,18f8785,tile,place,-84.7,-31080.7,21.6,,,7921,54762,71
+tile_slvt_cap,18f8785,tile,cts,1.5,0.0,10.0,,,8326,57449,74
+tile_slvt_cap,18f8785,tile,route,9.6,0.0,12.7,0,0,8358,57716,75
