@@ -39,7 +39,7 @@ module fakeram_256x64 (
 
   // A write replaces the word. The model puts unknowns on the read port in a write cycle,
   // so that any use of it shows in four-state simulation.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
