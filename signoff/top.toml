@@ -70,6 +70,12 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan mode the tester drives the core reset directly, through the synchronizer's bypass"
 
+# TRST clears every TAP register at once, the done synchronizer's too
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "TRST is released with TMS high, so the TAP stays in Test-Logic-Reset whichever TCK edge the release meets, and its registers hold their reset values"
+
 # scan flops are swapped in and stitched by the layout flow; the RTL ties the scan outputs low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -82,9 +88,3 @@ reason = "the layout flow swaps in scan flops and stitches the chains through th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain's top segment ends in a lockup latch that holds its last bit for half a cycle into the tile"
-
-# the AXI4-Lite slave sends only OKAY and SLVERR
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "only OKAY and SLVERR are sent, so the low bit of each response is always 0"

@@ -18,20 +18,34 @@ proc net_of {iterm name} {
     return $net
 }
 
-# Removes a net, and its tie cell, once nothing else is on it
+# Removes a net that nothing reads any more, with the tie cell and the buffers that drove it from the RTL's
+# constant
 proc drop_tie {net} {
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return
     }
+    set driver ""
     foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[string match TIE* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1 && \
-                [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy $driver
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            return
         }
+        set driver [$iterm getInst]
     }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
+    if {$driver ne "" && ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+        return
+    }
+    set inputs {}
+    if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        drop_tie $input
     }
 }
 
