@@ -4,7 +4,8 @@ design = "designs/tile.json"
 
 [files]
 synth = "build/synth/dr_tile/netlist.v"
-def = "build/tile/7_place.def"
+def = "build/tile/9_route.def"
+gds = "build/tile/dr_tile.gds"
 
 [[mode]]
 name = "func"
