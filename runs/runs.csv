@@ -16,3 +16,4 @@ tile_slvt_cap,18f8785,tile,synthesis,-155,,,,,6851,49928,
 tile_slvt_cap,18f8785,tile,place,-84.7,-31080.7,21.6,,,7921,54762,71
 tile_slvt_cap,18f8785,tile,cts,1.5,0.0,10.0,,,8326,57449,74
 tile_slvt_cap,18f8785,tile,route,9.6,0.0,12.7,0,0,8358,57716,75
+top_boundary_4,235bb76,top,place,24.0,0.0,18.4,,,8749,54720,16.5

@@ -43,23 +43,28 @@ placement (SS, estimated wires, ideal clocks)          WNS ps    TNS ns   cells
 regions, routed tile's views                           -1054.6   -238.3   58,467
 boundary registers placed by hand                      -125.8    -55.8    49,446
 with the RTL changes, TAP mode (commit 6402e90)        -46.4     -0.69    55,876
+tile resized to 108 um for 6 cells a tile (235bb76)    +24.0     0        54,720
 ===================================================== ========= ======== =========
 
-The last placement in each mode, after the scan shift repair (10_scan_repair):
+At commit 6402e90 95 ends still missed, in the input buffer's head multiplexer (56, at most -29 ps),
+the survivor record merge (19) and the refit arbiter's request address (6), the worst being the refit
+valid into u_tile_4 (-46 ps). The tile's own flow then sized the tile for the 6 cells a tile that the
+RTL now has (108 um square), and the die followed: 512.19 x 307.53 um (1.665:1) with a 91.53 um spine
+and 10.044 um channels. The last placement in each mode, after the scan shift repair
+(10_scan_repair, commit 235bb76):
 
 ========= ========= ======== =========
 mode      WNS ps    TNS ns   hold ps
 ========= ========= ======== =========
-func      -46.4     -0.687   13.6
-mbist     -46.4     -0.600   13.6
-tap       -46.4     -0.689   13.6
-shift     253.9     0        13.6
-capture   253.9     0        13.6
+func      +24.2     0        18.4
+mbist     +24.4     0        18.4
+tap       +24.0     0        18.4
+shift     +431.4    0        18.4
+capture   +431.4    0        18.4
 ========= ========= ======== =========
 
-The 95 ends that still miss are in the input buffer's head multiplexer (56, at most -29 ps), the
-survivor record merge (19) and the refit arbiter's request address (6); the worst is the refit valid
-into u_tile_4 (-46 ps). The top's own cells take 8,830 um2 (12.5% of its rows), SLVT 18.1% of cells.
+The top's own cells take 8,750 um2 (16% of its rows), SLVT 10.2% of cells; the 32 chains are 2,547
+to 2,549 flops long with the tile's chains (0.08%).
 
 A first clock tree on the placement before the RTL changes (common cts.tcl) gave a latency of 342 to
 470 ps and a tree skew of 11 ps, but setup after it fell to -281 ps (TNS -116 ns): the candidate port

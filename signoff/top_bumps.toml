@@ -1,5 +1,5 @@
 # Feed points of the bump array, written by flow/top/power_grid.tcl as build/top/bumps.toml; copy it here
 # again whenever the die changes (scripts/check_floorplan.py compares the two)
 [power]
-sources.VDD = [["M9", 44.595, 22.065], ["M9", 44.595, 25.065], ["M9", 44.595, 28.065], ["M9", 44.595, 31.065], ["M9", 44.595, 34.065], ["M9", 44.595, 122.065], ["M9", 44.595, 125.065], ["M9", 44.595, 128.065], ["M9", 44.595, 131.065], ["M9", 44.595, 134.065], ["M9", 44.595, 222.065], ["M9", 44.595, 225.065], ["M9", 44.595, 228.065], ["M9", 44.595, 231.065], ["M9", 44.595, 234.065], ["M9", 44.595, 322.065], ["M9", 44.595, 325.065], ["M9", 44.595, 328.065], ["M9", 44.595, 331.065], ["M9", 44.595, 334.065], ["M9", 94.595, 72.065], ["M9", 94.595, 75.065], ["M9", 94.595, 78.065], ["M9", 94.595, 81.065], ["M9", 94.595, 84.065], ["M9", 94.595, 172.065], ["M9", 94.595, 175.065], ["M9", 94.595, 178.065], ["M9", 94.595, 181.065], ["M9", 94.595, 184.065], ["M9", 94.595, 272.065], ["M9", 94.595, 275.065], ["M9", 94.595, 278.065], ["M9", 94.595, 281.065], ["M9", 94.595, 284.065], ["M9", 144.595, 22.065], ["M9", 144.595, 25.065], ["M9", 144.595, 28.065], ["M9", 144.595, 31.065], ["M9", 144.595, 34.065], ["M9", 144.595, 122.065], ["M9", 144.595, 125.065], ["M9", 144.595, 128.065], ["M9", 144.595, 131.065], ["M9", 144.595, 134.065], ["M9", 144.595, 222.065], ["M9", 144.595, 225.065], ["M9", 144.595, 228.065], ["M9", 144.595, 231.065], ["M9", 144.595, 234.065], ["M9", 144.595, 322.065], ["M9", 144.595, 325.065], ["M9", 144.595, 328.065], ["M9", 144.595, 331.065], ["M9", 144.595, 334.065], ["M9", 194.595, 72.065], ["M9", 194.595, 75.065], ["M9", 194.595, 78.065], ["M9", 194.595, 81.065], ["M9", 194.595, 84.065], ["M9", 194.595, 172.065], ["M9", 194.595, 175.065], ["M9", 194.595, 178.065], ["M9", 194.595, 181.065], ["M9", 194.595, 184.065], ["M9", 194.595, 272.065], ["M9", 194.595, 275.065], ["M9", 194.595, 278.065], ["M9", 194.595, 281.065], ["M9", 194.595, 284.065], ["M9", 244.595, 22.065], ["M9", 244.595, 25.065], ["M9", 244.595, 28.065], ["M9", 244.595, 31.065], ["M9", 244.595, 34.065], ["M9", 244.595, 122.065], ["M9", 244.595, 125.065], ["M9", 244.595, 128.065], ["M9", 244.595, 131.065], ["M9", 244.595, 134.065], ["M9", 244.595, 222.065], ["M9", 244.595, 225.065], ["M9", 244.595, 228.065], ["M9", 244.595, 231.065], ["M9", 244.595, 234.065], ["M9", 244.595, 322.065], ["M9", 244.595, 325.065], ["M9", 244.595, 328.065], ["M9", 244.595, 331.065], ["M9", 244.595, 334.065], ["M9", 294.595, 72.065], ["M9", 294.595, 75.065], ["M9", 294.595, 78.065], ["M9", 294.595, 81.065], ["M9", 294.595, 84.065], ["M9", 294.595, 172.065], ["M9", 294.595, 175.065], ["M9", 294.595, 178.065], ["M9", 294.595, 181.065], ["M9", 294.595, 184.065], ["M9", 294.595, 272.065], ["M9", 294.595, 275.065], ["M9", 294.595, 278.065], ["M9", 294.595, 281.065], ["M9", 294.595, 284.065], ["M9", 344.595, 22.065], ["M9", 344.595, 25.065], ["M9", 344.595, 28.065], ["M9", 344.595, 31.065], ["M9", 344.595, 34.065], ["M9", 344.595, 122.065], ["M9", 344.595, 125.065], ["M9", 344.595, 128.065], ["M9", 344.595, 131.065], ["M9", 344.595, 134.065], ["M9", 344.595, 222.065], ["M9", 344.595, 225.065], ["M9", 344.595, 228.065], ["M9", 344.595, 231.065], ["M9", 344.595, 234.065], ["M9", 344.595, 322.065], ["M9", 344.595, 325.065], ["M9", 344.595, 328.065], ["M9", 344.595, 331.065], ["M9", 344.595, 334.065], ["M9", 394.595, 72.065], ["M9", 394.595, 75.065], ["M9", 394.595, 78.065], ["M9", 394.595, 81.065], ["M9", 394.595, 84.065], ["M9", 394.595, 172.065], ["M9", 394.595, 175.065], ["M9", 394.595, 178.065], ["M9", 394.595, 181.065], ["M9", 394.595, 184.065], ["M9", 394.595, 272.065], ["M9", 394.595, 275.065], ["M9", 394.595, 278.065], ["M9", 394.595, 281.065], ["M9", 394.595, 284.065], ["M9", 444.595, 22.065], ["M9", 444.595, 25.065], ["M9", 444.595, 28.065], ["M9", 444.595, 31.065], ["M9", 444.595, 34.065], ["M9", 444.595, 122.065], ["M9", 444.595, 125.065], ["M9", 444.595, 128.065], ["M9", 444.595, 131.065], ["M9", 444.595, 134.065], ["M9", 444.595, 222.065], ["M9", 444.595, 225.065], ["M9", 444.595, 228.065], ["M9", 444.595, 231.065], ["M9", 444.595, 234.065], ["M9", 444.595, 322.065], ["M9", 444.595, 325.065], ["M9", 444.595, 328.065], ["M9", 444.595, 331.065], ["M9", 444.595, 334.065], ["M9", 494.595, 72.065], ["M9", 494.595, 75.065], ["M9", 494.595, 78.065], ["M9", 494.595, 81.065], ["M9", 494.595, 84.065], ["M9", 494.595, 172.065], ["M9", 494.595, 175.065], ["M9", 494.595, 178.065], ["M9", 494.595, 181.065], ["M9", 494.595, 184.065], ["M9", 494.595, 272.065], ["M9", 494.595, 275.065], ["M9", 494.595, 278.065], ["M9", 494.595, 281.065], ["M9", 494.595, 284.065], ["M9", 544.595, 22.065], ["M9", 544.595, 25.065], ["M9", 544.595, 28.065], ["M9", 544.595, 31.065], ["M9", 544.595, 34.065], ["M9", 544.595, 122.065], ["M9", 544.595, 125.065], ["M9", 544.595, 128.065], ["M9", 544.595, 131.065], ["M9", 544.595, 134.065], ["M9", 544.595, 222.065], ["M9", 544.595, 225.065], ["M9", 544.595, 228.065], ["M9", 544.595, 231.065], ["M9", 544.595, 234.065], ["M9", 544.595, 322.065], ["M9", 544.595, 325.065], ["M9", 544.595, 328.065], ["M9", 544.595, 331.065], ["M9", 544.595, 334.065]]
-sources.VSS = [["M9", 48.595, 72.065], ["M9", 48.595, 75.065], ["M9", 48.595, 78.065], ["M9", 48.595, 81.065], ["M9", 48.595, 84.065], ["M9", 48.595, 172.065], ["M9", 48.595, 175.065], ["M9", 48.595, 178.065], ["M9", 48.595, 181.065], ["M9", 48.595, 184.065], ["M9", 48.595, 272.065], ["M9", 48.595, 275.065], ["M9", 48.595, 278.065], ["M9", 48.595, 281.065], ["M9", 48.595, 284.065], ["M9", 98.595, 22.065], ["M9", 98.595, 25.065], ["M9", 98.595, 28.065], ["M9", 98.595, 31.065], ["M9", 98.595, 34.065], ["M9", 98.595, 122.065], ["M9", 98.595, 125.065], ["M9", 98.595, 128.065], ["M9", 98.595, 131.065], ["M9", 98.595, 134.065], ["M9", 98.595, 222.065], ["M9", 98.595, 225.065], ["M9", 98.595, 228.065], ["M9", 98.595, 231.065], ["M9", 98.595, 234.065], ["M9", 98.595, 322.065], ["M9", 98.595, 325.065], ["M9", 98.595, 328.065], ["M9", 98.595, 331.065], ["M9", 98.595, 334.065], ["M9", 148.595, 72.065], ["M9", 148.595, 75.065], ["M9", 148.595, 78.065], ["M9", 148.595, 81.065], ["M9", 148.595, 84.065], ["M9", 148.595, 172.065], ["M9", 148.595, 175.065], ["M9", 148.595, 178.065], ["M9", 148.595, 181.065], ["M9", 148.595, 184.065], ["M9", 148.595, 272.065], ["M9", 148.595, 275.065], ["M9", 148.595, 278.065], ["M9", 148.595, 281.065], ["M9", 148.595, 284.065], ["M9", 198.595, 22.065], ["M9", 198.595, 25.065], ["M9", 198.595, 28.065], ["M9", 198.595, 31.065], ["M9", 198.595, 34.065], ["M9", 198.595, 122.065], ["M9", 198.595, 125.065], ["M9", 198.595, 128.065], ["M9", 198.595, 131.065], ["M9", 198.595, 134.065], ["M9", 198.595, 222.065], ["M9", 198.595, 225.065], ["M9", 198.595, 228.065], ["M9", 198.595, 231.065], ["M9", 198.595, 234.065], ["M9", 198.595, 322.065], ["M9", 198.595, 325.065], ["M9", 198.595, 328.065], ["M9", 198.595, 331.065], ["M9", 198.595, 334.065], ["M9", 248.595, 72.065], ["M9", 248.595, 75.065], ["M9", 248.595, 78.065], ["M9", 248.595, 81.065], ["M9", 248.595, 84.065], ["M9", 248.595, 172.065], ["M9", 248.595, 175.065], ["M9", 248.595, 178.065], ["M9", 248.595, 181.065], ["M9", 248.595, 184.065], ["M9", 248.595, 272.065], ["M9", 248.595, 275.065], ["M9", 248.595, 278.065], ["M9", 248.595, 281.065], ["M9", 248.595, 284.065], ["M9", 298.595, 22.065], ["M9", 298.595, 25.065], ["M9", 298.595, 28.065], ["M9", 298.595, 31.065], ["M9", 298.595, 34.065], ["M9", 298.595, 122.065], ["M9", 298.595, 125.065], ["M9", 298.595, 128.065], ["M9", 298.595, 131.065], ["M9", 298.595, 134.065], ["M9", 298.595, 222.065], ["M9", 298.595, 225.065], ["M9", 298.595, 228.065], ["M9", 298.595, 231.065], ["M9", 298.595, 234.065], ["M9", 298.595, 322.065], ["M9", 298.595, 325.065], ["M9", 298.595, 328.065], ["M9", 298.595, 331.065], ["M9", 298.595, 334.065], ["M9", 348.595, 72.065], ["M9", 348.595, 75.065], ["M9", 348.595, 78.065], ["M9", 348.595, 81.065], ["M9", 348.595, 84.065], ["M9", 348.595, 172.065], ["M9", 348.595, 175.065], ["M9", 348.595, 178.065], ["M9", 348.595, 181.065], ["M9", 348.595, 184.065], ["M9", 348.595, 272.065], ["M9", 348.595, 275.065], ["M9", 348.595, 278.065], ["M9", 348.595, 281.065], ["M9", 348.595, 284.065], ["M9", 398.595, 22.065], ["M9", 398.595, 25.065], ["M9", 398.595, 28.065], ["M9", 398.595, 31.065], ["M9", 398.595, 34.065], ["M9", 398.595, 122.065], ["M9", 398.595, 125.065], ["M9", 398.595, 128.065], ["M9", 398.595, 131.065], ["M9", 398.595, 134.065], ["M9", 398.595, 222.065], ["M9", 398.595, 225.065], ["M9", 398.595, 228.065], ["M9", 398.595, 231.065], ["M9", 398.595, 234.065], ["M9", 398.595, 322.065], ["M9", 398.595, 325.065], ["M9", 398.595, 328.065], ["M9", 398.595, 331.065], ["M9", 398.595, 334.065], ["M9", 448.595, 72.065], ["M9", 448.595, 75.065], ["M9", 448.595, 78.065], ["M9", 448.595, 81.065], ["M9", 448.595, 84.065], ["M9", 448.595, 172.065], ["M9", 448.595, 175.065], ["M9", 448.595, 178.065], ["M9", 448.595, 181.065], ["M9", 448.595, 184.065], ["M9", 448.595, 272.065], ["M9", 448.595, 275.065], ["M9", 448.595, 278.065], ["M9", 448.595, 281.065], ["M9", 448.595, 284.065], ["M9", 498.595, 22.065], ["M9", 498.595, 25.065], ["M9", 498.595, 28.065], ["M9", 498.595, 31.065], ["M9", 498.595, 34.065], ["M9", 498.595, 122.065], ["M9", 498.595, 125.065], ["M9", 498.595, 128.065], ["M9", 498.595, 131.065], ["M9", 498.595, 134.065], ["M9", 498.595, 222.065], ["M9", 498.595, 225.065], ["M9", 498.595, 228.065], ["M9", 498.595, 231.065], ["M9", 498.595, 234.065], ["M9", 498.595, 322.065], ["M9", 498.595, 325.065], ["M9", 498.595, 328.065], ["M9", 498.595, 331.065], ["M9", 498.595, 334.065], ["M9", 548.595, 72.065], ["M9", 548.595, 75.065], ["M9", 548.595, 78.065], ["M9", 548.595, 81.065], ["M9", 548.595, 84.065], ["M9", 548.595, 172.065], ["M9", 548.595, 175.065], ["M9", 548.595, 178.065], ["M9", 548.595, 181.065], ["M9", 548.595, 184.065], ["M9", 548.595, 272.065], ["M9", 548.595, 275.065], ["M9", 548.595, 278.065], ["M9", 548.595, 281.065], ["M9", 548.595, 284.065]]
+sources.VDD = [["M9", 29.095, 22.765], ["M9", 29.095, 25.765], ["M9", 29.095, 28.765], ["M9", 29.095, 31.765], ["M9", 29.095, 34.765], ["M9", 29.095, 122.765], ["M9", 29.095, 125.765], ["M9", 29.095, 128.765], ["M9", 29.095, 131.765], ["M9", 29.095, 134.765], ["M9", 29.095, 222.765], ["M9", 29.095, 225.765], ["M9", 29.095, 228.765], ["M9", 29.095, 231.765], ["M9", 29.095, 234.765], ["M9", 79.095, 72.765], ["M9", 79.095, 75.765], ["M9", 79.095, 78.765], ["M9", 79.095, 81.765], ["M9", 79.095, 84.765], ["M9", 79.095, 172.765], ["M9", 79.095, 175.765], ["M9", 79.095, 178.765], ["M9", 79.095, 181.765], ["M9", 79.095, 184.765], ["M9", 79.095, 272.765], ["M9", 79.095, 275.765], ["M9", 79.095, 278.765], ["M9", 79.095, 281.765], ["M9", 79.095, 284.765], ["M9", 129.095, 22.765], ["M9", 129.095, 25.765], ["M9", 129.095, 28.765], ["M9", 129.095, 31.765], ["M9", 129.095, 34.765], ["M9", 129.095, 122.765], ["M9", 129.095, 125.765], ["M9", 129.095, 128.765], ["M9", 129.095, 131.765], ["M9", 129.095, 134.765], ["M9", 129.095, 222.765], ["M9", 129.095, 225.765], ["M9", 129.095, 228.765], ["M9", 129.095, 231.765], ["M9", 129.095, 234.765], ["M9", 179.095, 72.765], ["M9", 179.095, 75.765], ["M9", 179.095, 78.765], ["M9", 179.095, 81.765], ["M9", 179.095, 84.765], ["M9", 179.095, 172.765], ["M9", 179.095, 175.765], ["M9", 179.095, 178.765], ["M9", 179.095, 181.765], ["M9", 179.095, 184.765], ["M9", 179.095, 272.765], ["M9", 179.095, 275.765], ["M9", 179.095, 278.765], ["M9", 179.095, 281.765], ["M9", 179.095, 284.765], ["M9", 229.095, 22.765], ["M9", 229.095, 25.765], ["M9", 229.095, 28.765], ["M9", 229.095, 31.765], ["M9", 229.095, 34.765], ["M9", 229.095, 122.765], ["M9", 229.095, 125.765], ["M9", 229.095, 128.765], ["M9", 229.095, 131.765], ["M9", 229.095, 134.765], ["M9", 229.095, 222.765], ["M9", 229.095, 225.765], ["M9", 229.095, 228.765], ["M9", 229.095, 231.765], ["M9", 229.095, 234.765], ["M9", 279.095, 72.765], ["M9", 279.095, 75.765], ["M9", 279.095, 78.765], ["M9", 279.095, 81.765], ["M9", 279.095, 84.765], ["M9", 279.095, 172.765], ["M9", 279.095, 175.765], ["M9", 279.095, 178.765], ["M9", 279.095, 181.765], ["M9", 279.095, 184.765], ["M9", 279.095, 272.765], ["M9", 279.095, 275.765], ["M9", 279.095, 278.765], ["M9", 279.095, 281.765], ["M9", 279.095, 284.765], ["M9", 329.095, 22.765], ["M9", 329.095, 25.765], ["M9", 329.095, 28.765], ["M9", 329.095, 31.765], ["M9", 329.095, 34.765], ["M9", 329.095, 122.765], ["M9", 329.095, 125.765], ["M9", 329.095, 128.765], ["M9", 329.095, 131.765], ["M9", 329.095, 134.765], ["M9", 329.095, 222.765], ["M9", 329.095, 225.765], ["M9", 329.095, 228.765], ["M9", 329.095, 231.765], ["M9", 329.095, 234.765], ["M9", 379.095, 72.765], ["M9", 379.095, 75.765], ["M9", 379.095, 78.765], ["M9", 379.095, 81.765], ["M9", 379.095, 84.765], ["M9", 379.095, 172.765], ["M9", 379.095, 175.765], ["M9", 379.095, 178.765], ["M9", 379.095, 181.765], ["M9", 379.095, 184.765], ["M9", 379.095, 272.765], ["M9", 379.095, 275.765], ["M9", 379.095, 278.765], ["M9", 379.095, 281.765], ["M9", 379.095, 284.765], ["M9", 429.095, 22.765], ["M9", 429.095, 25.765], ["M9", 429.095, 28.765], ["M9", 429.095, 31.765], ["M9", 429.095, 34.765], ["M9", 429.095, 122.765], ["M9", 429.095, 125.765], ["M9", 429.095, 128.765], ["M9", 429.095, 131.765], ["M9", 429.095, 134.765], ["M9", 429.095, 222.765], ["M9", 429.095, 225.765], ["M9", 429.095, 228.765], ["M9", 429.095, 231.765], ["M9", 429.095, 234.765], ["M9", 479.095, 72.765], ["M9", 479.095, 75.765], ["M9", 479.095, 78.765], ["M9", 479.095, 81.765], ["M9", 479.095, 84.765], ["M9", 479.095, 172.765], ["M9", 479.095, 175.765], ["M9", 479.095, 178.765], ["M9", 479.095, 181.765], ["M9", 479.095, 184.765], ["M9", 479.095, 272.765], ["M9", 479.095, 275.765], ["M9", 479.095, 278.765], ["M9", 479.095, 281.765], ["M9", 479.095, 284.765]]
+sources.VSS = [["M9", 33.095, 72.765], ["M9", 33.095, 75.765], ["M9", 33.095, 78.765], ["M9", 33.095, 81.765], ["M9", 33.095, 84.765], ["M9", 33.095, 172.765], ["M9", 33.095, 175.765], ["M9", 33.095, 178.765], ["M9", 33.095, 181.765], ["M9", 33.095, 184.765], ["M9", 33.095, 272.765], ["M9", 33.095, 275.765], ["M9", 33.095, 278.765], ["M9", 33.095, 281.765], ["M9", 33.095, 284.765], ["M9", 83.095, 22.765], ["M9", 83.095, 25.765], ["M9", 83.095, 28.765], ["M9", 83.095, 31.765], ["M9", 83.095, 34.765], ["M9", 83.095, 122.765], ["M9", 83.095, 125.765], ["M9", 83.095, 128.765], ["M9", 83.095, 131.765], ["M9", 83.095, 134.765], ["M9", 83.095, 222.765], ["M9", 83.095, 225.765], ["M9", 83.095, 228.765], ["M9", 83.095, 231.765], ["M9", 83.095, 234.765], ["M9", 133.095, 72.765], ["M9", 133.095, 75.765], ["M9", 133.095, 78.765], ["M9", 133.095, 81.765], ["M9", 133.095, 84.765], ["M9", 133.095, 172.765], ["M9", 133.095, 175.765], ["M9", 133.095, 178.765], ["M9", 133.095, 181.765], ["M9", 133.095, 184.765], ["M9", 133.095, 272.765], ["M9", 133.095, 275.765], ["M9", 133.095, 278.765], ["M9", 133.095, 281.765], ["M9", 133.095, 284.765], ["M9", 183.095, 22.765], ["M9", 183.095, 25.765], ["M9", 183.095, 28.765], ["M9", 183.095, 31.765], ["M9", 183.095, 34.765], ["M9", 183.095, 122.765], ["M9", 183.095, 125.765], ["M9", 183.095, 128.765], ["M9", 183.095, 131.765], ["M9", 183.095, 134.765], ["M9", 183.095, 222.765], ["M9", 183.095, 225.765], ["M9", 183.095, 228.765], ["M9", 183.095, 231.765], ["M9", 183.095, 234.765], ["M9", 233.095, 72.765], ["M9", 233.095, 75.765], ["M9", 233.095, 78.765], ["M9", 233.095, 81.765], ["M9", 233.095, 84.765], ["M9", 233.095, 172.765], ["M9", 233.095, 175.765], ["M9", 233.095, 178.765], ["M9", 233.095, 181.765], ["M9", 233.095, 184.765], ["M9", 233.095, 272.765], ["M9", 233.095, 275.765], ["M9", 233.095, 278.765], ["M9", 233.095, 281.765], ["M9", 233.095, 284.765], ["M9", 283.095, 22.765], ["M9", 283.095, 25.765], ["M9", 283.095, 28.765], ["M9", 283.095, 31.765], ["M9", 283.095, 34.765], ["M9", 283.095, 122.765], ["M9", 283.095, 125.765], ["M9", 283.095, 128.765], ["M9", 283.095, 131.765], ["M9", 283.095, 134.765], ["M9", 283.095, 222.765], ["M9", 283.095, 225.765], ["M9", 283.095, 228.765], ["M9", 283.095, 231.765], ["M9", 283.095, 234.765], ["M9", 333.095, 72.765], ["M9", 333.095, 75.765], ["M9", 333.095, 78.765], ["M9", 333.095, 81.765], ["M9", 333.095, 84.765], ["M9", 333.095, 172.765], ["M9", 333.095, 175.765], ["M9", 333.095, 178.765], ["M9", 333.095, 181.765], ["M9", 333.095, 184.765], ["M9", 333.095, 272.765], ["M9", 333.095, 275.765], ["M9", 333.095, 278.765], ["M9", 333.095, 281.765], ["M9", 333.095, 284.765], ["M9", 383.095, 22.765], ["M9", 383.095, 25.765], ["M9", 383.095, 28.765], ["M9", 383.095, 31.765], ["M9", 383.095, 34.765], ["M9", 383.095, 122.765], ["M9", 383.095, 125.765], ["M9", 383.095, 128.765], ["M9", 383.095, 131.765], ["M9", 383.095, 134.765], ["M9", 383.095, 222.765], ["M9", 383.095, 225.765], ["M9", 383.095, 228.765], ["M9", 383.095, 231.765], ["M9", 383.095, 234.765], ["M9", 433.095, 72.765], ["M9", 433.095, 75.765], ["M9", 433.095, 78.765], ["M9", 433.095, 81.765], ["M9", 433.095, 84.765], ["M9", 433.095, 172.765], ["M9", 433.095, 175.765], ["M9", 433.095, 178.765], ["M9", 433.095, 181.765], ["M9", 433.095, 184.765], ["M9", 433.095, 272.765], ["M9", 433.095, 275.765], ["M9", 433.095, 278.765], ["M9", 433.095, 281.765], ["M9", 433.095, 284.765], ["M9", 483.095, 22.765], ["M9", 483.095, 25.765], ["M9", 483.095, 28.765], ["M9", 483.095, 31.765], ["M9", 483.095, 34.765], ["M9", 483.095, 122.765], ["M9", 483.095, 125.765], ["M9", 483.095, 128.765], ["M9", 483.095, 131.765], ["M9", 483.095, 134.765], ["M9", 483.095, 222.765], ["M9", 483.095, 225.765], ["M9", 483.095, 228.765], ["M9", 483.095, 231.765], ["M9", 483.095, 234.765]]
