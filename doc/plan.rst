@@ -394,12 +394,11 @@ candidates every 1,080 cycles, and the last survivor within 1,100 cycles of
 the event's last candidate. The workload is the model's ``workload`` case with
 the reset configuration: 12 full events with heavy sharing, sent back to back
 as fast as credits allow. Every tile refits in every sweep, and every event
-runs three sweeps. At 16 cells a tile the generated events have 57 to 70
-refits in sweep 1, 47 to 59 in sweep 2 and 16 to 19 in sweep 3, at most 14, 13
-and 3 of them in one tile, and 77 to 82 survivors. At 6 cells a tile, the
-built size, they have 48 candidates, 23 to 29 refits in sweep 1, 18 to 24 in
-sweep 2 and 16 in sweep 3, at most 6, 5 and 2 in one tile, and 31 or 32
-survivors.
+runs three sweeps. At 16 cells a tile the generated events have 60 to 68
+refits in sweep 1, 30 to 41 in sweep 2 and 16 or 17 in sweep 3, at most 12, 8
+and 3 of them in one tile, and 78 to 83 survivors. At 6 cells a tile, the built
+size, they have 48 candidates, 23 to 30 refits in sweep 1, 18 to 24 in sweep 2
+and 16 in sweep 3, at most 6, 5 and 2 in one tile, and 31 or 32 survivors.
 
 The testbench run ``+test=workload`` plays it and prints ``FIGURE
 event_interval_cycles`` (the mean spacing of the events' first candidates after
@@ -461,15 +460,17 @@ after the first candidate of the load, and all of them fall within the load. The
 bounds, since x_1 assumes the busiest tile to be the last one and its refitting
 cells to be its last ones.
 
-The table gives the bounds with E = 24 at 16 cells a tile (P = 140) for the
-heaviest workload event and for the two worst cases that the testbench also
-runs at 16 (``+test=intervals``, cases ``refit_one_tile`` and
-``pathological``), and for the heaviest workload event at 6 cells a tile (P =
-60).
+The table gives the bounds with E = 24 at 16 cells a tile (P = 140) and at 6
+(P = 60). For the workload it takes the largest figure of any of its events in
+each column, so the bound holds for every event. Beside the bounds it gives the
+figures measured by the testbench on the RTL of commit acd4364: the runs
+``+test=workload`` and ``+test=intervals`` at 16 cells a tile (built with
+``DR_CELLS_PER_TILE`` set to 16) and ``+test=workload`` at 6. The workload's
+measured interval is the mean over its events and its latency the worst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 10 10 10 8 10 10
+   :widths: 30 6 12 10 12 8 8 8 8
 
    * - event
      - S
@@ -478,23 +479,26 @@ runs at 16 (``+test=intervals``, cases ``refit_one_tile`` and
      - x_1, x_2, x_3
      - T
      - latency
-     - margin on T
-   * - workload at 16, heaviest event
+     - T measured
+     - latency measured
+   * - workload at 16
+     - 83
+     - 68, 41, 17
+     - 12, 8, 3
+     - 68, 75, 51
+     - 834
+     - 780
+     - 803
+     - 764
+   * - 16 refits in one tile in every sweep, at 16 (``refit_one_tile``)
      - 80
-     - 70, 55, 19
-     - 14, 13, 3
-     - 74, 89, 53
-     - 853
-     - 802
-     - 227
-   * - 16 refits in one tile in every sweep, at 16
-     - 80
-     - 65, 53, 16
+     - 52, 39, 16
      - 16, 16, 16
      - 80, 95, 95
      - 907
      - 856
-     - 173
+     -
+     - 856
    * - every track refitted in every sweep, all surviving, at 16, after an
        event with 80 survivors
      - 80
@@ -503,36 +507,45 @@ runs at 16 (``+test=intervals``, cases ``refit_one_tile`` and
      - 80, 162, 162
      - 1,041
      - 990
-     - 39
-   * - the same, back to back
+     -
+     -
+   * - the same, back to back (``pathological``)
      - 128
      - 128, 128, 128
      - 16, 16, 16
      - 80, 162, 162
      - 1,089
      - 990
-     - -9
-   * - workload at 6, heaviest event
+     - 1,082
+     - 998
+   * - workload at 6
      - 32
-     - 29, 23, 16
+     - 30, 24, 16
      - 6, 5, 2
-     - 50, 57, 50
-     - 426
-     - 423
-     -
+     - 50, 58, 50
+     - 427
+     - 424
+     - 411
+     - 411
 
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
 refits only after the load. With the interval at 4 and the load-pass refits
-overlapping the load, its bound is 907. Every latency is within 1,100 cycles.
+overlapping the load, its bound is 907. The run measures its latency only,
+because the case holds one event. Every latency is within 1,100 cycles.
 
 The event in which every track is refitted in every sweep and every track
 survives is bound by the SRAM port, which must serve 128 refit reads after
 each rotation, and by the survivor reads of the previous event during its load.
 Its bound meets the interval when the event before it has at most 119
-survivors. For two such events back to back the bound is 1,089 cycles, 9 over
-the interval. Whether such events meet the interval is therefore decided by
-the measured figure. When an event needs more than the interval, the block
-holds back candidate credits, so no candidate is lost.
+survivors. Two such events back to back measure 1,082 cycles, 2 over the
+interval of 1,080, and this is an open point of the design. When an event
+needs more than the interval, the block holds back candidate credits, so no
+candidate is lost. The measured latency of that case is 8 cycles above its
+bound because the testbench's receiver holds 8 beats, which is less than the
+credit round trip of the survivor stream, so a drain of 128 survivors is paced
+by the credits and the ring holds. With the receiver set to 16 beats in a copy
+of the testbench, the same run measures 982 cycles. The latency bound assumes
+a receiver that keeps up with one beat a cycle.
 
 
 Clocks
