@@ -166,5 +166,5 @@ Second review
      - Engine interval 4, and load-pass refits overlap the load.
      - ``+test=intervals`` (``refit_one_tile``, ``pathological``)
      - bound derived in :doc:`plan`, 907 cycles for this case at 16 cells a
-       tile. For two events back to back with every track refitted the bound
-       is 1,089, 9 over, and the measured figure decides.
+       tile. Two events back to back with every track refitted measure 1,082
+       cycles, 2 over, which is open.

@@ -47,6 +47,12 @@ clocked from the same tree as the block's ``clk`` pin. The block uses every
 metal layer: signals on M1 to M7 and power on M8 and M9. Chip signals must not
 be routed over it.
 
+The survivor receiver sets the drain rate with its credits. A receiver that
+holds 8 beats cannot return credits fast enough for a beat every cycle, so long
+drains are paced by it and the latency grows (by 16 cycles for an event of 128
+survivors in the testbench). A receiver of 16 beats keeps up. The figures are in
+:doc:`plan`, section Throughput.
+
 
 Clock
 -----
