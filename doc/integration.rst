@@ -1,7 +1,7 @@
 Roseburg-DR integration notes
 =============================
 
-Roseburg-DR is a hard block of about 593 by 356 um (estimate, see :doc:`plan`)
+Roseburg-DR is a hard block of about 512 by 308 um (estimate, see :doc:`plan`)
 that sits between the track finder and the survivor receiver of the trigger
 ASIC. It takes candidates on its west edge and sends survivors on its east
 edge, and its control, test, clock and reset pins are on the south edge. These
@@ -126,8 +126,8 @@ Power
 -----
 
 The block takes its supply from a bump array at 50 um pitch over the whole die,
-11 columns by 7 rows centred on it, with VDD and VSS alternating (39 VDD and
-38 VSS bumps). Each bump lands on a strap of its own rail in the block's M8 and M9
+10 columns by 6 rows centred on it, with VDD and VSS alternating (30 of
+each). Each bump lands on a strap of its own rail in the block's M8 and M9
 mesh. The static IR drop inside the block is kept within 2.4% per rail at the
 workload's power (0.8% in the tiles and 1.6% in the top grid), which is 3% at
 1.25 times that power. The drop in the chip's own bumps and package is outside

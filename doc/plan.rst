@@ -684,11 +684,15 @@ or over the bottom tiles on M7 with no repeater over a tile.
 The plan sized the tile from about 38,000 placed cells, about 8,900 of them
 scan flops at 0.36 um2 and the rest at about 0.093 um2, so about 5,900 um2 of
 cells and a core of 5,900 / 0.68 = 8,680 um2, 93.2 um square. The first
-synthesis with the Kalman engine (the runs record "Trial synthesis: cell counts
-and the tile's outline") gave 72,200 cells and 12,843 flops, and the engine
-alone about 42,000 cells. The sizes below follow from that synthesis and are
-estimates until the tile is signed off. The die, spine and strips are derived
-as in the runs record "Top floorplan and first placement".
+synthesis with the Kalman engine gave 72,200 cells a tile at 16 cells a tile,
+about 612,000 in the block, and 51,082 a tile at 6, about 447,000 in the block
+(runs record "Trial synthesis: cell counts, chain cells a tile and the tile's
+outline"). The engine and the tile's fixed logic are about 39,000 cells of
+each tile, so the count stays about half as large again as the requirements'
+330,000 even at 6, and the design is neither padded nor cut to meet it. The
+sizes below follow from the synthesis at 6 and are estimates until the tile is
+signed off. The die, spine and strips are derived as in the runs record "Top
+floorplan and first placement".
 
 .. list-table::
    :header-rows: 1
@@ -697,12 +701,12 @@ as in the runs record "Top floorplan and first placement".
    * - item
      - derivation
    * - tile cell area
-     - 10,790 um2 with the flops counted as scan flops and with the tap cells
+     - 7,634 um2 with the flops counted as scan flops and with the tap cells
    * - tile core
-     - 10,790 / 0.68 = 15,870 um2, taken as 467 rows of 0.27 um by 2,335
-       sites of 0.054 um, a square of 126.09 um at 67.9%
+     - 7,634 / 0.68 = 11,227 um2, taken as 392 rows of 0.27 um by 1,960
+       sites of 0.054 um, a square of 105.84 um at 68.2%
    * - tile outline
-     - 126.09 um and a margin of 1.08 um on each side, 128.25 um square
+     - 105.84 um and a margin of 1.08 um on each side, 108.0 um square
    * - channels
      - 10.044 um, under the limit of 12 um. They carry the clock, the supply
        straps and the wires of the south pins.
@@ -710,17 +714,17 @@ as in the runs record "Top floorplan and first placement".
      - 26.028 um and 24.030 um, for the stream pins, the 515 port registers
        of each stream, the head, tail and turns
    * - die width
-     - 26.028 + 4 x 128.25 + 3 x 10.044 + 24.030 = 593.19 um
+     - 26.028 + 4 x 108.0 + 3 x 10.044 + 24.030 = 512.19 um
    * - spine
      - at least 86.4 um for routing: three 512-bit buses run along it
        (candidate write data, refit records and survivor records), about
        1,536 wires, which need about 43 um of M4 and M6 tracks at full use and
-       about 86 um at half use. It is raised to 99.63 um so that the die is
-       5:3. The 42.0 um SRAMs leave about 29 um of rows above and below them.
+       about 86 um at half use. It is raised to 91.53 um so that the die is
+       5:3. The 42.0 um SRAMs leave about 25 um of rows above and below them.
    * - die height
-     - 2 x 128.25 + 99.63 = 356.13 um
+     - 2 x 108.0 + 91.53 = 307.53 um
    * - aspect
-     - 593.19 / 356.13 = 1.666, against 5:3 = 1.667
+     - 512.19 / 307.53 = 1.665, against 5:3 = 1.667
 
 One SRAM pair stands under each tile column, in the middle of the spine. The
 left macro of a pair is mirrored so that both pin edges face a 10.8 um strip
@@ -730,8 +734,8 @@ between them, which holds their address, data and read registers.
 Power and IR drop
 -----------------
 
-The supply comes from a bump array at 50 um pitch over the whole die, 11
-columns by 7 rows with VDD and VSS alternating (39 and 38 bumps), centred on the
+The supply comes from a bump array at 50 um pitch over the whole die, 10
+columns by 6 rows with VDD and VSS alternating (30 of each), centred on the
 die.
 The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its power
 pins on the M6 straps. The top has the same rails and M5 and M6 straps between
@@ -756,7 +760,11 @@ SLVT cells are at most 28% of the cells of each level, and the rest are RVT or
 LVT. SLVT is meant for the chain step (six 12-bit compares, the residual claim
 and the hit count in one cycle), the multiplier stages of the engine and the
 candidate input path, which arrives with 35% of the period left. The trial
-synthesis of the tile put SLVT on 18.8% of its cells. Synthesis checks the
+synthesis of the tile put SLVT on 20.9% of its cells at 6 cells a tile. The
+repair after the clock tree raises the share, so the tile flow then returns the
+SLVT cells with the most setup slack to LVT until the share is at 27%. The
+routed tile has SLVT on 20.5% of its cells (runs record "Tile: SLVT held under
+its limit after the clock tree"). Synthesis checks the
 share of every level and fails above 28%.
 
 
@@ -769,8 +777,8 @@ is a segment of top flops, a lockup latch, one chain of one tile, and the
 tile's exit lockup latch. A lockup latch is also placed where a chain passes
 between ``clk`` and ``axi_clk`` flops. The chains are ordered by placement and
 their lengths are within 2% of each other. With the flop counts of the trial
-synthesis (12,843 a tile and 11,192 at the top, about 114,000 in all) a chain
-has about 3,560 flops, of which about 3,210 are in its tile and about 350 in its
-top segment. 2% is then about 70 flops, and one load at 100 MHz takes about
-36 us. The TAP registers and the
+synthesis at 6 cells a tile (8,571 a tile and 12,813 at the top, about 81,400
+in all) a chain has about 2,540 flops, of which about 2,140 are in its tile and
+about 400 in its top segment. 2% is then about 50 flops, and one load at
+100 MHz takes about 25 us. The TAP registers and the
 synchronizers with asynchronous resets are not scanned.
