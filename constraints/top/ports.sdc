@@ -87,6 +87,9 @@ set_output_delay {*}$core -min 0 $scan_out
 if {!$test_mode} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -setup -to $scan_out
+
+    # The same holds inside, where each chain's top segment enters its tile through a lockup latch
+    set_false_path -setup -to [get_pins {u_tile_*/scan_in[*]}]
 }
 
 # JTAG, half of tck

@@ -216,4 +216,9 @@ place_registers [instances_named u_surv_out.credit_in] in {surv_credit} $east_mi
 place_registers [instances_named u_east_turn.] in {u_tile_3/chain_out_*} $east_outer $east_middle \
     [list $top_row_bottom $die_height] [list $spine_bottom $spine_top]
 
+# The AXI clock gate, at the spine's edge above the middle channel, where the clock and its enable come up
+set gate [$block findInst u_axi_clock_gate.u_cell]
+place_near $gate [expr {$spine_bottom + 1.0}] [expr {$die_width / 2 - 3.0}] [expr {$die_width / 2 + 3.0}]
+puts "[$gate getName] placed at the south edge of the spine"
+
 source flow/common/save.tcl

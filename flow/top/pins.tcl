@@ -25,16 +25,20 @@ proc scan_pins {tiles} {
     return $names
 }
 
-# Clock and reset at the south centre, in the middle channel
+# Clock and reset at the south centre, below the middle channel
 set centre_x [expr {$die_width / 2}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$centre_x - 0.64}] 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$centre_x + 0.64}] 0] -force_to_die_boundary
+
+# The AXI clock enable meets the clock gate, which stands at the root of the AXI branch above the middle
+# channel, so its pin stands beside clk
+place_pin -pin_name axi_aclken -layer $pin_layer_vertical -location [list [expr {$centre_x - 1.92}] 0] -force_to_die_boundary
 
 # South pins on M7, which runs north over the bottom tiles to the spine with no cell on the way. Each tile
 # column takes the scan pins of its two tiles, and the middle columns the AXI4-Lite and JTAG pins.
 set south_columns [list \
     [scan_pins {0 7}] \
-    [concat [scan_pins {1 6}] [ports_matching {^axi_(aclken|aw|w|b)}]] \
+    [concat [scan_pins {1 6}] [ports_matching {^axi_(aw|w|b)}]] \
     [concat [scan_pins {2 5}] [ports_matching {^axi_(ar|r)}] [ports_matching {^(jtag_|scan_en|scan_mode)}]] \
     [scan_pins {3 4}]]
 foreach column {0 1 2 3} pins $south_columns {

@@ -67,5 +67,8 @@ set clock_max_slew 60
 set clock_max_skew 30
 set hold_margin 10
 
+# Vt mix: SLVT on at most 28% of cells, with a point kept in hand
+set slvt_cap 27
+
 # routing: fillers without decaps in the gaps of the rows
 set filler_cells [concat {*}[lmap vt $vt_tags { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
