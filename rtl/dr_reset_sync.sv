@@ -8,6 +8,7 @@ module dr_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic scan_mode_n;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +20,21 @@ module dr_reset_sync (
     end
   end
 
-  // The tester controls the reset directly in scan mode
-  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+  // The tester controls the reset directly in scan mode. The bypass is built from named cells
+  // so that scan_mode at 0 is a controlling input on the pin path, which a synthesized mux with
+  // a consensus term would not be, and timing and the crossing check then see no arc from the
+  // raw reset past the synchronizer.
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode),
+    .A2(rst_n_in),
+    .B1(scan_mode_n),
+    .B2(second_stage),
+    .Y(rst_n_out)
+  );
 
 endmodule
