@@ -19,6 +19,7 @@ module dr_axi_regs_tb;
   logic axi_aclken = 1'b0;
   logic aclken_running = 1'b1;
   logic core_rst_n;
+  logic scan_mode = 1'b0;
   logic axi_clk;
 
   logic [11:0] axi_awaddr = '0;
@@ -62,7 +63,7 @@ module dr_axi_regs_tb;
   dr_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .rst_n_out(core_rst_n)
   );
 
@@ -834,6 +835,32 @@ module dr_axi_regs_tb;
     check("response dropped by reset", axi_bvalid, 1'b0);
     axi_bready = 1'b1;
     read_expect(12'h034, ERR_RESET[63:32]);
+
+    // Release through two core edges, and the bypass in scan mode
+    @(negedge clk);
+    rst_n = 1'b0;
+    #0.1;
+    check("core reset asserts at once", core_rst_n, 1'b0);
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #0.1;
+    check("core reset held after one edge", core_rst_n, 1'b0);
+    @(posedge clk);
+    #0.1;
+    check("core reset released after two edges", core_rst_n, 1'b1);
+    scan_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    #0.1;
+    check("core reset in scan mode", core_rst_n, 1'b0);
+    rst_n = 1'b1;
+    #0.1;
+    check("core reset follows the pin in scan mode", core_rst_n, 1'b1);
+    scan_mode = 1'b0;
+    #0.1;
+    check("core reset from the synchronizer again", core_rst_n, 1'b0);
 
     if (errors == 0) begin
       $display("BENCH PASS");

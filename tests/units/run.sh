@@ -6,6 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${PERIPH_BUILD:-$root/build/periph}
 threads=${THREADS:-4}
 cell_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+ao_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
+inverter_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 rtl=${PERIPH_RTL:-$root/rtl}
 benches=${PERIPH_BENCHES:-"dr_tap dr_mbist dr_axi_regs"}
 lint=${PERIPH_LINT:-1}
@@ -23,13 +25,13 @@ if [ "$lint" = 1 ]; then
 # so SYNCASYNCNET is expected.
 for module in $modules; do
   verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET \
-    --top-module "$module" $sources tests/units/icg_cell_model.sv > "$out/lint_$module.log" 2>&1 \
+    --top-module "$module" $sources tests/units/icg_cell_model.sv tests/units/simple_cell_models.sv > "$out/lint_$module.log" 2>&1 \
     || { cat "$out/lint_$module.log"; exit 1; }
 done
 echo "lint: verilator clean"
 
 for module in $modules; do
-  yosys -q -l "$out/slang_$module.log" -p "read_liberty -lib $cell_lib; read_slang $sources --top $module; hierarchy -check -top $module; proc; check -assert"
+  yosys -q -l "$out/slang_$module.log" -p "read_liberty -lib $cell_lib; read_liberty -lib $ao_lib; read_liberty -lib $inverter_lib; read_slang $sources --top $module; hierarchy -check -top $module; proc; check -assert"
 done
 echo "lint: read_slang clean"
 
@@ -66,7 +68,7 @@ for bench in $benches; do
       run_bench dr_mbist "$rtl/dr_sync.sv" "$rtl/dr_mbist.sv" || status=1
       ;;
     dr_axi_regs)
-      run_bench dr_axi_regs "$rtl/dr_pkg.sv" tests/units/icg_cell_model.sv "$rtl/dr_reset_sync.sv" \
+      run_bench dr_axi_regs "$rtl/dr_pkg.sv" tests/units/icg_cell_model.sv tests/units/simple_cell_models.sv "$rtl/dr_reset_sync.sv" \
         "$rtl/dr_clock_gate.sv" "$rtl/dr_axi_slave.sv" "$rtl/dr_regs.sv" || status=1
       ;;
     *)
