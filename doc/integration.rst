@@ -50,8 +50,8 @@ be routed over it.
 The survivor receiver sets the drain rate with its credits. A receiver that
 holds 8 beats cannot return credits fast enough for a beat every cycle, so long
 drains are paced by it and the latency grows (by 16 cycles for an event of 128
-survivors in the testbench). A receiver of 16 beats keeps up. The figures are in
-:doc:`plan`, section Throughput.
+survivors in the testbench). A receiver of 16 beats keeps up. The figures are
+in :doc:`plan`, section Throughput.
 
 
 Clock
@@ -126,13 +126,13 @@ Power
 -----
 
 The block takes its supply from a bump array at 50 um pitch over the whole die,
-10 columns by 6 rows centred on it, with VDD and VSS alternating (30 of
-each). Each bump lands on a strap of its own rail in the block's M8 and M9
-mesh. The static IR drop inside the block is kept within 2.4% per rail at the
-workload's power (0.8% in the tiles and 1.6% in the top grid), which is 3% at
-1.25 times that power. The drop in the chip's own bumps and package is outside
-that budget. Each SRAM is taken at 3 mW. The block's power at the workload is
-given with the delivered views.
+10 columns by 6 rows centred on it, with VDD and VSS alternating (30 of each).
+Each bump lands on a strap of its own rail in the block's M8 and M9 mesh. The
+static IR drop inside the block is kept within 2.4% per rail at the workload's
+power (0.8% in the tiles and 1.6% in the top grid), which is 3% at 1.25 times
+that power. The drop in the chip's own bumps and package is outside that
+budget. Each SRAM is taken at 3 mW. The block's power at the workload is given
+with the delivered views.
 
 
 Deliverables
