@@ -1,8 +1,18 @@
 # libraries, design and constraints of one stage
 source flow/$::env(FLOW_LEVEL)/settings.tcl
 
-foreach lib [concat $lib_files $macro_libs] {
-    read_liberty $lib
+# all the level's corners, or the one that FLOW_CORNER names
+if {[info exists flow_corners] && ![info exists ::env(FLOW_CORNER)]} {
+    define_corners {*}$flow_corners
+    foreach flow_corner $flow_corners {
+        foreach lib [concat [corner_libs $flow_corner] $macro_libs] {
+            read_liberty -corner $flow_corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $lib_files $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 if {[string match *.odb $::env(FLOW_IN)]} {

@@ -8,17 +8,26 @@ set vt_tags {R L SL}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $vt_tags { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 
-# Liberty at one corner a session: SS unless FLOW_CORNER names TT or FF
-set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-set lib_files {}
-foreach vt {RVT LVT SLVT} {
-    lappend lib_files \
-        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Liberty of one corner
+proc corner_libs {corner} {
+    global platform
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend files \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
 }
+
+# The flow times setup at SS and hold at SS and FF together; a view is written at one corner, the
+# one that FLOW_CORNER names
+set flow_corners {SS FF}
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set lib_files [corner_libs $corner]
 set macro_lefs {}
 set macro_libs {}
 # repair may size scan flops, clock gates and latches, but takes no cell of the smallest drives
