@@ -82,6 +82,11 @@ a synchronizer inside the block. ``jtag_trst_n`` resets the TAP alone, must be
 low for at least one TCK period (20 ns) and must be released while ``jtag_tms``
 is high. :doc:`plan` says what each reset alone does.
 
+``rst_n`` does not reset the TAP. At power-up the TAP must be reset by
+``jtag_trst_n``, or by five TCK cycles with ``jtag_tms`` high. Until then its
+MBIST start level is unknown, and a start level that comes up high makes the
+block hold back candidate credits.
+
 The block's count of survivor credits starts from 0 at every reset, so the
 survivor receiver must be reset with the same ``rst_n``. The finder's count of
 candidate credits must start from 0 at every ``rst_n`` too. The block, the

@@ -706,6 +706,9 @@ The start level drops with ``jtag_trst_n`` and in Test-Logic-Reset. The result
 is only captured behind the done flag, synchronized into TCK, so it is static
 whenever it is read.
 
+``rst_n`` does not reset the TAP, so after power-up the TAP must be reset by
+``jtag_trst_n`` or by five TCK cycles with ``jtag_tms`` high before the block
+is used. An unknown start level would otherwise hold back candidate credits.
 ``jtag_trst_n`` may be asserted at any time, but it must be released while
 ``jtag_tms`` is high. The TAP then stays in Test-Logic-Reset at the first TCK
 edges after the release, whatever their timing, so the release needs no
