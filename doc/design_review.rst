@@ -168,3 +168,10 @@ Second review
      - bound derived in :doc:`plan`, 907 cycles for this case at 16 cells a
        tile. Two events back to back with every track refitted measure 1,082
        cycles, 2 over, which is open.
+
+The RTL assertions named above report to the simulator log, and the
+testbench's verdict does not count them yet. In the runs of commit acd4364
+every assertion also fires once at the first clock edge, before any reset has
+acted, so a run can print ``BENCH PASS`` while the simulator exits with an
+error. Until that is fixed, the assertions cover their cases only where their
+messages are read from the log.
