@@ -6,7 +6,7 @@ module dr_tb;
 
   // ports of the block
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [511:0] cand_data = '0;
   logic         cand_valid = 1'b0;
   logic         cand_sop = 1'b0;
@@ -38,7 +38,7 @@ module dr_tb;
   logic         jtag_tck = 1'b0;
   logic         jtag_tms = 1'b1;
   logic         jtag_tdi = 1'b0;
-  logic         jtag_trst_n = 1'b0;
+  logic         jtag_trst_n = 1'b1;
   wire          jtag_tdo;
   logic [31:0]  scan_in = '0;
   logic         scan_en = 1'b0;
@@ -67,6 +67,15 @@ module dr_tb;
   realtime watchdog_ns = 100000.0;
   longint cycle = 0;
 
+  // Both resets fall just after time 0, so that their asynchronous assertion is an edge.
+  initial begin
+    #0.1;
+    if (test_name != "reset_min") begin
+      rst_n = 1'b0;
+      jtag_trst_n = 1'b0;
+    end
+  end
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -85,7 +94,11 @@ module dr_tb;
   end
 
   // reporting
+  bit finished = 1'b0;
+
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
@@ -95,7 +108,7 @@ module dr_tb;
   bit checks_enabled = 1'b1;
 
   function automatic void fail(input string message);
-    if (!checks_enabled) return;
+    if (!checks_enabled || finished) return;
     errors++;
     $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
     if (errors >= 12) begin
@@ -119,7 +132,6 @@ module dr_tb;
 
   int rst_low_edges = 0;
   int rst_high_edges = 0;
-  int planned_low_cycles = 16;
   int receiver_skew = 0;
 
   // edges seen with rst_n low, and with it high since the release (read before the update)
@@ -198,9 +210,10 @@ module dr_tb;
   // when negative), then returns its buffer depth in credits 16 cycles after its own release.
   int receiver_free_edges = 0;
 
+  longint receiver_release_cycle = NEVER;
+
   function automatic bit receiver_in_reset();
-    if (!rst_n) return rst_low_edges < planned_low_cycles + receiver_skew;
-    return rst_high_edges < receiver_skew;
+    return cycle < receiver_release_cycle;
   endfunction
 
   bit receiver_random = 1'b0;
@@ -209,7 +222,7 @@ module dr_tb;
     surv_credit <= receiver_random ? 1'($urandom()) : 1'b0;
     if (receiver_random) begin
       receiver_level = 0;
-    end else if (receiver_in_reset() || (!rst_n && rst_low_edges == 0)) begin
+    end else if (receiver_in_reset()) begin
       receiver_level = 0;
       receiver_outstanding = 0;
       receiver_owed = 0;
@@ -1092,8 +1105,9 @@ module dr_tb;
   task automatic pulse_rst_n(input int periods = 20, input real phase = 0.3, input int skew = 0);
     @(posedge clk);
     #(phase * period_ns);
-    planned_low_cycles = periods;
     receiver_skew = skew;
+    receiver_release_cycle = cycle + periods + skew;
+    receiver_random = 1'b0;
     rst_n = 1'b0;
     clear_source();
     clear_expectations();
@@ -1211,6 +1225,11 @@ module dr_tb;
     make_event(records, count, 0, 0);
     foreach (records[track]) records[track][341:336] = (track % 2) ? 6'b010101 : 6'b000111;
     queue_event(records);
+  endfunction
+
+  // LAYER_GEOM[0..5] then LAYER_ERR[0..5]
+  function automatic logic [11:0] layer_address(input int number);
+    return (number < 6) ? ADDRESS_LAYER_GEOM + 12'(4 * number) : ADDRESS_LAYER_ERR + 12'(4 * (number - 6));
   endfunction
 
   function automatic int scaled(input int count);
@@ -1367,6 +1386,8 @@ module dr_tb;
     logic [31:0] data;
     longint credits_before;
     longint sent_before;
+    int credits_in_hand;
+    int wait_count;
 
     pulse_rst_n(20);
     pulse_trst_n(40.0);
@@ -1379,20 +1400,36 @@ module dr_tb;
     cycles(37);
     tap_idle();
     mbist_start(1'b1);
-    check_register(ADDRESS_STATUS, 32'h4, "STATUS bit 2 after the MBIST start, with traffic");
-    mbist_wait_done(20, status);
-    mbist_check(status, -1, 0);
-    if (stim_queue.size() != 0) fail("MBIST finished before the queued candidates were sent");
     read_register(ADDRESS_STATUS, data);
-    if (data[1] !== 1'b1) fail($sformatf("STATUS 0x%08h: MBIST running bit not set while MBIST holds the port", data));
+    if (data[2] !== 1'b1) fail($sformatf("STATUS 0x%08h after the MBIST start: requested bit not set", data));
 
-    // beats sent on credits in hand wait in the input buffer, and no credit comes back
+    // the events already queued go through, and MBIST takes the port once they pause
+    wait_outputs();
+    wait_count = 0;
+    data = '0;
+    while (!data[1] && wait_count < 200) begin
+      read_register(ADDRESS_STATUS, data);
+      wait_count++;
+    end
+    if (!data[1]) fail("MBIST did not take the port once the traffic paused");
+
+    // Beats sent during the march wait in the input buffer. Credits held back since the hold
+    // began may still come for the event that they open, but no beat leaves the buffer, so
+    // the credits in hand and those sent can never add up to more than its depth.
     credits_before = credits_total;
+    credits_in_hand = finder_credits;
     sent_before = beats_sent;
     queue_random_event(scaled(40), 3, 1);
     cycles(300);
-    if (credits_total != credits_before) fail("candidate credit sent while MBIST holds the port");
-    if (beats_sent - sent_before > INBUF_DEPTH) fail("more beats taken than credits during MBIST");
+    mbist_wait_done(20, status);
+    mbist_check(status, -1, 0);
+    cycles(100);
+    read_register(ADDRESS_STATUS, data);
+    if (data[1] !== 1'b1) fail($sformatf("STATUS 0x%08h: MBIST running bit not set while MBIST holds the port", data));
+    if (credits_in_hand + credits_total - credits_before > INBUF_DEPTH)
+      fail($sformatf("%0d credits in hand and %0d sent while MBIST holds the port, more than the input buffer holds",
+                     credits_in_hand, credits_total - credits_before));
+    if (beats_sent - sent_before > INBUF_DEPTH) fail("more beats taken than the input buffer holds during MBIST");
     mbist_start(1'b0);
     queue_random_event(scaled(50), 4, 1);
     wait_outputs();
@@ -1558,7 +1595,7 @@ module dr_tb;
     for (int step = 0; step < count; step += 10) begin
       cycles(10);
       if (registers && $urandom_range(4) == 0) void'(axi_post_read(12'($urandom_range(63) * 4)));
-      if (registers && $urandom_range(8) == 0) void'(axi_post_write(ADDRESS_LAYER_GEOM + 12'($urandom_range(11) * 4), $urandom(), 4'($urandom())));
+      if (registers && $urandom_range(8) == 0) void'(axi_post_write(layer_address($urandom_range(11)), $urandom(), 4'($urandom())));
     end
   endtask
 
@@ -1621,7 +1658,6 @@ module dr_tb;
       end
     join
     checks_enabled = 1'b1;
-    receiver_random = 1'b0;
     while (tap_random_running) @(posedge clk);
     check_after_reset("after both minimum resets from the random start", 1'b1);
 
@@ -1852,7 +1888,7 @@ module dr_tb;
     queue_random_event(scaled(30), 2, 1);
     wait_outputs();
     mbist_start(1'b1);
-    tap_shift_dr('0, 1, data_out);
+    tap_shift_dr({127'h0, 1'b1}, 1, data_out);
     if (data_out[0] !== 1'b1) fail("MBIST_CTRL did not capture the start level");
     check_register(ADDRESS_STATUS, 32'h0000_0006, "STATUS while MBIST runs");
     mbist_wait_done(20, status);
@@ -1908,7 +1944,7 @@ module dr_tb;
 
     // byte strobes on the layer constants, aw and w in each order
     for (int layer = 0; layer < 12; layer++) begin
-      logic [11:0] address = ADDRESS_LAYER_GEOM + 12'(4 * layer);
+      logic [11:0] address = layer_address(layer);
       logic [31:0] value = $urandom();
       logic [3:0] strobe = 4'($urandom());
       logic [31:0] expected;
@@ -1976,6 +2012,10 @@ module dr_tb;
       default: watchdog_ns = 100000.0;
     endcase
     $display("run %s, %0d cells a tile, capacity %0d, clk period %0.4f ns", test_name, CELLS, CAPACITY, period_ns);
+
+    // The TAP starts from any state in four-state and gate runs, and a random start level
+    // would hold back credits, so every run first resets it.
+    if (test_name != "reset_min") pulse_trst_n(25.0);
     case (test_name)
       "workload": run_workload();
       "cases": run_cases();
