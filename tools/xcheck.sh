@@ -14,7 +14,11 @@ mkdir -p "$out"
   echo tb/dr_xcheck_tb.sv
 } > "$out/files.f"
 
-# the clock gate is a kit cell, taken from the kit's own model
-poppy sim -f "$out/files.f" -v "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+# kit cells in the RTL (clock gate, reset bypass) come from the kit's own models
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+poppy sim -f "$out/files.f" \
+  -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" -v "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
+  -v "$cells/asap7sc7p5t_OA_RVT_TT_201020.v" \
   --top dr_xcheck_tb --seed 1 --threads 4 --build-threads 4 "$@" 2>&1 | tee "$out/run.log"
 grep -q "XCHECK PASS" "$out/run.log"
