@@ -251,14 +251,16 @@ three random layer settings, two outer layers 0.005 apart (near-singular fits), 
 of standard deviations away, covariance fields that no finder writes, and random records. Records
 come 4 to 10 cycles apart, at every phase of the frame. The bench compares every result and its
 track, checks that no refit takes more than 24 cycles, and then runs again on a copy with one
-expected residual changed, which must fail. At commit 6de1d3a all 3,450 refits matched, with
-latencies of 21 to 24 cycles, and the changed copy failed.
+expected residual changed, which must fail. At commit 18f8785 all 3,450 refits matched, with
+latencies of 21 to 24 cycles, and the changed copy failed. The synthesized netlist of that commit,
+on cell models from the libraries, gave the same 3,450 results. The block's own testbench, with
+this engine in every tile, passed its case and workload runs at the same commit.
 
 Open points
 -----------
 
-* The engine synthesizes to about 39,300 cells, of which 5,337 are registers, far over the 8,000 to
-  14,000 planned, and needs 35% SLVT cells alone. It does about 75 multiplies per refit at one
+* The engine synthesizes to about 37,600 cells, of which 5,390 are registers, far over the 8,000 to
+  14,000 planned, and needs 32% SLVT cells alone. It does about 75 multiplies per refit at one
   refit every 4 cycles, so the 23 shared multipliers alone take about 16,000 cells; the frames'
   registers and their hold multiplexers, the hits carried to the last frame and the six residual
   codes take most of the rest. A refit every 8 cycles would halve the multipliers.

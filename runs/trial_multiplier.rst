@@ -59,27 +59,33 @@ allowed).
 Whole engine
 ------------
 
-The engine at commit e826d74 was synthesized alone with the same script, with 150 ps input and
-output delays.
+The engine was synthesized alone with the same script, with 150 ps input and output delays, first
+at commit e826d74 and again after two changes: every part's register enables from its own one-hot
+copy of the phase (the single phase decode had driven several thousand enables), and the residual
+codes on three units over two cycles instead of six in one.
 
-======================================== =============== ================
-figure                                   740.7 ps        1,200 ps
-======================================== =============== ================
-cells                                    39,313          33,812
-registers                                5,337           5,337
-area                                     5,153 um2       4,618 um2
-SLVT share                               34.6%           10.2%
-setup slack, estimate of the layout      +4 ps
-worst slack before repair                -224 ps
-======================================== =============== ================
+======================================== =============== =============== ================
+figure                                   e826d74         18f8785         e826d74, 1200 ps
+======================================== =============== =============== ================
+cells                                    39,313          37,643          33,812
+registers                                5,337           5,390           5,337
+area                                     5,153 um2       4,987 um2       4,618 um2
+SLVT share                               34.6%           31.6%           10.2%
+setup slack, estimate of the layout      +4 ps           +3 ps
+worst slack before repair                -224 ps         -185 ps
+======================================== =============== =============== ================
 
-The path before repair runs from the phase counter through its fan-out of 46 to the select of the
-biased residuals; the estimate with buffering meets. The 23 shared multipliers take about 16,000
-cells. Trial runs with parts of the engine left out put the hold multiplexers of the frame
-registers at about 4,700 cells, the hits carried through five frames at about 2,700, the six
-residual codes at about 2,500, the helix correction shifters at about 2,600 (before they were
-bounded) and the holding register for frame alignment at about 1,000.
+Before repair the worst paths run from the phase copies through the operand selects into the first
+stage of the multipliers; the estimate with buffering meets. The 23 shared multipliers take about
+16,000 cells. Trial runs with parts of the engine left out put the hold multiplexers of the frame
+registers at about 4,700 cells, the hits carried through five frames at about 2,700, the helix
+correction shifters at about 2,600 (before they were bounded) and the holding register for frame
+alignment at about 1,000. Synthesis gives about 1,000 cells of scatter between runs of nearly the
+same text, so changes smaller than that were not judged.
 
-The engine is therefore well over the 8,000 to 14,000 cells planned for it, and its SLVT share
-alone is over the specification's 28% for a level. Only synthesis was run: no placement, no
-hold timing and no power. The breakdown and the options are in the refit design.
+The netlist of commit 18f8785, simulated on cell models written from the libraries, gives all 3,450
+results of the unit bench bit for bit, with latencies of 21 to 24 cycles.
+
+The engine is well over the 8,000 to 14,000 cells planned for it, and its SLVT share alone is over
+the specification's 28% for a level. Only synthesis was run: no placement, no hold timing and no
+power. The breakdown and the options are in the refit design.
