@@ -254,7 +254,8 @@ track, checks that no refit takes more than 24 cycles, and then runs again on a 
 expected residual changed, which must fail. At commit 18f8785 all 3,450 refits matched, with
 latencies of 21 to 24 cycles, and the changed copy failed. The synthesized netlist of that commit,
 on cell models from the libraries, gave the same 3,450 results. The block's own testbench, with
-this engine in every tile, passed its case and workload runs at the same commit.
+this engine in every tile, passed its case and workload runs at the same commit (built by hand, with
+the refit files added to the top's file list).
 
 Open points
 -----------
