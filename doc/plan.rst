@@ -5,14 +5,13 @@ Roseburg-DR sits behind the trigger ASIC's track finder and removes duplicate
 track candidates. An event brings its candidates one 512-bit beat a cycle.
 Every candidate is written to an event buffer of eight SRAMs and put into a
 systolic chain of cells that runs through eight identical tiles, one cell for
-each candidate of the event.
-Each cell holds one track and compares it with every other track of the event
-as it passes. When two tracks share a hit, the track with the lower residual on
-that layer keeps it, and a track left with fewer than four hits is dropped.
-When the hits of a track change, the Kalman engine in its tile refits the track
-from its record in the SRAMs and returns six new residuals, and the chain
-compares again, three sweeps at most. The survivors leave on a second 512-bit
-stream on the east edge.
+each candidate of the event. Each cell holds one track and compares it with
+every other track of the event as it passes. When two tracks share a hit, the
+track with the lower residual on that layer keeps it, and a track left with
+fewer than four hits is dropped. When the hits of a track change, the Kalman
+engine in its tile refits the track from its record in the SRAMs and returns
+six new residuals, and the chain compares again, three sweeps at most. The
+survivors leave on a second 512-bit stream on the east edge.
 
 The block runs at 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, in ASAP7. It has
 two levels. The tile (``dr_tile``, sign-off name ``tile``) is hardened once and
@@ -25,10 +24,10 @@ cells a tile, 48 candidates an event. The first synthesis at the planned 16
 counted about twice the 330,000 cells of the requirements, and 6 comes nearest
 to them (see Floorplan). The requirements state the throughput at 16 cells a
 tile, 128 candidates an event, so the design is also built and simulated at 16
-and at 18, and the throughput below is derived at 16. The track index is the
-position of a candidate in its event, counted from 0. Its width ``TRACK_W`` is
-the base-2 logarithm of the capacity, rounded up: 6 bits at 6 cells a tile, 7
-at 16 and 8 at 18. The ports, stream protocols and registers are given in
+and at 18, and the throughput below is given at 16 and at 6. The track index is
+the position of a candidate in its event, counted from 0. Its width ``TRACK_W``
+is the base-2 logarithm of the capacity, rounded up: 6 bits at 6 cells a tile,
+7 at 16 and 8 at 18. The ports, stream protocols and registers are given in
 :doc:`interface`, and the refit arithmetic in :doc:`refit`.
 
 
@@ -128,15 +127,15 @@ residuals, a pending residual set, the track index, the event parity and an
 alive flag. A token carries the hit ids, residuals, original mask, kept mask,
 index and event parity of one track, its kind (load, rotation or drain), a flag
 that marks the event's last candidate and a flag that marks a rotating token
-that has passed the head. It moves one slot a cycle. The cells form a ring.
-It runs west to east through the top row of tiles (tiles 0 to 3), turns in the
+that has passed the head. It moves one slot a cycle. The cells form a ring. It
+runs west to east through the top row of tiles (tiles 0 to 3), turns in the
 east strip, runs east to west through the bottom row (tiles 4 to 7) and turns
 in the west strip back to the head. A boundary register at the west edge of
 every tile, the head, the east turn, the tail and a register half way round the
-west turn add 12 empty slots, so the ring has P = 8 (``CELLS_PER_TILE`` + 1) + 4
-slots, 60 at 6 cells a tile and 140 at 16. Every token moves
-in lockstep, so empty slots change no result. When the survivor output queue
-fills because the receiver has no credits, the whole ring holds.
+west turn add 12 empty slots, so the ring has P = 8 (``CELLS_PER_TILE`` + 1) +
+4 slots, 60 at 6 cells a tile and 140 at 16. Every token moves in lockstep, so
+empty slots change no result. When the survivor output queue fills because the
+receiver has no credits, the whole ring holds.
 
 Cell k of the ring is cell k mod ``CELLS_PER_TILE`` of tile k /
 ``CELLS_PER_TILE``. Tile 7 therefore holds the last cells that a candidate
@@ -288,14 +287,13 @@ register a cycle, is:
 
 The engine starts a refit only at the start of its 4-cycle frame, so a record
 waits up to 3 cycles, and its latency is 21 to 24 cycles. The path therefore
-leaves 2 to 5 cycles of the 37. The engine
-accepts a new refit every 4 cycles. A tile offers the request of its lowest
-waiting cell on ``refit_req_valid``. The top asserts ``refit_req_ready`` only in
-the cycle in which that request's read holds the SRAM port, and the record then
-reaches the tile a fixed 4 cycles later on a bus that has no ready. The top
-grants one tile at most once every 4 cycles, so records reach a tile at least 4
-cycles apart and the engine always takes them. The exact timing is given in
-:doc:`interface`.
+leaves 2 to 5 cycles of the 37. The engine accepts a new refit every 4 cycles.
+A tile offers the request of its lowest waiting cell on ``refit_req_valid``.
+The top asserts ``refit_req_ready`` only in the cycle in which that request's
+read holds the SRAM port, and the record then reaches the tile a fixed 4 cycles
+later on a bus that has no ready. The top grants one tile at most once every 4
+cycles, so records reach a tile at least 4 cycles apart and the engine always
+takes them. The exact timing is given in :doc:`interface`.
 
 
 Event buffer
@@ -390,15 +388,15 @@ Workload
 ~~~~~~~~
 
 The requirements state the throughput at 16 cells a tile: one event of 128
-candidates every 1,080 cycles, and the last survivor within 1,100 cycles of
-the event's last candidate. The workload is the model's ``workload`` case with
-the reset configuration: 12 full events with heavy sharing, sent back to back
-as fast as credits allow. Every tile refits in every sweep, and every event
-runs three sweeps. At 16 cells a tile the generated events have 60 to 68
-refits in sweep 1, 30 to 41 in sweep 2 and 16 or 17 in sweep 3, at most 12, 8
-and 3 of them in one tile, and 78 to 83 survivors. At 6 cells a tile, the built
-size, they have 48 candidates, 23 to 30 refits in sweep 1, 18 to 24 in sweep 2
-and 16 in sweep 3, at most 6, 5 and 2 in one tile, and 31 or 32 survivors.
+candidates every 1,080 cycles, and the last survivor within 1,100 cycles of the
+event's last candidate. The workload is the model's ``workload`` case with the
+reset configuration: 12 full events with heavy sharing, sent back to back as
+fast as credits allow. Every tile refits in every sweep, and every event runs
+three sweeps. At 16 cells a tile the generated events have 60 to 68 refits in
+sweep 1, 30 to 41 in sweep 2 and 16 or 17 in sweep 3, at most 12, 8 and 3 of
+them in one tile, and 78 to 83 survivors. At 6 cells a tile, the built size,
+they have 48 candidates, 23 to 30 refits in sweep 1, 18 to 24 in sweep 2 and 16
+in sweep 3, at most 6, 5 and 2 in one tile, and 31 or 32 survivors.
 
 The testbench run ``+test=workload`` plays it and prints ``FIGURE
 event_interval_cycles`` (the mean spacing of the events' first candidates after
@@ -430,13 +428,13 @@ The drain of one event overlaps the load of the next, so the interval between
 events is the sequence from one start to the next. The wait x_s follows from
 the refit pipeline. Without refits it is 2 cycles. A single refit in a cell
 whose mask becomes final in the pass's last cycle ends it after E + 11 cycles,
-where E is the engine latency (at most 24 cycles, see Refit). R_s
-refits need R_s read cycles at the port, and a tile with r_s of them needs I
-(r_s - 1) cycles more than one, where I = 4 is the engine interval. In a
-rotation every mask becomes final in the pass's last cycle. In the load pass a
-cell asks for its refit as soon as the last candidate has passed it, and the
-r_1 refitting cells of the busiest tile become final at least r_1 - 1 cycles
-apart, so that tile's tail is shorter by that much. This gives
+where E is the engine latency (at most 24 cycles, see Refit). R_s refits need
+R_s read cycles at the port, and a tile with r_s of them needs I (r_s - 1)
+cycles more than one, where I = 4 is the engine interval. In a rotation every
+mask becomes final in the pass's last cycle. In the load pass a cell asks for
+its refit as soon as the last candidate has passed it, and the r_1 refitting
+cells of the busiest tile become final at least r_1 - 1 cycles apart, so that
+tile's tail is shorter by that much. This gives
 
 .. math::
 
@@ -456,12 +454,12 @@ input register and input buffer, and P + 9 cycles bring the lowest-index
 survivor and the drain's end marker through the drain rotation and the west
 turn to the output queue, read the survivor's record and send it through the
 output registers. The survivor reads of the previous event start a few cycles
-after the first candidate of the load, and all of them fall within the load. The formulas are upper
-bounds, since x_1 assumes the busiest tile to be the last one and its refitting
-cells to be its last ones.
+after the first candidate of the load, and all of them fall within the load.
+The formulas are upper bounds, since x_1 assumes the busiest tile to be the
+last one and its refitting cells to be its last ones.
 
-The table gives the bounds with E = 24 at 16 cells a tile (P = 140) and at 6
-(P = 60). For the workload it takes the largest figure of any of its events in
+The table gives the bounds with E = 24 at 16 cells a tile (P = 140) and at 6 (P
+= 60). For the workload it takes the largest figure of any of its events in
 each column, so the bound holds for every event. Beside the bounds it gives the
 figures measured by the testbench on the RTL of commit acd4364: the runs
 ``+test=workload`` and ``+test=intervals`` at 16 cells a tile (built with
@@ -534,18 +532,18 @@ overlapping the load, its bound is 907. The run measures its latency only,
 because the case holds one event. Every latency is within 1,100 cycles.
 
 The event in which every track is refitted in every sweep and every track
-survives is bound by the SRAM port, which must serve 128 refit reads after
-each rotation, and by the survivor reads of the previous event during its load.
-Its bound meets the interval when the event before it has at most 119
-survivors. Two such events back to back measure 1,082 cycles, 2 over the
-interval of 1,080, and this is an open point of the design. When an event
-needs more than the interval, the block holds back candidate credits, so no
-candidate is lost. The measured latency of that case is 8 cycles above its
-bound because the testbench's receiver holds 8 beats, which is less than the
-credit round trip of the survivor stream, so a drain of 128 survivors is paced
-by the credits and the ring holds. With the receiver set to 16 beats in a copy
-of the testbench, the same run measures 982 cycles. The latency bound assumes
-a receiver that keeps up with one beat a cycle.
+survives is bound by the SRAM port, which must serve 128 refit reads after each
+rotation, and by the survivor reads of the previous event during its load. Its
+bound meets the interval when the event before it has at most 119 survivors.
+Two such events back to back measure 1,082 cycles, 2 over the interval of
+1,080, and this is an open point of the design. When an event needs more than
+the interval, the block holds back candidate credits, so no candidate is lost.
+The measured latency of that case is 8 cycles above its bound because the
+testbench's receiver holds 8 beats, which is less than the credit round trip of
+the survivor stream, so a drain of 128 survivors is paced by the credits and
+the ring holds. With the receiver set to 16 beats in a copy of the testbench,
+the same run measures 982 cycles. The latency bound assumes a receiver that
+keeps up with one beat a cycle.
 
 
 Clocks
@@ -687,12 +685,12 @@ cells and a core of 5,900 / 0.68 = 8,680 um2, 93.2 um square. The first
 synthesis with the Kalman engine gave 72,200 cells a tile at 16 cells a tile,
 about 612,000 in the block, and 51,082 a tile at 6, about 447,000 in the block
 (runs record "Trial synthesis: cell counts, chain cells a tile and the tile's
-outline"). The engine and the tile's fixed logic are about 39,000 cells of
-each tile, so the count stays about half as large again as the requirements'
-330,000 even at 6, and the design is neither padded nor cut to meet it. The
-sizes below follow from the synthesis at 6 and are estimates until the tile is
-signed off. The die, spine and strips are derived as in the runs record "Top
-floorplan and first placement".
+outline"). The engine and the tile's fixed logic are about 39,000 cells of each
+tile, so the count stays about half as large again as the requirements' 330,000
+even at 6, and the design is neither padded nor cut to meet it. The sizes below
+follow from the synthesis at 6 and are estimates until the tile is signed off.
+The die, spine and strips are derived as in the runs record "Top floorplan and
+first placement".
 
 .. list-table::
    :header-rows: 1
@@ -736,13 +734,12 @@ Power and IR drop
 
 The supply comes from a bump array at 50 um pitch over the whole die, 10
 columns by 6 rows with VDD and VSS alternating (30 of each), centred on the
-die.
-The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its power
-pins on the M6 straps. The top has the same rails and M5 and M6 straps between
-the macros, M7 straps at 10.8 um over everything and onto the tiles' M6 pins,
-and a mesh on M8 and M9 with one VDD and one VSS pair on every bump column and
-row, so every bump lands on a strap of its own rail. Tiles route signals on M1
-to M6, and the top on M1 to M7.
+die. The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its
+power pins on the M6 straps. The top has the same rails and M5 and M6 straps
+between the macros, M7 straps at 10.8 um over everything and onto the tiles' M6
+pins, and a mesh on M8 and M9 with one VDD and one VSS pair on every bump
+column and row, so every bump lands on a strap of its own rail. Tiles route
+signals on M1 to M6, and the top on M1 to M7.
 
 The static IR-drop limit is 3% per rail at 1.25 times the power of a full event
 with heavy sharing, where every cell compares and all eight engines run. The
@@ -764,8 +761,8 @@ synthesis of the tile put SLVT on 20.9% of its cells at 6 cells a tile. The
 repair after the clock tree raises the share, so the tile flow then returns the
 SLVT cells with the most setup slack to LVT until the share is at 27%. The
 routed tile has SLVT on 20.5% of its cells (runs record "Tile: SLVT held under
-its limit after the clock tree"). Synthesis checks the
-share of every level and fails above 28%.
+its limit after the clock tree"). Synthesis checks the share of every level and
+fails above 28%.
 
 
 Scan
@@ -779,6 +776,6 @@ between ``clk`` and ``axi_clk`` flops. The chains are ordered by placement and
 their lengths are within 2% of each other. With the flop counts of the trial
 synthesis at 6 cells a tile (8,571 a tile and 12,813 at the top, about 81,400
 in all) a chain has about 2,540 flops, of which about 2,140 are in its tile and
-about 400 in its top segment. 2% is then about 50 flops, and one load at
-100 MHz takes about 25 us. The TAP registers and the
-synchronizers with asynchronous resets are not scanned.
+about 400 in its top segment. 2% is then about 50 flops, and one load at 100
+MHz takes about 25 us. The TAP registers and the synchronizers with
+asynchronous resets are not scanned.
