@@ -617,9 +617,12 @@ the TAP asynchronously.
        an MBIST result already held are not touched.
      - one ``tck`` period (20 ns), released with ``jtag_tms`` high
 
-The 16 cycles cover the two synchronizer stages and one clock edge of every
-synchronous reset in both clock domains, with margin for the gate latch, which
-must see the open enable before ``axi_clk`` passes an edge. While the core
+Each unit and each tile registers the core reset once more at its input and
+resets from that copy, so a register sees the reset from the second edge after
+``rst_n`` falls. The 16 cycles cover that edge, the two synchronizer stages,
+at least one edge of ``axi_clk`` with the gate held open, and every pipeline
+that the reset must clear, with margin. The testbench run ``+test=reset_min``
+applies each reset at its minimum length, alone and together. While the core
 reset is asserted no port accepts a transfer: ``cand_credit`` is low,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and
 ``surv_credit`` is ignored. The credit restart after reset is part of the
