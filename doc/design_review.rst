@@ -170,8 +170,8 @@ Second review
        cycles, 2 over, which is open.
 
 The RTL assertions named above report to the simulator log, and the
-testbench's verdict does not count them yet. In the runs of commit acd4364
-every assertion also fires once at the first clock edge, before any reset has
-acted, so a run can print ``BENCH PASS`` while the simulator exits with an
-error. Until that is fixed, the assertions cover their cases only where their
-messages are read from the log.
+testbench's verdict does not count them yet. In the runs of commit 000434b at 6
+cells a tile they are silent except in ``+test=reset_min``, whose random start
+before the first reset makes them fire, so that run prints ``BENCH PASS`` while
+the simulator exits with an error. Until that is fixed, the assertions cover
+their cases only where their messages are read from the log.
