@@ -461,10 +461,11 @@ last one and its refitting cells to be its last ones.
 The table gives the bounds with E = 24 at 16 cells a tile (P = 140) and at 6 (P
 = 60). For the workload it takes the largest figure of any of its events in
 each column, so the bound holds for every event. Beside the bounds it gives the
-figures measured by the testbench on the RTL of commit acd4364: the runs
-``+test=workload`` and ``+test=intervals`` at 16 cells a tile (built with
-``DR_CELLS_PER_TILE`` set to 16) and ``+test=workload`` at 6. The workload's
-measured interval is the mean over its events and its latency the worst.
+figures measured by the testbench on the RTL of commit 000434b (the same as at
+acd4364): the runs ``+test=workload`` and ``+test=intervals`` at 16 cells a
+tile (built with ``DR_CELLS_PER_TILE`` set to 16) and ``+test=workload`` at 6.
+The workload's measured interval is the mean over its events and its latency
+the worst.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +620,9 @@ the TAP asynchronously.
 
 Each unit and each tile registers the core reset once more at its input and
 resets from that copy, so a register sees the reset from the second edge after
-``rst_n`` falls. The 16 cycles cover that edge, the two synchronizer stages,
-at least one edge of ``axi_clk`` with the gate held open, and every pipeline
-that the reset must clear, with margin. The testbench run ``+test=reset_min``
+``rst_n`` falls. The 16 cycles cover that edge, the two synchronizer stages, at
+least one edge of ``axi_clk`` with the gate held open, and every pipeline that
+the reset must clear, with margin. The testbench run ``+test=reset_min``
 applies each reset at its minimum length, alone and together. While the core
 reset is asserted no port accepts a transfer: ``cand_credit`` is low,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and
