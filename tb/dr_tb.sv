@@ -1171,10 +1171,13 @@ module dr_tb;
   endtask
 
   task automatic play_case(input string name);
+    int compared;
     pulse_rst_n(20);
     case_name = name;
     if (!load_case(name)) return;
+    compared = expected_beats.size();
     wait_outputs();
+    $display("case %s: %0d survivor beats compared, %0d counters read", name, compared, case_counter_names.size());
     check_case_counters();
     check_register(ADDRESS_STATUS, 32'h0, $sformatf("STATUS after case %s", name));
   endtask
@@ -2006,6 +2009,7 @@ module dr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case_folder = $sformatf("tests/cases/c%0d", CELLS);
+    void'($value$plusargs("case_folder=%s", case_folder));
     case (test_name)
       "workload": watchdog_ns = 60000.0;
       "tap", "reset_phase", "reset_tap", "mbist_traffic": watchdog_ns = 200000.0;
