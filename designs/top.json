@@ -2,6 +2,7 @@
   "top": "dr_top",
   "files": [
     "rtl/dr_pkg.sv",
+    "rtl/dr_refit_pkg.sv",
     "rtl/dr_axi_slave.sv",
     "rtl/dr_cand_in.sv",
     "rtl/dr_chain_cell.sv",
@@ -10,6 +11,9 @@
     "rtl/dr_chain_turn.sv",
     "rtl/dr_clock_gate.sv",
     "rtl/dr_event_buffer.sv",
+    "rtl/dr_kalman_engine.sv",
+    "rtl/dr_kalman_multiplier.sv",
+    "rtl/dr_kalman_reciprocal.sv",
     "rtl/dr_mbist.sv",
     "rtl/dr_refit_arbiter.sv",
     "rtl/dr_refit_queue.sv",
@@ -56,7 +60,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/c16"
+      "tests/cases/c6"
     ],
     "seconds": 40,
     "plusargs": [
