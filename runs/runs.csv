@@ -17,3 +17,6 @@ tile_slvt_cap,18f8785,tile,place,-84.7,-31080.7,21.6,,,7921,54762,71
 tile_slvt_cap,18f8785,tile,cts,1.5,0.0,10.0,,,8326,57449,74
 tile_slvt_cap,18f8785,tile,route,9.6,0.0,12.7,0,0,8358,57716,75
 top_boundary_4,235bb76,top,place,24.0,0.0,18.4,,,8749,54720,16.5
+tile_fast_hold,4489ae2,tile,place,-72.1,-30856.5,4.3,,,,54980,
+tile_fast_hold,4489ae2,tile,cts,2.1,0.0,10.0,,,,58707,
+tile_fast_hold,4489ae2,tile,route,5.3,0.0,11.9,0,0,8509,60064,76
