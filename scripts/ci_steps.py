@@ -17,7 +17,7 @@ STEPS = [
     ("flow-tile", ["make", "tile-place", "tile-views"], [], 60),
     ("early-tile", ["signoff", "run", "signoff/tile.toml", "--early", "build/tile/7_place.def"], ["flow-tile"], 20),
     ("floorplan-tile", ["make", "-o", "build/tile/7_place.odb", "check-floorplan-tile"], ["flow-tile"], 5),
-    ("flow-top", ["make", "top-scan-repair"], ["flow-tile"], 60),
+    ("flow-top", ["make", "top-cts"], ["flow-tile"], 60),
     ("early-top", ["make", "-o", "build/top/10_scan_repair.odb", "top-early"], ["flow-top"], 30),
     ("floorplan-top", ["make", "-o", "build/top/10_scan_repair.odb", "check-floorplan-top"], ["flow-top"], 5),
 ]
