@@ -1244,7 +1244,9 @@ module dr_tb;
   // runs
 
   // sustained heavy workload: throughput, latency and the window for power
+  // The receiver's buffer is deep enough that its credits never pace the drain.
   task automatic run_workload();
+    receiver_depth = 16;
     play_case("workload");
     report_interval("event_interval_cycles");
     report_latency("survivor_latency_cycles");
@@ -1262,6 +1264,7 @@ module dr_tb;
   endtask
 
   task automatic run_intervals();
+    receiver_depth = 16;
     play_case("refit_one_tile");
     report_latency("refit_one_tile_latency_cycles");
     play_case("pathological");
@@ -1637,7 +1640,9 @@ module dr_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // random start: no reset has acted yet, and every input moves
+    // Random start: no reset has acted yet, and every input moves. The design's assertions
+    // judge its state only once a reset has acted, so they are off until then.
+    $assertoff;
     checks_enabled = 1'b0;
     receiver_random = 1'b1;
     rst_n = 1'b1;
@@ -1661,6 +1666,8 @@ module dr_tb;
       end
     join
     checks_enabled = 1'b1;
+    cycles(4);
+    $asserton;
     while (tap_random_running) @(posedge clk);
     check_after_reset("after both minimum resets from the random start", 1'b1);
 
