@@ -9,14 +9,13 @@ import kalman  # noqa: E402
 
 LAYERS = 6
 INBUF_DEPTH = 8
-
-# Throughput estimate constants (cycles)
-SNAPSHOT_TO_LOAD = 5
-REFIT_LATENCY = 35
-ENGINE_INTERVAL = 4
-INPUT_WAIT = 9
-OUTPUT_DELAY = 4
 ALL_LAYERS = (1 << LAYERS) - 1
+
+# Throughput bound constants (cycles)
+ENGINE_LATENCY = 24
+ENGINE_INTERVAL = 4
+REFIT_OVERHEAD = 11
+IDLE_WAIT = 2
 
 # Register map
 ADDR_ID = 0x000
@@ -143,13 +142,16 @@ class SweepFigures:
     def max_tile_refits(self):
         return max(self.refits_per_tile.values(), default=0)
 
-    def refit_tail(self, first):
+    def refit_wait(self):
+        """Cycles from the sweep's last final mask to the end of its refits."""
         if self.refits == 0:
-            return 0
-        if first:
-            # Load-pass refits overlap the end of the load, taken here with no overlap
-            return ENGINE_INTERVAL * (self.max_tile_refits - 1) + REFIT_LATENCY
-        return max(self.refits - 1, ENGINE_INTERVAL * (self.max_tile_refits - 1)) + REFIT_LATENCY
+            return IDLE_WAIT
+        if self.number == 1:
+            # The busiest tile's cells become final at least a cycle apart in the load pass
+            spread = (ENGINE_INTERVAL - 1) * (self.max_tile_refits - 1)
+        else:
+            spread = max(self.refits - 1, ENGINE_INTERVAL * (self.max_tile_refits - 1))
+        return ENGINE_LATENCY + REFIT_OVERHEAD + spread
 
 
 def ring_length(cells_per_tile):
@@ -169,12 +171,12 @@ class EventResult:
         self.residuals = {}
 
     def estimates(self, cells_per_tile, previous_survivors):
-        """Interval from the previous event and latency from the last candidate to the last survivor."""
+        """Bounds on the interval from the previous event and the latency from the last candidate
+        to the last survivor, from the specification's throughput formulas."""
         ring = ring_length(cells_per_tile)
-        sweeps = sum(sweep.refit_tail(sweep.number == 1) for sweep in self.sweeps)
-        sweeps += (len(self.sweeps) - 1) * ring
-        interval = SNAPSHOT_TO_LOAD + len(self.candidates) + previous_survivors + ring + sweeps
-        latency = INPUT_WAIT + ring + sweeps + ring + OUTPUT_DELAY
+        sweeps = self.sweeps[0].refit_wait() + sum(ring + 4 + sweep.refit_wait() for sweep in self.sweeps[1:])
+        interval = len(self.candidates) + previous_survivors + ring + 1 + sweeps
+        latency = 2 * ring + 18 + sweeps
         return interval, latency
 
 

@@ -267,7 +267,7 @@ def event_lines(block):
         refits = '/'.join(str(sweep.refits) for sweep in result.sweeps)
         per_tile = '/'.join(str(sweep.max_tile_refits) for sweep in result.sweeps)
         lines.append('event %d: %d candidates%s, %d losing hits in sweep 1, %d sweeps, refits %s '
-                     '(most in one tile %s), %d survivors, estimated interval %d and latency %d cycles'
+                     '(most in one tile %s), %d survivors, interval at most %d and latency at most %d'
                      % (number, len(result.candidates), ' truncated' if result.truncated else '',
                         result.sweeps[0].losing_tracks, len(result.sweeps), refits, per_tile,
                         len(result.survivors), interval, latency))

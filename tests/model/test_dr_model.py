@@ -198,12 +198,16 @@ def test_claims_agree_with_the_pairwise_rule():
 
 
 def test_estimate_follows_the_throughput_formula():
-    # Workload row of the specification's table: R 64, 24, 8 and r 8, 3, 1 with 80 survivors before
-    result = dr_model.EventResult([0] * 128, False, CONFIG)
-    for number, (refits, busiest) in enumerate(((64, 8), (24, 3), (8, 1)), 1):
-        sweep = dr_model.SweepFigures(number)
-        sweep.refits = refits
-        sweep.refits_per_tile = {0: busiest}
-        result.sweeps.append(sweep)
+    # Rows of the specification's table: the workload at 6 cells a tile, and every track refitted
+    # at 16 back to back
+    rows = [(6, 48, 32, ((30, 6), (24, 5), (16, 2)), (427, 424)),
+            (16, 128, 128, ((128, 16), (128, 16), (128, 16)), (1089, 990))]
+    for cells_per_tile, candidates, previous, sweeps, bounds in rows:
+        result = dr_model.EventResult([0] * candidates, False, CONFIG)
+        for number, (refits, busiest) in enumerate(sweeps, 1):
+            sweep = dr_model.SweepFigures(number)
+            sweep.refits = refits
+            sweep.refits_per_tile = {0: busiest}
+            result.sweeps.append(sweep)
 
-    assert result.estimates(16, 80) == (796, 736)
+        assert result.estimates(cells_per_tile, previous) == bounds
