@@ -1266,6 +1266,8 @@ module dr_tb;
   task automatic run_intervals();
     receiver_depth = 16;
     play_case("refit_one_tile");
+    if (sop_cycle.size() >= 2) report_interval("refit_one_tile_interval_cycles");
+    else $display("refit_one_tile: one event in the case, so no interval to measure");
     report_latency("refit_one_tile_latency_cycles");
     play_case("pathological");
     report_interval("pathological_interval_cycles");
