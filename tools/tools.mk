@@ -60,3 +60,10 @@ define equivalence
 	cd "$$(realpath $(5))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E 'Verdict|PASS|FAIL' run.log | tail -3; exit $$status; }
 endef
+
+# simulation of a netlist bench, in OUTDIR, with the arguments that OUTDIR/plusargs holds:
+# $(call simulate_netlist,TOP,OUTDIR,DEFINES)
+define simulate_netlist
+	cd $(2) && $(SIM_TOOL) sim -f files.f --top $(1) $(addprefix +define+,$(3)) $$(cat plusargs) \
+	    --threads $(THREADS) --build-threads $(THREADS) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+endef
