@@ -108,3 +108,4 @@ clean-tile:
 
 # the top level's own rules
 -include flow/top/top.mk
+-include verify/verify.mk
