@@ -1,0 +1,60 @@
+# The project's own checks beside sign-off: scan flush, MBIST on the netlist, flat timing, targets
+
+VERIFY := $(BUILD)/verify
+
+.PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top
+
+verify-tile: scan-flush-tile
+verify-top: scan-flush-top
+verify: verify-tile verify-top
+
+# kit cells for simulation, from the Liberty at TT (the function is the same at every corner)
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+    INVBUF_$(vt)_TT_nldm_220122.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz AO_$(vt)_TT_nldm_211120.lib.gz \
+    OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
+CELL_MODELS := $(VERIFY)/models/asap7_cells.v
+
+$(CELL_MODELS): scripts/scan_flush.py
+	python3 scripts/scan_flush.py models --liberty $(CELL_LIBS) --output $@
+
+# netlists of the finished layouts, written from their DEF
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_FINAL_DEF ?= $(TILE)/9_route.def
+TOP_FINAL_DEF  ?= $(TOP)/10_scan_repair.def
+
+$(VERIFY)/tile/netlist.v: $(TILE_FINAL_DEF) verify/write_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_DEF=$< NETLIST_LEFS="$(CELL_LEFS)" NETLIST_OUT=$@ \
+	    openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
+	    || { tail -20 $(dir $@)netlist.log; exit 1; }
+
+$(VERIFY)/top/netlist.v: $(TOP_FINAL_DEF) verify/write_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_DEF=$< NETLIST_LEFS="$(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef" \
+	NETLIST_OUT=$@ openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
+	    || { tail -20 $(dir $@)netlist.log; exit 1; }
+
+# scan flush: trace each chain, shift a pattern through all of them at once, compare
+FLUSH_DEPS := scripts/scan_flush.py tb/scan_flush_tb.sv $(CELL_MODELS)
+
+# $(call scan_flush,OUTDIR,TOP,CHAINS,DEFINES,PREPARE_ARGUMENTS)
+define scan_flush
+	rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/scan_flush.py prepare --top $(2) --chains $(3) --models $(CELL_MODELS) \
+	    --bench tb/scan_flush_tb.sv --out $(1) $(5) | tee $(1)/prepare.log; exit $${PIPESTATUS[0]}
+	$(call simulate_netlist,scan_flush_tb,$(1),SCAN_DUT=$(2) SCAN_CHAINS=$(3) $(4))
+	python3 scripts/scan_flush.py check --out $(1) | tee $(1)/result.txt; exit $${PIPESTATUS[0]}
+endef
+
+scan-flush-tile: $(VERIFY)/tile/netlist.v $(FLUSH_DEPS)
+	$(call scan_flush,$(VERIFY)/tile_flush,dr_tile,4,,--netlist $< --stitch-report $(TILE)/reports/6_scan_stitch.rpt)
+
+# The check's own test: one link of chain 2 skips a flop, so this target must fail
+scan-flush-tile-broken: $(VERIFY)/tile/netlist.v $(FLUSH_DEPS)
+	$(call scan_flush,$(VERIFY)/tile_flush_broken,dr_tile,4,,--netlist $< \
+	    --stitch-report $(TILE)/reports/6_scan_stitch.rpt --break-chain 2)
+
+scan-flush-top: $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(FLUSH_DEPS)
+	$(call scan_flush,$(VERIFY)/top_flush,dr_top,32,,--netlist $< $(VERIFY)/tile/netlist.v \
+	    --stitch-report $(TOP)/reports/7_scan_stitch.rpt --tile-stitch-report $(TILE)/reports/6_scan_stitch.rpt \
+	    --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv --model-module fakeram_256x64)
