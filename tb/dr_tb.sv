@@ -711,6 +711,44 @@ module dr_tb;
     if (!stop_in_update) tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // IDCODE read in two halves with a stay in Pause-DR, and an instruction load through Pause-IR
+  task automatic check_paused_scans();
+    bit tdo;
+    logic [31:0] data_out;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 1 || bit_index == 3, bit_index == 0, tdo);
+      captured[bit_index] = tdo;
+      if (bit_index == 1) begin
+        repeat (3) tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (captured !== 4'b0001) fail($sformatf("IR capture through Pause-IR: %b", captured));
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      tap_step(bit_index == 15 || bit_index == 31, 1'b0, tdo);
+      data_out[bit_index] = tdo;
+      if (bit_index == 15) begin
+        repeat (4) tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (data_out !== IDCODE_VALUE) fail($sformatf("IDCODE through Pause-DR: 0x%08h", data_out));
+  endtask
+
   task automatic check_idcode(input string when);
     logic [127:0] data_out;
     tap_shift_dr('0, 32, data_out);
@@ -1857,6 +1895,7 @@ module dr_tb;
     logic [3:0] captured;
     logic [127:0] data_out;
     logic [73:0] status;
+    logic [73:0] status_in_scan;
     logic [31:0] data;
     logic [31:0] saved;
     logic [1:0] response;
@@ -1888,6 +1927,16 @@ module dr_tb;
     // Test-Logic-Reset by TMS selects IDCODE again
     tap_reset_by_tms();
     check_idcode("after Test-Logic-Reset by TMS");
+    check_paused_scans();
+
+    // Test-Logic-Reset by TMS drops the MBIST start level
+    mbist_start(1'b1);
+    tap_reset_by_tms();
+    tap_instruction(4'h4);
+    tap_shift_dr('0, 1, data_out);
+    if (data_out[0] !== 1'b0) fail("MBIST start level still high after Test-Logic-Reset by TMS");
+    cycles(10);
+    check_register(ADDRESS_STATUS, 32'h0, "STATUS after Test-Logic-Reset dropped the MBIST start");
 
     // MBIST_CTRL captures the level it holds
     tap_instruction(4'h4);
@@ -2010,6 +2059,27 @@ module dr_tb;
         fail($sformatf("read after a write to CUTS: 0x%08h, expected 0x%08h", result_data[read_ticket], new_value));
       end
     end
+
+    // scan_mode blocks the MBIST start, so the failing result of the run before stays
+    case_name = "scan mode";
+    dr_tb_pkg::fault_enable = 1'b1;
+    dr_tb_pkg::fault_macro = 3;
+    dr_tb_pkg::fault_address = 8'h21;
+    mbist_start(1'b1);
+    mbist_wait_done(20, status);
+    mbist_check(status, 3, 8'h21);
+    mbist_start(1'b0);
+    scan_mode = 1'b1;
+    mbist_start(1'b1);
+    cycles(3200);
+    mbist_status(status_in_scan);
+    if (status_in_scan !== status)
+      fail($sformatf("MBIST status %h after a start with scan_mode high, expected the earlier %h", status_in_scan, status));
+    mbist_start(1'b0);
+    scan_mode = 1'b0;
+    dr_tb_pkg::fault_enable = 1'b0;
+    pulse_rst_n(20);
+    check_after_reset("after scan_mode", 1'b0);
   endtask
 
   //--------------------------------------------------------------------------------------------
