@@ -694,8 +694,8 @@ module dr_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  // The update takes place on the falling edge in Update-DR, which is the first event
-  // after this task returns with update_only set; the caller can time a reset from it.
+  // With stop_in_update set the scan ends in Update-DR, and the update takes place on the
+  // next falling edge of TCK, so the caller can time a reset from that edge.
   task automatic tap_shift_dr(input logic [127:0] data_in, input int length, output logic [127:0] data_out,
                               input bit stop_in_update = 1'b0);
     bit tdo;
@@ -1281,8 +1281,8 @@ module dr_tb;
   //--------------------------------------------------------------------------------------------
   // runs
 
-  // sustained heavy workload: throughput, latency and the window for power
-  // The receiver's buffer is deep enough that its credits never pace the drain.
+  // Sustained heavy workload: throughput, latency and the window for power. The receiver's
+  // buffer is deep enough that its credits never pace the drain.
   task automatic run_workload();
     receiver_depth = 16;
     play_case("workload");
