@@ -7,7 +7,7 @@ import sys
 import time
 
 BUILD = "build/ci"
-MUTANTS = os.environ.get("CI_MUTANTS", "0") == "1"
+MUTANTS = os.environ.get("CI_MUTANTS", "1") == "1"
 DESIGN_GROUPS = "lock,design,bench" + (",mutants" if MUTANTS else "")
 
 # name, command, steps it needs, time-out in minutes
@@ -34,7 +34,7 @@ def main():
     state = {}
     running = {}
     start_all = time.time()
-    print("CI steps, mutants %s" % ("on" if MUTANTS else "off (CI_MUTANTS=1 turns them on)"), flush=True)
+    print("CI steps, mutants %s" % ("on (CI_MUTANTS=0 turns them off)" if MUTANTS else "off"), flush=True)
     while len(state) < len(steps) or running:
         for name, command, needs, minutes in steps:
             if name in state or len(running) >= args.jobs:

@@ -90,7 +90,8 @@ check-floorplan-top: $(TOP)/10_scan_repair.odb
 clean-top:
 	rm -rf $(TOP)
 
-# CI: both levels' design checks, flows, early sign-off and floorplan checks (CI_MUTANTS=1 adds mutants)
+# CI: both levels' design checks with mutants (CI_MUTANTS=0 leaves them out), flows, early sign-off and
+# floorplan checks
 .PHONY: ci
 ci:
 	python3 scripts/ci_steps.py
