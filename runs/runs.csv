@@ -20,3 +20,5 @@ top_boundary_4,235bb76,top,place,24.0,0.0,18.4,,,8749,54720,16.5
 tile_fast_hold,4489ae2,tile,place,-72.1,-30856.5,4.3,,,,54980,
 tile_fast_hold,4489ae2,tile,cts,2.1,0.0,10.0,,,,58707,
 tile_fast_hold,4489ae2,tile,route,5.3,0.0,11.9,0,0,8509,60064,76
+top_boundary_5,4a7efd7,top,place,42.1,0.0,14.0,,,,55233,
+top_boundary_6,4a7efd7,top,cts,-98.7,-7003.1,0.8,,,,57666,

@@ -68,7 +68,29 @@ to 2,549 flops long with the tile's chains (0.08%).
 
 A first clock tree on the placement before the RTL changes (common cts.tcl) gave a latency of 342 to
 470 ps and a tree skew of 11 ps, but setup after it fell to -281 ps (TNS -116 ns): the candidate port
-registers were clocked 76 ps ahead of the tree's mean, which both costs the input paths that time and
-breaks sign-off's 30 ps rule for port registers, and hold buffers went onto the candidate inputs. That
-is still open. Hold, the fast corner and routing are not checked yet. SRAM figures rest on its
-typical-only view and are estimates.
+registers were clocked 76 ps ahead of the tree's mean, which costs the input paths that time and
+breaks sign-off's 30 ps rule for port registers, and hold buffers went onto the candidate inputs.
+
+On the 108 um tile the worst end after the tree was the AXI clock gate's enable (-194 ps). The gate
+sits at the root of the AXI branch, about 160 ps ahead of the registers' mean, and its enable came
+130 um from a pin under tile 6. The enable's pin now stands beside clk and the gate is placed at the
+spine's edge above the middle channel, which took that end to -88 ps. With the reset bypass built as
+one AND-OR cell (RTL of 77949ef) the placement meets every mode and the tree is still short:
+
+========= =============== ================
+mode      placed WNS ps   after tree (tap)
+========= =============== ================
+func      +42.2
+mbist     +45.6
+tap       +42.1           -98.7, TNS -7.0 ns
+shift     +261.9
+capture   +261.9
+========= =============== ================
+
+Sign-off's structure check passes on this placement (32 lockup latches listed), after the stitch
+learned to remove the buffers that drove the scan outputs from the RTL's constant. Its crossing check
+passes every TCK crossing and reset but one: the raw rst_n gates the AXI4-Lite readies, which are also
+register enables in the slave, so the asynchronous pin reaches about 70 registers through logic; that
+went to the RTL's owner. Still open: the clock tree's setup and port-register skew, hold at the fast
+corner (shift hold across the tiles above all), routing, the supply's drop, and the full sign-off run.
+SRAM figures rest on its typical-only view and are estimates.
