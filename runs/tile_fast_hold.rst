@@ -31,5 +31,9 @@ routed cells, utilization        57,716, 75%          60,064, 76%
 
 The two columns differ in RTL too: the engine changed between the runs, and its placement still
 misses the target there (-72.1 ps), so part of the setup difference is the RTL's. The routed netlist
-of the second run was proved equivalent to the RTL it was synthesized from. Not run on it: the
-layout, power, IR drop, DRC and LVS groups of sign-off, and the gate-level benches.
+of the second run was proved equivalent to the RTL it was synthesized from.
+
+The layout group of sign-off (``--only layout``) passed on the second run: placement, grid and
+routing clean with no router violation, 32.2 mW on the workload at the typical corner, and a static
+drop of 0.61% (4.3 mV), against the tile's share of 0.8%, with each rail fed over its 20 strap pins
+on M6. Not run on it: DRC and LVS, and the gate-level benches.
