@@ -65,7 +65,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases"
+      "+test=cases",
+      "+test=intervals",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=skew",
+      "+test=mbist_traffic",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=reset_min",
+      "+test=reset_phase",
+      "+test=tap"
     ]
   },
   "spec": "doc/interface.rst",
