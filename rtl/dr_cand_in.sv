@@ -175,12 +175,12 @@ module dr_cand_in
   end
 
   a_no_overflow: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !to_store || (stored < COUNT_W'(STORE_DEPTH)) || from_store
   );
 
   a_pop_only_when_full: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !pop || head_valid
   );
 

@@ -9,6 +9,7 @@ module dr_chain_cell
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic reset_in_n,
 
   input  logic ctrl_advance,
   input  logic ctrl_rotate,
@@ -277,13 +278,15 @@ module dr_chain_cell
     end
   end
 
+  // The checks also wait for the tile's reset pin, which holds from the start, so that a random
+  // state before the first reset edge is not checked
   a_index_order: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_in_n)
     !(step && meet) || (lower_index == (index < token_in.index))
   );
 
   a_one_request_per_sweep: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_in_n)
     !(final_mask && enough_hits && mask_differs) || !requested
   );
 

@@ -419,7 +419,7 @@ module dr_chain_control
   assign event_in_chain = (state != IDLE) || open || !buffer_idle || !output_idle;
 
   a_store_in_capacity: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !store || (count <= LAST_SLOT)
   );
 

@@ -132,17 +132,17 @@ module dr_chain_head
   assign head_token = {head_flags, head_payload};
 
   a_turn_alone: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !(advance && turning) || !(drain || insert_candidate || insert_marker)
   );
 
   a_insert_alone: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !(drain && (insert_candidate || insert_marker))
   );
 
   a_insert_on_advance: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !(insert_candidate || insert_marker || drain) || advance
   );
 

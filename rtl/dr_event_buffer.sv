@@ -150,7 +150,7 @@ module dr_event_buffer
   );
 
   a_one_requester: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     mbist_select || ((32'(survivor_read) + 32'(candidate_write) + 32'(refit_read)) <= 1)
   );
 

@@ -210,7 +210,7 @@ module dr_refit_arbiter
   assign idle = (read_valid == '0) && (spine_valid == '0) && (rec_valid == '0);
 
   a_config_alone: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !config_send || ((read_valid == '0) && (request == '0) && (req_valid == '0))
   );
 

@@ -10,6 +10,7 @@ module dr_refit_queue
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic reset_in_n,
 
   input  logic [CELLS-1:0] cell_request,
   input  logic [CELLS-1:0][TRACK_W-1:0] cell_index,
@@ -72,8 +73,10 @@ module dr_refit_queue
     end
   end
 
+  // The checks also wait for the tile's reset pin, which holds from the start, so that a random
+  // state before the first reset edge is not checked
   a_ready_only_when_asked: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_in_n)
     !req_ready || req_valid
   );
 

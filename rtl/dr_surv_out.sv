@@ -266,7 +266,7 @@ module dr_surv_out
   assign idle = (count == '0) && (beat_valid == '0) && !surv_valid;
 
   a_queue_room: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !tap_push || (count < COUNT_W'(DEPTH)) || pop
   );
 

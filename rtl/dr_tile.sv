@@ -129,6 +129,7 @@ module dr_tile
     dr_chain_cell u_cell (
       .clk(clk),
       .rst_n(reset_n),
+      .reset_in_n(rst_n),
       .ctrl_advance(ctrl_advance),
       .ctrl_rotate(ctrl_rotate),
       .ctrl_drain(ctrl_drain),
@@ -161,6 +162,7 @@ module dr_tile
   ) u_refit_queue (
     .clk(clk),
     .rst_n(reset_n),
+    .reset_in_n(rst_n),
     .cell_request(cell_request),
     .cell_index(cell_index),
     .cell_kept(cell_kept),
@@ -263,7 +265,7 @@ module dr_tile
   end
 
   a_record_spacing: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !(record_valid && !record_config) || (record_gap >= 3'd3)
   );
 
@@ -287,12 +289,12 @@ module dr_tile
   end
 
   a_config_first: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !(record_valid && !record_config) || !config_due
   );
 
   a_refit_latency: assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n)
     !(timing_active && landing_valid && (landing_track == timing_track)) || (timing_age <= timing_allowance)
   );
 
