@@ -164,7 +164,8 @@ def classify(cells):
                 if shift and function in (state, state_inverse):
                     inverted = shift[1] != (function == state_inverse)
                     paths[pin] = (shift[0], inverted)
-            kinds[name] = {"kind": "scan_flop" if shift else "flop", "paths": paths}
+            kinds[name] = {"kind": "scan_flop" if shift else "flop", "paths": paths,
+                           "clock": (names_in(cell["ff"].get("clocked_on", "")) or [None])[0]}
         elif cell["latch"]:
             state = cell["latch"]["names"][0]
             data_in = cell["latch"].get("data_in", "")
@@ -172,9 +173,10 @@ def classify(cells):
             for pin, data in outputs.items():
                 if (data["function"] or "").strip() == state and len(names_in(data_in)) == 1:
                     paths[pin] = (names_in(data_in)[0], False)
-            kinds[name] = {"kind": "latch", "paths": paths}
+            kinds[name] = {"kind": "latch", "paths": paths,
+                           "clock": (names_in(cell["latch"].get("enable", "")) or [None])[0]}
         elif cell["gating"]:
-            kinds[name] = {"kind": "clock_gate", "paths": {}}
+            kinds[name] = {"kind": "clock_gate", "paths": {}, "gated": {"GCLK": "CLK"}}
         else:
             paths = {}
             for pin, data in outputs.items():
@@ -292,6 +294,7 @@ class Tracer:
         self.kinds = kinds
         self.top = top
         self.drivers = {name: drivers_of(module, kinds, modules) for name, module in modules.items()}
+        self.roots = {}
 
     def trace(self, chain):
         path = self.top
@@ -300,6 +303,7 @@ class Tracer:
         stack = []
         flops = []
         latches = []
+        elements = []
         inversions = 0
         seen = set()
         while True:
@@ -334,21 +338,72 @@ class Tracer:
                 net = pin
                 continue
             kind = self.kinds.get(master)
-            if kind is None or pin not in kind["paths"]:
+            if kind is None or kind["kind"] == "clock_gate" or pin not in kind["paths"]:
                 return {"error": f"chain passes {instance} ({master}) pin {pin}, which does not pass scan data",
                         "flops": flops}
             source, inverted = kind["paths"][pin]
             inversions += int(inverted)
-            if kind["kind"] == "scan_flop":
-                flops.append(f"{path}/{instance}")
-            elif kind["kind"] == "latch":
-                latches.append(f"{path}/{instance}")
+            if kind["kind"] in ("scan_flop", "latch"):
+                (flops if kind["kind"] == "scan_flop" else latches).append(f"{path}/{instance}")
+                clock_net = connections.get(kind.get("clock") or "CLK")
+                domain = self.clock_root(list(stack), module_name, path, clock_net) if clock_net else "unclocked"
+                elements.append((kind["kind"], path, domain, instance))
             net = connections.get(source)
             if net is None:
                 return {"error": f"{instance} pin {source} is unconnected", "flops": flops}
         flops.reverse()
         latches.reverse()
-        return {"error": None, "flops": flops, "latches": latches, "inverted": inversions % 2 == 1}
+        elements.reverse()
+        return {"error": None, "flops": flops, "latches": latches, "inverted": inversions % 2 == 1,
+                "crossings": crossings(elements)}
+
+    def clock_root(self, stack, module_name, path, net):
+        """Where a clock pin's net comes from: a port of the top, through buffers, inverters and the
+        clock gates that it names, or the first other cell."""
+        key = (path, net)
+        if key in self.roots:
+            return self.roots[key]
+        gates = []
+        start = key
+        root = None
+        for _ in range(10000):
+            driver = self.drivers[module_name].get(net)
+            if driver is None:
+                root = f"undriven net {path}/{net}"
+                break
+            if driver[0] == "port":
+                if stack:
+                    path, module_name, connections = stack.pop()
+                    net = connections.get(driver[1])
+                    if net is None:
+                        root = f"unconnected port {path}/{driver[1]}"
+                        break
+                    continue
+                root = driver[1]
+                break
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            instance, pin = driver
+            master, connections = self.modules[module_name]["instances"][instance]
+            if master in self.modules:
+                stack.append((path, module_name, connections))
+                path = f"{path}/{instance}"
+                module_name = master
+                net = pin
+                continue
+            kind = self.kinds.get(master, {})
+            if kind.get("kind") == "clock_gate" and pin in kind["gated"]:
+                gates.append(f"{path}/{instance}")
+                net = connections.get(kind["gated"][pin])
+            elif kind.get("kind") == "logic" and pin in kind["paths"]:
+                net = connections.get(kind["paths"][pin][0])
+            else:
+                root = f"{path}/{instance} ({master})"
+                break
+        domain = " via ".join([root or "loop"] + list(reversed(gates)))
+        self.roots[start] = domain
+        return domain
 
     def scan_flops(self):
         """Every scan flop below the top, by instance path."""
@@ -363,6 +418,27 @@ class Tracer:
 
         walk(self.top, self.top)
         return found
+
+
+def crossings(elements):
+    """Each place where a chain passes into another block or clock domain, and whether a lockup
+    latch lies between the last flop before it and the first after it."""
+    found = []
+    previous = None
+    latch_since = False
+    for kind, block, domain, instance in elements:
+        if kind == "latch":
+            latch_since = True
+            continue
+        if previous and (previous[0] != block or previous[1] != domain):
+            found.append({"from": f"{previous[0]}/{previous[2]}", "to": f"{block}/{instance}",
+                          "from_domain": previous[1], "to_domain": domain, "latch": latch_since})
+        previous = (block, domain, instance)
+        latch_since = False
+    if previous:
+        found.append({"from": f"{previous[0]}/{previous[2]}", "to": "scan_out", "from_domain": previous[1],
+                      "to_domain": "port", "latch": latch_since})
+    return found
 
 
 # expected chain lengths, from the stitch reports of the flow

@@ -4,7 +4,7 @@ VERIFY := $(BUILD)/verify
 
 .PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top
 
-verify-tile: scan-flush-tile
+verify-tile: scan-flush-tile check-targets-tile
 verify-top: scan-flush-top
 verify: verify-tile verify-top
 
@@ -58,3 +58,30 @@ scan-flush-top: $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(FLUSH_DEPS)
 	$(call scan_flush,$(VERIFY)/top_flush,dr_top,32,,--netlist $< $(VERIFY)/tile/netlist.v \
 	    --stitch-report $(TOP)/reports/7_scan_stitch.rpt --tile-stitch-report $(TILE)/reports/6_scan_stitch.rpt \
 	    --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv --model-module fakeram_256x64)
+
+# clock latency and skew of a finished level at one corner, on sign-off's netlist and parasitics
+TILE_SIGNOFF ?= $(BUILD)/signoff/tile
+TOP_SIGNOFF  ?= $(BUILD)/signoff/top
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+    INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+
+# $(call clock_report,CORNER,DESIGN,SIGNOFF_DIR,SDC,EXTRA_LIBS,REPORT)
+define clock_report
+	mkdir -p $(dir $(6))
+	CLOCK_LIBS="$(call corner_libs,$(1)) $(5)" CLOCK_NETLIST=$(3)/layout/final.v CLOCK_DESIGN=$(2) \
+	CLOCK_SDC=$(4) CLOCK_SPEF=$(3)/parasitics/$(1).spef \
+	    sta -no_splash -exit -threads $(THREADS) verify/clock_report.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+endef
+
+$(VERIFY)/tile/clock_%.rpt: verify/clock_report.tcl
+	$(call clock_report,$*,dr_tile,$(TILE_SIGNOFF),constraints/tile/func.sdc,,$@)
+
+# targets of each finished level that sign-off does not judge
+.PHONY: check-targets-tile check-targets-top
+
+check-targets-tile: $(VERIFY)/tile/clock_SS.rpt $(VERIFY)/tile/clock_FF.rpt scripts/check_targets.py
+	python3 scripts/check_targets.py --level tile --def $(TILE_FINAL_DEF) --lef $(CELL_LEFS) \
+	    --chains $(VERIFY)/tile_flush/chains.json --settings flow/tile/settings.tcl \
+	    --clock-report SS=$(VERIFY)/tile/clock_SS.rpt FF=$(VERIFY)/tile/clock_FF.rpt \
+	    --sdc $(wildcard constraints/tile/*.sdc) | tee $(VERIFY)/tile/targets.txt; exit $${PIPESTATUS[0]}
