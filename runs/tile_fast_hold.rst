@@ -36,4 +36,8 @@ of the second run was proved equivalent to the RTL it was synthesized from.
 The layout group of sign-off (``--only layout``) passed on the second run: placement, grid and
 routing clean with no router violation, 32.2 mW on the workload at the typical corner, and a static
 drop of 0.61% (4.3 mV), against the tile's share of 0.8%, with each rail fed over its 20 strap pins
-on M6. Not run on it: DRC and LVS, and the gate-level benches.
+on M6. The decks group (``--only decks``) passed too: LVS, which on ASAP7 traces the GDS's metal
+and vias to the cells' pins without extracting devices, and DRC on 36 of the die's 121 windows,
+with 16,779 markers in 11 rules that stock blocks break as well, which are not judged. Not run on it:
+the function and logic groups (bench, gate simulation, coverage, mutants, equivalence, structure,
+crossings), which the project runs at the top level's bench.
