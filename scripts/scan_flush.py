@@ -154,6 +154,7 @@ def classify(cells):
     kinds = {}
     for name, cell in cells.items():
         outputs = {pin: data for pin, data in cell["pins"].items() if data["direction"] == "output"}
+        kinds[name] = {"outputs": sorted(outputs)}
         if cell["ff"]:
             state, state_inverse = (cell["ff"]["names"] + ["", ""])[:2]
             next_state = cell["ff"].get("next_state", "")
@@ -164,8 +165,8 @@ def classify(cells):
                 if shift and function in (state, state_inverse):
                     inverted = shift[1] != (function == state_inverse)
                     paths[pin] = (shift[0], inverted)
-            kinds[name] = {"kind": "scan_flop" if shift else "flop", "paths": paths,
-                           "clock": (names_in(cell["ff"].get("clocked_on", "")) or [None])[0]}
+            kinds[name].update({"kind": "scan_flop" if shift else "flop", "paths": paths,
+                           "clock": (names_in(cell["ff"].get("clocked_on", "")) or [None])[0]})
         elif cell["latch"]:
             state = cell["latch"]["names"][0]
             data_in = cell["latch"].get("data_in", "")
@@ -173,10 +174,10 @@ def classify(cells):
             for pin, data in outputs.items():
                 if (data["function"] or "").strip() == state and len(names_in(data_in)) == 1:
                     paths[pin] = (names_in(data_in)[0], False)
-            kinds[name] = {"kind": "latch", "paths": paths,
-                           "clock": (names_in(cell["latch"].get("enable", "")) or [None])[0]}
+            kinds[name].update({"kind": "latch", "paths": paths,
+                           "clock": (names_in(cell["latch"].get("enable", "")) or [None])[0]})
         elif cell["gating"]:
-            kinds[name] = {"kind": "clock_gate", "paths": {}, "gated": {"GCLK": "CLK"}}
+            kinds[name].update({"kind": "clock_gate", "paths": {}, "gated": {"GCLK": "CLK"}})
         else:
             paths = {}
             for pin, data in outputs.items():
@@ -184,7 +185,7 @@ def classify(cells):
                     passed = single_input(data["function"])
                     if passed and len(names_in(data["function"])) == 1:
                         paths[pin] = passed
-            kinds[name] = {"kind": "logic", "paths": paths, "outputs": sorted(outputs)}
+            kinds[name].update({"kind": "logic", "paths": paths})
     return kinds
 
 
@@ -255,7 +256,7 @@ def drivers_of(module, kinds, modules):
         if master in modules:
             outputs = [port for port, direction in modules[master]["ports"].items() if direction == "output"]
         elif master in kinds:
-            outputs = kinds[master].get("outputs") or list(kinds[master]["paths"])
+            outputs = kinds[master]["outputs"]
         else:
             outputs = []
         for pin in outputs:

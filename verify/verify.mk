@@ -85,3 +85,10 @@ check-targets-tile: $(VERIFY)/tile/clock_SS.rpt $(VERIFY)/tile/clock_FF.rpt scri
 	    --chains $(VERIFY)/tile_flush/chains.json --settings flow/tile/settings.tcl \
 	    --clock-report SS=$(VERIFY)/tile/clock_SS.rpt FF=$(VERIFY)/tile/clock_FF.rpt \
 	    --sdc $(wildcard constraints/tile/*.sdc) | tee $(VERIFY)/tile/targets.txt; exit $${PIPESTATUS[0]}
+
+check-targets-top: scripts/check_targets.py
+	python3 scripts/check_targets.py --level top --def $(TOP_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
+	    --lef $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef \
+	    --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
+	    $(if $(wildcard $(TOP_SIGNOFF)/parasitics/SS.spef),--clock-report SS=$(VERIFY)/top/clock_SS.rpt) \
+	    --sdc $(wildcard constraints/top/*.sdc) | tee $(VERIFY)/top/targets.txt; exit $${PIPESTATUS[0]}
