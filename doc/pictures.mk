@@ -2,8 +2,8 @@
 
 PICTURE_TECH_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-TILE_PICTURE_DEF ?= $(TILE)/9_route.def
-TOP_PICTURE_DEF  ?= $(TOP)/10_scan_repair.def
+TILE_PICTURE_DEF ?= $(TILE_FINAL_DEF)
+TOP_PICTURE_DEF  ?= $(TOP_FINAL_DEF)
 
 .PHONY: pictures
 
