@@ -67,3 +67,9 @@ define simulate_netlist
 	cd $(2) && $(SIM_TOOL) sim -f files.f --top $(1) $(addprefix +define+,$(3)) $$(cat plusargs) \
 	    --threads $(THREADS) --build-threads $(THREADS) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
 endef
+
+# a timing or layout script of the project's own, with its arguments in the environment:
+# $(call timer,SCRIPT,LOG)
+define timer
+	$(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
