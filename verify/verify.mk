@@ -2,6 +2,9 @@
 
 VERIFY := $(BUILD)/verify
 
+# The layouts are the flow's results and are read as they stand, so that no check here starts a flow stage
+need_file = test -s $(1) || { echo "cannot run: $(1) not found"; exit 1; }
+
 .PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top
 
 verify-tile: scan-flush-tile check-targets-tile
@@ -22,15 +25,17 @@ CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLAT
 TILE_FINAL_DEF ?= $(TILE)/9_route.def
 TOP_FINAL_DEF  ?= $(TOP)/10_scan_repair.def
 
-$(VERIFY)/tile/netlist.v: $(TILE_FINAL_DEF) verify/write_netlist.tcl
+$(VERIFY)/tile/netlist.v: verify/write_netlist.tcl FORCE
+	$(call need_file,$(TILE_FINAL_DEF))
 	mkdir -p $(dir $@)
-	NETLIST_DEF=$< NETLIST_LEFS="$(CELL_LEFS)" NETLIST_OUT=$@ \
+	NETLIST_DEF=$(TILE_FINAL_DEF) NETLIST_LEFS="$(CELL_LEFS)" NETLIST_OUT=$@ \
 	    openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
 	    || { tail -20 $(dir $@)netlist.log; exit 1; }
 
-$(VERIFY)/top/netlist.v: $(TOP_FINAL_DEF) verify/write_netlist.tcl
+$(VERIFY)/top/netlist.v: verify/write_netlist.tcl FORCE
+	$(call need_file,$(TOP_FINAL_DEF))
 	mkdir -p $(dir $@)
-	NETLIST_DEF=$< NETLIST_LEFS="$(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef" \
+	NETLIST_DEF=$(TOP_FINAL_DEF) NETLIST_LEFS="$(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef" \
 	NETLIST_OUT=$@ openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
 	    || { tail -20 $(dir $@)netlist.log; exit 1; }
 
@@ -92,3 +97,53 @@ check-targets-top: scripts/check_targets.py
 	    --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
 	    $(if $(wildcard $(TOP_SIGNOFF)/parasitics/SS.spef),--clock-report SS=$(VERIFY)/top/clock_SS.rpt) \
 	    --sdc $(wildcard constraints/top/*.sdc) | tee $(VERIFY)/top/targets.txt; exit $${PIPESTATUS[0]}
+
+# Flat timing of the top: its netlist with each tile's netlist and parasitics at the tile's place in
+# the hierarchy, every mode at SS and FF. The layouts are read as they stand (make builds no flow stage
+# from here); TOP_FLAT_DEF can name another top layout, such as the one after the clock tree.
+FLAT          := $(VERIFY)/flat
+FLAT_MODES    := func mbist tap shift capture
+FLAT_CORNERS  := SS FF
+TOP_FLAT_DEF  ?= $(TOP_FINAL_DEF)
+FLAT_REPORTS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt))
+TOP_LEFS      = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef
+TOP_SS_LIBS   = $(call corner_libs,SS) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
+
+.PHONY: flat-timing flat-top-cts-def FORCE
+
+# the top after its clock tree, for flat timing before the top is routed
+flat-top-cts-def:
+	$(call need_file,$(TOP)/11_cts.odb)
+	mkdir -p $(FLAT)
+	DEF_DB=$(TOP)/11_cts.odb DEF_OUT=$(FLAT)/top_cts.def $(call timer,verify/write_def.tcl,$(FLAT)/top_cts_def.log)
+
+# One parasitics file a level serves both corners, since the kit has one set of extraction rules.
+# A routed layout is extracted, a placed one estimated.
+# $(call level_parasitics,DEF,LEFS,LIBS,OUTDIR)
+define level_parasitics
+	$(call need_file,$(1))
+	rm -rf $(4) && mkdir -p $(4)
+	PARASITICS_DEF=$(1) PARASITICS_LEFS="$(2)" PARASITICS_LIBS="$(3)" PARASITICS_OUT=$(4) \
+	PARASITICS_PLATFORM=$(PLATFORM) $(call timer,verify/parasitics.tcl,$(4)/parasitics.log)
+	grep "PARASITICS WRITTEN" $(4)/parasitics.log
+endef
+
+$(FLAT)/tile/parasitics.spef: verify/parasitics.tcl FORCE
+	$(call level_parasitics,$(TILE_FINAL_DEF),$(CELL_LEFS),$(call corner_libs,SS),$(FLAT)/tile)
+
+$(FLAT)/top/parasitics.spef: verify/parasitics.tcl FORCE
+	$(call level_parasitics,$(TOP_FLAT_DEF),$(TOP_LEFS),$(TOP_SS_LIBS),$(FLAT)/top)
+
+# one session a mode and corner; the SRAM has a typical view only, which the SDC derates
+$(FLAT)/%.rpt: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef verify/flat_timing.tcl $(TOP_SDCS)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*))) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib" \
+	FLAT_NETLISTS="$(FLAT)/top/netlist.v $(FLAT)/tile/netlist.v" FLAT_DESIGN=dr_top \
+	FLAT_SPEF=$(FLAT)/top/parasitics.spef FLAT_BLOCKS="u_tile_*" FLAT_BLOCK_SPEF=$(FLAT)/tile/parasitics.spef \
+	FLAT_SDC=constraints/top/$(word 1,$(subst _, ,$*)).sdc FLAT_CLOCK_TREE=1 \
+	    $(call timer,verify/flat_timing.tcl,$@.log)
+	mv $@.log $@
+
+flat-timing: $(FLAT_REPORTS) verify/flat_timing.py
+	python3 verify/flat_timing.py --top $(FLAT)/top --tile $(FLAT)/tile --reports $(FLAT_REPORTS) \
+	    --pending signoff/pending | tee $(FLAT)/summary.txt; exit $${PIPESTATUS[0]}

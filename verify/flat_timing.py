@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Summary of the top's flat timing, one report for each mode and corner."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from open_items import open_item
+
+# cells that carry no timing: fill, taps and decaps
+NO_TIMING = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+EXPECTED_BLOCKS = 8
+
+
+def read_report(path):
+    """Figures of one report, and what kept it from being read in full."""
+    problems = []
+    if not Path(path).exists():
+        return None, [f"{path}: not written"]
+    text = Path(path).read_text()
+    if "FLAT REPORT END" not in text:
+        problems.append(f"{path}: the session did not finish")
+    for line in text.splitlines():
+        if line.startswith(("Error", "[ERROR")):
+            problems.append(f"{path}: {line.strip()}")
+        match = re.search(r"STA-0198\].*?: (\S+) is neither a module nor a library cell", line)
+        if match and not NO_TIMING.match(match.group(1)):
+            problems.append(f"{path}: {match.group(1)} has no timing model")
+    figures = {"blocks": None, "checks": {}, "edges": {}}
+    for line in text.splitlines():
+        words = line.split()
+        if line.startswith("FLAT BLOCKS"):
+            figures["blocks"] = int(words[2])
+        elif line.startswith("FLAT ") and len(words) == 10 and words[4] == "wns":
+            figures["checks"][words[3]] = (float(words[5]), float(words[7]), int(words[9]))
+        elif line.startswith("FLAT ") and len(words) == 8 and words[3] == "block":
+            figures["edges"][(words[4], words[5])] = None if words[7] == "none" else float(words[7])
+        elif line.startswith("FLAT ") and not line.startswith("FLAT REPORT END"):
+            problems.append(f"{path}: line not understood: {line.strip()}")
+    if figures["blocks"] != EXPECTED_BLOCKS:
+        problems.append(f"{path}: {figures['blocks']} tiles annotated, expected {EXPECTED_BLOCKS}")
+    for check in ("setup", "hold"):
+        if check not in figures["checks"]:
+            problems.append(f"{path}: no {check} line")
+    return figures, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", nargs="+", required=True, help="MODE_CORNER.rpt of verify/flat_timing.tcl")
+    parser.add_argument("--top", required=True, help="folder of the top's netlist and parasitics")
+    parser.add_argument("--tile", required=True, help="folder of the tile's netlist and parasitics")
+    parser.add_argument("--pending", help="open-item list, read for the key flat-timing")
+    arguments = parser.parse_args()
+
+    problems = []
+    for level, folder in (("dr_top", arguments.top), ("dr_tile", arguments.tile)):
+        log = Path(folder) / "parasitics.log"
+        match = re.search(r"^PARASITICS WRITTEN (extracted|estimated) (\S+)", log.read_text() if log.exists() else "", re.M)
+        if not match:
+            problems.append(f"{log}: no parasitics written")
+            continue
+        source = "routed, parasitics extracted" if match.group(1) == "extracted" else \
+            "not routed, parasitics estimated from the placement"
+        print(f"{level} from {match.group(2)} ({source})")
+    failures = []
+    rows = []
+    shift_edges = None
+    for path in arguments.reports:
+        mode, corner = Path(path).stem.split("_")
+        figures, found = read_report(path)
+        problems += found
+        if figures is None:
+            continue
+        setup = figures["checks"].get("setup")
+        hold = figures["checks"].get("hold")
+        rows.append((mode, corner, setup, hold))
+        for check, values in (("setup", setup), ("hold", hold)):
+            if values and values[0] < 0:
+                failures.append(f"{check} in {mode} at {corner}: WNS {values[0]:.1f} ps, TNS {values[1]:.1f} ps, "
+                                f"{values[2]} endpoints")
+        if mode == "shift" and corner == "FF":
+            shift_edges = figures["edges"]
+
+    print()
+    print(f"{'mode':<8} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'failing':>8} "
+          f"{'hold WNS':>9} {'hold TNS':>11} {'failing':>8}")
+    for mode, corner, setup, hold in rows:
+        def cells(values):
+            return ("-", "-", "-") if not values else (f"{values[0]:.1f}", f"{values[1]:.1f}", str(values[2]))
+        print(f"{mode:<8} {corner:<6} {cells(setup)[0]:>10} {cells(setup)[1]:>11} {cells(setup)[2]:>8} "
+              f"{cells(hold)[0]:>9} {cells(hold)[1]:>11} {cells(hold)[2]:>8}")
+    print("(ps; failing = endpoints with negative slack)")
+
+    print()
+    if not shift_edges:
+        problems.append("no shift-mode report at FF with the hold across the tiles' edges")
+    else:
+        print("shift hold at FF through each tile's scan pins (ps)")
+        print(f"{'tile':<10} {'scan_in':>8} {'scan_out':>9}")
+        tiles = sorted({block for block, _ in shift_edges}, key=lambda name: int(name.rsplit("_", 1)[1]))
+        if len(tiles) != EXPECTED_BLOCKS:
+            problems.append(f"shift hold reported for {len(tiles)} tiles, expected {EXPECTED_BLOCKS}")
+        for tile in tiles:
+            values = [shift_edges.get((tile, side)) for side in ("scan_in", "scan_out")]
+            print(f"{tile:<10} {'none' if values[0] is None else f'{values[0]:.1f}':>8} "
+                  f"{'none' if values[1] is None else f'{values[1]:.1f}':>9}")
+            for side, value in zip(("scan_in", "scan_out"), values):
+                if value is None:
+                    problems.append(f"no shift hold path through {tile}/{side}")
+                elif value < 0:
+                    failures.append(f"shift hold through {tile}/{side} at FF: {value:.1f} ps")
+
+    print()
+    for line in problems:
+        print(f"  cannot judge: {line}")
+    for line in failures:
+        print(f"  {line}")
+    if problems:
+        print(f"FLAT TIMING FAIL ({len(problems)} inputs not read in full)")
+        return 1
+    if not failures:
+        print("FLAT TIMING PASS")
+        return 0
+    reason = open_item(arguments.pending, "flat-timing")
+    if reason is not None:
+        print(f"FLAT TIMING OPEN ({len(failures)} misses, listed in the open items: {reason})")
+        return 0
+    print(f"FLAT TIMING FAIL ({len(failures)} misses)")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
