@@ -147,3 +147,37 @@ $(FLAT)/%.rpt: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef verify/f
 flat-timing: $(FLAT_REPORTS) verify/flat_timing.py
 	python3 verify/flat_timing.py --top $(FLAT)/top --tile $(FLAT)/tile --reports $(FLAT_REPORTS) \
 	    --pending signoff/pending | tee $(FLAT)/summary.txt; exit $${PIPESTATUS[0]}
+
+# MBIST of the top netlist, started and read through the TAP: one run with every macro good and one with
+# a stuck bit in one macro, which must be reported with exactly that macro and address
+MBIST       := $(VERIFY)/mbist
+MBIST_FAULT ?= 5 9c 41 1
+MBIST_DEPS  := verify/mbist_netlist.py scripts/scan_flush.py tb/dr_mbist_netlist_tb.sv tb/dr_tb_pkg.sv \
+    tb/fakeram_256x64.sv $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(CELL_MODELS)
+
+.PHONY: mbist-netlist
+
+.PHONY: mbist-netlist-broken
+
+# $(call mbist_run,OUTDIR,FAULT_ARGUMENTS)
+define mbist_run
+	rm -rf $(1) && mkdir -p $(1)
+	python3 verify/mbist_netlist.py prepare --netlist $(VERIFY)/top/netlist.v --tile-netlist $(VERIFY)/tile/netlist.v \
+	    --models $(CELL_MODELS) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
+	    --bench tb/dr_mbist_netlist_tb.sv --out $(1) $(2)
+	$(call simulate_netlist,dr_mbist_netlist_tb,$(1),)
+endef
+
+$(MBIST)/good/sim.log: $(MBIST_DEPS)
+	$(call mbist_run,$(dir $@),)
+
+$(MBIST)/stuck/sim.log: $(MBIST_DEPS)
+	$(call mbist_run,$(dir $@),--fault $(MBIST_FAULT))
+
+mbist-netlist: $(MBIST)/good/sim.log $(MBIST)/stuck/sim.log
+	python3 verify/mbist_netlist.py summary --runs $(MBIST)/good $(MBIST)/stuck | tee $(MBIST)/summary.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# The check's own test: the stuck bit is injected but not declared to the bench, so this target must fail
+mbist-netlist-broken: $(MBIST_DEPS)
+	$(call mbist_run,$(MBIST)/broken,--fault $(MBIST_FAULT) --undeclared)
