@@ -67,12 +67,15 @@ module dr_xcheck_tb;
   end
 
   // both resets from the start, then a register write and read once they are released
-  // +check_from_start judges the outputs before reset has acted, to see the check fail
+  // +check_from_start judges the outputs before reset has acted, and +no_reset never asserts either
+  // reset, so that the check is seen to fail
   initial begin
+    bit no_reset;
     checking = $test$plusargs("check_from_start");
+    no_reset = $test$plusargs("no_reset");
     #0.1;
-    rst_n = 1'b0;
-    jtag_trst_n = 1'b0;
+    rst_n = no_reset;
+    jtag_trst_n = no_reset;
     repeat (4) @(posedge clk);
     #30.0;
     jtag_trst_n = 1'b1;

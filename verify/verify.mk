@@ -152,7 +152,7 @@ flat-timing: $(FLAT_REPORTS) verify/flat_timing.py
 # a stuck bit in one macro, which must be reported with exactly that macro and address
 MBIST       := $(VERIFY)/mbist
 MBIST_FAULT ?= 5 9c 41 1
-MBIST_DEPS  := verify/mbist_netlist.py scripts/scan_flush.py tb/dr_mbist_netlist_tb.sv tb/dr_tb_pkg.sv \
+MBIST_DEPS  := verify/netlist_bench.py scripts/scan_flush.py tb/dr_mbist_netlist_tb.sv tb/dr_tb_pkg.sv \
     tb/fakeram_256x64.sv $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(CELL_MODELS)
 
 .PHONY: mbist-netlist
@@ -162,8 +162,8 @@ MBIST_DEPS  := verify/mbist_netlist.py scripts/scan_flush.py tb/dr_mbist_netlist
 # $(call mbist_run,OUTDIR,FAULT_ARGUMENTS)
 define mbist_run
 	rm -rf $(1) && mkdir -p $(1)
-	python3 verify/mbist_netlist.py prepare --netlist $(VERIFY)/top/netlist.v --tile-netlist $(VERIFY)/tile/netlist.v \
-	    --models $(CELL_MODELS) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
+	python3 verify/netlist_bench.py prepare --netlist $(VERIFY)/top/netlist.v --tile-netlist $(VERIFY)/tile/netlist.v \
+	    --tile-stand-in --models $(CELL_MODELS) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
 	    --bench tb/dr_mbist_netlist_tb.sv --out $(1) $(2)
 	$(call simulate_netlist,dr_mbist_netlist_tb,$(1),)
 endef
@@ -175,9 +175,38 @@ $(MBIST)/stuck/sim.log: $(MBIST_DEPS)
 	$(call mbist_run,$(dir $@),--fault $(MBIST_FAULT))
 
 mbist-netlist: $(MBIST)/good/sim.log $(MBIST)/stuck/sim.log
-	python3 verify/mbist_netlist.py summary --runs $(MBIST)/good $(MBIST)/stuck | tee $(MBIST)/summary.txt; \
+	python3 verify/netlist_bench.py mbist-summary --runs $(MBIST)/good $(MBIST)/stuck | tee $(MBIST)/summary.txt; \
 	    exit $${PIPESTATUS[0]}
 
 # The check's own test: the stuck bit is injected but not declared to the bench, so this target must fail
 mbist-netlist-broken: $(MBIST_DEPS)
-	$(call mbist_run,$(MBIST)/broken,--fault $(MBIST_FAULT) --undeclared)
+	$(call mbist_run,$(MBIST)/broken,--fault $(MBIST_FAULT) --plusargs +fault_undeclared)
+
+# Four-state reset check on the final netlists, the tiles' netlists in all eight places: no control output
+# may be unknown once reset has acted
+XCHECK := $(VERIFY)/xcheck
+XCHECK_DEPS := verify/netlist_bench.py scripts/scan_flush.py tb/dr_xcheck_tb.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
+    $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(CELL_MODELS)
+
+.PHONY: xcheck xcheck-broken xcheck-rtl
+
+# $(call xcheck_run,OUTDIR,PLUSARGS)
+define xcheck_run
+	rm -rf $(1) && mkdir -p $(1)
+	python3 verify/netlist_bench.py prepare --netlist $(VERIFY)/top/netlist.v --tile-netlist $(VERIFY)/tile/netlist.v \
+	    --models $(CELL_MODELS) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
+	    --bench tb/dr_xcheck_tb.sv --out $(1) --plusargs $(2) | tee $(1)/setup.log
+	$(call simulate_netlist,dr_xcheck_tb,$(1),)
+	grep "XCHECK PASS" $(1)/sim.log
+endef
+
+xcheck: $(XCHECK_DEPS)
+	$(call xcheck_run,$(XCHECK),)
+
+# The check's own test: neither reset is ever asserted, so this target must fail
+xcheck-broken: $(XCHECK_DEPS)
+	$(call xcheck_run,$(XCHECK)_broken,+no_reset)
+
+# the same bench on the RTL
+xcheck-rtl:
+	tools/xcheck.sh
