@@ -3,7 +3,7 @@
 # Extra arguments go to the simulator, for example +check_from_start to see the check fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/bench/xcheck
+out=build/verify/xcheck_rtl
 mkdir -p "$out"
 {
   echo rtl/dr_pkg.sv
