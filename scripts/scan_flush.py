@@ -287,8 +287,21 @@ def expand_bus_connections(modules):
                         connections[bit] = net
 
 
+class Position:
+    """A net in one instance of a module, with the instances above it."""
+
+    def __init__(self, path, module, net, stack=None):
+        self.path = path
+        self.module = module
+        self.net = net
+        self.stack = list(stack or [])
+
+    def key(self):
+        return (self.path, self.net)
+
+
 class Tracer:
-    """Walks a chain backwards from a scan output to its scan input."""
+    """Walks nets backwards through the hierarchy: chains from a scan output, clocks from a clock pin."""
 
     def __init__(self, modules, kinds, top):
         self.modules = modules
@@ -297,47 +310,56 @@ class Tracer:
         self.drivers = {name: drivers_of(module, kinds, modules) for name, module in modules.items()}
         self.roots = {}
 
+    def driving_cell(self, at, seen):
+        """Moves AT to the leaf cell that drives its net: up through ports, along assigns, down into
+        submodules. Returns ('cell', instance, pin), ('port', name) at the top, or ('error', text)."""
+        while True:
+            if at.key() in seen:
+                return ("error", f"loop at net {at.net} in {at.path}")
+            seen.add(at.key())
+            driver = self.drivers[at.module].get(at.net)
+            if driver is None:
+                return ("error", f"net {at.net} in {at.path} has no driver")
+            source, name = driver
+            if source == "port":
+                if not at.stack:
+                    return ("port", name)
+                at.path, at.module, connections = at.stack.pop()
+                at.net = connections.get(name)
+                if at.net is None:
+                    return ("error", f"port {name} unconnected at {at.path}")
+                continue
+            if source == "assign":
+                if re.fullmatch(r"\d*'[bh][01xz]+|[01]", name):
+                    return ("error", f"net {at.net} in {at.path} is the constant {name}")
+                at.net = name
+                continue
+            master, connections = self.modules[at.module]["instances"][source]
+            if master in self.modules:
+                at.stack.append((at.path, at.module, connections))
+                at.path = f"{at.path}/{source}"
+                at.module = master
+                at.net = name
+                continue
+            return ("cell", source, name)
+
     def trace(self, chain):
-        path = self.top
-        module_name = self.top
-        net = f"scan_out[{chain}]"
-        stack = []
+        at = Position(self.top, self.top, f"scan_out[{chain}]")
         flops = []
         latches = []
         elements = []
         inversions = 0
         seen = set()
         while True:
-            key = (path, net)
-            if key in seen:
-                return {"error": f"loop at net {net} in {path}", "flops": flops}
-            seen.add(key)
-            driver = self.drivers[module_name].get(net)
-            if driver is None:
-                return {"error": f"net {net} in {path} has no driver", "flops": flops}
-            if driver[0] == "port":
-                if stack:
-                    path, module_name, instance_connections = stack.pop()
-                    net = instance_connections.get(driver[1])
-                    if net is None:
-                        return {"error": f"port {driver[1]} unconnected at {path}", "flops": flops}
-                    continue
-                if driver[1] != f"scan_in[{chain}]":
-                    return {"error": f"chain reaches input {driver[1]}", "flops": flops}
+            found = self.driving_cell(at, seen)
+            if found[0] == "error":
+                return {"error": found[1], "flops": flops}
+            if found[0] == "port":
+                if found[1] != f"scan_in[{chain}]":
+                    return {"error": f"chain reaches input {found[1]}", "flops": flops}
                 break
-            if driver[0] == "assign":
-                if re.fullmatch(r"\d*'[bh][01xz]+|[01]", driver[1]):
-                    return {"error": f"net {net} in {path} is the constant {driver[1]}", "flops": flops}
-                net = driver[1]
-                continue
-            instance, pin = driver
-            master, connections = self.modules[module_name]["instances"][instance]
-            if master in self.modules:
-                stack.append((path, module_name, connections))
-                path = f"{path}/{instance}"
-                module_name = master
-                net = pin
-                continue
+            _, instance, pin = found
+            master, connections = self.modules[at.module]["instances"][instance]
             kind = self.kinds.get(master)
             if kind is None or kind["kind"] == "clock_gate" or pin not in kind["paths"]:
                 return {"error": f"chain passes {instance} ({master}) pin {pin}, which does not pass scan data",
@@ -345,12 +367,13 @@ class Tracer:
             source, inverted = kind["paths"][pin]
             inversions += int(inverted)
             if kind["kind"] in ("scan_flop", "latch"):
-                (flops if kind["kind"] == "scan_flop" else latches).append(f"{path}/{instance}")
+                (flops if kind["kind"] == "scan_flop" else latches).append(f"{at.path}/{instance}")
                 clock_net = connections.get(kind.get("clock") or "CLK")
-                domain = self.clock_root(list(stack), module_name, path, clock_net) if clock_net else "unclocked"
-                elements.append((kind["kind"], path, domain, instance))
-            net = connections.get(source)
-            if net is None:
+                domain = self.clock_root(Position(at.path, at.module, clock_net, at.stack)) if clock_net \
+                    else "unclocked"
+                elements.append((kind["kind"], at.path, domain, instance))
+            at.net = connections.get(source)
+            if at.net is None:
                 return {"error": f"{instance} pin {source} is unconnected", "flops": flops}
         flops.reverse()
         latches.reverse()
@@ -358,51 +381,37 @@ class Tracer:
         return {"error": None, "flops": flops, "latches": latches, "inverted": inversions % 2 == 1,
                 "crossings": crossings(elements)}
 
-    def clock_root(self, stack, module_name, path, net):
+    def clock_root(self, at):
         """Where a clock pin's net comes from: a port of the top, through buffers, inverters and the
         clock gates that it names, or the first other cell."""
-        key = (path, net)
-        if key in self.roots:
-            return self.roots[key]
+        start = at.key()
+        if start in self.roots:
+            return self.roots[start]
         gates = []
-        start = key
-        root = None
-        for _ in range(10000):
-            driver = self.drivers[module_name].get(net)
-            if driver is None:
-                root = f"undriven net {path}/{net}"
+        seen = set()
+        while True:
+            found = self.driving_cell(at, seen)
+            if found[0] == "error":
+                root = found[1]
                 break
-            if driver[0] == "port":
-                if stack:
-                    path, module_name, connections = stack.pop()
-                    net = connections.get(driver[1])
-                    if net is None:
-                        root = f"unconnected port {path}/{driver[1]}"
-                        break
-                    continue
-                root = driver[1]
+            if found[0] == "port":
+                root = found[1]
                 break
-            if driver[0] == "assign":
-                net = driver[1]
-                continue
-            instance, pin = driver
-            master, connections = self.modules[module_name]["instances"][instance]
-            if master in self.modules:
-                stack.append((path, module_name, connections))
-                path = f"{path}/{instance}"
-                module_name = master
-                net = pin
-                continue
+            _, instance, pin = found
+            master, connections = self.modules[at.module]["instances"][instance]
             kind = self.kinds.get(master, {})
             if kind.get("kind") == "clock_gate" and pin in kind["gated"]:
-                gates.append(f"{path}/{instance}")
-                net = connections.get(kind["gated"][pin])
+                gates.append(f"{at.path}/{instance}")
+                at.net = connections.get(kind["gated"][pin])
             elif kind.get("kind") == "logic" and pin in kind["paths"]:
-                net = connections.get(kind["paths"][pin][0])
+                at.net = connections.get(kind["paths"][pin][0])
             else:
-                root = f"{path}/{instance} ({master})"
+                root = f"{at.path}/{instance} ({master})"
                 break
-        domain = " via ".join([root or "loop"] + list(reversed(gates)))
+            if at.net is None:
+                root = f"unconnected input of {at.path}/{instance}"
+                break
+        domain = " via ".join([root] + list(reversed(gates)))
         self.roots[start] = domain
         return domain
 
