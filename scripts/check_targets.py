@@ -15,6 +15,8 @@ CHANNEL_MAX_UM = 12.0
 CHAIN_SPREAD_PCT = 2.0
 SLVT_MAX_PCT = 28.0
 NOT_CELLS = ("FILLER", "DECAP", "TAPCELL")
+# the core clocks, whose skew the tree builder bounds
+SKEW_CLOCKS = ("clk", "axi_clk")
 
 
 class Findings:
@@ -160,8 +162,9 @@ def check_chains(findings, summary_path, chains):
 
 
 def read_clock_report(path):
+    """Latency range and its spread for each clock, from report_clock_latency in a clock or flat timing report."""
     text = need(path).read_text()
-    if "CLOCK REPORT END" not in text:
+    if "CLOCK REPORT END" not in text and "FLAT REPORT END" not in text:
         raise ValueError(f"{path}: the report did not finish")
     clocks = {}
     for name, body in re.findall(r"^Clock (\S+)\nrise -> rise\n(.*?)(?=^fall -> fall)", text, re.S | re.M):
@@ -176,9 +179,16 @@ def read_clock_report(path):
 
 
 def check_clock(findings, corner, path, max_skew):
-    for name, (earliest, latest, skew) in read_clock_report(path).items():
-        findings.add(f"clock {name} skew, {corner}", f"{skew:.1f} ps", f"at most {max_skew:.0f} ps (flow setting)",
-                     skew <= max_skew)
+    """Skew of the core clocks against the tree's setting; TCK's is reported only."""
+    clocks = read_clock_report(path)
+    if "clk" not in clocks:
+        raise ValueError(f"{path}: no latency of clk")
+    for name, (earliest, latest, skew) in clocks.items():
+        if name in SKEW_CLOCKS:
+            findings.add(f"clock {name} skew, {corner}", f"{skew:.1f} ps", f"at most {max_skew:.0f} ps (flow setting)",
+                         skew <= max_skew)
+        else:
+            findings.add(f"clock {name} skew, {corner}", f"{skew:.1f} ps", "reported, no target", True)
         findings.add(f"clock {name} insertion, {corner}", f"{earliest:.1f} to {latest:.1f} ps", "reported, no target", True)
 
 
@@ -201,7 +211,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--tile-def", help="final DEF of the tile, for the top's total")
     parser.add_argument("--chains", required=True, help="chains.json of the level's scan flush")
-    parser.add_argument("--clock-report", nargs="*", default=[], help="CORNER=REPORT of verify/clock_report.tcl")
+    parser.add_argument("--clock-report", nargs="*", default=[],
+                        help="CORNER=REPORT of verify/clock_report.tcl or verify/flat_timing.tcl")
     parser.add_argument("--settings", required=True, help="the level's flow settings, for clock_max_skew")
     parser.add_argument("--sdc", nargs="+", required=True)
     arguments = parser.parse_args()

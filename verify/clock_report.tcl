@@ -5,8 +5,9 @@ foreach lib $env(CLOCK_LIBS) {
 }
 read_verilog $env(CLOCK_NETLIST)
 link_design $env(CLOCK_DESIGN)
-read_sdc $env(CLOCK_SDC)
 read_spef $env(CLOCK_SPEF)
+set ::clock_tree_built 1
+read_sdc $env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 report_clock_latency -digits 1

@@ -1,11 +1,14 @@
 # The project's own checks beside sign-off: scan flush, MBIST on the netlist, flat timing, targets
 
 VERIFY := $(BUILD)/verify
+FLAT   := $(VERIFY)/flat
 
 # The layouts are the flow's results and are read as they stand, so that no check here starts a flow stage
 need_file = test -s $(1) || { echo "cannot run: $(1) not found"; exit 1; }
 
-.PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top
+.PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top FORCE
+
+FORCE:
 
 verify-tile: scan-flush-tile check-targets-tile
 verify-top: scan-flush-top
@@ -22,6 +25,7 @@ $(CELL_MODELS): scripts/scan_flush.py
 
 # netlists of the finished layouts, written from their DEF
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_LEFS   = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef
 TILE_FINAL_DEF ?= $(TILE)/9_route.def
 TOP_FINAL_DEF  ?= $(TOP)/10_scan_repair.def
 
@@ -64,52 +68,62 @@ scan-flush-top: $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(FLUSH_DEPS)
 	    --stitch-report $(TOP)/reports/7_scan_stitch.rpt --tile-stitch-report $(TILE)/reports/6_scan_stitch.rpt \
 	    --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv --model-module fakeram_256x64)
 
-# clock latency and skew of a finished level at one corner, on sign-off's netlist and parasitics
-TILE_SIGNOFF ?= $(BUILD)/signoff/tile
-TOP_SIGNOFF  ?= $(BUILD)/signoff/top
+# clock latency and skew of the tile at one corner, on its extracted netlist
 corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
     INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 
-# $(call clock_report,CORNER,DESIGN,SIGNOFF_DIR,SDC,EXTRA_LIBS,REPORT)
-define clock_report
-	mkdir -p $(dir $(6))
-	CLOCK_LIBS="$(call corner_libs,$(1)) $(5)" CLOCK_NETLIST=$(3)/layout/final.v CLOCK_DESIGN=$(2) \
-	CLOCK_SDC=$(4) CLOCK_SPEF=$(3)/parasitics/$(1).spef \
-	    sta -no_splash -exit -threads $(THREADS) verify/clock_report.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
-endef
-
-$(VERIFY)/tile/clock_%.rpt: verify/clock_report.tcl
-	$(call clock_report,$*,dr_tile,$(TILE_SIGNOFF),constraints/tile/func.sdc,,$@)
+$(VERIFY)/tile/clock_%.rpt: $(FLAT)/tile/parasitics.spef verify/clock_report.tcl constraints/tile/func.sdc
+	mkdir -p $(dir $@)
+	CLOCK_LIBS="$(call corner_libs,$*)" CLOCK_NETLIST=$(FLAT)/tile/netlist.v CLOCK_DESIGN=dr_tile \
+	CLOCK_SDC=constraints/tile/func.sdc CLOCK_SPEF=$(FLAT)/tile/parasitics.spef \
+	    $(call timer,verify/clock_report.tcl,$@.log)
+	mv $@.log $@
 
 # targets of each finished level that sign-off does not judge
 .PHONY: check-targets-tile check-targets-top
 
 check-targets-tile: $(VERIFY)/tile/clock_SS.rpt $(VERIFY)/tile/clock_FF.rpt scripts/check_targets.py
+	$(call need_file,$(VERIFY)/tile_flush/chains.json)
 	python3 scripts/check_targets.py --level tile --def $(TILE_FINAL_DEF) --lef $(CELL_LEFS) \
 	    --chains $(VERIFY)/tile_flush/chains.json --settings flow/tile/settings.tcl \
 	    --clock-report SS=$(VERIFY)/tile/clock_SS.rpt FF=$(VERIFY)/tile/clock_FF.rpt \
 	    --sdc $(wildcard constraints/tile/*.sdc) | tee $(VERIFY)/tile/targets.txt; exit $${PIPESTATUS[0]}
 
+# The top's clock figures come from its flat timing in the functional mode, where the tiles' own trees
+# count as well
 check-targets-top: scripts/check_targets.py
+	$(call need_file,$(VERIFY)/top_flush/chains.json)
+	mkdir -p $(VERIFY)/top
 	python3 scripts/check_targets.py --level top --def $(TOP_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
-	    --lef $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef \
-	    --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
-	    $(if $(wildcard $(TOP_SIGNOFF)/parasitics/SS.spef),--clock-report SS=$(VERIFY)/top/clock_SS.rpt) \
+	    --lef $(TOP_LEFS) --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
+	    --clock-report SS=$(FLAT)/func_SS.rpt FF=$(FLAT)/func_FF.rpt \
 	    --sdc $(wildcard constraints/top/*.sdc) | tee $(VERIFY)/top/targets.txt; exit $${PIPESTATUS[0]}
+
+# The check's own test: seven bad inputs, each of which must fail its own item (the target passes when
+# all seven are caught)
+.PHONY: check-targets-broken
+
+check-targets-broken: $(VERIFY)/tile/clock_SS.rpt $(VERIFY)/tile/clock_FF.rpt verify/broken_targets.py scripts/check_targets.py
+	python3 verify/broken_targets.py --out $(VERIFY)/broken_targets --lef $(CELL_LEFS) \
+	    --top-lef $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef \
+	    --tile-def $(TILE_FINAL_DEF) --tile-chains $(VERIFY)/tile_flush/chains.json --tile-settings flow/tile/settings.tcl \
+	    --tile-clock-report SS=$(VERIFY)/tile/clock_SS.rpt FF=$(VERIFY)/tile/clock_FF.rpt \
+	    --tile-sdc $(wildcard constraints/tile/*.sdc) \
+	    --top-def $(TOP_FINAL_DEF) --top-chains $(VERIFY)/top_flush/chains.json --top-settings flow/top/settings.tcl \
+	    --top-clock-report SS=$(FLAT)/func_SS.rpt FF=$(FLAT)/func_FF.rpt --top-sdc $(wildcard constraints/top/*.sdc) \
+	    | tee $(VERIFY)/broken_targets.txt; exit $${PIPESTATUS[0]}
 
 # Flat timing of the top: its netlist with each tile's netlist and parasitics at the tile's place in
 # the hierarchy, every mode at SS and FF. The layouts are read as they stand (make builds no flow stage
 # from here); TOP_FLAT_DEF can name another top layout, such as the one after the clock tree.
-FLAT          := $(VERIFY)/flat
 FLAT_MODES    := func mbist tap shift capture
 FLAT_CORNERS  := SS FF
 TOP_FLAT_DEF  ?= $(TOP_FINAL_DEF)
 FLAT_REPORTS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt))
-TOP_LEFS      = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef
 TOP_SS_LIBS   = $(call corner_libs,SS) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
 
-.PHONY: flat-timing flat-top-cts-def FORCE
+.PHONY: flat-timing flat-top-cts-def
 
 # the top after its clock tree, for flat timing before the top is routed
 flat-top-cts-def:
