@@ -10,24 +10,70 @@ BUILD = "build/ci"
 MUTANTS = os.environ.get("CI_MUTANTS", "1") == "1"
 DESIGN_GROUPS = "lock,design,bench" + (",mutants" if MUTANTS else "")
 
-# name, command, steps it needs, time-out in minutes
+# The flows leave their databases behind; later steps read them as they stand, so a step that names a
+# flow target passes -o for each database that an earlier step has built.
+TILE_ROUTED = ["-o", "build/tile/10_route.odb"]
+TOP_PLACED = ["-o", "build/top/10_scan_repair.odb"]
+TOP_ROUTED = ["-o", "build/top/12_route.odb"]
+
+# name, command, steps it needs, time-out in minutes, and for a bad input the line that its failure must print
 STEPS = [
-    ("design-tile", ["signoff", "run", "signoff/tile.toml", "--only", DESIGN_GROUPS], [], 40),
-    ("design-top", ["signoff", "run", "signoff/top.toml", "--only", DESIGN_GROUPS], [], 40),
-    ("flow-tile", ["make", "tile-place", "tile-views"], [], 60),
-    ("early-tile", ["signoff", "run", "signoff/tile.toml", "--early", "build/tile/7_place.def"], ["flow-tile"], 20),
-    ("floorplan-tile", ["make", "-o", "build/tile/7_place.odb", "check-floorplan-tile"], ["flow-tile"], 5),
-    ("flow-top", ["make", "top-cts"], ["flow-tile"], 60),
-    ("early-top", ["make", "-o", "build/top/10_scan_repair.odb", "top-early"], ["flow-top"], 30),
-    ("floorplan-top", ["make", "-o", "build/top/10_scan_repair.odb", "check-floorplan-top"], ["flow-top"], 5),
+    ("design-tile", ["signoff", "run", "signoff/tile.toml", "--only", DESIGN_GROUPS], [], 40, None),
+    ("design-top", ["signoff", "run", "signoff/top.toml", "--only", DESIGN_GROUPS], [], 40, None),
+    ("units", ["tests/units/run.sh"], [], 15, None),
+    ("kalman", ["tests/kalman/run.sh"], [], 15, None),
+    ("xcheck-rtl", ["make", "xcheck-rtl"], [], 15, None),
+
+    # tile: flow to detailed routing, its checks and the equivalence of its routed netlist
+    ("flow-tile", ["make", "tile-route", "tile-views"], [], 60, None),
+    ("early-tile", ["signoff", "run", "signoff/tile.toml", "--early", "build/tile/7_place.def"], ["flow-tile"], 20, None),
+    ("floorplan-tile", ["make", "-o", "build/tile/7_place.odb", "check-floorplan-tile"], ["flow-tile"], 5, None),
+    ("route-tile", ["make"] + TILE_ROUTED + ["check-route-tile"], ["flow-tile"], 5, None),
+    ("equiv-tile", ["make"] + TILE_ROUTED + ["tile-equiv"], ["flow-tile"], 30, None),
+    ("scan-flush-tile", ["make", "scan-flush-tile"], ["flow-tile"], 15, None),
+    ("targets-tile", ["make", "check-targets-tile"], ["scan-flush-tile", "flat-timing"], 10, None),
+
+    # top: flow to detailed routing on the routed tile's views, and its checks
+    ("flow-top", ["make"] + TILE_ROUTED + ["top-route"], ["flow-tile"], 60, None),
+    ("early-top", ["make"] + TOP_PLACED + ["top-early"], ["flow-top"], 30, None),
+    ("floorplan-top", ["make"] + TOP_PLACED + ["check-floorplan-top"], ["flow-top"], 5, None),
+    ("route-top", ["make"] + TOP_ROUTED + ["check-route-top"], ["flow-top"], 5, None),
+    ("equiv-top", ["make"] + TOP_ROUTED + ["top-equiv"], ["flow-top"], 30, None),
+    ("scan-flush-top", ["make", "scan-flush-top"], ["flow-top", "scan-flush-tile"], 20, None),
+
+    # netlist checks of the routed top, after the steps that write the netlists and cell models they read
+    ("flat-timing", ["make", "flat-timing"], ["flow-top"], 30, None),
+    ("xcheck", ["make", "xcheck"], ["scan-flush-top"], 20, None),
+    ("mbist-netlist", ["make", "-j2", "mbist-netlist"], ["scan-flush-top"], 20, None),
+    ("targets-top", ["make", "check-targets-top"], ["scan-flush-top", "flat-timing"], 10, None),
+
+    # the checks' own tests: each bad input must fail with its own finding
+    ("broken-flush", ["make", "scan-flush-tile-broken"], ["scan-flush-tile"], 15, "SCAN FLUSH FAIL"),
+    ("broken-xcheck", ["make", "xcheck-broken"], ["xcheck"], 20, "XCHECK FAIL"),
+    ("broken-mbist", ["make", "mbist-netlist-broken"], ["mbist-netlist"], 20, "MBIST NETLIST FAIL"),
+    ("broken-targets", ["make", "check-targets-broken"], ["targets-tile", "targets-top"], 10, None),
 ]
+
+
+def judge(code, log_path, must_fail_with):
+    """A step passes on exit 0; a bad-input step passes when it fails with its own finding."""
+    if must_fail_with is None:
+        return code == 0
+    with open(log_path, errors="replace") as text:
+        return code != 0 and any(must_fail_with in line for line in text)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("CI_JOBS", "3")), help="steps run side by side")
     parser.add_argument("--only", nargs="*", help="names of steps to run; the steps they need must have run")
+    parser.add_argument("--list", action="store_true", help="print the steps and what they need")
     args = parser.parse_args()
+    if args.list:
+        for name, command, needs, minutes, must_fail_with in STEPS:
+            print(f"{name:<16} {' '.join(command)}{'  (must fail: ' + must_fail_with + ')' if must_fail_with else ''}"
+                  f"{'  after ' + ', '.join(needs) if needs else ''}")
+        return 0
     os.makedirs(BUILD, exist_ok=True)
 
     steps = [s for s in STEPS if not args.only or s[0] in args.only]
@@ -36,36 +82,40 @@ def main():
     start_all = time.time()
     print("CI steps, mutants %s" % ("on (CI_MUTANTS=0 turns them off)" if MUTANTS else "off"), flush=True)
     while len(state) < len(steps) or running:
-        for name, command, needs, minutes in steps:
+        for name, command, needs, minutes, must_fail_with in steps:
             if name in state or len(running) >= args.jobs:
                 continue
             needed = [state.get(n) for n in needs if any(s[0] == n for s in steps)]
             if any(result is False for result in needed):
                 state[name] = False
-                print("FAILED  %-15s not run: a step it needs failed" % name, flush=True)
+                print("FAILED  %-16s not run: a step it needs failed" % name, flush=True)
                 continue
             if any(result is None for result in needed):
                 continue
             log = open(os.path.join(BUILD, name + ".log"), "w")
             process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
-            running[name] = (process, time.time(), minutes, log)
+            running[name] = (process, time.time(), minutes, log, must_fail_with)
             state[name] = None
-        for name, (process, started, minutes, log) in list(running.items()):
+        for name, (process, started, minutes, log, must_fail_with) in list(running.items()):
             code = process.poll()
             elapsed = time.time() - started
             if code is None and elapsed > minutes * 60:
                 os.killpg(process.pid, 9)
                 code = process.wait()
                 print("        %s stopped after %d minutes" % (name, minutes), flush=True)
+                must_fail_with = None
+                code = code or 1
             if code is None:
                 continue
             log.close()
-            state[name] = code == 0
+            log_path = os.path.join(BUILD, name + ".log")
+            passed = judge(code, log_path, must_fail_with)
+            state[name] = passed
             del running[name]
-            print("%s  %-15s %5.1f min, log %s/%s.log" % ("ok    " if code == 0 else "FAILED", name, elapsed / 60,
-                                                          BUILD, name), flush=True)
-            if code != 0:
-                with open(os.path.join(BUILD, name + ".log")) as text:
+            print("%s  %-16s %5.1f min, log %s" % ("ok    " if passed else "FAILED", name, elapsed / 60, log_path),
+                  flush=True)
+            if not passed:
+                with open(log_path, errors="replace") as text:
                     tail = text.readlines()[-15:]
                 print("".join("        | " + line for line in tail), end="", flush=True)
         time.sleep(2)

@@ -3,12 +3,12 @@
 VERIFY := $(BUILD)/verify
 FLAT   := $(VERIFY)/flat
 
-# The layouts are the flow's results and are read as they stand, so that no check here starts a flow stage
+# The layouts are the flow's results and are read as they stand: a rule here names a layout by its absolute
+# path, which no flow rule matches, so that no check starts a flow stage
 need_file = test -s $(1) || { echo "cannot run: $(1) not found"; exit 1; }
+as_built = $(abspath $(1))
 
-.PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top FORCE
-
-FORCE:
+.PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top
 
 verify-tile: scan-flush-tile check-targets-tile
 verify-top: scan-flush-top
@@ -29,19 +29,19 @@ TOP_LEFS   = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_ti
 TILE_FINAL_DEF ?= $(TILE)/9_route.def
 TOP_FINAL_DEF  ?= $(TOP)/10_scan_repair.def
 
-$(VERIFY)/tile/netlist.v: verify/write_netlist.tcl FORCE
-	$(call need_file,$(TILE_FINAL_DEF))
+$(VERIFY)/tile/netlist.v: $(call as_built,$(TILE_FINAL_DEF)) verify/write_netlist.tcl
 	mkdir -p $(dir $@)
-	NETLIST_DEF=$(TILE_FINAL_DEF) NETLIST_LEFS="$(CELL_LEFS)" NETLIST_OUT=$@ \
+	NETLIST_DEF=$(TILE_FINAL_DEF) NETLIST_LEFS="$(CELL_LEFS)" NETLIST_OUT=$@.tmp \
 	    openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
 	    || { tail -20 $(dir $@)netlist.log; exit 1; }
+	mv $@.tmp $@
 
-$(VERIFY)/top/netlist.v: verify/write_netlist.tcl FORCE
-	$(call need_file,$(TOP_FINAL_DEF))
+$(VERIFY)/top/netlist.v: $(call as_built,$(TOP_FINAL_DEF)) $(call as_built,$(TILE_VIEWS)/dr_tile.lef) verify/write_netlist.tcl
 	mkdir -p $(dir $@)
-	NETLIST_DEF=$(TOP_FINAL_DEF) NETLIST_LEFS="$(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef" \
-	NETLIST_OUT=$@ openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
+	NETLIST_DEF=$(TOP_FINAL_DEF) NETLIST_LEFS="$(TOP_LEFS)" NETLIST_OUT=$@.tmp \
+	    openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
 	    || { tail -20 $(dir $@)netlist.log; exit 1; }
+	mv $@.tmp $@
 
 # scan flush: trace each chain, shift a pattern through all of them at once, compare
 FLUSH_DEPS := scripts/scan_flush.py tb/scan_flush_tb.sv $(CELL_MODELS)
@@ -130,22 +130,23 @@ flat-top-cts-def:
 	$(call need_file,$(TOP)/11_cts.odb)
 	mkdir -p $(FLAT)
 	DEF_DB=$(TOP)/11_cts.odb DEF_OUT=$(FLAT)/top_cts.def $(call timer,verify/write_def.tcl,$(FLAT)/top_cts_def.log)
+	@echo "make flat-timing TOP_FLAT_DEF=$(FLAT)/top_cts.def times it"
 
 # One parasitics file a level serves both corners, since the kit has one set of extraction rules.
 # A routed layout is extracted, a placed one estimated.
 # $(call level_parasitics,DEF,LEFS,LIBS,OUTDIR)
 define level_parasitics
-	$(call need_file,$(1))
-	rm -rf $(4) && mkdir -p $(4)
-	PARASITICS_DEF=$(1) PARASITICS_LEFS="$(2)" PARASITICS_LIBS="$(3)" PARASITICS_OUT=$(4) \
-	PARASITICS_PLATFORM=$(PLATFORM) $(call timer,verify/parasitics.tcl,$(4)/parasitics.log)
-	grep "PARASITICS WRITTEN" $(4)/parasitics.log
+	rm -rf $(4).tmp && mkdir -p $(4).tmp
+	PARASITICS_DEF=$(1) PARASITICS_LEFS="$(2)" PARASITICS_LIBS="$(3)" PARASITICS_OUT=$(4).tmp \
+	PARASITICS_PLATFORM=$(PLATFORM) $(call timer,verify/parasitics.tcl,$(4).tmp/parasitics.log)
+	grep "PARASITICS WRITTEN" $(4).tmp/parasitics.log
+	rm -rf $(4) && mv $(4).tmp $(4)
 endef
 
-$(FLAT)/tile/parasitics.spef: verify/parasitics.tcl FORCE
+$(FLAT)/tile/parasitics.spef: $(call as_built,$(TILE_FINAL_DEF)) verify/parasitics.tcl
 	$(call level_parasitics,$(TILE_FINAL_DEF),$(CELL_LEFS),$(call corner_libs,SS),$(FLAT)/tile)
 
-$(FLAT)/top/parasitics.spef: verify/parasitics.tcl FORCE
+$(FLAT)/top/parasitics.spef: $(call as_built,$(TOP_FLAT_DEF)) $(call as_built,$(TILE_VIEWS)/dr_tile.lef) verify/parasitics.tcl
 	$(call level_parasitics,$(TOP_FLAT_DEF),$(TOP_LEFS),$(TOP_SS_LIBS),$(FLAT)/top)
 
 # one session a mode and corner; the SRAM has a typical view only, which the SDC derates
