@@ -2,10 +2,14 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# The final layout: 11_eco once the ECO stage has run, else 10_route (-D tile_layout=... for another)
+[vars]
+tile_layout = "build/tile/10_route"
+
 [files]
 synth = "build/synth/dr_tile/netlist.v"
-def = "build/tile/9_route.def"
-gds = "build/tile/dr_tile.gds"
+def = "$tile_layout.def"
+gds = "build/tile/views/dr_tile.gds"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,10 @@
 # dr_tile: drivers, loads, derates and port budgets shared by the three modes
 
-# drivers and loads, as at the top's ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads, as at the top's ports. The timing views leave the drivers out
+# (port_drivers 0), because the model would count the clock port's driver into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 # on-chip variation

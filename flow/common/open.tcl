@@ -5,7 +5,7 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 if {[info exists flow_corners] && ![info exists ::env(FLOW_CORNER)]} {
     define_corners {*}$flow_corners
     foreach flow_corner $flow_corners {
-        foreach lib [concat [corner_libs $flow_corner] $macro_libs] {
+        foreach lib [corner_libs $flow_corner] {
             read_liberty -corner $flow_corner $lib
         }
     }
@@ -32,6 +32,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
+if {[info exists power_layer_resistance]} {
+    foreach {layer resistance} $power_layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
 set_dont_use $dont_use
 # routing layers, once the floorplan has tracks
 proc set_layers {} {

@@ -1,7 +1,7 @@
-# Setup repair of the placed top at the slow corner, and the placed timing
+# Setup repair of the placed design at the slow corner, and the placed timing
 source flow/common/open.tcl
 
-# The boundary's registers were fixed for placement; repair may size them now
+# Registers placed by hand were fixed for placement; repair may size them now
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] &&
             ![string match TAPCELL* [[$inst getMaster] getName]]} {
@@ -11,6 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 estimate_parasitics -placement
 repair_timing -setup
+source flow/common/vt_cap.tcl
+limit_slvt $slvt_cap
 detailed_placement
 check_placement -verbose
 

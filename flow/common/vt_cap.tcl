@@ -1,7 +1,8 @@
 # The repair takes SLVT wherever it gains a little, which can put it on more cells than the limit
 # allows. The SLVT cells with the most setup slack then go back to their LVT twin, of the same size,
-# until the share is down to the cap, and a repair that may not use SLVT mends what that costs.
-proc limit_slvt {cap hold_margin} {
+# until the share is down to the cap, and a repair that may not use SLVT mends what that costs. Before
+# the clock tree (no hold margin given) that repair is of setup alone.
+proc limit_slvt {cap {hold_margin ""}} {
     set count 0
     set slvt {}
     foreach inst [get_cells *] {
@@ -28,5 +29,9 @@ proc limit_slvt {cap hold_margin} {
         lassign $item slack name base
         replace_cell [get_cells $name] [get_lib_cells ${base}_ASAP7_75t_L]
     }
-    repair_timing -setup -hold -hold_margin $hold_margin
+    if {$hold_margin eq ""} {
+        repair_timing -setup
+    } else {
+        repair_timing -setup -hold -hold_margin $hold_margin
+    }
 }

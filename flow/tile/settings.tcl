@@ -63,6 +63,13 @@ set clock_max_slew 60
 set clock_max_skew 30
 set hold_margin 10
 
+# The 30 ps are read at SS with the 5% derates on both sides, which spread a tree of about 180 ps by
+# 18 ps, so the tree itself is built and evened out to 12 ps, in SLVT buffers: with the RVT ones that
+# the builder picks alone the latency was 250 ps, and the derates took 25 ps of it.
+set clock_tree_skew 12
+set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
+set routed_clock_repair 1
+
 # SLVT on at most 28% of the cells: the clock tree stage keeps it to 27%, and later stages add none
 set slvt_cap 27
 
