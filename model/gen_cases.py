@@ -240,6 +240,135 @@ def random_small(case):
     case.drain()
 
 
+# Layer constants for layer_constants: three geometries in turn, and sixteen sets of variance codes
+# in which every layer takes every bit length from 1 to 16 once for phi and once for z, each code
+# with random bits below its leading one
+RADII = (
+    (23.0, 36.0, 51.0, 68.0, 84.5, 108.0),
+    (30.0, 41.0, 55.0, 72.0, 90.0, 112.0),
+    (40.0, 48.0, 60.0, 75.0, 95.0, 120.0),
+)
+CONSTANT_SETS = tuple(
+    (RADII[number % len(RADII)],
+     tuple((number + 5 * layer) % 16 + 1 for layer in range(dr_model.LAYERS)),
+     tuple((number + 3 * layer + 8) % 16 + 1 for layer in range(dr_model.LAYERS)))
+    for number in range(16))
+
+# Layers that the second track of a pair borrows: the six single layers and the fifteen pairs
+BORROWED = tuple((layer,) for layer in range(dr_model.LAYERS)) + tuple(
+    (first, second) for first in range(dr_model.LAYERS) for second in range(first + 1, dr_model.LAYERS))
+
+
+def variance_code(rng, length):
+    return (1 << (length - 1)) | rng.getrandbits(length - 1)
+
+
+def layer_words(rng, radii, phi_lengths, z_lengths):
+    middle = (radii[0] + radii[-1]) / 2
+    half = (radii[-1] - radii[0]) / 2
+    geometry = [kalman.geometry_word((radius - middle) / half) for radius in radii]
+    errors = [variance_code(rng, z) << 16 | variance_code(rng, phi) for phi, z in zip(phi_lengths, z_lengths)]
+    return geometry, errors
+
+
+def borrowing_pairs(rng, config, size, first, pattern):
+    """Pairs of unrelated tracks in which the second takes the first's hits on one or two layers.
+
+    The borrowed hits lie far from the second track, so it loses them in the load pass and is
+    refitted without them. Some second tracks have five hits and junk in the missing layer.
+    """
+    event = events.Event(rng, config)
+    tracks = []
+    for position in range(size):
+        tracks.append(event.hits_of(kalman.random_helix(rng)))
+    masks = [dr_model.ALL_LAYERS] * size
+    seconds = []
+    for number, position in enumerate(range(first, size - 1, 2)):
+        layers = BORROWED[(pattern + number) % len(BORROWED)]
+        for layer in layers:
+            tracks[position + 1][layer] = tracks[position][layer]
+        if len(layers) == 1 and number % 3 == 0:
+            missing = (layers[0] + 3) % dr_model.LAYERS
+            masks[position + 1] &= ~(1 << missing)
+        seconds.append((position + 1, layers))
+    for ids, mask in zip(tracks, masks):
+        event.add(ids, mask)
+    return event, seconds
+
+
+def layer_constants(case):
+    case.notes.append('sixteen sets of layer constants from three geometries, in which every layer has '
+                      'variance codes of every bit length for phi and z, each followed by an event in which '
+                      'every tile refits tracks that lose one or two hits on every layer and pair of layers')
+    expected = []
+    for number, (radii, phi_lengths, z_lengths) in enumerate(CONSTANT_SETS):
+        geometry, errors = layer_words(case.rng, radii, phi_lengths, z_lengths)
+        for layer in range(dr_model.LAYERS):
+            case.write(dr_model.ADDR_LAYER_GEOM + 4 * layer, geometry[layer])
+            case.write(dr_model.ADDR_LAYER_ERR + 4 * layer, errors[layer])
+        config = dict(case.config, layer_geom=geometry, layer_err=errors)
+        event, seconds = borrowing_pairs(case.rng, config, case.capacity, number % 2, 7 * number)
+        records = [case.dirty(record, []) if dr_model.hit_mask(record) != dr_model.ALL_LAYERS else record
+                   for record in event.records()]
+        case.event(records)
+        expected.append(sorted(position for position, _ in seconds))
+    case.drain()
+    case.check('every second track of a pair refitted in sweep 1, in every tile', lambda block: all(
+        sorted(result.sweeps[0].refitted) == refitted
+        and len(result.sweeps[0].refits_per_tile) == case.capacity // case.cells_per_tile
+        for result, refitted in zip(block.events, expected)))
+
+
+def far_track(rng, config, event, layer, hit):
+    """A track that takes `hit` on `layer` and lies so far from it that a refit without it leaves the
+    layer at residual 4095. Tracks are drawn until that holds."""
+    while True:
+        ids = event.hits_of(kalman.random_helix(rng))
+        ids[layer] = hit
+        record = event.add(ids).record(config)
+        codes = [dr_model.residual(record, other) for other in range(dr_model.LAYERS)]
+        codes[layer] = kalman.RESIDUAL_MAX
+        record = dr_model.with_residuals(record, codes)
+        refitted = kalman.refit(record, dr_model.ALL_LAYERS & ~(1 << layer), config)
+        if refitted[layer] == kalman.RESIDUAL_MAX:
+            return record
+
+
+def tied_groups(rng, config, size):
+    """Six groups by index modulo six. The first track of group k owns a hit on layer k with residual
+    4095, and every later track of the group takes that hit at 4095 too."""
+    event = events.Event(rng, config)
+    records = []
+    for index in range(size):
+        layer = index % dr_model.LAYERS
+        if index < dr_model.LAYERS:
+            ids = event.hits_of(kalman.random_helix(rng))
+            record = event.add(ids).record(config)
+            codes = [dr_model.residual(record, other) for other in range(dr_model.LAYERS)]
+            codes[layer] = kalman.RESIDUAL_MAX
+            records.append(dr_model.with_residuals(record, codes))
+        else:
+            records.append(far_track(rng, config, event, layer, dr_model.hit_id(records[layer], layer)))
+    return records
+
+
+def saturated_ties(case):
+    case.notes.append('six groups of tracks tied at residual 4095 on one shared hit each')
+    case.notes.append('all but the first of a group lose it by index in the load pass, and their refits leave '
+                      'them at 4095, so the index decides again between every two tracks of a group in the '
+                      'rotation')
+    for _ in range(3):
+        case.event(tied_groups(case.rng, case.config, case.capacity))
+    case.drain()
+    case.check('every track but the six owners refitted once, still at 4095, two sweeps', lambda block: all(
+        len(result.sweeps) == 2
+        and sorted(result.sweeps[0].refitted) == list(range(dr_model.LAYERS, case.capacity))
+        and result.sweeps[1].refitted == []
+        and all(result.residuals[track][track % dr_model.LAYERS] == kalman.RESIDUAL_MAX
+                for track in range(dr_model.LAYERS, case.capacity))
+        for result in block.events))
+
+
 CASES = [
     ('workload', workload),
     ('identical_tracks', identical_tracks),
@@ -255,6 +384,8 @@ CASES = [
     ('refit_one_tile', refit_one_tile),
     ('pathological', pathological),
     ('random_small', random_small),
+    ('layer_constants', layer_constants),
+    ('saturated_ties', saturated_ties),
 ]
 
 
