@@ -94,22 +94,23 @@ def main():
     print("(ps; failing = endpoints with negative slack)")
 
     print()
+    sides = ("scan_in", "scan_out", "data_in", "data_out")
     if not shift_edges:
         problems.append("no shift-mode report at FF with the hold across the tiles' edges")
     else:
-        print("shift hold at FF through each tile's scan pins (ps)")
-        print(f"{'tile':<10} {'scan_in':>8} {'scan_out':>9}")
+        print("hold at FF in shift mode through each tile's pins (ps; data = every other pin but the clock)")
+        print(f"{'tile':<10}" + "".join(f"{side:>10}" for side in sides))
         tiles = sorted({block for block, _ in shift_edges}, key=lambda name: int(name.rsplit("_", 1)[1]))
         if len(tiles) != EXPECTED_BLOCKS:
             problems.append(f"shift hold reported for {len(tiles)} tiles, expected {EXPECTED_BLOCKS}")
         for tile in tiles:
-            values = [shift_edges.get((tile, side)) for side in ("scan_in", "scan_out")]
-            print(f"{tile:<10} {'none' if values[0] is None else f'{values[0]:.1f}':>8} "
-                  f"{'none' if values[1] is None else f'{values[1]:.1f}':>9}")
-            for side, value in zip(("scan_in", "scan_out"), values):
-                if value is None:
+            values = [shift_edges.get((tile, side), "missing") for side in sides]
+            print(f"{tile:<10}" + "".join(f"{'none' if value is None else value if value == 'missing' else f'{value:.1f}':>10}"
+                                         for value in values))
+            for side, value in zip(sides, values):
+                if value == "missing" or (value is None and side.startswith("scan")):
                     problems.append(f"no shift hold path through {tile}/{side}")
-                elif value < 0:
+                elif value is not None and value < 0:
                     failures.append(f"shift hold through {tile}/{side} at FF: {value:.1f} ps")
 
     print()

@@ -39,10 +39,14 @@ foreach {check side} {setup max hold min} {
     puts "FLAT $mode $corner $check wns $wns tns $tns failing $failing"
 }
 
-# Hold across each block's edge: the scan path in and out of it, and every other pin
+# Hold across each block's edge: the scan path in and out of it, and its other pins
 foreach block $blocks {
-    foreach {label pins} [list scan_in "$block/scan_in\[*\]" scan_out "$block/scan_out\[*\]"] {
-        set paths [find_timing_paths -path_delay min -through [get_pins $pins] -group_path_count 1]
+    set scan_in [get_pins $block/scan_in*]
+    set scan_out [get_pins $block/scan_out*]
+    set data_in [get_pins $block/* -filter "direction == input && name !~ scan_in* && name != clk"]
+    set data_out [get_pins $block/* -filter "direction == output && name !~ scan_out*"]
+    foreach label {scan_in scan_out data_in data_out} {
+        set paths [find_timing_paths -path_delay min -through [set $label] -group_path_count 1]
         if {[llength $paths]} {
             set slack [format %.2f [get_property [lindex $paths 0] slack]]
         } else {
