@@ -1297,7 +1297,8 @@ module dr_tb;
   // the reference model's directed cases
   task automatic run_cases();
     string names[$] = '{"identical_tracks", "seq_128_1_128", "seq_100_10_10", "heavy_pair", "config_mid_event",
-                        "over_capacity", "sop_inside", "outside", "empty_event", "late_winner", "random_small"};
+                        "over_capacity", "sop_inside", "outside", "empty_event", "late_winner", "random_small",
+                        "layer_constants", "saturated_ties"};
     foreach (names[number]) play_case(names[number]);
   endtask
 
@@ -1345,6 +1346,15 @@ module dr_tb;
     queue_event(records, 1'b0);
     queue_random_event(4, 1, 0);
 
+    // The end flag of an event closed by a start flag carries the next candidate's mask past the
+    // free cells. With three hits in that mask, a free cell that took it for a track of its own
+    // would report a change and add a sweep.
+    make_event(records, 2, 0, 0);
+    queue_event(records, 1'b0);
+    make_event(records, 5, 0, 0);
+    records[0][341:336] = 6'b000111;
+    queue_event(records);
+
     // survivor-only fields carry junk on the way in
     make_event(records, scaled(30), 2, 1, 1'b1);
     queue_event(records);
@@ -1383,7 +1393,37 @@ module dr_tb;
     queue_event(second);
     wait_outputs();
     check_model_counters();
+
+    run_counter_carries();
   endtask
+
+  // Each counter but REFITS_ONE and REFITS_TWO, which the workload takes past 255, goes past 255
+  // here while its neighbour in the address map stands elsewhere, so that a carry out of the low
+  // byte taken from the wrong counter shows.
+  task automatic run_counter_carries();
+    logic [511:0] records[$];
+    pulse_rst_n(20);
+    case_name = "counters past 255";
+
+    queue_outside(300);
+    wait_outputs();
+    check_model_counters();
+
+    make_event(records, CAPACITY + 300, 4, 2);
+    queue_event(records);
+    wait_outputs();
+    check_model_counters();
+
+    // one-candidate events, nine in ten closed by the next start flag
+    for (int number = 0; number < 300; number++) begin
+      make_event(records, 1, 0, 0);
+      queue_event(records, number % 10 == 9 || number == 299);
+    end
+    wait_outputs();
+    check_model_counters();
+  endtask
+
+  bit receiver_stops = 1'b0;
 
   // survivor backpressure from a slow receiver with a small buffer
   task automatic run_backpressure();
@@ -1408,6 +1448,27 @@ module dr_tb;
     queue_random_event(scaled(60), 4, 1);
     wait_outputs(40, 20000);
     check_model_counters();
+
+    // A receiver that stops for up to 300 cycles at a time holds the ring during the load pass and
+    // the refit wait of the event behind the draining one.
+    receiver_depth = 2;
+    receiver_stops = 1'b1;
+    fork
+      receiver_in_stretches();
+    join_none
+    play_case("saturated_ties");
+    play_case("heavy_pair");
+    receiver_stops = 1'b0;
+    receiver_consume_percent = 100;
+  endtask
+
+  task automatic receiver_in_stretches();
+    while (receiver_stops) begin
+      receiver_consume_percent = 0;
+      cycles($urandom_range(300, 20));
+      receiver_consume_percent = 100;
+      cycles($urandom_range(40, 4));
+    end
   endtask
 
   // the survivor receiver leaves reset up to 8 cycles before or after the block
