@@ -49,12 +49,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/c16"
+      "tests/cases/c6"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases"
+      "+test=cases",
+      "+test=intervals",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=skew",
+      "+test=mbist_traffic",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=reset_min",
+      "+test=reset_phase",
+      "+test=tap"
     ],
     "instance": "dut.u_tile_0"
   },
