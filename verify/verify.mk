@@ -10,8 +10,16 @@ as_built = $(abspath $(1))
 
 .PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top
 
-verify-tile: scan-flush-tile check-targets-tile
-verify-top: scan-flush-top
+# one after another, since the target checks read the chains of the scan flush and the top's flat timing
+verify-tile:
+	$(MAKE) scan-flush-tile
+	$(MAKE) check-targets-tile
+verify-top:
+	$(MAKE) scan-flush-top
+	$(MAKE) xcheck
+	$(MAKE) mbist-netlist
+	$(MAKE) flat-timing
+	$(MAKE) check-targets-top
 verify: verify-tile verify-top
 
 # kit cells for simulation, from the Liberty at TT (the function is the same at every corner)
