@@ -1,0 +1,28 @@
+# Top-level testbench in the four-state simulator, all twelve runs at 6 and at 18 cells a tile
+BENCH_OUT   := $(BUILD)/bench/make
+BENCH_RUNS  := workload cases intervals directed backpressure skew mbist_traffic reset_core reset_tap \
+               reset_min reset_phase tap
+BENCH_SIZES := 6 18
+BENCH_RTL   := $(call design_files,designs/top.json)
+BENCH_TB    := tb/dr_tb_pkg.sv tb/fakeram_256x64.sv tb/dr_tb.sv
+
+# The clock gate and the reset bypass are kit cells in the RTL, taken from the kit's models
+BENCH_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v \
+               INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v OA_RVT_TT_201020.v)
+
+.PHONY: bench $(addprefix bench-,$(BENCH_SIZES))
+bench: $(addprefix bench-,$(BENCH_SIZES))
+
+# One run, judged by its last verdict line: $(call bench_run,CELLS,RUN)
+define bench_run
+$(BENCH_OUT)/c$(1)/$(2)/verdict: $(BENCH_RTL) $(BENCH_TB) $(wildcard tests/cases/c$(1)/*) tests/bench.mk
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_TB)) $(addprefix '-v ',$(BENCH_CELLS)) > $$(@D)/files.f
+	@echo '+test=$(2) +case_folder=$(abspath tests/cases/c$(1))' > $$(@D)/plusargs
+	$$(call simulate_netlist,dr_tb,$$(@D),DR_CELLS_PER_TILE=$(1))
+	grep '^BENCH' $$(@D)/sim.log | tail -1 | tee $$@ | grep -qx 'BENCH PASS' || { grep ERROR $$(@D)/sim.log | head; exit 1; }
+
+bench-$(1): $(BENCH_OUT)/c$(1)/$(2)/verdict
+endef
+
+$(foreach size,$(BENCH_SIZES),$(foreach run,$(BENCH_RUNS),$(eval $(call bench_run,$(size),$(run)))))
