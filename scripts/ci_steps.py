@@ -49,6 +49,7 @@ STEPS = [
 
     # the checks' own tests: each bad input must fail with its own finding
     ("broken-flush", ["make", "scan-flush-tile-broken"], ["scan-flush-tile"], 15, "SCAN FLUSH FAIL"),
+    ("broken-flat", ["make", "flat-timing-broken"], ["flat-timing"], 15, "setup in func at SS"),
     ("broken-xcheck", ["make", "xcheck-broken"], ["xcheck"], 20, "XCHECK FAIL"),
     ("broken-mbist", ["make", "mbist-netlist-broken"], ["mbist-netlist"], 20, "MBIST NETLIST FAIL"),
     ("broken-targets", ["make", "check-targets-broken"], ["targets-tile", "targets-top"], 10, None),

@@ -158,14 +158,17 @@ $(FLAT)/top/parasitics.spef: $(call as_built,$(TOP_FLAT_DEF)) $(call as_built,$(
 	$(call level_parasitics,$(TOP_FLAT_DEF),$(TOP_LEFS),$(TOP_SS_LIBS),$(FLAT)/top)
 
 # one session a mode and corner; the SRAM has a typical view only, which the SDC derates
-$(FLAT)/%.rpt: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef verify/flat_timing.tcl $(TOP_SDCS)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*))) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib" \
+# $(call flat_session,MODE,CORNER,SDC,REPORT)
+define flat_session
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call corner_libs,$(2)) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib" \
 	FLAT_NETLISTS="$(FLAT)/top/netlist.v $(FLAT)/tile/netlist.v" FLAT_DESIGN=dr_top \
 	FLAT_SPEF=$(FLAT)/top/parasitics.spef FLAT_BLOCKS="u_tile_*" FLAT_BLOCK_SPEF=$(FLAT)/tile/parasitics.spef \
-	FLAT_SDC=constraints/top/$(word 1,$(subst _, ,$*)).sdc FLAT_CLOCK_TREE=1 \
-	    $(call timer,verify/flat_timing.tcl,$@.log)
-	mv $@.log $@
+	FLAT_SDC=$(3) FLAT_CLOCK_TREE=1 $(call timer,verify/flat_timing.tcl,$(4).log)
+	mv $(4).log $(4)
+endef
+
+$(FLAT)/%.rpt: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef verify/flat_timing.tcl $(TOP_SDCS)
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/top/$(word 1,$(subst _, ,$*)).sdc,$@)
 
 flat-timing: $(FLAT_REPORTS) verify/flat_timing.py
 	python3 verify/flat_timing.py --top $(FLAT)/top --tile $(FLAT)/tile --reports $(FLAT_REPORTS) \
@@ -178,9 +181,7 @@ MBIST_FAULT ?= 5 9c 41 1
 MBIST_DEPS  := verify/netlist_bench.py scripts/scan_flush.py tb/dr_mbist_netlist_tb.sv tb/dr_tb_pkg.sv \
     tb/fakeram_256x64.sv $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(CELL_MODELS)
 
-.PHONY: mbist-netlist
-
-.PHONY: mbist-netlist-broken
+.PHONY: mbist-netlist mbist-netlist-broken
 
 # $(call mbist_run,OUTDIR,FAULT_ARGUMENTS)
 define mbist_run
@@ -233,3 +234,19 @@ xcheck-broken: $(XCHECK_DEPS)
 # the same bench on the RTL
 xcheck-rtl:
 	tools/xcheck.sh
+
+# The check's own test: the functional mode's clock at 500 ps, so that setup must fail at SS
+FLAT_BROKEN := $(VERIFY)/flat_broken
+
+.PHONY: flat-timing-broken
+
+flat-timing-broken: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef verify/flat_timing.tcl $(TOP_SDCS)
+	rm -rf $(FLAT_BROKEN) && mkdir -p $(FLAT_BROKEN)/sdc
+	cp $(TOP_SDCS) $(FLAT_BROKEN)/sdc/
+	sed -i 's/^set clk_period 740.7$$/set clk_period 500/' $(FLAT_BROKEN)/sdc/func.sdc
+	grep -q "^set clk_period 500$$" $(FLAT_BROKEN)/sdc/func.sdc
+	$(call flat_session,func,SS,$(FLAT_BROKEN)/sdc/func.sdc,$(FLAT_BROKEN)/func_SS.rpt)
+	$(call flat_session,shift,FF,$(FLAT_BROKEN)/sdc/shift.sdc,$(FLAT_BROKEN)/shift_FF.rpt)
+	python3 verify/flat_timing.py --top $(FLAT)/top --tile $(FLAT)/tile \
+	    --reports $(FLAT_BROKEN)/func_SS.rpt $(FLAT_BROKEN)/shift_FF.rpt | tee $(FLAT_BROKEN)/summary.txt; \
+	    exit $${PIPESTATUS[0]}
