@@ -5,6 +5,12 @@
 // serve a different step in each of the four phases; a record that arrives mid-frame waits in a
 // holding register for up to three cycles. Latency is 21 to 24 cycles, and a record may come every
 // 4 cycles.
+//
+// Every multiply-add unit (dr_kalman_multiplier) holds its operands in registers of its own: a as it
+// is, b as Booth digits and the step's constant term where it has one. They are loaded in the cycle
+// before with the operands of the step that the next phase gives the unit, so no phase decode,
+// operand select or recoding lies between a register and a product. The product, with the constant
+// term in its sum, is registered; the next cycle adds at most two products and saturates or shifts.
 module dr_kalman_engine
   import dr_refit_pkg::*;
 (
@@ -27,12 +33,27 @@ module dr_kalman_engine
   localparam int DET_W = 2 * INNOVATION_MATRIX_W;
   localparam int VECTOR_FULL_W = INNOVATION_MATRIX_W + INNOVATION_W + 1;
 
+  function automatic logic [4:0] bit_length16(input logic [15:0] value);
+    logic [4:0] length;
+    length = '0;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (value[bit_index]) begin
+        length = 5'(bit_index + 1);
+      end
+    end
+    return length;
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
-  // Configuration
+  // Configuration, with each layer's residual scales and variance lengths decoded as it is loaded
   logic signed [15:0] layer_u [LAYERS];
   logic signed [W_W-1:0] layer_w [LAYERS];
   logic [15:0] phi_variance [LAYERS];
   logic [15:0] z_variance [LAYERS];
+  logic [2:0] phi_sigma [LAYERS];
+  logic [2:0] z_sigma [LAYERS];
+  logic [4:0] phi_length [LAYERS];
+  logic [4:0] z_length [LAYERS];
 
   always_ff @(posedge clk) begin
     if (cfg_valid) begin
@@ -41,19 +62,19 @@ module dr_kalman_engine
         layer_w[k] <= cfg_data[GEOMETRY_OFFSET + 32 * k + W_LSB +: W_W];
         phi_variance[k] <= cfg_data[ERROR_OFFSET + 32 * k +: 16];
         z_variance[k] <= cfg_data[ERROR_OFFSET + 32 * k + 16 +: 16];
+        phi_sigma[k] <= sigma_shift(cfg_data[ERROR_OFFSET + 32 * k +: 16]);
+        z_sigma[k] <= sigma_shift(cfg_data[ERROR_OFFSET + 32 * k + 16 +: 16]);
+        phi_length[k] <= bit_length16(cfg_data[ERROR_OFFSET + 32 * k +: 16]);
+        z_length[k] <= bit_length16(cfg_data[ERROR_OFFSET + 32 * k + 16 +: 16]);
       end
     end
   end
 
   logic signed [SHORT_W-1:0] layer_u_short [LAYERS];
-  logic [2:0] phi_sigma [LAYERS];
-  logic [2:0] z_sigma [LAYERS];
 
   always_comb begin
     for (int k = 0; k < LAYERS; k++) begin
       layer_u_short[k] = SHORT_W'(layer_u[k] >>> (U_FRACTION - W_FRACTION));
-      phi_sigma[k] = sigma_shift(phi_variance[k]);
-      z_sigma[k] = sigma_shift(z_variance[k]);
     end
   end
 
@@ -61,36 +82,30 @@ module dr_kalman_engine
   // Frame phase and start
   logic [1:0] phase;
   logic pending;
+  logic pending_data;
   logic start;
   logic capture;
-
-  // Copies of the phase drive the operand selects of each multiplier group, to keep their fan-out low
-  logic [1:0] g_phase;
-  logic [1:0] q_phase;
-  logic [1:0] r_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       phase <= '0;
-      g_phase <= '0;
-      q_phase <= '0;
-      r_phase <= '0;
     end else begin
       phase <= phase + 2'd1;
-      g_phase <= phase + 2'd1;
-      q_phase <= phase + 2'd1;
-      r_phase <= phase + 2'd1;
     end
   end
 
-  // One-hot copies of the phase for the enables of each part, to keep each copy's fan-out to a few
-  // hundred loads
+  // One-hot copies of the phase for the enables and operand loads of each part, to keep each copy's
+  // fan-out to a few hundred loads
   logic [3:0] step_a;
   logic [3:0] step_b;
   logic [3:0] step_c;
   logic [3:0] step_d;
   logic [3:0] step_e;
   logic [3:0] step_r;
+  logic [3:0] step_f;
+  logic [3:0] step_g;
+  logic [3:0] step_q;
+  logic [3:0] step_s;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -100,6 +115,10 @@ module dr_kalman_engine
       step_d <= 4'b0001;
       step_e <= 4'b0001;
       step_r <= 4'b0001;
+      step_f <= 4'b0001;
+      step_g <= 4'b0001;
+      step_q <= 4'b0001;
+      step_s <= 4'b0001;
     end else begin
       step_a <= {step_a[2:0], step_a[3]};
       step_b <= {step_b[2:0], step_b[3]};
@@ -107,6 +126,10 @@ module dr_kalman_engine
       step_d <= {step_d[2:0], step_d[3]};
       step_e <= {step_e[2:0], step_e[3]};
       step_r <= {step_r[2:0], step_r[3]};
+      step_f <= {step_f[2:0], step_f[3]};
+      step_g <= {step_g[2:0], step_g[3]};
+      step_q <= {step_q[2:0], step_q[3]};
+      step_s <= {step_s[2:0], step_s[3]};
     end
   end
 
@@ -114,13 +137,17 @@ module dr_kalman_engine
   assign start = (phase == 2'd3) && (pending || in_valid);
   assign capture = in_valid && !((phase == 2'd3) && !pending);
 
+  // pending_data is a copy of pending that selects the record's source, apart from the control
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       pending <= 1'b0;
+      pending_data <= 1'b0;
     end else if (capture) begin
       pending <= 1'b1;
+      pending_data <= 1'b1;
     end else if (start) begin
       pending <= 1'b0;
+      pending_data <= 1'b0;
     end
   end
 
@@ -156,38 +183,29 @@ module dr_kalman_engine
   logic [5:0] source_kept;
   logic [TRACK_W-1:0] source_track;
 
-  assign source_hits = pending ? held_hits : record_hits;
-  assign source_fit = pending ? held_fit : in_record[D0_LSB +: 160];
-  assign source_original = pending ? held_original : in_record[MASK_OFFSET +: 6];
-  assign source_kept = pending ? held_kept : in_mask;
-  assign source_track = pending ? held_track : in_track;
+  assign source_hits = pending_data ? held_hits : record_hits;
+  assign source_fit = pending_data ? held_fit : in_record[D0_LSB +: 160];
+  assign source_original = pending_data ? held_original : in_record[MASK_OFFSET +: 6];
+  assign source_kept = pending_data ? held_kept : in_mask;
+  assign source_track = pending_data ? held_track : in_track;
 
   // ---------------------------------------------------------------------------------------------
   // Decode of the removed layers
   logic [5:0] removed;
   logic [2:0] removed_count;
-  logic [2:0] first_layer;
-  logic [2:0] second_layer;
 
   assign removed = source_original & ~source_kept;
 
   always_comb begin
     removed_count = '0;
-    first_layer = '0;
-    second_layer = '0;
     for (int k = 0; k < LAYERS; k++) begin
       removed_count = removed_count + 3'(removed[k]);
-    end
-    for (int k = LAYERS - 1; k >= 0; k--) begin
-      if (removed[k]) begin
-        second_layer = first_layer;
-        first_layer = 3'(k);
-      end
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Frame 0 (offsets 0 to 3): helix, covariance and the removed layers' constants
+  // Frame 0 (offsets 0 to 3): helix, covariance and the removed layers' constants. The frame
+  // registers load at every frame boundary; without a start they carry no valid refit.
   logic f0_valid;
   logic [HELD_W-1:0] f0_hits;
   logic [5:0] f0_original;
@@ -210,13 +228,77 @@ module dr_kalman_engine
   logic signed [15:0] f0_u [2];
   logic [15:0] f0_phi_variance [2];
   logic [15:0] f0_z_variance [2];
+  logic [4:0] f0_phi_length [2];
+  logic [4:0] f0_z_length [2];
   logic signed [15:0] f0_phi_hit [2];
   logic signed [15:0] f0_z_hit [2];
 
-  logic [2:0] selected [2];
+  // the same, as they enter (n0: next frame 0)
+  logic signed [PC_W-1:0] n0_pc [3][3];
+  logic signed [ZC_W-1:0] n0_zc [2][2];
+  logic signed [SHORT_W-1:0] n0_short_u [2];
+  logic signed [W_W-1:0] n0_w [2];
 
-  assign selected[0] = first_layer;
-  assign selected[1] = second_layer;
+  // one-hot selects of the first and second removed layer (lowest set bits of the removed mask)
+  logic [LAYERS-1:0] selected [2];
+
+  assign selected[0] = removed & ~(removed - 6'd1);
+  assign selected[1] = (removed & ~selected[0]) & ~((removed & ~selected[0]) - 6'd1);
+
+  function automatic logic [15:0] pick16(input logic [LAYERS-1:0] one_hot, input logic [15:0] values [LAYERS]);
+    logic [15:0] value;
+    value = '0;
+    for (int k = 0; k < LAYERS; k++) begin
+      value = value | (values[k] & {16{one_hot[k]}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [4:0] pick5(input logic [LAYERS-1:0] one_hot, input logic [4:0] values [LAYERS]);
+    logic [4:0] value;
+    value = '0;
+    for (int k = 0; k < LAYERS; k++) begin
+      value = value | (values[k] & {5{one_hot[k]}});
+    end
+    return value;
+  endfunction
+
+  logic [15:0] layer_u_bits [LAYERS];
+  logic [15:0] layer_u_short_bits [LAYERS];
+  logic [15:0] layer_w_bits [LAYERS];
+  logic [15:0] phi_hit_bits [LAYERS];
+  logic [15:0] z_hit_bits [LAYERS];
+
+  always_comb begin
+    for (int k = 0; k < LAYERS; k++) begin
+      layer_u_bits[k] = layer_u[k];
+      layer_u_short_bits[k] = 16'(layer_u_short[k]);
+      layer_w_bits[k] = 16'(layer_w[k]);
+      phi_hit_bits[k] = source_hits[2 * COORDINATE_W * k +: COORDINATE_W];
+      z_hit_bits[k] = source_hits[2 * COORDINATE_W * k + COORDINATE_W +: COORDINATE_W];
+    end
+  end
+
+  // covariance in units of 2**(e - mantissa width)
+  always_comb begin
+    n0_pc[0][0] = {1'b0, source_fit[PHI_C00_LSB - D0_LSB +: PHI_MANTISSA_W]};
+    n0_pc[1][1] = {1'b0, source_fit[PHI_C11_LSB - D0_LSB +: PHI_MANTISSA_W]};
+    n0_pc[2][2] = {1'b0, source_fit[PHI_C22_LSB - D0_LSB +: PHI_MANTISSA_W]};
+    n0_pc[0][1] = {source_fit[PHI_C01_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
+    n0_pc[1][0] = {source_fit[PHI_C01_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
+    n0_pc[0][2] = {source_fit[PHI_C02_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
+    n0_pc[2][0] = {source_fit[PHI_C02_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
+    n0_pc[1][2] = {source_fit[PHI_C12_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
+    n0_pc[2][1] = {source_fit[PHI_C12_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
+    n0_zc[0][0] = {1'b0, source_fit[Z_C00_LSB - D0_LSB +: Z_MANTISSA_W]};
+    n0_zc[1][1] = {1'b0, source_fit[Z_C11_LSB - D0_LSB +: Z_MANTISSA_W]};
+    n0_zc[0][1] = {source_fit[Z_C01_LSB - D0_LSB +: Z_MANTISSA_W], 1'b0};
+    n0_zc[1][0] = {source_fit[Z_C01_LSB - D0_LSB +: Z_MANTISSA_W], 1'b0};
+    for (int j = 0; j < 2; j++) begin
+      n0_short_u[j] = SHORT_W'(pick16(selected[j], layer_u_short_bits));
+      n0_w[j] = W_W'(pick16(selected[j], layer_w_bits));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -227,7 +309,7 @@ module dr_kalman_engine
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (step_f[3]) begin
       f0_hits <= source_hits;
       f0_original <= source_original;
       f0_removed <= removed;
@@ -243,186 +325,244 @@ module dr_kalman_engine
       f0_xz0 <= {source_fit[Z0_LSB - D0_LSB +: Z0_W], 2'b00};
       f0_xz1 <= {source_fit[COT_LSB - D0_LSB +: COT_W], 2'b00};
 
-      // covariance in units of 2**(e - mantissa width)
-      f0_pc[0][0] <= {1'b0, source_fit[PHI_C00_LSB - D0_LSB +: PHI_MANTISSA_W]};
-      f0_pc[1][1] <= {1'b0, source_fit[PHI_C11_LSB - D0_LSB +: PHI_MANTISSA_W]};
-      f0_pc[2][2] <= {1'b0, source_fit[PHI_C22_LSB - D0_LSB +: PHI_MANTISSA_W]};
-      f0_pc[0][1] <= {source_fit[PHI_C01_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
-      f0_pc[1][0] <= {source_fit[PHI_C01_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
-      f0_pc[0][2] <= {source_fit[PHI_C02_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
-      f0_pc[2][0] <= {source_fit[PHI_C02_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
-      f0_pc[1][2] <= {source_fit[PHI_C12_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
-      f0_pc[2][1] <= {source_fit[PHI_C12_LSB - D0_LSB +: PHI_MANTISSA_W], 1'b0};
-      f0_zc[0][0] <= {1'b0, source_fit[Z_C00_LSB - D0_LSB +: Z_MANTISSA_W]};
-      f0_zc[1][1] <= {1'b0, source_fit[Z_C11_LSB - D0_LSB +: Z_MANTISSA_W]};
-      f0_zc[0][1] <= {source_fit[Z_C01_LSB - D0_LSB +: Z_MANTISSA_W], 1'b0};
-      f0_zc[1][0] <= {source_fit[Z_C01_LSB - D0_LSB +: Z_MANTISSA_W], 1'b0};
+      f0_pc <= n0_pc;
+      f0_zc <= n0_zc;
       f0_phi_exponent <= 4'(source_fit[PHI_EXPONENT_LSB - D0_LSB +: EXPONENT_W]) + 4'(PHI_EXPONENT_OFFSET);
       f0_z_exponent <= 4'(source_fit[Z_EXPONENT_LSB - D0_LSB +: EXPONENT_W]) + 4'(Z_EXPONENT_OFFSET);
 
       // constants and hits of the removed layers
+      f0_short_u <= n0_short_u;
+      f0_w <= n0_w;
       for (int j = 0; j < 2; j++) begin
-        f0_short_u[j] <= layer_u_short[selected[j]];
-        f0_w[j] <= layer_w[selected[j]];
-        f0_u[j] <= layer_u[selected[j]];
-        f0_phi_variance[j] <= phi_variance[selected[j]];
-        f0_z_variance[j] <= z_variance[selected[j]];
-        f0_phi_hit[j] <= source_hits[2 * COORDINATE_W * selected[j] +: COORDINATE_W];
-        f0_z_hit[j] <= source_hits[2 * COORDINATE_W * selected[j] + COORDINATE_W +: COORDINATE_W];
+        f0_u[j] <= pick16(selected[j], layer_u_bits);
+        f0_phi_variance[j] <= pick16(selected[j], phi_variance);
+        f0_z_variance[j] <= pick16(selected[j], z_variance);
+        f0_phi_length[j] <= pick5(selected[j], phi_length);
+        f0_z_length[j] <= pick5(selected[j], z_length);
+        f0_phi_hit[j] <= pick16(selected[j], phi_hit_bits);
+        f0_z_hit[j] <= pick16(selected[j], z_hit_bits);
       end
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Scale of the innovation matrix (offset 0): variances in units of 2**(e - 10), shifted right by
-  // `normal` so that they stay below 2**11
+  // Scale of the innovation matrix (offsets 0 and 1): variances in units of 2**(e - 10), shifted
+  // right by `normal` so that they stay below 2**11. normal = max(0, bit length of the larger
+  // variance + 8 - e - 11), where that length is the larger of the two lengths; the variance, times
+  // 64, is shifted right by normal + e - 2 = max(e - 2, length - 5), registered at offset 0.
   logic [4:0] phi_normal;
   logic [4:0] z_normal;
+  logic [4:0] phi_amount;
+  logic [4:0] z_amount;
   logic [NORMAL_BITS-1:0] phi_scaled [2];
   logic [NORMAL_BITS-1:0] z_scaled [2];
 
-  function automatic logic [4:0] bit_length16(input logic [15:0] value);
-    logic [4:0] length;
-    length = '0;
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      if (value[bit_index]) begin
-        length = 5'(bit_index + 1);
-      end
-    end
-    return length;
-  endfunction
-
-  function automatic logic [4:0] normal_shift(input logic [15:0] largest, input logic [3:0] exponent);
+  function automatic logic [4:0] normal_shift(input logic [4:0] length, input logic [3:0] exponent);
     int amount;
-    amount = int'(bit_length16(largest)) + 8 - int'(exponent) - NORMAL_BITS;
+    amount = int'(length) + 8 - int'(exponent) - NORMAL_BITS;
     return (amount > 0) ? 5'(amount) : 5'd0;
   endfunction
 
-  // shift(V, normal - scale) written as a right shift of V * 64
-  function automatic logic [NORMAL_BITS-1:0] scaled_variance(input logic [15:0] variance, input logic [4:0] normal,
-                                                            input logic [3:0] exponent);
+  function automatic logic [4:0] scale_amount(input logic [4:0] length, input logic [3:0] exponent);
+    int from_length;
+    int from_exponent;
+    from_length = int'(length) + 8 - NORMAL_BITS - 2;
+    from_exponent = int'(exponent) - 2;
+    return (from_length > from_exponent) ? 5'(from_length) : 5'(from_exponent);
+  endfunction
+
+  // V * 64 >> amount
+  function automatic logic [NORMAL_BITS-1:0] scaled_variance(input logic [15:0] variance, input logic [4:0] amount);
     logic [21:0] widened;
-    logic [4:0] amount;
     widened = {variance, 6'b0};
-    amount = 5'(normal + exponent - 5'd2);
     return NORMAL_BITS'(widened >> amount);
   endfunction
 
-  logic [15:0] phi_largest;
-  logic [15:0] z_largest;
-  logic [4:0] phi_normal_next;
-  logic [4:0] z_normal_next;
+  logic [4:0] phi_largest;
+  logic [4:0] z_largest;
 
-  assign phi_largest = f0_two ? (f0_phi_variance[0] | f0_phi_variance[1]) : f0_phi_variance[0];
-  assign z_largest = f0_two ? (f0_z_variance[0] | f0_z_variance[1]) : f0_z_variance[0];
-  assign phi_normal_next = normal_shift(phi_largest, f0_phi_exponent);
-  assign z_normal_next = normal_shift(z_largest, f0_z_exponent);
+  assign phi_largest = (f0_two && (f0_phi_length[1] > f0_phi_length[0])) ? f0_phi_length[1] : f0_phi_length[0];
+  assign z_largest = (f0_two && (f0_z_length[1] > f0_z_length[0])) ? f0_z_length[1] : f0_z_length[0];
 
   always_ff @(posedge clk) begin
     if (step_a[0]) begin
-      phi_normal <= phi_normal_next;
-      z_normal <= z_normal_next;
+      phi_normal <= normal_shift(phi_largest, f0_phi_exponent);
+      z_normal <= normal_shift(z_largest, f0_z_exponent);
+      phi_amount <= scale_amount(phi_largest, f0_phi_exponent);
+      z_amount <= scale_amount(z_largest, f0_z_exponent);
+    end
+    if (step_a[1]) begin
       for (int j = 0; j < 2; j++) begin
-        phi_scaled[j] <= scaled_variance(f0_phi_variance[j], phi_normal_next, f0_phi_exponent);
-        z_scaled[j] <= scaled_variance(f0_z_variance[j], z_normal_next, f0_z_exponent);
+        phi_scaled[j] <= scaled_variance(f0_phi_variance[j], phi_amount);
+        z_scaled[j] <= scaled_variance(f0_z_variance[j], z_amount);
       end
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Covariance projections on eight shared multipliers: P = C h of the first removed layer
-  // (offset 0) and the second (1), then h C h for the pairs (2 and 3)
+  // Covariance projections on eight shared multiply-adds: P = C h of the first removed layer
+  // (offset 0) and the second (1), then h C h for the pairs (2 and 3). Each unit computes
+  // a * b + c * 1024; the sum of a step adds at most two units.
+  //
+  // unit  a: phase 0, 1 / 2 / 3     b: phase 0 / 1 / 2 / 3     c: phase 0, 1 / 2 / 3
+  // 0     C01  / P_a1 / P_b1        u_a / u_b / u_a / u_b      C00  / P_a0 / P_b0
+  // 1     C02  / P_a2 / P_b2        w_a / w_b / w_a / w_b      -
+  // 2     C11  / P_a1 / -           u_a / u_b / u_b / -        C10  / P_a0 / -
+  // 3     C12  / P_a2 / -           w_a / w_b / w_b / -        -
+  // 4     C21  / -    / -           u_a / u_b / -   / -        C20  / -    / -
+  // 5     C22  / -    / -           w_a / w_b / -   / -        -
+  // 6     zC01 / zP_a1 / zP_b1      u_a / u_b / u_a / u_b      zC00 / zP_a0 / zP_b0
+  // 7     zC11 / zP_a1 / -          u_a / u_b / u_b / -        zC10 / zP_a0 / -
+  // A unit marked - serves no step in that phase, so its operands there are whatever is simplest.
+  // The operands are loaded in the cycle before their phase; the b of phase 0 comes from the
+  // Booth digits of the layer constants, picked by the removed layer as the record enters.
   localparam int G_A_W = PROJECTION_W;
   localparam int G_B_W = SHORT_W;
-  localparam int G_LOW_W = 6;
+  localparam int G_DIGITS_W = 4 * ((G_B_W + 1) / 2);
+  localparam int G_SUM_W = G_A_W + G_B_W + 2;
 
-  logic signed [G_A_W-1:0] g_a [8];
-  logic signed [G_B_W-1:0] g_b [8];
-  logic signed [G_A_W+G_LOW_W:0] g_low [8];
-  logic signed [G_A_W+G_B_W-G_LOW_W-1:0] g_high [8];
+  logic signed [G_A_W-1:0] g_a_next [8];
+  logic [G_DIGITS_W-1:0] g_digits_next [8];
+  logic signed [PROJECTION_W-1:0] g_c_next [8];
+  logic signed [G_SUM_W-1:0] g_product [8];
 
   logic signed [PROJECTION_W-1:0] phi_gain [2][3];
   logic signed [PROJECTION_W-1:0] z_gain [2][2];
+  logic signed [PROJECTION_W-1:0] phi_gain_next [3];
+  logic signed [PROJECTION_W-1:0] z_gain_next [2];
+
+  function automatic logic [G_DIGITS_W-1:0] pick_digits(input logic [LAYERS-1:0] one_hot,
+                                                        input logic [G_DIGITS_W-1:0] values [LAYERS]);
+    logic [G_DIGITS_W-1:0] value;
+    value = '0;
+    for (int k = 0; k < LAYERS; k++) begin
+      value = value | (values[k] & {G_DIGITS_W{one_hot[k]}});
+    end
+    return value;
+  endfunction
+
+  // Booth digits of each layer's u (Q1.10) and w, and of the removed layers' in frame 0
+  logic [G_DIGITS_W-1:0] layer_short_u_digits [LAYERS];
+  logic [G_DIGITS_W-1:0] layer_w_digits [LAYERS];
+  logic [G_DIGITS_W-1:0] entering_u_digits;
+  logic [G_DIGITS_W-1:0] entering_w_digits;
+  logic [G_DIGITS_W-1:0] f0_short_u_digits [2];
+  logic [G_DIGITS_W-1:0] f0_w_digits [2];
 
   always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      g_a[unit] = '0;
-      g_b[unit] = '0;
+    for (int k = 0; k < LAYERS; k++) begin
+      layer_short_u_digits[k] = G_DIGITS_W'(booth_digits(18'(layer_u_short[k]), 1'b0));
+      layer_w_digits[k] = G_DIGITS_W'(booth_digits(18'(layer_w[k]), 1'b0));
     end
-    case (g_phase)
-      2'd0, 2'd1: begin
-        // C h_j, j = phase
-        g_a[0] = G_A_W'(f0_pc[0][1]);
-        g_a[1] = G_A_W'(f0_pc[0][2]);
-        g_a[2] = G_A_W'(f0_pc[1][1]);
-        g_a[3] = G_A_W'(f0_pc[1][2]);
-        g_a[4] = G_A_W'(f0_pc[2][1]);
-        g_a[5] = G_A_W'(f0_pc[2][2]);
-        g_a[6] = G_A_W'(f0_zc[0][1]);
-        g_a[7] = G_A_W'(f0_zc[1][1]);
-        g_b[0] = f0_short_u[g_phase[0]];
-        g_b[1] = f0_w[g_phase[0]];
-        g_b[2] = f0_short_u[g_phase[0]];
-        g_b[3] = f0_w[g_phase[0]];
-        g_b[4] = f0_short_u[g_phase[0]];
-        g_b[5] = f0_w[g_phase[0]];
-        g_b[6] = f0_short_u[g_phase[0]];
-        g_b[7] = f0_short_u[g_phase[0]];
+    entering_u_digits = pick_digits(selected[0], layer_short_u_digits);
+    entering_w_digits = pick_digits(selected[0], layer_w_digits);
+    for (int j = 0; j < 2; j++) begin
+      f0_short_u_digits[j] = G_DIGITS_W'(booth_digits(18'(f0_short_u[j]), 1'b0));
+      f0_w_digits[j] = G_DIGITS_W'(booth_digits(18'(f0_w[j]), 1'b0));
+    end
+  end
+
+  // covariance terms of each unit, as they stand in frame 0 and as they enter
+  logic signed [G_A_W-1:0] g_covariance [8];
+  logic signed [G_A_W-1:0] g_covariance_next [8];
+  logic signed [PROJECTION_W-1:0] g_constant [8];
+  logic signed [PROJECTION_W-1:0] g_constant_next [8];
+  // the step's gain of each unit in phases 2 and 3
+  logic signed [G_A_W-1:0] g_gain_next [8];
+  logic signed [PROJECTION_W-1:0] g_constant_gain_next [8];
+  // b of phase 2 is the first layer's (a, b, a, b), or the second's (a, b, b, b)
+  localparam logic [7:0] G_ALTERNATE = 8'b0111_0011;
+  localparam logic [7:0] G_W = 8'b0010_1010;
+  localparam logic [7:0] G_ADDEND = 8'b1101_0101;
+
+  always_comb begin
+    g_covariance[0] = G_A_W'(f0_pc[0][1]);
+    g_covariance[1] = G_A_W'(f0_pc[0][2]);
+    g_covariance[2] = G_A_W'(f0_pc[1][1]);
+    g_covariance[3] = G_A_W'(f0_pc[1][2]);
+    g_covariance[4] = G_A_W'(f0_pc[2][1]);
+    g_covariance[5] = G_A_W'(f0_pc[2][2]);
+    g_covariance[6] = G_A_W'(f0_zc[0][1]);
+    g_covariance[7] = G_A_W'(f0_zc[1][1]);
+    g_covariance_next[0] = G_A_W'(n0_pc[0][1]);
+    g_covariance_next[1] = G_A_W'(n0_pc[0][2]);
+    g_covariance_next[2] = G_A_W'(n0_pc[1][1]);
+    g_covariance_next[3] = G_A_W'(n0_pc[1][2]);
+    g_covariance_next[4] = G_A_W'(n0_pc[2][1]);
+    g_covariance_next[5] = G_A_W'(n0_pc[2][2]);
+    g_covariance_next[6] = G_A_W'(n0_zc[0][1]);
+    g_covariance_next[7] = G_A_W'(n0_zc[1][1]);
+    g_gain_next[0] = phi_gain_next[1];
+    g_gain_next[1] = phi_gain_next[2];
+    g_gain_next[2] = phi_gain_next[1];
+    g_gain_next[3] = phi_gain_next[2];
+    g_gain_next[4] = phi_gain_next[1];
+    g_gain_next[5] = phi_gain_next[2];
+    g_gain_next[6] = z_gain_next[1];
+    g_gain_next[7] = z_gain_next[1];
+    for (int unit = 0; unit < 8; unit++) begin
+      g_constant[unit] = '0;
+      g_constant_next[unit] = '0;
+      g_constant_gain_next[unit] = '0;
+    end
+    g_constant[0] = PROJECTION_W'(f0_pc[0][0]);
+    g_constant[2] = PROJECTION_W'(f0_pc[1][0]);
+    g_constant[4] = PROJECTION_W'(f0_pc[2][0]);
+    g_constant[6] = PROJECTION_W'(f0_zc[0][0]);
+    g_constant[7] = PROJECTION_W'(f0_zc[1][0]);
+    g_constant_next[0] = PROJECTION_W'(n0_pc[0][0]);
+    g_constant_next[2] = PROJECTION_W'(n0_pc[1][0]);
+    g_constant_next[4] = PROJECTION_W'(n0_pc[2][0]);
+    g_constant_next[6] = PROJECTION_W'(n0_zc[0][0]);
+    g_constant_next[7] = PROJECTION_W'(n0_zc[1][0]);
+    g_constant_gain_next[0] = phi_gain_next[0];
+    g_constant_gain_next[2] = phi_gain_next[0];
+    g_constant_gain_next[4] = PROJECTION_W'(f0_pc[2][0]);
+    g_constant_gain_next[6] = z_gain_next[0];
+    g_constant_gain_next[7] = z_gain_next[0];
+
+    // step_g[p] is the current phase, so each unit takes the operands of phase p + 1
+    for (int unit = 0; unit < 8; unit++) begin
+      if (step_g[3]) begin
+        g_a_next[unit] = g_covariance_next[unit];
+        g_c_next[unit] = g_constant_next[unit];
+        g_digits_next[unit] = G_W[unit] ? entering_w_digits : entering_u_digits;
+      end else if (step_g[0]) begin
+        g_a_next[unit] = g_covariance[unit];
+        g_c_next[unit] = g_constant[unit];
+        g_digits_next[unit] = G_W[unit] ? f0_w_digits[1] : f0_short_u_digits[1];
+      end else begin
+        g_a_next[unit] = (unit == 4 || unit == 5) ? g_covariance[unit] : g_gain_next[unit];
+        g_c_next[unit] = g_constant_gain_next[unit];
+        if (step_g[1] && G_ALTERNATE[unit]) begin
+          g_digits_next[unit] = G_W[unit] ? f0_w_digits[0] : f0_short_u_digits[0];
+        end else begin
+          g_digits_next[unit] = G_W[unit] ? f0_w_digits[1] : f0_short_u_digits[1];
+        end
       end
-      2'd2: begin
-        // h_a C h_a and h_b C h_a
-        g_a[0] = phi_gain[0][1];
-        g_a[1] = phi_gain[0][2];
-        g_a[2] = phi_gain[0][1];
-        g_a[3] = phi_gain[0][2];
-        g_a[6] = z_gain[0][1];
-        g_a[7] = z_gain[0][1];
-        g_b[0] = f0_short_u[0];
-        g_b[1] = f0_w[0];
-        g_b[2] = f0_short_u[1];
-        g_b[3] = f0_w[1];
-        g_b[6] = f0_short_u[0];
-        g_b[7] = f0_short_u[1];
-      end
-      default: begin
-        // h_b C h_b
-        g_a[0] = phi_gain[1][1];
-        g_a[1] = phi_gain[1][2];
-        g_a[6] = z_gain[1][1];
-        g_b[0] = f0_short_u[1];
-        g_b[1] = f0_w[1];
-        g_b[6] = f0_short_u[1];
-      end
-    endcase
+    end
   end
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_projection
     dr_kalman_multiplier #(
       .A_W(G_A_W),
       .B_W(G_B_W),
-      .LOW_W(G_LOW_W)
+      .P_W(G_SUM_W),
+      .ADDEND(G_ADDEND[unit]),
+      .C_W(PROJECTION_W),
+      .C_SHIFT(W_FRACTION)
     ) u_multiplier (
       .clk(clk),
-      .a(g_a[unit]),
-      .b(g_b[unit]),
-      .low(g_low[unit]),
-      .high(g_high[unit])
+      .a_next(g_a_next[unit]),
+      .digits_next(g_digits_next[unit]),
+      .c_next(g_c_next[unit]),
+      .product(g_product[unit])
     );
   end
 
-  localparam int G_PRODUCT_W = G_A_W + G_B_W;
-
-  logic signed [G_PRODUCT_W-1:0] g_product [8];
-
-  always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      g_product[unit] = (G_PRODUCT_W'(g_high[unit]) <<< G_LOW_W) + G_PRODUCT_W'(g_low[unit]);
-    end
-  end
-
-  function automatic logic signed [PROJECTION_W-1:0] saturate_projection(input logic signed [G_PRODUCT_W+1:0] value);
-    logic signed [G_PRODUCT_W+1:0] top;
-    top = (G_PRODUCT_W+2)'((1 << (PROJECTION_W - 1)) - 1);
+  function automatic logic signed [PROJECTION_W-1:0] saturate_projection(input logic signed [G_SUM_W-1:0] value);
+    logic signed [G_SUM_W-1:0] top;
+    top = G_SUM_W'((1 << (PROJECTION_W - 1)) - 1);
     if (value > top) begin
       return PROJECTION_W'(top);
     end else if (value < -top - 1) begin
@@ -432,51 +572,39 @@ module dr_kalman_engine
   endfunction
 
   // P = (C[i][0] * 1024 + products) >> (mantissa width), saturated
-  logic signed [G_PRODUCT_W+1:0] phi_gain_sum [3];
-  logic signed [G_PRODUCT_W+1:0] z_gain_sum [2];
+  logic signed [G_SUM_W-1:0] phi_gain_sum [3];
+  logic signed [G_SUM_W-1:0] z_gain_sum [2];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      phi_gain_sum[i] = (((G_PRODUCT_W+2)'(f0_pc[i][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[2 * i])
-                         + (G_PRODUCT_W+2)'(g_product[2 * i + 1])) >>> PHI_MANTISSA_W;
+      phi_gain_sum[i] = (g_product[2 * i] + g_product[2 * i + 1]) >>> PHI_MANTISSA_W;
+      phi_gain_next[i] = saturate_projection(phi_gain_sum[i]);
     end
     for (int i = 0; i < 2; i++) begin
-      z_gain_sum[i] = (((G_PRODUCT_W+2)'(f0_zc[i][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[6 + i])) >>> Z_MANTISSA_W;
+      z_gain_sum[i] = g_product[6 + i] >>> Z_MANTISSA_W;
+      z_gain_next[i] = saturate_projection(z_gain_sum[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (step_a[1] || step_a[2]) begin
       for (int i = 0; i < 3; i++) begin
-        phi_gain[step_a[2]][i] <= saturate_projection(phi_gain_sum[i]);
+        phi_gain[step_a[2]][i] <= phi_gain_next[i];
       end
       for (int i = 0; i < 2; i++) begin
-        z_gain[step_a[2]][i] <= saturate_projection(z_gain_sum[i]);
+        z_gain[step_a[2]][i] <= z_gain_next[i];
       end
     end
   end
 
   // h C h = (P0 * 1024 + products) >> (10 + normal)
-  logic signed [G_PRODUCT_W+1:0] phi_pair_aa;
-  logic signed [G_PRODUCT_W+1:0] phi_pair_ab;
-  logic signed [G_PRODUCT_W+1:0] phi_pair_bb;
-  logic signed [G_PRODUCT_W+1:0] z_pair_aa;
-  logic signed [G_PRODUCT_W+1:0] z_pair_ab;
-  logic signed [G_PRODUCT_W+1:0] z_pair_bb;
+  logic signed [G_SUM_W-1:0] phi_pair_a;
+  logic signed [G_SUM_W-1:0] phi_pair_ab;
 
-  always_comb begin
-    phi_pair_aa = ((G_PRODUCT_W+2)'(phi_gain[0][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[0])
-                  + (G_PRODUCT_W+2)'(g_product[1]);
-    phi_pair_ab = ((G_PRODUCT_W+2)'(phi_gain[0][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[2])
-                  + (G_PRODUCT_W+2)'(g_product[3]);
-    phi_pair_bb = ((G_PRODUCT_W+2)'(phi_gain[1][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[0])
-                  + (G_PRODUCT_W+2)'(g_product[1]);
-    z_pair_aa = ((G_PRODUCT_W+2)'(z_gain[0][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[6]);
-    z_pair_ab = ((G_PRODUCT_W+2)'(z_gain[0][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[7]);
-    z_pair_bb = ((G_PRODUCT_W+2)'(z_gain[1][0]) <<< W_FRACTION) + (G_PRODUCT_W+2)'(g_product[6]);
-  end
+  assign phi_pair_a = g_product[0] + g_product[1];
+  assign phi_pair_ab = g_product[2] + g_product[3];
 
-  localparam int T_W = G_PRODUCT_W + 2 - W_FRACTION;
+  localparam int T_W = G_SUM_W - W_FRACTION;
 
   logic signed [T_W-1:0] phi_t_aa;
   logic signed [T_W-1:0] phi_t_ab;
@@ -487,124 +615,167 @@ module dr_kalman_engine
 
   always_ff @(posedge clk) begin
     if (step_a[3]) begin
-      phi_t_aa <= T_W'(phi_pair_aa >>> W_FRACTION);
+      phi_t_aa <= T_W'(phi_pair_a >>> W_FRACTION);
       phi_t_ab <= T_W'(phi_pair_ab >>> W_FRACTION);
-      z_t_aa <= T_W'(z_pair_aa >>> W_FRACTION);
-      z_t_ab <= T_W'(z_pair_ab >>> W_FRACTION);
+      z_t_aa <= T_W'(g_product[6] >>> W_FRACTION);
+      z_t_ab <= T_W'(g_product[7] >>> W_FRACTION);
     end
     if (step_a[0]) begin
-      phi_t_bb <= T_W'(phi_pair_bb >>> W_FRACTION);
-      z_t_bb <= T_W'(z_pair_bb >>> W_FRACTION);
+      phi_t_bb <= T_W'(phi_pair_a >>> W_FRACTION);
+      z_t_bb <= T_W'(g_product[6] >>> W_FRACTION);
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Residual multipliers: the biased residuals of the removed hits (offset 2), then the six new
-  // residuals (phi at offsets 15 to 17, z at 16 and 17)
+  // Residual multiply-adds: the biased residuals of the removed hits (products at offset 2), then
+  // the six new residuals (r-phi layers 0 and 1 at offset 15, 2 and 3 at 16, 4 and 5 at 17; r-z
+  // layers 0 to 2 at 16, 3 to 5 at 17). The slope units give (hit << 16) - x1 u and the curvature
+  // units -(x0 << 10) - x2 w, so a residual is one sum of two terms (r-phi), or of the slope unit's
+  // and -x0 << 14 (r-z). Their operands are loaded one cycle ahead; the digits of -u and -w come
+  // from the layer constants.
   localparam int RU_A_W = XP1_W;
   localparam int RU_B_W = 16;
+  localparam int RU_P_W = 34;
   localparam int RW_A_W = XP2_W;
   localparam int RW_B_W = W_W;
+  localparam int RW_P_W = 30;
   localparam int RZ_A_W = XZ1_W;
   localparam int RZ_B_W = 16;
-  localparam int R_LOW_W = 8;
-  localparam int RW_LOW_W = 6;
+  localparam int RZ_P_W = 35;
+  localparam int RU_DIGITS_W = 4 * ((RU_B_W + 1) / 2);
+  localparam int RW_DIGITS_W = 4 * ((RW_B_W + 1) / 2);
 
-  logic signed [RU_A_W-1:0] ru_a [2];
-  logic signed [RU_B_W-1:0] ru_b [2];
-  logic signed [RW_A_W-1:0] rw_a [2];
-  logic signed [RW_B_W-1:0] rw_b [2];
-  logic signed [RZ_A_W-1:0] rz_a [3];
-  logic signed [RZ_B_W-1:0] rz_b [3];
-  logic signed [RU_A_W+R_LOW_W:0] ru_low [2];
-  logic signed [RU_A_W+RU_B_W-R_LOW_W-1:0] ru_high [2];
-  logic signed [RW_A_W+RW_LOW_W:0] rw_low [2];
-  logic signed [RW_A_W+RW_B_W-RW_LOW_W-1:0] rw_high [2];
-  logic signed [RZ_A_W+R_LOW_W:0] rz_low [3];
-  logic signed [RZ_A_W+RZ_B_W-R_LOW_W-1:0] rz_high [3];
+  logic signed [RU_A_W-1:0] ru_a_next [2];
+  logic [RU_DIGITS_W-1:0] ru_digits_next [2];
+  logic signed [15:0] ru_c_next [2];
+  logic signed [RW_A_W-1:0] rw_a_next [2];
+  logic [RW_DIGITS_W-1:0] rw_digits_next [2];
+  logic signed [XP0_W-1:0] rw_c_next [2];
+  logic signed [RZ_A_W-1:0] rz_a_next [3];
+  logic [RU_DIGITS_W-1:0] rz_digits_next [3];
+  logic signed [15:0] rz_c_next [3];
+  logic signed [RU_P_W-1:0] ru_product [2];
+  logic signed [RW_P_W-1:0] rw_product [2];
+  logic signed [RZ_P_W-1:0] rz_product [3];
+  // x0 of the r-z sums, loaded one cycle ahead
+  logic signed [XZ0_W-1:0] z_offset;
 
   logic signed [XP0_W-1:0] new_xp0;
   logic signed [XP1_W-1:0] new_xp1;
   logic signed [XP2_W-1:0] new_xp2;
   logic signed [XZ0_W-1:0] new_xz0;
   logic signed [XZ1_W-1:0] new_xz1;
+  // the same as they are written (r-phi at offset 14, r-z at 15)
+  logic signed [XP0_W-1:0] new_xp0_next;
+  logic signed [XP1_W-1:0] new_xp1_next;
+  logic signed [XP2_W-1:0] new_xp2_next;
+  logic signed [XZ1_W-1:0] new_xz1_next;
 
-  // layer pair of each phi step and layer triple of each z step
-  logic [2:0] phi_layer [2];
-  logic [2:0] z_layer [3];
+  logic [HELD_W-1:0] f3_hits;
+  logic [HELD_W-1:0] f4_hits;
+
+  function automatic logic signed [15:0] phi_hit_of(input logic [HELD_W-1:0] hits, input int layer);
+    return hits[2 * COORDINATE_W * layer +: COORDINATE_W];
+  endfunction
+
+  function automatic logic signed [15:0] z_hit_of(input logic [HELD_W-1:0] hits, input int layer);
+    return hits[2 * COORDINATE_W * layer + COORDINATE_W +: COORDINATE_W];
+  endfunction
+
+  // Booth digits of -u and -w of each layer and of the removed layers'
+  logic [RU_DIGITS_W-1:0] layer_u_negative [LAYERS];
+  logic [RW_DIGITS_W-1:0] layer_w_negative [LAYERS];
+  logic [RU_DIGITS_W-1:0] f0_u_negative [2];
+  logic [RW_DIGITS_W-1:0] f0_w_negative [2];
 
   always_comb begin
-    phi_layer[0] = '0;
-    phi_layer[1] = 3'd1;
-    z_layer[0] = '0;
-    z_layer[1] = 3'd1;
-    z_layer[2] = 3'd2;
-    case (r_phase)
-      2'd0: begin
-        phi_layer[0] = 3'd2;
-        phi_layer[1] = 3'd3;
-      end
-      2'd1: begin
-        phi_layer[0] = 3'd4;
-        phi_layer[1] = 3'd5;
-        z_layer[0] = 3'd3;
-        z_layer[1] = 3'd4;
-        z_layer[2] = 3'd5;
-      end
-      default: begin
-      end
-    endcase
+    for (int k = 0; k < LAYERS; k++) begin
+      layer_u_negative[k] = RU_DIGITS_W'(booth_digits(18'(layer_u[k]), 1'b1));
+      layer_w_negative[k] = RW_DIGITS_W'(booth_digits(18'(layer_w[k]), 1'b1));
+    end
+    for (int j = 0; j < 2; j++) begin
+      f0_u_negative[j] = RU_DIGITS_W'(booth_digits(18'(f0_u[j]), 1'b1));
+      f0_w_negative[j] = RW_DIGITS_W'(booth_digits(18'(f0_w[j]), 1'b1));
+    end
   end
 
+  // step_s[p] is the current phase, so each unit takes the operands of phase p + 1
   always_comb begin
-    if (r_phase == 2'd2) begin
-      for (int j = 0; j < 2; j++) begin
-        ru_a[j] = f0_xp1;
-        ru_b[j] = f0_u[j];
-        rw_a[j] = f0_xp2;
-        rw_b[j] = f0_w[j];
-        rz_a[j] = f0_xz1;
-        rz_b[j] = f0_u[j];
-      end
-      rz_a[2] = '0;
-      rz_b[2] = '0;
-    end else begin
-      for (int j = 0; j < 2; j++) begin
-        ru_a[j] = new_xp1;
-        ru_b[j] = layer_u[phi_layer[j]];
-        rw_a[j] = new_xp2;
-        rw_b[j] = layer_w[phi_layer[j]];
-      end
-      for (int j = 0; j < 3; j++) begin
-        rz_a[j] = new_xz1;
-        rz_b[j] = layer_u[z_layer[j]];
+    for (int j = 0; j < 2; j++) begin
+      if (step_s[1]) begin
+        // biased residuals of the removed hits
+        ru_a_next[j] = f0_xp1;
+        ru_digits_next[j] = f0_u_negative[j];
+        ru_c_next[j] = f0_phi_hit[j];
+        rw_a_next[j] = f0_xp2;
+        rw_digits_next[j] = f0_w_negative[j];
+        rw_c_next[j] = f0_xp0;
+      end else if (step_s[2]) begin
+        // new residuals: layers j, 2 + j, 4 + j in phases 3, 0, 1
+        ru_a_next[j] = new_xp1_next;
+        ru_digits_next[j] = layer_u_negative[j];
+        ru_c_next[j] = phi_hit_of(f3_hits, j);
+        rw_a_next[j] = new_xp2_next;
+        rw_digits_next[j] = layer_w_negative[j];
+        rw_c_next[j] = new_xp0_next;
+      end else begin
+        ru_a_next[j] = new_xp1;
+        ru_digits_next[j] = step_s[3] ? layer_u_negative[2 + j] : layer_u_negative[4 + j];
+        ru_c_next[j] = step_s[3] ? phi_hit_of(f3_hits, 2 + j) : phi_hit_of(f4_hits, 4 + j);
+        rw_a_next[j] = new_xp2;
+        rw_digits_next[j] = step_s[3] ? layer_w_negative[2 + j] : layer_w_negative[4 + j];
+        rw_c_next[j] = new_xp0;
       end
     end
+    for (int j = 0; j < 3; j++) begin
+      if (step_s[1]) begin
+        rz_a_next[j] = f0_xz1;
+        rz_digits_next[j] = (j < 2) ? f0_u_negative[j % 2] : '0;
+        rz_c_next[j] = (j < 2) ? f0_z_hit[j % 2] : '0;
+      end else begin
+        // new residuals: layers j, 3 + j in phases 0, 1 (phase 3 serves no step)
+        rz_a_next[j] = step_s[3] ? new_xz1_next : new_xz1;
+        rz_digits_next[j] = step_s[0] ? layer_u_negative[3 + j] : layer_u_negative[j];
+        rz_c_next[j] = step_s[0] ? z_hit_of(f4_hits, 3 + j) : z_hit_of(f3_hits, j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    z_offset <= step_s[2] ? f0_xz0 : new_xz0;
   end
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_phi_residual
     dr_kalman_multiplier #(
       .A_W(RU_A_W),
       .B_W(RU_B_W),
-      .LOW_W(R_LOW_W)
+      .P_W(RU_P_W),
+      .ADDEND(1'b1),
+      .C_W(16),
+      .C_SHIFT(U_FRACTION + 2),
+      .SPLIT(1'b1)
     ) u_slope (
       .clk(clk),
-      .a(ru_a[unit]),
-      .b(ru_b[unit]),
-      .low(ru_low[unit]),
-      .high(ru_high[unit])
+      .a_next(ru_a_next[unit]),
+      .digits_next(ru_digits_next[unit]),
+      .c_next(ru_c_next[unit]),
+      .product(ru_product[unit])
     );
 
     dr_kalman_multiplier #(
       .A_W(RW_A_W),
       .B_W(RW_B_W),
-      .LOW_W(RW_LOW_W)
+      .P_W(RW_P_W),
+      .ADDEND(1'b1),
+      .C_W(XP0_W),
+      .C_SHIFT(W_FRACTION),
+      .C_NEGATE(1'b1)
     ) u_curvature (
       .clk(clk),
-      .a(rw_a[unit]),
-      .b(rw_b[unit]),
-      .low(rw_low[unit]),
-      .high(rw_high[unit])
+      .a_next(rw_a_next[unit]),
+      .digits_next(rw_digits_next[unit]),
+      .c_next(rw_c_next[unit]),
+      .product(rw_product[unit])
     );
   end
 
@@ -612,13 +783,17 @@ module dr_kalman_engine
     dr_kalman_multiplier #(
       .A_W(RZ_A_W),
       .B_W(RZ_B_W),
-      .LOW_W(R_LOW_W)
+      .P_W(RZ_P_W),
+      .ADDEND(1'b1),
+      .C_W(16),
+      .C_SHIFT(U_FRACTION + 2),
+      .SPLIT(1'b1)
     ) u_slope (
       .clk(clk),
-      .a(rz_a[unit]),
-      .b(rz_b[unit]),
-      .low(rz_low[unit]),
-      .high(rz_high[unit])
+      .a_next(rz_a_next[unit]),
+      .digits_next(rz_digits_next[unit]),
+      .c_next(rz_c_next[unit]),
+      .product(rz_product[unit])
     );
   end
 
@@ -627,54 +802,13 @@ module dr_kalman_engine
 
   logic signed [RESIDUAL_SUM_W-1:0] phi_residual_sum [2];
   logic signed [RESIDUAL_SUM_W-1:0] z_residual_sum [3];
-  logic signed [15:0] phi_residual_hit [2];
-  logic signed [15:0] z_residual_hit [3];
-  logic signed [XP0_W-1:0] phi_residual_x0;
-  logic signed [XZ0_W-1:0] z_residual_x0;
-
-  // The B step of the biased residuals reads frame 0; the B step of the new residuals reads the
-  // hits of frame 4 and the layer that its A step took one cycle before.
-  logic [2:0] phi_layer_q [2];
-  logic [2:0] z_layer_q [3];
-
-  always_ff @(posedge clk) begin
-    phi_layer_q <= phi_layer;
-    z_layer_q <= z_layer;
-  end
-
-  always_comb begin
-    if (step_r[3]) begin
-      for (int j = 0; j < 2; j++) begin
-        phi_residual_hit[j] = f0_phi_hit[j];
-        z_residual_hit[j] = f0_z_hit[j];
-      end
-      z_residual_hit[2] = '0;
-      phi_residual_x0 = f0_xp0;
-      z_residual_x0 = f0_xz0;
-    end else begin
-      for (int j = 0; j < 2; j++) begin
-        phi_residual_hit[j] = f4_hits[2 * COORDINATE_W * phi_layer_q[j] +: COORDINATE_W];
-      end
-      for (int j = 0; j < 3; j++) begin
-        z_residual_hit[j] = f4_hits[2 * COORDINATE_W * z_layer_q[j] + COORDINATE_W +: COORDINATE_W];
-      end
-      phi_residual_x0 = new_xp0;
-      z_residual_x0 = new_xz0;
-    end
-  end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      phi_residual_sum[j] = (RESIDUAL_SUM_W'(phi_residual_hit[j]) <<< (U_FRACTION + 2))
-                            - (RESIDUAL_SUM_W'(phi_residual_x0) <<< U_FRACTION)
-                            - (RESIDUAL_SUM_W'(ru_high[j]) <<< R_LOW_W) - RESIDUAL_SUM_W'(ru_low[j])
-                            - (((RESIDUAL_SUM_W'(rw_high[j]) <<< RW_LOW_W) + RESIDUAL_SUM_W'(rw_low[j]))
-                               <<< (U_FRACTION - W_FRACTION));
+      phi_residual_sum[j] = RESIDUAL_SUM_W'(ru_product[j]) + (RESIDUAL_SUM_W'(rw_product[j]) <<< (U_FRACTION - W_FRACTION));
     end
     for (int j = 0; j < 3; j++) begin
-      z_residual_sum[j] = (RESIDUAL_SUM_W'(z_residual_hit[j]) <<< (U_FRACTION + 2))
-                          - (RESIDUAL_SUM_W'(z_residual_x0) <<< U_FRACTION)
-                          - (RESIDUAL_SUM_W'(rz_high[j]) <<< R_LOW_W) - RESIDUAL_SUM_W'(rz_low[j]);
+      z_residual_sum[j] = RESIDUAL_SUM_W'(rz_product[j]) - (RESIDUAL_SUM_W'(z_offset) <<< U_FRACTION);
     end
   end
 
@@ -689,9 +823,21 @@ module dr_kalman_engine
     return INNOVATION_W'(value);
   endfunction
 
-  // biased residuals of the removed hits, valid at offsets 4 to 7
+  // biased residuals of the removed hits, valid at offsets 4 to 7: registered as summed and
+  // saturated where they are read
+  localparam int RAW_W = RESIDUAL_SUM_W - U_FRACTION;
+
+  logic signed [RAW_W-1:0] phi_innovation_raw [2];
+  logic signed [RAW_W-1:0] z_innovation_raw [2];
   logic signed [INNOVATION_W-1:0] phi_innovation [2];
   logic signed [INNOVATION_W-1:0] z_innovation [2];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      phi_innovation[j] = saturate_innovation(RESIDUAL_SUM_W'(phi_innovation_raw[j]));
+      z_innovation[j] = saturate_innovation(RESIDUAL_SUM_W'(z_innovation_raw[j]));
+    end
+  end
 
   // new residuals, quarter units
   logic signed [RESIDUAL_W-1:0] phi_residual [LAYERS];
@@ -700,17 +846,27 @@ module dr_kalman_engine
   always_ff @(posedge clk) begin
     if (step_r[3]) begin
       for (int j = 0; j < 2; j++) begin
-        phi_innovation[j] <= saturate_innovation(phi_residual_sum[j] >>> U_FRACTION);
-        z_innovation[j] <= saturate_innovation(z_residual_sum[j] >>> U_FRACTION);
+        phi_innovation_raw[j] <= RAW_W'(phi_residual_sum[j] >>> U_FRACTION);
+        z_innovation_raw[j] <= RAW_W'(z_residual_sum[j] >>> U_FRACTION);
       end
-    end else begin
-      for (int j = 0; j < 2; j++) begin
-        phi_residual[phi_layer_q[j]] <= RESIDUAL_W'(phi_residual_sum[j] >>> U_FRACTION);
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (step_r[0]) begin
+        phi_residual[j] <= RESIDUAL_W'(phi_residual_sum[j] >>> U_FRACTION);
       end
-      if (!step_r[0]) begin
-        for (int j = 0; j < 3; j++) begin
-          z_residual[z_layer_q[j]] <= RESIDUAL_W'(z_residual_sum[j] >>> U_FRACTION);
-        end
+      if (step_r[1]) begin
+        phi_residual[2 + j] <= RESIDUAL_W'(phi_residual_sum[j] >>> U_FRACTION);
+      end
+      if (step_r[2]) begin
+        phi_residual[4 + j] <= RESIDUAL_W'(phi_residual_sum[j] >>> U_FRACTION);
+      end
+    end
+    for (int j = 0; j < 3; j++) begin
+      if (step_r[1]) begin
+        z_residual[j] <= RESIDUAL_W'(z_residual_sum[j] >>> U_FRACTION);
+      end
+      if (step_r[2]) begin
+        z_residual[3 + j] <= RESIDUAL_W'(z_residual_sum[j] >>> U_FRACTION);
       end
     end
   end
@@ -768,7 +924,7 @@ module dr_kalman_engine
     end
   end
 
-  // R = V - h C h (offset 5)
+  // R = V - h C h: R_aa and R_ab at offset 4, R_bb at offset 5, when T_bb is there
   localparam int M_W = INNOVATION_MATRIX_W;
 
   function automatic logic signed [M_W-1:0] saturate_matrix(input logic signed [T_W:0] value);
@@ -788,126 +944,135 @@ module dr_kalman_engine
   logic signed [M_W-1:0] z_r_aa;
   logic signed [M_W-1:0] z_r_bb;
   logic signed [M_W-1:0] z_r_ab;
+  logic signed [M_W-1:0] phi_r_bb_next;
+  logic signed [M_W-1:0] z_r_bb_next;
+
+  assign phi_r_bb_next = saturate_matrix($signed({1'b0, f1_phi_scaled[1]}) - (phi_t_bb >>> f1_phi_normal));
+  assign z_r_bb_next = saturate_matrix($signed({1'b0, f1_z_scaled[1]}) - (z_t_bb >>> f1_z_normal));
 
   always_ff @(posedge clk) begin
-    if (step_b[1]) begin
+    if (step_b[0]) begin
       phi_r_aa <= saturate_matrix($signed({1'b0, f1_phi_scaled[0]}) - (phi_t_aa >>> f1_phi_normal));
-      phi_r_bb <= saturate_matrix($signed({1'b0, f1_phi_scaled[1]}) - (phi_t_bb >>> f1_phi_normal));
       phi_r_ab <= saturate_matrix(-(phi_t_ab >>> f1_phi_normal));
       z_r_aa <= saturate_matrix($signed({1'b0, f1_z_scaled[0]}) - (z_t_aa >>> f1_z_normal));
-      z_r_bb <= saturate_matrix($signed({1'b0, f1_z_scaled[1]}) - (z_t_bb >>> f1_z_normal));
       z_r_ab <= saturate_matrix(-(z_t_ab >>> f1_z_normal));
+    end
+    if (step_b[1]) begin
+      phi_r_bb <= phi_r_bb_next;
+      z_r_bb <= z_r_bb_next;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // Solve on eight shared multipliers: determinants (offset 6), adj(R) r (7), s (10) and P s (12
-  // for phi, 13 for z)
+  // for r-phi, 13 for r-z). a by b:
+  //
+  // unit  phase 0 (P s, r-phi)   phase 1 (P s, r-z)   phase 2 (det; s)       phase 3 (adj(R) r)
+  // 0     P_a0 s_a               zP_a0 zs_a           R_bb R_aa              R_bb r_a
+  // 1     P_b0 s_b               zP_b0 zs_b           R_ab R_ab              R_ab r_b
+  // 2     P_a1 s_a               zP_a1 zs_a           zR_bb zR_aa            R_aa r_b
+  // 3     P_b1 s_b               zP_b1 zs_b           zR_ab zR_ab            R_ab r_a
+  // 4     P_a2 s_a               -                    v_a y                  zR_bb zr_a
+  // 5     P_b2 s_b               -                    v_b y                  zR_ab zr_b
+  // 6     -                      -                    zv_a zy                zR_aa zr_b
+  // 7     -                      -                    zv_b zy                zR_ab zr_a
+  // b, which the unit takes as Booth digits, comes from registers in every phase.
   localparam int Q_A_W = 14;
   localparam int Q_B_W = 14;
-  localparam int Q_LOW_W = 7;
+  localparam int Q_PRODUCT_W = Q_A_W + Q_B_W;
+  localparam int Q_DIGITS_W = 4 * ((Q_B_W + 1) / 2);
 
-  logic signed [Q_A_W-1:0] q_a [8];
-  logic signed [Q_B_W-1:0] q_b [8];
-  logic signed [Q_A_W+Q_LOW_W:0] q_low [8];
-  logic signed [Q_A_W+Q_B_W-Q_LOW_W-1:0] q_high [8];
+  logic signed [Q_A_W-1:0] q_a_next [8];
+  logic signed [Q_B_W-1:0] q_b_next [8];
+  logic signed [Q_PRODUCT_W-1:0] q_product [8];
 
-  logic signed [VECTOR_W-1:0] phi_vector [2];
-  logic signed [VECTOR_W-1:0] z_vector [2];
-  logic [RECIPROCAL_W-1:0] phi_inverse;
-  logic [RECIPROCAL_W-1:0] z_inverse;
-  logic signed [GAIN_W-1:0] phi_solved [2];
+  logic signed [VECTOR_W-1:0] phi_vector_next [2];
+  logic signed [VECTOR_W-1:0] z_vector_next [2];
+  logic [RECIPROCAL_W-1:0] phi_inverse_next;
+  logic [RECIPROCAL_W-1:0] z_inverse_next;
   logic signed [GAIN_W-1:0] z_solved [2];
-  logic signed [PROJECTION_W-1:0] f3_phi_gain [2][3];
+  logic signed [PROJECTION_W-1:0] f2_phi_gain [2][3];
   logic signed [PROJECTION_W-1:0] f3_z_gain [2][2];
+  logic signed [GAIN_W-1:0] phi_solved_next [2];
 
   always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      q_a[unit] = '0;
-      q_b[unit] = '0;
+    for (int j = 0; j < 2; j++) begin
+      phi_solved_next[j] = GAIN_W'(q_product[4 + j] >>> GAIN_SHIFT);
     end
-    case (q_phase)
-      2'd0: begin
-        // P s, phi
-        for (int i = 0; i < 3; i++) begin
-          q_a[2 * i] = Q_A_W'(f3_phi_gain[0][i]);
-          q_b[2 * i] = Q_B_W'(phi_solved[0]);
-          q_a[2 * i + 1] = Q_A_W'(f3_phi_gain[1][i]);
-          q_b[2 * i + 1] = Q_B_W'(phi_solved[1]);
-        end
+  end
+
+  // step_q[p] is the current phase, so each unit takes the operands of phase p + 1
+  always_comb begin
+    for (int unit = 0; unit < 8; unit++) begin
+      q_a_next[unit] = '0;
+      q_b_next[unit] = '0;
+    end
+    if (step_q[3]) begin
+      // P s, r-phi
+      for (int i = 0; i < 3; i++) begin
+        q_a_next[2 * i] = Q_A_W'(f2_phi_gain[0][i]);
+        q_b_next[2 * i] = Q_B_W'(phi_solved_next[0]);
+        q_a_next[2 * i + 1] = Q_A_W'(f2_phi_gain[1][i]);
+        q_b_next[2 * i + 1] = Q_B_W'(phi_solved_next[1]);
       end
-      2'd1: begin
-        // P s, z
-        for (int i = 0; i < 2; i++) begin
-          q_a[2 * i] = Q_A_W'(f3_z_gain[0][i]);
-          q_b[2 * i] = Q_B_W'(z_solved[0]);
-          q_a[2 * i + 1] = Q_A_W'(f3_z_gain[1][i]);
-          q_b[2 * i + 1] = Q_B_W'(z_solved[1]);
-        end
+    end else if (step_q[0]) begin
+      // P s, r-z
+      for (int i = 0; i < 2; i++) begin
+        q_a_next[2 * i] = Q_A_W'(f3_z_gain[0][i]);
+        q_b_next[2 * i] = Q_B_W'(z_solved[0]);
+        q_a_next[2 * i + 1] = Q_A_W'(f3_z_gain[1][i]);
+        q_b_next[2 * i + 1] = Q_B_W'(z_solved[1]);
       end
-      2'd2: begin
-        // determinants and s
-        q_a[0] = Q_A_W'(phi_r_aa);
-        q_b[0] = Q_B_W'(phi_r_bb);
-        q_a[1] = Q_A_W'(phi_r_ab);
-        q_b[1] = Q_B_W'(phi_r_ab);
-        q_a[2] = Q_A_W'(z_r_aa);
-        q_b[2] = Q_B_W'(z_r_bb);
-        q_a[3] = Q_A_W'(z_r_ab);
-        q_b[3] = Q_B_W'(z_r_ab);
-        q_a[4] = Q_A_W'(phi_vector[0]);
-        q_b[4] = Q_B_W'({1'b0, phi_inverse});
-        q_a[5] = Q_A_W'(phi_vector[1]);
-        q_b[5] = Q_B_W'({1'b0, phi_inverse});
-        q_a[6] = Q_A_W'(z_vector[0]);
-        q_b[6] = Q_B_W'({1'b0, z_inverse});
-        q_a[7] = Q_A_W'(z_vector[1]);
-        q_b[7] = Q_B_W'({1'b0, z_inverse});
-      end
-      default: begin
-        // adj(R) r
-        q_a[0] = Q_A_W'(phi_r_bb);
-        q_b[0] = Q_B_W'(phi_innovation[0]);
-        q_a[1] = Q_A_W'(phi_r_ab);
-        q_b[1] = Q_B_W'(phi_innovation[1]);
-        q_a[2] = Q_A_W'(phi_r_aa);
-        q_b[2] = Q_B_W'(phi_innovation[1]);
-        q_a[3] = Q_A_W'(phi_r_ab);
-        q_b[3] = Q_B_W'(phi_innovation[0]);
-        q_a[4] = Q_A_W'(z_r_bb);
-        q_b[4] = Q_B_W'(z_innovation[0]);
-        q_a[5] = Q_A_W'(z_r_ab);
-        q_b[5] = Q_B_W'(z_innovation[1]);
-        q_a[6] = Q_A_W'(z_r_aa);
-        q_b[6] = Q_B_W'(z_innovation[1]);
-        q_a[7] = Q_A_W'(z_r_ab);
-        q_b[7] = Q_B_W'(z_innovation[0]);
-      end
-    endcase
+    end else if (step_q[1]) begin
+      // determinants and s
+      q_a_next[0] = Q_A_W'(phi_r_bb_next);
+      q_b_next[0] = Q_B_W'(phi_r_aa);
+      q_a_next[1] = Q_A_W'(phi_r_ab);
+      q_b_next[1] = Q_B_W'(phi_r_ab);
+      q_a_next[2] = Q_A_W'(z_r_bb_next);
+      q_b_next[2] = Q_B_W'(z_r_aa);
+      q_a_next[3] = Q_A_W'(z_r_ab);
+      q_b_next[3] = Q_B_W'(z_r_ab);
+      q_a_next[4] = Q_A_W'(phi_vector_next[0]);
+      q_b_next[4] = Q_B_W'({1'b0, phi_inverse_next});
+      q_a_next[5] = Q_A_W'(phi_vector_next[1]);
+      q_b_next[5] = Q_B_W'({1'b0, phi_inverse_next});
+      q_a_next[6] = Q_A_W'(z_vector_next[0]);
+      q_b_next[6] = Q_B_W'({1'b0, z_inverse_next});
+      q_a_next[7] = Q_A_W'(z_vector_next[1]);
+      q_b_next[7] = Q_B_W'({1'b0, z_inverse_next});
+    end else begin
+      // adj(R) r
+      q_a_next[0] = Q_A_W'(phi_r_bb);
+      q_b_next[0] = Q_B_W'(phi_innovation[0]);
+      q_a_next[1] = Q_A_W'(phi_r_ab);
+      q_b_next[1] = Q_B_W'(phi_innovation[1]);
+      q_a_next[2] = Q_A_W'(phi_r_aa);
+      q_b_next[2] = Q_B_W'(phi_innovation[1]);
+      q_a_next[3] = Q_A_W'(phi_r_ab);
+      q_b_next[3] = Q_B_W'(phi_innovation[0]);
+      q_a_next[4] = Q_A_W'(z_r_bb);
+      q_b_next[4] = Q_B_W'(z_innovation[0]);
+      q_a_next[5] = Q_A_W'(z_r_ab);
+      q_b_next[5] = Q_B_W'(z_innovation[1]);
+      q_a_next[6] = Q_A_W'(z_r_aa);
+      q_b_next[6] = Q_B_W'(z_innovation[1]);
+      q_a_next[7] = Q_A_W'(z_r_ab);
+      q_b_next[7] = Q_B_W'(z_innovation[0]);
+    end
   end
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_solve
     dr_kalman_multiplier #(
       .A_W(Q_A_W),
-      .B_W(Q_B_W),
-      .LOW_W(Q_LOW_W)
+      .B_W(Q_B_W)
     ) u_multiplier (
       .clk(clk),
-      .a(q_a[unit]),
-      .b(q_b[unit]),
-      .low(q_low[unit]),
-      .high(q_high[unit])
+      .a_next(q_a_next[unit]),
+      .digits_next(Q_DIGITS_W'(booth_digits(18'(q_b_next[unit]), 1'b0))),
+      .c_next(1'b0),
+      .product(q_product[unit])
     );
-  end
-
-  localparam int Q_PRODUCT_W = Q_A_W + Q_B_W;
-
-  logic signed [Q_PRODUCT_W-1:0] q_product [8];
-
-  always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      q_product[unit] = (Q_PRODUCT_W'(q_high[unit]) <<< Q_LOW_W) + Q_PRODUCT_W'(q_low[unit]);
-    end
   end
 
   // determinant (offset 7): R_aa R_bb - R_ab^2 for two hits, R_aa for one
@@ -933,6 +1098,9 @@ module dr_kalman_engine
   // adj(R) r (offset 8): for one hit, r itself
   logic signed [VECTOR_FULL_W:0] phi_adjugate [2];
   logic signed [VECTOR_FULL_W:0] z_adjugate [2];
+  logic f2_two;
+  logic signed [INNOVATION_W-1:0] f2_phi_innovation;
+  logic signed [INNOVATION_W-1:0] f2_z_innovation;
 
   always_ff @(posedge clk) begin
     if (step_c[0]) begin
@@ -957,7 +1125,6 @@ module dr_kalman_engine
   logic [5:0] f2_original;
   logic [5:0] f2_removed;
   logic [TRACK_W-1:0] f2_track;
-  logic f2_two;
   logic f2_skip;
   logic f2_over;
   logic signed [XP0_W-1:0] f2_xp0;
@@ -965,12 +1132,9 @@ module dr_kalman_engine
   logic signed [XP2_W-1:0] f2_xp2;
   logic signed [XZ0_W-1:0] f2_xz0;
   logic signed [XZ1_W-1:0] f2_xz1;
-  logic [4:0] f2_phi_normal;
-  logic [4:0] f2_z_normal;
-  logic signed [PROJECTION_W-1:0] f2_phi_gain [2][3];
+  logic [7:0] f2_phi_normal_12;
+  logic [7:0] f2_z_normal_12;
   logic signed [PROJECTION_W-1:0] f2_z_gain [2][2];
-  logic signed [INNOVATION_W-1:0] f2_phi_innovation;
-  logic signed [INNOVATION_W-1:0] f2_z_innovation;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -994,8 +1158,8 @@ module dr_kalman_engine
       f2_xp2 <= f1_xp2;
       f2_xz0 <= f1_xz0;
       f2_xz1 <= f1_xz1;
-      f2_phi_normal <= f1_phi_normal;
-      f2_z_normal <= f1_z_normal;
+      f2_phi_normal_12 <= 8'(f1_phi_normal) + 8'd12;
+      f2_z_normal_12 <= 8'(f1_z_normal) + 8'd12;
       f2_phi_gain <= f1_phi_gain;
       f2_z_gain <= f1_z_gain;
       f2_phi_innovation <= phi_innovation[0];
@@ -1013,7 +1177,7 @@ module dr_kalman_engine
     .clk(clk),
     .determinant(phi_determinant[DET_W-1:0]),
     .top(phi_top),
-    .value(phi_inverse)
+    .value(phi_inverse_next)
   );
 
   dr_kalman_reciprocal #(
@@ -1022,7 +1186,7 @@ module dr_kalman_engine
     .clk(clk),
     .determinant(z_determinant[DET_W-1:0]),
     .top(z_top),
-    .value(z_inverse)
+    .value(z_inverse_next)
   );
 
   logic phi_determinant_bad;
@@ -1059,39 +1223,42 @@ module dr_kalman_engine
 
   logic [4:0] phi_spread_next;
   logic [4:0] z_spread_next;
-  logic [4:0] phi_spread;
-  logic [4:0] z_spread;
 
   assign phi_spread_next = spread_of(phi_adjugate[0], phi_adjugate[1]);
   assign z_spread_next = spread_of(z_adjugate[0], z_adjugate[1]);
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      phi_vector_next[j] = normalized(phi_adjugate[j], phi_spread_next);
+      z_vector_next[j] = normalized(z_adjugate[j], z_spread_next);
+    end
+  end
+
+  logic [4:0] phi_spread;
+  logic [4:0] z_spread;
 
   always_ff @(posedge clk) begin
     if (step_c[1]) begin
       phi_spread <= phi_spread_next;
       z_spread <= z_spread_next;
-      for (int j = 0; j < 2; j++) begin
-        phi_vector[j] <= normalized(phi_adjugate[j], phi_spread_next);
-        z_vector[j] <= normalized(z_adjugate[j], z_spread_next);
-      end
     end
   end
 
-  // correction shift (offset 10): top + 7 + 6 + normal - 12 - (spread - 11)
+  // correction shift (offset 10): top + 7 + 6 + normal - 12 - (spread - 11), with normal + 12 from
+  // frame 2
   logic signed [7:0] phi_correction_shift;
   logic signed [7:0] z_correction_shift;
 
   always_ff @(posedge clk) begin
     if (step_c[2]) begin
-      phi_correction_shift <= 8'(phi_top) + 8'(f2_phi_normal) + 8'd12 - 8'(phi_spread);
-      z_correction_shift <= 8'(z_top) + 8'(f2_z_normal) + 8'd12 - 8'(z_spread);
+      phi_correction_shift <= 8'(phi_top) + f2_phi_normal_12 - 8'(phi_spread);
+      z_correction_shift <= 8'(z_top) + f2_z_normal_12 - 8'(z_spread);
     end
   end
 
-  // s = (v * reciprocal) >> 12 (offset 11)
+  // s = (v * reciprocal) >> 12 (offset 11); the r-phi pair goes straight into the operand registers
   always_ff @(posedge clk) begin
     if (step_c[3]) begin
-      phi_solved[0] <= GAIN_W'(q_product[4] >>> GAIN_SHIFT);
-      phi_solved[1] <= GAIN_W'(q_product[5] >>> GAIN_SHIFT);
       z_solved[0] <= GAIN_W'(q_product[6] >>> GAIN_SHIFT);
       z_solved[1] <= GAIN_W'(q_product[7] >>> GAIN_SHIFT);
     end
@@ -1100,21 +1267,21 @@ module dr_kalman_engine
   // ---------------------------------------------------------------------------------------------
   // Frame 3 (offsets 12 to 15)
   logic f3_valid;
-  logic [HELD_W-1:0] f3_hits;
   logic [5:0] f3_original;
   logic [5:0] f3_removed;
   logic [TRACK_W-1:0] f3_track;
-  logic f3_skip;
   logic f3_over;
   logic signed [XP0_W-1:0] f3_xp0;
   logic signed [XP1_W-1:0] f3_xp1;
   logic signed [XP2_W-1:0] f3_xp2;
   logic signed [XZ0_W-1:0] f3_xz0;
   logic signed [XZ1_W-1:0] f3_xz1;
-  logic signed [7:0] f3_phi_correction_shift;
-  logic signed [7:0] f3_z_correction_shift;
+  logic [4:0] f3_phi_shift [3];
+  logic [4:0] f3_z_shift [2];
   logic f3_phi_bad;
   logic f3_z_bad;
+  logic f3_phi_keep;
+  logic f3_z_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -1124,39 +1291,43 @@ module dr_kalman_engine
     end
   end
 
-  // A correction shift below zero means a gain too large to scale: degenerate, as det <= 0
+  // A correction shift below zero means a gain too large to scale: degenerate, as det <= 0. A shift
+  // of 28 or more leaves only the sign of the 29-bit sum, so the shift is kept to 28, one copy for
+  // each helix term.
+  logic phi_bad_next;
+  logic z_bad_next;
+
+  assign phi_bad_next = !f2_skip && (phi_determinant_bad || (phi_correction_shift < 0));
+  assign z_bad_next = !f2_skip && (z_determinant_bad || (z_correction_shift < 0));
+
   always_ff @(posedge clk) begin
     if (step_d[3]) begin
       f3_hits <= f2_hits;
       f3_original <= f2_original;
       f3_removed <= f2_removed;
       f3_track <= f2_track;
-      f3_skip <= f2_skip;
       f3_over <= f2_over;
       f3_xp0 <= f2_xp0;
       f3_xp1 <= f2_xp1;
       f3_xp2 <= f2_xp2;
       f3_xz0 <= f2_xz0;
       f3_xz1 <= f2_xz1;
-      f3_phi_correction_shift <= phi_correction_shift;
-      f3_z_correction_shift <= z_correction_shift;
-      f3_phi_bad <= !f2_skip && (phi_determinant_bad || (phi_correction_shift < 0));
-      f3_z_bad <= !f2_skip && (z_determinant_bad || (z_correction_shift < 0));
-      f3_phi_gain <= f2_phi_gain;
+      for (int i = 0; i < 3; i++) begin
+        f3_phi_shift[i] <= (phi_correction_shift > 8'sd28) ? 5'd28 : phi_correction_shift[4:0];
+      end
+      for (int i = 0; i < 2; i++) begin
+        f3_z_shift[i] <= (z_correction_shift > 8'sd28) ? 5'd28 : z_correction_shift[4:0];
+      end
+      f3_phi_bad <= phi_bad_next;
+      f3_z_bad <= z_bad_next;
+      f3_phi_keep <= f2_skip || phi_bad_next;
+      f3_z_keep <= f2_skip || z_bad_next;
       f3_z_gain <= f2_z_gain;
     end
   end
 
   // x' = x - (P s >> shift), saturated; the finder's helix where nothing is removed or the block
   // is degenerate (offsets 14 and 15)
-  // A shift of 28 or more leaves only the sign of the 29-bit sum
-  function automatic logic signed [Q_PRODUCT_W:0] correction(input logic signed [Q_PRODUCT_W:0] sum,
-                                                            input logic signed [7:0] amount);
-    logic [4:0] limited;
-    limited = (amount > 8'sd28) ? 5'd28 : amount[4:0];
-    return sum >>> limited;
-  endfunction
-
   function automatic logic signed [XZ0_W-1:0] refitted(input logic signed [XZ0_W-1:0] value,
                                                        input logic signed [Q_PRODUCT_W:0] change,
                                                        input int width);
@@ -1188,39 +1359,42 @@ module dr_kalman_engine
     end
   end
 
-  logic phi_keep;
-  logic z_keep;
+  logic signed [XZ0_W-1:0] new_xz0_next;
 
-  assign phi_keep = f3_skip || f3_phi_bad;
-  assign z_keep = f3_skip || f3_z_bad;
+  always_comb begin
+    if (f3_phi_keep) begin
+      new_xp0_next = f3_xp0;
+      new_xp1_next = f3_xp1;
+      new_xp2_next = f3_xp2;
+    end else begin
+      new_xp0_next = XP0_W'(refitted(XZ0_W'(f3_xp0), phi_correction_sum[0] >>> f3_phi_shift[0], XP0_W));
+      new_xp1_next = XP1_W'(refitted(XZ0_W'(f3_xp1), phi_correction_sum[1] >>> f3_phi_shift[1], XP1_W));
+      new_xp2_next = XP2_W'(refitted(XZ0_W'(f3_xp2), phi_correction_sum[2] >>> f3_phi_shift[2], XP2_W));
+    end
+    if (f3_z_keep) begin
+      new_xz0_next = f3_xz0;
+      new_xz1_next = f3_xz1;
+    end else begin
+      new_xz0_next = refitted(f3_xz0, z_correction_sum[0] >>> f3_z_shift[0], XZ0_W);
+      new_xz1_next = refitted(f3_xz1, z_correction_sum[1] >>> f3_z_shift[1], XZ1_W);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (step_d[2]) begin
-      if (phi_keep) begin
-        new_xp0 <= f3_xp0;
-        new_xp1 <= f3_xp1;
-        new_xp2 <= f3_xp2;
-      end else begin
-        new_xp0 <= XP0_W'(refitted(XZ0_W'(f3_xp0), correction(phi_correction_sum[0], f3_phi_correction_shift), XP0_W));
-        new_xp1 <= XP1_W'(refitted(XZ0_W'(f3_xp1), correction(phi_correction_sum[1], f3_phi_correction_shift), XP1_W));
-        new_xp2 <= XP2_W'(refitted(XZ0_W'(f3_xp2), correction(phi_correction_sum[2], f3_phi_correction_shift), XP2_W));
-      end
+      new_xp0 <= new_xp0_next;
+      new_xp1 <= new_xp1_next;
+      new_xp2 <= new_xp2_next;
     end
     if (step_d[3]) begin
-      if (z_keep) begin
-        new_xz0 <= f3_xz0;
-        new_xz1 <= f3_xz1;
-      end else begin
-        new_xz0 <= refitted(f3_xz0, correction(z_correction_sum[0], f3_z_correction_shift), XZ0_W);
-        new_xz1 <= refitted(f3_xz1, correction(z_correction_sum[1], f3_z_correction_shift), XZ1_W);
-      end
+      new_xz0 <= new_xz0_next;
+      new_xz1 <= new_xz1_next;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // Frame 4 (offsets 16 to 19) and the residual codes
   logic f4_valid;
-  logic [HELD_W-1:0] f4_hits;
   logic [5:0] f4_original;
   logic [5:0] f4_removed;
   logic [TRACK_W-1:0] f4_track;
@@ -1244,30 +1418,52 @@ module dr_kalman_engine
     end
   end
 
-  // |d| in sixteenths of a standard deviation: (|d| << 2) >> sigma shift
-  function automatic logic [23:0] sigma_units(input logic signed [RESIDUAL_W-1:0] value, input logic [2:0] sigma);
+  // |d| in sixteenths of a standard deviation, (|d| << 2) >> sigma shift, kept to 4095: the code
+  // is the sum of the two, kept to 4095, which a larger term would reach anyway
+  function automatic logic [11:0] sigma_units(input logic signed [RESIDUAL_W-1:0] value, input logic [2:0] sigma);
     logic [RESIDUAL_W-1:0] magnitude;
+    logic [RESIDUAL_W+1:0] scaled;
     magnitude = value[RESIDUAL_W-1] ? RESIDUAL_W'(-value) : RESIDUAL_W'(value);
-    return ({3'b0, magnitude} << 2) >> sigma;
+    scaled = ({2'b0, magnitude} << 2) >> sigma;
+    return (|scaled[RESIDUAL_W+1:12]) ? 12'(RESIDUAL_MAX) : scaled[11:0];
   endfunction
 
-  // Three code units take layers 0 to 2 at offset 18 and layers 3 to 5 at offset 19
+  // Three code units take layers 0 to 2 at offset 18 and layers 3 to 5 at offset 19, each with its
+  // own copy of the phase's select
   localparam int HALF = LAYERS / 2;
 
   logic [11:0] code [HALF];
   logic [11:0] first_codes [HALF];
+  logic code_upper [HALF];
+  logic [2:0] code_phi_scale [HALF];
+  logic [2:0] code_z_scale [HALF];
+  logic code_original [HALF];
+  logic code_removed [HALF];
+
+  // loaded in the cycle before each code step with that step's layer (unit, then unit + 3)
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < HALF; unit++) begin
+      code_upper[unit] <= step_e[2];
+      code_phi_scale[unit] <= step_e[2] ? phi_sigma[unit + HALF] : phi_sigma[unit];
+      code_z_scale[unit] <= step_e[2] ? z_sigma[unit + HALF] : z_sigma[unit];
+      code_original[unit] <= step_e[2] ? f4_original[unit + HALF] : f4_original[unit];
+      code_removed[unit] <= step_e[2] ? (f4_fallback && f4_removed[unit + HALF]) : (f4_fallback && f4_removed[unit]);
+    end
+  end
 
   always_comb begin
     for (int unit = 0; unit < HALF; unit++) begin
-      logic [24:0] total;
-      int layer;
-      layer = step_e[3] ? unit + HALF : unit;
-      total = 25'(sigma_units(phi_residual[layer], phi_sigma[layer])) + 25'(sigma_units(z_residual[layer], z_sigma[layer]));
-      if (!f4_original[layer]) begin
+      logic [12:0] total;
+      logic signed [RESIDUAL_W-1:0] phi_value;
+      logic signed [RESIDUAL_W-1:0] z_value;
+      phi_value = code_upper[unit] ? phi_residual[unit + HALF] : phi_residual[unit];
+      z_value = code_upper[unit] ? z_residual[unit + HALF] : z_residual[unit];
+      total = 13'(sigma_units(phi_value, code_phi_scale[unit])) + 13'(sigma_units(z_value, code_z_scale[unit]));
+      if (!code_original[unit]) begin
         code[unit] = '0;
-      end else if (f4_fallback && f4_removed[layer]) begin
+      end else if (code_removed[unit]) begin
         code[unit] = 12'(RESIDUAL_MAX);
-      end else if (total > 25'(RESIDUAL_MAX)) begin
+      end else if (total > 13'(RESIDUAL_MAX)) begin
         code[unit] = 12'(RESIDUAL_MAX);
       end else begin
         code[unit] = total[11:0];

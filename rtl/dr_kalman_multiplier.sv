@@ -1,26 +1,106 @@
-// First stage of a signed multiply: the two halves of b times a, registered. The consumer adds
-// high * 2**LOW_W + low with its other terms, so a sum of products needs one carry chain.
-module dr_kalman_multiplier #(
+// Registered multiply-add of the engine: product = a * b + c * 2**C_SHIFT, with -c for C_NEGATE.
+// The operands of the next cycle come in as a_next, the radix-4 Booth digits of b (booth_digits in
+// dr_refit_pkg, which also gives -b) and c_next, and are registered here, so the cycle of the
+// product starts at the partial products' selects: no operand select and no recoding lies in it.
+// The partial products, the addend and one constant for their signs form one sum. With SPLIT each
+// select is held twice, one copy for each half of its row, for rows too wide for one register.
+module dr_kalman_multiplier
+  import dr_refit_pkg::*;
+#(
   parameter int A_W = 14,
   parameter int B_W = 14,
-  parameter int LOW_W = 7
+  parameter int P_W = A_W + B_W,
+  parameter bit ADDEND = 1'b0,
+  parameter int C_W = 1,
+  parameter int C_SHIFT = 0,
+  parameter bit C_NEGATE = 1'b0,
+  parameter bit SPLIT = 1'b0
 ) (
   input  logic clk,
-  input  logic signed [A_W-1:0] a,
-  input  logic signed [B_W-1:0] b,
-  output logic signed [A_W+LOW_W:0] low,
-  output logic signed [A_W+B_W-LOW_W-1:0] high
+  input  logic signed [A_W-1:0] a_next,
+  input  logic [4*((B_W+1)/2)-1:0] digits_next,
+  input  logic signed [C_W-1:0] c_next,
+  output logic signed [P_W-1:0] product
 );
 
-  logic signed [LOW_W:0] b_low;
-  logic signed [B_W-LOW_W-1:0] b_high;
+  localparam int DIGITS = (B_W + 1) / 2;
+  localparam int ROW_W = A_W + 1;
 
-  assign b_low = $signed({1'b0, b[LOW_W-1:0]});
-  assign b_high = b[B_W-1:LOW_W];
+  // Each row is taken as unsigned with its sign bit inverted, which adds 2**(ROW_W - 1) to it; the
+  // constant takes the sum of those back. -c is taken as ~c + 1.
+  function automatic logic [P_W-1:0] sign_constant();
+    logic [P_W-1:0] total;
+    total = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      total = total - (P_W'(1) << (ROW_W - 1 + 2 * i));
+    end
+    if (ADDEND && C_NEGATE) begin
+      total = total + (P_W'(1) << C_SHIFT);
+    end
+    return total;
+  endfunction
+
+  localparam logic [P_W-1:0] SIGNS = sign_constant();
+
+  // operand registers
+  localparam int COPIES = SPLIT ? 2 : 1;
+  localparam int HALF_ROW = (ROW_W + 1) / 2;
+
+  logic signed [A_W-1:0] a;
+  logic [DIGITS-1:0] plus_one [COPIES];
+  logic [DIGITS-1:0] plus_two [COPIES];
+  logic [DIGITS-1:0] minus_one [COPIES];
+  logic [DIGITS-1:0] minus_two [COPIES];
 
   always_ff @(posedge clk) begin
-    low <= a * b_low;
-    high <= a * b_high;
+    a <= a_next;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      for (int i = 0; i < DIGITS; i++) begin
+        {minus_two[copy][i], minus_one[copy][i], plus_two[copy][i], plus_one[copy][i]} <= digits_next[4 * i +: 4];
+      end
+    end
+  end
+
+  logic signed [C_W-1:0] c;
+
+  if (ADDEND) begin : g_addend
+    always_ff @(posedge clk) begin
+      c <= C_NEGATE ? ~c_next : c_next;
+    end
+  end else begin : g_no_addend
+    assign c = '0;
+  end
+
+  // partial products
+  logic [ROW_W-1:0] single;
+  logic [ROW_W-1:0] double;
+  logic [ROW_W-1:0] row [DIGITS];
+  logic [P_W-1:0] sum;
+
+  assign single = ROW_W'(a);
+  assign double = {a, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < DIGITS; i++) begin
+      for (int j = 0; j < ROW_W; j++) begin
+        int copy;
+        copy = (SPLIT && j >= HALF_ROW) ? 1 : 0;
+        row[i][j] = (plus_one[copy][i] & single[j]) | (plus_two[copy][i] & double[j])
+                    | (minus_one[copy][i] & !single[j]) | (minus_two[copy][i] & !double[j]);
+      end
+      row[i][ROW_W-1] = !row[i][ROW_W-1];
+    end
+    sum = SIGNS;
+    if (ADDEND) begin
+      sum = sum + (P_W'(c) << C_SHIFT);
+    end
+    for (int i = 0; i < DIGITS; i++) begin
+      sum = sum + (P_W'(row[i]) << (2 * i)) + (P_W'(minus_one[0][i] | minus_two[0][i]) << (2 * i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= sum;
   end
 
 endmodule

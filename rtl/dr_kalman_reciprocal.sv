@@ -1,5 +1,6 @@
-// Reciprocal of a positive determinant in two stages: the leading one and the next seven bits,
-// then a 128-entry table. 1 / det = value * 2**-(top + 13).
+// Reciprocal of a positive determinant: the leading one and the next seven bits, registered, then
+// a 128-entry table whose value the consumer registers (the operand register of its multiplier).
+// 1 / det = value * 2**-(top + 13).
 module dr_kalman_reciprocal #(
   parameter int DET_W = 24
 ) (
@@ -42,8 +43,6 @@ module dr_kalman_reciprocal #(
   end
 
   // table
-  always_ff @(posedge clk) begin
-    value <= table_entry[index_q];
-  end
+  assign value = table_entry[index_q];
 
 endmodule

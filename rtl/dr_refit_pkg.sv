@@ -80,6 +80,31 @@ package dr_refit_pkg;
     return RECIPROCAL_W'((scale / (2 * steps + 2 * longint'(index) + 1) + 1) >> 1);
   endfunction
 
+  // Radix-4 Booth digits of a signed multiplier operand of up to 18 bits (given sign-extended to 18),
+  // each as four one-hot selects {-2a, -a, +2a, +a} in bits [4i+3:4i]; negate gives the digits of -b
+  localparam int BOOTH_MAX_DIGITS = 9;
+
+  function automatic logic [4*BOOTH_MAX_DIGITS-1:0] booth_digits(input logic [2*BOOTH_MAX_DIGITS-1:0] b,
+                                                                 input logic negate);
+    logic [2*BOOTH_MAX_DIGITS:0] bits;
+    logic [4*BOOTH_MAX_DIGITS-1:0] digits;
+    bits = {b, 1'b0};
+    for (int i = 0; i < BOOTH_MAX_DIGITS; i++) begin
+      logic high;
+      logic one;
+      logic two;
+      high = bits[2 * i + 2];
+      one = bits[2 * i + 1] ^ bits[2 * i];
+      two = (bits[2 * i + 1] & bits[2 * i] & !high) | (!bits[2 * i + 1] & !bits[2 * i] & high);
+      if (high ^ negate) begin
+        digits[4 * i +: 4] = {two, one, 2'b00};
+      end else begin
+        digits[4 * i +: 4] = {2'b00, two, one};
+      end
+    end
+    return digits;
+  endfunction
+
   // log2 of a layer's standard deviation, rounded down, from its variance in Q14.2
   function automatic logic [2:0] sigma_shift(input logic [15:0] variance);
     int length;
