@@ -163,20 +163,20 @@ the cycle of ``in_valid``; offsets below count from the first cycle of frame 0, 
 1 to 4 cycles.
 
 A multiply takes two cycles. Each multiplier is a multiply-add unit with operand registers of its
-own: the multiplicand a as it is, the multiplier b as its radix-4 Booth digits (four one-hot selects
-a digit, for +a, +2a, -a and -2a) and, where the step has one, a constant term c. They are loaded in
-the cycle before with the operands that the next phase gives the unit, so that the cycle of the
-product holds neither an operand select nor the recoding of b: the unit forms the partial products,
-adds them with c and registers the sum. The Booth digits of the layer constants are formed from the
-configuration registers. In the second cycle the step adds at most two products and saturates or
-shifts the result. The operands of a step whose inputs are computed in the cycle before (P, R_bb, v,
-the new helix) are loaded straight from that computation.
+own, which hold the multiplicand a, the multiplier b as radix-4 Booth digits (four one-hot selects
+a digit, for +a, +2a, -a and -2a) and, where the step has one, a constant term c. We load them in
+the cycle before with the operands that the next phase gives the unit, so the cycle of the product
+holds neither an operand select nor the recoding of b. The unit forms the partial products, adds
+them with c and registers the sum. In the second cycle the step adds at most two products and
+saturates or shifts the result. The Booth digits of the layer constants are formed from the
+configuration registers, and the operands of a step whose inputs are computed in the cycle before
+(P, R_bb, v and the new helix) are loaded straight from that computation.
 
 ====== ===== ================================================================ =================
 offset phase work                                                             multipliers
 ====== ===== ================================================================ =================
-0      0     C h_a; innovation scale: normal and shift amount                 projection 8
-1      1     C h_b; sum P_a; variances shifted                                projection 8
+0      0     C h_a; innovation scale                                          projection 8
+1      1     C h_b; sum P_a; variances scaled                                 projection 8
 2      2     h_a C h_a, h_b C h_a; sum P_b; biased residuals of removed hits  projection 6,
                                                                               residual 6
 3      3     h_b C h_b; sum T_aa, T_ab; sum biased residuals                  projection 3
@@ -187,7 +187,7 @@ offset phase work                                                             mu
 8      0     sum adj(R) r; leading one of the determinant
 9      1     reciprocal table; spread of v; v scaled
 10     2     s; correction shift                                              solve 4
-11     3     s taken (r-phi into the operand registers, r-z registered)
+11     3     s into the operand registers (r-phi) or registered (r-z)
 12     0     P s, r-phi                                                       solve 6
 13     1     P s, r-z; sum r-phi                                              solve 4
 14     2     x' r-phi; sum r-z
@@ -206,12 +206,11 @@ specification's 37 cycles.
 ============ ====== =========== ==================================================================
 group        units  a x b (+ c) steps
 ============ ====== =========== ==================================================================
-projection   8      14 x 12     C h, h C h; five units add C_i0 * 1024 or P_0 * 1024, so that P_i is
-                                the sum of two units (r-phi) or one unit (r-z), and T one or two
+projection   8      14 x 12     C h and h C h, with C_i0 * 1024 or P_0 * 1024 added in five units
 solve        8      14 x 14     determinants, adj(R) r, s, P s
-residual     2      16 x 16     (hit << 16) - x1 u: biased residuals, new r-phi residuals
-residual     2      12 x 12     -(x0 << 10) - x2 w: the same; a residual is the sum of the two units
-residual     3      18 x 16     (hit << 16) - x1 u, r-z: a residual is this less x0 << 14
+residual     2      16 x 16     (hit << 16) - x1 u for the biased and new r-phi residuals
+residual     2      12 x 12     -(x0 << 10) - x2 w for the same, added to the unit above
+residual     3      18 x 16     (hit << 16) - x1 u for the r-z residuals, less x0 << 14
 ============ ====== =========== ==================================================================
 
 The multiplier and reciprocal trials that set the first schedule, and the synthesis of the whole
@@ -267,23 +266,26 @@ on cell models from the libraries, gave the same 3,450 results. The block's own 
 this engine in every tile, passed its case and workload runs at the same commit (built by hand, with
 the refit files added to the top's file list).
 
-The engine with the multiply-add units matches all 3,450 refits as well (latencies of 21 to 24
-cycles: 825, 880, 859 and 886 refits), and the changed copy fails. Its multiply-add unit alone was
-checked against exact products on 200,000 random and extreme operands (most negative a, b and c,
-with and without the subtracted product and addend). The block's benches at six cells a tile pass
-with it (sign-off groups lock, design and bench, of the tile and of the top level).
+The engine with the multiply-add units (commit 2996b5e) matches all 3,450 refits as well, with
+latencies of 21 to 24 cycles (825, 880, 859 and 886 refits), and the changed copy fails. The same
+script then runs ``tests/kalman/multiplier_tb.sv``, which checks the multiply-add unit in each of the
+engine's five forms against exact products on 40,000 operand sets, random and at the most negative
+a, b and c, and again with one expected product changed, which must fail. The block's benches at six
+cells a tile pass with this engine (sign-off groups lock, design and bench of the tile and the top
+level, and the twelve runs of the four-state simulation).
 
 Open points
 -----------
 
-* The engine synthesizes to about 38,100 cells, of which 6,250 are registers, far over the 8,000 to
-  14,000 planned; synthesized alone at the tile's clock it takes 18% SLVT cells (35% with the
-  first multipliers, whose operand selects and recoding lay in the product's cycle). The operand
-  registers of the multiply-add units (Booth digits take two bits of b each, and the selects of
-  the wide residual units are held twice) add some 860 registers over that version, and the cells
-  of logic are fewer. It does about 75 multiplies per refit at one refit every 4 cycles, so the 23
-  shared multipliers take most of the cells; the frames' registers and their hold multiplexers, the
-  hits carried to the last frame and the six residual codes take most of the rest. A refit every 8
+* Synthesized alone with the tile's synthesis script and a constraint of the clock alone (commit
+  2996b5e), the engine takes about 38,100 cells, of which 6,250 are registers and 18% SLVT. That is
+  far over the 8,000 to 14,000 planned. The first multipliers (commit 18f8785) took 39,000 cells,
+  5,390 registers and 35% SLVT, because their operand selects and recoding lay in the product's
+  cycle. The operand registers of the multiply-add units add some 860 registers, since the Booth
+  digits take two bits of b each and the selects of the wide residual units are held twice. The
+  engine does about 75 multiplies per refit at one refit every 4 cycles, so the 23 shared
+  multipliers take most of its cells. The frames' registers and their hold multiplexers, the hits
+  carried to the last frame and the six residual codes take most of the rest. A refit every 8
   cycles would halve the multipliers.
 * The refit errors of two-hit removals that leave a long extrapolation reach 1.3 standard deviations
   of the unbiased residual, a limit of the 160 bits of the record.

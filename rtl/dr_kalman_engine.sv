@@ -1,16 +1,9 @@
-// Kalman refit of one track: removes the one or two original hits that the kept mask leaves out from
-// the finder's fit in the record and returns the six residuals of the new fit. The r-phi (three
-// parameters) and r-z (two) blocks run side by side through one pipeline of five 4-cycle frames.
-// Refits start only on frame boundaries of a free-running phase counter, so every multiplier can
-// serve a different step in each of the four phases; a record that arrives mid-frame waits in a
-// holding register for up to three cycles. Latency is 21 to 24 cycles, and a record may come every
-// 4 cycles.
-//
-// Every multiply-add unit (dr_kalman_multiplier) holds its operands in registers of its own: a as it
-// is, b as Booth digits and the step's constant term where it has one. They are loaded in the cycle
-// before with the operands of the step that the next phase gives the unit, so no phase decode,
-// operand select or recoding lies between a register and a product. The product, with the constant
-// term in its sum, is registered; the next cycle adds at most two products and saturates or shifts.
+// Kalman refit of one track. We remove the one or two original hits that the kept mask leaves out
+// from the finder's fit and return the six residuals of the new fit, with the r-phi and r-z blocks
+// side by side in five 4-cycle frames of a free-running phase counter, so that each shared
+// multiplier serves a different step in each phase. Every multiplier keeps its operands (a, b as
+// Booth digits, and a constant term) in registers loaded a cycle ahead, which leaves no operand
+// select or recoding in the cycle of a product.
 module dr_kalman_engine
   import dr_refit_pkg::*;
 (
@@ -94,8 +87,7 @@ module dr_kalman_engine
     end
   end
 
-  // One-hot copies of the phase for the enables and operand loads of each part, to keep each copy's
-  // fan-out to a few hundred loads
+  // one-hot phase, a copy for each part to keep the fan-out low
   logic [3:0] step_a;
   logic [3:0] step_b;
   logic [3:0] step_c;
@@ -137,7 +129,7 @@ module dr_kalman_engine
   assign start = (phase == 2'd3) && (pending || in_valid);
   assign capture = in_valid && !((phase == 2'd3) && !pending);
 
-  // pending_data is a copy of pending that selects the record's source, apart from the control
+  // copy of pending for the source selects
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       pending <= 1'b0;
@@ -204,8 +196,8 @@ module dr_kalman_engine
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Frame 0 (offsets 0 to 3): helix, covariance and the removed layers' constants. The frame
-  // registers load at every frame boundary; without a start they carry no valid refit.
+  // Frame 0 (offsets 0 to 3): helix, covariance and the removed layers' constants. These registers
+  // load at every frame boundary, and f0_valid tells whether a refit came with them.
   logic f0_valid;
   logic [HELD_W-1:0] f0_hits;
   logic [5:0] f0_original;
@@ -233,13 +225,13 @@ module dr_kalman_engine
   logic signed [15:0] f0_phi_hit [2];
   logic signed [15:0] f0_z_hit [2];
 
-  // the same, as they enter (n0: next frame 0)
+  // entering frame 0
   logic signed [PC_W-1:0] n0_pc [3][3];
   logic signed [ZC_W-1:0] n0_zc [2][2];
   logic signed [SHORT_W-1:0] n0_short_u [2];
   logic signed [W_W-1:0] n0_w [2];
 
-  // one-hot selects of the first and second removed layer (lowest set bits of the removed mask)
+  // first and second removed layer, one-hot
   logic [LAYERS-1:0] selected [2];
 
   assign selected[0] = removed & ~(removed - 6'd1);
@@ -347,9 +339,9 @@ module dr_kalman_engine
 
   // ---------------------------------------------------------------------------------------------
   // Scale of the innovation matrix (offsets 0 and 1): variances in units of 2**(e - 10), shifted
-  // right by `normal` so that they stay below 2**11. normal = max(0, bit length of the larger
-  // variance + 8 - e - 11), where that length is the larger of the two lengths; the variance, times
-  // 64, is shifted right by normal + e - 2 = max(e - 2, length - 5), registered at offset 0.
+  // right by normal = max(0, length + 8 - e - 11) to stay below 2**11, where length is the larger
+  // bit length of the two variances. The shift of V * 64 is normal + e - 2 = max(e - 2, length - 5),
+  // which we register at offset 0 and apply at offset 1.
   logic [4:0] phi_normal;
   logic [4:0] z_normal;
   logic [4:0] phi_amount;
@@ -400,9 +392,8 @@ module dr_kalman_engine
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Covariance projections on eight shared multiply-adds: P = C h of the first removed layer
-  // (offset 0) and the second (1), then h C h for the pairs (2 and 3). Each unit computes
-  // a * b + c * 1024; the sum of a step adds at most two units.
+  // Covariance projections: P = C h of the first removed layer (offset 0) and the second (1), then
+  // h C h for the pairs (2 and 3), each unit giving a * b + c * 1024
   //
   // unit  a: phase 0, 1 / 2 / 3     b: phase 0 / 1 / 2 / 3     c: phase 0, 1 / 2 / 3
   // 0     C01  / P_a1 / P_b1        u_a / u_b / u_a / u_b      C00  / P_a0 / P_b0
@@ -413,9 +404,8 @@ module dr_kalman_engine
   // 5     C22  / -    / -           w_a / w_b / -   / -        -
   // 6     zC01 / zP_a1 / zP_b1      u_a / u_b / u_a / u_b      zC00 / zP_a0 / zP_b0
   // 7     zC11 / zP_a1 / -          u_a / u_b / u_b / -        zC10 / zP_a0 / -
-  // A unit marked - serves no step in that phase, so its operands there are whatever is simplest.
-  // The operands are loaded in the cycle before their phase; the b of phase 0 comes from the
-  // Booth digits of the layer constants, picked by the removed layer as the record enters.
+  // A unit marked - serves no step in that phase and takes whatever operands are simplest. The b of
+  // phase 0 is picked from the digits of the layer constants as the record enters.
   localparam int G_A_W = PROJECTION_W;
   localparam int G_B_W = SHORT_W;
   localparam int G_DIGITS_W = 4 * ((G_B_W + 1) / 2);
@@ -441,7 +431,7 @@ module dr_kalman_engine
     return value;
   endfunction
 
-  // Booth digits of each layer's u (Q1.10) and w, and of the removed layers' in frame 0
+  // Booth digits of u (Q1.10) and w
   logic [G_DIGITS_W-1:0] layer_short_u_digits [LAYERS];
   logic [G_DIGITS_W-1:0] layer_w_digits [LAYERS];
   logic [G_DIGITS_W-1:0] entering_u_digits;
@@ -462,15 +452,15 @@ module dr_kalman_engine
     end
   end
 
-  // covariance terms of each unit, as they stand in frame 0 and as they enter
+  // covariance terms in frame 0 and entering
   logic signed [G_A_W-1:0] g_covariance [8];
   logic signed [G_A_W-1:0] g_covariance_next [8];
   logic signed [PROJECTION_W-1:0] g_constant [8];
   logic signed [PROJECTION_W-1:0] g_constant_next [8];
-  // the step's gain of each unit in phases 2 and 3
+  // gains of phases 2 and 3
   logic signed [G_A_W-1:0] g_gain_next [8];
   logic signed [PROJECTION_W-1:0] g_constant_gain_next [8];
-  // b of phase 2 is the first layer's (a, b, a, b), or the second's (a, b, b, b)
+  // b of phase 2 from the first layer (a, b, a, b) or the second (a, b, b, b)
   localparam logic [7:0] G_ALTERNATE = 8'b0111_0011;
   localparam logic [7:0] G_W = 8'b0010_1010;
   localparam logic [7:0] G_ADDEND = 8'b1101_0101;
@@ -521,7 +511,7 @@ module dr_kalman_engine
     g_constant_gain_next[6] = z_gain_next[0];
     g_constant_gain_next[7] = z_gain_next[0];
 
-    // step_g[p] is the current phase, so each unit takes the operands of phase p + 1
+    // operands of the next phase
     for (int unit = 0; unit < 8; unit++) begin
       if (step_g[3]) begin
         g_a_next[unit] = g_covariance_next[unit];
@@ -628,11 +618,10 @@ module dr_kalman_engine
 
   // ---------------------------------------------------------------------------------------------
   // Residual multiply-adds: the biased residuals of the removed hits (products at offset 2), then
-  // the six new residuals (r-phi layers 0 and 1 at offset 15, 2 and 3 at 16, 4 and 5 at 17; r-z
-  // layers 0 to 2 at 16, 3 to 5 at 17). The slope units give (hit << 16) - x1 u and the curvature
-  // units -(x0 << 10) - x2 w, so a residual is one sum of two terms (r-phi), or of the slope unit's
-  // and -x0 << 14 (r-z). Their operands are loaded one cycle ahead; the digits of -u and -w come
-  // from the layer constants.
+  // the new residuals (r-phi layers 0 and 1 at offset 15, 2 and 3 at 16, 4 and 5 at 17, r-z layers
+  // 0 to 2 at 16 and 3 to 5 at 17). A slope unit gives (hit << 16) - x1 u and a curvature unit
+  // -(x0 << 10) - x2 w, so an r-phi residual is the sum of the two and an r-z one the slope unit's
+  // less x0 << 14.
   localparam int RU_A_W = XP1_W;
   localparam int RU_B_W = 16;
   localparam int RU_P_W = 34;
@@ -657,7 +646,7 @@ module dr_kalman_engine
   logic signed [RU_P_W-1:0] ru_product [2];
   logic signed [RW_P_W-1:0] rw_product [2];
   logic signed [RZ_P_W-1:0] rz_product [3];
-  // x0 of the r-z sums, loaded one cycle ahead
+  // x0 of the next r-z sum
   logic signed [XZ0_W-1:0] z_offset;
 
   logic signed [XP0_W-1:0] new_xp0;
@@ -665,7 +654,7 @@ module dr_kalman_engine
   logic signed [XP2_W-1:0] new_xp2;
   logic signed [XZ0_W-1:0] new_xz0;
   logic signed [XZ1_W-1:0] new_xz1;
-  // the same as they are written (r-phi at offset 14, r-z at 15)
+  // as written (r-phi at offset 14, r-z at 15)
   logic signed [XP0_W-1:0] new_xp0_next;
   logic signed [XP1_W-1:0] new_xp1_next;
   logic signed [XP2_W-1:0] new_xp2_next;
@@ -682,7 +671,7 @@ module dr_kalman_engine
     return hits[2 * COORDINATE_W * layer + COORDINATE_W +: COORDINATE_W];
   endfunction
 
-  // Booth digits of -u and -w of each layer and of the removed layers'
+  // Booth digits of -u and -w
   logic [RU_DIGITS_W-1:0] layer_u_negative [LAYERS];
   logic [RW_DIGITS_W-1:0] layer_w_negative [LAYERS];
   logic [RU_DIGITS_W-1:0] f0_u_negative [2];
@@ -699,7 +688,7 @@ module dr_kalman_engine
     end
   end
 
-  // step_s[p] is the current phase, so each unit takes the operands of phase p + 1
+  // operands of the next phase
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       if (step_s[1]) begin
@@ -823,8 +812,7 @@ module dr_kalman_engine
     return INNOVATION_W'(value);
   endfunction
 
-  // biased residuals of the removed hits, valid at offsets 4 to 7: registered as summed and
-  // saturated where they are read
+  // biased residuals of the removed hits, valid at offsets 4 to 7, saturated where they are read
   localparam int RAW_W = RESIDUAL_SUM_W - U_FRACTION;
 
   logic signed [RAW_W-1:0] phi_innovation_raw [2];
@@ -924,7 +912,7 @@ module dr_kalman_engine
     end
   end
 
-  // R = V - h C h: R_aa and R_ab at offset 4, R_bb at offset 5, when T_bb is there
+  // R = V - h C h (R_aa and R_ab at offset 4, R_bb at offset 5)
   localparam int M_W = INNOVATION_MATRIX_W;
 
   function automatic logic signed [M_W-1:0] saturate_matrix(input logic signed [T_W:0] value);
@@ -976,7 +964,7 @@ module dr_kalman_engine
   // 5     P_b2 s_b               -                    v_b y                  zR_ab zr_b
   // 6     -                      -                    zv_a zy                zR_aa zr_b
   // 7     -                      -                    zv_b zy                zR_ab zr_a
-  // b, which the unit takes as Booth digits, comes from registers in every phase.
+  // b, which the units take as Booth digits, comes from registers in every phase.
   localparam int Q_A_W = 14;
   localparam int Q_B_W = 14;
   localparam int Q_PRODUCT_W = Q_A_W + Q_B_W;
@@ -1001,7 +989,7 @@ module dr_kalman_engine
     end
   end
 
-  // step_q[p] is the current phase, so each unit takes the operands of phase p + 1
+  // operands of the next phase
   always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
       q_a_next[unit] = '0;
@@ -1256,7 +1244,7 @@ module dr_kalman_engine
     end
   end
 
-  // s = (v * reciprocal) >> 12 (offset 11); the r-phi pair goes straight into the operand registers
+  // s = (v * reciprocal) >> 12 (offset 11), the r-phi pair straight into the operand registers
   always_ff @(posedge clk) begin
     if (step_c[3]) begin
       z_solved[0] <= GAIN_W'(q_product[6] >>> GAIN_SHIFT);
@@ -1428,8 +1416,7 @@ module dr_kalman_engine
     return (|scaled[RESIDUAL_W+1:12]) ? 12'(RESIDUAL_MAX) : scaled[11:0];
   endfunction
 
-  // Three code units take layers 0 to 2 at offset 18 and layers 3 to 5 at offset 19, each with its
-  // own copy of the phase's select
+  // three code units, layers 0 to 2 at offset 18 and 3 to 5 at offset 19
   localparam int HALF = LAYERS / 2;
 
   logic [11:0] code [HALF];
@@ -1440,7 +1427,7 @@ module dr_kalman_engine
   logic code_original [HALF];
   logic code_removed [HALF];
 
-  // loaded in the cycle before each code step with that step's layer (unit, then unit + 3)
+  // scales and flags of the next code step
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < HALF; unit++) begin
       code_upper[unit] <= step_e[2];

@@ -1,9 +1,7 @@
-// Registered multiply-add of the engine: product = a * b + c * 2**C_SHIFT, with -c for C_NEGATE.
-// The operands of the next cycle come in as a_next, the radix-4 Booth digits of b (booth_digits in
-// dr_refit_pkg, which also gives -b) and c_next, and are registered here, so the cycle of the
-// product starts at the partial products' selects: no operand select and no recoding lies in it.
-// The partial products, the addend and one constant for their signs form one sum. With SPLIT each
-// select is held twice, one copy for each half of its row, for rows too wide for one register.
+// Registered multiply-add of the Kalman engine, product = a * b + c * 2**C_SHIFT (or - c). The
+// operands of the next cycle come in as a, the radix-4 Booth digits of b and c, and are registered
+// here, so the cycle of the product starts at the partial products' selects. With SPLIT each select
+// is held twice, one copy for each half of its row, for rows too wide for one register to drive.
 module dr_kalman_multiplier
   import dr_refit_pkg::*;
 #(
@@ -26,8 +24,8 @@ module dr_kalman_multiplier
   localparam int DIGITS = (B_W + 1) / 2;
   localparam int ROW_W = A_W + 1;
 
-  // Each row is taken as unsigned with its sign bit inverted, which adds 2**(ROW_W - 1) to it; the
-  // constant takes the sum of those back. -c is taken as ~c + 1.
+  // Each row is added as unsigned with its sign bit inverted, which adds 2**(ROW_W - 1) to it, and
+  // this constant takes those back. It also holds the 1 of -c = ~c + 1.
   function automatic logic [P_W-1:0] sign_constant();
     logic [P_W-1:0] total;
     total = '0;

@@ -80,8 +80,8 @@ package dr_refit_pkg;
     return RECIPROCAL_W'((scale / (2 * steps + 2 * longint'(index) + 1) + 1) >> 1);
   endfunction
 
-  // Radix-4 Booth digits of a signed multiplier operand of up to 18 bits (given sign-extended to 18),
-  // each as four one-hot selects {-2a, -a, +2a, +a} in bits [4i+3:4i]; negate gives the digits of -b
+  // Radix-4 Booth digits of a signed operand of up to 18 bits, each as four one-hot selects
+  // {-2a, -a, +2a, +a} in bits [4i+3:4i], or those of -b with negate
   localparam int BOOTH_MAX_DIGITS = 9;
 
   function automatic logic [4*BOOTH_MAX_DIGITS-1:0] booth_digits(input logic [2*BOOTH_MAX_DIGITS-1:0] b,
