@@ -240,19 +240,18 @@ def random_small(case):
     case.drain()
 
 
-# Layer constants for layer_constants: three geometries in turn, and sixteen sets of variance codes
-# in which every layer takes every bit length from 1 to 16 once for phi and once for z, each code
-# with random bits below its leading one
-RADII = (
-    (23.0, 36.0, 51.0, 68.0, 84.5, 108.0),
-    (30.0, 41.0, 55.0, 72.0, 90.0, 112.0),
-    (40.0, 48.0, 60.0, 75.0, 95.0, 120.0),
-)
+# Variance codes for layer_constants: in sixteen sets, every layer takes every bit length from 1 to 16
+# once for phi and once for z, each code with random bits below its leading one
 CONSTANT_SETS = tuple(
-    (RADII[number % len(RADII)],
-     tuple((number + 5 * layer) % 16 + 1 for layer in range(dr_model.LAYERS)),
+    (tuple((number + 5 * layer) % 16 + 1 for layer in range(dr_model.LAYERS)),
      tuple((number + 3 * layer + 8) % 16 + 1 for layer in range(dr_model.LAYERS)))
     for number in range(16))
+
+# Radii of the random geometries, cm, and the default geometry's reference radius and half length, so
+# that u = (r - 65.5) / 42.5 stays within 1.3 and w = u * u within the range of its field
+RADIUS_RANGE = (15.0, 120.0)
+RADIUS_GAP = 4.0
+U_REFERENCE = (65.5, 42.5)
 
 # Layers that the second track of a pair borrows: the six single layers and the fifteen pairs
 BORROWED = tuple((layer,) for layer in range(dr_model.LAYERS)) + tuple(
@@ -263,10 +262,13 @@ def variance_code(rng, length):
     return (1 << (length - 1)) | rng.getrandbits(length - 1)
 
 
-def layer_words(rng, radii, phi_lengths, z_lengths):
-    middle = (radii[0] + radii[-1]) / 2
-    half = (radii[-1] - radii[0]) / 2
-    geometry = [kalman.geometry_word((radius - middle) / half) for radius in radii]
+def layer_words(rng, phi_lengths, z_lengths):
+    """A random geometry of six layers at least RADIUS_GAP apart, and variance codes of the given lengths."""
+    while True:
+        radii = sorted(rng.uniform(*RADIUS_RANGE) for _ in range(dr_model.LAYERS))
+        if min(outer - inner for inner, outer in zip(radii, radii[1:])) >= RADIUS_GAP:
+            break
+    geometry = [kalman.geometry_word((radius - U_REFERENCE[0]) / U_REFERENCE[1]) for radius in radii]
     errors = [variance_code(rng, z) << 16 | variance_code(rng, phi) for phi, z in zip(phi_lengths, z_lengths)]
     return geometry, errors
 
@@ -297,12 +299,12 @@ def borrowing_pairs(rng, config, size, first, pattern):
 
 
 def layer_constants(case):
-    case.notes.append('sixteen sets of layer constants from three geometries, in which every layer has '
-                      'variance codes of every bit length for phi and z, each followed by an event in which '
-                      'every tile refits tracks that lose one or two hits on every layer and pair of layers')
+    case.notes.append('sixteen sets of layer constants with random radii, in which every layer has variance '
+                      'codes of every bit length for phi and z, each followed by an event in which every tile '
+                      'refits tracks that lose one or two hits on every layer and pair of layers')
     expected = []
-    for number, (radii, phi_lengths, z_lengths) in enumerate(CONSTANT_SETS):
-        geometry, errors = layer_words(case.rng, radii, phi_lengths, z_lengths)
+    for number, (phi_lengths, z_lengths) in enumerate(CONSTANT_SETS):
+        geometry, errors = layer_words(case.rng, phi_lengths, z_lengths)
         for layer in range(dr_model.LAYERS):
             case.write(dr_model.ADDR_LAYER_GEOM + 4 * layer, geometry[layer])
             case.write(dr_model.ADDR_LAYER_ERR + 4 * layer, errors[layer])
