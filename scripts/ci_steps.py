@@ -16,10 +16,15 @@ TILE_ROUTED = ["-o", "build/tile/10_route.odb"]
 TOP_PLACED = ["-o", "build/top/10_scan_repair.odb"]
 TOP_ROUTED = ["-o", "build/top/12_route.odb"]
 
-# name, command, steps it needs, time-out in minutes, and for a bad input the line that its failure must print
+# name, command, steps it needs, time-out in minutes, and a line that the log must hold: ("pass", LINE) for a
+# check whose verdict is printed, ("fail", LINE) for a bad input, whose failure must print its own finding
 STEPS = [
     ("design-tile", ["signoff", "run", "signoff/tile.toml", "--only", DESIGN_GROUPS], [], 40, None),
     ("design-top", ["signoff", "run", "signoff/top.toml", "--only", DESIGN_GROUPS], [], 40, None),
+    ("coverage-tile", ["signoff", "run", "signoff/tile.toml", "--only", "coverage", "--out", "build/ci/coverage-tile"],
+     [], 15, ("pass", "PASS  coverage")),
+    ("coverage-top", ["signoff", "run", "signoff/top.toml", "--only", "coverage", "--out", "build/ci/coverage-top"],
+     [], 15, ("pass", "PASS  coverage")),
     ("units", ["tests/units/run.sh"], [], 15, None),
     ("kalman", ["tests/kalman/run.sh"], [], 15, None),
     ("xcheck-rtl", ["make", "xcheck-rtl"], [], 15, None),
@@ -48,20 +53,22 @@ STEPS = [
     ("targets-top", ["make", "check-targets-top"], ["scan-flush-top", "flat-timing"], 10, None),
 
     # the checks' own tests: each bad input must fail with its own finding
-    ("broken-flush", ["make", "scan-flush-tile-broken"], ["scan-flush-tile"], 15, "SCAN FLUSH FAIL"),
-    ("broken-flat", ["make", "flat-timing-broken"], ["flat-timing"], 15, "setup in func at SS"),
-    ("broken-xcheck", ["make", "xcheck-broken"], ["xcheck"], 20, "XCHECK FAIL"),
-    ("broken-mbist", ["make", "mbist-netlist-broken"], ["mbist-netlist"], 20, "MBIST NETLIST FAIL"),
+    ("broken-flush", ["make", "scan-flush-tile-broken"], ["scan-flush-tile"], 15, ("fail", "SCAN FLUSH FAIL")),
+    ("broken-flat", ["make", "flat-timing-broken"], ["flat-timing"], 15, ("fail", "setup in func at SS")),
+    ("broken-xcheck", ["make", "xcheck-broken"], ["xcheck"], 20, ("fail", "XCHECK FAIL")),
+    ("broken-mbist", ["make", "mbist-netlist-broken"], ["mbist-netlist"], 20, ("fail", "MBIST NETLIST FAIL")),
     ("broken-targets", ["make", "check-targets-broken"], ["targets-tile", "targets-top"], 10, None),
 ]
 
 
-def judge(code, log_path, must_fail_with):
-    """A step passes on exit 0; a bad-input step passes when it fails with its own finding."""
-    if must_fail_with is None:
+def judge(code, log_path, expect):
+    """A step passes on exit 0 and the line it must print; a bad-input step when it fails with its own finding."""
+    if expect is None:
         return code == 0
+    outcome, wanted = expect
     with open(log_path, errors="replace") as text:
-        return code != 0 and any(must_fail_with in line for line in text)
+        found = any(line.startswith(wanted) if outcome == "pass" else wanted in line for line in text)
+    return found and (code == 0) == (outcome == "pass")
 
 
 def main():
@@ -71,8 +78,8 @@ def main():
     parser.add_argument("--list", action="store_true", help="print the steps and what they need")
     args = parser.parse_args()
     if args.list:
-        for name, command, needs, minutes, must_fail_with in STEPS:
-            print(f"{name:<16} {' '.join(command)}{'  (must fail: ' + must_fail_with + ')' if must_fail_with else ''}"
+        for name, command, needs, minutes, expect in STEPS:
+            print(f"{name:<16} {' '.join(command)}{f'  (must {expect[0]}: {expect[1]})' if expect else ''}"
                   f"{'  after ' + ', '.join(needs) if needs else ''}")
         return 0
     os.makedirs(BUILD, exist_ok=True)
@@ -83,7 +90,7 @@ def main():
     start_all = time.time()
     print("CI steps, mutants %s" % ("on (CI_MUTANTS=0 turns them off)" if MUTANTS else "off"), flush=True)
     while len(state) < len(steps) or running:
-        for name, command, needs, minutes, must_fail_with in steps:
+        for name, command, needs, minutes, expect in steps:
             if name in state or len(running) >= args.jobs:
                 continue
             needed = [state.get(n) for n in needs if any(s[0] == n for s in steps)]
@@ -95,22 +102,22 @@ def main():
                 continue
             log = open(os.path.join(BUILD, name + ".log"), "w")
             process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
-            running[name] = (process, time.time(), minutes, log, must_fail_with)
+            running[name] = (process, time.time(), minutes, log, expect)
             state[name] = None
-        for name, (process, started, minutes, log, must_fail_with) in list(running.items()):
+        for name, (process, started, minutes, log, expect) in list(running.items()):
             code = process.poll()
             elapsed = time.time() - started
             if code is None and elapsed > minutes * 60:
                 os.killpg(process.pid, 9)
                 code = process.wait()
                 print("        %s stopped after %d minutes" % (name, minutes), flush=True)
-                must_fail_with = None
+                expect = None
                 code = code or 1
             if code is None:
                 continue
             log.close()
             log_path = os.path.join(BUILD, name + ".log")
-            passed = judge(code, log_path, must_fail_with)
+            passed = judge(code, log_path, expect)
             state[name] = passed
             del running[name]
             print("%s  %-16s %5.1f min, log %s" % ("ok    " if passed else "FAILED", name, elapsed / 60, log_path),
