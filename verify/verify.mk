@@ -33,7 +33,7 @@ $(CELL_MODELS): scripts/scan_flush.py
 
 # netlists of the finished layouts, written from their DEF
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-TOP_LEFS   = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef
+VERIFY_TOP_LEFS   = $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef
 TILE_FINAL_DEF ?= $(TILE)/9_route.def
 TOP_FINAL_DEF  ?= $(TOP)/10_scan_repair.def
 
@@ -46,7 +46,7 @@ $(VERIFY)/tile/netlist.v: $(call as_built,$(TILE_FINAL_DEF)) verify/write_netlis
 
 $(VERIFY)/top/netlist.v: $(call as_built,$(TOP_FINAL_DEF)) $(call as_built,$(TILE_VIEWS)/dr_tile.lef) verify/write_netlist.tcl
 	mkdir -p $(dir $@)
-	NETLIST_DEF=$(TOP_FINAL_DEF) NETLIST_LEFS="$(TOP_LEFS)" NETLIST_OUT=$@.tmp \
+	NETLIST_DEF=$(TOP_FINAL_DEF) NETLIST_LEFS="$(VERIFY_TOP_LEFS)" NETLIST_OUT=$@.tmp \
 	    openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
 	    || { tail -20 $(dir $@)netlist.log; exit 1; }
 	mv $@.tmp $@
@@ -104,7 +104,7 @@ check-targets-top: scripts/check_targets.py
 	$(call need_file,$(VERIFY)/top_flush/chains.json)
 	mkdir -p $(VERIFY)/top
 	python3 scripts/check_targets.py --level top --def $(TOP_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
-	    --lef $(TOP_LEFS) --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
+	    --lef $(VERIFY_TOP_LEFS) --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
 	    --clock-report SS=$(FLAT)/func_SS.rpt FF=$(FLAT)/func_FF.rpt \
 	    --sdc $(wildcard constraints/top/*.sdc) | tee $(VERIFY)/top/targets.txt; exit $${PIPESTATUS[0]}
 
@@ -155,7 +155,7 @@ $(FLAT)/tile/parasitics.spef: $(call as_built,$(TILE_FINAL_DEF)) verify/parasiti
 	$(call level_parasitics,$(TILE_FINAL_DEF),$(CELL_LEFS),$(call corner_libs,SS),$(FLAT)/tile)
 
 $(FLAT)/top/parasitics.spef: $(call as_built,$(TOP_FLAT_DEF)) $(call as_built,$(TILE_VIEWS)/dr_tile.lef) verify/parasitics.tcl
-	$(call level_parasitics,$(TOP_FLAT_DEF),$(TOP_LEFS),$(TOP_SS_LIBS),$(FLAT)/top)
+	$(call level_parasitics,$(TOP_FLAT_DEF),$(VERIFY_TOP_LEFS),$(TOP_SS_LIBS),$(FLAT)/top)
 
 # one session a mode and corner; the SRAM has a typical view only, which the SDC derates
 # $(call flat_session,MODE,CORNER,SDC,REPORT)
