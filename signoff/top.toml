@@ -2,12 +2,15 @@
 include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
 
+# The final layout: 13_eco once the ECO stage has run, else 12_route (-D top_layout=... for another)
 [vars]
 tile_views = "build/tile/views"
+top_layout = "build/top/12_route"
 
 [files]
 synth = "build/synth/dr_top/netlist.v"
-def = "build/top/10_scan_repair.def"
+def = "$top_layout.def"
+gds = "build/top/dr_top.gds"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 # Feed points of the bump array, written by flow/top/power_grid.tcl as build/top/bumps.toml; copy it here
 # again whenever the die changes (scripts/check_floorplan.py compares the two)
 [power]
-sources.VDD = [["M9", 29.095, 22.765], ["M9", 29.095, 25.765], ["M9", 29.095, 28.765], ["M9", 29.095, 31.765], ["M9", 29.095, 34.765], ["M9", 29.095, 122.765], ["M9", 29.095, 125.765], ["M9", 29.095, 128.765], ["M9", 29.095, 131.765], ["M9", 29.095, 134.765], ["M9", 29.095, 222.765], ["M9", 29.095, 225.765], ["M9", 29.095, 228.765], ["M9", 29.095, 231.765], ["M9", 29.095, 234.765], ["M9", 79.095, 72.765], ["M9", 79.095, 75.765], ["M9", 79.095, 78.765], ["M9", 79.095, 81.765], ["M9", 79.095, 84.765], ["M9", 79.095, 172.765], ["M9", 79.095, 175.765], ["M9", 79.095, 178.765], ["M9", 79.095, 181.765], ["M9", 79.095, 184.765], ["M9", 79.095, 272.765], ["M9", 79.095, 275.765], ["M9", 79.095, 278.765], ["M9", 79.095, 281.765], ["M9", 79.095, 284.765], ["M9", 129.095, 22.765], ["M9", 129.095, 25.765], ["M9", 129.095, 28.765], ["M9", 129.095, 31.765], ["M9", 129.095, 34.765], ["M9", 129.095, 122.765], ["M9", 129.095, 125.765], ["M9", 129.095, 128.765], ["M9", 129.095, 131.765], ["M9", 129.095, 134.765], ["M9", 129.095, 222.765], ["M9", 129.095, 225.765], ["M9", 129.095, 228.765], ["M9", 129.095, 231.765], ["M9", 129.095, 234.765], ["M9", 179.095, 72.765], ["M9", 179.095, 75.765], ["M9", 179.095, 78.765], ["M9", 179.095, 81.765], ["M9", 179.095, 84.765], ["M9", 179.095, 172.765], ["M9", 179.095, 175.765], ["M9", 179.095, 178.765], ["M9", 179.095, 181.765], ["M9", 179.095, 184.765], ["M9", 179.095, 272.765], ["M9", 179.095, 275.765], ["M9", 179.095, 278.765], ["M9", 179.095, 281.765], ["M9", 179.095, 284.765], ["M9", 229.095, 22.765], ["M9", 229.095, 25.765], ["M9", 229.095, 28.765], ["M9", 229.095, 31.765], ["M9", 229.095, 34.765], ["M9", 229.095, 122.765], ["M9", 229.095, 125.765], ["M9", 229.095, 128.765], ["M9", 229.095, 131.765], ["M9", 229.095, 134.765], ["M9", 229.095, 222.765], ["M9", 229.095, 225.765], ["M9", 229.095, 228.765], ["M9", 229.095, 231.765], ["M9", 229.095, 234.765], ["M9", 279.095, 72.765], ["M9", 279.095, 75.765], ["M9", 279.095, 78.765], ["M9", 279.095, 81.765], ["M9", 279.095, 84.765], ["M9", 279.095, 172.765], ["M9", 279.095, 175.765], ["M9", 279.095, 178.765], ["M9", 279.095, 181.765], ["M9", 279.095, 184.765], ["M9", 279.095, 272.765], ["M9", 279.095, 275.765], ["M9", 279.095, 278.765], ["M9", 279.095, 281.765], ["M9", 279.095, 284.765], ["M9", 329.095, 22.765], ["M9", 329.095, 25.765], ["M9", 329.095, 28.765], ["M9", 329.095, 31.765], ["M9", 329.095, 34.765], ["M9", 329.095, 122.765], ["M9", 329.095, 125.765], ["M9", 329.095, 128.765], ["M9", 329.095, 131.765], ["M9", 329.095, 134.765], ["M9", 329.095, 222.765], ["M9", 329.095, 225.765], ["M9", 329.095, 228.765], ["M9", 329.095, 231.765], ["M9", 329.095, 234.765], ["M9", 379.095, 72.765], ["M9", 379.095, 75.765], ["M9", 379.095, 78.765], ["M9", 379.095, 81.765], ["M9", 379.095, 84.765], ["M9", 379.095, 172.765], ["M9", 379.095, 175.765], ["M9", 379.095, 178.765], ["M9", 379.095, 181.765], ["M9", 379.095, 184.765], ["M9", 379.095, 272.765], ["M9", 379.095, 275.765], ["M9", 379.095, 278.765], ["M9", 379.095, 281.765], ["M9", 379.095, 284.765], ["M9", 429.095, 22.765], ["M9", 429.095, 25.765], ["M9", 429.095, 28.765], ["M9", 429.095, 31.765], ["M9", 429.095, 34.765], ["M9", 429.095, 122.765], ["M9", 429.095, 125.765], ["M9", 429.095, 128.765], ["M9", 429.095, 131.765], ["M9", 429.095, 134.765], ["M9", 429.095, 222.765], ["M9", 429.095, 225.765], ["M9", 429.095, 228.765], ["M9", 429.095, 231.765], ["M9", 429.095, 234.765], ["M9", 479.095, 72.765], ["M9", 479.095, 75.765], ["M9", 479.095, 78.765], ["M9", 479.095, 81.765], ["M9", 479.095, 84.765], ["M9", 479.095, 172.765], ["M9", 479.095, 175.765], ["M9", 479.095, 178.765], ["M9", 479.095, 181.765], ["M9", 479.095, 184.765], ["M9", 479.095, 272.765], ["M9", 479.095, 275.765], ["M9", 479.095, 278.765], ["M9", 479.095, 281.765], ["M9", 479.095, 284.765]]
-sources.VSS = [["M9", 33.095, 72.765], ["M9", 33.095, 75.765], ["M9", 33.095, 78.765], ["M9", 33.095, 81.765], ["M9", 33.095, 84.765], ["M9", 33.095, 172.765], ["M9", 33.095, 175.765], ["M9", 33.095, 178.765], ["M9", 33.095, 181.765], ["M9", 33.095, 184.765], ["M9", 33.095, 272.765], ["M9", 33.095, 275.765], ["M9", 33.095, 278.765], ["M9", 33.095, 281.765], ["M9", 33.095, 284.765], ["M9", 83.095, 22.765], ["M9", 83.095, 25.765], ["M9", 83.095, 28.765], ["M9", 83.095, 31.765], ["M9", 83.095, 34.765], ["M9", 83.095, 122.765], ["M9", 83.095, 125.765], ["M9", 83.095, 128.765], ["M9", 83.095, 131.765], ["M9", 83.095, 134.765], ["M9", 83.095, 222.765], ["M9", 83.095, 225.765], ["M9", 83.095, 228.765], ["M9", 83.095, 231.765], ["M9", 83.095, 234.765], ["M9", 133.095, 72.765], ["M9", 133.095, 75.765], ["M9", 133.095, 78.765], ["M9", 133.095, 81.765], ["M9", 133.095, 84.765], ["M9", 133.095, 172.765], ["M9", 133.095, 175.765], ["M9", 133.095, 178.765], ["M9", 133.095, 181.765], ["M9", 133.095, 184.765], ["M9", 133.095, 272.765], ["M9", 133.095, 275.765], ["M9", 133.095, 278.765], ["M9", 133.095, 281.765], ["M9", 133.095, 284.765], ["M9", 183.095, 22.765], ["M9", 183.095, 25.765], ["M9", 183.095, 28.765], ["M9", 183.095, 31.765], ["M9", 183.095, 34.765], ["M9", 183.095, 122.765], ["M9", 183.095, 125.765], ["M9", 183.095, 128.765], ["M9", 183.095, 131.765], ["M9", 183.095, 134.765], ["M9", 183.095, 222.765], ["M9", 183.095, 225.765], ["M9", 183.095, 228.765], ["M9", 183.095, 231.765], ["M9", 183.095, 234.765], ["M9", 233.095, 72.765], ["M9", 233.095, 75.765], ["M9", 233.095, 78.765], ["M9", 233.095, 81.765], ["M9", 233.095, 84.765], ["M9", 233.095, 172.765], ["M9", 233.095, 175.765], ["M9", 233.095, 178.765], ["M9", 233.095, 181.765], ["M9", 233.095, 184.765], ["M9", 233.095, 272.765], ["M9", 233.095, 275.765], ["M9", 233.095, 278.765], ["M9", 233.095, 281.765], ["M9", 233.095, 284.765], ["M9", 283.095, 22.765], ["M9", 283.095, 25.765], ["M9", 283.095, 28.765], ["M9", 283.095, 31.765], ["M9", 283.095, 34.765], ["M9", 283.095, 122.765], ["M9", 283.095, 125.765], ["M9", 283.095, 128.765], ["M9", 283.095, 131.765], ["M9", 283.095, 134.765], ["M9", 283.095, 222.765], ["M9", 283.095, 225.765], ["M9", 283.095, 228.765], ["M9", 283.095, 231.765], ["M9", 283.095, 234.765], ["M9", 333.095, 72.765], ["M9", 333.095, 75.765], ["M9", 333.095, 78.765], ["M9", 333.095, 81.765], ["M9", 333.095, 84.765], ["M9", 333.095, 172.765], ["M9", 333.095, 175.765], ["M9", 333.095, 178.765], ["M9", 333.095, 181.765], ["M9", 333.095, 184.765], ["M9", 333.095, 272.765], ["M9", 333.095, 275.765], ["M9", 333.095, 278.765], ["M9", 333.095, 281.765], ["M9", 333.095, 284.765], ["M9", 383.095, 22.765], ["M9", 383.095, 25.765], ["M9", 383.095, 28.765], ["M9", 383.095, 31.765], ["M9", 383.095, 34.765], ["M9", 383.095, 122.765], ["M9", 383.095, 125.765], ["M9", 383.095, 128.765], ["M9", 383.095, 131.765], ["M9", 383.095, 134.765], ["M9", 383.095, 222.765], ["M9", 383.095, 225.765], ["M9", 383.095, 228.765], ["M9", 383.095, 231.765], ["M9", 383.095, 234.765], ["M9", 433.095, 72.765], ["M9", 433.095, 75.765], ["M9", 433.095, 78.765], ["M9", 433.095, 81.765], ["M9", 433.095, 84.765], ["M9", 433.095, 172.765], ["M9", 433.095, 175.765], ["M9", 433.095, 178.765], ["M9", 433.095, 181.765], ["M9", 433.095, 184.765], ["M9", 433.095, 272.765], ["M9", 433.095, 275.765], ["M9", 433.095, 278.765], ["M9", 433.095, 281.765], ["M9", 433.095, 284.765], ["M9", 483.095, 22.765], ["M9", 483.095, 25.765], ["M9", 483.095, 28.765], ["M9", 483.095, 31.765], ["M9", 483.095, 34.765], ["M9", 483.095, 122.765], ["M9", 483.095, 125.765], ["M9", 483.095, 128.765], ["M9", 483.095, 131.765], ["M9", 483.095, 134.765], ["M9", 483.095, 222.765], ["M9", 483.095, 225.765], ["M9", 483.095, 228.765], ["M9", 483.095, 231.765], ["M9", 483.095, 234.765]]
+sources.VDD = [["M9", 29.419, 23.440], ["M9", 29.419, 26.440], ["M9", 29.419, 29.440], ["M9", 29.419, 32.440], ["M9", 29.419, 35.440], ["M9", 29.419, 123.440], ["M9", 29.419, 126.440], ["M9", 29.419, 129.440], ["M9", 29.419, 132.440], ["M9", 29.419, 135.440], ["M9", 29.419, 223.440], ["M9", 29.419, 226.440], ["M9", 29.419, 229.440], ["M9", 29.419, 232.440], ["M9", 29.419, 235.440], ["M9", 79.419, 73.440], ["M9", 79.419, 76.440], ["M9", 79.419, 79.440], ["M9", 79.419, 82.440], ["M9", 79.419, 85.440], ["M9", 79.419, 173.440], ["M9", 79.419, 176.440], ["M9", 79.419, 179.440], ["M9", 79.419, 182.440], ["M9", 79.419, 185.440], ["M9", 79.419, 273.440], ["M9", 79.419, 276.440], ["M9", 79.419, 279.440], ["M9", 79.419, 282.440], ["M9", 79.419, 285.440], ["M9", 129.419, 23.440], ["M9", 129.419, 26.440], ["M9", 129.419, 29.440], ["M9", 129.419, 32.440], ["M9", 129.419, 35.440], ["M9", 129.419, 123.440], ["M9", 129.419, 126.440], ["M9", 129.419, 129.440], ["M9", 129.419, 132.440], ["M9", 129.419, 135.440], ["M9", 129.419, 223.440], ["M9", 129.419, 226.440], ["M9", 129.419, 229.440], ["M9", 129.419, 232.440], ["M9", 129.419, 235.440], ["M9", 179.419, 73.440], ["M9", 179.419, 76.440], ["M9", 179.419, 79.440], ["M9", 179.419, 82.440], ["M9", 179.419, 85.440], ["M9", 179.419, 173.440], ["M9", 179.419, 176.440], ["M9", 179.419, 179.440], ["M9", 179.419, 182.440], ["M9", 179.419, 185.440], ["M9", 179.419, 273.440], ["M9", 179.419, 276.440], ["M9", 179.419, 279.440], ["M9", 179.419, 282.440], ["M9", 179.419, 285.440], ["M9", 229.419, 23.440], ["M9", 229.419, 26.440], ["M9", 229.419, 29.440], ["M9", 229.419, 32.440], ["M9", 229.419, 35.440], ["M9", 229.419, 123.440], ["M9", 229.419, 126.440], ["M9", 229.419, 129.440], ["M9", 229.419, 132.440], ["M9", 229.419, 135.440], ["M9", 229.419, 223.440], ["M9", 229.419, 226.440], ["M9", 229.419, 229.440], ["M9", 229.419, 232.440], ["M9", 229.419, 235.440], ["M9", 279.419, 73.440], ["M9", 279.419, 76.440], ["M9", 279.419, 79.440], ["M9", 279.419, 82.440], ["M9", 279.419, 85.440], ["M9", 279.419, 173.440], ["M9", 279.419, 176.440], ["M9", 279.419, 179.440], ["M9", 279.419, 182.440], ["M9", 279.419, 185.440], ["M9", 279.419, 273.440], ["M9", 279.419, 276.440], ["M9", 279.419, 279.440], ["M9", 279.419, 282.440], ["M9", 279.419, 285.440], ["M9", 329.419, 23.440], ["M9", 329.419, 26.440], ["M9", 329.419, 29.440], ["M9", 329.419, 32.440], ["M9", 329.419, 35.440], ["M9", 329.419, 123.440], ["M9", 329.419, 126.440], ["M9", 329.419, 129.440], ["M9", 329.419, 132.440], ["M9", 329.419, 135.440], ["M9", 329.419, 223.440], ["M9", 329.419, 226.440], ["M9", 329.419, 229.440], ["M9", 329.419, 232.440], ["M9", 329.419, 235.440], ["M9", 379.419, 73.440], ["M9", 379.419, 76.440], ["M9", 379.419, 79.440], ["M9", 379.419, 82.440], ["M9", 379.419, 85.440], ["M9", 379.419, 173.440], ["M9", 379.419, 176.440], ["M9", 379.419, 179.440], ["M9", 379.419, 182.440], ["M9", 379.419, 185.440], ["M9", 379.419, 273.440], ["M9", 379.419, 276.440], ["M9", 379.419, 279.440], ["M9", 379.419, 282.440], ["M9", 379.419, 285.440], ["M9", 429.419, 23.440], ["M9", 429.419, 26.440], ["M9", 429.419, 29.440], ["M9", 429.419, 32.440], ["M9", 429.419, 35.440], ["M9", 429.419, 123.440], ["M9", 429.419, 126.440], ["M9", 429.419, 129.440], ["M9", 429.419, 132.440], ["M9", 429.419, 135.440], ["M9", 429.419, 223.440], ["M9", 429.419, 226.440], ["M9", 429.419, 229.440], ["M9", 429.419, 232.440], ["M9", 429.419, 235.440], ["M9", 479.419, 73.440], ["M9", 479.419, 76.440], ["M9", 479.419, 79.440], ["M9", 479.419, 82.440], ["M9", 479.419, 85.440], ["M9", 479.419, 173.440], ["M9", 479.419, 176.440], ["M9", 479.419, 179.440], ["M9", 479.419, 182.440], ["M9", 479.419, 185.440], ["M9", 479.419, 273.440], ["M9", 479.419, 276.440], ["M9", 479.419, 279.440], ["M9", 479.419, 282.440], ["M9", 479.419, 285.440]]
+sources.VSS = [["M9", 33.419, 73.440], ["M9", 33.419, 76.440], ["M9", 33.419, 79.440], ["M9", 33.419, 82.440], ["M9", 33.419, 85.440], ["M9", 33.419, 173.440], ["M9", 33.419, 176.440], ["M9", 33.419, 179.440], ["M9", 33.419, 182.440], ["M9", 33.419, 185.440], ["M9", 33.419, 273.440], ["M9", 33.419, 276.440], ["M9", 33.419, 279.440], ["M9", 33.419, 282.440], ["M9", 33.419, 285.440], ["M9", 83.419, 23.440], ["M9", 83.419, 26.440], ["M9", 83.419, 29.440], ["M9", 83.419, 32.440], ["M9", 83.419, 35.440], ["M9", 83.419, 123.440], ["M9", 83.419, 126.440], ["M9", 83.419, 129.440], ["M9", 83.419, 132.440], ["M9", 83.419, 135.440], ["M9", 83.419, 223.440], ["M9", 83.419, 226.440], ["M9", 83.419, 229.440], ["M9", 83.419, 232.440], ["M9", 83.419, 235.440], ["M9", 133.419, 73.440], ["M9", 133.419, 76.440], ["M9", 133.419, 79.440], ["M9", 133.419, 82.440], ["M9", 133.419, 85.440], ["M9", 133.419, 173.440], ["M9", 133.419, 176.440], ["M9", 133.419, 179.440], ["M9", 133.419, 182.440], ["M9", 133.419, 185.440], ["M9", 133.419, 273.440], ["M9", 133.419, 276.440], ["M9", 133.419, 279.440], ["M9", 133.419, 282.440], ["M9", 133.419, 285.440], ["M9", 183.419, 23.440], ["M9", 183.419, 26.440], ["M9", 183.419, 29.440], ["M9", 183.419, 32.440], ["M9", 183.419, 35.440], ["M9", 183.419, 123.440], ["M9", 183.419, 126.440], ["M9", 183.419, 129.440], ["M9", 183.419, 132.440], ["M9", 183.419, 135.440], ["M9", 183.419, 223.440], ["M9", 183.419, 226.440], ["M9", 183.419, 229.440], ["M9", 183.419, 232.440], ["M9", 183.419, 235.440], ["M9", 233.419, 73.440], ["M9", 233.419, 76.440], ["M9", 233.419, 79.440], ["M9", 233.419, 82.440], ["M9", 233.419, 85.440], ["M9", 233.419, 173.440], ["M9", 233.419, 176.440], ["M9", 233.419, 179.440], ["M9", 233.419, 182.440], ["M9", 233.419, 185.440], ["M9", 233.419, 273.440], ["M9", 233.419, 276.440], ["M9", 233.419, 279.440], ["M9", 233.419, 282.440], ["M9", 233.419, 285.440], ["M9", 283.419, 23.440], ["M9", 283.419, 26.440], ["M9", 283.419, 29.440], ["M9", 283.419, 32.440], ["M9", 283.419, 35.440], ["M9", 283.419, 123.440], ["M9", 283.419, 126.440], ["M9", 283.419, 129.440], ["M9", 283.419, 132.440], ["M9", 283.419, 135.440], ["M9", 283.419, 223.440], ["M9", 283.419, 226.440], ["M9", 283.419, 229.440], ["M9", 283.419, 232.440], ["M9", 283.419, 235.440], ["M9", 333.419, 73.440], ["M9", 333.419, 76.440], ["M9", 333.419, 79.440], ["M9", 333.419, 82.440], ["M9", 333.419, 85.440], ["M9", 333.419, 173.440], ["M9", 333.419, 176.440], ["M9", 333.419, 179.440], ["M9", 333.419, 182.440], ["M9", 333.419, 185.440], ["M9", 333.419, 273.440], ["M9", 333.419, 276.440], ["M9", 333.419, 279.440], ["M9", 333.419, 282.440], ["M9", 333.419, 285.440], ["M9", 383.419, 23.440], ["M9", 383.419, 26.440], ["M9", 383.419, 29.440], ["M9", 383.419, 32.440], ["M9", 383.419, 35.440], ["M9", 383.419, 123.440], ["M9", 383.419, 126.440], ["M9", 383.419, 129.440], ["M9", 383.419, 132.440], ["M9", 383.419, 135.440], ["M9", 383.419, 223.440], ["M9", 383.419, 226.440], ["M9", 383.419, 229.440], ["M9", 383.419, 232.440], ["M9", 383.419, 235.440], ["M9", 433.419, 73.440], ["M9", 433.419, 76.440], ["M9", 433.419, 79.440], ["M9", 433.419, 82.440], ["M9", 433.419, 85.440], ["M9", 433.419, 173.440], ["M9", 433.419, 176.440], ["M9", 433.419, 179.440], ["M9", 433.419, 182.440], ["M9", 433.419, 185.440], ["M9", 433.419, 273.440], ["M9", 433.419, 276.440], ["M9", 433.419, 279.440], ["M9", 433.419, 282.440], ["M9", 433.419, 285.440], ["M9", 483.419, 23.440], ["M9", 483.419, 26.440], ["M9", 483.419, 29.440], ["M9", 483.419, 32.440], ["M9", 483.419, 35.440], ["M9", 483.419, 123.440], ["M9", 483.419, 126.440], ["M9", 483.419, 129.440], ["M9", 483.419, 132.440], ["M9", 483.419, 135.440], ["M9", 483.419, 223.440], ["M9", 483.419, 226.440], ["M9", 483.419, 229.440], ["M9", 483.419, 232.440], ["M9", 483.419, 235.440]]

@@ -19,25 +19,62 @@ proc instances_of {master} {
     lsort -dictionary $names
 }
 
+# greatest common divisor of two lengths in um, on the 1 nm grid
+proc gcd_um {a b} {
+    set a [expr {round($a * 1000)}]
+    set b [expr {round($b * 1000)}]
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    expr {$a / 1000.0}
+}
+
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
+# Macro pins on the tracks
+# The tiles' pins and the SRAMs' lie on the tracks of their own M4 and M5 (0.048 um apart), so each macro's
+# corner goes where those tracks meet the top's, and on the sites and rows. Turned R180, a tile's pins fall
+# back onto the tracks only half a pitch away from where an R0 tile's do, so the bottom row stands 0.216 um
+# east of the top row and 1.08 um up from the die's edge.
+proc on_grid {value step phase} {
+    set grid [expr {round($value * 1000)}]
+    set step [expr {round($step * 1000)}]
+    set phase [expr {round($phase * 1000)}]
+    set snapped [expr {(($grid - $phase + $step - 1) / $step) * $step + $phase}]
+    expr {$snapped / 1000.0}
+}
+set macro_step_x [expr {$site_width * $pin_track_pitch / [gcd_um $site_width $pin_track_pitch]}]
+set macro_step_y [expr {$row_height * $pin_track_pitch / [gcd_um $row_height $pin_track_pitch]}]
+set turned_x [expr {$macro_step_x / 2}]
+set turned_y [expr {$macro_step_y / 2}]
+
 # Sizes
 lassign [master_size dr_tile] tile_width tile_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 set channel [snap $channel_width $site_width]
-set west_strip [snap $west_strip_width $site_width]
+set west_strip [on_grid $west_strip_width $macro_step_x 0]
 set east_strip [snap $east_strip_width $site_width]
 set sram_strip [snap $sram_strip_width $site_width]
-set die_width [expr {$west_strip + 4 * $tile_width + 3 * $channel + $east_strip}]
+
+# Columns: top row on the grid, bottom row half a step east
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [on_grid [expr {$west_strip + $column * ($tile_width + $channel)}] $macro_step_x 0]
+}
+proc column_x {column {turned 0}} {
+    expr {[lindex $::column_x $column] + ($turned ? $::turned_x : 0)}
+}
+set die_width [snap [expr {[column_x 3 1] + $tile_width + $east_strip}] $site_width]
 
 # The spine takes what the 5:3 die leaves between the tile rows, and never less than its buses need
-set spine [snap [expr {max($spine_min_height, $die_width / $die_aspect - 2 * $tile_height)}] $row_height]
-set die_height [expr {2 * $tile_height + $spine}]
-set spine_bottom $tile_height
-set spine_top [expr {$tile_height + $spine}]
+set bottom_y $turned_y
+set spine_bottom [expr {$bottom_y + $tile_height}]
+set spine_top [on_grid [expr {$spine_bottom + max($spine_min_height, $die_width / $die_aspect - 2 * $tile_height)}] $macro_step_y 0]
+set spine [expr {$spine_top - $spine_bottom}]
+set die_height [expr {$spine_top + $tile_height}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
@@ -45,26 +82,30 @@ source $platform/openRoad/make_tracks.tcl
 align_tracks
 set_layers
 
+# no rows in the strip under the bottom tiles
+set dbu [$block getDbUnitsPerMicron]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < round($bottom_y * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Tiles
 # The ring runs east along the top row and west along the bottom row. The bottom row is turned R180, so
 # every tile's spine edge faces the spine and its chain input faces the tile before it.
-proc column_x {column} {
-    expr {$::west_strip + $column * ($::tile_width + $::channel)}
-}
-
 foreach tile [instances_of dr_tile] {
     regexp {u_tile_(\d+)} $tile -> index
     if {$index < 4} {
         place_macro -macro_name $tile -location [list [column_x $index] $spine_top] -orientation R0 -exact
     } else {
-        place_macro -macro_name $tile -location [list [column_x [expr {7 - $index}]] 0] -orientation R180 -exact
+        place_macro -macro_name $tile -location [list [column_x [expr {7 - $index}] 1] $bottom_y] -orientation R180 -exact
     }
 }
 
 # SRAMs
 # Each pair straddles one tile column in the middle of the spine, pin edges facing the strip that holds
 # their address, data and read registers and the hold buffers of their inputs.
-set sram_y [snap [expr {$spine_bottom + ($spine - $sram_height) / 2}] $row_height]
+set sram_y [on_grid [expr {$spine_bottom + ($spine - $sram_height) / 2}] $macro_step_y 0]
 foreach sram [instances_of fakeram_256x64] {
     regexp {u_sram_(\d+)} $sram -> index
     set centre [expr {[column_x [expr {$index / 2}]] + $tile_width / 2}]
@@ -78,7 +119,6 @@ foreach sram [instances_of fakeram_256x64] {
 }
 
 # Each macro must lie inside the die, on the site grid, and clear of every other
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -122,8 +162,10 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 set report [open $::env(FLOW_REPORTS)/1_floorplan.rpt w]
-puts $report [format "die %.3f x %.3f um (%.3f:1), spine %.3f um, channels %.3f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $spine $channel]
+set channels [lmap column {1 2 3} { expr {[column_x $column] - [column_x [expr {$column - 1}]] - $tile_width} }]
+puts $report [format "die %.3f x %.3f um (%.3f:1), spine %.3f um, channels %.3f to %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $spine \
+    [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
 puts $report [format "tile %.3f x %.3f um, west strip %.3f um, east strip %.3f um" \
     $tile_width $tile_height $west_strip $east_strip]
 puts $report [format "top cells %.1f um2 in %.1f um2 of rows, %.1f%%" \

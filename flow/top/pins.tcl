@@ -34,6 +34,21 @@ place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$cen
 # channel, so its pin stands beside clk
 place_pin -pin_name axi_aclken -layer $pin_layer_vertical -location [list [expr {$centre_x - 1.92}] 0] -force_to_die_boundary
 
+# Over a tile nothing runs across, so a south pin's M7 wire goes straight north, and the global router's
+# cell around it (0.57 um wide) has to be clear of the M7 straps: one beside a strap has no track left, and
+# the wire would have to step sideways where no layer runs across
+proc clear_of_straps {x} {
+    global m7_strap_width m7_strap_offset m7_strap_step
+    set clearance 1.2
+    set strap [expr {$m7_strap_offset + round(($x - $m7_strap_offset) / $m7_strap_step) * $m7_strap_step}]
+    set low [expr {$strap - $clearance}]
+    set high [expr {$strap + $m7_strap_width + $clearance}]
+    if {$x <= $low || $x >= $high} {
+        return $x
+    }
+    expr {$x - $low < $high - $x ? $low : $high}
+}
+
 # South pins on M7, which runs north over the bottom tiles to the spine with no cell on the way. Each tile
 # column takes the scan pins of its two tiles, and the middle columns the AXI4-Lite and JTAG pins.
 set south_columns [list \
@@ -47,7 +62,7 @@ foreach column {0 1 2 3} pins $south_columns {
     set step [expr {([ord::dbu_to_microns [$box dx]] - 4.0) / [llength $pins]}]
     set x [expr {$left + $step / 2}]
     foreach pin $pins {
-        place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+        place_pin -pin_name $pin -layer $pin_layer_vertical -location [list [clear_of_straps $x] 0] -force_to_die_boundary
         set x [expr {$x + $step}]
     }
 }

@@ -28,7 +28,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_step - $m7_strap_width}] \
+    -pitch [expr {2 * $m7_strap_step}] -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
     -offset [expr {fmod($bump_y0, $mesh_pitch) - $mesh_gap / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
@@ -37,14 +38,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Cuts between M6 and M7, and between M8 and M9, are spread to the deck's via spacing
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# Cuts between M6 and M7, and between M8 and M9, are spread to the deck's via spacing: the default arrays
+# stand 34 nm apart on V6, where the deck wants 45, and break the GDS's wire check on V8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # Tiles take the M7 straps on their M6 supply pins
 define_pdn_grid -macro -cells dr_tile -name tile -voltage_domains CORE -halo 0.5
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # SRAMs take the M5 straps on their M4 supply pins
 define_pdn_grid -macro -cells fakeram_256x64 -name sram -voltage_domains CORE -halo 0.5

@@ -2,7 +2,9 @@
 #
 # Chain 4t+j runs from scan_in[4t+j] through a segment of top flops, a lockup latch and chain j of tile t, to
 # scan_out[4t+j]; the tile's own exit latch ends it. The top flops are split into equal segments, so chain
-# lengths differ by at most one flop plus what the tiles' chains differ by.
+# lengths differ by at most one flop plus what the tiles' chains differ by. Within a segment the flops of each
+# clock net stand together, those behind the AXI clock gate first, and a lockup latch on the clock of the run
+# before it stands at each change of clock.
 source flow/common/open.tcl
 
 set block [ord::get_db_block]
@@ -49,6 +51,16 @@ proc drop_tie {net} {
     }
 }
 
+# A lockup latch on a clock net, at a place, fed from a chain's net
+proc lockup_latch {clock data name x y} {
+    set latch [odb::dbInst_create [ord::get_db_block] $::latch_master $name]
+    [$latch findITerm CLK] connect $clock
+    [$latch findITerm D] connect $data
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $latch
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -93,7 +105,7 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
         set port_in [$block findBTerm "scan_in\[$chain\]"]
         set port_out [$block findBTerm "scan_out\[$chain\]"]
 
-        # Segment order: nearest neighbour from the scan_in pin
+        # Segment order: runs by clock net, each by nearest neighbour from where the last one ended
         set net [$port_in getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "scan_in\[$chain\]"]
@@ -102,39 +114,53 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
         set box [$port_in getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set left [lindex $segments $j]
-        while {[llength $left]} {
-            set best 0
-            set best_distance inf
-            set index 0
-            foreach flop $left {
-                set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-                if {$distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-                incr index
+        set runs [dict create]
+        foreach flop [lindex $segments $j] {
+            dict lappend runs [[[lindex $flop 0] findITerm CLK] getNet] $flop
+        }
+        set run_clocks [lsort -command [list apply {{clock a b} {
+            expr {($a eq $clock) - ($b eq $clock)}
+        }} $clock_net] [dict keys $runs]]
+        set crossings 0
+        set latches {}
+        foreach run_clock $run_clocks {
+            if {$crossings} {
+                set latch [lockup_latch $previous_clock $net "scan_lockup_${chain}_$crossings" $x $y]
+                set net [net_of [$latch findITerm Q] "scan_lockup_${chain}_${crossings}_q"]
+                lappend latches [$latch getName]
             }
-            lassign [lindex $left $best] inst x y
-            set left [lreplace $left $best $best]
-            [$inst findITerm SI] connect $net
-            set net [net_of [$inst findITerm QN] "scan_chain_${chain}_[$inst getName]"]
+            set left [dict get $runs $run_clock]
+            while {[llength $left]} {
+                set best 0
+                set best_distance inf
+                set index 0
+                foreach flop $left {
+                    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+                    if {$distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                    incr index
+                }
+                lassign [lindex $left $best] inst x y
+                set left [lreplace $left $best $best]
+                [$inst findITerm SI] connect $net
+                set net [net_of [$inst findITerm QN] "scan_chain_${chain}_[$inst getName]"]
+            }
+            set previous_clock $run_clock
+            incr crossings
         }
 
-        # Lockup latch ahead of the tile, open while clk is low
-        set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
-        [$latch findITerm CLK] connect $clock_net
-        [$latch findITerm D] connect $net
+        # Lockup latch ahead of the tile, open while the last run's clock is low
         set tile_in [$tile_inst findITerm "scan_in\[$j\]"]
+        set pin_box [$tile_in getBBox]
+        set latch [lockup_latch $previous_clock $net scan_lockup_$chain [$pin_box xMin] [$pin_box yMin]]
         set old_net [$tile_in getNet]
         $tile_in disconnect
         if {$old_net ne [$port_in getNet]} {
             drop_tie $old_net
         }
         [$latch findITerm Q] connect [net_of $tile_in scan_lockup_${chain}_q]
-        set pin_box [$tile_in getBBox]
-        $latch setLocation [$pin_box xMin] [$pin_box yMin]
-        $latch setPlacementStatus PLACED
 
         # Tile chain out to the port, in place of the RTL's tie
         set tied [$port_out getNet]
@@ -149,7 +175,7 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
             $tile_out connect $out_net
         }
         $port_out connect $out_net
-        puts $report "chain $chain: [llength [lindex $segments $j]] top flops, scan_lockup_$chain, u_tile_$tile chain $j"
+        puts $report "chain $chain: [llength [lindex $segments $j]] top flops, [join [concat $latches scan_lockup_$chain] {, }], u_tile_$tile chain $j"
     }
 }
 close $report

@@ -18,7 +18,8 @@ TILE_ONLY_FILES := $(filter rtl/dr_tile.sv rtl/dr_chain_cell.sv rtl/dr_refit_que
 TOP_MACRO_LIBS  := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_SS.lib
 
 .PHONY: synth-top top-floorplan top-pins top-grid top-scan-swap top-boundary top-global-place top-scan-stitch \
-        top-place top-place-repair top-scan-repair top-cts top-early check-floorplan-tile check-floorplan-top clean-top
+        top-place top-place-repair top-scan-repair top-cts top-route top-eco top-gds top-equiv top-early \
+        check-route-top check-floorplan-tile check-floorplan-top clean-top
 
 synth-top: $(TOP_SYNTH)/netlist.v
 
@@ -36,6 +37,8 @@ top-place:        $(TOP)/8_place.odb
 top-place-repair: $(TOP)/9_place_repair.odb
 top-scan-repair:  $(TOP)/10_scan_repair.odb
 top-cts:          $(TOP)/11_cts.odb
+top-route:        $(TOP)/12_route.odb
+top-eco:          $(TOP)/13_eco.odb
 
 $(TOP)/1_floorplan.odb: $(TOP_SYNTH)/netlist.v $(TILE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/floorplan.tcl,$<,$@,$(TOP_SDC))
@@ -61,14 +64,58 @@ $(TOP)/7_scan_stitch.odb: $(TOP)/6_global_place.odb flow/top/scan_stitch.tcl $(T
 $(TOP)/8_place.odb: $(TOP)/7_scan_stitch.odb flow/common/place.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/common/place.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/9_place_repair.odb: $(TOP)/8_place.odb flow/top/place_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
-	$(call pnr_stage,top,flow/top/place_repair.tcl,$<,$@,$(TOP_SDC))
+$(TOP)/9_place_repair.odb: $(TOP)/8_place.odb flow/common/place_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/common/place_repair.tcl,$<,$@,$(TOP_SDC))
 
 $(TOP)/10_scan_repair.odb: $(TOP)/9_place_repair.odb flow/top/scan_repair.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/scan_repair.tcl,$<,$@,constraints/top/shift.sdc)
 
-$(TOP)/11_cts.odb: $(TOP)/10_scan_repair.odb flow/common/cts.tcl flow/common/report_timing.tcl $(TOP_COMMON)
-	$(call pnr_stage,top,flow/common/cts.tcl,$<,$@,$(TOP_SDC))
+$(TOP)/11_cts.odb: $(TOP)/10_scan_repair.odb flow/top/cts.tcl flow/common/lockup_clock.tcl flow/common/vt_cap.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/cts.tcl,$<,$@,$(TOP_SDC))
+
+$(TOP)/12_route.odb: $(TOP)/11_cts.odb flow/common/route.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/common/route.tcl,$<,$@,$(TOP_SDC))
+
+# ECO on the routed top, against sign-off's parasitics of 12_route.def
+# (signoff run signoff/top.toml --only slack --out $(TOP_ECO_SIGNOFF) -D top_layout=build/top/12_route)
+TOP_ECO_SIGNOFF ?= $(BUILD)/flow_signoff/top
+$(TOP)/13_eco.odb: export FLOW_ECO_SPEF := $(TOP_ECO_SIGNOFF)/parasitics
+$(TOP)/13_eco.odb: $(TOP)/12_route.odb flow/common/eco.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/common/eco.tcl,$<,$@,$(TOP_SDC))
+
+# The last database: the ECO's once it has run, else the routed one; each DEF comes with its database
+TOP_FINAL := $(if $(wildcard $(TOP)/13_eco.odb),$(TOP)/13_eco,$(TOP)/12_route)
+$(TOP)/%.def: $(TOP)/%.odb ;
+
+check-route-top: $(TOP_FINAL).odb flow/common/check_route.py
+	python3 flow/common/check_route.py --level top --stage $(TOP_FINAL) --pending signoff/pending
+
+# GDS: the final top over the cells' and the tile's layouts; the kit has no layout of the SRAM
+TOP_CELL_GDS := $(TILE_CELL_GDS) $(TILE_VIEWS)/dr_tile.gds
+TOP_LEFS     := $(TILE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef
+
+top-gds: $(TOP)/dr_top.gds
+
+$(TOP)/dr_top.gds: $(TOP_FINAL).odb $(TILE_VIEWS)/dr_tile.gds flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd def=$(TOP_FINAL).def -rd gds=$@ \
+	    -rd lefs=$(subst $(space),$(comma),$(TOP_LEFS)) -rd cells=$(subst $(space),$(comma),$(TOP_CELL_GDS)) \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty=fakeram_256x64 > $(TOP)/logs/gds.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	tail -1 $(TOP)/logs/gds.log
+
+# equivalence of the final netlist with the RTL, the tile and the SRAM compared at their pins
+TOP_SYNTH_RTL = $(addprefix $(TOP_SYNTH)/rtl/,$(notdir $(filter-out $(TILE_ONLY_FILES),$(TOP_FILES))))
+$(TOP)/final.v: $(TOP_FINAL).odb flow/common/netlist.tcl
+	$(call pnr_script,top,flow/common/netlist.tcl,$<,$(TOP)/logs/netlist.log,$(TOP_SDC),SS)
+
+# The tiles' scan inputs are connected back to the scan_in ports, as in the RTL: the stitch feeds them
+# from lockup latches, and the check holds scan off
+TOP_EQUIV_PINS := u_tile_0.scan_in=scan_in[3:0] u_tile_1.scan_in=scan_in[7:4] u_tile_2.scan_in=scan_in[11:8] \
+    u_tile_3.scan_in=scan_in[15:12] u_tile_4.scan_in=scan_in[19:16] u_tile_5.scan_in=scan_in[23:20] \
+    u_tile_6.scan_in=scan_in[27:24] u_tile_7.scan_in=scan_in[31:28]
+
+top-equiv: $(TOP)/final.v
+	$(call equivalence,dr_top,$(TOP_SYNTH_RTL),$<,$(TOP_SYNTH)/stages,$(BUILD)/equiv/top,clk$(comma)jtag_tck,dr_tile fakeram_256x64,$(TOP_EQUIV_PINS))
 
 # constraints and taps of the placed top, in every mode
 top-early: $(TOP)/10_scan_repair.odb

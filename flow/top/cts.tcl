@@ -1,0 +1,184 @@
+# dr_top clock tree: registers, tiles and SRAMs balanced on one clk tree from the south centre
+source flow/common/open.tcl
+set stage [file rootname [file tail $::env(FLOW_OUT)]]
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+# SRAMs
+# The tree builder would put the SRAMs on one macro tree with the tiles, clocked well before the
+# registers that feed them. Their clock pins come off the tree here and go onto its register leaves after.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set pin [$inst findITerm clk]
+        lappend srams [list $inst [$pin getNet]]
+        $pin disconnect
+    }
+}
+
+# AXI clock gate
+# The registers behind the gate get a tree of their own first, in large clusters so that it stays short.
+set axi_gate [$block findInst u_axi_clock_gate.u_cell]
+set axi_net [[$axi_gate findITerm GCLK] getNet]
+clock_tree_synthesis -clk_nets [list [$axi_net getName]] -max_slew $clock_max_slew -max_skew $clock_tree_skew \
+    -buf_list $clock_buffers -sink_clustering_size 64 -sink_clustering_max_diameter $axi_cluster_diameter
+
+# clk and tck. Tiles count with the latency of their own tree, from the max_clock_tree_path of their
+# views. The builder takes the AXI gate for a plain sink here, and it is moved up the tree below.
+set clock_port_net [[$block findBTerm clk] getNet]
+set tap_clock_net [[$block findBTerm jtag_tck] getNet]
+clock_tree_synthesis -clk_nets [list [$clock_port_net getName] [$tap_clock_net getName]] \
+    -max_slew $clock_max_slew -max_skew $clock_tree_skew -buf_list $clock_buffers
+source flow/common/lockup_clock.tcl
+lockup_latches_to_leaves
+
+# the constraints against the tree, for its mean arrivals
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Hangs a clock pin on the net of the clk tree whose driver switches nearest to a time, among the drivers
+# within a reach of the pin
+proc hang_on_tree {iterm target reach} {
+    set block [ord::get_db_block]
+    lassign [centre [$iterm getBBox]] x y
+    set best ""
+    set best_error inf
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [centre [$driver getBBox]] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net within [ord::dbu_to_microns $reach] um of [[$iterm getInst] getName]"
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $best
+
+    # a buffer that drove this pin alone goes with its net
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set buffer [[$old getFirstOutput] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            odb::dbNet_destroy $old
+            odb::dbInst_destroy $buffer
+        }
+    }
+    estimate_parasitics -placement
+    return $best
+}
+
+# The gate's clock is moved up the tree so that its registers come near the mean of clk, but no earlier
+# than the enable's half cycle allows (axi_gate_lead before the mean)
+set mean [mean_clock_arrival clk SS]
+set gate_clock [get_pins u_axi_clock_gate.u_cell/CLK]
+set subtree [expr {[mean_clock_arrival axi_clk SS] - [get_property $gate_clock arrival_max_rise]}]
+set target [expr {max($mean - $subtree, $mean - $axi_gate_lead)}]
+set net [hang_on_tree [$axi_gate findITerm CLK] $target [expr {round(100 * [$block getDbUnitsPerMicron])}]]
+puts [format "AXI clock gate on %s: clk mean %.1f ps, gate subtree %.1f ps, gate clock %.1f ps, axi_clk mean %.1f ps" \
+    [$net getName] $mean $subtree [get_property $gate_clock arrival_max_rise] [mean_clock_arrival axi_clk SS]]
+
+# Tiles
+# Each tile's clock pin is moved to the net that reaches it at the mean less the tile's own insertion, the
+# middle of the early and late clock tree paths of its view at a 20 ps edge
+proc view_insertion {lib} {
+    set text [read [set file [open $lib]]]
+    close $file
+    set paths {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text]
+        set from [string first "values(\"" $text $at]
+        if {$at < 0 || $from < 0} {
+            error "$lib has no $kind"
+        }
+        set values [string range $text [expr {$from + 8}] [expr {[string first "\"" $text [expr {$from + 8}]] - 1}]]
+        lappend paths [lindex [split $values ,] 3]
+    }
+    expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+}
+set insertion [view_insertion $tile_views/dr_tile_SS.lib]
+set reach [expr {round(80 * [$block getDbUnitsPerMicron])}]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dr_tile"} {
+        lappend tiles $inst
+    }
+}
+foreach inst $tiles {
+    set net [hang_on_tree [$inst findITerm clk] [expr {$mean - $insertion}] $reach]
+    puts [format "%s clock on %s, %.1f ps, its registers about %.1f ps (clk mean %.1f ps)" [$inst getName] [$net getName] \
+        [get_property [get_pins [$inst getName]/clk] arrival_max_rise] \
+        [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $insertion}] $mean]
+}
+
+# SRAMs back on the register tree, each on a nearby net that reaches it at the registers' mean
+set reach [expr {round(30 * [$block getDbUnitsPerMicron])}]
+foreach item $srams {
+    lassign $item sram old_net
+    set pin [$sram findITerm clk]
+    set net [hang_on_tree $pin $mean $reach]
+    puts [format "%s clock on %s, %.1f ps (clk mean %.1f ps)" [$sram getName] [$net getName] \
+        [get_property [get_pins [$sram getName]/clk] arrival_max_rise] $mean]
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+    }
+}
+
+# Stream port registers
+# Sign-off holds the registers at the streams' ports within 30 ps of the mean of clk, and the tree tends to
+# clock those in the strips early. A leaf that clocks them early gets one buffer more behind its driver.
+set mean [mean_clock_arrival clk SS]
+set port_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_cand_in\.(port_|cand_credit)|u_surv_out\.(surv_|credit_in))} [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    dict lappend port_leaves [[$clock getNet] getName] [get_pins [$inst getName]/CLK]
+}
+proc arrivals {pins} {
+    lmap pin $pins { get_property $pin arrival_max_rise }
+}
+set delayed 0
+dict for {leaf pins} $port_leaves {
+    set times [arrivals $pins]
+    if {[tcl::mathop::+ {*}$times] / [llength $times] < $mean - $port_register_early} {
+        insert_buffer -net $leaf -buffer_cell $port_delay_buffer -buffer_name port_clock_delay -net_name port_clock_delay
+        incr delayed
+    }
+}
+estimate_parasitics -placement
+set times [arrivals [concat {*}[dict values $port_leaves]]]
+puts [format "stream port registers: %d of %d leaves delayed; clocked %.1f to %.1f ps against a mean of %.1f ps" \
+    $delayed [dict size $port_leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+
+# port budgets again, against the finished tree
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $::env(FLOW_REPORTS)/${stage}_tree.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup -hold -hold_margin $hold_margin
+source flow/common/vt_cap.tcl
+limit_slvt $slvt_cap $hold_margin
+detailed_placement
+check_placement -verbose
+
+source flow/common/save.tcl
+source flow/common/report_timing.tcl
+report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/${stage}_clock.rpt
+report_clock_latency -digits 1 >> $::env(FLOW_REPORTS)/${stage}_clock.rpt
