@@ -91,8 +91,9 @@ check-route-top: $(TOP_FINAL).odb flow/common/check_route.py
 	python3 flow/common/check_route.py --level top --stage $(TOP_FINAL) --pending signoff/pending
 
 # GDS: the final top over the cells' and the tile's layouts; the kit has no layout of the SRAM
-TOP_CELL_GDS := $(TILE_CELL_GDS) $(TILE_VIEWS)/dr_tile.gds
-TOP_LEFS     := $(TILE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef
+# The reader takes relative LEF paths from the DEF's folder, so the tile's views go by absolute path
+TOP_CELL_GDS := $(TILE_CELL_GDS) $(abspath $(TILE_VIEWS)/dr_tile.gds)
+TOP_LEFS     := $(TILE_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(abspath $(TILE_VIEWS)/dr_tile.lef)
 
 top-gds: $(TOP)/dr_top.gds
 
