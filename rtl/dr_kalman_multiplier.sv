@@ -70,6 +70,8 @@ module dr_kalman_multiplier
   end
 
   // partial products
+  localparam logic [ROW_W-1:0] LOW_HALF = (ROW_W'(1) << HALF_ROW) - ROW_W'(1);
+
   logic [ROW_W-1:0] single;
   logic [ROW_W-1:0] double;
   logic [ROW_W-1:0] row [DIGITS];
@@ -78,13 +80,19 @@ module dr_kalman_multiplier
   assign single = ROW_W'(a);
   assign double = {a, 1'b0};
 
+  function automatic logic [ROW_W-1:0] selected(input logic plus_one_select, input logic plus_two_select,
+                                                input logic minus_one_select, input logic minus_two_select);
+    return ({ROW_W{plus_one_select}} & single) | ({ROW_W{plus_two_select}} & double)
+           | ({ROW_W{minus_one_select}} & ~single) | ({ROW_W{minus_two_select}} & ~double);
+  endfunction
+
   always_comb begin
     for (int i = 0; i < DIGITS; i++) begin
-      for (int j = 0; j < ROW_W; j++) begin
-        int copy;
-        copy = (SPLIT && j >= HALF_ROW) ? 1 : 0;
-        row[i][j] = (plus_one[copy][i] & single[j]) | (plus_two[copy][i] & double[j])
-                    | (minus_one[copy][i] & !single[j]) | (minus_two[copy][i] & !double[j]);
+      row[i] = selected(plus_one[0][i], plus_two[0][i], minus_one[0][i], minus_two[0][i]);
+      if (SPLIT) begin
+        row[i] = (row[i] & LOW_HALF)
+                 | (selected(plus_one[COPIES-1][i], plus_two[COPIES-1][i], minus_one[COPIES-1][i],
+                             minus_two[COPIES-1][i]) & ~LOW_HALF);
       end
       row[i][ROW_W-1] = !row[i][ROW_W-1];
     end
