@@ -58,6 +58,10 @@ foreach block $blocks {
 
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+# every failing endpoint, up to 100 a group
+puts "FAILING ENDPOINTS"
+report_checks -path_delay min_max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -digits 1 -fields {slew capacitance fanout}
 report_checks -path_delay min -digits 1 -fields {slew capacitance fanout}
 report_clock_latency -digits 1

@@ -71,7 +71,8 @@ def prepare(arguments):
         plusargs += [f"+fault_macro={macro}", f"+fault_address={address}", f"+fault_bit={bit}",
                      f"+fault_value={value}"]
     (out / "plusargs").write_text(" ".join(plusargs) + "\n")
-    (out / "setup.txt").write_text(f"netlist: {Path(arguments.netlist).resolve()}\n{tiles}\n"
+    (out / "setup.txt").write_text(f"netlist: {Path(arguments.netlist).resolve()}\n"
+                                   f"layouts: {' '.join(arguments.layouts) or 'not given'}\n{tiles}\n"
                                    f"arguments: {' '.join(plusargs) or 'none'}\n")
     print((out / "setup.txt").read_text(), end="")
     return 0
@@ -115,6 +116,7 @@ def main():
     setup.add_argument("--fault", nargs=4, metavar=("MACRO", "ADDRESS", "BIT", "VALUE"),
                        help="stuck-at bit: macro, address in hex, bit, stuck value")
     setup.add_argument("--plusargs", nargs="*", default=[], help="further arguments of the bench")
+    setup.add_argument("--layouts", nargs="*", default=[], help="the DEFs that the netlists were written from")
     setup.add_argument("--out", required=True)
 
     report = steps.add_parser("mbist-summary")

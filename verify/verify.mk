@@ -188,7 +188,7 @@ define mbist_run
 	rm -rf $(1) && mkdir -p $(1)
 	python3 verify/netlist_bench.py prepare --netlist $(VERIFY)/top/netlist.v --tile-netlist $(VERIFY)/tile/netlist.v \
 	    --tile-stand-in --models $(CELL_MODELS) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
-	    --bench tb/dr_mbist_netlist_tb.sv --out $(1) $(2)
+	    --bench tb/dr_mbist_netlist_tb.sv --layouts $(TOP_FINAL_DEF) $(TILE_FINAL_DEF) --out $(1) $(2)
 	$(call simulate_netlist,dr_mbist_netlist_tb,$(1),)
 endef
 
@@ -219,7 +219,8 @@ define xcheck_run
 	rm -rf $(1) && mkdir -p $(1)
 	python3 verify/netlist_bench.py prepare --netlist $(VERIFY)/top/netlist.v --tile-netlist $(VERIFY)/tile/netlist.v \
 	    --models $(CELL_MODELS) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
-	    --bench tb/dr_xcheck_tb.sv --out $(1) --plusargs $(2) | tee $(1)/setup.log
+	    --bench tb/dr_xcheck_tb.sv --layouts $(TOP_FINAL_DEF) $(TILE_FINAL_DEF) --out $(1) --plusargs $(2) \
+	    | tee $(1)/setup.log
 	$(call simulate_netlist,dr_xcheck_tb,$(1),)
 	grep "XCHECK PASS" $(1)/sim.log
 endef
