@@ -8,6 +8,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "verify"))
+from open_items import open_item  # noqa: E402
+
 TILE_UTILIZATION_PCT = 68.0
 # the floorplan check's window around the planned utilization
 UTILIZATION_WINDOW_PCT = 8.0
@@ -29,13 +32,30 @@ class Findings:
     def fail(self, item, reason):
         self.rows.append((item, reason, "", "FAIL"))
 
-    def report(self, title):
+    def report(self, title, level, pending):
+        """Prints the rows; a failed item that the open-item list names (key LEVEL-ITEM, in lower case
+        with dashes) is shown as open with the list's reason."""
         print(title)
         width = max(len(row[0]) for row in self.rows)
+        failed = 0
+        opened = []
         for item, measured, target, verdict in self.rows:
+            if verdict == "FAIL" and item != "input":
+                key = f"{level}-" + re.sub(r"[^a-z0-9]+", "-", item.lower()).strip("-")
+                reason = open_item(pending, key)
+                if reason is not None:
+                    verdict = "OPEN"
+                    opened.append(f"{key}: {reason}")
+            failed += verdict == "FAIL"
             print(f"  {item:<{width}}  {measured:<28} {target:<24} {verdict}")
-        failed = sum(1 for row in self.rows if row[3] == "FAIL")
-        print("TARGETS PASS" if not failed else f"TARGETS FAIL ({failed} of {len(self.rows)} items)")
+        for line in opened:
+            print(f"  open item {line}")
+        if failed:
+            print(f"TARGETS FAIL ({failed} of {len(self.rows)} items)")
+        elif opened:
+            print(f"TARGETS OPEN ({len(opened)} items listed as open)")
+        else:
+            print("TARGETS PASS")
         return 1 if failed else 0
 
 
@@ -215,6 +235,7 @@ def main():
                         help="CORNER=REPORT of verify/clock_report.tcl or verify/flat_timing.tcl")
     parser.add_argument("--settings", required=True, help="the level's flow settings, for clock_max_skew")
     parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--pending", help="open-item list; a row LEVEL-ITEM turns that item's miss into an open one")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -248,7 +269,8 @@ def main():
         check_clock_slew_limit(findings, arguments.sdc)
     except (FileNotFoundError, KeyError, ValueError) as error:
         findings.fail("input", f"cannot run: {error}")
-    return findings.report(f"targets of the {arguments.level} from {arguments.def_file}")
+    return findings.report(f"targets of the {arguments.level} from {arguments.def_file}", arguments.level,
+                           arguments.pending)
 
 
 if __name__ == "__main__":

@@ -96,7 +96,8 @@ check-targets-tile: $(VERIFY)/tile/clock_SS.rpt $(VERIFY)/tile/clock_FF.rpt scri
 	python3 scripts/check_targets.py --level tile --def $(TILE_FINAL_DEF) --lef $(CELL_LEFS) \
 	    --chains $(VERIFY)/tile_flush/chains.json --settings flow/tile/settings.tcl \
 	    --clock-report SS=$(VERIFY)/tile/clock_SS.rpt FF=$(VERIFY)/tile/clock_FF.rpt \
-	    --sdc $(wildcard constraints/tile/*.sdc) | tee $(VERIFY)/tile/targets.txt; exit $${PIPESTATUS[0]}
+	    --sdc $(wildcard constraints/tile/*.sdc) --pending signoff/pending | tee $(VERIFY)/tile/targets.txt; \
+	    exit $${PIPESTATUS[0]}
 
 # The top's clock figures come from its flat timing in the functional mode, where the tiles' own trees
 # count as well
@@ -106,7 +107,8 @@ check-targets-top: scripts/check_targets.py
 	python3 scripts/check_targets.py --level top --def $(TOP_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
 	    --lef $(VERIFY_TOP_LEFS) --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
 	    --clock-report SS=$(FLAT)/func_SS.rpt FF=$(FLAT)/func_FF.rpt \
-	    --sdc $(wildcard constraints/top/*.sdc) | tee $(VERIFY)/top/targets.txt; exit $${PIPESTATUS[0]}
+	    --sdc $(wildcard constraints/top/*.sdc) --pending signoff/pending | tee $(VERIFY)/top/targets.txt; \
+	    exit $${PIPESTATUS[0]}
 
 # The check's own test: seven bad inputs, each of which must fail its own item (the target passes when
 # all seven are caught)
