@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 from scan_flush import strip_netlist  # noqa: E402
 
-TILE_NOTE = "tiles: idle stand-ins that hold every output at 0 (MBIST reads no tile output but the idle flags)"
+TILE_NOTE = "tiles: idle stand-ins holding every output at 0 (MBIST needs nothing of the tiles but that they are idle)"
 
 
 def tile_ports(path):
@@ -57,7 +57,7 @@ def prepare(arguments):
     strip_netlist(arguments.netlist, netlists[0])
     if arguments.tile_stand_in:
         outputs = write_tile_stand_in(arguments.tile_netlist, out / "dr_tile_idle.v")
-        tiles = f"{TILE_NOTE}, {outputs} outputs from {arguments.tile_netlist}"
+        tiles = f"{TILE_NOTE}, {outputs} output ports as in {arguments.tile_netlist}"
         netlists.append(out / "dr_tile_idle.v")
     else:
         tiles = f"tiles: the netlist {Path(arguments.tile_netlist).resolve()}"
