@@ -45,7 +45,7 @@ remove_fillers
 global_route -start_incremental
 set before [snapshot $block]
 
-repair_timing -setup -hold -hold_margin $hold_margin -skip_size_down
+repair_timing -setup -hold -hold_margin $hold_margin -few_cells -skip_size_down
 detailed_placement
 check_placement -verbose
 

@@ -8,6 +8,8 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 # the clock tree stage has spent the SLVT share
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
+# the router writes its congestion report only when some is left
+file delete -force $::env(FLOW_REPORTS)/${stage}_congestion.rpt
 global_route -congestion_report_file $::env(FLOW_REPORTS)/${stage}_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
