@@ -16,8 +16,9 @@ TILE_ROUTED = ["-o", "build/tile/10_route.odb"]
 TOP_PLACED = ["-o", "build/top/10_scan_repair.odb"]
 TOP_ROUTED = ["-o", "build/top/12_route.odb"]
 
-# name, command, steps it needs, time-out in minutes, and a line that the log must hold: ("pass", LINE) for a
-# check whose verdict is printed, ("fail", LINE) for a bad input, whose failure must print its own finding
+# name, command, steps it needs (a name ending in "?" needs only to have finished, since the step reads
+# what it wrote and not its verdict), time-out in minutes, and a line that the log must hold: ("pass", LINE)
+# for a check whose verdict is printed, ("fail", LINE) for a bad input, whose failure must print its own finding
 STEPS = [
     ("design-tile", ["signoff", "run", "signoff/tile.toml", "--only", DESIGN_GROUPS], [], 40, None),
     ("design-top", ["signoff", "run", "signoff/top.toml", "--only", DESIGN_GROUPS], [], 40, None),
@@ -36,7 +37,7 @@ STEPS = [
     ("route-tile", ["make"] + TILE_ROUTED + ["check-route-tile"], ["flow-tile"], 5, None),
     ("equiv-tile", ["make"] + TILE_ROUTED + ["tile-equiv"], ["flow-tile"], 30, None),
     ("scan-flush-tile", ["make", "scan-flush-tile"], ["flow-tile"], 15, None),
-    ("targets-tile", ["make", "check-targets-tile"], ["scan-flush-tile", "flat-timing"], 10, None),
+    ("targets-tile", ["make", "check-targets-tile"], ["scan-flush-tile", "flat-timing?"], 10, None),
 
     # top: flow to detailed routing on the routed tile's views, and its checks
     ("flow-top", ["make"] + TILE_ROUTED + ["top-route"], ["flow-tile"], 60, None),
@@ -50,14 +51,14 @@ STEPS = [
     ("flat-timing", ["make", "flat-timing"], ["flow-top"], 30, None),
     ("xcheck", ["make", "xcheck"], ["scan-flush-top"], 20, None),
     ("mbist-netlist", ["make", "-j2", "mbist-netlist"], ["scan-flush-top"], 20, None),
-    ("targets-top", ["make", "check-targets-top"], ["scan-flush-top", "flat-timing"], 10, None),
+    ("targets-top", ["make", "check-targets-top"], ["scan-flush-top", "flat-timing?"], 10, None),
 
     # the checks' own tests: each bad input must fail with its own finding
     ("broken-flush", ["make", "scan-flush-tile-broken"], ["scan-flush-tile"], 15, ("fail", "SCAN FLUSH FAIL")),
-    ("broken-flat", ["make", "flat-timing-broken"], ["flat-timing"], 15, ("fail", "setup in func at SS")),
+    ("broken-flat", ["make", "flat-timing-broken"], ["flat-timing?"], 15, ("fail", "setup in func at SS")),
     ("broken-xcheck", ["make", "xcheck-broken"], ["xcheck"], 20, ("fail", "XCHECK FAIL")),
     ("broken-mbist", ["make", "mbist-netlist-broken"], ["mbist-netlist"], 20, ("fail", "MBIST NETLIST FAIL")),
-    ("broken-targets", ["make", "check-targets-broken"], ["targets-tile", "targets-top"], 10, None),
+    ("broken-targets", ["make", "check-targets-broken"], ["targets-tile?", "targets-top?"], 10, None),
 ]
 
 
@@ -93,7 +94,11 @@ def main():
         for name, command, needs, minutes, expect in steps:
             if name in state or len(running) >= args.jobs:
                 continue
-            needed = [state.get(n) for n in needs if any(s[0] == n for s in steps)]
+            names = [s[0] for s in steps]
+            needed = [state.get(n) for n in needs if n in names]
+            awaited = [n[:-1] for n in needs if n.endswith("?") and n[:-1] in names]
+            if any(n not in state or n in running for n in awaited):
+                continue
             if any(result is False for result in needed):
                 state[name] = False
                 print("FAILED  %-16s not run: a step it needs failed" % name, flush=True)
