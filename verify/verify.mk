@@ -10,16 +10,15 @@ as_built = $(abspath $(1))
 
 .PHONY: verify verify-tile verify-top scan-flush-tile scan-flush-tile-broken scan-flush-top
 
-# one after another, since the target checks read the chains of the scan flush and the top's flat timing
-verify-tile:
-	$(MAKE) scan-flush-tile
-	$(MAKE) check-targets-tile
-verify-top:
-	$(MAKE) scan-flush-top
-	$(MAKE) xcheck
-	$(MAKE) mbist-netlist
-	$(MAKE) flat-timing
-	$(MAKE) check-targets-top
+# One after another, since the target checks read the chains of the scan flush and the top's flat timing.
+# Each check runs whatever the verdict of the one before, and the target fails if any of them failed.
+VERIFY_TILE_CHECKS := scan-flush-tile check-targets-tile
+VERIFY_TOP_CHECKS  := scan-flush-top xcheck mbist-netlist flat-timing check-targets-top
+
+verify-tile verify-top:
+	status=0; for check in $(if $(filter verify-tile,$@),$(VERIFY_TILE_CHECKS),$(VERIFY_TOP_CHECKS)); do \
+	    $(MAKE) $$check || status=1; \
+	done; exit $$status
 verify: verify-tile verify-top
 
 # kit cells for simulation, from the Liberty at TT (the function is the same at every corner)
