@@ -22,3 +22,6 @@ tile_fast_hold,4489ae2,tile,cts,2.1,0.0,10.0,,,,58707,
 tile_fast_hold,4489ae2,tile,route,5.3,0.0,11.9,0,0,8509,60064,76
 top_boundary_5,4a7efd7,top,place,42.1,0.0,14.0,,,,55233,
 top_boundary_6,4a7efd7,top,cts,-98.7,-7003.1,0.8,,,,57666,
+tile_engine_operands,6caec2f,tile,synthesis,1,,,,,7081,50761,
+tile_engine_operands,6caec2f,tile,place,4.3,0.0,4.1,,,,,
+tile_engine_operands,6caec2f,tile,route,10.9,0.0,11.9,0,0,,,
