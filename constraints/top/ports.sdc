@@ -88,8 +88,12 @@ if {!$test_mode} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -setup -to $scan_out
 
-    # The same holds inside, where each chain's top segment enters its tile through a lockup latch
-    set_false_path -setup -to [get_pins {u_tile_*/scan_in[*]}]
+    # The same holds inside, where each chain's top segment enters its tile through a lockup latch. With the
+    # tile as a block its scan_in pins end the path; read flat, the path runs through them to the chain's
+    # first flop, so the exception names them both ways.
+    set tile_scan_in [get_pins {u_tile_*/scan_in[*]}]
+    set_false_path -setup -to $tile_scan_in
+    set_false_path -setup -through $tile_scan_in
 }
 
 # JTAG, half of tck
