@@ -253,11 +253,6 @@ RADIUS_RANGE = (15.0, 120.0)
 RADIUS_GAP = 4.0
 U_REFERENCE = (65.5, 42.5)
 
-# Layers that the second track of a pair borrows: the six single layers and the fifteen pairs
-BORROWED = tuple((layer,) for layer in range(dr_model.LAYERS)) + tuple(
-    (first, second) for first in range(dr_model.LAYERS) for second in range(first + 1, dr_model.LAYERS))
-
-
 def variance_code(rng, length):
     return (1 << (length - 1)) | rng.getrandbits(length - 1)
 
@@ -273,35 +268,65 @@ def layer_words(rng, phi_lengths, z_lengths):
     return geometry, errors
 
 
-def borrowing_pairs(rng, config, size, first, pattern):
-    """Pairs of unrelated tracks in which the second takes the first's hits on one or two layers.
+def borrowing_pairs(rng, config, size, first, shift, event=None):
+    """Pairs of tracks in which each takes one or two hits of the other.
 
-    The borrowed hits lie far from the second track, so it loses them in the load pass and is
-    refitted without them. Some second tracks have five hits and junk in the missing layer.
+    Every second pair is two smearings of one helix, so the borrowed hits lie a few standard
+    deviations off; the others are unrelated tracks, far off. A borrowed hit carries residual 4095 in
+    the borrower's record and at most 255 in the owner's, so the borrower loses it in the load pass and
+    is refitted without it; the later sweeps go as the refits turn out. The first removed layers of
+    three neighbouring pairs run through all six, and the pairs take turns, moved on by `shift`, at
+    one removal each, two removals for either track, and five-hit tracks with junk in the missing
+    layer. A pair is drawn again until both of its tracks are refitted in the load pass.
     """
-    event = events.Event(rng, config)
-    tracks = []
-    for position in range(size):
-        tracks.append(event.hits_of(kalman.random_helix(rng)))
-    masks = [dr_model.ALL_LAYERS] * size
-    seconds = []
-    for number, position in enumerate(range(first, size - 1, 2)):
-        layers = BORROWED[(pattern + number) % len(BORROWED)]
-        for layer in layers:
-            tracks[position + 1][layer] = tracks[position][layer]
-        if len(layers) == 1 and number % 3 == 0:
-            missing = (layers[0] + 3) % dr_model.LAYERS
-            masks[position + 1] &= ~(1 << missing)
-        seconds.append((position + 1, layers))
-    for ids, mask in zip(tracks, masks):
-        event.add(ids, mask)
-    return event, seconds
+    event = event or events.Event(rng, config)
+    records = []
+    if first:
+        records.append(event.add(event.hits_of(kalman.random_helix(rng))).record(config))
+    for number in range((size - first) // 2):
+        base = len(records) + shift
+        taken = [base % dr_model.LAYERS]
+        given = [(base + 1) % dr_model.LAYERS]
+        masks = [dr_model.ALL_LAYERS, dr_model.ALL_LAYERS]
+        kind = (number + shift) % 4
+        if kind == 1:
+            given.append((base + 3) % dr_model.LAYERS)
+        elif kind == 2:
+            taken.append((base + 4) % dr_model.LAYERS)
+        elif kind == 3:
+            masks = [dr_model.ALL_LAYERS & ~(1 << (base + 5) % dr_model.LAYERS),
+                     dr_model.ALL_LAYERS & ~(1 << (base + 2) % dr_model.LAYERS)]
+        while True:
+            helix = kalman.random_helix(rng)
+            tracks = [event.hits_of(helix if number % 2 else kalman.random_helix(rng)) for _ in range(2)]
+            for layer in taken:
+                tracks[0][layer] = tracks[1][layer]
+            for layer in given:
+                tracks[1][layer] = tracks[0][layer]
+            pair = []
+            for ids, mask, borrowed, lent in zip(tracks, masks, (taken, given), (given, taken)):
+                record = event.add(ids, mask).record(config)
+                codes = [dr_model.residual(record, layer) for layer in range(dr_model.LAYERS)]
+                for layer in borrowed:
+                    codes[layer] = kalman.RESIDUAL_MAX
+                for layer in lent:
+                    codes[layer] = min(codes[layer], 255)
+                pair.append(dr_model.with_residuals(record, codes))
+            result = dr_model.run_event(pair, 16, config)
+            if sorted(result.sweeps[0].refitted) == [0, 1]:
+                break
+        records += pair
+    while len(records) < size:
+        records.append(event.add(event.hits_of(kalman.random_helix(rng))).record(config))
+    refitted = list(range(first, first + 2 * ((size - first) // 2)))
+    return records, refitted
 
 
 def layer_constants(case):
     case.notes.append('sixteen sets of layer constants with random radii, in which every layer has variance '
-                      'codes of every bit length for phi and z, each followed by an event in which every tile '
-                      'refits tracks that lose one or two hits on every layer and pair of layers')
+                      'codes of every bit length for phi and z, each followed by an event of pairs of tracks '
+                      'that take one or two hits of each other, so that every tile refits with each layer '
+                      'removed first, some of the tracks with five hits')
     expected = []
     for number, (phi_lengths, z_lengths) in enumerate(CONSTANT_SETS):
         geometry, errors = layer_words(case.rng, phi_lengths, z_lengths)
@@ -309,16 +334,33 @@ def layer_constants(case):
             case.write(dr_model.ADDR_LAYER_GEOM + 4 * layer, geometry[layer])
             case.write(dr_model.ADDR_LAYER_ERR + 4 * layer, errors[layer])
         config = dict(case.config, layer_geom=geometry, layer_err=errors)
-        event, seconds = borrowing_pairs(case.rng, config, case.capacity, number % 2, 7 * number)
+        records, refitted = borrowing_pairs(case.rng, config, case.capacity, number % 2, number)
         records = [case.dirty(record, []) if dr_model.hit_mask(record) != dr_model.ALL_LAYERS else record
-                   for record in event.records()]
+                   for record in records]
         case.event(records)
-        expected.append(sorted(position for position, _ in seconds))
+        expected.append(refitted)
     case.drain()
-    case.check('every second track of a pair refitted in sweep 1, in every tile', lambda block: all(
+    case.check('every track of a pair refitted in sweep 1, in every tile', lambda block: all(
         sorted(result.sweeps[0].refitted) == refitted
         and len(result.sweeps[0].refits_per_tile) == case.capacity // case.cells_per_tile
         for result, refitted in zip(block.events, expected)))
+
+
+def refits_by_tile(case):
+    case.notes.append('in event k every track of tile k takes hits of its neighbour and is refitted in the load '
+                      'pass, and no other tile refits, so that tile k receives its records back to back')
+    expected = []
+    for tile in range(case.capacity // case.cells_per_tile):
+        first = tile * case.cells_per_tile
+        event = events.Event(case.rng, case.config)
+        records, refitted = borrowing_pairs(case.rng, case.config, case.cells_per_tile, 0, tile, event)
+        others = [event.add(event.hits_of(kalman.random_helix(case.rng))).record(case.config)
+                  for _ in range(case.capacity - case.cells_per_tile)]
+        case.event(others[:first] + records + others[first:])
+        expected.append([first + track for track in refitted])
+    case.drain()
+    case.check('only the tracks of tile k refitted in the load pass of event k', lambda block: all(
+        sorted(result.sweeps[0].refitted) == refitted for result, refitted in zip(block.events, expected)))
 
 
 def far_track(rng, config, event, layer, hit):
@@ -387,6 +429,7 @@ CASES = [
     ('pathological', pathological),
     ('random_small', random_small),
     ('layer_constants', layer_constants),
+    ('refits_by_tile', refits_by_tile),
     ('saturated_ties', saturated_ties),
 ]
 

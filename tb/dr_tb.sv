@@ -1298,7 +1298,7 @@ module dr_tb;
   task automatic run_cases();
     string names[$] = '{"identical_tracks", "seq_128_1_128", "seq_100_10_10", "heavy_pair", "config_mid_event",
                         "over_capacity", "sop_inside", "outside", "empty_event", "late_winner", "random_small",
-                        "layer_constants", "saturated_ties"};
+                        "layer_constants", "refits_by_tile", "saturated_ties"};
     foreach (names[number]) play_case(names[number]);
   endtask
 
