@@ -91,3 +91,19 @@ name = "*"
 modes = ["func", "shift", "capture"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
+
+# the refit reads neither the record's index and flags nor the spare top bits of two geometry words
+[[allow]]
+what = "unread_input"
+names = ["refit_rec_data[60]", "refit_rec_data[61]", "refit_rec_data[62]", "refit_rec_data[63]",
+         "refit_rec_data[156]", "refit_rec_data[157]", "refit_rec_data[158]", "refit_rec_data[159]",
+         "refit_rec_data[502]", "refit_rec_data[503]", "refit_rec_data[504]", "refit_rec_data[505]",
+         "refit_rec_data[506]", "refit_rec_data[507]", "refit_rec_data[508]", "refit_rec_data[509]",
+         "refit_rec_data[510]", "refit_rec_data[511]"]
+reason = "the bus carries track records and the configuration beat; the refit reads no hit ID, residual, index or flag of a record, and bits 60 to 63 and 156 to 159, which are hit-ID and residual bits on a record, are the unused top nibbles of LAYER_GEOM[1] and LAYER_GEOM[4] on the configuration beat"
+
+# the tile holds no clock gate, bypass or macro for scan_mode to set
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile's flops are all on the free-running clock with synchronous or no reset, so scan mode changes nothing inside it; the port stays for the plan's uniform scan interface"
