@@ -93,11 +93,54 @@ module dr_tb;
     forever #10.0 jtag_tck = ~jtag_tck;
   end
 
+  //--------------------------------------------------------------------------------------------
+  // scan pins in functional use
+  //
+  // constraints/top/ports.sdc takes setup from the scan_in ports, and into each tile's chain entry,
+  // off the timing of the functional modes (func, mbist, tap). The bench stands for that exception:
+  // scan_en and scan_mode stay low through every functional run, and scan_in takes new random data on
+  // every edge of every run, while the survivors and counters are compared with the model bit for bit,
+  // so the chains' input has no effect outside scan. The tap run's check that scan_mode holds back an
+  // MBIST start is the one deliberate window (scan_window). +scan_en_pulse=N raises scan_en for the
+  // one cycle N, a bad input that the assertion must catch; no run of sign-off or CI sets it.
+  bit scan_window = 1'b0;
+  longint scan_en_pulse_cycle = -1;
+  logic [31:0] scan_in_state = 32'h5ca1_ab1e;
+  logic [31:0] scan_in_rose = '0;
+  logic [31:0] scan_in_fell = '0;
+
+  initial void'($value$plusargs("scan_en_pulse=%d", scan_en_pulse_cycle));
+
+  // scan_in from a generator of its own (xorshift32), so that the bench's other random draws stay as they were
+  always @(posedge clk) begin
+    logic [31:0] next;
+    next = scan_in_state ^ (scan_in_state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    scan_in_state <= next;
+    scan_in <= next;
+    scan_in_rose <= scan_in_rose | (next & ~scan_in);
+    scan_in_fell <= scan_in_fell | (~next & scan_in);
+    if (scan_en_pulse_cycle >= 0) scan_en <= (cycle == scan_en_pulse_cycle);
+  end
+
+  a_scan_off_in_functional_runs: assert property (@(posedge clk) disable iff (scan_window) !scan_en && !scan_mode)
+    else begin
+      errors++;
+      $error("scan_en %b, scan_mode %b in a functional run, where setup from scan_in is not timed", $sampled(scan_en), $sampled(scan_mode));
+    end
+
   // reporting
   bit finished = 1'b0;
 
   function automatic void finish_run();
     if (finished) return;
+    // the scan_in data of the run has risen and fallen on every bit (see a_scan_off_in_functional_runs)
+    if (errors == 0 && cycle > 64 && (scan_in_rose & scan_in_fell) != '1) begin
+      errors++;
+      $display("ERROR at %0.3f ns (cycle %0d): scan_in bits %h never toggled in the run", $realtime, cycle,
+               ~(scan_in_rose & scan_in_fell));
+    end
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -2130,6 +2173,7 @@ module dr_tb;
     mbist_wait_done(20, status);
     mbist_check(status, 3, 8'h21);
     mbist_start(1'b0);
+    scan_window = 1'b1;
     scan_mode = 1'b1;
     mbist_start(1'b1);
     cycles(3200);
@@ -2138,6 +2182,8 @@ module dr_tb;
       fail($sformatf("MBIST status %h after a start with scan_mode high, expected the earlier %h", status_in_scan, status));
     mbist_start(1'b0);
     scan_mode = 1'b0;
+    @(posedge clk);
+    scan_window = 1'b0;
     dr_tb_pkg::fault_enable = 1'b0;
     pulse_rst_n(20);
     check_after_reset("after scan_mode", 1'b0);

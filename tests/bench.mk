@@ -1,4 +1,5 @@
-# Top-level testbench in the four-state simulator, all twelve runs at 6 and at 18 cells a tile
+# Top-level testbench in the four-state simulator, all twelve runs at 6 and at 18 cells a tile. The
+# Makefile does not include this file: make -f Makefile -f tests/bench.mk bench-6 bench-18
 BENCH_OUT   := $(BUILD)/bench/make
 BENCH_RUNS  := workload cases intervals directed backpressure skew mbist_traffic reset_core reset_tap \
                reset_min reset_phase tap
@@ -13,14 +14,18 @@ BENCH_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_2
 .PHONY: bench $(addprefix bench-,$(BENCH_SIZES))
 bench: $(addprefix bench-,$(BENCH_SIZES))
 
-# One run, judged by its last verdict line: $(call bench_run,CELLS,RUN)
+# One run, judged by its last verdict line and by the simulator's ERROR lines, which failed assertions
+# print (the four-state simulator goes on after them); the verdict file stands only for a pass, so that
+# a failed run is run again: $(call bench_run,CELLS,RUN)
 define bench_run
 $(BENCH_OUT)/c$(1)/$(2)/verdict: $(BENCH_RTL) $(BENCH_TB) $(wildcard tests/cases/c$(1)/*) tests/bench.mk
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_TB)) $(addprefix '-v ',$(BENCH_CELLS)) > $$(@D)/files.f
 	@echo '+test=$(2) +case_folder=$(abspath tests/cases/c$(1))' > $$(@D)/plusargs
 	$$(call simulate_netlist,dr_tb,$$(@D),DR_CELLS_PER_TILE=$(1))
-	grep '^BENCH' $$(@D)/sim.log | tail -1 | tee $$@ | grep -qx 'BENCH PASS' || { grep ERROR $$(@D)/sim.log | head; exit 1; }
+	grep '^BENCH' $$(@D)/sim.log | tail -1 | tee $$(@D)/last_verdict
+	grep -qx 'BENCH PASS' $$(@D)/last_verdict && ! grep -q '^ERROR' $$(@D)/sim.log || { grep ERROR $$(@D)/sim.log | head; exit 1; }
+	mv $$(@D)/last_verdict $$@
 
 bench-$(1): $(BENCH_OUT)/c$(1)/$(2)/verdict
 endef
