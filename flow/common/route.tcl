@@ -12,7 +12,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 file delete -force $::env(FLOW_REPORTS)/${stage}_congestion.rpt
 global_route -congestion_report_file $::env(FLOW_REPORTS)/${stage}_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_options
 
 global_route -start_incremental
 detailed_placement

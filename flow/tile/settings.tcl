@@ -70,6 +70,9 @@ set clock_tree_skew 12
 set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
 set routed_clock_repair 1
 
+# repair takes its own defaults
+set repair_options {}
+
 # SLVT on at most 28% of the cells: the clock tree stage keeps it to 27%, and later stages add none
 set slvt_cap 27
 

@@ -42,14 +42,12 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Hangs a clock pin on the net of the clk tree whose driver switches nearest to a time, among the drivers
-# within a reach of the pin
-proc hang_on_tree {iterm target reach} {
-    set block [ord::get_db_block]
-    lassign [centre [$iterm getBBox]] x y
+# The net of the clk tree whose driver switches nearest to a time, among the drivers within a reach of a
+# point
+proc nearest_in_time {x y target reach} {
     set best ""
     set best_error inf
-    foreach net [$block getNets] {
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -63,8 +61,15 @@ proc hang_on_tree {iterm target reach} {
         }
     }
     if {$best eq ""} {
-        error "no clock net within [ord::dbu_to_microns $reach] um of [[$iterm getInst] getName]"
+        error "no clock net within [ord::dbu_to_microns $reach] um of [ord::dbu_to_microns $x], [ord::dbu_to_microns $y]"
     }
+    return $best
+}
+
+# Hangs a clock pin on the tree net that switches nearest to a time
+proc hang_on_tree {iterm target reach} {
+    lassign [centre [$iterm getBBox]] x y
+    set best [nearest_in_time $x $y $target $reach]
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $best
@@ -81,13 +86,51 @@ proc hang_on_tree {iterm target reach} {
     return $best
 }
 
+# Hangs a clock pin on the tree through a buffer of its own, which stands beside the driver of the chosen
+# net, so that neither the pin's load nor its wire weighs on the tree. The buffer's delay is guessed first
+# and then taken as found.
+proc hang_through_buffer {iterm target reach} {
+    set block [ord::get_db_block]
+    set name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] ${name}_clock_buffer]
+    set clock_net [odb::dbNet_create $block ${name}_clock]
+    $clock_net setSigType CLOCK
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $clock_net
+    [$buffer findITerm Y] connect $clock_net
+    global_connect
+    lassign [centre [$iterm getBBox]] x y
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set delay 25.0
+    for {set round 0} {$round < 2} {incr round} {
+        set best [nearest_in_time $x $y [expr {$target - $delay}] $reach]
+        lassign [centre [[$best getFirstOutput] getBBox]] driver_x driver_y
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $best
+        estimate_parasitics -placement
+        set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    }
+    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+    return $best
+}
+
 # The gate's clock is moved up the tree so that its registers come near the mean of clk, but no earlier
 # than the enable's half cycle allows (axi_gate_lead before the mean)
 set mean [mean_clock_arrival clk SS]
 set gate_clock [get_pins u_axi_clock_gate.u_cell/CLK]
 set subtree [expr {[mean_clock_arrival axi_clk SS] - [get_property $gate_clock arrival_max_rise]}]
 set target [expr {max($mean - $subtree, $mean - $axi_gate_lead)}]
-set net [hang_on_tree [$axi_gate findITerm CLK] $target [expr {round(100 * [$block getDbUnitsPerMicron])}]]
+set net [hang_through_buffer [$axi_gate findITerm CLK] $target [expr {round(100 * [$block getDbUnitsPerMicron])}]]
 puts [format "AXI clock gate on %s: clk mean %.1f ps, gate subtree %.1f ps, gate clock %.1f ps, axi_clk mean %.1f ps" \
     [$net getName] $mean $subtree [get_property $gate_clock arrival_max_rise] [mean_clock_arrival axi_clk SS]]
 
@@ -124,17 +167,16 @@ foreach inst $tiles {
         [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $insertion}] $mean]
 }
 
-# SRAMs back on the register tree, each on a nearby net that reaches it at the registers' mean
+# SRAMs back on the register tree, each through a buffer of its own, so that its 25 fF stay off the tree
 set reach [expr {round(30 * [$block getDbUnitsPerMicron])}]
 foreach item $srams {
     lassign $item sram old_net
-    set pin [$sram findITerm clk]
-    set net [hang_on_tree $pin $mean $reach]
-    puts [format "%s clock on %s, %.1f ps (clk mean %.1f ps)" [$sram getName] [$net getName] \
-        [get_property [get_pins [$sram getName]/clk] arrival_max_rise] $mean]
+    set net [hang_through_buffer [$sram findITerm clk] $mean $reach]
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
         odb::dbNet_destroy $old_net
     }
+    puts [format "%s clock on %s through a buffer, %.1f ps (clk mean %.1f ps)" [$sram getName] [$net getName] \
+        [get_property [get_pins [$sram getName]/clk] arrival_max_rise] $mean]
 }
 
 # Stream port registers
@@ -172,7 +214,7 @@ report_clock_latency -digits 1 > $::env(FLOW_REPORTS)/${stage}_tree.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_options
 source flow/common/vt_cap.tcl
 limit_slvt $slvt_cap $hold_margin
 detailed_placement

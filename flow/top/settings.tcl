@@ -100,9 +100,16 @@ set hold_margin 3
 set axi_cluster_diameter 60
 set axi_gate_lead 100
 
+# each SRAM's clock pin gets a buffer of its own
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+
 # stream port registers: a leaf that clocks them over 12 ps before the mean gets a buffer of about 25 ps
 set port_register_early 12
 set port_delay_buffer BUFx4f_ASAP7_75t_SL
+
+# Repair may copy a register whose loads lie far apart: the input buffer's take signals drive its 512-bit
+# head from the spine, and on global routes their buffer chains came to 13 stages and 130 ps over
+set repair_options {-copy_registers any}
 
 # Vt mix: SLVT on at most 28% of cells, with a point kept in hand
 set slvt_cap 27
