@@ -214,7 +214,9 @@ report_clock_latency -digits 1 > $::env(FLOW_REPORTS)/${stage}_tree.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_options
+# Hold waits for the routes: on estimated wires the long clock routes to the stream port registers read
+# tens of ps later than they route, and hold buffers put in against that cost the candidate inputs setup
+repair_timing -setup {*}$repair_options
 source flow/common/vt_cap.tcl
 limit_slvt $slvt_cap $hold_margin
 detailed_placement
