@@ -137,4 +137,5 @@ clean-tile:
 TILE_FINAL_DEF := $(TILE_FINAL).def
 TOP_FINAL_DEF  := $(TOP_FINAL).def
 -include verify/verify.mk
+-include tests/bench.mk
 -include doc/pictures.mk

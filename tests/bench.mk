@@ -1,5 +1,4 @@
-# Top-level testbench in the four-state simulator, all twelve runs at 6 and at 18 cells a tile. The
-# Makefile does not include this file: make -f Makefile -f tests/bench.mk bench-6 bench-18
+# Top-level testbench in the four-state simulator, all twelve runs at 6 and at 18 cells a tile (make bench-6 bench-18)
 BENCH_OUT   := $(BUILD)/bench/make
 BENCH_RUNS  := workload cases intervals directed backpressure skew mbist_traffic reset_core reset_tap \
                reset_min reset_phase tap
