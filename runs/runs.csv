@@ -25,3 +25,11 @@ top_boundary_6,4a7efd7,top,cts,-98.7,-7003.1,0.8,,,,57666,
 tile_engine_operands,6caec2f,tile,synthesis,1,,,,,7081,50761,
 tile_engine_operands,6caec2f,tile,place,4.3,0.0,4.1,,,,,
 tile_engine_operands,6caec2f,tile,route,10.9,0.0,11.9,0,0,,,
+top_route,72f4a34,top,place,12.1,0.0,-29.9,,,,54852,
+top_route,72f4a34,top,route,-103.9,-13355.1,3.4,0,0,,75275,
+top_route,e5b1865,top,route,-59.4,-9415.6,3.5,0,0,,75179,70
+top_route,f3e21ac,top,cts,-52.0,-299.8,-101.2,,,,,
+top_route,f3e21ac,top,route,-21.9,-6450.5,3.0,0,0,,74556,70
+top_route,f3e21ac,top,eco,-21.9,-6456.7,3.1,0,0,,74651,70
+tile_route,72f4a34,tile,place,4.3,0.0,4.1,,,,,
+tile_route,72f4a34,tile,route,10.9,0.0,11.9,0,0,,57789,75.3
