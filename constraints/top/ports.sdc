@@ -83,7 +83,8 @@ set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 
 # The chains shift only in scan mode, where the tester drives scan_in and samples scan_out, so outside the
-# test modes their setup is not checked; hold stays.
+# test modes their setup is not checked; hold stays. The bench's a_scan_off_in_functional_runs holds scan_en
+# and scan_mode low in every functional run while scan_in toggles and the survivors still match the model.
 if {!$test_mode} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
     set_false_path -setup -to $scan_out
