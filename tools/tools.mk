@@ -45,21 +45,21 @@ export FLOW_HOOK := tools/pnr_settings.tcl
 
 # equivalence of a netlist with the RTL, with scan held off and the scan outputs left out, in the
 # real folder behind the build link:
-# $(call equivalence,TOP,FILES,NETLIST,STAGES,OUTDIR[,CLOCKS[,BLACK_BOXES[,NETLIST_PINS]]])
+# $(call equivalence,TOP,FILES,NETLIST,STAGES,OUTDIR[,CLOCKS[,BLACK_BOXES[,NETLIST_PINS[,MACRO_LIBS]]]])
 # CLOCKS is a comma-separated list (clk by default); NETLIST_PINS are INSTANCE.PIN=EXPRESSION
-# connections that the netlist's copy takes from the RTL
+# connections that the netlist's copy takes from the RTL; MACRO_LIBS give the black boxes' pins
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
     INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 
 define equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
-	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS) $(9)) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
 	    --findings $(5)/in/findings.txt -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 \
 	    || { tail -20 $(5)/ref.log; exit 1; }
 	python3 tools/drop_ports.py $(addprefix --pin ,$(8)) $(3) scan_out > $(5)/in/net.v
 	cp -r $(4) $(5)/in/stages
-	python3 tools/equiv_job.py $(1) $(or $(6),clk) $(EQUIV_LIBS) > $(5)/job.yaml
+	python3 tools/equiv_job.py $(1) $(or $(6),clk) $(EQUIV_LIBS) $(9) > $(5)/job.yaml
 	cd "$$(realpath $(5))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E 'Verdict|PASS|FAIL' run.log | tail -3; exit $$status; }
 endef
