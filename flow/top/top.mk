@@ -116,7 +116,7 @@ TOP_EQUIV_PINS := u_tile_0.scan_in=scan_in[3:0] u_tile_1.scan_in=scan_in[7:4] u_
     u_tile_6.scan_in=scan_in[27:24] u_tile_7.scan_in=scan_in[31:28]
 
 top-equiv: $(TOP)/final.v
-	$(call equivalence,dr_top,$(TOP_SYNTH_RTL),$<,$(TOP_SYNTH)/stages,$(BUILD)/equiv/top,clk$(comma)jtag_tck,dr_tile fakeram_256x64,$(TOP_EQUIV_PINS))
+	$(call equivalence,dr_top,$(TOP_SYNTH_RTL),$<,$(TOP_SYNTH)/stages,$(BUILD)/equiv/top,clk$(comma)jtag_tck,dr_tile fakeram_256x64,$(TOP_EQUIV_PINS),$(abspath $(TOP_MACRO_LIBS)))
 
 # constraints and taps of the placed top, in every mode
 top-early: $(TOP)/10_scan_repair.odb
