@@ -206,8 +206,11 @@ def check_chains(check, lengths, expect_latches):
     ended = all(item[2] for item in lengths)
     check(ended, "every scan chain runs from its scan_in to its scan_out (%d of %d)"
           % (sum(item[2] for item in lengths), len(lengths)))
-    latches_ok = all(item[1] == expect_latches for item in lengths)
-    check(latches_ok, "each chain has %d lockup latch(es) at this level" % expect_latches)
+    # Chains that change clock at this level hold a latch more for each change, which the target check
+    # counts crossing by crossing; here each chain needs the latches of its tile boundaries at least.
+    latches_ok = all(item[1] >= expect_latches for item in lengths)
+    check(latches_ok, "each chain has at least %d lockup latch(es) at this level (%d to %d found)"
+          % (expect_latches, min(item[1] for item in lengths), max(item[1] for item in lengths)))
     flops = [item[0] for item in lengths]
     spread = 100.0 * (max(flops) - min(flops)) / max(flops) if flops and max(flops) else 100.0
     check(spread <= CHAIN_SPREAD_PCT, "chain lengths %d to %d flops, spread %.2f%% (at most %.1f%%)"
@@ -274,7 +277,11 @@ def check_top(check, design, macros, settings, tile_lengths):
           and bottom_row[0][3] < top_row[0][1], "tiles stand in two rows, the chain's first half on top")
     check(all(top_row[i][0] < top_row[i + 1][0] for i in range(3)), "top row runs west to east, 0 to 3")
     check(all(bottom_row[i][0] > bottom_row[i + 1][0] for i in range(3)), "bottom row runs east to west, 4 to 7")
-    check(all(abs(boxes[i][0] - boxes[7 - i][0]) < 1e-3 for i in range(4)), "tile k stands over tile 7-k")
+    # A turned tile's pins meet the tracks only a step along from an upright tile's, so the bottom row may
+    # stand up to 0.216 um off (flow/top/floorplan.tcl)
+    offsets = [abs(boxes[i][0] - boxes[7 - i][0]) for i in range(4)]
+    check(all(offset <= 0.216 + 1e-3 for offset in offsets),
+          "tile k stands over tile 7-k (at most %.3f um off, 0.216 allowed)" % max(offsets))
     channels = [top_row[i + 1][0] - top_row[i][2] for i in range(3)]
     check(all(0 < c <= MAX_CHANNEL_UM for c in channels),
           "channels %s um (at most %.0f)" % (", ".join("%.3f" % c for c in channels), MAX_CHANNEL_UM))
