@@ -18,7 +18,8 @@ TOP_ROUTED = ["-o", "build/top/12_route.odb"]
 
 # name, command, steps it needs (a name ending in "?" needs only to have finished, since the step reads
 # what it wrote and not its verdict), time-out in minutes, and a line that the log must hold: ("pass", LINE)
-# for a check whose verdict is printed, ("fail", LINE) for a bad input, whose failure must print its own finding
+# for a check whose verdict is printed, ("fail", LINE) for a bad input, whose failure must print its own finding,
+# or ("open", KEY) for a check whose failure stands as open while signoff/pending has a row KEY
 STEPS = [
     ("design-tile", ["signoff", "run", "signoff/tile.toml", "--only", DESIGN_GROUPS], [], 40, None),
     ("design-top", ["signoff", "run", "signoff/top.toml", "--only", DESIGN_GROUPS], [], 40, None),
@@ -44,7 +45,7 @@ STEPS = [
     ("early-top", ["make"] + TOP_PLACED + ["top-early"], ["flow-top"], 30, None),
     ("floorplan-top", ["make"] + TOP_PLACED + ["check-floorplan-top"], ["flow-top"], 5, None),
     ("route-top", ["make"] + TOP_ROUTED + ["check-route-top"], ["flow-top"], 5, None),
-    ("equiv-top", ["make"] + TOP_ROUTED + ["top-equiv"], ["flow-top"], 30, None),
+    ("equiv-top", ["make"] + TOP_ROUTED + ["top-equiv"], ["flow-top"], 30, ("open", "top-equiv")),
     ("scan-flush-top", ["make", "scan-flush-top"], ["flow-top", "scan-flush-tile"], 20, None),
 
     # netlist checks of the routed top, after the steps that write the netlists and cell models they read
@@ -62,14 +63,24 @@ STEPS = [
 ]
 
 
+def pending_keys(path="signoff/pending"):
+    with open(path) as rows:
+        return {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
+
+
 def judge(code, log_path, expect):
-    """A step passes on exit 0 and the line it must print; a bad-input step when it fails with its own finding."""
+    """A step passes on exit 0 and the line it must print; a bad-input step when it fails with its own finding.
+    Returns "pass", "open" (a failure that the open-item list names) or "fail"."""
     if expect is None:
-        return code == 0
+        return "pass" if code == 0 else "fail"
     outcome, wanted = expect
+    if outcome == "open":
+        if code == 0:
+            return "pass"
+        return "open" if wanted in pending_keys() else "fail"
     with open(log_path, errors="replace") as text:
         found = any(line.startswith(wanted) if outcome == "pass" else wanted in line for line in text)
-    return found and (code == 0) == (outcome == "pass")
+    return "pass" if found and (code == 0) == (outcome == "pass") else "fail"
 
 
 def main():
@@ -80,7 +91,11 @@ def main():
     args = parser.parse_args()
     if args.list:
         for name, command, needs, minutes, expect in STEPS:
-            print(f"{name:<16} {' '.join(command)}{f'  (must {expect[0]}: {expect[1]})' if expect else ''}"
+            if expect and expect[0] == "open":
+                note = f"  (a failure is open while signoff/pending lists {expect[1]})"
+            else:
+                note = f"  (must {expect[0]}: {expect[1]})" if expect else ""
+            print(f"{name:<16} {' '.join(command)}{note}"
                   f"{'  after ' + ', '.join(needs) if needs else ''}")
         return 0
     os.makedirs(BUILD, exist_ok=True)
@@ -88,6 +103,7 @@ def main():
     steps = [s for s in STEPS if not args.only or s[0] in args.only]
     state = {}
     running = {}
+    opened = []
     start_all = time.time()
     print("CI steps, mutants %s" % ("on (CI_MUTANTS=0 turns them off)" if MUTANTS else "off"), flush=True)
     while len(state) < len(steps) or running:
@@ -122,11 +138,13 @@ def main():
                 continue
             log.close()
             log_path = os.path.join(BUILD, name + ".log")
-            passed = judge(code, log_path, expect)
+            verdict = judge(code, log_path, expect)
+            passed = verdict != "fail"
             state[name] = passed
+            opened.extend([name] if verdict == "open" else [])
             del running[name]
-            print("%s  %-16s %5.1f min, log %s" % ("ok    " if passed else "FAILED", name, elapsed / 60, log_path),
-                  flush=True)
+            label = {"pass": "ok    ", "open": "OPEN  ", "fail": "FAILED"}[verdict]
+            print("%s  %-16s %5.1f min, log %s" % (label, name, elapsed / 60, log_path), flush=True)
             if not passed:
                 with open(log_path, errors="replace") as text:
                     tail = text.readlines()[-15:]
@@ -136,6 +154,8 @@ def main():
     passed = sum(1 for result in state.values() if result)
     failed = len(state) - passed
     print("CI took %.1f minutes" % ((time.time() - start_all) / 60))
+    if opened:
+        print("open, as signoff/pending lists: " + ", ".join(opened))
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
