@@ -61,6 +61,15 @@ from = ["u_mbist.fail*", "u_mbist.first_fail_address*"]
 reason = "the MBIST result is static from before done rises, and the TAP captures it only while the synchronized done flag is high"
 
 # Resets
+# The reset pin also drops the AXI ready outputs at once, and through them reaches the registers that
+# take a handshake. It comes ahead of the reset entry, which would take the crossing first.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_axi_slave.*"]
+modes = ["func", "mbist", "tap"]
+reason = "rst_n drops axi_awready, axi_wready and axi_arready combinationally, so that no transfer is taken once the pin asserts; the same edge clears the core reset synchronizer at once, and every register that the ready signals reach is reset synchronously by that core reset from the next AXI edge on and held until two clk cycles after the pin rises, so a value caught from the ready in the cycle of assertion is replaced at the next edge, and the pin's release reaches them only while they are held"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
