@@ -45,6 +45,19 @@ remove_fillers
 global_route -start_incremental
 set before [snapshot $block]
 
+# Every mode holds scan_en by case analysis, so no repair so far has seen the slew of its tree, which
+# sign-off limits all the same; it is freed for a repair of slew and load, and held again after
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+    repair_design
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    foreach eco_corner $corners {
+        read_spef -corner $eco_corner $::env(FLOW_ECO_SPEF)/$eco_corner.spef
+    }
+}
+
 repair_timing -setup -hold -hold_margin $hold_margin -few_cells -skip_size_down
 detailed_placement
 check_placement -verbose
