@@ -2,7 +2,10 @@ Checks beside sign-off on the final layouts
 ===========================================
 
 ``make verify`` ran on the final layouts: the routed tile of 72f4a34 (``build/tile/10_route.def``)
-and the top of f3e21ac after its ECO stage (``build/top/13_eco.def``), with the scripts of 1a82172.
+and the top of f3e21ac after its ECO stage (``build/top/13_eco.def``). It ran first with the ECO
+stage of 444bfec, and again on the final top, whose ECO also repairs the scan enable's slew. The
+figures below are from the second run; the first differed by at most 4 ps (shift setup at SS, 211.2
+against 215.0 ps).
 Every check but the top's targets passed at once. The top's clock skew, read flat over the top's and
 the tiles' registers, missed the flow's own 30 ps setting, and those four items now stand in
 ``signoff/pending``. The target check then reads OPEN.
@@ -20,11 +23,11 @@ shift mode through the tiles' scan pins has over 5 ns in hand at FF.
 mode    corner setup WNS    hold WNS     failing
 ======= ====== ============ ============ =========
 func    SS     +15.6 ps     +24.4 ps     0
-func    FF     +109.1 ps    +10.2 ps     0
+func    FF     +109.2 ps    +10.2 ps     0
 mbist   SS/FF  as func      as func      0
 tap     SS/FF  as func      as func      0
-shift   SS     +211.2 ps    +20.2 ps     0
-shift   FF     +569.7 ps    +10.2 ps     0
+shift   SS     +215.0 ps    +20.3 ps     0
+shift   FF     +569.9 ps    +10.2 ps     0
 capture SS/FF  as shift     as shift     0
 ======= ====== ============ ============ =========
 
@@ -58,8 +61,8 @@ SLVT share                       tile 13.7%, top 6.7%, all 12.7% at most 28%    
 scan chain lengths, top          2,762 to 2,764 (0.07%)          within 2%             pass
 lockup latches                   top 69 of 69, tile 4 of 4       at every crossing     pass
 tile clk skew                    37.7 ps SS, 25.0 ps FF          30 ps (flow setting)  open
-top clk skew, flat               122.4 ps SS, 84.2 ps FF         30 ps (flow setting)  open
-top axi_clk skew                 60.0 ps SS, 38.0 ps FF          30 ps (flow setting)  open
+top clk skew, flat               122.4 ps SS, 84.1 ps FF         30 ps (flow setting)  open
+top axi_clk skew                 60.1 ps SS, 38.0 ps FF          30 ps (flow setting)  open
 clk insertion                    tile 144.7 to 182.3 ps SS, top 237.6 to 360.0 ps SS   reported
 ================================ =============================== ===================== ========
 

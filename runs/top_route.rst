@@ -43,7 +43,15 @@ router violations               0              0              0
 The ECO stage on sign-off's parasitics of the f3e21ac route (13_eco) found 503 failing ends, all of
 them candidate inputs, and could not mend them: repair does not take hold buffers out, and sizing
 gained 1.8 ps on one end. It did settle 34 hold ends that met hold but missed the 3 ps margin, with 95
-buffers, and routed clean (setup -21.9 ps, TNS -6,457 ps, hold +3.1 ps, 0 violations). This is the
+buffers, and routed clean (setup -21.9 ps, TNS -6,457 ps, hold +3.1 ps, 0 violations).
+
+Sign-off then read that top quite differently: its slack check passed in every mode and corner, since
+it counts the port budgets from its own mean arrival, but its electrical check found the scan
+enable's tree too slow on 257 pins (up to 0.360 ns against 0.32 ns at SS). Every mode holds
+``scan_en`` by case analysis, so no repair had seen that tree. The ECO stage now frees ``scan_en`` (1c07bd7)
+for a repair of slew and load before its timing repair. That resized 187 cells and added 77 buffers
+(173 cells in all with the hold buffers), and the top routed clean again: the flow reads setup
+-29.3 ps (TNS -6,648 ps) and hold +2.1 ps, on the parasitics of the route before the ECO. This is the
 final top.
 
 A further try let the repair at global routing use SLVT cells. It took the SLVT share from 6.7% to
