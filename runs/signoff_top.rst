@@ -7,7 +7,10 @@ tile's own sign-off report (SIGNOFF PASS, ``runs/signoff_tile.rst``) beside it. 
 top of f3e21ac after its first ECO stage, which had no scan-enable repair yet. The printout is
 ``runs/signoff/top_eb71663.txt``.
 
-VERDICT
+The run took 3 hours 20 minutes and ended SIGNOFF FAIL: 23 checks passed, 5 had nothing to judge, and
+six failed (equiv, rtl, crossings, ir, clocks and electrical). The levels check passed on the tile's
+own PASS. Its figures are in ``runs/signoff.csv`` (power 350 mW on the workload at TT, setup +19.7 ps,
+hold +5.1 ps).
 
 ================== ========================================================================
 check              result
@@ -19,6 +22,10 @@ electrical         26 of 31: scan-enable slew over 0.32 ns on 257 pins at SS, wo
                    (mended, see below)
 equiv              5 of 6: 32 of 6,208 macro inputs differ, the tiles' scan_in pins
 rtl                4 of 6: the same 32 pins, and 3 of 12,814 registers undecided
+ir                 0 of 2: static drop 4.92% on VDD and 5.12% on VSS against 1.6%, worst
+                   inside the bottom row's tiles (open)
+clocks             44 of 49: clock slew 79.8 ps at TT on ``scan_lockup_0/CLK`` against 60 ps,
+                   11 of 12,850 pins (open)
 lvs, drc, routing  pass
 grid, power        pass
 bench, gatesim     16 of 16 and 24 of 24
@@ -40,6 +47,13 @@ What was done about each failure, after the run:
   listed. The rows ``top:equiv:macros`` and ``top:rtl:macros`` in ``signoff/pending`` start with
   'tool:', and the scan flush of the routed top, which traces and shifts every chain through the
   lockup latches into the tiles, stands in for them.
+* ir: the top's grid (M7 straps, M8 and M9 mesh, fed from bumps at 50 um pitch) does not carry
+  the current of the eight tiles, and the drop is worst inside the tiles of the bottom row. This
+  needs a rework of the top's grid and has not been started. It stands open in
+  ``signoff/pending`` with its figure.
+* clocks: the top's lockup latches are hung on leaves of the tree after it is built,
+  and no repair sized those leaves for them. Open, with its figure, and not measured again on the
+  final top.
 * rtl, registers: three bits of ``u_event_buffer.u_sram_0.address_q`` were left undecided. They pass
   the equiv check against the synthesized netlist. The project's own equivalence run of the top
   ended inconclusive, so both stand open in ``signoff/pending``.
