@@ -5,6 +5,10 @@ import os
 import subprocess
 import sys
 import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "verify"))
+from open_items import open_item  # noqa: E402
 
 BUILD = "build/ci"
 MUTANTS = os.environ.get("CI_MUTANTS", "1") == "1"
@@ -63,11 +67,6 @@ STEPS = [
 ]
 
 
-def pending_keys(path="signoff/pending"):
-    with open(path) as rows:
-        return {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
-
-
 def judge(code, log_path, expect):
     """A step passes on exit 0 and the line it must print; a bad-input step when it fails with its own finding.
     Returns "pass", "open" (a failure that the open-item list names) or "fail"."""
@@ -77,7 +76,7 @@ def judge(code, log_path, expect):
     if outcome == "open":
         if code == 0:
             return "pass"
-        return "open" if wanted in pending_keys() else "fail"
+        return "open" if open_item("signoff/pending", wanted) is not None else "fail"
     with open(log_path, errors="replace") as text:
         found = any(line.startswith(wanted) if outcome == "pass" else wanted in line for line in text)
     return "pass" if found and (code == 0) == (outcome == "pass") else "fail"
@@ -141,7 +140,8 @@ def main():
             verdict = judge(code, log_path, expect)
             passed = verdict != "fail"
             state[name] = passed
-            opened.extend([name] if verdict == "open" else [])
+            if verdict == "open":
+                opened.append(name)
             del running[name]
             label = {"pass": "ok    ", "open": "OPEN  ", "fail": "FAILED"}[verdict]
             print("%s  %-16s %5.1f min, log %s" % (label, name, elapsed / 60, log_path), flush=True)

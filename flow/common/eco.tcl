@@ -8,17 +8,20 @@ set block [ord::get_db_block]
 # Sign-off's parasitics of this very layout, one file a corner. Parasitics older than the database
 # belong to another layout, so the stage stops rather than repair against them.
 set corners [expr {[info exists flow_corners] ? $flow_corners : [list $corner]}]
-foreach eco_corner $corners {
-    set spef $::env(FLOW_ECO_SPEF)/$eco_corner.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(FLOW_IN)]} {
-        error "no parasitics of $::env(FLOW_IN) at $eco_corner: run sign-off's slack group on its DEF first ($spef)"
-    }
-    if {[llength $corners] > 1} {
-        read_spef -corner $eco_corner $spef
-    } else {
-        read_spef $spef
+proc read_signoff_parasitics {corners} {
+    foreach eco_corner $corners {
+        set spef $::env(FLOW_ECO_SPEF)/$eco_corner.spef
+        if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(FLOW_IN)]} {
+            error "no parasitics of $::env(FLOW_IN) at $eco_corner: run sign-off's slack group on its DEF first ($spef)"
+        }
+        if {[llength $corners] > 1} {
+            read_spef -corner $eco_corner $spef
+        } else {
+            read_spef $spef
+        }
     }
 }
+read_signoff_parasitics $corners
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -53,9 +56,7 @@ if {[llength $scan_enable]} {
     repair_design
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
-    foreach eco_corner $corners {
-        read_spef -corner $eco_corner $::env(FLOW_ECO_SPEF)/$eco_corner.spef
-    }
+    read_signoff_parasitics $corners
 }
 
 repair_timing -setup -hold -hold_margin $hold_margin -few_cells -skip_size_down
