@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 38,000 cells at 16 chain cells; the bar is twice that
+# the bar is twice the first plan's 38,000 cells; at six chain cells the tile
+# synthesizes to about 51,000
 cells = 76000
 
 # the tile's share of the static drop at the workload's power (top 1.6%)
@@ -31,3 +32,10 @@ uncertainty_ns = [0.008, 0.022]
 name = "*"
 modes = ["func", "shift", "capture"]
 uncertainty_ns = [0.008, 0.022]
+
+# square outline at 68% utilization of the placed netlist's cells (7,634 um2
+# with scan flops and taps at six chain cells), within a point either way
+[[goal]]
+figure = "die_area_um2"
+min = 11500
+max = 11900

@@ -91,7 +91,8 @@ modes = ["func", "mbist", "tap", "shift", "capture"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
-# throughput at 16 chain cells a tile (128 candidates an event)
+# throughput at 16 chain cells a tile (128 candidates an event); the latency
+# bound holds for every event, the bench's hardest ones included
 [[goal]]
 figure = "bench_event_interval_cycles"
 max = 1080
@@ -99,3 +100,21 @@ max = 1080
 [[goal]]
 figure = "bench_survivor_latency_cycles"
 max = 1100
+
+[[goal]]
+figure = "bench_pathological_interval_cycles"
+max = 1080
+
+[[goal]]
+figure = "bench_pathological_latency_cycles"
+max = 1100
+
+[[goal]]
+figure = "bench_refit_one_tile_latency_cycles"
+max = 1100
+
+# outline: two rows of four tiles at their own outline, channels of 12 um at
+# most, the spine between the rows, about 5:3
+[[goal]]
+figure = "die_area_um2"
+max = 162000
