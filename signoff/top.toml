@@ -90,10 +90,10 @@ reason = "TRST is released with TMS high, so the TAP stays in Test-Logic-Reset w
 
 # scan flops are swapped in and stitched by the layout flow; the RTL ties the scan outputs low
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains through the tiles; the RTL ties scan outputs low"
+reason = "the layout flow swaps in scan flops and stitches the chains through the tiles; the RTL ties scan outputs low. Stitching feeds each tile's scan_in from the lockup latch at the end of a top segment, where the RTL feeds it from a scan_in port; with scan_en low the tile ignores that pin, so it is held in both designs, and the scan flush checks the rewired links"
 
 # a lockup latch ahead of each tile's chain
 [[allow]]
