@@ -139,3 +139,6 @@ TOP_FINAL_DEF  := $(TOP_FINAL).def
 -include verify/verify.mk
 -include tests/bench.mk
 -include doc/pictures.mk
+
+# hand-off views for the chip
+include handoff.mk

@@ -1,0 +1,21 @@
+# Views of the top for the chip at one corner, in a session of its own: the timing model on sign-off's
+# parasitics of that corner, and at SS the abstract LEF and the netlist
+set ::clock_tree_built 1
+source flow/common/open.tcl
+
+set views $::env(FLOW_VIEWS)
+file mkdir $views
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_verilog $views/$design.v
+}
+
+read_spef $::env(FLOW_SPEF)/$corner.spef
+
+# Boundary paths that end or start at an SRAM rest on its typical-only model; the log counts them
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *]]
+set into_srams [find_timing_paths -from [all_inputs] -to $sram_pins -group_path_count 1000 -endpoint_path_count 1]
+set out_of_srams [find_timing_paths -from $sram_pins -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1]
+puts "boundary paths through the SRAMs at $corner: [llength $into_srams] from inputs, [llength $out_of_srams] to outputs"
+
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
