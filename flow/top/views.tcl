@@ -6,11 +6,28 @@ source flow/common/open.tcl
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 if {$corner eq "SS"} {
+
+    # The chip's bumps land on the M9 mesh, while the database's supply pins are only the M8 straps'
+    # ends at the die edge, so the M9 straps join them for the abstract (this session saves nothing)
+    set block [ord::get_db_block]
+    foreach supply {VDD VSS} {
+        set net [$block findNet $supply]
+        set bterm [lindex [$net getBTerms] 0]
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+                $pin setPlacementStatus FIRM
+            }
+        }
+    }
+
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog $views/$design.v
 }
 
-read_spef $::env(FLOW_SPEF)/$corner.spef
+read_spef $::env(FLOW_SPEF)/${design}_$corner.spef
 
 # Boundary paths that end or start at an SRAM rest on its typical-only model; the log counts them
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *]]
