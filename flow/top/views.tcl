@@ -29,6 +29,11 @@ if {$corner eq "SS"} {
 
 read_spef $::env(FLOW_SPEF)/${design}_$corner.spef
 
+# The port budgets count from the mean clock arrival at the registers, which the chip must know
+foreach clock {clk axi_clk} {
+    puts [format "mean arrival of %s at the registers at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock]]
+}
+
 # Boundary paths that end or start at an SRAM rest on its typical-only model; the log counts them
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *]]
 set into_srams [find_timing_paths -from [all_inputs] -to $sram_pins -group_path_count 1000 -endpoint_path_count 1]
