@@ -39,7 +39,7 @@ handoff-tile-views: $(HANDOFF_TILE)/dr_tile.lef
 
 $(HANDOFF_TILE)/dr_tile.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/dr_tile_$(corner).lib): $(HANDOFF_TILE)/dr_tile.lef ;
 
-$(HANDOFF_TILE)/dr_tile.lef: $(call handoff_input,$(TILE_FINAL).odb) flow/common/views.tcl $(TILE_COMMON) scripts/handoff_manifest.py
+$(HANDOFF_TILE)/dr_tile.lef: $(call handoff_input,$(TILE_FINAL).odb) flow/common/views.tcl $(TILE_COMMON)
 	mkdir -p $(HANDOFF_WORK)/tile $(HANDOFF_TILE) $(HANDOFF_LOGS)
 	ln -sfn $(abspath $(TILE_FINAL).odb) $(HANDOFF_TILE_DB)
 	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_DB),$(HANDOFF_LOGS)/tile_views_SS.log,$(TILE_VIEWS_SDC),SS)
@@ -56,7 +56,7 @@ $(HANDOFF_TILE)/dr_tile.lef: $(call handoff_input,$(TILE_FINAL).odb) flow/common
 # tile GDS over the cells' layouts
 handoff-tile-gds: $(HANDOFF_TILE)/dr_tile.gds
 
-$(HANDOFF_TILE)/dr_tile.gds: $(call handoff_input,$(TILE_FINAL).def) flow/common/gds.py scripts/handoff_manifest.py
+$(HANDOFF_TILE)/dr_tile.gds: $(call handoff_input,$(TILE_FINAL).def) flow/common/gds.py
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	klayout -zz -r flow/common/gds.py -rd def=$(TILE_FINAL).def -rd gds=$@ \
 	    -rd lefs=$(subst $(space),$(comma),$(TILE_LEFS)) -rd cells=$(subst $(space),$(comma),$(TILE_CELL_GDS)) \
@@ -72,7 +72,7 @@ handoff-tile-spef: $(HANDOFF_TILE)/dr_tile_SS.spef
 
 $(foreach corner,TT FF,$(HANDOFF_TILE)/dr_tile_$(corner).spef): $(HANDOFF_TILE)/dr_tile_SS.spef ;
 
-$(HANDOFF_TILE)/dr_tile_SS.spef: $(call handoff_input,$(TILE_FINAL).def) signoff/tile.toml scripts/handoff_manifest.py
+$(HANDOFF_TILE)/dr_tile_SS.spef: $(call handoff_input,$(TILE_FINAL).def) signoff/tile.toml
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	signoff run signoff/tile.toml --only parasitics -j $(THREADS) --out $(HANDOFF_TILE_SIGNOFF) \
 	    -D tile_layout=$(TILE_FINAL) > $(HANDOFF_LOGS)/tile_parasitics.log 2>&1 \
@@ -85,7 +85,7 @@ $(HANDOFF_TILE)/dr_tile_SS.spef: $(call handoff_input,$(TILE_FINAL).def) signoff
 handoff-tile-sdc: $(foreach mode,$(TILE_MODES),$(HANDOFF_TILE)/dr_tile_$(mode).sdc)
 
 $(HANDOFF_TILE)/dr_tile_%.sdc: export FLOW_SDC_OUT = $@
-$(HANDOFF_TILE)/dr_tile_%.sdc: $(call handoff_input,$(TILE_FINAL).odb) constraints/tile/%.sdc flow/common/mode_sdc.tcl $(TILE_COMMON) scripts/handoff_manifest.py
+$(HANDOFF_TILE)/dr_tile_%.sdc: $(call handoff_input,$(TILE_FINAL).odb) constraints/tile/%.sdc flow/common/mode_sdc.tcl $(TILE_COMMON)
 	$(call pnr_script,tile,flow/common/mode_sdc.tcl,$(abspath $(TILE_FINAL).odb),$(HANDOFF_LOGS)/tile_sdc_$*.log,constraints/tile/$*.sdc,SS)
 	$(call handoff_record,$@,handoff-tile-sdc,$(HANDOFF_LOGS)/tile_sdc_$*.log)
 
@@ -96,7 +96,7 @@ handoff-top-spef: $(HANDOFF_TOP)/dr_top_SS.spef
 
 $(foreach corner,TT FF,$(HANDOFF_TOP)/dr_top_$(corner).spef): $(HANDOFF_TOP)/dr_top_SS.spef ;
 
-$(HANDOFF_TOP)/dr_top_SS.spef: $(call handoff_input,$(TOP_FINAL).def) signoff/top.toml scripts/handoff_manifest.py
+$(HANDOFF_TOP)/dr_top_SS.spef: $(call handoff_input,$(TOP_FINAL).def) signoff/top.toml
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	signoff run signoff/top.toml --only parasitics -j $(THREADS) --out $(HANDOFF_TOP_SIGNOFF) \
 	    -D top_layout=$(TOP_FINAL) -D tile_views=$(TILE_VIEWS) > $(HANDOFF_LOGS)/top_parasitics.log 2>&1 \
@@ -117,7 +117,7 @@ $(HANDOFF_TOP_VIEWS)/dr_top.v: $(HANDOFF_TOP)/dr_top.lef ;
 $(HANDOFF_TOP)/dr_top.lef: export FLOW_VIEWS = $(HANDOFF_TOP_VIEWS)
 $(HANDOFF_TOP)/dr_top.lef: export FLOW_SPEF = $(HANDOFF_TOP)
 $(HANDOFF_TOP)/dr_top.lef: $(call handoff_input,$(TOP_FINAL).odb) $(HANDOFF_TOP)/dr_top_SS.spef $(HANDOFF_TILE)/dr_tile.lef \
-        flow/top/views.tcl flow/top/views.sdc $(TOP_COMMON) scripts/handoff_manifest.py
+        flow/top/views.tcl flow/top/views.sdc $(TOP_COMMON)
 	mkdir -p $(HANDOFF_TOP_VIEWS) $(HANDOFF_LOGS)
 	$(call pnr_script,top,flow/top/views.tcl,$(abspath $(TOP_FINAL).odb),$(HANDOFF_LOGS)/top_views_SS.log,flow/top/views.sdc,SS)
 	$(call pnr_script,top,flow/top/views.tcl,$(abspath $(TOP_FINAL).odb),$(HANDOFF_LOGS)/top_views_TT.log,flow/top/views.sdc,TT)
@@ -141,7 +141,7 @@ HANDOFF_TOP_CELL_GDS := $(TILE_CELL_GDS) $(abspath $(HANDOFF_TILE)/dr_tile.gds)
 handoff-top-gds: $(HANDOFF_TOP)/dr_top.gds
 
 $(HANDOFF_TOP)/dr_top.gds: $(call handoff_input,$(TOP_FINAL).def) $(HANDOFF_TILE)/dr_tile.gds $(HANDOFF_TILE)/dr_tile.lef \
-        flow/common/gds.py scripts/handoff_manifest.py
+        flow/common/gds.py
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
 	klayout -zz -r flow/common/gds.py -rd def=$(TOP_FINAL).def -rd gds=$@ \
 	    -rd lefs=$(subst $(space),$(comma),$(HANDOFF_TOP_LEFS)) -rd cells=$(subst $(space),$(comma),$(HANDOFF_TOP_CELL_GDS)) \
@@ -154,7 +154,7 @@ $(HANDOFF_TOP)/dr_top.gds: $(call handoff_input,$(TOP_FINAL).def) $(HANDOFF_TILE
 handoff-top-sdc: $(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/dr_top_$(mode).sdc)
 
 $(HANDOFF_TOP)/dr_top_%.sdc: export FLOW_SDC_OUT = $@
-$(HANDOFF_TOP)/dr_top_%.sdc: $(call handoff_input,$(TOP_FINAL).odb) constraints/top/%.sdc flow/common/mode_sdc.tcl $(TOP_COMMON) scripts/handoff_manifest.py
+$(HANDOFF_TOP)/dr_top_%.sdc: $(call handoff_input,$(TOP_FINAL).odb) constraints/top/%.sdc flow/common/mode_sdc.tcl $(TOP_COMMON)
 	$(call pnr_script,top,flow/common/mode_sdc.tcl,$(abspath $(TOP_FINAL).odb),$(HANDOFF_LOGS)/top_sdc_$*.log,constraints/top/$*.sdc,SS)
 	$(call handoff_record,$@,handoff-top-sdc,$(HANDOFF_LOGS)/top_sdc_$*.log)
 

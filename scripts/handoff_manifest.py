@@ -93,7 +93,7 @@ def write(arguments):
             "",
         ]
     with open(arguments.output, "w") as manifest:
-        manifest.write("\n".join(lines))
+        manifest.write("\n".join(lines).rstrip() + "\n")
     print(f"wrote {arguments.output}: {len(arguments.files)} files")
     return 0
 
