@@ -252,3 +252,162 @@ flat-timing-broken: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef ver
 	python3 verify/flat_timing.py --top $(FLAT)/top --tile $(FLAT)/tile \
 	    --reports $(FLAT_BROKEN)/func_SS.rpt $(FLAT_BROKEN)/shift_FF.rpt | tee $(FLAT_BROKEN)/summary.txt; \
 	    exit $${PIPESTATUS[0]}
+
+# Test views of the final layouts: scan shift and capture, MBIST with faults in several macros, and the chain
+# order for the tester. Everything goes to VERIFY_C, and the chain order to HANDOFF.
+VERIFY_C ?= $(BUILD)/verify_C
+HANDOFF  ?= $(BUILD)/handoff
+TEST_MODELS := $(VERIFY_C)/models/asap7_cells.v
+
+$(TEST_MODELS): scripts/scan_flush.py
+	python3 scripts/scan_flush.py models --liberty $(CELL_LIBS) --output $@
+
+# $(call final_netlist,DEF,LEFS,OUTPUT)
+define final_netlist
+	mkdir -p $(dir $(3))
+	NETLIST_DEF=$(1) NETLIST_LEFS="$(2)" NETLIST_OUT=$(3).tmp \
+	    openroad -no_splash -exit -threads $(THREADS) verify/write_netlist.tcl > $(dir $(3))netlist.log 2>&1 \
+	    || { tail -20 $(dir $(3))netlist.log; exit 1; }
+	echo "$(1)" > $(dir $(3))layout.txt
+	mv $(3).tmp $(3)
+endef
+
+$(VERIFY_C)/tile/netlist.v: $(call as_built,$(TILE_FINAL_DEF)) verify/write_netlist.tcl
+	$(call final_netlist,$(TILE_FINAL_DEF),$(CELL_LEFS),$@)
+
+$(VERIFY_C)/top/netlist.v: $(call as_built,$(TOP_FINAL_DEF)) $(call as_built,$(TILE_VIEWS)/dr_tile.lef) verify/write_netlist.tcl
+	$(call final_netlist,$(TOP_FINAL_DEF),$(VERIFY_TOP_LEFS),$@)
+
+TEST_NETLISTS := $(VERIFY_C)/top/netlist.v $(VERIFY_C)/tile/netlist.v
+
+# Scan test of the final top with the tiles' netlists in place: every chain traced, flushed with a pattern
+# that sets and clears each flop, loaded, captured once and unloaded, each bit compared at scan_out
+SCAN_FINAL := $(VERIFY_C)/scan
+SCAN_FINAL_DEPS := verify/scan_final.py scripts/scan_flush.py verify/scan_final_tb.sv $(TEST_MODELS) $(TEST_NETLISTS)
+
+.PHONY: scan-final scan-final-broken
+
+# $(call scan_final,OUTDIR,PREPARE_ARGUMENTS)
+define scan_final
+	rm -rf $(1) && mkdir -p $(1)
+	python3 verify/scan_final.py prepare --netlist $(TEST_NETLISTS) --top dr_top --chains 32 \
+	    --stitch-report $(TOP)/reports/7_scan_stitch.rpt --tile-stitch-report $(TILE)/reports/6_scan_stitch.rpt \
+	    --models $(TEST_MODELS) --liberty $(CELL_LIBS) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
+	    --model-module fakeram_256x64 --bench verify/scan_final_tb.sv --layouts $(TOP_FINAL_DEF) $(TILE_FINAL_DEF) \
+	    --out $(1) $(2) | tee $(1)/prepare.log; exit $${PIPESTATUS[0]}
+	$(call simulate_netlist,scan_final_tb,$(1),)
+	python3 verify/scan_final.py check --out $(1) | tee $(1)/result.txt; exit $${PIPESTATUS[0]}
+endef
+
+scan-final: $(SCAN_FINAL_DEPS)
+	$(call scan_final,$(SCAN_FINAL),)
+
+# The check's own test: flop 200 of chain 9, in the top segment, takes its scan input from the flop ahead of
+# its predecessor, so one flop leaves the chain and this target must fail
+scan-final-broken: $(SCAN_FINAL_DEPS)
+	$(call scan_final,$(SCAN_FINAL)_broken,--break-chain 9 200)
+
+# Chain order of the final layouts for the tester, read from the top's and the tile's DEF
+CHAIN_ORDER_ARGUMENTS = --lef $(VERIFY_TOP_LEFS) --liberty $(CELL_LIBS) --kinds $(TEST_MODELS).json --chains 32 \
+    --stitch-report $(TOP)/reports/7_scan_stitch.rpt --tile-stitch-report $(TILE)/reports/6_scan_stitch.rpt
+
+.PHONY: chain-order chain-order-broken
+
+chain-order: $(TEST_MODELS) scripts/chain_order.py
+	$(call need_file,$(TOP_FINAL_DEF))
+	$(call need_file,$(TILE_FINAL_DEF))
+	mkdir -p $(HANDOFF)
+	python3 scripts/chain_order.py --top-def $(TOP_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) $(CHAIN_ORDER_ARGUMENTS) \
+	    --output $(HANDOFF)/chain_order.txt | tee $(HANDOFF)/chain_order.log; exit $${PIPESTATUS[0]}
+
+# The check's own test: a copy of the tile's DEF in which the scan input of the middle flop of the tile's
+# chain 1 is moved to the net ahead of its predecessor, so one flop leaves chains 1, 5, ..., 29 and this
+# target must fail
+CHAIN_ORDER_BROKEN := $(VERIFY_C)/chain_order_broken
+
+chain-order-broken: $(TEST_MODELS) scripts/chain_order.py verify/break_def_chain.py
+	rm -rf $(CHAIN_ORDER_BROKEN) && mkdir -p $(CHAIN_ORDER_BROKEN)
+	python3 verify/break_def_chain.py --def $(TILE_FINAL_DEF) --lef $(CELL_LEFS) --kinds $(TEST_MODELS).json \
+	    --chain 1 --output $(CHAIN_ORDER_BROKEN)/dr_tile.def
+	python3 scripts/chain_order.py --top-def $(TOP_FINAL_DEF) --tile-def $(CHAIN_ORDER_BROKEN)/dr_tile.def \
+	    $(CHAIN_ORDER_ARGUMENTS) --output $(CHAIN_ORDER_BROKEN)/chain_order.txt | tee $(CHAIN_ORDER_BROKEN)/chain_order.log; \
+	    exit $${PIPESTATUS[0]}
+
+# Delays of the final top for the MBIST run, from its own extraction, at SS and FF in the mbist mode. The
+# tiles stand idle in that run, so the tile enters only through its timing view.
+MBIST_SDF := $(VERIFY_C)/sdf
+
+$(MBIST_SDF)/top/parasitics.spef: $(call as_built,$(TOP_FINAL_DEF)) $(call as_built,$(TILE_VIEWS)/dr_tile.lef) verify/parasitics.tcl
+	$(call level_parasitics,$(TOP_FINAL_DEF),$(VERIFY_TOP_LEFS),$(TOP_SS_LIBS),$(MBIST_SDF)/top)
+
+$(MBIST_SDF)/top_%.sdf: $(MBIST_SDF)/top/parasitics.spef verify/write_sdf.tcl $(TOP_SDCS)
+	SDF_LIBS="$(call corner_libs,$*) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/dr_tile_$*.lib" \
+	SDF_NETLIST=$(MBIST_SDF)/top/netlist.v SDF_DESIGN=dr_top SDF_SPEF=$< SDF_SDC=constraints/top/mbist.sdc \
+	SDF_OUT=$@.tmp $(call timer,verify/write_sdf.tcl,$(MBIST_SDF)/top_$*.log)
+	grep "SDF WRITTEN" $(MBIST_SDF)/top_$*.log
+	mv $@.tmp $@
+
+# The run takes the late delays at SS and the early ones at FF. The idle tiles' own delays and checks are
+# left out, since the stand-ins have neither the logic nor the clock tree that the tile's view describes.
+$(MBIST_SDF)/run_SS.sdf: $(MBIST_SDF)/top_SS.sdf verify/sdf_select.py
+	python3 verify/sdf_select.py --sdf $< --value late --drop-celltype dr_tile --output $@
+
+$(MBIST_SDF)/run_FF.sdf: $(MBIST_SDF)/top_FF.sdf verify/sdf_select.py
+	python3 verify/sdf_select.py --sdf $< --value early --drop-celltype dr_tile --output $@
+
+# MBIST of the final top at 740.7 ps through the TAP at 50 MHz, the tiles held idle by stand-ins: every
+# macro good, then a stuck bit in one macro at a time, each of which must be reported with exactly that
+# macro and address. Each run goes once without delays and once with the layout's delays at SS and FF.
+MBIST_FINAL := $(VERIFY_C)/mbist
+MBIST_FAULT_m1 := 1 00 0 0
+MBIST_FAULT_m3 := 3 47 17 0
+MBIST_FAULT_m6 := 6 ff 63 1
+MBIST_FINAL_RUNS := $(foreach delays,zero SS FF,$(foreach run,good m1 m3 m6,$(MBIST_FINAL)/$(delays)_$(run)/sim.log))
+TIMED_MODELS := $(VERIFY_C)/models/asap7_timed.v
+KIT_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+MBIST_FINAL_DEPS := verify/netlist_bench.py verify/mbist_final_tb.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
+    tools/sim_findings.py
+
+$(TIMED_MODELS): verify/timed_models.py
+	python3 verify/timed_models.py --models $(KIT_MODELS) --output $@
+
+.PHONY: mbist-final mbist-final-broken
+
+# $(call mbist_final_run,OUTDIR,NETLIST,MODELS,FAULT_ARGUMENTS,PLUSARGS)
+define mbist_final_run
+	rm -rf $(1) && mkdir -p $(1)
+	python3 verify/netlist_bench.py prepare --netlist $(2) --tile-netlist $(VERIFY_C)/tile/netlist.v \
+	    --tile-stand-in --models $(3) --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv \
+	    --bench verify/mbist_final_tb.sv --layouts $(TOP_FINAL_DEF) --out $(1) $(4) --plusargs $(5)
+	$(call simulate_netlist,mbist_final_tb,$(1),)
+	python3 tools/sim_findings.py $(1)/sim.log > $(1)/findings.txt
+endef
+
+$(MBIST_FINAL)/zero_%/sim.log: $(MBIST_FINAL_DEPS) $(TEST_MODELS) $(TEST_NETLISTS)
+	$(call mbist_final_run,$(dir $@),$(VERIFY_C)/top/netlist.v,$(TEST_MODELS),$(if $(MBIST_FAULT_$*),--fault $(MBIST_FAULT_$*)),)
+
+$(MBIST_FINAL)/SS_%/sim.log: $(MBIST_FINAL_DEPS) $(TIMED_MODELS) $(MBIST_SDF)/run_SS.sdf $(VERIFY_C)/tile/netlist.v
+	$(call mbist_final_run,$(dir $@),$(MBIST_SDF)/top/netlist.v,$(TIMED_MODELS),$(if $(MBIST_FAULT_$*),--fault $(MBIST_FAULT_$*)),+sdf=$(abspath $(MBIST_SDF)/run_SS.sdf))
+
+$(MBIST_FINAL)/FF_%/sim.log: $(MBIST_FINAL_DEPS) $(TIMED_MODELS) $(MBIST_SDF)/run_FF.sdf $(VERIFY_C)/tile/netlist.v
+	$(call mbist_final_run,$(dir $@),$(MBIST_SDF)/top/netlist.v,$(TIMED_MODELS),$(if $(MBIST_FAULT_$*),--fault $(MBIST_FAULT_$*)),+sdf=$(abspath $(MBIST_SDF)/run_FF.sdf))
+
+mbist-final: $(MBIST_FINAL_RUNS) verify/mbist_final.py
+	python3 verify/mbist_final.py --runs $(dir $(MBIST_FINAL_RUNS)) | tee $(MBIST_FINAL)/summary.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# The check's own test: macro 3's stuck bit at SS with the delays, while the bench expects every macro to
+# pass, so this target must fail
+mbist-final-broken: $(MBIST_FINAL_DEPS) $(TIMED_MODELS) $(MBIST_SDF)/run_SS.sdf $(VERIFY_C)/tile/netlist.v verify/mbist_final.py
+	$(call mbist_final_run,$(MBIST_FINAL)/broken,$(MBIST_SDF)/top/netlist.v,$(TIMED_MODELS),--fault $(MBIST_FAULT_m3),+sdf=$(abspath $(MBIST_SDF)/run_SS.sdf) +fault_undeclared)
+	python3 verify/mbist_final.py --runs $(MBIST_FINAL)/broken | tee $(MBIST_FINAL)/broken/summary.txt; exit $${PIPESTATUS[0]}
+
+# The delays' own test: the SS run with the core clock at MBIST_FAST_PS, which the layout cannot meet, so
+# this target must fail
+MBIST_FAST_PS ?= 400
+
+.PHONY: mbist-final-fast
+
+mbist-final-fast: $(MBIST_FINAL_DEPS) $(TIMED_MODELS) $(MBIST_SDF)/run_SS.sdf $(VERIFY_C)/tile/netlist.v verify/mbist_final.py
+	$(call mbist_final_run,$(MBIST_FINAL)/fast,$(MBIST_SDF)/top/netlist.v,$(TIMED_MODELS),,+sdf=$(abspath $(MBIST_SDF)/run_SS.sdf) +clock_ps=$(MBIST_FAST_PS))
+	python3 verify/mbist_final.py --runs $(MBIST_FINAL)/fast | tee $(MBIST_FINAL)/fast/summary.txt; exit $${PIPESTATUS[0]}
