@@ -142,3 +142,6 @@ TOP_FINAL_DEF  := $(TOP_FINAL).def
 
 # hand-off views for the chip
 include handoff.mk
+
+# whole sign-off of both levels
+include signoff.mk
