@@ -346,6 +346,20 @@ class Capture:
 
 # steps
 
+def reconnect(path, instance, pin, net):
+    """Moves one pin of one instance to another net, in place."""
+    text = Path(path).read_text()
+    start = text.find(f" {instance.strip()} ")
+    end = text.find(";", start)
+    if start < 0 or end < 0:
+        raise SystemExit(f"instance {instance.strip()} not found in {path}")
+    statement = text[start:end]
+    changed, count = re.subn(r"\." + pin + r"\(\s*[^()]*?\s*\)", f".{pin}({net})", statement, count=1)
+    if count != 1:
+        raise SystemExit(f"pin {pin} of {instance.strip()} not found in {path}")
+    Path(path).write_text(text[:start] + changed + text[end:])
+
+
 def top_inputs(modules, top):
     ports = {}
     for port, direction in modules[top]["ports"].items():
@@ -389,7 +403,7 @@ def prepare(arguments):
             raise SystemExit("the link to break must lie in the top module")
         victim_name, before_name = victim["instance"].split("/", 1)[1], before["instance"].split("/", 1)[1]
         skipped_source = modules[arguments.top]["instances"][before_name][1]["SI"]
-        strip_netlist(copies[0], copies[0], (escaped(victim_name).strip(), escaped(skipped_source).strip()))
+        reconnect(copies[0], escaped(victim_name), "SI", escaped(skipped_source).strip())
         print(f"broken link: {victim_name} takes its scan input from {skipped_source}, "
               f"so {before_name} leaves chain {chain}")
 
