@@ -59,7 +59,7 @@ define equivalence
 	    || { tail -20 $(5)/ref.log; exit 1; }
 	python3 tools/drop_ports.py $(addprefix --pin ,$(8)) $(3) scan_out > $(5)/in/net.v
 	cp -r $(4) $(5)/in/stages
-	python3 tools/equiv_job.py $(1) $(or $(6),clk) $(EQUIV_LIBS) $(9) > $(5)/job.yaml
+	python3 tools/equiv_job.py $(5)/in/findings.txt $(1) $(or $(6),clk) $(EQUIV_LIBS) $(9) > $(5)/job.yaml
 	cd "$$(realpath $(5))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E 'Verdict|PASS|FAIL' run.log | tail -3; exit $$status; }
 endef
