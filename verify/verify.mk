@@ -75,52 +75,75 @@ scan-flush-top: $(VERIFY)/top/netlist.v $(VERIFY)/tile/netlist.v $(FLUSH_DEPS)
 	    --stitch-report $(TOP)/reports/7_scan_stitch.rpt --tile-stitch-report $(TILE)/reports/6_scan_stitch.rpt \
 	    --model-file rtl/dr_pkg.sv tb/dr_tb_pkg.sv tb/fakeram_256x64.sv --model-module fakeram_256x64)
 
-# clock latency and skew of the tile at one corner, on its extracted netlist
+# The clock tree of each level in every mode at SS, TT and FF: latency, the slew at every pin of the tree
+# and the skew between registers that exchange data; the top is read flat with the tiles
 corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
     INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz \
     OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+CLOCK_CORNERS     := SS TT FF
+TILE_CLOCK_MODES  := func shift capture
+TOP_CLOCK_MODES   := func mbist tap shift capture
+clock_reports = $(foreach mode,$(2),$(foreach corner,$(CLOCK_CORNERS),$(VERIFY)/$(1)/clock_$(mode)_$(corner).rpt))
+TILE_CLOCK_REPORTS = $(call clock_reports,tile,$(TILE_CLOCK_MODES))
+TOP_CLOCK_REPORTS  = $(call clock_reports,top,$(TOP_CLOCK_MODES))
+clock_mode   = $(word 1,$(subst _, ,$(1)))
+clock_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VERIFY)/tile/clock_%.rpt: $(FLAT)/tile/parasitics.spef verify/clock_report.tcl constraints/tile/func.sdc
+$(VERIFY)/tile/clock_%.rpt: $(FLAT)/tile/parasitics.spef verify/clock_report.tcl $(TILE_SDCS)
 	mkdir -p $(dir $@)
-	CLOCK_LIBS="$(call corner_libs,$*)" CLOCK_NETLIST=$(FLAT)/tile/netlist.v CLOCK_DESIGN=dr_tile \
-	CLOCK_SDC=constraints/tile/func.sdc CLOCK_SPEF=$(FLAT)/tile/parasitics.spef \
+	CLOCK_MODE=$(call clock_mode,$*) CLOCK_CORNER=$(call clock_corner,$*) \
+	CLOCK_LIBS="$(call corner_libs,$(call clock_corner,$*))" CLOCK_NETLISTS=$(FLAT)/tile/netlist.v CLOCK_DESIGN=dr_tile \
+	CLOCK_SDC=constraints/tile/$(call clock_mode,$*).sdc CLOCK_SPEF=$(FLAT)/tile/parasitics.spef \
 	    $(call timer,verify/clock_report.tcl,$@.log)
 	mv $@.log $@
+
+$(VERIFY)/top/clock_%.rpt: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef verify/clock_report.tcl $(TOP_SDCS)
+	mkdir -p $(dir $@)
+	CLOCK_MODE=$(call clock_mode,$*) CLOCK_CORNER=$(call clock_corner,$*) \
+	CLOCK_LIBS="$(call corner_libs,$(call clock_corner,$*)) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib" \
+	CLOCK_NETLISTS="$(FLAT)/top/netlist.v $(FLAT)/tile/netlist.v" CLOCK_DESIGN=dr_top \
+	CLOCK_SPEF=$(FLAT)/top/parasitics.spef CLOCK_BLOCKS="u_tile_*" CLOCK_BLOCK_SPEF=$(FLAT)/tile/parasitics.spef \
+	CLOCK_SDC=constraints/top/$(call clock_mode,$*).sdc $(call timer,verify/clock_report.tcl,$@.log)
+	mv $@.log $@
+
+# the tile's netlist as placement takes it, with scan flops, lockup latches and taps, for its utilization
+$(VERIFY)/tile/scan_stitch.def: $(call as_built,$(TILE)/6_scan_stitch.odb) verify/write_def.tcl
+	mkdir -p $(dir $@)
+	DEF_DB=$(TILE)/6_scan_stitch.odb DEF_OUT=$@ $(call timer,verify/write_def.tcl,$(VERIFY)/tile/scan_stitch_def.log)
 
 # targets of each finished level that sign-off does not judge
 .PHONY: check-targets-tile check-targets-top
 
-check-targets-tile: $(VERIFY)/tile/clock_SS.rpt $(VERIFY)/tile/clock_FF.rpt scripts/check_targets.py
+check-targets-tile: $(TILE_CLOCK_REPORTS) $(VERIFY)/tile/scan_stitch.def scripts/check_targets.py
 	$(call need_file,$(VERIFY)/tile_flush/chains.json)
-	python3 scripts/check_targets.py --level tile --def $(TILE_FINAL_DEF) --lef $(CELL_LEFS) \
-	    --chains $(VERIFY)/tile_flush/chains.json --settings flow/tile/settings.tcl \
-	    --clock-report SS=$(VERIFY)/tile/clock_SS.rpt FF=$(VERIFY)/tile/clock_FF.rpt \
-	    --sdc $(wildcard constraints/tile/*.sdc) --pending signoff/pending | tee $(VERIFY)/tile/targets.txt; \
+	python3 scripts/check_targets.py --level tile --def $(TILE_FINAL_DEF) --floorplan-def $(VERIFY)/tile/scan_stitch.def \
+	    --lef $(CELL_LEFS) --chains $(VERIFY)/tile_flush/chains.json \
+	    --clock-report $(TILE_CLOCK_REPORTS) --modes $(TILE_CLOCK_MODES) --corners $(CLOCK_CORNERS) \
+	    --sdc $(TILE_SDCS) --pending signoff/pending | tee $(VERIFY)/tile/targets.txt; \
 	    exit $${PIPESTATUS[0]}
 
-# The top's clock figures come from its flat timing in the functional mode, where the tiles' own trees
-# count as well
-check-targets-top: scripts/check_targets.py
+check-targets-top: $(TOP_CLOCK_REPORTS) scripts/check_targets.py
 	$(call need_file,$(VERIFY)/top_flush/chains.json)
 	mkdir -p $(VERIFY)/top
 	python3 scripts/check_targets.py --level top --def $(TOP_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
-	    --lef $(VERIFY_TOP_LEFS) --chains $(VERIFY)/top_flush/chains.json --settings flow/top/settings.tcl \
-	    --clock-report SS=$(FLAT)/func_SS.rpt FF=$(FLAT)/func_FF.rpt \
-	    --sdc $(wildcard constraints/top/*.sdc) --pending signoff/pending | tee $(VERIFY)/top/targets.txt; \
+	    --lef $(VERIFY_TOP_LEFS) --chains $(VERIFY)/top_flush/chains.json \
+	    --clock-report $(TOP_CLOCK_REPORTS) --modes $(TOP_CLOCK_MODES) --corners $(CLOCK_CORNERS) \
+	    --sdc $(TOP_SDCS) --pending signoff/pending | tee $(VERIFY)/top/targets.txt; \
 	    exit $${PIPESTATUS[0]}
 
-# The check's own test: seven bad inputs, each of which must fail its own item (the target passes when
-# all seven are caught)
+# The check's own test: bad inputs, each of which must fail its own item (the target passes when all are
+# caught)
 .PHONY: check-targets-broken
 
-check-targets-broken: $(VERIFY)/tile/clock_SS.rpt $(VERIFY)/tile/clock_FF.rpt verify/broken_targets.py scripts/check_targets.py
+check-targets-broken: $(TILE_CLOCK_REPORTS) $(TOP_CLOCK_REPORTS) $(VERIFY)/tile/scan_stitch.def verify/broken_targets.py \
+        scripts/check_targets.py
 	python3 verify/broken_targets.py --out $(VERIFY)/broken_targets --lef $(CELL_LEFS) \
 	    --top-lef $(PLATFORM)/lef/fakeram_256x64.lef $(TILE_VIEWS)/dr_tile.lef \
-	    --tile-def $(TILE_FINAL_DEF) --tile-chains $(VERIFY)/tile_flush/chains.json --tile-settings flow/tile/settings.tcl \
-	    --tile-clock-report SS=$(VERIFY)/tile/clock_SS.rpt FF=$(VERIFY)/tile/clock_FF.rpt \
-	    --tile-sdc $(wildcard constraints/tile/*.sdc) \
-	    --top-def $(TOP_FINAL_DEF) --top-chains $(VERIFY)/top_flush/chains.json --top-settings flow/top/settings.tcl \
-	    --top-clock-report SS=$(FLAT)/func_SS.rpt FF=$(FLAT)/func_FF.rpt --top-sdc $(wildcard constraints/top/*.sdc) \
+	    --tile-def $(TILE_FINAL_DEF) --tile-floorplan-def $(VERIFY)/tile/scan_stitch.def \
+	    --tile-chains $(VERIFY)/tile_flush/chains.json --tile-clock-report $(TILE_CLOCK_REPORTS) \
+	    --tile-modes $(TILE_CLOCK_MODES) --tile-sdc $(TILE_SDCS) \
+	    --top-def $(TOP_FINAL_DEF) --top-chains $(VERIFY)/top_flush/chains.json --top-clock-report $(TOP_CLOCK_REPORTS) \
+	    --top-modes $(TOP_CLOCK_MODES) --top-sdc $(TOP_SDCS) --corners $(CLOCK_CORNERS) \
 	    | tee $(VERIFY)/broken_targets.txt; exit $${PIPESTATUS[0]}
 
 # Flat timing of the top: its netlist with each tile's netlist and parasitics at the tile's place in
