@@ -584,6 +584,114 @@ MBIST result is static while done is high and is read only behind the
 synchronized done flag, so its bits need no synchronizer.
 
 
+Clock tree
+~~~~~~~~~~
+
+The tree is checked on the final layouts of both levels, the top read flat
+with its eight tiles, in every mode at SS, TT and FF.
+
+Every pin on the clock network, the pins of buffers and gates as well as the
+clock pins of registers, latches and SRAMs, must see at most 60 ps of slew.
+That is sign-off's limit in ASAP7, which sign-off reads at TT alone. We hold
+every corner to it, so the tree has to be built for it at SS. A tighter limit
+set in the SDC with ``set_max_transition -clock_path`` would take its place.
+
+Skew matters only between registers that exchange data. The skew of a path is
+the capture register's clock latency less the launch register's, each with the
+derate of its own check and with the credit for their common path. A late
+capture uses up hold margin, an early one setup margin. The margin of a path is
+its slack with both clocks at the same time: for setup the period less the
+uncertainty, setup time and data delay, for hold the data delay less the hold
+time and uncertainty. The target of a class at a corner is the window from
+minus its smallest setup margin to plus its smallest hold margin, so that a pair
+of the class that stays inside it meets timing on any path of the class. At a
+stream port the outside register is the one that the port budget counts from,
+the register nearest the mean clock arrival.
+
+The tile's registers are classes of their own, and the flow's 30 ps skew
+setting is only the tree builder's goal. The 37.7 ps that the tile spreads at
+SS over every register includes pairs that never exchange data and the exit
+lockup latches, while its functional paths see -22.7 to +20.8 ps against their
+window of -22.9 to +49.6 ps.
+
+The windows below are in ps, early capture first. They come from the target
+check on the tile of 72f4a34 and the top of f3e21ac after the ECO stage of
+1c07bd7 (runs record "Targets of the final tile and top").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 8 11 11 12
+
+   * - class
+     - launch and capture
+     - mode
+     - SS
+     - TT
+     - FF
+   * - chain links
+     - token registers on either side of a tile's chain ports: the last cell
+       of one tile, the boundary register of the next, the head, turns and
+       tail
+     - func
+     - -224.0, +112.9
+     - -382.3, +78.1
+     - -469.1, +58.4
+   * - refit bus
+     - the spine's last stage and the tile's refit input registers
+     - func
+     - -153.0, +195.2
+     - -330.4, +127.4
+     - -414.5, +89.2
+   * - control bus
+     - the chain control and the tile's control edge registers
+     - func
+     - -215.7, +220.3
+     - -360.8, +155.4
+     - -437.6, +118.9
+   * - scan edges
+     - a top segment's lockup latch and the tile's first scan flop, the
+       tile's exit latch and what follows it
+     - shift
+     - -268.1, +5,174.4
+     - -494.7, +5,117.2
+     - -626.1, +5,082.4
+   * - candidate ports
+     - the candidate port registers and ``cand_credit``'s register
+     - func
+     - -57.5, +86.5
+     - -111.5, +54.7
+     - -136.1, +36.5
+   * - survivor ports
+     - the survivor port registers and ``surv_credit``'s register
+     - func
+     - -208.2, +121.4
+     - -282.6, +77.5
+     - -325.0, +51.4
+   * - AXI registers
+     - registers on ``axi_clk`` and the ``clk`` registers they exchange
+       data with
+     - func
+     - -183.8, +80.4
+     - -348.5, +52.8
+     - -434.6, +36.5
+   * - tile registers
+     - the tile's own registers, functional paths
+     - func
+     - -22.9, +49.6
+     - -223.2, +32.1
+     - -327.1, +22.2
+   * - tile scan chains
+     - neighbours on the tile's scan chains
+     - shift
+     - -9,512.4, +28.9
+     - -9,666.4, +19.8
+     - -9,754.0, +12.5
+
+The lockup latches give the scan edges half a cycle of hold. The hold windows
+are narrow where the flow's hold repair has padded a path with no skew to its
+own margin, as on the tile's scan chains at FF.
+
+
 Resets
 ------
 
@@ -731,6 +839,16 @@ first placement".
 One SRAM pair stands under each tile column, in the middle of the spine. The
 left macro of a pair is mirrored so that both pin edges face a 10.8 um strip
 between them, which holds their address, data and read registers.
+
+The 68% is checked on the tile's netlist as placement takes it, with its scan
+flops, lockup latches and taps, within one point. The netlist of 72f4a34 has
+52,333 such cells of 7,818 um2, 2.4% more than the 7,634 um2 above, and fills
+69.8% of the 11,202 um2 core, 0.8 points over the window. A core of 395 or 396
+rows (106.65 or 106.92 um square) would bring it to 68.7% or 68.4%. The tile
+would then be 108.81 or 109.08 um square, inside the tile's outline goal of
+11,500 to 11,900 um2, and the die at most 516.5 by 309.7 um, under the top's
+162,000 um2. The floorplan is kept for now and the miss is an open item. The
+routed tile, with the repair's buffers and the clock tree, fills 75.3%.
 
 
 Power and IR drop
