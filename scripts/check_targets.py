@@ -86,13 +86,15 @@ def read_def(path):
     text = need(path).read_text()
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
-    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         raise ValueError(f"{path}: no COMPONENTS section")
     components = []
     for name, master, x, y, orient in re.findall(
-            r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section.group(1), re.M):
+            r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section.group(2), re.M):
         components.append((name, master, int(x) / units, int(y) / units, orient))
+    if len(components) != int(section.group(1)):
+        raise ValueError(f"{path}: {len(components)} placed components of {section.group(1)}")
     return units, rows, components
 
 
