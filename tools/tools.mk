@@ -43,6 +43,9 @@ endef
 # settings of the place-and-route tool's own, read by every stage
 export FLOW_HOOK := tools/pnr_settings.tcl
 
+# the same for the closing timing report of a stage, read after the database is saved
+export FLOW_REPORT_HOOK := tools/pnr_report_settings.tcl
+
 # equivalence of a netlist with the RTL, with scan held off and the scan outputs left out, in the
 # real folder behind the build link:
 # $(call equivalence,TOP,FILES,NETLIST,STAGES,OUTDIR[,CLOCKS[,BLACK_BOXES[,NETLIST_PINS[,MACRO_LIBS]]]])
