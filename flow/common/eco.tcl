@@ -95,4 +95,10 @@ source flow/common/save.tcl
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extracted 1
+
+# The repairs aim at a sign-off that counts crosstalk, which read this top 47 ps worse than sign-off's
+# own timer does; the closing report reads as sign-off, by the settings that the build gives for it
+if {[info exists ::env(FLOW_REPORT_HOOK)] && $::env(FLOW_REPORT_HOOK) ne ""} {
+    source $::env(FLOW_REPORT_HOOK)
+}
 source flow/common/report_timing.tcl
