@@ -23,11 +23,14 @@ signoff:
 	$(MAKE) -j1 $(addprefix signoff-check-,$(SIGNOFF_TILE_CHECKS) $(SIGNOFF_TOP_CHECKS))
 	$(MAKE) signoff-summary
 
-# layouts, each ECO stage after sign-off's parasitics of the routed layout it repairs
+# layouts, each ECO stage after sign-off's parasitics of the routed layout it repairs. The routed tile
+# meets sign-off as it is, so its ECO stage runs only with TILE_ECO=1.
+TILE_ECO ?=
+
 signoff-layouts:
 	$(MAKE) tile-route
-	$(MAKE) $(TILE_ECO_SIGNOFF)/parasitics/SS.spef
-	$(MAKE) tile-eco
+	$(if $(TILE_ECO),$(MAKE) $(TILE_ECO_SIGNOFF)/parasitics/SS.spef)
+	$(if $(TILE_ECO),$(MAKE) tile-eco)
 	$(MAKE) tile-views tile-gds
 	$(MAKE) top-route
 	$(MAKE) $(TOP_ECO_SIGNOFF)/parasitics/SS.spef

@@ -32,6 +32,26 @@ clock_tree_synthesis -clk_nets [list [$clock_port_net getName] [$tap_clock_net g
 source flow/common/lockup_clock.tcl
 lockup_latches_to_leaves
 
+# A lockup latch sits by its tile's scan_in pin, up to 150 um from the leaf of the flop that feeds it,
+# and that branch alone slewed to 80 ps. Such a latch gets a buffer half way along it.
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set driver [[$clock getNet] getFirstOutput]
+    set from [$driver getBBox]
+    set to [$clock getBBox]
+    set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $dbu}]
+    set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $dbu}]
+    set length [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
+    if {$length < $lockup_branch_length} continue
+    insert_buffer -buffer_cell $lockup_clock_buffer -load_pins [get_pins [$inst getName]/CLK] -location [list $x $y] \
+        -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
+    incr buffered
+}
+puts "lockup latches given a branch buffer: $buffered"
+
 # the constraints against the tree, for its mean arrivals
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

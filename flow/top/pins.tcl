@@ -35,18 +35,56 @@ place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$cen
 place_pin -pin_name axi_aclken -layer $pin_layer_vertical -location [list [expr {$centre_x - 1.92}] 0] -force_to_die_boundary
 
 # Over a tile nothing runs across, so a south pin's M7 wire goes straight north, and the global router's
-# cell around it (0.57 um wide) has to be clear of the M7 straps: one beside a strap has no track left, and
-# the wire would have to step sideways where no layer runs across
-proc clear_of_straps {x} {
-    global m7_strap_width m7_strap_offset m7_strap_step
-    set clearance 1.2
-    set strap [expr {$m7_strap_offset + round(($x - $m7_strap_offset) / $m7_strap_step) * $m7_strap_step}]
-    set low [expr {$strap - $clearance}]
-    set high [expr {$strap + $m7_strap_width + $clearance}]
-    if {$x <= $low || $x >= $high} {
-        return $x
+# cell around it (0.57 um wide) has to be clear of the tile's M7 straps: one beside a strap has no track
+# left, and the wire would have to step sideways where no layer runs across. The pins of a column are
+# spread evenly over what the straps leave free.
+proc tile_strap_centres {tile_x tile_width} {
+    global tile_strap_offset m7_strap_step tile_middle tile_pair_step
+    set centres {}
+    for {set x $tile_strap_offset} {$x < $tile_width} {set x [expr {$x + $m7_strap_step}]} {
+        lappend centres [expr {$tile_x + $x}]
     }
-    expr {$x - $low < $high - $x ? $low : $high}
+    lappend centres [expr {$tile_x + $tile_middle - $tile_pair_step / 2}] [expr {$tile_x + $tile_middle + $tile_pair_step / 2}]
+    lsort -real $centres
+}
+
+proc free_windows {left right centres} {
+    set reach [expr {$::m7_strap_width / 2 + 0.93}]
+    set windows {}
+    set from $left
+    foreach centre $centres {
+        set low [expr {min($centre - $reach, $right)}]
+        if {$low > $from} {
+            lappend windows [list $from $low]
+        }
+        set from [expr {max($from, $centre + $reach)}]
+    }
+    if {$from < $right} {
+        lappend windows [list $from $right]
+    }
+    return $windows
+}
+
+proc spread_over {windows count} {
+    set total 0.0
+    foreach window $windows {
+        set total [expr {$total + [lindex $window 1] - [lindex $window 0]}]
+    }
+    set step [expr {$total / $count}]
+    set places {}
+    set along [expr {$step / 2}]
+    foreach window $windows {
+        lassign $window low high
+        while {[llength $places] < $count && $along <= $high - $low} {
+            lappend places [expr {$low + $along}]
+            set along [expr {$along + $step}]
+        }
+        set along [expr {$along - ($high - $low)}]
+    }
+    if {[llength $places] != $count} {
+        error "placed [llength $places] of $count pins between the straps"
+    }
+    return $places
 }
 
 # South pins on M7, which runs north over the bottom tiles to the spine with no cell on the way. Each tile
@@ -58,12 +96,12 @@ set south_columns [list \
     [scan_pins {3 4}]]
 foreach column {0 1 2 3} pins $south_columns {
     set box [[$block findInst u_tile_[expr {7 - $column}]] getBBox]
-    set left [expr {[ord::dbu_to_microns [$box xMin]] + 2.0}]
-    set step [expr {([ord::dbu_to_microns [$box dx]] - 4.0) / [llength $pins]}]
-    set x [expr {$left + $step / 2}]
-    foreach pin $pins {
-        place_pin -pin_name $pin -layer $pin_layer_vertical -location [list [clear_of_straps $x] 0] -force_to_die_boundary
-        set x [expr {$x + $step}]
+    set tile_x [ord::dbu_to_microns [$box xMin]]
+    set tile_width [ord::dbu_to_microns [$box dx]]
+    set windows [free_windows [expr {$tile_x + 2.0}] [expr {$tile_x + $tile_width - 2.0}] \
+        [tile_strap_centres $tile_x $tile_width]]
+    foreach pin $pins x [spread_over $windows [llength $pins]] {
+        place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
     }
 }
 

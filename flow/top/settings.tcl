@@ -58,17 +58,27 @@ set clock_layers {M4 M7}
 set pin_layers_horizontal {M4 M6}
 set pin_layer_vertical M7
 
-# power: bumps at 50 um over the die, mesh pairs on M8 and M9 at half that
+# power: bumps at 50 um over the die with 16 um pads, and a dense mesh on M8 and M9, whose 0.4 ohm a
+# square make them the grid's main resistance (doc/plan.rst derives the sizes)
 set bump_pitch 50.0
-set mesh_width 1.6
-set mesh_gap 2.4
+set bump_pad 16.0
+set mesh_width 2.0
+set mesh_gap 1.0
+set mesh_pitch 6.0
 
-# M7 straps, VDD and VSS in turn every 5.4 um, which the south pins stay clear of
+# M7 straps off the tiles, VDD and VSS in turn every 5.4 um
 set m7_strap_width 0.544
 set m7_strap_offset 2.0
 set m7_strap_step 5.4
 set v6_cut_pitch {0.34 0.08}
 set v8_cut_pitch 0.114
+
+# M7 over the tiles, which the south pins stay clear of, from each tile's west edge: straps every 5.4 um
+# from 2.7 um, and a VSS and VDD pair 1 um apart about the middle, where the straps next to it lie 2.2 um off
+set tile_strap_offset 2.7
+set tile_middle 54.0
+set tile_pair_step 1.0
+set tile_pair_pitch 108.0
 
 # The platform gives M8 and M9 no resistance, which the drop analysis refuses; these are the
 # extraction rules' values in ohm per square
@@ -79,6 +89,10 @@ set scan_chains 32
 set chains_per_tile 4
 set scan_flop SDFHx1_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_R
+
+# a lockup latch over 40 um from its leaf's driver is clocked through a buffer half way
+set lockup_branch_length 40
+set lockup_clock_buffer BUFx4f_ASAP7_75t_SL
 
 # placement
 set place_density 0.55
