@@ -11,6 +11,12 @@ model's own tests pass (18 of 18). The second (0e5a065) makes the main bench sta
 exception of the top's constraints, as described below. The pending row ``top:mutants`` was removed
 in f1089d3.
 
+The three survivors that had no test (control 90 and 101 at the top, 17 at the tile) are out of
+reach of any bench as far as we can tell: each changes a register whose other value cannot reach an
+output of the top once a reset has acted. The earlier readings of all three were wrong in part, and
+the section on mutants gives the corrected ones with the runs behind them. No proof was run to the
+end, the bench is unchanged and so are the scores.
+
 Bench
 -----
 
@@ -61,7 +67,7 @@ and make did not run it again.
 Mutants
 -------
 
-The draw depends on the RTL alone, which is the same at all three commits.
+The draw depends on the RTL alone, which is the same at every commit below.
 
 ======== ======= ============ =============== ==========================================
 commit   level   all          control         survivors
@@ -70,7 +76,16 @@ commit   level   all          control         survivors
 a5bd925  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
 0e5a065  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
 0e5a065  tile    29 of 30     20 of 20        17
+2b3e654  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
+2b3e654  tile    29 of 30     20 of 20        17
 ======== ======= ============ =============== ==========================================
+
+The rows of 2b3e654 come from sign-off's mutants group alone, ``signoff run signoff/top.toml --only
+mutants`` into ``/var/cache/roseburg/so_mut_top`` (1,224 s) and the same with ``signoff/tile.toml``
+into ``/var/cache/roseburg/so_mut_tile`` (308 s). Both passed. Of the top's 27, one (a hang) is
+counted as caught. At the tile, mutants 19, 25 and 91 were proved equivalent and replaced. Each run
+has a row in ``runs.csv`` with the stage ``mutants``, whose figure columns stay empty because they
+are those of a layout run.
 
 The new cases catch 24 (an address bit of the engine's ``code_original`` memory), 26 (a bit of
 ``f0_phi_length``) and 28 (a bit of ``f0_w`` in the recoding of w), all in the ``cases`` run. The
@@ -89,21 +104,81 @@ survivors that remain:
   It differs only for a valid token of kind 0. Every kind register resets to DRAIN and loads only
   LOAD, ROTATE or DRAIN, so such a token exists only before the first reset, where the bench
   judges nothing.
-* 90 (control), ``u_tile_1.u_kalman.f0_pc`` loaded in every cycle instead of at ``step_f[3]``
-  (dr_kalman_engine.sv:304). ``f0_pc`` is read again at ``step_g[1]`` and ``step_g[2]``, so the
-  mutant shows only when the engine's source changes in the two cycles after a record enters at
-  once. For a record that enters at once the source is the column bus, which tile 1 shares with
-  tile 6. We tried a case in which only tiles k and 7-k refit in event k. Its four events, played
-  in place of ``refits_by_tile`` on the mutant's own bench, did not catch it, so the case was not
-  committed. This survivor is open.
-* 101 (control), the reset of the ``advance`` register of ``u_tile_2.g_cell[2]``
-  (dr_chain_cell.sv:44). Without it the register takes ``ctrl_advance`` at the first edge of a
-  reset, while the cell's other registers are still held in reset. The reset synchronizer keeps the
-  reset low for at least two edges, and by the second edge ``ctrl_advance`` is low. We found no
-  output that sees it, but this was not proved.
-* 17 at the tile, ``out_turned`` cleared whenever cell 3 advances (dr_chain_cell.sv:206). The turned
-  flag only matters in a tie of equal residuals that the index settles after the turn. No case yet
-  holds such a tie on a token that has passed cell 3 of a tile. This survivor is open.
+* Top control 90 and 101 and tile 17, below. None of them can change an output of the top once a
+  reset has acted, so no case or check of the bench can catch them, and they stay listed with
+  that reason.
+
+Survivors 90, 101 and 17
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read each of the three in sign-off's mutated netlist (``mutants/mutated.v`` of the runs above)
+and went through the logic that its changed register reaches. Two private runs back the reasoning.
+A copy of the bench that may read inside the design (the sign-off bench may not) counted, in its
+twelve runs at 2b3e654, the cycles in which each mutant's register takes another value than in the
+design. The twelve runs were then repeated on sign-off's own mutant builds, with every output port
+written down in every cycle, valid or not, and compared with the same build run without a mutant.
+The comparison does find mutant 93 of the top in the ``cases`` run and mutant 15 of the tile in the
+``intervals`` run, both of which the bench catches. Both runs are in
+``/var/cache/roseburg/build/bench_B/probe``.
+
+**90 (control)**, ``u_tile_1.u_kalman.f0_pc`` loaded in every cycle instead of at ``step_f[3]``
+(dr_kalman_engine.sv:304). The frame reads ``f0_pc`` at ``step_g[0]`` for the operands of phase 1,
+and there the mutant holds the value that it loaded at the same edge as the design. The reads at
+``step_g[1]`` and ``step_g[2]`` feed units 4 and 5 only (``g_covariance[4]``, ``g_covariance[5]``
+and the addend ``f0_pc[2][0]``). Their products come out in phases 3 and 0, and their one reader,
+``phi_gain_sum[2]``, is used in phases 1 and 2 alone (``phi_gain`` at ``step_a[1]`` and
+``step_a[2]``, the gain operands at ``step_g[1]`` and ``step_g[2]``). The earlier reading of this
+record, that the mutant shows when the engine's source changes after a record enters, was wrong:
+the copy of the bench counted 144 cycles in which the mutant's ``f0_pc`` differs at a read, 28 of
+them in frames with a refit, all in runs that the mutant passes. Only a reset in the middle of a
+frame lets the other value through, into ``out_residuals`` while ``out_valid`` is low, which the
+cells never take. ``tests/mutants/engine_pair.sh`` runs the engine and a copy with this change side
+by side on random inputs (records in any cycle, random configuration beats and resets):
+
+============= =========== ============ ============ ====================== ==================
+records       resets      cycles       refits out   differences while idle other differences
+                                                    after a reset
+============= =========== ============ ============ ====================== ==================
+40 %          1 in 20,000 5,000,000    1,142,151    12                     0
+90 %          1 in 2,000  5,000,000    1,235,856    459                    0
+15 %          1 in 200    5,000,000    569,224      4,231                  0
+100 %         1 in 50,000 5,000,000    1,249,469    32                     0
+============= =========== ============ ============ ====================== ==================
+
+Its bad input is a copy whose ``f0_pc`` loads one cycle late, at ``step_f[0]``, and it fails with
+5,676 differences in 200,000 cycles. A proof of the pair from a reset (property directed
+reachability on the two engines, 11,159 flops) was still undecided after 15 minutes and was
+stopped.
+
+**101 (control)**, the reset of the ``advance`` register of ``u_tile_2.g_cell[2]`` lost
+(dr_chain_cell.sv:44). The tile's and the chain control's reset registers fall at the same edge,
+and the chain control still updates ``ctrl_advance`` at that edge. At the cell's first reset edge
+the mutant's ``advance`` therefore takes a ``ctrl_advance`` that is high whenever the ring was
+moving, and at the next edge the cell makes one more data step while its control registers are held
+in reset. Its stored track and its token payload take those of cell 1. The stored track counts only
+once the cell captures a candidate, which loads it again, and the payload moves on with valid low
+and kind and last at their reset values, so the head drops it and no survivor entry is written. At
+the first advance after the release every register of the cell is equal to the design's again.
+The earlier reading, that ``ctrl_advance`` is low by the second edge, was wrong. The copy of the
+bench counted 46 reset edges with ``ctrl_advance`` high in the twelve runs (13 in ``cases``, 14 in
+``reset_phase``). With the mutant every output of all twelve runs is the same as without it.
+
+**17 at the tile**, ``out_turned`` of cell 3 set in every cycle without an advance, in every tile
+(dr_chain_cell.sv:206, the register's hold value stuck at 1). The earlier entry had it the wrong
+way round. A set flag on a rotating token that has not yet turned would let every later cell win a
+tie of equal residuals against it. But the ring stops only while the survivor queue holds four
+entries or more (``ring_hold``), and the chain control starts a rotation only while ``ring_hold``
+is low. The entries of the previous event, whose drain marker is the last, are all in the queue
+before the load pass of the next event ends (one advance later for an event of a single candidate,
+which never has a live track to rotate). So no entry arrives between a rotate pulse and the end of
+that rotation, and the ring never stops while a rotating token is on it. Load and drain tokens do not read the flag, and a reset clears every valid flag.
+The copy of the bench counted 6,494 cycles in which cell 3 of tile 0 was out of reset without an
+advance (5,543 of them in ``backpressure``), none of them with a valid rotating token on any cell's
+output of any tile. With the mutant every output of all twelve runs is the same as without it.
+
+All three are therefore equivalent in operation as far as this reasoning and these runs go. None of
+them was proved, and sign-off still counts them as survivors. The scores stay at 27 of 30 (control
+18 of 20) at the top and 29 of 30 (control 20 of 20) at the tile, above the bars of 26 and 14.
 
 Coverage
 --------
@@ -124,5 +199,4 @@ Not checked
 -----------
 
 The gate-level runs (gatesim), where ``scan_in`` really reaches the scan flops' inputs, were not run
-here. ``tests/bench.mk`` is not included by the Makefile, so its targets must be called as
-``make -f Makefile -f tests/bench.mk bench-6 bench-18``.
+here.

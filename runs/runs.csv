@@ -34,3 +34,5 @@ top_route,f3e21ac,top,eco,-21.9,-6456.7,3.1,0,0,,74651,70
 tile_route,72f4a34,tile,place,4.3,0.0,4.1,,,,,
 tile_route,72f4a34,tile,route,10.9,0.0,11.9,0,0,,57789,75.3
 top_route,1c07bd7,top,eco_scan_enable,-29.3,-6647.5,2.1,0,0,,74729,70
+bench_mutants,2b3e654,top,mutants,,,,,,,,
+bench_mutants,2b3e654,tile,mutants,,,,,,,,
