@@ -171,10 +171,11 @@ entries or more (``ring_hold``), and the chain control starts a rotation only wh
 is low. The entries of the previous event, whose drain marker is the last, are all in the queue
 before the load pass of the next event ends (one advance later for an event of a single candidate,
 which never has a live track to rotate). So no entry arrives between a rotate pulse and the end of
-that rotation, and the ring never stops while a rotating token is on it. Load and drain tokens do not read the flag, and a reset clears every valid flag.
-The copy of the bench counted 6,494 cycles in which cell 3 of tile 0 was out of reset without an
-advance (5,543 of them in ``backpressure``), none of them with a valid rotating token on any cell's
-output of any tile. With the mutant every output of all twelve runs is the same as without it.
+that rotation, and the ring never stops while a rotating token is on it. Load and drain tokens do
+not read the flag, and a reset clears every valid flag. The copy of the bench counted 6,494 cycles
+in which cell 3 of tile 0 was out of reset without an advance (5,543 of them in ``backpressure``),
+none of them with a valid rotating token on any cell's output of any tile. With the mutant every
+output of all twelve runs is the same as without it.
 
 All three are therefore equivalent in operation as far as this reasoning and these runs go. None of
 them was proved, and sign-off still counts them as survivors. The scores stay at 27 of 30 (control
