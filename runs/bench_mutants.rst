@@ -146,8 +146,13 @@ records       resets      cycles       refits out   differences while idle other
 ============= =========== ============ ============ ====================== ==================
 
 Its bad input is a copy whose ``f0_pc`` loads one cycle late, at ``step_f[0]``, and it fails with
-5,676 differences in 200,000 cycles. A proof of the pair from a reset (property directed
-reachability on the two engines, 11,159 flops) was still undecided after 15 minutes and was
+5,676 differences in 200,000 cycles. Two proofs of the pair were tried, both from zeros with a reset
+in the first cycle and resets free after it (``/var/cache/roseburg/build/bench_B/formal``, 11,159
+flops before the merge of equal registers and about 8,460 after). The first compared every output
+in every cycle, which cannot hold, since a reset in the middle of a frame leaves other residuals on
+an idle output. The second compares ``out_valid`` in every cycle and the track and residuals while
+it is high. Property directed reachability was still undecided after 18 minutes, and a bounded
+check found no difference in the first 25 cycles but did not finish the 26th in that time. Both were
 stopped.
 
 **101 (control)**, the reset of the ``advance`` register of ``u_tile_2.g_cell[2]`` lost

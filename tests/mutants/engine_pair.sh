@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs the Kalman engine against a copy whose f0_pc loads in every cycle (top mutant 90), on random
-# inputs in four settings, and requires equal outputs whenever one of them is valid. Then a copy
-# whose f0_pc loads one cycle late, which changes the refits, must fail. Not part of CI.
+# inputs in four settings. Outputs may differ only in the residuals of an idle output within 40
+# cycles of a reset. Then a copy whose f0_pc loads one cycle late, which changes the refits, must
+# fail. Not part of CI.
 set -u
 cd "$(dirname "$0")/../.."
 build=${ENGINE_PAIR_BUILD:-build/mutants/engine_pair}
