@@ -33,22 +33,31 @@ source flow/common/lockup_clock.tcl
 lockup_latches_to_leaves
 
 # A lockup latch sits by its tile's scan_in pin, up to 150 um from the leaf of the flop that feeds it,
-# and that branch alone slewed to 80 ps. Such a latch gets a buffer half way along it.
+# and that branch alone slewed to 80 ps. Such a branch gets a buffer every 40 um, set from the latch back.
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} continue
     set clock [$inst findITerm CLK]
-    set driver [[$clock getNet] getFirstOutput]
-    set from [$driver getBBox]
+    set from [[[$clock getNet] getFirstOutput] getBBox]
     set to [$clock getBBox]
-    set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $dbu}]
-    set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $dbu}]
-    set length [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
-    if {$length < $lockup_branch_length} continue
-    insert_buffer -buffer_cell $lockup_clock_buffer -load_pins [get_pins [$inst getName]/CLK] -location [list $x $y] \
-        -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
-    incr buffered
+    set from_x [expr {([$from xMin] + [$from xMax]) / 2.0 / $dbu}]
+    set from_y [expr {([$from yMin] + [$from yMax]) / 2.0 / $dbu}]
+    set to_x [expr {([$to xMin] + [$to xMax]) / 2.0 / $dbu}]
+    set to_y [expr {([$to yMin] + [$to yMax]) / 2.0 / $dbu}]
+    set stages [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $lockup_branch_length)}]
+    set load [get_pins [$inst getName]/CLK]
+    for {set stage $stages} {$stage > 0} {incr stage -1} {
+        set share [expr {double($stage) / ($stages + 1)}]
+        set buffer [insert_buffer -buffer_cell $lockup_clock_buffer -load_pins $load \
+            -location [list [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}]] \
+            -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock]
+        if {[catch {get_full_name $buffer} name]} {
+            set name [$buffer getName]
+        }
+        set load [get_pins $name/A]
+        incr buffered
+    }
 }
 puts "lockup latches given a branch buffer: $buffered"
 
@@ -225,6 +234,69 @@ estimate_parasitics -placement
 set times [arrivals [concat {*}[dict values $port_leaves]]]
 puts [format "stream port registers: %d of %d leaves delayed; clocked %.1f to %.1f ps against a mean of %.1f ps" \
     $delayed [dict size $port_leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+
+# Clock buffers off the rail ends
+# A row that ends beside a macro is fed only where the M5 straps cross its rails, and its end can lie up
+# to 5.4 um past the last strap of a rail. Clock buffers, the cells that draw most, dropped up to 13 mV
+# along the thin rails there, so each one outside the span that both rails' straps feed moves into it.
+set dbu [$block getDbUnitsPerMicron]
+set straps {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend straps [list $net [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+proc fed_span {row_box} {
+    set span {}
+    foreach net {VDD VSS} {
+        set first ""
+        set last ""
+        foreach strap $::straps {
+            lassign $strap strap_net x0 x1 y0 y1
+            if {$strap_net ne $net || $y0 > [$row_box yMin] || $y1 < [$row_box yMax]} continue
+            if {$x0 < [$row_box xMin] || $x1 > [$row_box xMax]} continue
+            if {$first eq "" || $x0 < $first} { set first $x0 }
+            if {$last eq "" || $x1 > $last} { set last $x1 }
+        }
+        if {$first eq ""} {
+            return {}
+        }
+        lappend span $first $last
+    }
+    lassign $span vdd_first vdd_last vss_first vss_last
+    list [expr {max($vdd_first, $vss_first)}] [expr {min($vdd_last, $vss_last)}]
+}
+set rows {}
+foreach row [$block getRows] {
+    lappend rows [$row getBBox]
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach row $rows {
+        if {[$row yMin] != [$box yMin] || [$box xMin] < [$row xMin] || [$box xMax] > [$row xMax]} continue
+        set span [fed_span $row]
+        if {$span eq ""} break
+        lassign $span low high
+        if {[$box xMin] < $low} {
+            $inst setLocation $low [$box yMin]
+            incr moved
+        } elseif {[$box xMax] > $high} {
+            $inst setLocation [expr {$high - [$box dx]}] [$box yMin]
+            incr moved
+        }
+        break
+    }
+}
+detailed_placement
+puts "clock buffers moved off rail ends: $moved"
 
 # port budgets again, against the finished tree
 read_sdc $::env(FLOW_SDC)

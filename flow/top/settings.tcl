@@ -90,7 +90,7 @@ set chains_per_tile 4
 set scan_flop SDFHx1_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_R
 
-# a lockup latch over 40 um from its leaf's driver is clocked through a buffer half way
+# a lockup latch over 40 um from its leaf's driver is clocked through a buffer every 40 um on the way
 set lockup_branch_length 40
 set lockup_clock_buffer BUFx4f_ASAP7_75t_SL
 
@@ -99,7 +99,9 @@ set place_density 0.55
 set buffer_cell BUFx4_ASAP7_75t_R
 
 # clock tree: slew at the clock pins within sign-off's 60 ps, skew within its 30 ps at the port registers
-set clock_max_slew 60
+# The tree is built to 45 ps on its estimated wires: built to 60, its routed slew reached 68.6 ps at TT
+# and 79 ps at SS, where sign-off and the target check allow 60
+set clock_max_slew 45
 set clock_max_skew 30
 set clock_tree_skew 30
 set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
