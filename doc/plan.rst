@@ -856,12 +856,33 @@ Power and IR drop
 
 The supply comes from a bump array at 50 um pitch over the whole die, 10
 columns by 6 rows with VDD and VSS alternating (30 of each), centred on the
-die. The tile grid has M1 rails and straps on M5 and M6 at 5.4 um, with its
-power pins on the M6 straps. The top has the same rails and M5 and M6 straps
-between the macros, M7 straps at 10.8 um over everything and onto the tiles' M6
-pins, and a mesh on M8 and M9 with one VDD and one VSS pair on every bump
-column and row, so every bump lands on a strap of its own rail. Tiles route
-signals on M1 to M6, and the top on M1 to M7.
+die. Each bump has a 16 um pad. The tile grid has M1 rails and straps on M5 and
+M6 at 5.4 um, with its power pins on the M6 straps. The top has the same rails
+and M5 and M6 straps between the macros, M7 straps every 5.4 um (VDD and VSS in
+turn) off the tiles, M7 straps of the tiles' own over them, and a mesh on M8
+and M9. Tiles route signals on M1 to M6, and the top on M1 to M7.
+
+The grid's sizes follow from the current. At the workload's 350 mW the top
+draws 500 mA a rail, 16.7 mA through each of the 30 bumps of a rail, and each
+tile 45 mA (31.7 mW). The drop analysis takes M7 to M9 at 0.4 ohm a square, so
+a 2 um strap on M8 or M9 has 0.2 ohm/um. With one pair of 1.6 um straps every
+25 um, as first built, the first 25 um from a bump carried about 4 mA in each
+direction and dropped 20 mV, most of the 34 mV measured. The mesh therefore
+fills M8 and M9 with 2 um straps, VDD and VSS in turn every 3 um with the 1 um
+gap that the deck asks between wide straps, which puts two or three straps of
+its own rail under each pad. M8 and M9 carry no signals, and the deck allows a
+strap of up to 2 um.
+
+Sign-off's analysis draws a hardened block's whole current from the middle of
+each of its supply pins. A tile's 45 mA thus leaves its 20 VDD pins on M6
+(0.288 um at 0.38 ohm a square, 1.32 ohm/um) at the tile's centre line, 2.25
+mA a pin. An M7 strap 2.5 um away cost about 5 mV there, and the drop of a tile
+depended on where the die's M7 straps happened to cross it. The tiles' M7
+straps are therefore placed on the tile, from its west edge: every 5.4 um from
+2.7 um, and a VSS and VDD pair 0.5 um either side of the centre line. The south
+pins, whose M7 wires run north over the bottom tiles, are spread over the
+room that these straps leave free. The run record of the top's grid gives the
+drop of each step.
 
 The static IR-drop limit is 3% per rail at 1.25 times the power of a full event
 with heavy sharing, where every cell compares and all eight engines run. The
