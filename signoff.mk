@@ -7,7 +7,7 @@ SIGNOFF_RECORD ?= --record
 # The project's own checks of each level, run one after another in this order; a new check of a level is
 # added to its list
 SIGNOFF_TILE_CHECKS ?= scan-flush-tile check-targets-tile
-SIGNOFF_TOP_CHECKS  ?= scan-flush-top xcheck mbist-netlist flat-timing check-targets-top
+SIGNOFF_TOP_CHECKS  ?= scan-flush-top scan-final xcheck mbist-netlist mbist-final chain-order flat-timing check-targets-top
 
 SIGNOFF_LOGS  := $(SIGNOFF_RUNS)/logs
 SIGNOFF_CODES := $(SIGNOFF_RUNS)/codes

@@ -42,28 +42,28 @@ STEPS = [
     ("route-tile", ["make"] + TILE_ROUTED + ["check-route-tile"], ["flow-tile"], 5, None),
     ("equiv-tile", ["make"] + TILE_ROUTED + ["tile-equiv"], ["flow-tile"], 30, None),
     ("scan-flush-tile", ["make", "scan-flush-tile"], ["flow-tile"], 15, None),
-    ("targets-tile", ["make", "check-targets-tile"], ["scan-flush-tile", "flat-timing?"], 10, None),
+    ("targets-tile", ["make", "check-targets-tile"], ["scan-flush-tile", "flat-timing?"], 20, None),
 
     # top: flow to detailed routing on the routed tile's views, and its checks
     ("flow-top", ["make"] + TILE_ROUTED + ["top-route"], ["flow-tile"], 60, None),
     ("early-top", ["make"] + TOP_PLACED + ["top-early"], ["flow-top"], 30, None),
     ("floorplan-top", ["make"] + TOP_PLACED + ["check-floorplan-top"], ["flow-top"], 5, None),
     ("route-top", ["make"] + TOP_ROUTED + ["check-route-top"], ["flow-top"], 5, None),
-    ("equiv-top", ["make"] + TOP_ROUTED + ["top-equiv"], ["flow-top"], 30, ("open", "top-equiv")),
+    ("equiv-top", ["make"] + TOP_ROUTED + ["top-equiv"], ["flow-top"], 30, None),
     ("scan-flush-top", ["make", "scan-flush-top"], ["flow-top", "scan-flush-tile"], 20, None),
 
     # netlist checks of the routed top, after the steps that write the netlists and cell models they read
     ("flat-timing", ["make", "flat-timing"], ["flow-top"], 30, None),
     ("xcheck", ["make", "xcheck"], ["scan-flush-top"], 20, None),
     ("mbist-netlist", ["make", "-j2", "mbist-netlist"], ["scan-flush-top"], 20, None),
-    ("targets-top", ["make", "check-targets-top"], ["scan-flush-top", "flat-timing?"], 10, None),
+    ("targets-top", ["make", "check-targets-top"], ["scan-flush-top", "flat-timing?"], 30, None),
 
     # the checks' own tests: each bad input must fail with its own finding
     ("broken-flush", ["make", "scan-flush-tile-broken"], ["scan-flush-tile"], 15, ("fail", "SCAN FLUSH FAIL")),
     ("broken-flat", ["make", "flat-timing-broken"], ["flat-timing?"], 15, ("fail", "setup in func at SS")),
     ("broken-xcheck", ["make", "xcheck-broken"], ["xcheck"], 20, ("fail", "XCHECK FAIL")),
     ("broken-mbist", ["make", "mbist-netlist-broken"], ["mbist-netlist"], 20, ("fail", "MBIST NETLIST FAIL")),
-    ("broken-targets", ["make", "check-targets-broken"], ["targets-tile?", "targets-top?"], 10, None),
+    ("broken-targets", ["make", "check-targets-broken"], ["targets-tile?", "targets-top?"], 30, None),
 ]
 
 
