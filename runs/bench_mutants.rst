@@ -117,9 +117,10 @@ A copy of the bench that may read inside the design (the sign-off bench may not)
 twelve runs at 2b3e654, the cycles in which each mutant's register takes another value than in the
 design. The twelve runs were then repeated on sign-off's own mutant builds, with every output port
 written down in every cycle, valid or not, and compared with the same build run without a mutant.
-The comparison does find mutant 93 of the top in the ``cases`` run and mutant 15 of the tile in the
-``intervals`` run, both of which the bench catches. Both runs are in
-``/var/cache/roseburg/build/bench_B/probe``.
+The runs with random resets, stalls and skew (``reset_min``, ``backpressure``, ``reset_core`` and
+``skew``) were also compared with four more seeds each, 16 more runs for each mutant. The comparison
+does find mutant 93 of the top in the ``cases`` run and mutant 15 of the tile in the ``intervals``
+run, both of which the bench catches. Both runs are in ``/var/cache/roseburg/build/bench_B/probe``.
 
 **90 (control)**, ``u_tile_1.u_kalman.f0_pc`` loaded in every cycle instead of at ``step_f[3]``
 (dr_kalman_engine.sv:304). The frame reads ``f0_pc`` at ``step_g[0]`` for the operands of phase 1,
@@ -132,7 +133,7 @@ record, that the mutant shows when the engine's source changes after a record en
 the copy of the bench counted 144 cycles in which the mutant's ``f0_pc`` differs at a read, 28 of
 them in frames with a refit, all in runs that the mutant passes. Only a reset in the middle of a
 frame lets the other value through, into ``out_residuals`` while ``out_valid`` is low, which the
-cells never take. ``tests/mutants/engine_pair.sh`` runs the engine and a copy with this change side
+cells never take. With the mutant every output of all 28 runs of the top is the same as without it. ``tests/mutants/engine_pair.sh`` runs the engine and a copy with this change side
 by side on random inputs (records in any cycle, random configuration beats and resets):
 
 ============= =========== ============ ============ ====================== ==================
@@ -153,7 +154,10 @@ in every cycle, which cannot hold, since a reset in the middle of a frame leaves
 an idle output. The second compares ``out_valid`` in every cycle and the track and residuals while
 it is high. Property directed reachability was still undecided after 18 minutes, and a bounded
 check found no difference in the first 25 cycles but did not finish the 26th in that time. Both were
-stopped.
+stopped. A third try, with no reset after the first cycle, gave the induction an invariant by hand:
+every register pair equal, except ``f0_pc`` outside phase 0 and the operand and product registers of
+units 4 and 5 outside the phases that read them, with the phase ring one-hot. Its induction step
+was left undecided as well (``formal/inv``), so none of the three is a proof.
 
 **101 (control)**, the reset of the ``advance`` register of ``u_tile_2.g_cell[2]`` lost
 (dr_chain_cell.sv:44). The tile's and the chain control's reset registers fall at the same edge,
@@ -166,7 +170,7 @@ and kind and last at their reset values, so the head drops it and no survivor en
 the first advance after the release every register of the cell is equal to the design's again.
 The earlier reading, that ``ctrl_advance`` is low by the second edge, was wrong. The copy of the
 bench counted 46 reset edges with ``ctrl_advance`` high in the twelve runs (13 in ``cases``, 14 in
-``reset_phase``). With the mutant every output of all twelve runs is the same as without it.
+``reset_phase``). With the mutant every output of all 28 runs is the same as without it.
 
 **17 at the tile**, ``out_turned`` of cell 3 set in every cycle without an advance, in every tile
 (dr_chain_cell.sv:206, the register's hold value stuck at 1). The earlier entry had it the wrong
@@ -180,7 +184,7 @@ that rotation, and the ring never stops while a rotating token is on it. Load an
 not read the flag, and a reset clears every valid flag. The copy of the bench counted 6,494 cycles
 in which cell 3 of tile 0 was out of reset without an advance (5,543 of them in ``backpressure``),
 none of them with a valid rotating token on any cell's output of any tile. With the mutant every
-output of all twelve runs is the same as without it.
+output of all 28 runs is the same as without it.
 
 All three are therefore equivalent in operation as far as this reasoning and these runs go. None of
 them was proved, and sign-off still counts them as survivors. The scores stay at 27 of 30 (control
