@@ -133,8 +133,9 @@ record, that the mutant shows when the engine's source changes after a record en
 the copy of the bench counted 144 cycles in which the mutant's ``f0_pc`` differs at a read, 28 of
 them in frames with a refit, all in runs that the mutant passes. Only a reset in the middle of a
 frame lets the other value through, into ``out_residuals`` while ``out_valid`` is low, which the
-cells never take. With the mutant every output of all 28 runs of the top is the same as without it. ``tests/mutants/engine_pair.sh`` runs the engine and a copy with this change side
-by side on random inputs (records in any cycle, random configuration beats and resets):
+cells never take. With the mutant every output of all 28 runs of the top is the same as without
+it. ``tests/mutants/engine_pair.sh`` runs the engine and a copy with this change side by side on
+random inputs (records in any cycle, random configuration beats and resets):
 
 ============= =========== ============ ============ ====================== ==================
 records       resets      cycles       refits out   differences while idle other differences
