@@ -87,3 +87,26 @@ M5 strap that feeds its rails. clkbuf_6_2_0_clk (BUFx24) stood at 222.97 um in a
 end free of cells, but it took the whole strip between the SRAMs of a pair, which holds their address
 and data logic, and the fixed boundary registers beside the tiles. The tree stage now moves each clock
 buffer that lies outside the span that both rails' straps feed into it (24 buffers).
+
+Final top
+---------
+
+``signoff run signoff/top.toml --only ir`` on the routed top of 70abe11 (folder so_ir3), the first
+layout with the clock buffers moved off the rail ends:
+
+============ ============================ ============================ ==========
+rail         eb71663 (whole run)          70abe11 (so_ir3)             limit
+============ ============================ ============================ ==========
+VDD          4.92%, inside u_tile_6       1.14% (8.0 mV), SRAM 6's     1.6%
+                                          clock buffer in the spine
+VSS          5.12%, inside u_tile_5       1.07% (7.5 mV), at SRAM 0    1.6%
+============ ============================ ============================ ==========
+
+The worst points are now the spine's own cells beside the SRAMs. The tiles drop at most 0.4 mV at
+the top (u_tile_1 and u_tile_2 at 699.6 mV), to which the tile's own 0.43% adds. The check was run
+on the route, before the ECO stage, which adds hold and slew buffers but leaves the grid; the whole
+run of the final top reads it again. The row top:ir left signoff/pending in 3f1be23.
+
+Not checked: current density (the kit gives no limit), and the drop at 1.25 times the workload's
+power, which scales the static drop by 1.25 (1.43% against the requirement's 3% split as 2.4% and
+0.8%).
