@@ -107,6 +107,6 @@ the top (u_tile_1 and u_tile_2 at 699.6 mV), to which the tile's own 0.43% adds.
 on the route, before the ECO stage, which adds hold and slew buffers but leaves the grid; the whole
 run of the final top reads it again. The row top:ir left signoff/pending in 3f1be23.
 
-Not checked: current density (the kit gives no limit), and the drop at 1.25 times the workload's
-power, which scales the static drop by 1.25 (1.43% against the requirement's 3% split as 2.4% and
-0.8%).
+Not checked: current density (the kit gives no limit). The drop at 1.25 times the workload's power
+was not run; the static drop scales with the current, so it would read 1.43% against the top's share
+of 2.0% there.
