@@ -36,3 +36,13 @@ in progress; the run above, from a clean checkout, passed all three.
 Not judged by sign-off and left to the project's own checks: flat timing across the levels, the
 scan chains' order and length, and the tile's clock skew against the flow's 30 ps setting, which is
 37.7 ps at SS and stands in ``signoff/pending`` (``runs/checks_beside_signoff.rst``).
+
+Run with the outline goal
+-------------------------
+
+The locked limits of the tile gained a goal on the outline (``die_area_um2`` from 11,500 to 11,900
+um2). ``signoff run signoff/tile.toml -j 3 --record`` ran whole again on the same routed tile, in a
+clean checkout of 31d75d6, and ended SIGNOFF PASS with 27 checks passed: the goals check now judges
+two items, the die of 11,664 um2 among them. Every figure equals the run of f908b6e (setup +12.1 ps,
+hold +12.1 ps, 31.7 mW). The printout is ``runs/signoff/tile_31d75d6.txt``.
+
