@@ -17,6 +17,33 @@ handoff_input = $(abspath $(1))
 # $(call handoff_record,FILES,TARGET,LOG)
 handoff_record = python3 scripts/handoff_manifest.py record --ledger $(HANDOFF_LEDGER) --target $(2) --log $(3) $(1)
 
+# Each level's final layout is copied once, with its dates, and every view is made from the copy: the
+# flow rewrote the top while its parasitics were being extracted, and the views then mixed two layouts.
+# The copies keep the stages' names, which the view scripts read.
+HANDOFF_TILE_LAYOUT := $(HANDOFF_WORK)/layouts/tile/$(notdir $(TILE_FINAL))
+HANDOFF_TOP_LAYOUT  := $(HANDOFF_WORK)/layouts/top/$(notdir $(TOP_FINAL))
+HANDOFF_LAYOUT_FILES := $(HANDOFF_TILE_LAYOUT).def $(HANDOFF_TOP_LAYOUT).def
+
+# $(call handoff_layout,LAYOUT,COPY)
+define handoff_layout
+	mkdir -p $(dir $(2))
+	cp -p $(1).odb $(2).odb.part && cp -p $(1).def $(2).def.part
+	test ! $(1).odb -nt $(2).odb.part && test ! $(1).def -nt $(2).def.part \
+	    || { echo "$(1) was rewritten while it was copied"; rm -f $(2).*.part; exit 1; }
+	mv $(2).odb.part $(2).odb && mv $(2).def.part $(2).def
+	touch -r $$(ls -t $(1).odb $(1).def | head -1) $(2).copied
+	$(call handoff_record,$(2).def,handoff-layouts,$(dir $(1))logs/$(notdir $(1)).log)
+endef
+
+.PHONY: handoff-layouts
+handoff-layouts: $(HANDOFF_TILE_LAYOUT).copied $(HANDOFF_TOP_LAYOUT).copied
+
+$(HANDOFF_TILE_LAYOUT).copied: $(call handoff_input,$(TILE_FINAL).def) $(call handoff_input,$(TILE_FINAL).odb)
+	$(call handoff_layout,$(TILE_FINAL),$(HANDOFF_TILE_LAYOUT))
+
+$(HANDOFF_TOP_LAYOUT).copied: $(call handoff_input,$(TOP_FINAL).def) $(call handoff_input,$(TOP_FINAL).odb)
+	$(call handoff_layout,$(TOP_FINAL),$(HANDOFF_TOP_LAYOUT))
+
 HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_TILE)/dr_tile, .gds .lef .v \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(TILE_MODES),_$(mode).sdc))
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/dr_top, .gds .lef .v \
@@ -27,24 +54,23 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/dr_top, .gds .lef .v \
 
 handoff: $(HANDOFF)/manifest.txt
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py write --ledger $(HANDOFF_LEDGER) --output $@ $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
+$(HANDOFF)/manifest.txt: $(HANDOFF_LAYOUT_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py write --ledger $(HANDOFF_LEDGER) --output $@ \
+	    $(HANDOFF_LAYOUT_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
 # tile: LEF, netlist and timing views, written again from the final tile one corner a session, which must
 # equal those that the top was built on
-HANDOFF_TILE_DB := $(HANDOFF_WORK)/tile/$(notdir $(TILE_FINAL)).odb
-HANDOFF_TILE_VIEWS := $(HANDOFF_WORK)/tile/views
+HANDOFF_TILE_VIEWS := $(dir $(HANDOFF_TILE_LAYOUT))views
 
 handoff-tile-views: $(HANDOFF_TILE)/dr_tile.lef
 
 $(HANDOFF_TILE)/dr_tile.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/dr_tile_$(corner).lib): $(HANDOFF_TILE)/dr_tile.lef ;
 
-$(HANDOFF_TILE)/dr_tile.lef: $(call handoff_input,$(TILE_FINAL).odb) flow/common/views.tcl $(TILE_COMMON)
-	mkdir -p $(HANDOFF_WORK)/tile $(HANDOFF_TILE) $(HANDOFF_LOGS)
-	ln -sfn $(abspath $(TILE_FINAL).odb) $(HANDOFF_TILE_DB)
-	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_DB),$(HANDOFF_LOGS)/tile_views_SS.log,$(TILE_VIEWS_SDC),SS)
-	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_DB),$(HANDOFF_LOGS)/tile_views_TT.log,$(TILE_VIEWS_SDC),TT)
-	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_DB),$(HANDOFF_LOGS)/tile_views_FF.log,$(TILE_VIEWS_SDC),FF)
+$(HANDOFF_TILE)/dr_tile.lef: $(HANDOFF_TILE_LAYOUT).copied flow/common/views.tcl $(TILE_COMMON)
+	mkdir -p $(HANDOFF_TILE) $(HANDOFF_LOGS)
+	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_LAYOUT).odb,$(HANDOFF_LOGS)/tile_views_SS.log,$(TILE_VIEWS_SDC),SS)
+	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_LAYOUT).odb,$(HANDOFF_LOGS)/tile_views_TT.log,$(TILE_VIEWS_SDC),TT)
+	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_LAYOUT).odb,$(HANDOFF_LOGS)/tile_views_FF.log,$(TILE_VIEWS_SDC),FF)
 	for view in dr_tile.lef dr_tile.v $(foreach corner,$(HANDOFF_CORNERS),dr_tile_$(corner).lib); do \
 	    cmp -s $(HANDOFF_TILE_VIEWS)/$$view $(TILE_VIEWS)/$$view \
 	        || { echo "$(TILE_VIEWS)/$$view is not the final tile's: the top was built on other views"; exit 1; }; \
@@ -56,9 +82,9 @@ $(HANDOFF_TILE)/dr_tile.lef: $(call handoff_input,$(TILE_FINAL).odb) flow/common
 # tile GDS over the cells' layouts
 handoff-tile-gds: $(HANDOFF_TILE)/dr_tile.gds
 
-$(HANDOFF_TILE)/dr_tile.gds: $(call handoff_input,$(TILE_FINAL).def) flow/common/gds.py
+$(HANDOFF_TILE)/dr_tile.gds: $(HANDOFF_TILE_LAYOUT).copied flow/common/gds.py
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)
-	klayout -zz -r flow/common/gds.py -rd def=$(TILE_FINAL).def -rd gds=$@ \
+	klayout -zz -r flow/common/gds.py -rd def=$(HANDOFF_TILE_LAYOUT).def -rd gds=$@ \
 	    -rd lefs=$(subst $(space),$(comma),$(TILE_LEFS)) -rd cells=$(subst $(space),$(comma),$(TILE_CELL_GDS)) \
 	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt > $(HANDOFF_LOGS)/tile_gds.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/tile_gds.log; exit 1; }
@@ -72,10 +98,10 @@ handoff-tile-spef: $(HANDOFF_TILE)/dr_tile_SS.spef
 
 $(foreach corner,TT FF,$(HANDOFF_TILE)/dr_tile_$(corner).spef): $(HANDOFF_TILE)/dr_tile_SS.spef ;
 
-$(HANDOFF_TILE)/dr_tile_SS.spef: $(call handoff_input,$(TILE_FINAL).def) signoff/tile.toml
+$(HANDOFF_TILE)/dr_tile_SS.spef: $(HANDOFF_TILE_LAYOUT).copied signoff/tile.toml
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	signoff run signoff/tile.toml --only parasitics -j $(THREADS) --out $(HANDOFF_TILE_SIGNOFF) \
-	    -D tile_layout=$(TILE_FINAL) > $(HANDOFF_LOGS)/tile_parasitics.log 2>&1 \
+	    -D tile_layout=$(HANDOFF_TILE_LAYOUT) > $(HANDOFF_LOGS)/tile_parasitics.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/tile_parasitics.log; exit 1; }
 	tail -1 $(HANDOFF_LOGS)/tile_parasitics.log
 	$(foreach corner,$(HANDOFF_CORNERS),ln -f $(HANDOFF_TILE_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF_TILE)/dr_tile_$(corner).spef &&) true
@@ -85,8 +111,8 @@ $(HANDOFF_TILE)/dr_tile_SS.spef: $(call handoff_input,$(TILE_FINAL).def) signoff
 handoff-tile-sdc: $(foreach mode,$(TILE_MODES),$(HANDOFF_TILE)/dr_tile_$(mode).sdc)
 
 $(HANDOFF_TILE)/dr_tile_%.sdc: export FLOW_SDC_OUT = $@
-$(HANDOFF_TILE)/dr_tile_%.sdc: $(call handoff_input,$(TILE_FINAL).odb) constraints/tile/%.sdc flow/common/mode_sdc.tcl $(TILE_COMMON)
-	$(call pnr_script,tile,flow/common/mode_sdc.tcl,$(abspath $(TILE_FINAL).odb),$(HANDOFF_LOGS)/tile_sdc_$*.log,constraints/tile/$*.sdc,SS)
+$(HANDOFF_TILE)/dr_tile_%.sdc: $(HANDOFF_TILE_LAYOUT).copied constraints/tile/%.sdc flow/common/mode_sdc.tcl $(TILE_COMMON)
+	$(call pnr_script,tile,flow/common/mode_sdc.tcl,$(HANDOFF_TILE_LAYOUT).odb,$(HANDOFF_LOGS)/tile_sdc_$*.log,constraints/tile/$*.sdc,SS)
 	$(call handoff_record,$@,handoff-tile-sdc,$(HANDOFF_LOGS)/tile_sdc_$*.log)
 
 # top parasitics, from sign-off as for the tile
@@ -96,10 +122,10 @@ handoff-top-spef: $(HANDOFF_TOP)/dr_top_SS.spef
 
 $(foreach corner,TT FF,$(HANDOFF_TOP)/dr_top_$(corner).spef): $(HANDOFF_TOP)/dr_top_SS.spef ;
 
-$(HANDOFF_TOP)/dr_top_SS.spef: $(call handoff_input,$(TOP_FINAL).def) signoff/top.toml
+$(HANDOFF_TOP)/dr_top_SS.spef: $(HANDOFF_TOP_LAYOUT).copied signoff/top.toml
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	signoff run signoff/top.toml --only parasitics -j $(THREADS) --out $(HANDOFF_TOP_SIGNOFF) \
-	    -D top_layout=$(TOP_FINAL) -D tile_views=$(TILE_VIEWS) > $(HANDOFF_LOGS)/top_parasitics.log 2>&1 \
+	    -D top_layout=$(HANDOFF_TOP_LAYOUT) -D tile_views=$(TILE_VIEWS) > $(HANDOFF_LOGS)/top_parasitics.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/top_parasitics.log; exit 1; }
 	tail -1 $(HANDOFF_LOGS)/top_parasitics.log
 	$(foreach corner,$(HANDOFF_CORNERS),ln -f $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF_TOP)/dr_top_$(corner).spef &&) true
@@ -116,12 +142,12 @@ $(HANDOFF_TOP_VIEWS)/dr_top.v: $(HANDOFF_TOP)/dr_top.lef ;
 
 $(HANDOFF_TOP)/dr_top.lef: export FLOW_VIEWS = $(HANDOFF_TOP_VIEWS)
 $(HANDOFF_TOP)/dr_top.lef: export FLOW_SPEF = $(HANDOFF_TOP)
-$(HANDOFF_TOP)/dr_top.lef: $(call handoff_input,$(TOP_FINAL).odb) $(HANDOFF_TOP)/dr_top_SS.spef $(HANDOFF_TILE)/dr_tile.lef \
+$(HANDOFF_TOP)/dr_top.lef: $(HANDOFF_TOP_LAYOUT).copied $(HANDOFF_TOP)/dr_top_SS.spef $(HANDOFF_TILE)/dr_tile.lef \
         flow/top/views.tcl flow/top/views.sdc $(TOP_COMMON)
 	mkdir -p $(HANDOFF_TOP_VIEWS) $(HANDOFF_LOGS)
-	$(call pnr_script,top,flow/top/views.tcl,$(abspath $(TOP_FINAL).odb),$(HANDOFF_LOGS)/top_views_SS.log,flow/top/views.sdc,SS)
-	$(call pnr_script,top,flow/top/views.tcl,$(abspath $(TOP_FINAL).odb),$(HANDOFF_LOGS)/top_views_TT.log,flow/top/views.sdc,TT)
-	$(call pnr_script,top,flow/top/views.tcl,$(abspath $(TOP_FINAL).odb),$(HANDOFF_LOGS)/top_views_FF.log,flow/top/views.sdc,FF)
+	$(call pnr_script,top,flow/top/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_LOGS)/top_views_SS.log,flow/top/views.sdc,SS)
+	$(call pnr_script,top,flow/top/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_LOGS)/top_views_TT.log,flow/top/views.sdc,TT)
+	$(call pnr_script,top,flow/top/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_LOGS)/top_views_FF.log,flow/top/views.sdc,FF)
 	$(foreach view,dr_top.lef $(foreach corner,$(HANDOFF_CORNERS),dr_top_$(corner).lib),ln -f $(HANDOFF_TOP_VIEWS)/$(view) $(HANDOFF_TOP)/$(view) &&) true
 	$(call handoff_record,$(HANDOFF_TOP)/dr_top.lef,handoff-top-views,$(HANDOFF_LOGS)/top_views_SS.log)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_record,$(HANDOFF_TOP)/dr_top_$(corner).lib,handoff-top-views,$(HANDOFF_LOGS)/top_views_$(corner).log) &&) true
@@ -140,10 +166,10 @@ HANDOFF_TOP_CELL_GDS := $(TILE_CELL_GDS) $(abspath $(HANDOFF_TILE)/dr_tile.gds)
 
 handoff-top-gds: $(HANDOFF_TOP)/dr_top.gds
 
-$(HANDOFF_TOP)/dr_top.gds: $(call handoff_input,$(TOP_FINAL).def) $(HANDOFF_TILE)/dr_tile.gds $(HANDOFF_TILE)/dr_tile.lef \
+$(HANDOFF_TOP)/dr_top.gds: $(HANDOFF_TOP_LAYOUT).copied $(HANDOFF_TILE)/dr_tile.gds $(HANDOFF_TILE)/dr_tile.lef \
         flow/common/gds.py
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
-	klayout -zz -r flow/common/gds.py -rd def=$(TOP_FINAL).def -rd gds=$@ \
+	klayout -zz -r flow/common/gds.py -rd def=$(HANDOFF_TOP_LAYOUT).def -rd gds=$@ \
 	    -rd lefs=$(subst $(space),$(comma),$(HANDOFF_TOP_LEFS)) -rd cells=$(subst $(space),$(comma),$(HANDOFF_TOP_CELL_GDS)) \
 	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty=fakeram_256x64 > $(HANDOFF_LOGS)/top_gds.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/top_gds.log; exit 1; }
@@ -154,8 +180,8 @@ $(HANDOFF_TOP)/dr_top.gds: $(call handoff_input,$(TOP_FINAL).def) $(HANDOFF_TILE
 handoff-top-sdc: $(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/dr_top_$(mode).sdc)
 
 $(HANDOFF_TOP)/dr_top_%.sdc: export FLOW_SDC_OUT = $@
-$(HANDOFF_TOP)/dr_top_%.sdc: $(call handoff_input,$(TOP_FINAL).odb) constraints/top/%.sdc flow/common/mode_sdc.tcl $(TOP_COMMON)
-	$(call pnr_script,top,flow/common/mode_sdc.tcl,$(abspath $(TOP_FINAL).odb),$(HANDOFF_LOGS)/top_sdc_$*.log,constraints/top/$*.sdc,SS)
+$(HANDOFF_TOP)/dr_top_%.sdc: $(HANDOFF_TOP_LAYOUT).copied constraints/top/%.sdc flow/common/mode_sdc.tcl $(TOP_COMMON)
+	$(call pnr_script,top,flow/common/mode_sdc.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_LOGS)/top_sdc_$*.log,constraints/top/$*.sdc,SS)
 	$(call handoff_record,$@,handoff-top-sdc,$(HANDOFF_LOGS)/top_sdc_$*.log)
 
 clean-handoff:
