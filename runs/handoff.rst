@@ -1,0 +1,109 @@
+Hand-off views
+==============
+
+``make handoff`` wrote the views of both levels into ``build/handoff``, with the manifest
+``build/handoff/manifest.txt``. The views recorded here are of the final layouts as they stood at
+02:25: the top of 70abe11 after its ECO stage (``build/top/13_eco``) and the routed tile of 72f4a34
+(``build/tile/10_route``). The manifest gives the commit at which each file's rule ran: e75983d to
+cb42633 for the tile, whose layout has not changed today, and a14da99 to f164086 for the top. The
+tile's constraints were written while the make rules were still uncommitted (the ledger sees no
+untracked file), in the form that c60e092 then committed, so their commit does not name those rules.
+For the top's files the ledger lists no local change to a file that their rules read, but for one
+comment in ``handoff.mk``. The top's constraints were written at 02:13, from the same layout before it
+was copied, and the rest of the top's views from the copy. Most of the time went into sign-off's parasitics group, which
+extracts the layout and then times every mode at every corner to see that each loaded net carries
+parasitics: 632 s for the tile and 3,483 s for the top, with four cores on a machine shared with
+other sign-off runs. Every other step took under a minute.
+
+=================== ============== ==============
+file, in bytes      tile           top
+=================== ============== ==============
+GDS                 74,956,312     298,439,066
+LEF                 146,977        422,414
+netlist             11,529,774     81,791,796
+Liberty SS          2,285,775      3,694,109
+Liberty TT          2,268,248      3,694,384
+Liberty FF          2,265,215      3,673,750
+SPEF, each corner   93,076,482     181,040,335
+SDC func            421,148        546,349
+SDC mbist                          546,349
+SDC tap                            546,282
+SDC shift           422,041        525,998
+SDC capture         422,041        525,998
+=================== ============== ==============
+
+The whole folder holds 357 MB for the tile and about 900 MB for the top, the three SPEF files of a
+level being links to one file.
+
+Two layouts in one run
+----------------------
+
+The first complete run read the layouts by their own paths. The top was rebuilt twice while its
+parasitics were being extracted and timed (the power grid of 31d75d6 and the clock tree of 70abe11),
+and make had already chosen what to remake, so that run wrote the GDS and the parasitics of one top
+and the LEF, netlist, Liberty and constraints of the next. It was found from the dates of the
+layout and of the parasitics. Each level's layout is now copied once, with its dates, and every view is made from the copy
+(8ca1559). The manifest lists the copies with their checksums.
+
+What the views hold
+-------------------
+
+The top's GDS that the flow makes (``build/top/dr_top.gds``) was read at each stage of the day. Its
+top cell is ``dr_top``, and the count of each cell placed in it equals that of the components of the
+``13_eco.def`` beside it (on the final top, 232 masters and 1,617,956 components). The eight tiles
+are instances of a ``dr_tile`` cell with the tile's whole layout (747,427 instances, 108 by 108 um).
+The eight ``fakeram_256x64`` are empty cells, since the kit has only the SRAM's abstract. The
+hand-off writes its own GDS with the same script from its copy of the DEF, with its own tile GDS
+merged in.
+
+The tile's LEF, netlist and three Liberty views, written again from the routed tile one corner a
+session, equal those in ``build/tile/views`` byte for byte, so the views handed off are those that
+the top was built on and that sign-off read.
+
+The top's Liberty views count no boundary path that starts or ends at an SRAM, at any corner, so
+they do not rest on the SRAM's typical-only model. The model writer warned that it leaves out
+exceptions with ``-through`` or ``-to``. The only such exceptions on ports are the functional setup
+false paths of the scan outputs and the bound of ``rst_n`` on the AXI ready outputs, and the
+integration notes say what the chip must keep. The abstract has 1,212 signal pins (516 on each of
+the west and east edges on M4 and M6, 180 on the south edge on M7) and takes every M9 strap of the
+mesh into the VDD and VSS pins. The insertion delay and the mean register arrival of ``clk`` are:
+
+======================================== ========== ========== ==========
+``clk`` at the registers, rising edge    SS         TT         FF
+======================================== ========== ========== ==========
+earliest (``min_clock_tree_path``)       189.8 ps   147.7 ps   125.2 ps
+mean                                     297.0 ps   232.0 ps   197.6 ps
+latest (``max_clock_tree_path``)         394.6 ps   303.6 ps   254.8 ps
+mean of ``axi_clk``                      312.7 ps   241.7 ps   203.7 ps
+======================================== ========== ========== ==========
+
+The Liberty figures are at the smallest input slew, and the means are the views runs' own print.
+
+Sign-off's extraction is written out once for each corner, and the three SPEF files of each level
+are the same file, since one set of RC rules serves every corner. The tile's Liberty views come from the
+tile flow's own extraction, not from sign-off's. An extraction of the routed tile in the layout tool
+with the same rules, as the views script makes it, gives 44.8 pF over the tile's 60,418 nets against
+sign-off's 40.6 pF, so the two are not interchangeable. The top's views are written on sign-off's.
+
+As a test of the bundle, the delivered netlist (the tile's module ahead of the top's) was read with
+the SS Liberty of the cells and the SRAM, the top's SPEF and the tile's SPEF on each ``u_tile_N``,
+and timed flat with ``dr_top_func.sdc``: worst setup +11.2 ps and hold +23.8 ps at SS, no failing
+end. 82 drivers had no parasitics, and each drives a net with no load: unused carry outputs of adder
+cells, and a ``scan_mode`` buffer in each tile (``scan_mode_buffer869``). On the top of 31d75d6 the
+same probe also found eight of the top's clock buffers driving nothing (``clkbuf_9_0__f_clk`` to
+``clkbuf_9_7__f_clk``), and the top of 70abe11 no longer has them. The probe is not a sign-off
+check, and its constraints reference the top's registers alone, where the checks beside sign-off
+take the mean over every register of the flat design.
+
+Found, and open
+---------------
+
+* The top's M5 supply straps outside the macros end at y = 308.903 um, 0.023 um past the die's
+  north edge at 308.880 um, on every top of the day. They stand out of the outline in the GDS, and
+  the LEF's blockages reach 308.903 um too. The tile's layout stays inside its outline.
+* Each tile holds an unloaded ``scan_mode`` buffer (``scan_mode_buffer869``), above.
+* The SRAM has no layout in the kit, so the top's GDS holds it as an empty cell, which the chip must
+  fill.
+
+Not run: DRC and LVS of the hand-off's own GDS, a comparison of the LEF abstracts with the GDS, and a
+comparison of the top's Liberty views with flat timing beyond the probe above.
