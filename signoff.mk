@@ -1,7 +1,8 @@
 # make signoff: both levels rebuilt to GDS with their ECO stages, sign-off's whole run of each level, the
 # project's own checks on the final layouts, and one line a level at the end
 
-SIGNOFF_RUNS   ?= $(BUILD)/signoff_whole
+# sign-off's own folders: its levels check looks for the tile's run under build/signoff
+SIGNOFF_RUNS   ?= $(BUILD)/signoff
 SIGNOFF_RECORD ?= --record
 
 # The project's own checks of each level, run one after another in this order; a new check of a level is
