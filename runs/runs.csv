@@ -40,3 +40,8 @@ scan_final,891a720,top,scan,,,,,,,537033,
 scan_final_broken,9c7a27c,top,scan,,,,,,,537033,
 mbist_final,891a720,top,mbist_sdf,18.1,,9.7,,,,,
 chain_order,891a720,top,chain_order,,,,,,,,
+top_ir_grid,31d75d6,top,route,-29.1,-459.1,3.1,,0,,76240,
+top_ir_grid,31d75d6,top,eco,-28.8,-440.8,2.3,,0,,76361,
+top_clock_rail_ends,70abe11,top,cts,-96.9,-8743.3,-61.6,,,,55954,
+top_clock_rail_ends,70abe11,top,route,-50.9,-3191.2,3.2,,0,,74937,
+top_clock_rail_ends,70abe11,top,eco,20.2,0.0,5.4,,0,,75026,

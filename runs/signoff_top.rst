@@ -61,3 +61,39 @@ What was done about each failure, after the run:
 The run was not repeated whole after these changes, so the top has no whole run whose verdict
 reflects them. A whole run of the top took over two and a half hours with four cores here, most of
 it in the timing audits of each mode, the drc windows and the mutants.
+
+Whole run on the top of 70abe11
+-------------------------------
+
+``signoff run signoff/top.toml -j 6 --record -D top_layout=build/top/13_eco`` ran whole in a clean
+checkout of e739ea2 on the top of 70abe11 after its ECO stage (the grid, tree and pending rows of
+that commit), and ended SIGNOFF FAIL: 26 checks passed, three failed. The printout is
+``runs/signoff/top_e739ea2.txt``. It took 3 hours 2 minutes beside other runs.
+
+================== ========================================================================
+check              result
+================== ========================================================================
+slack              120 of 120: setup +16.7 ps, hold +3.0 ps
+electrical         31 of 31
+equiv, rtl         6 of 6 and 7 of 7, with the tiles' ``scan_in`` pins held; 12,814 registers
+clocks             49 of 50: every clock item passed; the row ``top:clocks:slew/*/TT`` found
+                   nothing left to fail under it
+ir                 2 of 3: the row top:ir found nothing left to fail under it (see below)
+levels             0 of 1: no run of the tile's own under build/signoff for this GDS
+drc, lvs, routing  pass; the deck ran on 323 of 1,612 windows
+crossings, sdc     15 of 15, 48 of 48
+bench, gatesim,    pass (mutants 27 of 30 as before)
+mutants, coverage
+goals              6 of 6, die 158,405 um2 against 162,000 um2
+================== ========================================================================
+
+Two of the three failures are stale rows of ``signoff/pending``, which the run reads when it starts:
+they were removed during the run (3f1be23 and c0d91fb). The third is where the runs were kept. The
+tile's own whole run (SIGNOFF PASS at 31d75d6) lay in a folder of its own, not under
+``build/signoff/tile``, so the levels check found no run of the tile. For the same reason the power
+check found no power of the tile's own and counted the tiles at 0 mW: power read 98.1 mW against
+350.3 mW at eb71663, and the ir items passed on that lower current. The ir figures of this run and
+of the ``--only ir`` runs so_ir2 and so_ir3 therefore leave the tiles' 254 mW out, and do not stand.
+``make signoff`` now keeps the runs in ``build/signoff`` (be0f00c). The drop with the tiles' power
+is in ``runs/top_ir.rst``.
+

@@ -68,45 +68,42 @@ line give the same drop as M7 every 1.8 um and keep the pins' room, so the grid 
 um from 2.7 um and a VSS and VDD pair 0.5 um either side of the centre line (31d75d6). Each tile now has
 1,320 V6 cuts a rail. The plan's section on power gives the sizes.
 
-First layout on the new grid
-----------------------------
+First layouts on the new grid
+-----------------------------
 
-``signoff run signoff/top.toml --only ir`` on the routed top of 31d75d6 (folder so_ir2):
+``signoff run signoff/top.toml --only ir`` on the routed tops of 31d75d6 (so_ir2) and 70abe11
+(so_ir3) read VDD 1.91% and 1.14%, VSS 1.47% and 1.07%. Those figures do not stand: both runs, and
+the whole run of e739ea2, found no run of the tile's own under ``build/signoff/tile`` and counted
+the eight tiles at 0 mW (98 mW in all, against 350 mW), so they hold the top's own cells and the
+SRAMs alone. The experiments above used the eb71663 run's powers, tiles included, and stand.
 
-============ ========== ========================================================
-rail         drop       worst
-============ ========== ========================================================
-VDD          1.91%      13.3 mV at clkbuf_6_2_0_clk (222.97, 178.47)
-VSS          1.47%      10.3 mV at clkbuf_6_1_0_clk (104.49, 156.60)
-============ ========== ========================================================
-
-The tiles now drop at most 0.4 mV at the top. Every cell under 1.6% was a clock buffer, or a filler
-beside one, at the end of a row beside an SRAM or a tile, where the row runs up to 5.4 um past the last
-M5 strap that feeds its rails. clkbuf_6_2_0_clk (BUFx24) stood at 222.97 um in a row that begins at
-221.94 um beside u_sram_3, whose first VDD strap crosses at 227.1 um. A first fix kept every such row
-end free of cells, but it took the whole strip between the SRAMs of a pair, which holds their address
-and data logic, and the fixed boundary registers beside the tiles. The tree stage now moves each clock
-buffer that lies outside the span that both rails' straps feed into it (24 buffers).
+What so_ir2 did show holds for the top's own cells: every cell under 1.6% there was a clock buffer, or
+a filler beside one, at the end of a row beside an SRAM or a tile, where the row runs up to 5.4 um past
+the last M5 strap that feeds its rails. clkbuf_6_2_0_clk (BUFx24) stood at 222.97 um in a row that
+begins at 221.94 um beside u_sram_3, whose first VDD strap crosses at 227.1 um. A first fix kept every
+such row end free of cells, but it took the whole strip between the SRAMs of a pair, which holds their
+address and data logic, and the fixed boundary registers beside the tiles. The tree stage now moves
+each clock buffer that lies outside the span that both rails' straps feed into it (24 buffers, 70abe11).
 
 Final top
 ---------
 
-``signoff run signoff/top.toml --only ir`` on the routed top of 70abe11 (folder so_ir3), the first
-layout with the clock buffers moved off the rail ends:
+``signoff run signoff/top.toml --only power,ir`` on the top of 70abe11 after its ECO stage (folder
+so_ir4), with the tile's own whole run of 31d75d6 under ``build/signoff/tile``, so that each tile
+counts with its 31.72 mW (351.9 mW in all):
 
 ============ ============================ ============================ ==========
-rail         eb71663 (whole run)          70abe11 (so_ir3)             limit
+rail         eb71663 (whole run)          70abe11 (so_ir4)             limit
 ============ ============================ ============================ ==========
-VDD          4.92%, inside u_tile_6       1.14% (8.0 mV), SRAM 6's     1.6%
-                                          clock buffer in the spine
-VSS          5.12%, inside u_tile_5       1.07% (7.5 mV), at SRAM 0    1.6%
+VDD          4.92% (34.4 mV), u_tile_6    1.33% (9.3 mV), u_tile_6     1.6%
+VSS          5.12%, u_tile_5              1.29% (9.0 mV), u_tile_1     1.6%
 ============ ============================ ============================ ==========
 
-The worst points are now the spine's own cells beside the SRAMs. The tiles drop at most 0.4 mV at
-the top (u_tile_1 and u_tile_2 at 699.6 mV), to which the tile's own 0.43% adds. The check was run
-on the route, before the ECO stage, which adds hold and slew buffers but leaves the grid; the whole
-run of the final top reads it again. The row top:ir left signoff/pending in 3f1be23.
+The worst points are again the middles of the tiles, where the analysis draws their current, as the
+experiment on the eb71663 database foresaw (9.4 mV). The spine's own worst cells read 691.2 mV, 8.8
+mV of drop. The tile's own 0.43% adds to these. The row top:ir left ``signoff/pending`` in 3f1be23,
+on so_ir3's figure, which left the tiles out; so_ir4 confirms it with them.
 
 Not checked: current density (the kit gives no limit). The drop at 1.25 times the workload's power
-was not run; the static drop scales with the current, so it would read 1.43% against the top's share
+was not run; the static drop scales with the current, so it would read 1.66% against the top's share
 of 2.0% there.
