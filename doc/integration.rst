@@ -298,9 +298,9 @@ ECO stage), at TT on the workload at 740.7 ps, with activity from the
 testbench's workload run at 6 cells a tile. That run has no cell delays, so
 glitch power is left out. The tiles count with the power of the tile's own
 sign-off run (runs record "Sign-off of the tile", f908b6e). The top grid's drop
-is that of sign-off's drop check alone on the routed top of 70abe11, with the
-reworked grid and before its ECO stage (runs record "Top power grid and static
-IR drop", folder so_ir3). The drop is static, with ideal supplies at points
+is that of sign-off's power and drop checks on the final top of 70abe11, after
+its ECO stage, with each tile at the power of its own run (runs record "Top
+power grid and static IR drop", folder so_ir4, 351.9 mW). The drop is static, with ideal supplies at points
 along every strap under each bump. The figures at 1.25 times the power are
 scaled, since the static drop follows the current, and were not run. Every
 figure here rests on the SRAMs being taken at 3 mW each, as the specification
@@ -327,22 +327,22 @@ assumes, and is an estimate.
      - 30 mW
      -
    * - drop in the top grid, VDD
-     - 1.14% (8.0 mV, beside SRAM 6)
-     - 1.43%
+     - 1.33% (9.3 mV, in u_tile_6)
+     - 1.66%
      - 1.6%
    * - drop in the top grid, VSS
-     - 1.07% (7.5 mV, at SRAM 0)
-     - 1.34%
+     - 1.29% (9.0 mV, in u_tile_1)
+     - 1.61%
      - 1.6%
    * - drop in the tile
      - 0.43% (VDD 0.420%, VSS 0.428%)
      - 0.54%
      - 0.8%
 
-The top's grid is still being worked on, so the two drop figures of the top
-grid, and the power, will be replaced by those of the next whole sign-off run
-of the final top. The last whole run, at eb71663 on the earlier grid, read
-4.92% on VDD and 5.12% on VSS.
+The top's drop has not been read by a whole sign-off run of the final top.
+The whole run at e739ea2 counted the tiles at 0 mW and its drop does not
+stand. The last whole run with the tiles' power, at eb71663 on the earlier
+grid, read 4.92% on VDD and 5.12% on VSS.
 
 
 Test
