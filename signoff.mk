@@ -4,6 +4,10 @@
 # sign-off's own folders: its levels check looks for the tile's run under build/signoff
 SIGNOFF_RUNS   ?= $(BUILD)/signoff
 SIGNOFF_RECORD ?= --record
+# make release: the same run with sign-off's release bars, under which nothing may stand open
+SIGNOFF_RELEASE ?=
+# cores for each whole run; the layouts keep THREADS, since their results depend on it
+SIGNOFF_JOBS ?= $(THREADS)
 
 # The project's own checks of each level, run one after another in this order; a new check of a level is
 # added to its list
@@ -13,7 +17,7 @@ SIGNOFF_TOP_CHECKS  ?= scan-flush-top scan-final xcheck mbist-netlist mbist-fina
 SIGNOFF_LOGS  := $(SIGNOFF_RUNS)/logs
 SIGNOFF_CODES := $(SIGNOFF_RUNS)/codes
 
-.PHONY: signoff signoff-layouts signoff-summary
+.PHONY: signoff release signoff-layouts signoff-summary
 
 # Each step is a make of its own: the last layout of a level (TILE_FINAL, TOP_FINAL) is fixed when make
 # starts, and only the ECO stages make it. A step that fails is noted and the next one runs; only the
@@ -23,6 +27,9 @@ signoff:
 	$(MAKE) -j1 signoff-run-tile signoff-run-top
 	$(MAKE) -j1 $(addprefix signoff-check-,$(SIGNOFF_TILE_CHECKS) $(SIGNOFF_TOP_CHECKS))
 	$(MAKE) signoff-summary
+
+release:
+	$(MAKE) signoff SIGNOFF_RELEASE=--release
 
 # layouts, each ECO stage after sign-off's parasitics of the routed layout it repairs. The routed tile
 # meets sign-off as it is, so its ECO stage runs only with TILE_ECO=1.
@@ -62,11 +69,11 @@ endef
 .PHONY: signoff-run-tile signoff-run-top
 
 signoff-run-tile:
-	$(call signoff_step,signoff-tile,signoff run signoff/tile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUNS)/tile \
+	$(call signoff_step,signoff-tile,signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_RUNS)/tile \
 	    -D tile_layout=$(TILE_FINAL))
 
 signoff-run-top:
-	$(call signoff_step,signoff-top,signoff run signoff/top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_RUNS)/top \
+	$(call signoff_step,signoff-top,signoff run signoff/top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_RUNS)/top \
 	    -D top_layout=$(TOP_FINAL) -D tile_views=$(TILE_VIEWS))
 
 signoff-check-%:
