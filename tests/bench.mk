@@ -30,3 +30,26 @@ bench-$(1): $(BENCH_OUT)/c$(1)/$(2)/verdict
 endef
 
 $(foreach size,$(BENCH_SIZES),$(foreach run,$(BENCH_RUNS),$(eval $(call bench_run,$(size),$(run)))))
+
+# Unit bench of the register file's counters, counted past 0x01000000 (tests/units/run.sh runs it with the
+# other unit benches). Its own test is sign-off's top mutant 1 in a copy of dr_regs: the carry of
+# CANDIDATES_OUTSIDE into its top byte reads byte_full[2][2] of CANDIDATES_DROPPED. That run must fail.
+UNITS_OUT      ?= $(BUILD)/units
+UNITS_MUTANT_1 := s/byte_full\[index\]\[part-1\];/byte_full[(index == 3 \&\& part == 3) ? 2 : index][part-1];/
+
+.PHONY: unit-counters unit-counters-broken unit-counters-sweep
+
+unit-counters:
+	PERIPH_BUILD=$(UNITS_OUT) PERIPH_BENCHES=dr_regs_counters PERIPH_LINT=0 THREADS=$(THREADS) sh tests/units/run.sh
+
+unit-counters-broken:
+	rm -rf $(UNITS_OUT)/counters_broken && mkdir -p $(UNITS_OUT)/counters_broken/rtl
+	cp rtl/dr_pkg.sv rtl/dr_regs.sv $(UNITS_OUT)/counters_broken/rtl/
+	sed -i '$(UNITS_MUTANT_1)' $(UNITS_OUT)/counters_broken/rtl/dr_regs.sv
+	@! cmp -s rtl/dr_regs.sv $(UNITS_OUT)/counters_broken/rtl/dr_regs.sv || { echo 'the edit changed nothing in dr_regs.sv'; exit 2; }
+	PERIPH_RTL=$(UNITS_OUT)/counters_broken/rtl PERIPH_BUILD=$(UNITS_OUT)/counters_broken PERIPH_BENCHES=dr_regs_counters \
+	    PERIPH_LINT=0 THREADS=$(THREADS) sh tests/units/run.sh
+
+# Every carry of every counter read from another counter's byte or from another byte of its own, one run each
+unit-counters-sweep:
+	OUT=$(UNITS_OUT)/counters_sweep THREADS=$(THREADS) sh tests/units/counter_carry_sweep.sh

@@ -37,4 +37,6 @@ broken dr_mbist dr_mbist.sv "s/if (mismatch\[macro\] && !fail\[macro\]) begin/if
   "the last failing address kept instead of the first" || status=1
 broken dr_axi_regs dr_regs.sv "s/assign counter_clear = clear_armed \& {COUNTERS{reg_write}};/assign counter_clear = {COUNTERS{reg_write}};/" \
   "a counter clear taken at both core edges of the write" || status=1
+broken dr_regs_counters dr_regs.sv "s/byte_full\[index\]\[part-1\];/byte_full[(index == 3 \&\& part == 3) ? 2 : index][part-1];/" \
+  "the top byte of CANDIDATES_OUTSIDE carried on byte_full[2][2] of CANDIDATES_DROPPED" || status=1
 exit $status

@@ -9,7 +9,7 @@ cell_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_R
 ao_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
 inverter_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 rtl=${PERIPH_RTL:-$root/rtl}
-benches=${PERIPH_BENCHES:-"dr_tap dr_mbist dr_axi_regs"}
+benches=${PERIPH_BENCHES:-"dr_tap dr_mbist dr_axi_regs dr_regs_counters"}
 lint=${PERIPH_LINT:-1}
 mkdir -p "$out"
 cd "$root"
@@ -70,6 +70,9 @@ for bench in $benches; do
     dr_axi_regs)
       run_bench dr_axi_regs "$rtl/dr_pkg.sv" tests/units/icg_cell_model.sv tests/units/simple_cell_models.sv "$rtl/dr_reset_sync.sv" \
         "$rtl/dr_clock_gate.sv" "$rtl/dr_axi_slave.sv" "$rtl/dr_regs.sv" || status=1
+      ;;
+    dr_regs_counters)
+      run_bench dr_regs_counters "$rtl/dr_pkg.sv" "$rtl/dr_regs.sv" || status=1
       ;;
     *)
       echo "unknown bench $bench"
