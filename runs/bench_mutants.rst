@@ -99,7 +99,8 @@ survivors that remain:
   this mutant to be equivalent in operation, but no proof was run.
 * 1, the carry of ``CANDIDATES_OUTSIDE`` into its top byte reads ``byte_full[2][2]`` of
   ``CANDIDATES_DROPPED`` (dr_regs.sv:185). It shows only when one of the two counters has its third
-  byte at 0xFF, about 16.7 million counts, which no short run reaches.
+  byte at 0xFF, about 16.7 million counts, which no short run reaches. A unit bench of the counters
+  catches it (below).
 * 27, kind bit 1 stuck at 1 in the rotate decode of ``u_tile_3.g_cell[2]`` (dr_chain_cell.sv:94).
   It differs only for a valid token of kind 0. Every kind register resets to DRAIN and loads only
   LOAD, ROTATE or DRAIN, so such a token exists only before the first reset, where the bench
@@ -190,6 +191,66 @@ output of all 28 runs is the same as without it.
 All three are therefore equivalent in operation as far as this reasoning and these runs go. None of
 them was proved, and sign-off still counts them as survivors. The scores stay at 27 of 30 (control
 18 of 20) at the top and 29 of 30 (control 20 of 20) at the tile, above the bars of 26 and 14.
+
+Survivor 1 and the counter unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In sign-off's mutated netlist the mutant inverts bit 0 of the constant index of the read
+``byte_full[3]`` that feeds ``byte_carry[3][3]``, so the top byte of ``CANDIDATES_OUTSIDE`` moves on
+``byte_full[2][2]`` of ``CANDIDATES_DROPPED``. No run of the top's bench counts that far, so we test
+the counters in a unit bench of ``dr_regs`` instead (``tests/units/dr_regs_counters_tb.sv``).
+
+The bench drives the ten increment inputs directly. Counter i counts in 64 - i of every 64 cycles,
+so in 20,500,480 cycles every counter passes 0x0100_0000 (``SWEEPS``, the slowest, ends at
+0x010C_D2C0). Wherever one counter passes it, every other counter is at least 2^18 counts away and
+not in the 2^16 counts in which its own third byte is 0xFF, so a carry read from the wrong counter
+meets another value. Every 1024 cycles and at the end, all ten counters are read through the
+register read port and compared with a count kept in the bench. The bench runs with the other unit
+benches in ``tests/units/run.sh`` (CI's ``units`` step), and ``make unit-counters`` runs it alone.
+Its bad input is ``make unit-counters-broken``, which runs it on a copy of ``dr_regs.sv`` in the
+build folder with the mutant's change at line 185, and must fail. ``tests/units/fail_check.sh`` has
+the same case. Neither is a step of CI.
+
+At 42c44c9, with two threads (logs in ``/var/cache/roseburg/build/units_C``):
+
+=================== ================= ============ ========== ===========
+run                 result            cycles       simulation with build
+=================== ================= ============ ========== ===========
+RTL                 BENCH PASS        20,500,480   11.4 s     16.4 s
+mutant 1            BENCH FAIL        17,259,520   10.3 s     15.5 s
+=================== ================= ============ ========== ===========
+
+The failing run stops at the first checkpoint that differs, whose first wrong value is::
+
+   ERROR: CANDIDATES_OUTSIDE on the way at cycle 17259520: read 01fb03b0, expected 00fb03b0
+
+It shows before the counter's own crossing. ``CANDIDATES_DROPPED`` counts faster and has its third
+byte at 0xFF from about cycle 17,250,800, and when ``CANDIDATES_OUTSIDE`` then passes 0x00FA_FFFF
+its top byte moves with the two below. The whole ``tests/units/run.sh`` took 49 s with lint, and
+the four-state simulator gave the same pass and the same first wrong value (1.2 s each, in
+``fourstate`` and ``fourstate_broken`` of the same folder).
+
+``make unit-counters-sweep`` (``tests/units/counter_carry_sweep.sh``) tries the same on every carry.
+It builds one copy of ``dr_regs.sv`` whose carry into byte p of counter c reads ``byte_full[s][b]``,
+all four chosen by plusargs, and runs the bench once for each: every other counter at the right
+byte (270) and every other byte of the counter's own (60). The copy with none chosen passes, and all
+330 fail (8 min 59 s on two threads):
+
+===== ============== ========= ==============================
+byte  read from      mutants   first failing checkpoint
+===== ============== ========= ==============================
+1     other counter  90        cycle 1,024 to 10,240
+1     own byte       20        cycle 1,024
+2     other counter  90        cycle 65,536 to 75,776
+2     own byte       20        cycle 1,024 to 76,800
+3     other counter  90        cycle 16,777,216 to 19,174,400
+3     own byte       20        cycle 66,560 to 76,800
+===== ============== ========= ==============================
+
+Sign-off's mutant group runs the top's bench alone, so its score is unchanged (27 of 30) and it
+still lists 1 as a survivor. Not covered here: a carry index flipped past the last counter (sign-off
+flips bits of a four-bit index, so 10 to 15 can be drawn), the wrap past 0xFFFF_FFFF, which
+``dr_axi_regs_tb.sv`` tests from preloaded values only, and the clear, which this bench never writes.
 
 Coverage
 --------
