@@ -4,7 +4,8 @@
 # sign-off's own folders: its levels check looks for the tile's run under build/signoff
 SIGNOFF_RUNS   ?= $(BUILD)/signoff
 SIGNOFF_RECORD ?= --record
-# make release: the same run with sign-off's release bars, under which nothing may stand open
+# make release: the same run with sign-off's release bars, under which nothing may stand open. A release
+# compares its figures with runs/signoff.csv and may not write it, so the record comes from an earlier run.
 SIGNOFF_RELEASE ?=
 # cores for each whole run; the layouts keep THREADS, since their results depend on it
 SIGNOFF_JOBS ?= $(THREADS)
@@ -29,7 +30,7 @@ signoff:
 	$(MAKE) signoff-summary
 
 release:
-	$(MAKE) signoff SIGNOFF_RELEASE=--release
+	$(MAKE) signoff SIGNOFF_RELEASE=--release SIGNOFF_RECORD=
 
 # layouts, each ECO stage after sign-off's parasitics of the routed layout it repairs. The routed tile
 # meets sign-off as it is, so its ECO stage runs only with TILE_ECO=1.
