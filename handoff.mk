@@ -54,7 +54,7 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/dr_top, .gds .lef .v \
 
 handoff: $(HANDOFF)/manifest.txt
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_LAYOUT_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
+$(HANDOFF)/manifest.txt: $(HANDOFF_LAYOUT_FILES:.def=.copied) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py write --ledger $(HANDOFF_LEDGER) --output $@ \
 	    $(HANDOFF_LAYOUT_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
