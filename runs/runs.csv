@@ -45,3 +45,7 @@ top_ir_grid,31d75d6,top,eco,-28.8,-440.8,2.3,,0,,76361,
 top_clock_rail_ends,70abe11,top,cts,-96.9,-8743.3,-61.6,,,,55954,
 top_clock_rail_ends,70abe11,top,route,-50.9,-3191.2,3.2,,0,,74937,
 top_clock_rail_ends,70abe11,top,eco,20.2,0.0,5.4,,0,,75026,
+tile_core_395,69d82a5,tile,floorplan,,,,,,7818,52345,68.7
+tile_core_395,69d82a5,tile,place,-2.6,-2.7,4.0,,,,54738,
+tile_core_395,69d82a5,tile,cts,0.6,0.0,10.0,,,,56476,
+tile_core_395,69d82a5,tile,route,11.3,0.0,11.9,0,0,,57993,74.6
