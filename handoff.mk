@@ -23,6 +23,7 @@ handoff_record = python3 scripts/handoff_manifest.py record --ledger $(HANDOFF_L
 HANDOFF_TILE_LAYOUT := $(HANDOFF_WORK)/layouts/tile/$(notdir $(TILE_FINAL))
 HANDOFF_TOP_LAYOUT  := $(HANDOFF_WORK)/layouts/top/$(notdir $(TOP_FINAL))
 HANDOFF_LAYOUT_FILES := $(HANDOFF_TILE_LAYOUT).def $(HANDOFF_TOP_LAYOUT).def
+HANDOFF_LAYOUT_STAMPS := $(HANDOFF_LAYOUT_FILES:.def=.copied)
 
 # $(call handoff_layout,LAYOUT,COPY)
 define handoff_layout
@@ -36,7 +37,7 @@ define handoff_layout
 endef
 
 .PHONY: handoff-layouts
-handoff-layouts: $(HANDOFF_TILE_LAYOUT).copied $(HANDOFF_TOP_LAYOUT).copied
+handoff-layouts: $(HANDOFF_LAYOUT_STAMPS)
 
 $(HANDOFF_TILE_LAYOUT).copied: $(call handoff_input,$(TILE_FINAL).def) $(call handoff_input,$(TILE_FINAL).odb)
 	$(call handoff_layout,$(TILE_FINAL),$(HANDOFF_TILE_LAYOUT))
@@ -54,7 +55,7 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/dr_top, .gds .lef .v \
 
 handoff: $(HANDOFF)/manifest.txt
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_LAYOUT_FILES:.def=.copied) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
+$(HANDOFF)/manifest.txt: $(HANDOFF_LAYOUT_STAMPS) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py write --ledger $(HANDOFF_LEDGER) --output $@ \
 	    $(HANDOFF_LAYOUT_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
