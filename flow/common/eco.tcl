@@ -59,6 +59,12 @@ if {[llength $scan_enable]} {
     read_signoff_parasitics $corners
 }
 
+# the level's own repair of its routed clock tree, whose nets are routed again below
+set clock_nets {}
+if {[info exists ::env(FLOW_ECO_CLOCK)] && $::env(FLOW_ECO_CLOCK) ne ""} {
+    source $::env(FLOW_ECO_CLOCK)
+}
+
 repair_timing -setup -hold -hold_margin $hold_margin -few_cells -skip_size_down
 detailed_placement
 check_placement -verbose
@@ -73,6 +79,7 @@ dict for {name state} $after {
         foreach {pin net} [lindex [dict get $before $name] 3] { dict set touched $net 1 }
     }
 }
+foreach name $clock_nets { dict set touched $name 1 }
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]

@@ -52,10 +52,7 @@ foreach inst [$block getInsts] {
         set buffer [insert_buffer -buffer_cell $lockup_clock_buffer -load_pins $load \
             -location [list [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}]] \
             -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock]
-        if {[catch {get_full_name $buffer} name]} {
-            set name [$buffer getName]
-        }
-        set load [get_pins $name/A]
+        set load [get_pins [get_full_name $buffer]/A]
         incr buffered
     }
 }
@@ -239,7 +236,6 @@ puts [format "stream port registers: %d of %d leaves delayed; clocked %.1f to %.
 # A row that ends beside a macro is fed only where the M5 straps cross its rails, and its end can lie up
 # to 5.4 um past the last strap of a rail. Clock buffers, the cells that draw most, dropped up to 13 mV
 # along the thin rails there, so each one outside the span that both rails' straps feed moves into it.
-set dbu [$block getDbUnitsPerMicron]
 set straps {}
 foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
@@ -270,9 +266,11 @@ proc fed_span {row_box} {
     lassign $span vdd_first vdd_last vss_first vss_last
     list [expr {max($vdd_first, $vss_first)}] [expr {min($vdd_last, $vss_last)}]
 }
-set rows {}
+# rows by their lower edge, each with the span that its straps feed
+set rows [dict create]
 foreach row [$block getRows] {
-    lappend rows [$row getBBox]
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [fed_span $box]]
 }
 set moved 0
 foreach inst [$block getInsts] {
@@ -280,9 +278,10 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    foreach row $rows {
-        if {[$row yMin] != [$box yMin] || [$box xMin] < [$row xMin] || [$box xMax] > [$row xMax]} continue
-        set span [fed_span $row]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach row [dict get $rows [$box yMin]] {
+        lassign $row row_low row_high span
+        if {[$box xMin] < $row_low || [$box xMax] > $row_high} continue
         if {$span eq ""} break
         lassign $span low high
         if {[$box xMin] < $low} {

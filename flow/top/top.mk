@@ -73,14 +73,15 @@ $(TOP)/10_scan_repair.odb: $(TOP)/9_place_repair.odb flow/top/scan_repair.tcl fl
 $(TOP)/11_cts.odb: $(TOP)/10_scan_repair.odb flow/top/cts.tcl flow/common/lockup_clock.tcl flow/common/vt_cap.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/top/cts.tcl,$<,$@,$(TOP_SDC))
 
-$(TOP)/12_route.odb: $(TOP)/11_cts.odb flow/common/route.tcl flow/common/report_timing.tcl $(TOP_COMMON)
-	$(call pnr_stage,top,flow/common/route.tcl,$<,$@,$(TOP_SDC))
+$(TOP)/12_route.odb: $(TOP)/11_cts.odb flow/top/route.tcl flow/common/route.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+	$(call pnr_stage,top,flow/top/route.tcl,$<,$@,$(TOP_SDC))
 
 # ECO on the routed top, against sign-off's parasitics of 12_route.def
 # (signoff run signoff/top.toml --only slack --out $(TOP_ECO_SIGNOFF) -D top_layout=build/top/12_route)
 TOP_ECO_SIGNOFF ?= $(BUILD)/flow_signoff/top
 $(TOP)/13_eco.odb: export FLOW_ECO_SPEF := $(TOP_ECO_SIGNOFF)/parasitics
-$(TOP)/13_eco.odb: $(TOP)/12_route.odb flow/common/eco.tcl flow/common/report_timing.tcl $(TOP_COMMON)
+$(TOP)/13_eco.odb: export FLOW_ECO_CLOCK := flow/top/eco_clock.tcl
+$(TOP)/13_eco.odb: $(TOP)/12_route.odb flow/common/eco.tcl flow/top/eco_clock.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/common/eco.tcl,$<,$@,$(TOP_SDC))
 
 # The last database: the ECO's once it has run, else the routed one; each DEF comes with its database

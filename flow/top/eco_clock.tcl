@@ -1,0 +1,82 @@
+# dr_top ECO: slew of the routed clock tree
+# The builder holds its 45 ps at the registers only, and the tiles hung on its upper nets add wire, so
+# some inputs of its own buffers read over 60 ps at SS once routed. Judged on sign-off's parasitics, a
+# buffer whose output is slow is upsized a size at a time. Where the wire is to blame, a copy of the
+# driver beside it, on the same input, takes the loads that are not slow, so that the slow branch has the
+# driver to itself and no branch gains a stage.
+set clock_slew_bound 55
+
+proc slow_loads {net bound} {
+    lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin slew_max] <= $bound} continue
+        set pin
+    }
+}
+
+set clock_nets {}
+set upsized 0
+set copies 0
+foreach net [sta::find_all_clk_nets] {
+    set name [get_full_name $net]
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [set driver [$db_net getFirstOutput]] eq "NULL"} continue
+    set inst [$driver getInst]
+    set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$size < 0} continue
+
+    # driver
+    set output [get_pins [$inst getName]/Y]
+    set slew_before [get_property $output slew_max]
+    while {[get_property $output slew_max] > $clock_slew_bound && $size + 1 < [llength $clock_buffers]} {
+        incr size
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers $size]]
+    }
+    if {[get_property $output slew_max] < $slew_before} {
+        puts [format "clock driver %s to %s: %.1f to %.1f ps" [$inst getName] [lindex $clock_buffers $size] \
+            $slew_before [get_property $output slew_max]]
+        lappend clock_nets $name
+        incr upsized
+    }
+
+    # slow loads
+    set slow [slow_loads $net $clock_slew_bound]
+    set others [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_hierarchical] || $pin in $slow} continue
+        set pin
+    }]
+    if {![llength $slow]} continue
+    if {![llength $others]} {
+        puts [format "clock net %s: every load over %s ps, left as it is" $name $clock_slew_bound]
+        continue
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin $slow {get_property $pin slew_max}]]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set copy_net [odb::dbNet_create $block ${name}_split]
+    $copy_net setSigType CLOCK
+    if {[$db_net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$db_net getNonDefaultRule]
+    }
+    set input_net [[$inst findITerm A] getNet]
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach pin $others {
+        set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    puts [format "clock net %s: %d loads up to %.1f ps keep %s, %d go to %s" $name [llength $slow] $worst \
+        [$inst getName] [llength $others] [$copy getName]]
+    lappend clock_nets $name [$copy_net getName]
+    incr copies
+}
+# The incremental router does not keep clock nets to the clock layers (one such net went down to M2 and M3,
+# 71 ps at a buffer behind it), so the nets that lose their wires are held to them. An input net only
+# gains a pin or a new pin shape and keeps its wires: held to the layers as well, one was routed anew and
+# 10 um longer.
+set clock_nets [lsort -unique $clock_nets]
+foreach name $clock_nets {
+    set_net_routing -layers [join $clock_layers -] [get_nets $name]
+}
+puts "routed clock tree: $upsized drivers upsized and $copies copied against $clock_slew_bound ps"
