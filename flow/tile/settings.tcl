@@ -33,11 +33,11 @@ set macro_libs {}
 # repair may size scan flops, clock gates and latches, but takes no cell of the smallest drives
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*}
 
-# floorplan: a square core of 392 rows by 1960 sites (105.84 um), which holds the synthesis at six
-# chain cells with scan flops and taps at 68% (runs/trial_synthesis.rst)
+# floorplan: a square core of 395 rows by 1975 sites (106.65 um) holds the netlist that placement
+# takes, 7,818 um2 with scan flops, lockup latches and taps, at 68.7%, and the tile is 108.81 um square
 set site asap7sc7p5t
-set core_rows 392
-set core_sites 1960
+set core_rows 395
+set core_sites 1975
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
