@@ -69,7 +69,7 @@ $(TILE)/7_place.odb: $(TILE)/6_scan_stitch.odb flow/common/place.tcl flow/common
 $(TILE)/8_place_repair.odb: $(TILE)/7_place.odb flow/common/place_repair.tcl flow/common/report_timing.tcl $(TILE_COMMON)
 	$(call pnr_stage,tile,flow/common/place_repair.tcl,$<,$@,$(TILE_SDC))
 
-$(TILE)/9_cts.odb: $(TILE)/8_place_repair.odb flow/common/cts.tcl flow/common/lockup_clock.tcl flow/common/vt_cap.tcl flow/common/report_timing.tcl $(TILE_COMMON)
+$(TILE)/9_cts.odb: $(TILE)/8_place_repair.odb flow/common/cts.tcl flow/common/lockup_clock.tcl flow/common/scan_leaves.tcl flow/common/vt_cap.tcl flow/common/report_timing.tcl $(TILE_COMMON)
 	$(call pnr_stage,tile,flow/common/cts.tcl,$<,$@,$(TILE_SDC))
 
 $(TILE)/10_route.odb: $(TILE)/9_cts.odb flow/common/route.tcl flow/common/report_timing.tcl $(TILE_COMMON)

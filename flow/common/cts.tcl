@@ -8,7 +8,12 @@ set_wire_rc -clock -layer M5
 
 clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_tree_skew -buf_list $clock_buffers
 source flow/common/lockup_clock.tcl
+source flow/common/scan_leaves.tcl
+estimate_parasitics -placement
+scan_chains_by_leaf $scan_chains $scan_link_skew FF $::env(FLOW_REPORTS)/${stage}_scan_order.rpt
 lockup_latches_to_leaves
+lockup_latches_beside_flops
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # port budgets again, now against the tree

@@ -53,6 +53,11 @@ set scan_chains 4
 set scan_flop SDFHx1_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_R
 
+# After the tree the chains are ordered by clock leaf. A link between two leaves may be estimated at
+# 8 ps of hold skew at FF, where the tightest shift path has 11 to 13 ps of hold margin: routed, a
+# link reads up to 4 ps more than its estimate.
+set scan_link_skew 8
+
 # placement
 set place_density 0.72
 set buffer_cell BUFx4_ASAP7_75t_R
