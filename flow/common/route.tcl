@@ -12,7 +12,9 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 file delete -force $::env(FLOW_REPORTS)/${stage}_congestion.rpt
 global_route -congestion_report_file $::env(FLOW_REPORTS)/${stage}_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_options
+# setup slack in hand, where the level's settings ask for some
+set setup_margin [expr {[info exists setup_margin] ? $setup_margin : 0}]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 
 global_route -start_incremental
 detailed_placement
@@ -24,7 +26,7 @@ detailed_route -droute_end_iter 64
 if {$routed_clock_repair} {
     repair_clock_tree -max_skew $clock_tree_skew -extract_args $extract_args
 }
-repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_args
 
 filler_placement $filler_cells
 global_connect

@@ -75,6 +75,11 @@ set clock_tree_skew 12
 set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
 set routed_clock_repair 1
 
+# The register skew window of the target check is the least setup slack that any path would have at
+# zero skew, and the tree's early captures reach 26 ps at SS. The route stage keeps 25 ps of setup in
+# hand, which the check reads about 2 ps higher; a few dozen ends lie below it.
+set setup_margin 25
+
 # repair takes its own defaults
 set repair_options {}
 
