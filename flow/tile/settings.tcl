@@ -54,8 +54,8 @@ set scan_flop SDFHx1_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_R
 
 # After the tree the chains are ordered by clock leaf. A link between two leaves may be estimated at
-# 8 ps of hold skew at FF, where the tightest shift path has 11 to 13 ps of hold margin: routed, a
-# link reads up to 4 ps more than its estimate.
+# 8 ps of hold skew at FF, against the hold in hand below: routed, a link reads up to 4 ps more than
+# its estimate.
 set scan_link_skew 8
 
 # placement
@@ -63,10 +63,12 @@ set place_density 0.72
 set buffer_cell BUFx4_ASAP7_75t_R
 
 # clock tree and repair: register clock pins within 60 ps of slew at the typical corner, and some
-# hold in hand for flat timing across the levels
+# hold in hand for flat timing across the levels. A link between two clock leaves of a scan chain
+# carries 8 to 12 ps of hold skew at FF, most of it the derates of two branches, so hold repair keeps
+# 13 ps in hand, which leaves the tightest shift path about 15 ps at FF.
 set clock_max_slew 60
 set clock_max_skew 30
-set hold_margin 10
+set hold_margin 13
 
 # The 30 ps are read at SS with the 5% derates on both sides, which spread a tree of about 180 ps by
 # 18 ps, so the tree itself is built and evened out to 12 ps, in SLVT buffers: with the RVT ones that
