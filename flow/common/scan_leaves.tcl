@@ -94,7 +94,7 @@ proc path_cost {sequence limit} {
 }
 
 # Each chain climbs the west half of its stripe and comes back down the east half, so that the tree's
-# leaves change at nearly every link and hold repair pays for their skew there. After the tree each
+# leaf changes at about one link in four and hold repair pays for the skew there. After the tree each
 # chain takes its flops leaf by leaf, the leaves first in the order in which the old chain met them
 # (mean position) and the flops of a leaf in their old order, but for the first and the last, which
 # are its earliest and its latest clock pins. Most neighbours then share a leaf. A link between
