@@ -123,6 +123,10 @@ channels of 9.99 to 10.42 um). The turned tiles' offset must then be derived fro
 (0.270 um in x and y instead of 0.216 and 1.080), the floorplan check must allow it, the tiles'
 strap pair moves to 54.405 um, and the bump feed points are copied again from the new grid.
 
+The clock items were mended later on the same branch, together with the scan neighbours' open item
+(record *Tile: clock targets on the core of 395 rows*). What still keeps the tile out of the release
+is the top's floorplan.
+
 Not run
 -------
 
