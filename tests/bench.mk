@@ -53,3 +53,16 @@ unit-counters-broken:
 # Every carry of every counter read from another counter's byte or from another byte of its own, one run each
 unit-counters-sweep:
 	OUT=$(UNITS_OUT)/counters_sweep THREADS=$(THREADS) sh tests/units/counter_carry_sweep.sh
+
+# Induction proofs that a surviving mutant of sign-off's draw keeps the top's state equal to the design's
+# from any reset state. make mutant-proofs runs each proof and the proofs' bad input, sign-off's top
+# mutant 22, which must fail, and writes scripts/mutants/results.txt; mutant-proof-NAME runs one alone.
+MUTANT_PROOF_OUT ?= $(BUILD)/mutants/proof
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	mkdir -p $(MUTANT_PROOF_OUT)
+	sh scripts/mutants/run_proofs.sh $(MUTANT_PROOF_OUT)
+
+mutant-proof-%:
+	python3 scripts/mutants/mutant_proof.py $* --out $(MUTANT_PROOF_OUT)

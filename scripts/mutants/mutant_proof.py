@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Induction proof that a mutant of sign-off's draw keeps the top's state equal to the design's."""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
+HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
+
+# Modules taken out of the top. Their outputs become inputs that the design and the mutant share,
+# and their inputs are compared like outputs, so the cut only widens what the proof covers. None
+# holds a register of the ring, and with them out every register left is on clk.
+CUT_MODULES = ['dr_kalman_engine', 'dr_regs', 'dr_axi_slave', 'dr_tap', 'dr_mbist', 'dr_reset_sync',
+               'dr_clock_gate']
+
+NAME = r'(\\\S+ |[A-Za-z_][\w$]*)'
+
+
+def run(command, log):
+    with open(log, 'w') as out:
+        return subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode
+
+
+def cut_netlist(out):
+    """The top flattened by Yosys, with its memories as registers and the cut modules as ports."""
+    netlist = os.path.join(out, 'top_cut.v')
+    design = json.load(open(os.path.join(ROOT, 'designs/top.json')))
+    blackboxes = ' '.join(f'--blackboxed-module {module}' for module in CUT_MODULES)
+    script = os.path.join(out, 'top_cut.ys')
+    with open(script, 'w') as lines:
+        lines.write(f"""read_verilog -sv -lib {HERE}/boxes.v
+read_slang --top {design['top']} --single-unit --ignore-assertions {blackboxes} -Irtl {' '.join(design['files'])}
+hierarchy -top {design['top']}
+proc
+flatten
+memory -nomap
+memory_map
+opt_clean
+bwmuxmap
+expose -evert t:dr_* t:fakeram*
+opt_clean
+write_verilog -noattr {netlist}
+""")
+    if run(['yosys', '-q', script], os.path.join(out, 'top_cut.log')) != 0:
+        sys.exit(f'PROOF FAIL: Yosys stopped on the top, see {out}/top_cut.log')
+    text = open(netlist).read()
+    clocks = set(re.findall(r'always @\(([^)]*)\)', text))
+    if clocks != {'posedge clk'}:
+        sys.exit(f'PROOF FAIL: registers on {sorted(clocks)}, the proof takes clk alone')
+    return text
+
+
+def replace_once(text, pattern, make):
+    """Edits the one line that the pattern matches, and stops if there is not exactly one."""
+    found = list(re.finditer(pattern, text, re.M))
+    if len(found) != 1:
+        sys.exit(f'PROOF FAIL: {len(found)} lines match {pattern!r}')
+    match = found[0]
+    return text[:match.start()] + make(match) + text[match.end():]
+
+
+# Mutations, each the change of one of sign-off's mutants in the flattened top
+
+def rotate_kind_high(text):
+    # top 27: u_tile_3.g_cell[2] reads bit 1 of the kind as 1 in its rotate decode
+    return replace_once(
+        text, r"^  assign (_\d+_) = \\u_tile_3\.g_cell\[1\]\.u_cell\.out_kind  == 2'h2;$",
+        lambda m: f"  assign {m[1]} = {{ 1'h1, \\u_tile_3.g_cell[1].u_cell.out_kind [0] }} == 2'h2;")
+
+
+def east_turn_last_inverted(text):
+    # top 22, caught by the bench: bit 0 of the east turn's flags inverted past its reset
+    target = re.search(r'^    \\u_east_turn\.out_flags  <= (_\d+_);$', text, re.M)[1]
+    return replace_once(
+        text, rf"^  assign {target} = (\\u_reset_sync\.rst_n_out ) \? (_\d+_) : (3'h6);$",
+        lambda m: f"  assign {target} = {m[1]}? ({m[2]} ^ 3'h1) : {m[3]};")
+
+
+def ring_slots():
+    """Valid flag and kind of every token register on the ring, as register name and bit range."""
+    slots = [(r'\u_chain_head.head_valid ', r'\u_chain_head.head_flags ', '[2:1]'),
+             (r'\u_chain_head.tail_valid ', r'\u_chain_head.tail_flags ', '[2:1]'),
+             (r'\u_chain_head.turn_valid ', r'\u_chain_head.turn_flags ', '[2:1]'),
+             (r'\u_east_turn.out_valid ', r'\u_east_turn.out_flags ', '[2:1]')]
+    for tile in range(8):
+        slots.append((rf'\u_tile_{tile}.in_valid ', rf'\u_tile_{tile}.in_kind ', ''))
+        for cell in range(6):
+            prefix = rf'\u_tile_{tile}.g_cell[{cell}].u_cell.'
+            slots.append((prefix + 'token_out_valid ', prefix + 'out_kind ', ''))
+    return slots
+
+
+def no_valid_kind_zero(state):
+    """No valid token of kind 0 on the ring: KIND_LOAD, KIND_ROTATE and KIND_DRAIN are 1 to 3."""
+    return ' & '.join(f"!({state(valid)} && ({state(kind)} {bits} == 2'h0))" for valid, kind, bits in ring_slots())
+
+
+MUTANTS = {
+    'top27': dict(mutate=rotate_kind_high, invariant=no_valid_kind_zero),
+    'top22': dict(mutate=east_turn_last_inverted, invariant=no_valid_kind_zero),
+}
+
+
+def next_name(name):
+    return '\\' + name.strip().lstrip('\\') + '@next '
+
+
+def evert(text, module):
+    """The netlist as one step: every register becomes an input and its next value an output."""
+    widths = {}
+    for match in re.finditer(rf'^  reg (?:\[(\d+):0\] )?{NAME};$', text, re.M):
+        widths[match[2]] = int(match[1] or 0) + 1
+    loads = {name: [] for name in widths}
+    for match in re.finditer(rf'^  always @\(posedge clk\)\n    {NAME}(\[\d+(?::\d+)?\])? ?<= (.*);\n', text, re.M):
+        loads[match[1]].append((match[2], match[3]))
+    text = re.sub(r'^  always @\(posedge clk\)\n    .*<= .*;\n', '', text, flags=re.M)
+    text = re.sub(rf'^  reg ((?:\[\d+:0\] )?){NAME};$', r'  input \1\2;', text, flags=re.M)
+
+    lines = []
+    for name, width in widths.items():
+        covered = set()
+        lines.append(f'  output [{width - 1}:0] {next_name(name)};')
+        for bits, value in loads[name]:
+            if bits:
+                high, _, low = bits[1:-1].partition(':')
+                covered.update(range(int(low or high), int(high) + 1))
+            else:
+                covered.update(range(width))
+            lines.append(f'  assign {next_name(name)}{bits or ""} = {value};')
+        for bit in sorted(set(range(width)) - covered):
+            lines.append(f'  assign {next_name(name)}[{bit}] = {name}[{bit}];')
+    ports = ', '.join(list(widths) + [next_name(name) for name in widths])
+    text = text.replace('module dr_top(', f'module {module}({ports}, ', 1)
+    return text.replace('\nendmodule', '\n' + '\n'.join(lines) + '\nendmodule', 1), widths
+
+
+def step_wrapper(text, invariant):
+    """Both steps side by side on the same state and inputs: bad_equal when a next state or an
+    output differs, bad_invariant when the invariant does not hold after the step."""
+    ports = [(match[1], int(match[2] or 0) + 1, match[4])
+             for match in re.finditer(rf'^  (input|output) (?:\[(\d+):(\d+)\] )?{NAME};$', text, re.M)]
+    inputs = [(name, width) for direction, width, name in ports if direction == 'input']
+    outputs = [(name, width) for direction, width, name in ports if direction == 'output']
+
+    def side(prefix, name):
+        return '\\' + prefix + '.' + name.strip().lstrip('\\') + ' '
+
+    lines = ['module step(bad_equal, bad_invariant, ' + ', '.join(name for name, _ in inputs) + ');',
+             '  output bad_equal, bad_invariant;']
+    lines += [f'  input [{width - 1}:0] {name};' for name, width in inputs]
+    for prefix in ('design', 'mutant'):
+        lines += [f'  wire [{width - 1}:0] {side(prefix, name)};' for name, width in outputs]
+        connections = [f'.{name}({name})' for name, _ in inputs]
+        connections += [f'.{name}({side(prefix, name)})' for name, _ in outputs]
+        lines.append(f'  {prefix}_step u_{prefix} (' + ', '.join(connections) + ');')
+    lines.append('  wire before = ' + invariant(lambda name: name) + ';')
+    lines.append('  wire after = ' + invariant(lambda name: side('design', next_name(name))) + ';')
+    lines.append('  wire same = ' + ' & '.join(f'({side("design", name)} == {side("mutant", name)})'
+                                              for name, _ in outputs) + ';')
+    lines += ['  assign bad_equal = before & !same;', '  assign bad_invariant = before & !after;', 'endmodule']
+    return '\n'.join(lines) + '\n'
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('mutant', choices=sorted(MUTANTS))
+    parser.add_argument('--out', default='build/mutants/proof')
+    args = parser.parse_args()
+    spec = MUTANTS[args.mutant]
+    out = os.path.join(ROOT, args.out, args.mutant)
+    os.makedirs(out, exist_ok=True)
+
+    design = cut_netlist(out)
+    mutant = spec['mutate'](design)
+    design_step, widths = evert(design, 'design_step')
+    mutant_step, mutant_widths = evert(mutant, 'mutant_step')
+    assert widths == mutant_widths
+    for name, text in (('design_step.v', design_step), ('mutant_step.v', mutant_step),
+                       ('step.v', step_wrapper(design_step, spec['invariant']))):
+        open(os.path.join(out, name), 'w').write(text)
+
+    # one step as an AIG; undriven nets (a read past the input store's last entry) are 0 on both sides
+    script = os.path.join(out, 'step.ys')
+    with open(script, 'w') as lines:
+        lines.write(f"""read_verilog -sv {out}/design_step.v {out}/mutant_step.v {out}/step.v
+hierarchy -top step
+proc
+flatten
+setundef -undriven -zero
+opt_clean
+techmap
+opt -fast
+aigmap
+setundef -zero
+opt_clean
+write_aiger {out}/step.aig
+""")
+    if run(['yosys', '-q', script], os.path.join(out, 'step.log')) != 0:
+        sys.exit(f'PROOF FAIL: Yosys stopped on the step, see {out}/step.log')
+
+    # each output may never be 1: UNSATISFIABLE proves it, SATISFIABLE refutes it
+    verdicts = {}
+    for index, output in enumerate(('bad_equal', 'bad_invariant')):
+        log = os.path.join(out, f'{output}.log')
+        run(['yosys-abc', '-c', f'read_aiger {out}/step.aig; strash; cone -O {index}; dsat -v'], log)
+        text = open(log).read()
+        verdicts[output] = ('held' if 'UNSATISFIABLE' in text else
+                            'broken' if 'SATISFIABLE' in text else 'undecided')
+        print(f'{args.mutant}: {output} {verdicts[output]}')
+
+    if all(verdict == 'held' for verdict in verdicts.values()):
+        print(f'PROOF PASS {args.mutant}: the state stays equal to the design\'s after every step')
+        return 0
+    print(f'PROOF FAIL {args.mutant}')
+    return 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
