@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Induction proof that a mutant of sign-off's draw keeps the top's state equal to the design's."""
+"""Induction over one step of the top: a mutant of sign-off's draw keeps the outputs of the design."""
 import argparse
 import json
 import os
@@ -79,6 +79,14 @@ def east_turn_last_inverted(text):
         lambda m: f"  assign {target} = {m[1]}? ({m[2]} ^ 3'h1) : {m[3]};")
 
 
+def advance_reset_lost(text):
+    # top 101: the advance register of u_tile_2.g_cell[2] loses its reset
+    target = re.search(r'^    \\u_tile_2\.g_cell\[2\]\.u_cell\.advance  <= (_\d+_);$', text, re.M)[1]
+    return replace_once(
+        text, rf"^  assign {target} = \\u_tile_2\.reset_n  \? (\\u_chain_control\.ctrl_advance ) : 1'h0;$",
+        lambda m: f"  assign {target} = {m[1]};")
+
+
 def ring_slots():
     """Valid flag and kind of every token register on the ring, as register name and bit range."""
     slots = [(r'\u_chain_head.head_valid ', r'\u_chain_head.head_flags ', '[2:1]'),
@@ -98,9 +106,130 @@ def no_valid_kind_zero(state):
     return ' & '.join(f"!({state(valid)} && ({state(kind)} {bits} == 2'h0))" for valid, kind, bits in ring_slots())
 
 
+# Registers that may differ between the design and the mutant, and the design-side condition under
+# which they must agree: a token's payload while it is valid or a marker, a cell's stored track while
+# it counts, the survivor tap while it pushes
+PAYLOAD_FIELDS = 'turned|parity|index|original|kept|hit_ids|residuals'
+STORED_FIELDS = 'parity|index|original|kept|fit|hit_ids|residuals'
+
+
+def reg(name):
+    return '\\' + name + ' '
+
+
+def held_when(name, value):
+    """The condition under which register name must agree, or None where it must always agree."""
+    match = re.fullmatch(rf'\\(u_tile_\d\.g_cell\[\d\]\.u_cell\.)out_({PAYLOAD_FIELDS}) ', name)
+    if match:
+        cell = match[1]
+        return '(' + value(reg(cell + 'token_out_valid')) + ' || ' + value(reg(cell + 'out_last')) + ')'
+    match = re.fullmatch(rf'\\(u_tile_\d\.g_cell\[\d\]\.u_cell\.)({STORED_FIELDS}) ', name)
+    if match:
+        cell = match[1]
+        flags = [value(reg(cell + flag)) for flag in ('occupied', 'request', 'waiting', 'final_mask')]
+        return '(' + ' || '.join(flags) + ')'
+    match = re.fullmatch(r'\\(u_tile_\d\.)in_payload ', name)
+    if match:
+        return '(' + value(reg(match[1] + 'in_valid')) + ' || ' + value(reg(match[1] + 'in_last')) + ')'
+    match = re.fullmatch(r'\\u_chain_head\.(head|tail|turn)_payload ', name)
+    if match:
+        slot = 'u_chain_head.' + match[1]
+        return '(' + value(reg(slot + '_valid')) + ' || ' + value(reg(slot + '_flags')) + '[0])'
+    if name == reg('u_east_turn.out_payload'):
+        return '(' + value(reg('u_east_turn.out_valid')) + ' || ' + value(reg('u_east_turn.out_flags')) + '[0])'
+    if re.fullmatch(r'\\u_surv_out\.tap_(parity|index|kept|residuals) ', name):
+        return value(reg('u_surv_out.tap_push'))
+    if name == reg('u_tile_2.g_cell[2].u_cell.advance'):
+        return value(reg('u_tile_2.reset_n'))
+    return None
+
+
+def reset_relation(widths):
+    """The relation of top mutant 101 between the design's state and the mutant's, and the design's
+    own facts that it needs, as (label, expression) pairs. ghost is the core reset two edges back: a
+    reset that the pin starts holds the core reset low for two edges, so the chain control's
+    ctrl_advance is low whenever the core reset was low two edges back."""
+    def relation(design, mutant, ghost):
+        pairs = []
+        for name in widths:
+            condition = held_when(name, design)
+            same = '(' + design(name) + ' == ' + mutant(name) + ')'
+            pairs.append((name.strip(), same if condition is None else '(!' + condition + ' || ' + same + ')'))
+        for tile in range(8):
+            pairs.append((f'reset copy {tile}', '(' + design(reg(f'u_tile_{tile}.reset_n')) + ' == '
+                          + design(reg('u_chain_control.reset_n')) + ')'))
+        pairs.append(('advance after reset', '(' + ghost + ' || !' + design(reg('u_chain_control.ctrl_advance')) + ')'))
+        for tile in range(8):
+            for cell in range(6):
+                prefix = f'u_tile_{tile}.g_cell[{cell}].u_cell.'
+                for flag in ('final_mask', 'request', 'waiting'):
+                    pairs.append((f'{flag} in a free cell {tile}',
+                                  '(!' + design(reg(prefix + flag)) + ' || ' + design(reg(prefix + 'occupied')) + ')'))
+        return pairs
+    return relation
+
+
+def relation_wrapper(text, widths, relation):
+    """Both steps on the same inputs, each from its own state: bad_outputs when an output differs
+    and bad_relation when the relation fails after the step, both from states in the relation."""
+    ports = [(match[1], int(match[2] or 0) + 1, match[4])
+             for match in re.finditer(rf'^  (input|output) (?:\[(\d+):(\d+)\] )?{NAME};$', text, re.M)]
+    inputs = [(name, width) for direction, width, name in ports if direction == 'input' and name not in widths]
+    outputs = [(name, width) for direction, width, name in ports
+               if direction == 'output' and not name.endswith('@next ')]
+
+    def side(prefix, name):
+        return '\\' + prefix + '.' + name.strip().lstrip('\\') + ' '
+
+    core = reg('u_reset_sync.rst_n_out')
+    state_ports = [side(prefix, name) for prefix in ('design', 'mutant') for name in widths]
+    lines = ['module step(bad_outputs, bad_relation, ghost, ' + ', '.join(name for name, _ in inputs) + ', '
+             + ', '.join(state_ports) + ');',
+             '  output bad_outputs, bad_relation;', '  input ghost;']
+    lines += [f'  input [{width - 1}:0] {name};' for name, width in inputs]
+    for prefix in ('design', 'mutant'):
+        lines += [f'  input [{width - 1}:0] {side(prefix, name)};' for name, width in widths.items()]
+        lines += [f'  wire [{width - 1}:0] {side(prefix, next_name(name))};' for name, width in widths.items()]
+        lines += [f'  wire [{width - 1}:0] {side(prefix + ".out", name)};' for name, width in outputs]
+        connections = [f'.{name}({name})' for name, _ in inputs]
+        connections += [f'.{name}({side(prefix, name)})' for name in widths]
+        connections += [f'.{next_name(name)}({side(prefix, next_name(name))})' for name in widths]
+        connections += [f'.{name}({side(prefix + ".out", name)})' for name, _ in outputs]
+        lines.append(f'  {prefix}_step u_{prefix} (' + ', '.join(connections) + ');')
+
+    def state(prefix):
+        return lambda name: side(prefix, name)
+
+    def following(prefix):
+        return lambda name: side(prefix, next_name(name))
+
+    before = relation(state('design'), state('mutant'), 'ghost')
+    after = relation(following('design'), following('mutant'), side('design', reg('u_chain_control.reset_n')))
+    control_reset = side('design', reg('u_chain_control.reset_n'))
+    lines.append('  wire before = ' + ' & '.join(expression for _, expression in before) + ';')
+    lines.append(f'  wire pulse = !(ghost && !{control_reset} && {core});')
+    lines.append('  wire same = ' + ' & '.join('(' + side('design.out', name) + ' == ' + side('mutant.out', name) + ')'
+                                              for name, _ in outputs) + ';')
+    lines.append('  assign bad_outputs = before & pulse & !same;')
+    lines.append('  assign bad_relation = before & pulse & !(' + ' & '.join(e for _, e in after) + ');')
+
+    # the relation by block, for the diagnosis of a failed step
+    groups = {}
+    for label, expression in after:
+        groups.setdefault('.'.join(label.split('.')[:2]), []).append(expression)
+    for index, expressions in enumerate(groups.values()):
+        lines.append(f'  output \\group.{index} ;')
+        lines.append(f'  assign \\group.{index}  = before & pulse & !(' + ' & '.join(expressions) + ');')
+    lines[0] = lines[0].replace('bad_relation, ', 'bad_relation, ' + ''.join(f'\\group.{index} , '
+                                                                            for index in range(len(groups))), 1)
+    lines.append('endmodule')
+    return '\n'.join(lines) + '\n', list(groups)
+
+
 MUTANTS = {
     'top27': dict(mutate=rotate_kind_high, invariant=no_valid_kind_zero),
     'top22': dict(mutate=east_turn_last_inverted, invariant=no_valid_kind_zero),
+    'top101': dict(mutate=advance_reset_lost, relation=reset_relation),
 }
 
 
@@ -178,8 +307,13 @@ def main():
     design_step, widths = evert(design, 'design_step')
     mutant_step, mutant_widths = evert(mutant, 'mutant_step')
     assert widths == mutant_widths
-    for name, text in (('design_step.v', design_step), ('mutant_step.v', mutant_step),
-                       ('step.v', step_wrapper(design_step, spec['invariant']))):
+    if 'relation' in spec:
+        wrapper, groups = relation_wrapper(design_step, widths, spec['relation'](widths))
+        checks = ['bad_outputs', 'bad_relation'] + [f'relation of {group}' for group in groups]
+    else:
+        wrapper = step_wrapper(design_step, spec['invariant'])
+        checks = ['bad_equal', 'bad_invariant']
+    for name, text in (('design_step.v', design_step), ('mutant_step.v', mutant_step), ('step.v', wrapper)):
         open(os.path.join(out, name), 'w').write(text)
 
     # one step as an AIG; undriven nets (a read past the input store's last entry) are 0 on both sides
@@ -196,22 +330,37 @@ opt -fast
 aigmap
 setundef -zero
 opt_clean
-write_aiger {out}/step.aig
+write_aiger -map {out}/step.map {out}/step.aig
 """)
     if run(['yosys', '-q', script], os.path.join(out, 'step.log')) != 0:
         sys.exit(f'PROOF FAIL: Yosys stopped on the step, see {out}/step.log')
 
     # each output may never be 1: UNSATISFIABLE proves it, SATISFIABLE refutes it
+    positions = {}
+    for line in open(os.path.join(out, 'step.map')):
+        kind, position, _, name = line.split()
+        if kind == 'output':
+            positions[name] = int(position)
+    names = ['bad_outputs', 'bad_relation'] if 'relation' in spec else ['bad_equal', 'bad_invariant']
+    names += [f'group.{index}' for index in range(len(checks) - 2)]
     verdicts = {}
-    for index, output in enumerate(('bad_equal', 'bad_invariant')):
-        log = os.path.join(out, f'{output}.log')
-        run(['yosys-abc', '-c', f'read_aiger {out}/step.aig; strash; cone -O {index}; dsat -v'], log)
+    for index, output in enumerate(checks):
+        log = os.path.join(out, f'check{index}.log')
+        if names[index] not in positions:
+            print(f'{args.mutant}: {output} has no output in the AIG')
+            verdicts[output] = 'undecided'
+            continue
+        cone = positions[names[index]]
+        run(['yosys-abc', '-c', f'read_aiger {out}/step.aig; strash; cone -O {cone}; dsat -v'], log)
         text = open(log).read()
         verdicts[output] = ('held' if 'UNSATISFIABLE' in text else
                             'broken' if 'SATISFIABLE' in text else 'undecided')
-        print(f'{args.mutant}: {output} {verdicts[output]}')
+        if index < 2 or verdicts[output] != 'held':
+            print(f'{args.mutant}: {output} {verdicts[output]}')
+        if index == 1 and verdicts[output] == 'held':
+            break
 
-    if all(verdict == 'held' for verdict in verdicts.values()):
+    if all(verdicts.get(check) == 'held' for check in checks[:2]):
         print(f'PROOF PASS {args.mutant}: the state stays equal to the design\'s after every step')
         return 0
     print(f'PROOF FAIL {args.mutant}')
