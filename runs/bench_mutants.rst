@@ -11,11 +11,13 @@ model's own tests pass (18 of 18). The second (0e5a065) makes the main bench sta
 exception of the top's constraints, as described below. The pending row ``top:mutants`` was removed
 in f1089d3.
 
-The three survivors that had no test (control 90 and 101 at the top, 17 at the tile) are out of
-reach of any bench as far as we can tell: each changes a register whose other value cannot reach an
-output of the top once a reset has acted. The earlier readings of all three were wrong in part, and
-the section on mutants gives the corrected ones with the runs behind them. No proof was run to the
-end, the bench is unchanged and so are the scores.
+The survivors that had no test (top 0, 27, control 90 and 101, tile 17) are out of reach of any
+bench as far as we can tell: each changes a register whose other value cannot reach an output of the
+top once a reset has acted. Top 27 is now proved so by an induction over one step of the top
+(``make mutant-proofs``, section Proofs). The proofs tried on 0, 90 and 101 did not succeed, none
+was tried on 17, and the four stay survivors with those reasons. Top 1 needs 16.7 million counts, which only the counters' unit
+bench reaches. The bench is unchanged, so are sign-off's scores (27 of 30 at the top, 29 of 30 at
+the tile), and CI's run time is unchanged.
 
 Bench
 -----
@@ -78,6 +80,8 @@ a5bd925  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
 0e5a065  tile    29 of 30     20 of 20        17
 2b3e654  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
 2b3e654  tile    29 of 30     20 of 20        17
+3e61357  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
+3e61357  tile    29 of 30     20 of 20        17
 ======== ======= ============ =============== ==========================================
 
 The rows of 2b3e654 come from sign-off's mutants group alone, ``signoff run signoff/top.toml --only
@@ -85,7 +89,10 @@ mutants`` into ``/var/cache/roseburg/so_mut_top`` (1,224 s) and the same with ``
 into ``/var/cache/roseburg/so_mut_tile`` (308 s). Both passed. Of the top's 27, one (a hang) is
 counted as caught. At the tile, mutants 19, 25 and 91 were proved equivalent and replaced. Each run
 has a row in ``runs.csv`` with the stage ``mutants``, whose figure columns stay empty because they
-are those of a layout run.
+are those of a layout run. The rows of 3e61357 are the same group run again on two cores, into
+``/var/cache/roseburg/buildM/so_mut_top`` (1,953 s) and ``/var/cache/roseburg/buildM/so_mut_tile``
+(393 s), with the same draw, verdicts and survivors. The commits after it add the proofs and this
+record and leave the RTL, the bench and the configurations as they were.
 
 The new cases catch 24 (an address bit of the engine's ``code_original`` memory), 26 (a bit of
 ``f0_phi_length``) and 28 (a bit of ``f0_w`` in the recoding of w), all in the ``cases`` run. The
@@ -104,7 +111,7 @@ survivors that remain:
 * 27, kind bit 1 stuck at 1 in the rotate decode of ``u_tile_3.g_cell[2]`` (dr_chain_cell.sv:94).
   It differs only for a valid token of kind 0. Every kind register resets to DRAIN and loads only
   LOAD, ROTATE or DRAIN, so such a token exists only before the first reset, where the bench
-  judges nothing.
+  judges nothing. Proved equivalent from every reset state (section Proofs).
 * Top control 90 and 101 and tile 17, below. None of them can change an output of the top once a
   reset has acted, so no case or check of the bench can catch them, and they stay listed with
   that reason.
@@ -252,6 +259,77 @@ still lists 1 as a survivor. Not covered here: a carry index flipped past the la
 flips bits of a four-bit index, so 10 to 15 can be drawn), the wrap past 0xFFFF_FFFF, which
 ``dr_axi_regs_tb.sv`` tests from preloaded values only, and the clear, which this bench never writes.
 
+Proofs
+------
+
+A proof compares the design with the mutant from a reset state: every register with a reset holds
+its reset value, and every other register holds any value, the same in both. The bench judges
+nothing before the reset either.
+
+``scripts/mutants/mutant_proof.py`` reads the top with Yosys, flattened and with its memories as
+registers. The Kalman engines, the register file, the AXI slave, the TAP, MBIST, the reset
+synchronizer, the AXI clock gate and the SRAM macros are cut out. Their outputs become inputs that
+the design and the mutant share, and their inputs are compared like outputs, so the cut can only
+widen what is proved. Every register left is on ``clk``, which the script checks. Each register is
+then made an input and its next value an output, so that one clock step of the design and one of
+the mutant form a single combinational circuit. ABC's SAT solver shows that from every state in
+which both copies hold the same values and an invariant holds, the next states are again equal, the
+outputs are equal, and the invariant holds again. Every reset state meets both conditions, so by
+induction the mutant never leaves the design's state after a reset. The RTL's x values (the
+unassigned arms that Yosys leaves and the read past the input store's seventh entry) are 0 in both.
+
+For 27 the invariant is that no valid token of kind 0 stands in any of the ring's 60 token
+registers (head, tail, west turn, east turn, and each tile's edge register and six cells). Every
+valid flag resets to 0, and every kind register loads LOAD, ROTATE, DRAIN or the kind of the token
+ahead of it. ``make mutant-proofs`` runs the proof and its bad input, sign-off's top mutant 22 (bit 0
+of the east turn's flags inverted past its reset), which the bench catches, and writes
+``scripts/mutants/results.txt``:
+
+========== ================================ ========================== ======= ======
+run        mutant                           one step                   verdict time
+========== ================================ ========================== ======= ======
+top27      survivor 27                      state equal, kinds kept    PASS    66 s
+top22      22, the bad input                state differs              FAIL    65 s
+========== ================================ ========================== ======= ======
+
+As a probe, the proof of 27 was run once without the slot of ``u_tile_3.g_cell[1]``, whose token the
+mutated decode reads. Both parts then fail, so the invariant carries the proof. The proofs are not a
+step of CI. Sign-off's own proof of a mutant starts from zeros and stops after about a minute, and
+its group still counts 27 as a survivor.
+
+The proofs tried on the other survivors did not succeed:
+
+* Top 0 and 90, in the engine. The equivalence checker compared the tile's RTL with a copy carrying
+  the change, from a reset of three cycles with the reset free after it and scan held off. It ended
+  inconclusive with no relation found between the registers, for 0 after 1,008 s, and for 0 and 90
+  after 996 s and 1,066 s with the values of registers that have no reset chosen after the reset
+  instead of at power-up. On the engine alone, whose outputs it compares in every cycle, it found a
+  difference on ``out_residuals`` for 0 in frame 70, which fits the readings above, but the trace
+  was not read. Both mutants change engine registers in phases where they are not read, and after a
+  reset in the middle of a frame they change the data of a frame whose valid flag is low. A proof
+  needs a relation that follows the valid flags through the engine's five frames, and none was
+  written.
+* Top 101. ``mutant_proof.py top101`` relates the two states instead of equating them. Every
+  register is equal, except a token register's payload while the token is neither valid nor a
+  marker, a cell's stored track while the cell is free (not occupied, no final mask, refit request
+  or wait), the survivor tap's payload while it does not push, and the mutated ``advance`` while
+  tile 2 is in reset. It also takes the core reset to stay low for two edges once it falls, which
+  the synchronizer's second stage gives, so that ``ctrl_advance`` is low at the tiles' last reset
+  edge. One step keeps every output equal, but the relation failed in every cell of every tile.
+  With the design's own facts added that a final mask, a refit request and a wait for a landing
+  belong to an occupied cell, every part of the relation holds over one step except two of those
+  facts, the request and the wait. They hold in operation because the chain control drains only
+  after the tiles' busy status has been quiet, and no mask becomes final once the PASS timer has
+  run out. Proving that needs an invariant over where the tokens stand on the ring, which we did
+  not write. ``make mutant-proof-top101`` repeats this attempt and fails (about 25 minutes).
+* Tile 17. Its equivalence rests on the survivor queue never holding the ring during a rotation,
+  which needs an invariant over where the drain tokens are, the queue's count and the chain
+  control's timer. No proof was tried.
+* Top 1 is not equivalent. The counters cannot be written, only cleared, and the top's bench runs
+  about 4,000 cycles a second (``reset_phase``, 112,000 cycles in 26.6 s in sign-off's run), so
+  16.7 million counts would take over an hour against 40 s for all twelve runs. The counters' unit
+  bench stays its test.
+
 Coverage
 --------
 
@@ -272,3 +350,8 @@ Not checked
 
 The gate-level runs (gatesim), where ``scan_in`` really reaches the scan flops' inputs, were not run
 here.
+
+The proof of 27 covers the states after a reset, not the cycles before it, and it takes the RTL's x
+values as 0 in both copies. The blocks that it cuts out are not checked by it, since their outputs
+are free. The relation tried on 101 also rests on the reset synchronizer's two edges, which no run
+here checked.

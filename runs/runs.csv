@@ -36,6 +36,8 @@ tile_route,72f4a34,tile,route,10.9,0.0,11.9,0,0,,57789,75.3
 top_route,1c07bd7,top,eco_scan_enable,-29.3,-6647.5,2.1,0,0,,74729,70
 bench_mutants,2b3e654,top,mutants,,,,,,,,
 bench_mutants,2b3e654,tile,mutants,,,,,,,,
+bench_mutants,3e61357,top,mutants,,,,,,,,
+bench_mutants,3e61357,tile,mutants,,,,,,,,
 scan_final,891a720,top,scan,,,,,,,537033,
 scan_final_broken,9c7a27c,top,scan,,,,,,,537033,
 mbist_final,891a720,top,mbist_sdf,18.1,,9.7,,,,,
