@@ -246,6 +246,8 @@ def evert(text, module):
     for match in re.finditer(rf'^  always @\(posedge clk\)\n    {NAME}(\[\d+(?::\d+)?\])? ?<= (.*);\n', text, re.M):
         loads[match[1]].append((match[2], match[3]))
     text = re.sub(r'^  always @\(posedge clk\)\n    .*<= .*;\n', '', text, flags=re.M)
+    if 'always' in text:
+        sys.exit('PROOF FAIL: a register is loaded in a form that the step does not read')
     text = re.sub(rf'^  reg ((?:\[\d+:0\] )?){NAME};$', r'  input \1\2;', text, flags=re.M)
 
     lines = []
@@ -259,8 +261,8 @@ def evert(text, module):
             else:
                 covered.update(range(width))
             lines.append(f'  assign {next_name(name)}{bits or ""} = {value};')
-        for bit in sorted(set(range(width)) - covered):
-            lines.append(f'  assign {next_name(name)}[{bit}] = {name}[{bit}];')
+        if covered != set(range(width)):
+            sys.exit(f'PROOF FAIL: {name.strip()} has bits that no clocked line loads')
     ports = ', '.join(list(widths) + [next_name(name) for name in widths])
     text = text.replace('module dr_top(', f'module {module}({ports}, ', 1)
     return text.replace('\nendmodule', '\n' + '\n'.join(lines) + '\nendmodule', 1), widths
