@@ -57,6 +57,7 @@ unit-counters-sweep:
 # Induction proofs that a surviving mutant of sign-off's draw keeps the top's state equal to the design's
 # from any reset state. make mutant-proofs runs each proof and the proofs' bad input, sign-off's top
 # mutant 22, which must fail, and writes scripts/mutants/results.txt; mutant-proof-NAME runs one alone.
+# mutant-proof-top101 is the attempt on top mutant 101, which fails (runs/bench_mutants.rst).
 MUTANT_PROOF_OUT ?= $(BUILD)/mutants/proof
 
 .PHONY: mutant-proofs
