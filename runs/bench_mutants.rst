@@ -283,13 +283,13 @@ registers (head, tail, west turn, east turn, and each tile's edge register and s
 valid flag resets to 0, and every kind register loads LOAD, ROTATE, DRAIN or the kind of the token
 ahead of it. ``make mutant-proofs`` runs the proof and its bad input, sign-off's top mutant 22 (bit 0
 of the east turn's flags inverted past its reset), which the bench catches, and writes
-``scripts/mutants/results.txt``:
+``scripts/mutants/results.txt`` (here at b6b4bc3, with sign-off's top run on two other cores):
 
 ========== ================================ ========================== ======= ======
 run        mutant                           one step                   verdict time
 ========== ================================ ========================== ======= ======
-top27      survivor 27                      state equal, kinds kept    PASS    66 s
-top22      22, the bad input                state differs              FAIL    65 s
+top27      survivor 27                      state equal, kinds kept    PASS    85 s
+top22      22, the bad input                state differs              FAIL    82 s
 ========== ================================ ========================== ======= ======
 
 As a probe, the proof of 27 was run once without the slot of ``u_tile_3.g_cell[1]``, whose token the
