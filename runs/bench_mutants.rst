@@ -11,13 +11,13 @@ model's own tests pass (18 of 18). The second (0e5a065) makes the main bench sta
 exception of the top's constraints, as described below. The pending row ``top:mutants`` was removed
 in f1089d3.
 
-The survivors that had no test (top 0, 27, control 90 and 101, tile 17) are out of reach of any
-bench as far as we can tell: each changes a register whose other value cannot reach an output of the
-top once a reset has acted. Top 27 is now proved so by an induction over one step of the top
-(``make mutant-proofs``, section Proofs). The proofs tried on 0, 90 and 101 did not succeed, none
-was tried on 17, and the four stay survivors with those reasons. Top 1 needs 16.7 million counts, which only the counters' unit
-bench reaches. The bench is unchanged, so are sign-off's scores (27 of 30 at the top, 29 of 30 at
-the tile), and CI's run time is unchanged.
+The survivors that had no test (top 0 and 27, control 90 and 101 at the top, 17 at the tile) are out
+of reach of any bench as far as we can tell: each changes a register whose other value cannot reach
+an output of the top once a reset has acted. For top 27 an induction over one step of the top now
+proves it (``make mutant-proofs``, section Proofs). The proofs tried on 0, 90 and 101 did not
+succeed and none was tried on 17, so these four stay survivors with those reasons. Top 1 needs 16.7
+million counts, which only the counters' unit bench reaches. The bench is unchanged, and so are
+sign-off's scores (27 of 30 at the top, 29 of 30 at the tile) and CI's run time.
 
 Bench
 -----
