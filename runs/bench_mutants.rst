@@ -281,8 +281,8 @@ unassigned arms that Yosys leaves and the read past the input store's seventh en
 For 27 the invariant is that no valid token of kind 0 stands in any of the ring's 60 token
 registers (head, tail, west turn, east turn, and each tile's edge register and six cells). Every
 valid flag resets to 0, and every kind register loads LOAD, ROTATE, DRAIN or the kind of the token
-ahead of it. ``make mutant-proofs`` runs the proof and its bad input, sign-off's top mutant 22 (bit 0
-of the east turn's flags inverted past its reset), which the bench catches, and writes
+ahead of it. ``make mutant-proofs`` runs the proof and its bad input, sign-off's top mutant 22
+(bit 0 of the east turn's flags inverted past its reset), which the bench catches, and writes
 ``scripts/mutants/results.txt`` (here at b6b4bc3, with sign-off's top run on two other cores):
 
 ========== ================================ ========================== ======= ======
@@ -326,9 +326,9 @@ The proofs tried on the other survivors did not succeed:
   which needs an invariant over where the drain tokens are, the queue's count and the chain
   control's timer. No proof was tried.
 * Top 1 is not equivalent. The counters cannot be written, only cleared, and the top's bench runs
-  about 4,000 cycles a second (``reset_phase``, 112,000 cycles in 26.6 s in sign-off's run), so
-  16.7 million counts would take over an hour against 40 s for all twelve runs. The counters' unit
-  bench stays its test.
+  about 8,000 cycles a second (``reset_phase``, 112,000 cycles in 13.9 s in sign-off's run at
+  3e61357), so 16.7 million counts would take about 35 minutes against 40 s for all twelve runs.
+  The counters' unit bench stays its test.
 
 Coverage
 --------
