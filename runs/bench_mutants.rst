@@ -82,6 +82,8 @@ a5bd925  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
 2b3e654  tile    29 of 30     20 of 20        17
 3e61357  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
 3e61357  tile    29 of 30     20 of 20        17
+b908dd9  top     27 of 30     18 of 20        0, 1, 27; control 90, 101
+b908dd9  tile    29 of 30     20 of 20        17
 ======== ======= ============ =============== ==========================================
 
 The rows of 2b3e654 come from sign-off's mutants group alone, ``signoff run signoff/top.toml --only
@@ -92,7 +94,9 @@ has a row in ``runs.csv`` with the stage ``mutants``, whose figure columns stay 
 are those of a layout run. The rows of 3e61357 are the same group run again on two cores, into
 ``/var/cache/roseburg/buildM/so_mut_top`` (1,953 s) and ``/var/cache/roseburg/buildM/so_mut_tile``
 (393 s), with the same draw, verdicts and survivors. The commits after it add the proofs and this
-record and leave the RTL, the bench and the configurations as they were.
+record and leave the RTL, the bench and the configurations as they were. The rows of b908dd9, on
+the branch with the proofs, are the group once more into ``so_mut_top_final`` (1,901 s) and
+``so_mut_tile_final`` (397 s) of the same folder, again with the same verdicts.
 
 The new cases catch 24 (an address bit of the engine's ``code_original`` memory), 26 (a bit of
 ``f0_phi_length``) and 28 (a bit of ``f0_w`` in the recoding of w), all in the ``cases`` run. The

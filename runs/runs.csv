@@ -38,6 +38,8 @@ bench_mutants,2b3e654,top,mutants,,,,,,,,
 bench_mutants,2b3e654,tile,mutants,,,,,,,,
 bench_mutants,3e61357,top,mutants,,,,,,,,
 bench_mutants,3e61357,tile,mutants,,,,,,,,
+bench_mutants,b908dd9,top,mutants,,,,,,,,
+bench_mutants,b908dd9,tile,mutants,,,,,,,,
 scan_final,891a720,top,scan,,,,,,,537033,
 scan_final_broken,9c7a27c,top,scan,,,,,,,537033,
 mbist_final,891a720,top,mbist_sdf,18.1,,9.7,,,,,
