@@ -596,6 +596,13 @@ That is sign-off's limit in ASAP7, which sign-off reads at TT alone. We hold
 every corner to it, so the tree has to be built for it at SS. A tighter limit
 set in the SDC with ``set_max_transition -clock_path`` would take its place.
 
+The tree builder holds its slew goal at the registers only, and the top's
+upper tree nets run up to 200 um, mostly on M6 and M7. The top's ECO stage
+therefore reads every clock net at SS on sign-off's parasitics against 55 ps.
+A tree buffer whose own output is slow is upsized. On a net whose wire is to
+blame, a copy of the driver beside it takes the loads that are not slow, so
+the slow branch keeps the driver to itself and no branch gains a stage.
+
 Skew matters only between registers that exchange data. The skew of a path is
 the capture register's clock latency less the launch register's, each with the
 derate of its own check and with the credit for their common path. A late

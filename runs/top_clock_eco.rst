@@ -170,19 +170,66 @@ input of its root, hung on a tree net within a reach of 120 um, read 82 ps. The 
 the branch is not part of the change. Clocking the candidate inputs early on purpose, within
 sign-off's port skew limit, is the lever that these runs point to.
 
+The change in the flow
+----------------------
+
+The change landed on main as 3e61357. ``make top-gds`` rebuilt the tree and route stages from the new
+scripts, and both databases came out byte-identical to those of 70abe11. Sign-off's parasitics of
+the routed top were then extracted again (``--only parasitics``), and the ECO stage, with the clock
+repair, wrote the same figures as attempt 1e: setup +21.2 ps, hold +7.1 ps, 75,068 cells. It split
+``clknet_3_0__f_clk`` (3 of 5 loads to the copy) and ``clknet_7_10__f_clk`` (12 of 16).
+
+Sign-off ran whole on this top (``signoff run signoff/top.toml -j 8 --record``, 2 hours 31 minutes),
+after the tile's own whole run of the same tile (27 passed, 43 minutes at four cores). The project's
+checks of ``make signoff`` ran one after another on the same layouts. The excerpts are in
+``runs/signoff/top_3e61357.txt``, ``runs/signoff/tile_3e61357.txt`` and
+``runs/signoff/summary_3e61357.txt``.
+
+=================================================== =================== ===================
+item                                                70abe11 (release)   3e61357
+=================================================== =================== ===================
+sign-off verdict                                    PASS, 30 checks     PASS, 29 checks
+                                                    (record compared)   (record written)
+sign-off setup / hold                               +16.7 / +3.0 ps     +14.7 / +2.8 ps
+sign-off clocks, port registers at SS (limit 37.0)  pass                49 of 49, 13.0 ps
+IR drop, VDD / VSS (limit 1.6%)                     1.34% / 1.29%       1.34% / 1.29%
+power                                               351.9 mW            352.0 mW
+flat timing, func SS setup / FF hold                +4.7 / +8.8 ps      +2.4 / +8.8 ps
+clock-pin slew at SS, worst (pins over 60 ps)       65.4 ps (8)         57.5 ps (0)
+clock-pin slew at TT / FF                           59.5 / 57.8 ps      52.0 / 51.4 ps
+candidate port skew at SS against its window        -53.5 / -51.0 ps    -55.9 / -51.0 ps
+target check                                        OPEN, 6 items       OPEN, 1 item
+=================================================== =================== ===================
+
+The new clock cells stand where the repair placed them, and sign-off's drop is the same to the
+hundredth of a percent, so they were not moved off rail ends.
+
+CI does not reach the ECO stage, since that needs sign-off's parasitics of the routed top. Its target
+step reads the routed top before the repair, at 65.3 ps on eight pins at SS, and failed at b0ab111
+once the slew row had been taken out of ``signoff/pending``. The row came back for that layout
+(3dcb14a), and CI then passed, 29 of 29 in 27.1 minutes. Running the repair in the route stage on
+the router's own extraction would close the item there as well.
+
+The candidate ports' setup window is 9 ps wider on the routed top than after the ECO stage (CI's
+target step read -53.6 ps of skew against a margin of -60.0 ps on 12_route, which passes). The ECO
+stage's hold repair pads the candidate inputs, and that padding, rather than the tree, takes the
+window below the skew. This was read from the two reports and not traced path by path.
+
 Not done, not checked
 ---------------------
 
-* The change was signed off with ``--only clocks,slack`` (``soB_5``). No whole sign-off run and no
-  drc, ir, power or electrical check was made on it. The new clock cells were not moved off rail ends.
+* The branch's copy was signed off with ``--only clocks,slack`` (``soB_5``); the whole run came with
+  the change on main (above).
 * The hold repair of the ECO stage still aims at crosstalk. Any shift of the candidate ports' clock
   changes how many hold buffers it puts on those inputs.
 * Sign-off's parasitics do not annotate every net in the ECO stage: every ECO log, 70abe11's too,
   stops at 1,000 warnings of pins and nodes that the SPEF names and the database lacks. The new
   script does not see a slow load on such a net (``exp3``).
 * The branch builds were not signed off, and the branch with ``cand_credit`` was not run again.
-* ``signoff/pending`` and ``runs.csv`` were not changed. Once the change lands and its layout is
-  signed off, the rows ``top-clock-pin-slew-*-ss`` and ``top-route-setup`` have nothing left under
-  them, and ``top-skew-candidate-ports-ss`` reads -55.9 ps.
+* With the change on main, ``top-route-setup`` left ``signoff/pending``, ``top-clock-pin-slew-*-ss``
+  now names only the routed top before the ECO stage, and ``top-skew-candidate-ports-ss`` reads
+  -55.9 ps.
+* ``make signoff`` was not run as one command from a clean clone for 3e61357. Its steps ran one by
+  one in the main checkout, on layouts that ``make`` had rebuilt there. No release run was made.
 * The scan chains of the target check were taken from the scan flush of 70abe11; the change adds and
   resizes clock buffers only.
