@@ -57,3 +57,4 @@ top_clock_eco,1f15f45,top,route,19.7,0.0,8.8,,0,,74937,
 top_clock_eco,1f15f45,top,eco,21.2,0.0,7.1,,0,,75068,
 top_clock_eco_main,3e61357,top,route,19.7,0.0,8.8,,0,,74937,
 top_clock_eco_main,3e61357,top,eco,21.2,0.0,7.1,,0,,75068,
+top_candidate_skew,2047ab1,top,eco,27.9,0.0,3.5,,0,,75068,
