@@ -107,3 +107,13 @@ Found, and open
 
 Not run: DRC and LVS of the hand-off's own GDS, a comparison of the LEF abstracts with the GDS, and a
 comparison of the top's Liberty views with flat timing beyond the probe above.
+
+Views of the top of 3e61357
+---------------------------
+
+Once the top was rebuilt with the ECO stage's clock repair, ``make handoff`` ran again in the main
+checkout (15:34 to 16:34, four cores). Only the top's rules ran: the layout copy and the GDS at
+d0e70e9, sign-off's parasitics, the timing views, the netlist and the constraints at ac1a35f, with no
+local change. The tile's files stayed from the run above, since the tile's layout did not change. The
+manifest again lists 28 files. The top's GDS there is the one that sign-off's whole run of 3e61357
+read (``runs/top_clock_eco.rst``).
