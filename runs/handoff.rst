@@ -115,5 +115,6 @@ Once the top was rebuilt with the ECO stage's clock repair, ``make handoff`` ran
 checkout (15:34 to 16:34, four cores). Only the top's rules ran: the layout copy and the GDS at
 d0e70e9, sign-off's parasitics, the timing views, the netlist and the constraints at ac1a35f, with no
 local change. The tile's files stayed from the run above, since the tile's layout did not change. The
-manifest again lists 28 files. The top's GDS there is the one that sign-off's whole run of 3e61357
-read (``runs/top_clock_eco.rst``).
+manifest again lists 28 files. The top's GDS is streamed from a copy of the DEF that sign-off's whole
+run of 3e61357 read (``runs/top_clock_eco.rst``). It differs from that run's GDS in 3,048 bytes, six
+for each of the 508 cells' time stamps (``cmp -l``), and nowhere else.
