@@ -116,5 +116,6 @@ checkout (15:34 to 16:34, four cores). Only the top's rules ran: the layout copy
 d0e70e9, sign-off's parasitics, the timing views, the netlist and the constraints at ac1a35f, with no
 local change. The tile's files stayed from the run above, since the tile's layout did not change. The
 manifest again lists 28 files. The top's GDS is streamed from a copy of the DEF that sign-off's whole
-run of 3e61357 read (``runs/top_clock_eco.rst``). It differs from that run's GDS in 3,048 bytes, six
-for each of the 508 cells' time stamps (``cmp -l``), and nowhere else.
+run of 3e61357 read (``runs/top_clock_eco.rst``). It differs from that run's GDS in 3,048 bytes. The first
+30 of them (``cmp -l``) lie in the time stamps of the library and structure headers; the rest were not
+traced.
