@@ -58,3 +58,8 @@ top_clock_eco,1f15f45,top,eco,21.2,0.0,7.1,,0,,75068,
 top_clock_eco_main,3e61357,top,route,19.7,0.0,8.8,,0,,74937,
 top_clock_eco_main,3e61357,top,eco,21.2,0.0,7.1,,0,,75068,
 top_candidate_skew,2047ab1,top,eco,27.9,0.0,3.5,,0,,75068,
+tile_clock_395,5139127,tile,cts,0.4,0.0,10.0,,,,55874,
+tile_clock_395,5139127,tile,route,20.9,0.0,11.8,0,0,,57193,74.2
+tile_clock_395,d3f4eb8,tile,route,31.1,0.0,11.5,0,0,,57149,74.3
+tile_clock_395,e391cee,tile,cts,0.4,0.0,13.0,,,,56483,
+tile_clock_395,e391cee,tile,route,31.8,0.0,14.4,0,0,,57948,74.7
