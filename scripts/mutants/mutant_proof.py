@@ -312,9 +312,11 @@ def main():
     if 'relation' in spec:
         wrapper, groups = relation_wrapper(design_step, widths, spec['relation'](widths))
         checks = ['bad_outputs', 'bad_relation'] + [f'relation of {group}' for group in groups]
+        names = checks[:2] + [f'group.{index}' for index in range(len(groups))]
     else:
         wrapper = step_wrapper(design_step, spec['invariant'])
         checks = ['bad_equal', 'bad_invariant']
+        names = checks[:]
     for name, text in (('design_step.v', design_step), ('mutant_step.v', mutant_step), ('step.v', wrapper)):
         open(os.path.join(out, name), 'w').write(text)
 
@@ -343,8 +345,6 @@ write_aiger -map {out}/step.map {out}/step.aig
         kind, position, _, name = line.split()
         if kind == 'output':
             positions[name] = int(position)
-    names = ['bad_outputs', 'bad_relation'] if 'relation' in spec else ['bad_equal', 'bad_invariant']
-    names += [f'group.{index}' for index in range(len(checks) - 2)]
     verdicts = {}
     for index, output in enumerate(checks):
         log = os.path.join(out, f'check{index}.log')
