@@ -36,6 +36,10 @@ tile_route,72f4a34,tile,route,10.9,0.0,11.9,0,0,,57789,75.3
 top_route,1c07bd7,top,eco_scan_enable,-29.3,-6647.5,2.1,0,0,,74729,70
 bench_mutants,2b3e654,top,mutants,,,,,,,,
 bench_mutants,2b3e654,tile,mutants,,,,,,,,
+bench_mutants,3e61357,top,mutants,,,,,,,,
+bench_mutants,3e61357,tile,mutants,,,,,,,,
+bench_mutants,b908dd9,top,mutants,,,,,,,,
+bench_mutants,b908dd9,tile,mutants,,,,,,,,
 scan_final,891a720,top,scan,,,,,,,537033,
 scan_final_broken,9c7a27c,top,scan,,,,,,,537033,
 mbist_final,891a720,top,mbist_sdf,18.1,,9.7,,,,,
@@ -51,6 +55,9 @@ tile_core_395,69d82a5,tile,cts,0.6,0.0,10.0,,,,56476,
 tile_core_395,69d82a5,tile,route,11.3,0.0,11.9,0,0,,57993,74.6
 top_clock_eco,1f15f45,top,route,19.7,0.0,8.8,,0,,74937,
 top_clock_eco,1f15f45,top,eco,21.2,0.0,7.1,,0,,75068,
+top_clock_eco_main,3e61357,top,route,19.7,0.0,8.8,,0,,74937,
+top_clock_eco_main,3e61357,top,eco,21.2,0.0,7.1,,0,,75068,
+top_candidate_skew,2047ab1,top,eco,27.9,0.0,3.5,,0,,75068,
 tile_clock_395,5139127,tile,cts,0.4,0.0,10.0,,,,55874,
 tile_clock_395,5139127,tile,route,20.9,0.0,11.8,0,0,,57193,74.2
 tile_clock_395,d3f4eb8,tile,route,31.1,0.0,11.5,0,0,,57149,74.3
