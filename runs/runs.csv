@@ -51,3 +51,4 @@ tile_core_395,69d82a5,tile,cts,0.6,0.0,10.0,,,,56476,
 tile_core_395,69d82a5,tile,route,11.3,0.0,11.9,0,0,,57993,74.6
 top_clock_eco,1f15f45,top,route,19.7,0.0,8.8,,0,,74937,
 top_clock_eco,1f15f45,top,eco,21.2,0.0,7.1,,0,,75068,
+top_candidate_skew,2047ab1,top,eco,27.9,0.0,3.5,,0,,75068,
