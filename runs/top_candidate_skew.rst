@@ -102,9 +102,8 @@ cells, taps left out                             75,068                     75,0
 router violations                                0                          0
 ================================================ ========================== ==========================
 
-The before column's sign-off figures are those of the same ECO on the top of 70abe11 (``soB_5``),
-which wrote the 75,068 cells of 3e61357. The timing reports of the whole run on 3e61357, still under way,
-read the same setup and hold in func. Sign-off's setup is still on ``cand_data[162]`` at SS, and its
+The before column's sign-off figures are those of the whole sign-off run of 3e61357, which passed, and
+of ``soB_5`` on the same ECO, which read the same. Sign-off's setup is still on ``cand_data[162]`` at SS, and its
 hold on the removal of ``u_reset_sync.first_stage`` in shift and capture at FF, whose input budget moved
 0.1 ps with the mean. Every other class read as before within 1 ps, and the clock-pin slew in every
 mode as before (57.5 ps at SS on the tile's own ``scan_lockup_0/CLK``).
