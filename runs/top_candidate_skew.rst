@@ -72,8 +72,9 @@ RVT, or a buffer for the port registers alone. A move that fails is taken back. 
 
 Eleven drivers went to LVT and the one of leaf 17 to RVT. The driver takes its other loads along, the 37
 chain head registers of leaf 17 and the 62 input store registers of leaves 59 and 75 among them. Before
-the change their paths had at least 76 ps of slack at SS by the tables. No cell was added and no net routed again beyond those of the repair, which did the same as before (302
-hold ends, 223 cells resized, 63 hold buffers, 131 cells added, 4,636 nets routed again).
+the change their paths had at least 76 ps of slack at SS by the tables. No cell was added and no net
+routed again beyond those of the repair, which did the same as before (302 hold ends, 223 cells resized,
+63 hold buffers, 131 cells added, 4,636 nets routed again).
 
 Results
 -------
