@@ -104,10 +104,10 @@ router violations                                0                          0
 ================================================ ========================== ==========================
 
 The before column's sign-off figures are those of the whole sign-off run of 3e61357, which passed, and
-of ``soB_5`` on the same ECO, which read the same. Sign-off's setup is still on ``cand_data[162]`` at SS, and its
-hold on the removal of ``u_reset_sync.first_stage`` in shift and capture at FF, whose input budget moved
-0.1 ps with the mean. Every other class read as before within 1 ps, and the clock-pin slew in every
-mode as before (57.5 ps at SS on the tile's own ``scan_lockup_0/CLK``).
+of ``soB_5`` on the same ECO, which read the same. Sign-off's setup is still on ``cand_data[162]`` at
+SS, and its hold on the removal of ``u_reset_sync.first_stage`` in shift and capture at FF, whose input
+budget moved 0.1 ps with the mean. Every other class read as before within 1 ps, and the clock-pin slew
+in every mode as before (57.5 ps at SS on the tile's own ``scan_lockup_0/CLK``).
 
 The candidate inputs gained setup and lost hold by the change. The ECO stage's report, which reads by
 the tables as sign-off does, now has its least hold at FF on ``cand_data[351]``, 3.5 ps, and on the
@@ -121,9 +121,9 @@ The first build (``buildC/attempt4a``, ``buildC/verify_4a``) made the leaves lat
 repair, with a buffer of their own for the port registers on the mixed leaves 17, 59 and 75. The leaves
 moved as planned (-47.0 ps at SS), but the repair then saw 483 hold ends at FF against 302, resized 447
 cells and added 125 hold buffers on the candidate inputs. Their data paths grew by a median of 4 ps at
-FF and 10 ps at SS, so the window closed to -41.4 ps and 438 ends fell outside it. Flat timing read -1.8 ps in func at SS (``port_data[286]``). With the step after the repair, the buffer
-of 13 ps at FF on leaf 17 would have left its inputs about 3 ps short of hold, so every leaf now tries
-its driver first.
+FF and 10 ps at SS, so the window closed to -41.4 ps and 438 ends fell outside it. Flat timing read -1.8
+ps in func at SS (``port_data[286]``). With the step after the repair, the buffer of 13 ps at FF on leaf
+17 would have left its inputs about 3 ps short of hold, so every leaf now tries its driver first.
 
 Not done, not checked
 ---------------------
