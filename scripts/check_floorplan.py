@@ -14,6 +14,10 @@ TILE_CHAINS = 4
 TILE_UTILIZATION_PCT = 68.0
 TILE_UTILIZATION_SLACK_PCT = 8.0
 LAYER_LIMITS = {"top": ("M7", "M9"), "tile": ("M6", "M6")}
+# sites, and the M4 and M5 tracks that macro pins lie on, at the top as in each macro
+SITE_UM = 0.054
+PIN_TRACK_PITCH_UM = 0.048
+PIN_TRACK_OFFSET_UM = 0.012
 FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 
@@ -106,6 +110,16 @@ def read_settings(path):
         if match:
             values[match.group(1)] = match.group(2).strip("{}")
     return values
+
+
+def turned_offset(step, pitch, residue):
+    """The least multiple of step whose remainder modulo pitch is residue, on the 1 nm grid."""
+    step, pitch = round(step * 1000), round(pitch * 1000)
+    residue = round(residue * 1000) % pitch
+    for k in range(pitch + 1):
+        if k * step % pitch == residue:
+            return k * step / 1000.0
+    raise ValueError("no multiple of %.3f um meets the tracks of a turned tile" % (step / 1000.0))
 
 
 def box(component, macros):
@@ -277,11 +291,12 @@ def check_top(check, design, macros, settings, tile_lengths):
           and bottom_row[0][3] < top_row[0][1], "tiles stand in two rows, the chain's first half on top")
     check(all(top_row[i][0] < top_row[i + 1][0] for i in range(3)), "top row runs west to east, 0 to 3")
     check(all(bottom_row[i][0] > bottom_row[i + 1][0] for i in range(3)), "bottom row runs east to west, 4 to 7")
-    # A turned tile's pins meet the tracks only a step along from an upright tile's, so the bottom row may
-    # stand up to 0.216 um off (flow/top/floorplan.tcl)
+    # A turned tile's pins meet the tracks only some sites along from an upright tile's, so the bottom row
+    # stands off by the least whole number of sites that brings them back (flow/top/floorplan.tcl)
     offsets = [abs(boxes[i][0] - boxes[7 - i][0]) for i in range(4)]
-    check(all(offset <= 0.216 + 1e-3 for offset in offsets),
-          "tile k stands over tile 7-k (at most %.3f um off, 0.216 allowed)" % max(offsets))
+    allowed = turned_offset(SITE_UM, PIN_TRACK_PITCH_UM, 2 * PIN_TRACK_OFFSET_UM - (top_row[0][2] - top_row[0][0]))
+    check(all(offset <= allowed + 1e-3 for offset in offsets),
+          "tile k stands over tile 7-k (at most %.3f um off, %.3f allowed)" % (max(offsets), allowed))
     channels = [top_row[i + 1][0] - top_row[i][2] for i in range(3)]
     check(all(0 < c <= MAX_CHANNEL_UM for c in channels),
           "channels %s um (at most %.0f)" % (", ".join("%.3f" % c for c in channels), MAX_CHANNEL_UM))

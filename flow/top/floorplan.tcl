@@ -36,9 +36,11 @@ proc master_size {name} {
 
 # Macro pins on the tracks
 # The tiles' pins and the SRAMs' lie on the tracks of their own M4 and M5 (0.048 um apart), so each macro's
-# corner goes where those tracks meet the top's, and on the sites and rows. Turned R180, a tile's pins fall
-# back onto the tracks only half a pitch away from where an R0 tile's do, so the bottom row stands 0.216 um
-# east of the top row and 1.08 um up from the die's edge.
+# corner goes where those tracks meet the top's, and on the sites and rows. Turned R180, a tile of width W at
+# x = X puts a pin from x' of its own to X + W - x', so with its pins and the top's tracks both at the
+# tracks' offset o, X must equal 2o - W modulo the pitch: the bottom row stands east of the top row and up
+# from the die's edge by the smallest whole number of sites and rows with that remainder (0.216 and 1.08 um
+# for a tile of 108.0 um, which is a whole number of pitches; 0.270 and 0.270 um for one of 108.81 um).
 proc on_grid {value step phase} {
     set grid [expr {round($value * 1000)}]
     set step [expr {round($step * 1000)}]
@@ -48,18 +50,31 @@ proc on_grid {value step phase} {
 }
 set macro_step_x [expr {$site_width * $pin_track_pitch / [gcd_um $site_width $pin_track_pitch]}]
 set macro_step_y [expr {$row_height * $pin_track_pitch / [gcd_um $row_height $pin_track_pitch]}]
-set turned_x [expr {$macro_step_x / 2}]
-set turned_y [expr {$macro_step_y / 2}]
+# the least multiple of step (a site or a row) whose remainder modulo the pitch is residue, on the 1 nm grid
+proc turned_offset {step pitch residue} {
+    set step [expr {round($step * 1000)}]
+    set pitch [expr {round($pitch * 1000)}]
+    set residue [expr {round($residue * 1000) % $pitch}]
+    for {set k 0} {$k * $step % $pitch != $residue} {incr k} {
+        if {$k > $pitch} {
+            error "no multiple of [expr {$step / 1000.0}] um meets the tracks of a turned tile"
+        }
+    }
+    expr {$k * $step / 1000.0}
+}
 
 # Sizes
 lassign [master_size dr_tile] tile_width tile_height
 lassign [master_size fakeram_256x64] sram_width sram_height
+set turned_x [turned_offset $site_width $pin_track_pitch [expr {2 * $pin_track_offset - $tile_width}]]
+set turned_y [turned_offset $row_height $pin_track_pitch [expr {2 * $pin_track_offset - $tile_height}]]
+puts "turned tiles stand $turned_x um east and $turned_y um up"
 set channel [snap $channel_width $site_width]
 set west_strip [on_grid $west_strip_width $macro_step_x 0]
 set east_strip [snap $east_strip_width $site_width]
 set sram_strip [snap $sram_strip_width $site_width]
 
-# Columns: top row on the grid, bottom row half a step east
+# Columns: top row on the grid, bottom row turned_x east
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
     lappend column_x [on_grid [expr {$west_strip + $column * ($tile_width + $channel)}] $macro_step_x 0]

@@ -48,6 +48,8 @@ set spine_min_height 86.4
 set sram_strip_width 10.8
 set macro_halo_x 1.08
 set pin_track_pitch 0.048
+# the M4 and M5 tracks start 0.012 um from the origin, at the top as in each macro
+set pin_track_offset 0.012
 set macro_halo_y 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -74,11 +76,12 @@ set v6_cut_pitch {0.34 0.08}
 set v8_cut_pitch 0.114
 
 # M7 over the tiles, which the south pins stay clear of, from each tile's west edge: straps every 5.4 um
-# from 2.7 um, and a VSS and VDD pair 1 um apart about the middle, where the straps next to it lie 2.2 um off
+# from 2.7 um, and a VSS and VDD pair 1 um apart about the middle of the tile and of its M6 pins (54.405 um
+# on a tile of 108.81 um), where the straps next to it lie 2.6 and 1.8 um off
 set tile_strap_offset 2.7
-set tile_middle 54.0
+set tile_middle 54.405
 set tile_pair_step 1.0
-set tile_pair_pitch 108.0
+set tile_pair_pitch 108.81
 
 # The platform gives M8 and M9 no resistance, which the drop analysis refuses; these are the
 # extraction rules' values in ohm per square
