@@ -1,7 +1,7 @@
 Roseburg-DR integration notes
 =============================
 
-Roseburg-DR is a hard block of 512.838 by 308.880 um that sits between the
+Roseburg-DR is a hard block of 516.294 by 311.850 um that sits between the
 track finder and the survivor receiver of the trigger ASIC. It takes
 candidates on its west edge and sends survivors on its east edge, and its
 control, test, clock and reset pins are on the south edge. These notes list
@@ -195,7 +195,7 @@ Power
 
 The block takes its supply from a bump array at 50 um pitch over the whole die,
 10 columns by 6 rows centred on it, with VDD and VSS alternating (30 of each).
-Column c is at x = 31.419 + 50c um and row r at y = 29.44 + 50r um from the
+Column c is at x = 33.147 + 50c um and row r at y = 30.925 + 50r um from the
 block's lower left corner. A bump is VDD where c + r is even and VSS where it
 is odd:
 
@@ -204,17 +204,17 @@ is odd:
    :stub-columns: 1
 
    * - y (um)
-     - 31.4
-     - 81.4
-     - 131.4
-     - 181.4
-     - 231.4
-     - 281.4
-     - 331.4
-     - 381.4
-     - 431.4
-     - 481.4
-   * - 279.44
+     - 33.1
+     - 83.1
+     - 133.1
+     - 183.1
+     - 233.1
+     - 283.1
+     - 333.1
+     - 383.1
+     - 433.1
+     - 483.1
+   * - 280.925
      - VSS
      - VDD
      - VSS
@@ -225,7 +225,7 @@ is odd:
      - VDD
      - VSS
      - VDD
-   * - 229.44
+   * - 230.925
      - VDD
      - VSS
      - VDD
@@ -236,7 +236,7 @@ is odd:
      - VSS
      - VDD
      - VSS
-   * - 179.44
+   * - 180.925
      - VSS
      - VDD
      - VSS
@@ -247,7 +247,7 @@ is odd:
      - VDD
      - VSS
      - VDD
-   * - 129.44
+   * - 130.925
      - VDD
      - VSS
      - VDD
@@ -258,7 +258,7 @@ is odd:
      - VSS
      - VDD
      - VSS
-   * - 79.44
+   * - 80.925
      - VSS
      - VDD
      - VSS
@@ -269,7 +269,7 @@ is odd:
      - VDD
      - VSS
      - VDD
-   * - 29.44
+   * - 30.925
      - VDD
      - VSS
      - VDD

@@ -807,7 +807,8 @@ about 612,000 in the block, and 51,082 a tile at 6, about 447,000 in the block
 outline"). The engine and the tile's fixed logic are about 39,000 cells of each
 tile, so the count stays about half as large again as the requirements' 330,000
 even at 6, and the design is neither padded nor cut to meet it. The sizes below
-follow from the synthesis at 6 and are estimates until the tile is signed off.
+follow from the synthesis at 6; the core, outline, channels, strips and die
+are those that the floorplan builds.
 The die, spine and strips are derived as in the runs record "Top floorplan and
 first placement".
 
@@ -820,42 +821,50 @@ first placement".
    * - tile cell area
      - 7,634 um2 with the flops counted as scan flops and with the tap cells
    * - tile core
-     - 7,634 / 0.68 = 11,227 um2, taken as 392 rows of 0.27 um by 1,960
-       sites of 0.054 um, a square of 105.84 um at 68.2%
+     - 7,634 / 0.68 = 11,227 um2 was the plan's figure. The netlist that
+       placement takes, with its scan flops, lockup latches and taps, covers
+       7,818 um2, and the core is 395 rows of 0.27 um by 1,975 sites of
+       0.054 um, a square of 106.65 um at 68.7%
    * - tile outline
-     - 105.84 um and a margin of 1.08 um on each side, 108.0 um square
+     - 106.65 um and a margin of 1.08 um on each side, 108.81 um square,
+       11,840 um2
    * - channels
-     - 10.044 um, under the limit of 12 um. They carry the clock, the supply
-       straps and the wires of the south pins.
+     - 10.422, 9.990 and 9.990 um, under the limit of 12 um. They carry the
+       clock, the supply straps and the wires of the south pins.
    * - west and east strips
-     - 26.028 um and 24.030 um, for the stream pins, the 515 port registers
+     - 26.352 um and 24.300 um, for the stream pins, the 515 port registers
        of each stream, the head, tail and turns
    * - die width
-     - 26.028 + 4 x 108.0 + 3 x 10.044 + 24.030 = 512.19 um
+     - 26.352 + 4 x 108.81 + 10.422 + 2 x 9.990 + 24.300 = 516.294 um
    * - spine
      - at least 86.4 um for routing: three 512-bit buses run along it
        (candidate write data, refit records and survivor records), about
        1,536 wires, which need about 43 um of M4 and M6 tracks at full use and
-       about 86 um at half use. It is raised to 91.53 um so that the die is
-       5:3. The 42.0 um SRAMs leave about 25 um of rows above and below them.
+       about 86 um at half use. It is raised to 93.960 um so that the die is
+       near 5:3. The 42.0 um SRAMs leave about 26 um of rows above and below
+       them.
    * - die height
-     - 2 x 108.0 + 91.53 = 307.53 um
+     - 0.270 + 2 x 108.81 + 93.960 = 311.850 um, the first 0.270 um being the
+       offset that puts the turned tiles' pins on the top's tracks
    * - aspect
-     - 512.19 / 307.53 = 1.665, against 5:3 = 1.667
+     - 516.294 / 311.850 = 1.656, against 5:3 = 1.667; 161,006 um2 against
+       the outline's 162,000 um2
 
 One SRAM pair stands under each tile column, in the middle of the spine. The
 left macro of a pair is mirrored so that both pin edges face a 10.8 um strip
 between them, which holds their address, data and read registers.
 
 The 68% is checked on the tile's netlist as placement takes it, with its scan
-flops, lockup latches and taps, within one point. The netlist of 72f4a34 has
-52,333 such cells of 7,818 um2, 2.4% more than the 7,634 um2 above, and fills
-69.8% of the 11,202 um2 core, 0.8 points over the window. A core of 395 or 396
-rows (106.65 or 106.92 um square) would bring it to 68.7% or 68.4%. The tile
-would then be 108.81 or 109.08 um square, inside the tile's outline goal of
-11,500 to 11,900 um2, and the die at most 516.5 by 309.7 um, under the top's
-162,000 um2. The floorplan is kept for now and the miss is an open item. The
-routed tile, with the repair's buffers and the clock tree, fills 75.3%.
+flops, lockup latches and taps, within one point. That netlist has 52,345 such
+cells of 7,818 um2, 2.4% more than the 7,634 um2 above, and filled 69.8% of the
+core of 392 rows (105.84 um square) that release 1.0 kept. The core of 395 rows
+holds it at 68.7% (runs records "Tile: core of 395 rows for the utilization
+target" and "Tile: clock targets on the core of 395 rows"). The tile is then
+108.81 um square,
+11,840 um2, inside the tile's outline goal of 11,500 to 11,900 um2, and the
+die 516.294 by 311.850 um, under the top's 162,000 um2. The routed tile, with
+the repair's buffers, the hold buffers of the scan links and the clock tree,
+fills 74.7%.
 
 
 Power and IR drop
