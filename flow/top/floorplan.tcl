@@ -38,9 +38,10 @@ proc master_size {name} {
 # The tiles' pins and the SRAMs' lie on the tracks of their own M4 and M5 (0.048 um apart), so each macro's
 # corner goes where those tracks meet the top's, and on the sites and rows. Turned R180, a tile of width W at
 # x = X puts a pin from x' of its own to X + W - x', so with its pins and the top's tracks both at the
-# tracks' offset o, X must equal 2o - W modulo the pitch: the bottom row stands east of the top row and up
-# from the die's edge by the smallest whole number of sites and rows with that remainder (0.216 and 1.08 um
-# for a tile of 108.0 um, which is a whole number of pitches; 0.270 and 0.270 um for one of 108.81 um).
+# tracks' offset o, X must equal 2o - W modulo the pitch: the bottom row stands east of the top row by the
+# smallest whole number of sites with that remainder, and up from the die's edge by the smallest whole
+# number of rows with it that leaves bottom_strip_min under the row (0.216 and 1.08 um for a tile of
+# 108.0 um, which is a whole number of pitches; 0.270 and 2.43 um for one of 108.81 um).
 proc on_grid {value step phase} {
     set grid [expr {round($value * 1000)}]
     set step [expr {round($step * 1000)}]
@@ -50,13 +51,15 @@ proc on_grid {value step phase} {
 }
 set macro_step_x [expr {$site_width * $pin_track_pitch / [gcd_um $site_width $pin_track_pitch]}]
 set macro_step_y [expr {$row_height * $pin_track_pitch / [gcd_um $row_height $pin_track_pitch]}]
-# the least multiple of step (a site or a row) whose remainder modulo the pitch is residue, on the 1 nm grid
-proc turned_offset {step pitch residue} {
+# the least multiple of step (a site or a row), at least least, whose remainder modulo the pitch is residue,
+# on the 1 nm grid
+proc turned_offset {step pitch residue {least 0}} {
     set step [expr {round($step * 1000)}]
     set pitch [expr {round($pitch * 1000)}]
     set residue [expr {round($residue * 1000) % $pitch}]
-    for {set k 0} {$k * $step % $pitch != $residue} {incr k} {
-        if {$k > $pitch} {
+    set least [expr {round($least * 1000)}]
+    for {set k 0} {$k * $step < $least || $k * $step % $pitch != $residue} {incr k} {
+        if {$k * $step > $least + $step * $pitch} {
             error "no multiple of [expr {$step / 1000.0}] um meets the tracks of a turned tile"
         }
     }
@@ -67,7 +70,8 @@ proc turned_offset {step pitch residue} {
 lassign [master_size dr_tile] tile_width tile_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 set turned_x [turned_offset $site_width $pin_track_pitch [expr {2 * $pin_track_offset - $tile_width}]]
-set turned_y [turned_offset $row_height $pin_track_pitch [expr {2 * $pin_track_offset - $tile_height}]]
+set turned_y [turned_offset $row_height $pin_track_pitch [expr {2 * $pin_track_offset - $tile_height}] \
+    $bottom_strip_min]
 puts "turned tiles stand $turned_x um east and $turned_y um up"
 set channel [snap $channel_width $site_width]
 set west_strip [on_grid $west_strip_width $macro_step_x 0]
@@ -84,10 +88,11 @@ proc column_x {column {turned 0}} {
 }
 set die_width [snap [expr {[column_x 3 1] + $tile_width + $east_strip}] $site_width]
 
-# The spine takes what the 5:3 die leaves between the tile rows, and never less than its buses need
+# The spine takes what the 5:3 die leaves between the tile rows and above the strip under the bottom row,
+# and never less than its buses need
 set bottom_y $turned_y
 set spine_bottom [expr {$bottom_y + $tile_height}]
-set spine_top [on_grid [expr {$spine_bottom + max($spine_min_height, $die_width / $die_aspect - 2 * $tile_height)}] $macro_step_y 0]
+set spine_top [on_grid [expr {$spine_bottom + max($spine_min_height, $die_width / $die_aspect - 2 * $tile_height - $bottom_y)}] $macro_step_y 0]
 set spine [expr {$spine_top - $spine_bottom}]
 set die_height [expr {$spine_top + $tile_height}]
 

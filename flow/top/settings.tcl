@@ -50,6 +50,10 @@ set macro_halo_x 1.08
 set pin_track_pitch 0.048
 # the M4 and M5 tracks start 0.012 um from the origin, at the top as in each macro
 set pin_track_offset 0.012
+# The strip under the turned bottom row has no rows; its wires run east and west under the tiles, among
+# them those of the south pins, which lie under the tiles. Without it (0.27 um) a south input reached
+# its register round a tile through the spine, on 337 um of wire.
+set bottom_strip_min 1.08
 set macro_halo_y 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
