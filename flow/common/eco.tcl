@@ -67,9 +67,11 @@ if {[info exists ::env(FLOW_ECO_CLOCK)] && $::env(FLOW_ECO_CLOCK) ne ""} {
 
 repair_timing -setup -hold -hold_margin $hold_margin -few_cells -skip_size_down
 
-# the level's own clock changes that the repair is not to answer
-if {[info exists ::env(FLOW_ECO_LATE)] && $::env(FLOW_ECO_LATE) ne ""} {
-    source $::env(FLOW_ECO_LATE)
+# the level's own clock changes that the repair is not to answer, one script after another
+if {[info exists ::env(FLOW_ECO_LATE)]} {
+    foreach script $::env(FLOW_ECO_LATE) {
+        source $script
+    }
 }
 detailed_placement
 check_placement -verbose
