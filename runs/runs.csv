@@ -63,3 +63,12 @@ tile_clock_395,5139127,tile,route,20.9,0.0,11.8,0,0,,57193,74.2
 tile_clock_395,d3f4eb8,tile,route,31.1,0.0,11.5,0,0,,57149,74.3
 tile_clock_395,e391cee,tile,cts,0.4,0.0,13.0,,,,56483,
 tile_clock_395,e391cee,tile,route,31.8,0.0,14.4,0,0,,57948,74.7
+top_tile_395,ded48a9,top,cts,-104.1,-3536.2,-49.9,,,,55907,
+top_tile_395,ded48a9,top,route,-23.4,-1153.7,7.3,,,,62164,
+top_tile_395,ded48a9,top,eco,-67.8,-124.5,5.0,,,,62700,
+top_tile_395,8c1c713,top,place,-284.8,-240296.6,-36.4,,,,57323,
+top_tile_395,8c1c713,top,cts,-71.6,-230.0,-60.8,,,,55795,
+top_tile_395,8c1c713,top,route,12.4,0.0,6.5,,0,,73196,
+top_tile_395,8c1c713,top,eco,18.1,0.0,3.4,,0,,73358,
+top_tile_395,c28b204,top,eco,18.1,0.0,3.4,,0,,73358,
+top_tile_395,263b165,top,eco,18.0,0.0,3.4,,0,,73360,
