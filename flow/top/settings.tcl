@@ -45,12 +45,7 @@ set west_strip_width 26.0
 set east_strip_width 24.0
 set die_aspect [expr {5.0 / 3.0}]
 set spine_min_height 86.4
-# The strip between an SRAM pair holds its registers on short rows whose M1 and M2 rails are fed only
-# where an M5 strap crosses them (a VDD and a VSS strap every 5.4 um). With the halo of 1.08 um on either
-# side, a strip of two pitches, the halos and a strap's width holds at least two of each whatever its
-# place; at 10.8 um a pair's rows could hold one, and the drop at an SRAM clock buffer in such a strip
-# read 12.4 mV (1.78%) against 8.5 mV where they held two.
-set sram_strip_width 13.08
+set sram_strip_width 10.8
 set macro_halo_x 1.08
 set pin_track_pitch 0.048
 # the M4 and M5 tracks start 0.012 um from the origin, at the top as in each macro
