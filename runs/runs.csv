@@ -72,3 +72,7 @@ top_tile_395,8c1c713,top,route,12.4,0.0,6.5,,0,,73196,
 top_tile_395,8c1c713,top,eco,18.1,0.0,3.4,,0,,73358,
 top_tile_395,c28b204,top,eco,18.1,0.0,3.4,,0,,73358,
 top_tile_395,263b165,top,eco,18.0,0.0,3.4,,0,,73360,
+top_tile_395,0f5f524,top,cts,-74.1,-16193.6,-118.1,,,,55520,
+top_tile_395,0f5f524,top,route,5.8,0.0,7.2,,0,,73060,
+top_tile_395,0f5f524,top,eco,28.4,0.0,-3.8,,0,,73483,
+top_tile_395,593c30a,top,eco,8.6,0.0,7.2,,0,,73477,

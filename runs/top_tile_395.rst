@@ -1,0 +1,206 @@
+Top: laid out on the 395-row tile
+==================================
+
+The tile of 395 rows (runs records "Tile: core of 395 rows for the utilization target" and "Tile:
+clock targets on the core of 395 rows") meets every target of the tile's check and passed sign-off
+whole, but waited for a top laid out on its outline. This record follows that top from its floorplan
+to sign-off, with the candidate port step of the ECO stage (runs record "Top: clock of the candidate
+port registers") and a new step for the AXI clock gate. The runs are in the build folder
+``/var/cache/roseburg/buildA15`` of the release branch; the project's checks on the routed top before
+its ECO stage, which is as far as CI's flow goes, ran in ``/var/cache/roseburg/buildR12``.
+
+What changed
+------------
+
+=========================================== ==========================================================
+item                                        change
+=========================================== ==========================================================
+tile (e391cee, unchanged here)              core of 395 rows by 1,975 sites, 108.81 um square, 11,840
+                                            um2; lockup latches beside the flops that feed them;
+                                            chains ordered by clock leaf after the tree; the route
+                                            stage keeps 25 ps of setup and 13 ps of hold in hand
+turned row's offset (ded48a9)               the least whole number of sites and rows that brings a
+                                            turned tile's pins back onto the top's M4 and M5 tracks:
+                                            with a tile of 108.81 um, which is not a whole number of
+                                            the 0.048 um track pitch, the half step of before (0.216
+                                            and 1.08 um) would leave the pins 0.042 um off the tracks;
+                                            the floorplan check allows the offset that the same rule
+                                            gives
+strip under the bottom row (8c1c713)        at least 1.08 um (2.43 um on this tile), the spine taking
+                                            the die's height less that strip
+tile strap pair (ded48a9)                   about the tile's middle at 54.405 um
+sign-off's bump list (ded48a9)              copied again from the grid stage
+AXI clock gate (c28b204)                    the ECO stage's new step ``flow/top/eco_axi_clock.tcl``
+=========================================== ==========================================================
+
+The die is 516.294 by 311.850 um, 161,006 um2 against the outline's 162,000 um2, at 1.656:1; the
+channels are 10.422, 9.990 and 9.990 um, the spine 91.800 um.
+
+First floorplan: no strip under the bottom row
+----------------------------------------------
+
+At ded48a9 the bottom row stood 0.270 um up from the die's edge, the least row offset that the
+tracks allow. The route stage then read -23.4 ps (TNS -1,153.7 ps) by the tables on the candidate
+inputs, and the ECO stage -67.8 ps (TNS -124.5 ps) on two AXI inputs: ``axi_awaddr[4]`` reached
+``u_axi_slave.reg_write_address[4]`` through nine buffers and 337 um of wire on one net, from the
+channel west of ``u_tile_6`` round the tile through the spine. The south pins lie under the bottom
+tiles, and with 0.27 um under them the router had no east-west track there. On the 108.0 um tile the
+offset had been 1.08 um, four rows, which carried those wires. The floorplan now keeps at least that
+much, which on this tile is 2.43 um (nine rows, the next offset that meets the tracks), and takes it
+from the spine, so that the die keeps its height: the spine is 91.800 um, as on the 108.0 um tile.
+
+============ ========================= ======================= ====================================
+stage        ded48a9 (strip 0.27 um)   8c1c713 (strip 2.43 um) main's top of 3e61357 (108.0 um tile)
+============ ========================= ======================= ====================================
+clock tree   -104.1 ps, TNS -3,536 ps  -71.6 ps, TNS -230 ps   -96.9 ps
+route        -23.4 / +7.3 ps           +12.4 / +6.5 ps         +19.7 / +8.8 ps
+ECO          -67.8 / +5.0 ps           +18.1 / +3.4 ps         +21.2 / +7.1 ps
+cells        62,700                    73,358                  75,068
+============ ========================= ======================= ====================================
+
+Setup and hold are the stages' own closing reports at SS and FF, by the tables; the route and ECO
+stages of 8c1c713 end with no router violation.
+
+Target check on the first full top
+----------------------------------
+
+On the ECO stage of 8c1c713 the target check passed 50 of 52 items. Two missed, both windows of
+a class of registers that exchange data:
+
+* Candidate ports at SS: the earliest capture at -51.2 ps (``u_cand_in.port_data[162]`` to
+  ``[178]``) against -50.0 ps, the least setup margin of the class at zero skew
+  (``port_data[250]``). The ECO stage's candidate step had made 13 of the 14 leaves later (12 to
+  LVT, one to RVT), each to within 14 ps of the clk mean at SS; the check counts from the tile
+  register that launches the inputs in the flat timing (``u_tile_7``), which lies later than that
+  mean.
+* AXI registers at FF: the latest capture at +36.6 ps (``u_regs.counter_byte[8][3][7]`` into
+  ``u_axi_slave.axi_rdata[31]``) against +35.7 ps, the least hold margin of the class at zero skew
+  (the hold loop of ``reg_write_address[0]``). 37 read-data paths lie over +33 ps: the branch behind
+  the AXI clock gate reaches them about 50 ps after the u_regs leaves at FF, and on the top of
+  3e61357 the same window read +30.4 against +35.3 ps.
+
+The AXI gate is the one RVT cell on its branch. A trial on the same database with sign-off's
+parasitics gave these arrivals at the read data registers at FF:
+
+================== ======================== ======================================
+gate               branch at FF             effect
+================== ======================== ======================================
+ICGx1, RVT         229.4 ps                 as built
+ICGx1, LVT         225.4 ps                 4.0 ps earlier
+ICGx1, SLVT        223.4 ps                 6.0 ps earlier
+ICGx2, RVT         229.1 ps                 0.4 ps earlier
+================== ======================== ======================================
+
+With the gate in LVT the AXI inputs keep at least 11.6 ps of hold at FF and 64.2 ps of setup at
+SS, the AXI outputs 59.4 ps and 49.9 ps. The ECO stage now takes the gate to the next faster
+flavour of its size where that gains at least 2 ps at FF (``flow/top/eco_axi_clock.tcl``); on
+this top it chose LVT (225.8 to 221.8 ps at ``axi_rdata[0]``). The ECO stage's figures did not
+move (+18.1/+3.4 ps).
+
+The candidate window was left as it is. Moving the earliest leaves the 1.2 ps it needs would take
+six of them from LVT to RVT, each about 8 ps later at SS and 3.5 ps later at FF, where the candidate
+inputs keep 3.4 ps of hold in the flow's reading; the row stays open with this figure.
+
+The reset synchroniser
+----------------------
+
+The flat timing of the same top then failed hold in the shift and capture modes on one end: the
+removal check of ``u_reset_sync.first_stage`` from ``rst_n``, -8.7 ps at SS and -4.1 ps at FF. In
+the test modes ``rst_n`` is a core input that the tester may change at the clock's mean arrival
+(least input delay 0); the synchroniser's clock comes about 28 ps after that mean and its removal
+time is 47 ps, while the pin lies a few microns from the register on this floorplan. The functional
+constraints, which the stages time, leave the check false. The ECO stage now puts two BUFx2 ahead of
+that pin alone (``flow/top/eco_reset_hold.tcl``, 263b165); the first stage then reads +52.3 ps at
+SS and +26.0 ps at FF, and the worst end of the class is the second stage, +3.5 ps at SS and +2.2 ps
+at FF. The ECO stage ends at +18.0 ps and +3.4 ps with 73,360 cells and no router violation.
+
+The whole sign-off runs of the top at 8c1c713 and c28b204 were stopped when these two findings
+came in.
+
+Drop at the SRAM strips
+-----------------------
+
+The whole run of 263b165 (``-j 8 --record``) passed every group up to its drop analysis, which
+failed: 1.78% on VDD (12.4 mV) and 1.86% on VSS at ``u_event_buffer.u_sram_2.u_macro_clock_buffer``,
+in the strip between the SRAMs under the second tile column, against 1.6%. On the top of 3e61357
+the same analysis read 1.34% and 1.29%, worst in ``u_tile_6``, and 8.5 mV at the SRAM clock buffers.
+The run was stopped there; its log up to that point was kept outside the repository. The strip's
+short rows have M1 and M2 rails that are fed only where an M5 strap (a VDD and a VSS strap every
+5.4 um from x = 0.3 um) crosses them. The strip was 10.8 um with a halo of 1.08 um on each side, so
+its rows span 8.6 um. On the 108.0 um tile the rows of three pairs held two VDD straps and those of
+the first pair one; on the 108.81 um tile, whose pairs stand 0.405 to 2.997 um further east, the rows
+of every pair held one (under the second column the rows span 195.7 to 204.3 um and the strap stands
+at 200.1 um, 3.2 um from the buffer). Clustered by place, the worst points of that run were:
+
+============================================ ========= ========= =========================================
+point                                        VDD       VSS       where
+============================================ ========= ========= =========================================
+``u_sram_2`` clock buffer                    1.78%     1.86%     3.2 um from the strap on its row
+``u_sram_6`` clock buffer                    1.53%     1.43%     3.4 um from it
+``u_sram_4`` clock buffer                              1.30%     2.7 um from it
+``clkbuf_8_17__f_clk``                       1.42%               the spine
+``u_tile_6``, ``u_tile_2``, ``u_tile_1``     1.33%     1.26%     inside the tiles, as on 3e61357
+============================================ ========= ========= =========================================
+
+Two fixes were tried:
+
+* A strip of 13.08 um, two strap pitches with the halos and a strap's width, so that its rows hold at
+  least two straps of each net wherever the pair stands (0f5f524). It moved the SRAMs 1.14 um apart,
+  and the placement, tree and routing that followed came out worse: the route stage read +5.8 ps,
+  the ECO stage left the candidate inputs at -3.8 ps of hold at FF, and with the candidate step held
+  to 5 ps of hold (593c30a, which then moved no leaf) the project's checks read flat timing at
+  -9.2 ps in func at SS (17 ends), -6.8 ps of hold in shift at SS, and the candidate (-71.6 against
+  -55.0 ps at SS, +33.6 against +32.6 ps at FF) and AXI (+71.2 against +62.4 ps at TT) windows
+  missed. Its whole sign-off run was stopped after 35 minutes, and both changes were reverted
+  (f553656, d6804e4).
+* The layout of 263b165 kept, and each SRAM clock buffer moved onto the free sites of its own row
+  nearest to the VDD strap nearest to it, in the ECO stage (``flow/top/eco_sram_clock.tcl``,
+  d5db060). The buffer of ``u_sram_2`` now stands 0.2 um from its strap, that of ``u_sram_6``
+  0.8 um; the others 0.0 to 2.2 um, as far as the free sites allowed. The ECO stage reads +16.7 ps
+  and +4.0 ps with 73,360 cells and no router violation.
+
+Sign-off and the project's checks
+---------------------------------
+
+The steps of ``make signoff`` ran one by one in ``buildA15``, each as its own make target with the
+log and exit code that ``make signoff-summary`` reads: the tile's whole run (``signoff run
+signoff/tile.toml -j 4 --record``, at 70f3df3 on the tile of e391cee, whose inputs did not change
+after), the tile's scan flush and target check, the top's whole run (``-j 8 --record``, at 263b165),
+and the top's checks in the order of ``SIGNOFF_TOP_CHECKS``.
+
+Results on the final layouts (tile of e391cee, top of d5db060):
+
+========================== ====================================================================
+step                       result
+========================== ====================================================================
+sign-off, tile             SIGNOFF PASS, 27 checks passed (``runs/signoff/tile_d5db060.txt``):
+                           setup +36.4 ps, hold +15.2 ps, IR drop 0.51% on VDD and 0.52% on
+                           VSS at 32.0 mW, die 11,840 um2; the record's 19 figures were written
+                           again and equal those of e391cee
+scan flush, tile           PASS
+target check, tile         PASS, every item: utilization 68.7% (74.7% routed), clock-pin slew
+                           56.0 ps at SS, register skew -25.5 against -36.5 ps at SS, scan
+                           neighbours +12.0 against +15.4 ps at FF
+sign-off, top              whole run (``-j 10 --record``) running when this was written; that of
+                           263b165 failed its drop analysis (above)
+scan flush, top            PASS, 32 chains
+final-netlist scan test    PASS
+four-state reset check     PASS
+MBIST on the netlist       PASS
+MBIST on the final layout  PASS, with the layout's SDF at SS and FF
+chain-order file           PASS, 88,481 elements
+flat timing                PASS: func +5.4 ps at SS, hold +19.0 ps at SS and +6.5 ps at FF;
+                           shift and capture hold +3.7 ps at SS and +2.9 ps at FF
+target check, top          OPEN on one item of 52: candidate port skew at SS, -50.5 against
+                           -50.0 ps on 18 of 516 ends (TT and FF pass); AXI registers at FF
+                           +32.5 against +35.7 ps; clock-pin slew 56.0, 46.9 and 44.5 ps at SS,
+                           TT and FF; SLVT 14.8% of 536,944 cells
+========================== ====================================================================
+
+On the routed top before its ECO stage (``buildR12``, the route of 8c1c713, which is that of
+263b165 and d5db060), as CI reads it: clock-pin slew 58.7 ps at SS with no pin over 60 ps, the
+candidate port skew -58.4 against -58.2 ps at SS (one end), the AXI registers +36.5 against
++35.7 ps at FF (three ends) and flat timing -9.7 ps and -4.0 ps of hold in shift and capture, on
+the removal check of ``u_reset_sync.first_stage``; the last three stand in ``signoff/pending`` for
+CI, and the ECO stage mends the last two. CI from a clean clone of a990dcc with an empty HOME ended
+with 29 passed and 0 failed in 30.0 minutes.
