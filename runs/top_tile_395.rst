@@ -181,8 +181,7 @@ scan flush, tile           PASS
 target check, tile         PASS, every item: utilization 68.7% (74.7% routed), clock-pin slew
                            56.0 ps at SS, register skew -25.5 against -36.5 ps at SS, scan
                            neighbours +12.0 against +15.4 ps at FF
-sign-off, top              whole run (``-j 10 --record``) running when this was written; that of
-                           263b165 failed its drop analysis (above)
+sign-off, top              FAIL, stopped after 25 groups (section "Sign-off of d5db060" below)
 scan flush, top            PASS, 32 chains
 final-netlist scan test    PASS
 four-state reset check     PASS
@@ -204,3 +203,24 @@ candidate port skew -58.4 against -58.2 ps at SS (one end), the AXI registers +3
 the removal check of ``u_reset_sync.first_stage``; the last three stand in ``signoff/pending`` for
 CI, and the ECO stage mends the last two. CI from a clean clone of a990dcc with an empty HOME ended
 with 29 passed and 0 failed in 30.0 minutes.
+
+Sign-off of d5db060
+-------------------
+
+Sign-off's whole run of the top of d5db060 (``-j 10 --record``, ``buildA15/signoff/top``) passed
+lock, size, design, structure, bench, coverage, equiv, rtl, gatesim, placement, lvs, mutants,
+crossings, drc, grid, power, macros, parasitics, corners and ir, and failed two groups:
+
+* electrical: slew at SS on 28 pins in every mode, 362.5 ps against 320 ps, on the output net of
+  one INVx1 (``_48232_``) with 27 loads (OA222 select inputs). The whole run of 263b165 read the
+  same 362 ps. The ECO stage's design repair had let it stand on its own reading of the same
+  parasitics.
+* slack, 109 of 120 items: the removal check of ``rst_n`` at ``u_reset_sync.second_stage`` in
+  shift and capture, -7.6 ps at SS, -8.5 ps at TT and -8.7 ps at FF (the run of 263b165 read the
+  same, -7.5 to -8.2 ps), where the flat timing reads +3.7 and +2.9 ps; and the hold of
+  ``cand_data[5]`` into ``u_cand_in.port_data[5]`` at FF, -0.4 ps (2 of 31,562 ends), where the
+  ECO stage's own report read +4.0 ps.
+
+The drop analysis passed with 1.33% on VDD and 1.26% on VSS, worst in ``u_tile_2`` and
+``u_tile_1``. The run was stopped after these groups, since the top had to change again; its log
+up to there was kept outside the repository.
