@@ -9,6 +9,12 @@
 # and it answered 3.4 ps more clock at FF by slowing the inputs, which cost them 10 ps of setup margin at SS.
 set cand_port_floor 14
 set cand_port_ceiling 35
+# A later leaf takes hold from the inputs at FF, which the repair above has already padded: a move is kept
+# only while each of the leaf's port registers keeps this much hold at its D pin, read at every corner.
+# The step's reading stood about 3 ps above the stage's closing report on the top of 0f5f524, and
+# sign-off read the inputs 4.4 ps below that report on the top of d5db060 (-0.4 ps at cand_data[5]),
+# where the step ran without this bound.
+set cand_port_hold_floor 8
 
 # candidate port registers by leaf net
 set cand_leaves [dict create]
@@ -37,6 +43,16 @@ proc leaf_reading {pins} {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
     list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $slew
+}
+
+# least hold slack at the D pins of a leaf's port registers, over the corners
+proc leaf_hold {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set data [get_pins [regsub {/CLK$} [get_full_name $pin] /D]]
+        set worst [expr {min($worst, [get_property $data slack_min])}]
+    }
+    return $worst
 }
 
 proc vt_variant {master vt} {
@@ -102,9 +118,12 @@ foreach net [lsort -dictionary [dict keys $cand_leaves]] {
             $driver swapMaster $variant
         }
         lassign [leaf_reading $pins] new_early new_late new_slew
-        puts [format "  %s %s: SS %.1f to %.1f ps, FF %.1f to %.1f ps, slew %.1f ps" $net \
-            [expr {$move eq "buffer" ? "buffer" : [[$driver getMaster] getName]}] $early $new_early $late $new_late $new_slew]
-        if {$new_early >= $floor && $new_late <= $ceiling && $new_slew <= $clock_slew_bound} {
+        set new_hold [leaf_hold $pins]
+        puts [format "  %s %s: SS %.1f to %.1f ps, FF %.1f to %.1f ps, slew %.1f ps, hold %.1f ps" $net \
+            [expr {$move eq "buffer" ? "buffer" : [[$driver getMaster] getName]}] $early $new_early $late $new_late \
+            $new_slew $new_hold]
+        if {$new_early >= $floor && $new_late <= $ceiling && $new_slew <= $clock_slew_bound
+                && $new_hold >= $cand_port_hold_floor} {
             set done $move
             break
         }

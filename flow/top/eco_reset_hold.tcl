@@ -11,16 +11,20 @@
 set reset_hold_cell BUFx2_ASAP7_75t_R
 set reset_hold_stages 2
 
-set reset_pin_name {u_reset_sync.first_stage$_DFF_PN0_/RESETN}
-set reset_flop [$block findInst {u_reset_sync.first_stage$_DFF_PN0_}]
-if {$reset_flop eq "NULL" || [llength [get_pins $reset_pin_name]] != 1} {
-    error "no reset synchroniser pin $reset_pin_name"
-}
-lassign [$reset_flop getLocation] reset_x reset_y
+# Sign-off's whole run of d5db060 then read the second stage's removal at -7.6 ps at SS and -8.7 ps at
+# FF, where the flat timing had read +3.7 and +2.9 ps, so both stages take the delay.
 set reset_dbu [$block getDbUnitsPerMicron]
-for {set stage_index 0} {$stage_index < $reset_hold_stages} {incr stage_index} {
-    insert_buffer -buffer_cell $reset_hold_cell -load_pins [get_pins $reset_pin_name] \
-        -location [list [expr {double($reset_x) / $reset_dbu}] [expr {double($reset_y) / $reset_dbu}]] \
-        -buffer_name reset_hold_$stage_index -net_name reset_hold_$stage_index
+foreach reset_stage {first_stage second_stage} {
+    set reset_pin_name "u_reset_sync.${reset_stage}\$_DFF_PN0_/RESETN"
+    set reset_flop [$block findInst "u_reset_sync.${reset_stage}\$_DFF_PN0_"]
+    if {$reset_flop eq "NULL" || [llength [get_pins $reset_pin_name]] != 1} {
+        error "no reset synchroniser pin $reset_pin_name"
+    }
+    lassign [$reset_flop getLocation] reset_x reset_y
+    for {set stage_index 0} {$stage_index < $reset_hold_stages} {incr stage_index} {
+        insert_buffer -buffer_cell $reset_hold_cell -load_pins [get_pins $reset_pin_name] \
+            -location [list [expr {double($reset_x) / $reset_dbu}] [expr {double($reset_y) / $reset_dbu}]] \
+            -buffer_name reset_hold_${reset_stage}_$stage_index -net_name reset_hold_${reset_stage}_$stage_index
+    }
+    puts "reset synchroniser: $reset_hold_stages $reset_hold_cell ahead of $reset_pin_name"
 }
-puts "reset synchroniser: $reset_hold_stages $reset_hold_cell ahead of $reset_pin_name"
