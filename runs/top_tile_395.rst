@@ -224,3 +224,39 @@ crossings, drc, grid, power, macros, parasitics, corners and ir, and failed two 
 The drop analysis passed with 1.33% on VDD and 1.26% on VSS, worst in ``u_tile_2`` and
 ``u_tile_1``. The run was stopped after these groups, since the top had to change again; its log
 up to there was kept outside the repository.
+
+The ECO steps for those misses (58d9350)
+----------------------------------------
+
+Three changes to the ECO stage, on the same routed top (the route of 8c1c713):
+
+* Slew: the one net over the limit is ``_23210_``, the INVx1's output behind the MBIST select
+  register, into the SRAM input muxes. The stages hold the test controls (``scan_mode``,
+  ``scan_en`` and that register's output) by case analysis, which leaves the net constant and
+  without a slew in their timing (0 ps), while sign-off limits every net's slew. A new step
+  (``flow/top/eco_signal_slew.tcl``) frees the three controls, reads every signal net's driver at
+  SS against 270 ps, upsizes the driver until it reads under, and reads the mode's constraints
+  again: INVx1 to INVx2, 362.0 to 197.3 ps. A first version that read the nets with the controls
+  held found none.
+* Removal: both synchroniser stages now take two BUFx2 ahead of their ``RESETN``. Flat timing then
+  reads +19.0 ps of hold at SS and +6.5 ps at FF in shift and capture.
+* Candidate hold: the candidate step keeps a leaf's move only while each of its port registers keeps
+  8 ps of hold at FF in the step's own reading, since sign-off read the inputs 4.4 ps under the
+  stage's closing report. On this top no leaf keeps that much, so none moves, and the candidate
+  inputs' setup at SS falls back: flat timing reads -7.3 ps in func, mbist and tap at SS on 15
+  candidate inputs (``port_data[14]`` and its neighbours), and the target check -57.4 against
+  -49.9 ps on 464 of 516 ends. The moves of d5db060 held flat setup at +5.4 ps and cost sign-off's
+  hold 0.4 ps at one input: the port registers' leaves trade SS setup of the candidate inputs
+  against their FF hold, and the two timers part by 4 to 5 ps on that hold.
+
+The ECO stage reads +3.2 ps and +6.5 ps with 73,362 cells and no router violation. The project's
+checks on this top: scan flush, final-netlist scan, four-state reset, both MBIST runs and the
+chain-order file pass; flat timing fails setup at SS as above (its summary prints OPEN, because the
+open item ``flat-timing`` that CI's routed top needs matches any flat miss; that is a weakness of
+the check's open-item key, listed here); the target check is OPEN on the candidate port skew alone.
+
+Sign-off's whole run of 58d9350 (``-j 11 --record``, ``buildA15/signoff/top``) had passed lock,
+size, design, structure, bench, coverage, equiv, rtl, gatesim, placement, lvs, mutants, drc, grid,
+power, crossings and macros after 57 minutes, and had not reached parasitics, electrical, slack and
+the drop analysis when this record was written; its result is not known here. By the flat timing
+above, its slack check is expected to miss setup at SS on the candidate inputs.
