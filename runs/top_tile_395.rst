@@ -257,6 +257,8 @@ the check's open-item key, listed here); the target check is OPEN on the candida
 
 Sign-off's whole run of 58d9350 (``-j 11 --record``, ``buildA15/signoff/top``) had passed lock,
 size, design, structure, bench, coverage, equiv, rtl, gatesim, placement, lvs, mutants, drc, grid,
-power, crossings and macros after 57 minutes, and had not reached parasitics, electrical, slack and
-the drop analysis when this record was written; its result is not known here. By the flat timing
-above, its slack check is expected to miss setup at SS on the candidate inputs.
+power, crossings, macros, parasitics, electrical (31 of 31), slack (120 of 120) and corners after
+71 minutes, and had not ended when this record was written; the drop analysis and the groups after
+it were still running, and the run's verdict is not known here. Sign-off's slack times the top with
+the tiles' Liberty views, where flat timing reads the tiles' netlists and parasitics, and the two
+part on the candidate inputs: sign-off passes them, flat timing misses them by 7.3 ps.
