@@ -81,9 +81,10 @@ $(TOP)/12_route.odb: $(TOP)/11_cts.odb flow/top/route.tcl flow/common/route.tcl 
 TOP_ECO_SIGNOFF ?= $(BUILD)/flow_signoff/top
 $(TOP)/13_eco.odb: export FLOW_ECO_SPEF := $(TOP_ECO_SIGNOFF)/parasitics
 $(TOP)/13_eco.odb: export FLOW_ECO_CLOCK := flow/top/eco_clock.tcl
-$(TOP)/13_eco.odb: export FLOW_ECO_LATE := flow/top/eco_port_clock.tcl flow/top/eco_axi_clock.tcl \
+$(TOP)/13_eco.odb: export FLOW_ECO_LATE := flow/top/eco_port_clock.tcl flow/top/eco_cand_hold.tcl flow/top/eco_axi_clock.tcl \
         flow/top/eco_reset_hold.tcl flow/top/eco_sram_clock.tcl flow/top/eco_signal_slew.tcl
 $(TOP)/13_eco.odb: $(TOP)/12_route.odb flow/common/eco.tcl flow/top/eco_clock.tcl flow/top/eco_port_clock.tcl \
+        flow/top/eco_cand_hold.tcl \
         flow/top/eco_axi_clock.tcl flow/top/eco_reset_hold.tcl flow/top/eco_sram_clock.tcl \
         flow/top/eco_signal_slew.tcl flow/common/report_timing.tcl $(TOP_COMMON)
 	$(call pnr_stage,top,flow/common/eco.tcl,$<,$@,$(TOP_SDC))
