@@ -16,9 +16,13 @@
 # parasitics until it is routed and extracted again, which reads its hold low and its setup high by
 # about the wire's delay.
 #
-# The floor of 20 ps leaves flat timing about 10 ps at SS; on the top of 58d9350 it moved 139 inputs,
-# all by a buffer in LVT, and their least hold at FF read 8.8 ps (runs/top_tile_395.rst).
-set cand_setup_floor 20
+# On the route of 8c1c713 a floor of 20 ps moved 42 inputs and left flat timing +3.6 ps at SS on them,
+# 16 ps under the step's reading, since the hold buffers that the stage's own repair adds have no
+# parasitics yet when the step reads them; the target check then read the class's least setup margin
+# at zero skew as 56.5 ps, on those inputs, against port registers captured up to 57.5 ps early. Each
+# ps of floor gives those inputs about a ps of margin, so the floor of 26 ps aims at about 62 ps, 4 to
+# 5 ps clear of the skew (runs/top_tile_395.rst).
+set cand_setup_floor 26
 set cand_hold_floor 5
 
 if {[info exists ::env(FLOW_REPORT_HOOK)] && $::env(FLOW_REPORT_HOOK) ne ""} {
