@@ -51,7 +51,8 @@ def main():
     parser.add_argument("--reports", nargs="+", required=True, help="MODE_CORNER.rpt of verify/flat_timing.tcl")
     parser.add_argument("--top", required=True, help="folder of the top's netlist and parasitics")
     parser.add_argument("--tile", required=True, help="folder of the tile's netlist and parasitics")
-    parser.add_argument("--pending", help="open-item list, read for the key flat-timing")
+    parser.add_argument("--pending", help="open-item list, read for each miss's key (flat-timing-CHECK-MODE-CORNER, "
+                        "flat-timing-edge-TILE-SIDE)")
     arguments = parser.parse_args()
 
     problems = []
@@ -78,8 +79,9 @@ def main():
         rows.append((mode, corner, setup, hold))
         for check, values in (("setup", setup), ("hold", hold)):
             if values and values[0] < 0:
-                failures.append(f"{check} in {mode} at {corner}: WNS {values[0]:.1f} ps, TNS {values[1]:.1f} ps, "
-                                f"{values[2]} endpoints")
+                failures.append((f"flat-timing-{check}-{mode}-{corner}",
+                                 f"{check} in {mode} at {corner}: WNS {values[0]:.1f} ps, TNS {values[1]:.1f} ps, "
+                                 f"{values[2]} endpoints"))
         if mode == "shift" and corner == "FF":
             shift_edges = figures["edges"]
 
@@ -111,25 +113,29 @@ def main():
                 if value == "missing" or (value is None and side.startswith("scan")):
                     problems.append(f"no shift hold path through {tile}/{side}")
                 elif value is not None and value < 0:
-                    failures.append(f"shift hold through {tile}/{side} at FF: {value:.1f} ps")
+                    failures.append((f"flat-timing-edge-{tile}-{side}",
+                                     f"shift hold through {tile}/{side} at FF: {value:.1f} ps"))
 
     print()
     for line in problems:
         print(f"  cannot judge: {line}")
-    for line in failures:
-        print(f"  {line}")
+    # Each miss stands open only under a row of its own key; one miss without a row fails the check
+    reasons = {key: open_item(arguments.pending, key) for key, _ in failures}
+    for key, line in failures:
+        print(f"  {line}" + ("" if reasons[key] is None else f" (open item {key})"))
     if problems:
         print(f"FLAT TIMING FAIL ({len(problems)} inputs not read in full)")
         return 1
     if not failures:
         print("FLAT TIMING PASS")
         return 0
-    reason = open_item(arguments.pending, "flat-timing")
-    if reason is not None:
-        print(f"FLAT TIMING OPEN ({len(failures)} misses, listed in the open items: {reason})")
-        return 0
-    print(f"FLAT TIMING FAIL ({len(failures)} misses)")
-    return 1
+    unlisted = [key for key, _ in failures if reasons[key] is None]
+    if unlisted:
+        print(f"FLAT TIMING FAIL ({len(failures)} misses, {len(unlisted)} not in the open items: {', '.join(unlisted)})")
+        return 1
+    listed = sorted(set(reasons.values()))
+    print(f"FLAT TIMING OPEN ({len(failures)} misses, each listed in the open items: {' / '.join(listed)})")
+    return 0
 
 
 if __name__ == "__main__":

@@ -273,7 +273,8 @@ flat-timing-broken: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef ver
 	$(call flat_session,func,SS,$(FLAT_BROKEN)/sdc/func.sdc,$(FLAT_BROKEN)/func_SS.rpt)
 	$(call flat_session,shift,FF,$(FLAT_BROKEN)/sdc/shift.sdc,$(FLAT_BROKEN)/shift_FF.rpt)
 	python3 verify/flat_timing.py --top $(FLAT)/top --tile $(FLAT)/tile \
-	    --reports $(FLAT_BROKEN)/func_SS.rpt $(FLAT_BROKEN)/shift_FF.rpt | tee $(FLAT_BROKEN)/summary.txt; \
+	    --reports $(FLAT_BROKEN)/func_SS.rpt $(FLAT_BROKEN)/shift_FF.rpt --pending signoff/pending \
+	    | tee $(FLAT_BROKEN)/summary.txt; \
 	    exit $${PIPESTATUS[0]}
 
 # Test views of the final layouts: scan shift and capture, MBIST with faults in several macros, and the chain
