@@ -616,14 +616,15 @@ stream port the outside register is the one that the port budget counts from,
 the register nearest the mean clock arrival.
 
 The tile's registers are classes of their own, and the flow's 30 ps skew
-setting is only the tree builder's goal. The 37.7 ps that the tile spreads at
-SS over every register includes pairs that never exchange data and the exit
-lockup latches, while its functional paths see -22.7 to +20.8 ps against their
-window of -22.9 to +49.6 ps.
+setting is only the tree builder's goal. The 37.7 ps that the tile of 72f4a34
+spread at SS over every register included pairs that never exchange data and the
+exit lockup latches; on the tile of e391cee its functional paths see -25.5 to
++24.8 ps at SS against their window of -36.5 to +50.0 ps.
 
 The windows below are in ps, early capture first. They come from the target
-check on the tile of 72f4a34 and the top of f3e21ac after the ECO stage of
-1c07bd7 (runs record "Targets of the final tile and top").
+check on the tile of e391cee and the top of df9cb52 after its ECO stage (runs
+records "Tile: clock targets on the core of 395 rows" and "Top: laid out on the
+395-row tile").
 
 .. list-table::
    :header-rows: 1
@@ -640,59 +641,59 @@ check on the tile of 72f4a34 and the top of f3e21ac after the ECO stage of
        of one tile, the boundary register of the next, the head, turns and
        tail
      - func
-     - -224.0, +112.9
-     - -382.3, +78.1
-     - -469.1, +58.4
+     - -181.9, +127.7
+     - -357.0, +88.3
+     - -449.6, +65.0
    * - refit bus
      - the spine's last stage and the tile's refit input registers
      - func
-     - -153.0, +195.2
-     - -330.4, +127.4
-     - -414.5, +89.2
+     - -140.2, +206.0
+     - -301.9, +135.3
+     - -387.9, +95.5
    * - control bus
      - the chain control and the tile's control edge registers
      - func
-     - -215.7, +220.3
-     - -360.8, +155.4
-     - -437.6, +118.9
+     - -209.0, +250.7
+     - -347.6, +176.4
+     - -423.2, +133.4
    * - scan edges
      - a top segment's lockup latch and the tile's first scan flop, the
        tile's exit latch and what follows it
      - shift
-     - -268.1, +5,174.4
-     - -494.7, +5,117.2
-     - -626.1, +5,082.4
+     - -282.1, +5,189.2
+     - -508.9, +5,127.9
+     - -636.5, +5,092.6
    * - candidate ports
      - the candidate port registers and ``cand_credit``'s register
      - func
-     - -57.5, +86.5
-     - -111.5, +54.7
-     - -136.1, +36.5
+     - -61.0, +99.4
+     - -121.5, +60.1
+     - -152.1, +39.1
    * - survivor ports
      - the survivor port registers and ``surv_credit``'s register
      - func
-     - -208.2, +121.4
-     - -282.6, +77.5
-     - -325.0, +51.4
+     - -179.4, +138.7
+     - -260.2, +90.1
+     - -305.3, +61.6
    * - AXI registers
      - registers on ``axi_clk`` and the ``clk`` registers they exchange
        data with
      - func
-     - -183.8, +80.4
-     - -348.5, +52.8
-     - -434.6, +36.5
+     - -231.6, +78.4
+     - -380.2, +51.0
+     - -457.8, +35.5
    * - tile registers
      - the tile's own registers, functional paths
      - func
-     - -22.9, +49.6
-     - -223.2, +32.1
-     - -327.1, +22.2
+     - -36.5, +50.0
+     - -237.2, +32.1
+     - -337.5, +22.1
    * - tile scan chains
      - neighbours on the tile's scan chains
      - shift
-     - -9,512.4, +28.9
-     - -9,666.4, +19.8
-     - -9,754.0, +12.5
+     - -9,723.5, +33.0
+     - -9,809.8, +22.8
+     - -9,854.0, +15.4
 
 The lockup latches give the scan edges half a cycle of hold. The hold windows
 are narrow where the flow's hold repair has padded a path with no skew to its

@@ -78,3 +78,5 @@ top_tile_395,0f5f524,top,eco,28.4,0.0,-3.8,,0,,73483,
 top_tile_395,593c30a,top,eco,8.6,0.0,7.2,,0,,73477,
 top_tile_395,d5db060,top,eco,16.7,0.0,4.0,,0,,73360,
 top_tile_395,58d9350,top,eco,3.2,0.0,6.5,,0,,73362,
+top_tile_395,ec8d937,top,eco,13.3,0.0,6.5,,0,,73362,
+top_tile_395,df9cb52,top,eco,19.1,0.0,6.5,,0,,73362,

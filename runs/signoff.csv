@@ -25,16 +25,16 @@ top,bench_pathological_interval_cycles,490
 top,bench_pathological_latency_cycles,470
 top,bench_refit_one_tile_latency_cycles,420
 top,bench_survivor_latency_cycles,411
-top,cell_area_um2,11065.3
-top,core_area_um2,157852
-top,die_area_um2,158405
+top,cell_area_um2,10942.1
+top,core_area_um2,159752
+top,die_area_um2,161006
 top,excepted_endpoints,2797
 top,exceptions,18
-top,hold_slack_ns,0.002829
+top,hold_slack_ns,0.005893
 top,max_delays_ns,22.2221
 top,period_ns,0.7407
-top,power_mw,351.951
-top,setup_slack_ns,0.014739
-top,synth_cells,38013
-top,timed_endpoints,161095
-top,wire_length_um,1.27433e+06
+top,power_mw,354.55
+top,setup_slack_ns,0.026456
+top,synth_cells,37807
+top,timed_endpoints,161090
+top,wire_length_um,1.25659e+06

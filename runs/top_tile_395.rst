@@ -7,7 +7,8 @@ whole, but waited for a top laid out on its outline. This record follows that to
 to sign-off, with the candidate port step of the ECO stage (runs record "Top: clock of the candidate
 port registers") and a new step for the AXI clock gate. The runs are in the build folder
 ``/var/cache/roseburg/buildA15`` of the release branch; the project's checks on the routed top before
-its ECO stage, which is as far as CI's flow goes, ran in ``/var/cache/roseburg/buildR12``.
+its ECO stage, which is as far as CI's flow goes, ran in ``/var/cache/roseburg/buildR12``. The ECO
+stage of df9cb52 and its sign-off ran in ``/var/cache/roseburg/buildS8``, on a copy of those layouts.
 
 What changed
 ------------
@@ -31,6 +32,10 @@ strip under the bottom row (8c1c713)        at least 1.08 um (2.43 um on this ti
 tile strap pair (ded48a9)                   about the tile's middle at 54.405 um
 sign-off's bump list (ded48a9)              copied again from the grid stage
 AXI clock gate (c28b204)                    the ECO stage's new step ``flow/top/eco_axi_clock.tcl``
+candidate hold buffers (ec8d937, df9cb52)   the ECO stage's new step ``flow/top/eco_cand_hold.tcl``:
+                                            the hold buffers of candidate inputs short of 26 ps of
+                                            setup at SS made LVT while their port registers keep
+                                            5 ps of hold
 =========================================== ==========================================================
 
 The die is 516.294 by 311.850 um, 161,006 um2 against the outline's 162,000 um2, at 1.656:1; the
@@ -258,7 +263,94 @@ the check's open-item key, listed here); the target check is OPEN on the candida
 Sign-off's whole run of 58d9350 (``-j 11 --record``, ``buildA15/signoff/top``) had passed lock,
 size, design, structure, bench, coverage, equiv, rtl, gatesim, placement, lvs, mutants, drc, grid,
 power, crossings, macros, parasitics, electrical (31 of 31), slack (120 of 120) and corners after
-71 minutes, and had not ended when this record was written; the drop analysis and the groups after
-it were still running, and the run's verdict is not known here. Sign-off's slack times the top with
+71 minutes; the session ended it there, before the drop analysis and the groups after it, so its
+verdict is not known. It was not run again, since the top changed (below). Sign-off's slack times the top with
 the tiles' Liberty views, where flat timing reads the tiles' netlists and parasitics, and the two
 part on the candidate inputs: sign-off passes them, flat timing misses them by 7.3 ps.
+
+Where the timers part on the candidate inputs
+---------------------------------------------
+
+The candidate inputs' budget counts from the clock's mean arrival at the registers (``at_mean_arrival``
+in the SDC), and each timer takes that mean over the registers it sees. Read on the final top of
+58d9350 (probe scripts outside the repository, same layout and parasitics for the last two):
+
+====================================== =================== ============== ==============
+reading                                reference register  SS (ps)        FF (ps)
+====================================== =================== ============== ==============
+flat timing (tiles' netlists)          a tile's register   338.9          195.0
+sign-off (tiles' Liberty views)        a top register      327.3          186.1
+the ECO stage, as sign-off reads       a top register      335.0          187.4
+====================================== =================== ============== ==============
+
+The port registers' leaf came at 281.6 ps at SS and 216.5 ps at FF in flat timing, and 286.0 and
+221.0 ps in sign-off. So the same input read, at SS, -7.3 ps flat, +2.1 ps in the ECO stage and
++10.0 ps at sign-off (``cand_data[14]``), and its hold at FF +30.5 ps flat; ``cand_data[5]``, the
+least hold, read +19.4 ps flat, +7.3 ps in the ECO stage and +6.0 ps at sign-off. Each input ran
+through three or four hold buffers of the repair, mostly BUFx2 in RVT: about 29 ps at SS and 12 ps at
+FF each. A hold buffer made LVT gave about 7.5 ps of setup at SS for 2 ps of hold at FF, a better
+trade than a later leaf (7 ps at SS for 3.3 ps at FF, from the candidate step's log), and than
+taking a buffer out (28 ps for 11 ps).
+
+Faster hold buffers on the candidate inputs (ec8d937, df9cb52)
+---------------------------------------------------------------
+
+A new ECO step, ``flow/top/eco_cand_hold.tcl``, runs after the candidate step. It reads as sign-off
+does (without the terms that the repairs add for switching neighbours). For each candidate input
+whose port register keeps less than a floor of setup at SS, it makes the hold buffers on the input's
+path LVT, one at a time, then takes them out, one at a time, while the port register keeps 5 ps of
+hold at SS and FF. A move that leaves less hold is undone.
+
+==================== ============ ========== ============ ============ ====================
+floor (commit)       inputs moved flat SS    flat FF hold ECO         candidate window (SS)
+==================== ============ ========== ============ ============ ====================
+none (58d9350)       0            -7.3 ps    +6.5 ps      +3.2/+6.5   -57.4 against -49.9
+20 ps (ec8d937)      42           +3.6 ps    +6.5 ps      +13.3/+6.5  -57.5 against -56.5
+26 ps (df9cb52)      136          +9.4 ps    +6.5 ps      +19.1/+6.5  -57.5 against -61.0
+==================== ============ ========== ============ ============ ====================
+
+With the floor of 20 ps, flat timing read the moved inputs 16 ps under the step's reading, not 9.4
+ps: when the step reads them, the hold buffers that the stage's own repair has just added have no
+parasitics yet. The target check then set the class's least setup margin at zero skew on three
+inputs that the step had left (``port_data[397]``, ``[257]`` and ``[250]``, +6.9 to +8.0 ps flat,
+56.5 to 57.7 ps of margin), 1.0 ps short of the earliest capture. Each ps of floor gives such an
+input about a ps of margin, so the floor went to 26 ps. Every move at either floor was a buffer
+made LVT; none was taken out. At 26 ps the step made 169 buffers LVT on 136 inputs, and the least
+hold of a moved input in its reading was 7.9 ps. The flat FF hold of +6.5 ps is a scan path into
+``u_refit_arbiter``, not a candidate input. The ECO of ec8d937 ran at 8 threads and that of
+df9cb52 at 4, the build's default; cells stay 73,362 (RVT 37,269, LVT 30,362, SLVT 5,715 at
+df9cb52).
+
+On the top of df9cb52 every project check passes: flat timing in every mode (+9.4 ps at SS in func,
+mbist and tap, +6.5 ps of hold at FF), the target check with every class inside its window (the
+candidate ports -57.5 against -61.0 ps at SS), scan flush, the final-netlist scan, the four-state
+reset check, both MBIST runs and the chain order.
+
+Sign-off of df9cb52
+-------------------
+
+Sign-off's whole run of the top of df9cb52 (``make signoff-run-top``, ``-j 11 --record``) ended
+``SIGNOFF PASS top: 29 passed`` after 2 hours 22 minutes: slack 120 of 120 with setup +26.5 ps and
+hold +5.9 ps, electrical 31 of 31, IR drop 1.33% on VDD and 1.26% on VSS at 354.6 mW, clocks,
+constrained, exceptions, sdc, routing, drc, lvs, equiv, rtl, gatesim, bench, mutants and the levels
+check all passing (``runs/signoff/top_df9cb52.txt``). Its figures replaced the top's rows of
+``runs/signoff.csv``. The five audits of the timing groups, one a mode at SS, took 62 of those
+minutes.
+
+``make signoff-summary`` then read both levels, with the tile's whole run and checks of the same
+tile layout (e391cee, run on the 25th) and the top's checks above:
+
+::
+
+    SIGNOFF tile: PASS (sign-off PASS, scan-flush-tile PASS, check-targets-tile PASS)
+    SIGNOFF top: PASS (sign-off PASS, scan-flush-top PASS, scan-final PASS, xcheck PASS, mbist-netlist PASS,
+                       mbist-final PASS, chain-order PASS, flat-timing PASS, check-targets-top PASS)
+
+These steps ran one by one in the build folder ``/var/cache/roseburg/buildS8`` (a copy of the layouts
+of ``buildA15`` with the ECO stage run again), not as one command. A ``make signoff THREADS=4
+SIGNOFF_JOBS=11`` from a clean clone at f4ffd71 rebuilt the tile's routed DEF, the top's routed DEF
+and the top's ECO DEF byte for byte equal to these, and its tile run ended ``SIGNOFF PASS tile: 27
+passed``; its top run had not ended when this record was written (``runs/signoff/summary_df9cb52.txt``).
+
+The whole run of ec8d937 (floor 20) was stopped after 50 minutes, with every group passed up to
+power, once the floor of 26 had closed the candidate window; its layout stays in ``buildA15``.
