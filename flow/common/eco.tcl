@@ -61,6 +61,11 @@ if {[llength $scan_enable]} {
 
 # the level's own repair of its routed clock tree, whose nets are routed again below
 set clock_nets {}
+# a clock net that a step rewires or moves: kept on the clock layers and routed again below
+proc reroute_clock_net {name} {
+    set_net_routing -layers [join $::clock_layers -] [get_nets $name]
+    lappend ::clock_nets $name
+}
 if {[info exists ::env(FLOW_ECO_CLOCK)] && $::env(FLOW_ECO_CLOCK) ne ""} {
     source $::env(FLOW_ECO_CLOCK)
 }

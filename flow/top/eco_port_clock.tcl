@@ -140,8 +140,7 @@ foreach net [lsort -dictionary [dict keys $cand_leaves]] {
     # A buffer moves pins off the leaf, whose wires then go; a driver of another Vt keeps them
     if {$done eq "buffer"} {
         foreach name [list $net [$new_net getName]] {
-            set_net_routing -layers [join $clock_layers -] [get_nets $name]
-            lappend clock_nets $name
+            reroute_clock_net $name
         }
     }
     incr later

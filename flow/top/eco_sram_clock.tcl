@@ -20,6 +20,8 @@ if {![llength $vdd_m5]} {
     error "no VDD strap on M5"
 }
 
+set sram_dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($sram_clock_reach * $sram_dbu)}]
 set sram_buffers {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_event_buffer\.u_sram_\d+\.u_macro_clock_buffer$} [$inst getName]]} {
@@ -28,6 +30,25 @@ foreach inst [$block getInsts] {
 }
 if {[llength $sram_buffers] != 8} {
     error "[llength $sram_buffers] SRAM clock buffers found, not 8"
+}
+
+# The cells on the buffers' rows, in one walk over the design: each buffer then reads their places
+# as they stand, the buffers moved before it included
+set row_bands {}
+foreach buffer $sram_buffers {
+    set box [$buffer getBBox]
+    lappend row_bands [list [$box yMin] [expr {[$box yMin] + [$box dy]}]]
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    foreach band $row_bands {
+        lassign $band band_y0 band_y1
+        if {[$ibox yMin] < $band_y1 && [$ibox yMax] > $band_y0} {
+            lappend row_cells $inst
+            break
+        }
+    }
 }
 
 foreach buffer $sram_buffers {
@@ -48,7 +69,7 @@ foreach buffer $sram_buffers {
         error "no row under [$buffer getName]"
     }
     set taken {}
-    foreach other [$block getInsts] {
+    foreach other $row_cells {
         if {$other eq $buffer} continue
         set obox [$other getBBox]
         if {[$obox yMin] < $y + [$box dy] && [$obox yMax] > $y
@@ -71,7 +92,6 @@ foreach buffer $sram_buffers {
         continue
     }
     # free sites nearest to the strap, within reach
-    set reach [expr {round($sram_clock_reach * [$block getDbUnitsPerMicron])}]
     set best ""
     set origin [$row_box xMin]
     for {set step 0} {$step * $site_dbu <= $reach} {incr step} {
@@ -97,15 +117,14 @@ foreach buffer $sram_buffers {
         puts "SRAM clock buffer [$buffer getName]: no free sites within $sram_clock_reach um of its strap, left as it is"
         continue
     }
-    set dbu [$block getDbUnitsPerMicron]
     $buffer setLocation $best $y
     puts [format "SRAM clock buffer %s: centre %.3f to %.3f um, VDD strap at %.3f um" [$buffer getName] \
-        [expr {double($centre) / $dbu}] [expr {($best + $width / 2.0) / $dbu}] [expr {double($strap) / $dbu}]]
+        [expr {double($centre) / $sram_dbu}] [expr {($best + $width / 2.0) / $sram_dbu}] \
+        [expr {double($strap) / $sram_dbu}]]
     foreach iterm [$buffer getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            set_net_routing -layers [join $clock_layers -] [get_nets [$net getName]]
-            lappend clock_nets [$net getName]
+            reroute_clock_net [$net getName]
         }
     }
 }
