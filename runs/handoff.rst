@@ -119,3 +119,45 @@ manifest again lists 28 files. The top's GDS is streamed from a copy of the DEF 
 run of 3e61357 read (``runs/top_clock_eco.rst``). It differs from that run's GDS in 3,048 bytes. The first
 30 of them (``cmp -l``) lie in the time stamps of the library and structure headers; the rest were not
 traced.
+
+Views of the top of df9cb52
+---------------------------
+
+``make handoff`` ran again at 7bc03d8 (build folder ``/var/cache/roseburg/buildR8``, four threads),
+on the routed tile of e391cee and the top of df9cb52 after its ECO stage, which that folder's ECO
+stage had rebuilt byte for byte at fd42b74. It wrote the same 28 files and the manifest in about an hour, most of
+it in sign-off's parasitics group of each level, as before.
+
+=================== ============== ==============
+file, in bytes      tile           top
+=================== ============== ==============
+GDS                 76,449,570     295,405,246
+LEF                 147,564        426,594
+netlist             11,683,738     82,644,094
+Liberty SS          2,285,107      3,564,803
+Liberty TT          2,277,065      3,429,598
+Liberty FF          2,267,715      3,426,731
+SPEF, each corner   95,192,265     172,496,601
+SDC func            410,504        533,553
+SDC mbist                          533,553
+SDC tap                            533,486
+SDC shift           411,397        521,142
+SDC capture         411,397        521,142
+=================== ============== ==============
+
+The clock of the top as a block, from its Liberty views (smallest input slew, rising edge) and the
+views runs' own print of the mean:
+
+======================================== ========== ========== ==========
+``clk`` at the registers, rising edge    SS         TT         FF
+======================================== ========== ========== ==========
+earliest (``min_clock_tree_path``)       212.9 ps   167.1 ps   142.7 ps
+mean                                     294.5 ps   229.3 ps   194.4 ps
+latest (``max_clock_tree_path``)         387.2 ps   299.5 ps   251.9 ps
+mean of ``axi_clk``                      311.1 ps   242.1 ps   205.5 ps
+======================================== ========== ========== ==========
+
+What the sections above say of the views' form (one session a corner, the tile's views equal to
+those the top was built on, the boundary paths that leave out the SRAMs) was not checked again on
+these files.
+
