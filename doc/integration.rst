@@ -107,7 +107,8 @@ The insertion delay from the ``clk`` pin to the block's registers is given by
 the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``
 of ``clk``, here at the smallest input slew). The mean arrival, from which the
 port budgets count, was read on the same layout and parasitics when the views
-were written (runs record "Hand-off views"):
+were written (runs record "Hand-off views", section "Views of the top of
+df9cb52"):
 
 .. list-table::
    :header-rows: 1
@@ -118,21 +119,21 @@ were written (runs record "Hand-off views"):
      - TT
      - FF
    * - earliest register
-     - 189.8 ps
-     - 147.7 ps
-     - 125.2 ps
+     - 212.9 ps
+     - 167.1 ps
+     - 142.7 ps
    * - mean, ``clk``
-     - 297.0 ps
-     - 232.0 ps
-     - 197.6 ps
+     - 294.5 ps
+     - 229.3 ps
+     - 194.4 ps
    * - latest register
-     - 394.6 ps
-     - 303.6 ps
-     - 254.8 ps
+     - 387.2 ps
+     - 299.5 ps
+     - 251.9 ps
    * - mean, ``axi_clk``
-     - 312.7 ps
-     - 241.7 ps
-     - 203.7 ps
+     - 311.1 ps
+     - 242.1 ps
+     - 205.5 ps
 
 ``axi_aclken`` comes from the chip's clock controller, is timed to ``clk``, and
 must be high in every second ``clk`` cycle, exactly the cycle that ends on a
