@@ -293,17 +293,14 @@ workload's power (0.8% in the tiles and 1.6% in the top grid), which is 3% at
 1.25 times that power. The drop in the chip's own bumps and package is outside
 that budget.
 
-The power is that of sign-off's power check in its whole run of the top (runs
-record "Sign-off of the top", at eb71663, on the top of f3e21ac after its first
-ECO stage), at TT on the workload at 740.7 ps, with activity from the
-testbench's workload run at 6 cells a tile. That run has no cell delays, so
-glitch power is left out. The tiles count with the power of the tile's own
-sign-off run (runs record "Sign-off of the tile", f908b6e). The top grid's drop
-is that of sign-off's power and drop checks on the final top of 70abe11, after
-its ECO stage, with each tile at the power of its own run (runs record "Top
-power grid and static IR drop", folder so_ir4, 351.9 mW). The drop is static, with ideal supplies at points
-along every strap under each bump. The figures at 1.25 times the power are
-scaled, since the static drop follows the current, and were not run. Every
+The power and the top grid's drop are those of sign-off's whole run of the
+final top of df9cb52 (runs record "Top: laid out on the 395-row tile", section
+"Sign-off of df9cb52"), at TT on the workload at 740.7 ps, with activity from
+the testbench's workload run at 6 cells a tile. That run has no cell delays, so
+glitch power is left out. The tiles count with the 32.02 mW of the tile's own
+sign-off run (the tile of e391cee). The drop is static, with ideal supplies at
+points along every strap under each bump. The figures at 1.25 times the power
+are scaled, since the static drop follows the current, and were not run. Every
 figure here rests on the SRAMs being taken at 3 mW each, as the specification
 assumes, and is an estimate.
 
@@ -316,34 +313,29 @@ assumes, and is an estimate.
      - 1.25 times the workload
      - limit at the workload
    * - power of the block
-     - 350.3 mW
-     - 437.8 mW
+     - 354.6 mW
+     - 443.2 mW
      -
    * - of which the eight tiles
-     - 253.8 mW (8 x 31.72)
-     - 317.2 mW
+     - 256.1 mW (8 x 32.02)
+     - 320.2 mW
      -
    * - of which the eight SRAMs
      - 24 mW (assumed)
      - 30 mW
      -
    * - drop in the top grid, VDD
-     - 1.33% (9.3 mV, in u_tile_6)
-     - 1.66%
+     - 1.33% (9.3 mV, in u_tile_2)
+     - 1.67%
      - 1.6%
    * - drop in the top grid, VSS
-     - 1.29% (9.0 mV, in u_tile_1)
-     - 1.61%
+     - 1.26% (8.9 mV, in u_tile_1)
+     - 1.58%
      - 1.6%
    * - drop in the tile
-     - 0.43% (VDD 0.420%, VSS 0.428%)
-     - 0.54%
+     - 0.52% (VDD 0.51%, VSS 0.52%)
+     - 0.65%
      - 0.8%
-
-The top's drop has not been read by a whole sign-off run of the final top.
-The whole run at e739ea2 counted the tiles at 0 mW and its drop does not
-stand. The last whole run with the tiles' power, at eb71663 on the earlier
-grid, read 4.92% on VDD and 5.12% on VSS.
 
 
 Test
