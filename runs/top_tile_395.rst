@@ -350,7 +350,12 @@ These steps ran one by one in the build folder ``/var/cache/roseburg/buildS8`` (
 of ``buildA15`` with the ECO stage run again), not as one command. A ``make signoff THREADS=4
 SIGNOFF_JOBS=11`` from a clean clone at f4ffd71 rebuilt the tile's routed DEF, the top's routed DEF
 and the top's ECO DEF byte for byte equal to these, and its tile run ended ``SIGNOFF PASS tile: 27
-passed``; its top run had not ended when this record was written (``runs/signoff/summary_df9cb52.txt``).
+passed``. Its top run ended ``SIGNOFF PASS top: 29 passed`` with the same figures (setup +26.5 ps,
+hold +5.9 ps, 354.6 mW), and every project check of both levels passed, so the single command
+ended with ``SIGNOFF tile: PASS`` and ``SIGNOFF top: PASS`` (``runs/signoff/summary_clean_f4ffd71.txt``,
+``runs/signoff/top_clean_f4ffd71.txt``). It took 253 minutes: the layouts of both levels, the
+ECO stage's sign-off parasitics, the two whole runs at 11 jobs and the checks, on a machine that ran
+other sign-off, CI and hand-off runs beside it.
 
 The whole run of ec8d937 (floor 20) was stopped after 50 minutes, with every group passed up to
 power, once the floor of 26 had closed the candidate window; its layout stays in ``buildA15``.
