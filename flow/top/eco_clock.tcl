@@ -13,7 +13,7 @@ proc slow_loads {net bound} {
     }
 }
 
-set clock_nets {}
+set repaired_nets {}
 set upsized 0
 set copies 0
 foreach net [sta::find_all_clk_nets] {
@@ -34,7 +34,7 @@ foreach net [sta::find_all_clk_nets] {
     if {[get_property $output slew_max] < $slew_before} {
         puts [format "clock driver %s to %s: %.1f to %.1f ps" [$inst getName] [lindex $clock_buffers $size] \
             $slew_before [get_property $output slew_max]]
-        lappend clock_nets $name
+        lappend repaired_nets $name
         incr upsized
     }
 
@@ -68,15 +68,14 @@ foreach net [sta::find_all_clk_nets] {
     $copy setPlacementStatus PLACED
     puts [format "clock net %s: %d loads up to %.1f ps keep %s, %d go to %s" $name [llength $slow] $worst \
         [$inst getName] [llength $others] [$copy getName]]
-    lappend clock_nets $name [$copy_net getName]
+    lappend repaired_nets $name [$copy_net getName]
     incr copies
 }
 # The incremental router does not keep clock nets to the clock layers (one such net went down to M2 and M3,
 # 71 ps at a buffer behind it), so the nets that lose their wires are held to them. An input net only
 # gains a pin or a new pin shape and keeps its wires: held to the layers as well, one was routed anew and
 # 10 um longer.
-set clock_nets [lsort -unique $clock_nets]
-foreach name $clock_nets {
-    set_net_routing -layers [join $clock_layers -] [get_nets $name]
+foreach name [lsort -unique $repaired_nets] {
+    reroute_clock_net $name
 }
 puts "routed clock tree: $upsized drivers upsized and $copies copied against $clock_slew_bound ps"
