@@ -204,8 +204,9 @@ an input buffer of 8 beats (``INBUF_DEPTH``) and gives one credit for each beat
 that leaves it. A beat sent without a credit is a protocol error and its
 outcome is not defined.
 
-``cand_credit`` is low while the core reset is asserted, and beats are ignored
-then. The core reset is released at the second rising edge of ``clk`` after
+``cand_credit`` is low from the second rising edge of ``clk`` after ``rst_n``
+falls until the credits restart, and beats are ignored while the core reset is
+asserted. The core reset is released at the second rising edge of ``clk`` after
 ``rst_n`` rises, and the input unit, which registers it once more, one edge
 later. The unit then waits 16 cycles and sends 8 credits, one a cycle, so the
 finder sees them at the 21st to 28th rising edges after ``rst_n`` rises. From
@@ -218,7 +219,9 @@ than 8 cycles before or after the block (see `Reset release`_).
 
 While MBIST is requested, the block stops sending credits at the first point
 where no event is open at the input. An event that is open keeps getting
-credits until its ``cand_eop`` beat has been taken.
+credits until its ``cand_eop`` beat has been taken. The block holds every owed
+credit, those of dropped beats included, while MBIST is requested and no event
+is open, and sends them once an event opens or the request ends.
 
 Beats are grouped into events as follows. A beat with ``cand_sop`` opens an
 event, and a beat with ``cand_eop`` closes it. A beat with both is an event of
@@ -226,7 +229,11 @@ one candidate. A beat with ``cand_sop`` while an event is open closes the open
 event as truncated and opens a new one. A beat without ``cand_sop`` while no
 event is open is dropped and counted. The first ``CAPACITY`` beats of an event
 (48 at 6 cells a tile) are stored, and later beats of the same event are
-dropped and counted, and the event is flagged.
+dropped and counted, and the event is flagged. An event whose ``CAPACITY``-th
+beat has no ``cand_eop`` is flagged and processed at once. Its later beats, up
+to and including a closing ``cand_eop`` beat, are dropped and counted.
+``EVENTS_TRUNCATED`` counts the event once, three cycles after that
+``CAPACITY``-th beat leaves the input buffer, and not again when it is closed.
 
 
 Survivor stream
@@ -311,7 +318,7 @@ Registers
      - [0] an event is loading, sweeping or draining, or survivor beats are
        still to be sent. [1] MBIST owns the SRAM port, from its grant until
        the start level falls. [2] MBIST is requested, from the start level
-       until it falls.
+       until it falls. Bits 31 to 3 read 0.
    * - 0x010 + 4k
      - ``LAYER_GEOM[k]``
      - RW
@@ -401,10 +408,10 @@ Same-cycle outcomes
      - a counter can advance at the ``clk`` edge between two AXI edges, and a
        read sees it
 
-The snapshot is taken when an event's first candidate is ready to leave the
-input buffer (see :doc:`plan`). A testbench that wants a write to apply to an
-event must finish the write before that event's first candidate has left the
-input buffer.
+The snapshot is taken in the cycle in which an event starts, at least three
+cycles before the credit of its first candidate (see :doc:`plan`). A testbench
+that wants a write to apply to an event must finish the write before that
+cycle.
 
 
 Event buffer port

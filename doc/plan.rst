@@ -341,9 +341,12 @@ Configuration
 -------------
 
 The cuts (``min_hits``, ``max_sweeps``) and the layer constants are written
-over AXI4-Lite. The top takes one snapshot of them when an event's first
-candidate is ready to leave the input buffer, that is when it heads the buffer,
-a half is free and the chain takes a new event. The snapshot is sent to every
+over AXI4-Lite. The top takes one snapshot of them in the cycle in which an
+event starts, that is when its first candidate heads the input buffer, a half
+is free and the chain takes a new event. The candidate leaves the buffer at
+least one cycle later, and later still while the ring holds or other accesses
+take the port, so the snapshot is taken at least three cycles before that
+candidate's credit. The snapshot is sent to every
 tile in the same cycle as one beat on the refit bus, flagged by
 ``refit_rec_config``. No refit is in flight then, so the tiles take the beat
 into use when it arrives. The candidate does not wait for it. The bus keeps its
@@ -740,9 +743,10 @@ resets from that copy, so a register sees the reset from the second edge after
 least one edge of ``axi_clk`` with the gate held open, and every pipeline that
 the reset must clear, with margin. The testbench run ``+test=reset_min``
 applies each reset at its minimum length, alone and together. While the core
-reset is asserted no port accepts a transfer: ``cand_credit`` is low,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and
-``surv_credit`` is ignored. The credit restart after reset is part of the
+reset is asserted no port accepts a transfer: ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are low, and ``surv_credit`` is ignored.
+``cand_credit`` is low from the second rising edge of ``clk`` after ``rst_n``
+falls until the credits restart. The credit restart after reset is part of the
 stream protocols in :doc:`interface`.
 
 

@@ -117,7 +117,7 @@ Removal
 -------
 
 The removed layers are the original mask without the kept mask: one or two of them, called a and
-b. Each block then runs the same steps.
+b, a being the lower layer. Each block then runs the same steps.
 
 1. P_j = C h'_j for each removed layer j, where h' = (1024, u >> 4, w) is the layer's row in Q1.10,
    and C the covariance in units of its mantissa. P is shifted right by the mantissa width and
@@ -131,9 +131,10 @@ b. Each block then runs the same steps.
 6. The determinant: R_aa R_bb - R_ab^2 for two hits, R_aa for one. The vector v = adj(R) r:
    (R_bb r_a - R_ab r_b, R_aa r_b - R_ab r_a) for two hits, r_a for one.
 7. The reciprocal: with t the position of the determinant's leading one and i the seven bits after
-   it, y = round(2^20 / (128 + i + 0.5)), a 13-bit table value, and 1 / det = y * 2^-(t + 13).
-8. v is scaled to 12 bits by its spread q (the bit length of its larger magnitude): v' = (v << 11)
-   >> q. Then s_j = (v'_j * y) >> 12.
+   it, padded with zeros on the right when the determinant has fewer than eight bits,
+   y = round(2^20 / (128 + i + 0.5)), a 13-bit table value, and 1 / det = y * 2^-(t + 13).
+8. v is scaled to 12 bits by its spread q (the bit length of its larger component without the sign
+   bit: of v for v >= 0, of -v - 1 for v < 0): v' = (v << 11) >> q. Then s_j = (v'_j * y) >> 12.
 9. The correction shift c = t + n + 12 - q. The new helix is x' = x - ((P_a s_a + P_b s_b) >> c),
    saturated to the helix ranges (18, 16 and 12 bits for r-phi, 18 and 18 for r-z, quarter LSB).
 10. All six residuals are computed from x' by the definition above.
