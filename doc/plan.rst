@@ -779,10 +779,12 @@ Modes
      - scan shift on the ``clk`` root
    * - capture
      - 10 ns
-     - ``scan_mode`` 1, ``scan_en`` 0
-     - scan capture
+     - ``scan_mode`` 1, ``scan_en`` free
+     - scan capture, with the ``scan_en`` edges before and after it
 
-The tile has func, shift and capture only. In the test modes the AXI clock gate
+The tile has func, shift and capture only. Capture leaves ``scan_en`` free at
+both levels, so its path from the pin to every scan flop is timed from its 40%
+budget, and the shift and functional paths are both timed at 10 ns. In the test modes the AXI clock gate
 is open, so ``axi_clk`` is not a separate clock there. With ``scan_mode`` high
 the clock gates are forced open, the core reset follows ``rst_n`` directly, the
 SRAM outputs are bypassed and the MBIST start level is blocked.

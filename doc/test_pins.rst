@@ -37,8 +37,9 @@ the tester may use.
        capture, hold 0. Not checked for setup in func, mbist and tap.
    * - ``scan_en``
      - in
-     - 40% of the ``clk`` period, like ``scan_in``. Every mode holds it
-       constant (1 in shift, 0 in the others), so no mode times a change of it.
+     - 40% of the ``clk`` period, like ``scan_in``: 4.0 ns of 10 ns, hold 0.
+       Capture leaves it free and times its edges for setup and hold. The
+       other modes hold it constant (1 in shift, 0 in func, mbist and tap).
    * - ``scan_mode``
      - in
      - static. Every mode holds it constant.

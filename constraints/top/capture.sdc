@@ -6,7 +6,7 @@ set axi_clock_defined 0
 source [file join $constraints clocks.sdc]
 
 set scan_mode_value 1
-set scan_enable_value 0
+set scan_enable_value free
 set mbist_select_value free
 source [file join $constraints test_controls.sdc]
 

@@ -3,8 +3,11 @@
 # The tester raises scan mode for shift and capture alone
 set_case_analysis $scan_mode_value [get_ports scan_mode]
 
-# Scan enable selects the chains' inputs while they shift
-set_case_analysis $scan_enable_value [get_ports scan_en]
+# Scan enable selects the chains' inputs while they shift. Capture leaves it free, so that the tester's edges
+# on it around the capture edge are timed from its budget.
+if {$scan_enable_value ne "free"} {
+    set_case_analysis $scan_enable_value [get_ports scan_en]
+}
 
 # The MBIST select register steers the SRAM inputs between the event buffer and the MBIST controller. It is
 # held through its flop's output, which is inverted on flops that have only QN.

@@ -48,12 +48,14 @@ remove_fillers
 global_route -start_incremental
 set before [snapshot $block]
 
-# Every mode holds scan_en by case analysis, so no repair so far has seen the slew of its tree, which
-# sign-off limits all the same; it is freed for a repair of slew and load, and held again after
+# The stages' constraints hold scan_en by case analysis, so only the route stage's hold repair has seen its
+# tree, and no repair its slew, which sign-off limits all the same. It is freed for a repair of slew and
+# load and of the hold that capture times, and held again after.
 set scan_enable [get_ports -quiet scan_en]
 if {[llength $scan_enable]} {
     unset_case_analysis $scan_enable
     repair_design
+    repair_timing -hold -hold_margin $hold_margin -few_cells
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     read_signoff_parasitics $corners

@@ -16,6 +16,15 @@ estimate_parasitics -global_routing
 set setup_margin [expr {[info exists setup_margin] ? $setup_margin : 0}]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
 
+# The stages' constraints hold scan_en by case analysis, while capture times its edges on the same tree and
+# budget: its hold is repaired with it free, and the hold put back
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+    repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+    set_case_analysis 0 $scan_enable
+}
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
