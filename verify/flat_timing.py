@@ -2,6 +2,7 @@
 """Summary of the top's flat timing, one report for each mode and corner."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -11,6 +12,12 @@ from open_items import open_item
 # cells that carry no timing: fill, taps and decaps
 NO_TIMING = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 EXPECTED_BLOCKS = 8
+CHECKS = ("setup", "hold")
+
+
+def negative(value):
+    """True for a slack below zero, including one that the report rounds to -0.00."""
+    return math.copysign(1, value) < 0
 
 
 def read_report(path):
@@ -27,22 +34,48 @@ def read_report(path):
         match = re.search(r"STA-0198\].*?: (\S+) is neither a module nor a library cell", line)
         if match and not NO_TIMING.match(match.group(1)):
             problems.append(f"{path}: {match.group(1)} has no timing model")
-    figures = {"blocks": None, "checks": {}, "edges": {}}
+    figures = {"blocks": None, "checks": {}, "edges": {}, "endpoints": {"setup": [], "hold": []}, "lists": {}}
     for line in text.splitlines():
         words = line.split()
-        if line.startswith("FLAT BLOCKS"):
-            figures["blocks"] = int(words[2])
-        elif line.startswith("FLAT ") and len(words) == 10 and words[4] == "wns":
-            figures["checks"][words[3]] = (float(words[5]), float(words[7]), int(words[9]))
-        elif line.startswith("FLAT ") and len(words) == 8 and words[3] == "block":
-            figures["edges"][(words[4], words[5])] = None if words[7] == "none" else float(words[7])
-        elif line.startswith("FLAT ") and not line.startswith("FLAT REPORT END"):
+        if not line.startswith("FLAT ") or line.startswith("FLAT REPORT END"):
+            continue
+        try:
+            if line.startswith("FLAT BLOCKS"):
+                figures["blocks"] = int(words[2])
+            elif len(words) == 10 and words[4] == "wns":
+                figures["checks"][words[3]] = (float(words[5]), float(words[7]), int(words[9]))
+            elif len(words) == 8 and words[3] == "block":
+                figures["edges"][(words[4], words[5])] = None if words[7] == "none" else float(words[7])
+            elif len(words) == 7 and words[3] in CHECKS and words[4] == "endpoint":
+                figures["endpoints"][words[3]].append((words[5], float(words[6])))
+            elif len(words) == 10 and words[3] in CHECKS and words[4:10:2] == ["endpoints", "of", "cap"]:
+                figures["lists"][words[3]] = (int(words[5]), int(words[7]), int(words[9]))
+            else:
+                raise ValueError
+        except ValueError:
             problems.append(f"{path}: line not understood: {line.strip()}")
     if figures["blocks"] != EXPECTED_BLOCKS:
         problems.append(f"{path}: {figures['blocks']} tiles annotated, expected {EXPECTED_BLOCKS}")
-    for check in ("setup", "hold"):
+    for check in CHECKS:
         if check not in figures["checks"]:
             problems.append(f"{path}: no {check} line")
+            continue
+        wns, _, failing = figures["checks"][check]
+        endpoints = figures["endpoints"][check]
+        if check not in figures["lists"]:
+            problems.append(f"{path}: no list of the failing {check} endpoints")
+            continue
+        listed, counted, cap = figures["lists"][check]
+        pins = [pin for pin, _ in endpoints]
+        if len(endpoints) != listed or len(set(pins)) != len(pins):
+            problems.append(f"{path}: {len(endpoints)} {check} endpoint lines ({len(set(pins))} pins), "
+                            f"the list says {listed}")
+        if counted != failing or listed > failing or (listed < failing and listed < cap):
+            problems.append(f"{path}: {listed} {check} endpoints listed of {counted}, "
+                            f"against {failing} failing and a cap of {cap}")
+        if negative(wns) != (failing > 0) or not all(negative(slack) for _, slack in endpoints):
+            problems.append(f"{path}: {check} WNS {wns} with {failing} failing endpoints, "
+                            f"and the listed ones do not agree")
     return figures, problems
 
 
@@ -51,8 +84,8 @@ def main():
     parser.add_argument("--reports", nargs="+", required=True, help="MODE_CORNER.rpt of verify/flat_timing.tcl")
     parser.add_argument("--top", required=True, help="folder of the top's netlist and parasitics")
     parser.add_argument("--tile", required=True, help="folder of the tile's netlist and parasitics")
-    parser.add_argument("--pending", help="open-item list, read for each miss's key (flat-timing-CHECK-MODE-CORNER, "
-                        "flat-timing-edge-TILE-SIDE)")
+    parser.add_argument("--pending", help="open-item list, read for each miss's key "
+                        "(flat-timing-CHECK-MODE-CORNER-PIN, flat-timing-edge-TILE-SIDE)")
     arguments = parser.parse_args()
 
     problems = []
@@ -65,7 +98,8 @@ def main():
         source = "routed, parasitics extracted" if match.group(1) == "extracted" else \
             "not routed, parasitics estimated from the placement"
         print(f"{level} from {match.group(2)} ({source})")
-    failures = []
+    misses = []
+    unnamed = {}
     rows = []
     shift_edges = None
     for path in arguments.reports:
@@ -78,10 +112,18 @@ def main():
         hold = figures["checks"].get("hold")
         rows.append((mode, corner, setup, hold))
         for check, values in (("setup", setup), ("hold", hold)):
-            if values and values[0] < 0:
-                failures.append((f"flat-timing-{check}-{mode}-{corner}",
-                                 f"{check} in {mode} at {corner}: WNS {values[0]:.1f} ps, TNS {values[1]:.1f} ps, "
+            if not values or values[2] == 0:
+                continue
+            misses.append((None, f"{check} in {mode} at {corner}: WNS {values[0]:.1f} ps, TNS {values[1]:.1f} ps, "
                                  f"{values[2]} endpoints"))
+            for pin, slack in figures["endpoints"][check]:
+                misses.append((f"flat-timing-{check}-{mode}-{corner}-{pin}", f"  {slack:.1f} ps at {pin}"))
+            # The endpoints beyond the report's cap are not named, so no open item can cover them
+            beyond = values[2] - len(figures["endpoints"][check])
+            if beyond > 0:
+                key = f"flat-timing-{check}-{mode}-{corner}-({beyond} more)"
+                unnamed[key] = beyond
+                misses.append((key, f"  {beyond} more endpoints beyond the report's list"))
         if mode == "shift" and corner == "FF":
             shift_edges = figures["edges"]
 
@@ -113,28 +155,34 @@ def main():
                 if value == "missing" or (value is None and side.startswith("scan")):
                     problems.append(f"no shift hold path through {tile}/{side}")
                 elif value is not None and value < 0:
-                    failures.append((f"flat-timing-edge-{tile}-{side}",
-                                     f"shift hold through {tile}/{side} at FF: {value:.1f} ps"))
+                    misses.append((f"flat-timing-edge-{tile}-{side}",
+                                   f"shift hold through {tile}/{side} at FF: {value:.1f} ps"))
 
     print()
     for line in problems:
         print(f"  cannot judge: {line}")
     # Each miss stands open only under a row of its own key; one miss without a row fails the check
-    reasons = {key: open_item(arguments.pending, key) for key, _ in failures}
-    for key, line in failures:
-        print(f"  {line}" + ("" if reasons[key] is None else f" (open item {key})"))
+    keys = [key for key, _ in misses if key is not None]
+    reasons = {key: None if key in unnamed else open_item(arguments.pending, key) for key in keys}
+    for key, line in misses:
+        if key is None:
+            print(f"  {line}")
+        else:
+            status = "never open" if key in unnamed else "not in the open items" if reasons[key] is None else "open item"
+            print(f"  {line} ({status}: {key})")
     if problems:
         print(f"FLAT TIMING FAIL ({len(problems)} inputs not read in full)")
         return 1
-    if not failures:
+    if not keys:
         print("FLAT TIMING PASS")
         return 0
-    unlisted = [key for key, _ in failures if reasons[key] is None]
+    count = len(keys) - len(unnamed) + sum(unnamed.values())
+    unlisted = [key for key in keys if reasons[key] is None]
     if unlisted:
-        print(f"FLAT TIMING FAIL ({len(failures)} misses, {len(unlisted)} not in the open items: {', '.join(unlisted)})")
+        print(f"FLAT TIMING FAIL ({count} misses, not in the open items: {', '.join(unlisted)})")
         return 1
     listed = sorted(set(reasons.values()))
-    print(f"FLAT TIMING OPEN ({len(failures)} misses, each listed in the open items: {' / '.join(listed)})")
+    print(f"FLAT TIMING OPEN ({len(keys)} misses, each listed in the open items: {' / '.join(listed)})")
     return 0
 
 

@@ -31,12 +31,30 @@ set ::clock_tree_built $env(FLAT_CLOCK_TREE)
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# summary lines, then the worst paths
+# summary lines, each with its failing endpoints, worst first
+set endpoint_cap 200
 foreach {check side} {setup max hold min} {
     set wns [sta::format_time [sta::worst_slack_cmd $side] 2]
     set tns [sta::format_time [sta::total_negative_slack_cmd $side] 2]
     set failing [sta::endpoint_violation_count $side]
     puts "FLAT $mode $corner $check wns $wns tns $tns failing $failing"
+
+    # An endpoint can end paths of several groups, so each pin is kept once with its worst slack. A group
+    # that reaches the cap yields the cap's worth of pins alone, so a short list means a complete one.
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count $endpoint_cap \
+                      -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set pin [get_full_name [get_property $path endpoint]]
+        if {$slack < 0 && (![dict exists $worst $pin] || $slack < [dict get $worst $pin])} {
+            dict set worst $pin $slack
+        }
+    }
+    set listed [lrange [lsort -real -stride 2 -index 1 $worst] 0 [expr {2 * $endpoint_cap - 1}]]
+    foreach {pin slack} $listed {
+        puts "FLAT $mode $corner $check endpoint $pin [format %.2f $slack]"
+    }
+    puts "FLAT $mode $corner $check endpoints [expr {[llength $listed] / 2}] of $failing cap $endpoint_cap"
 }
 
 # Hold across each block's edge: the scan path in and out of it, and its other pins
@@ -59,9 +77,6 @@ foreach block $blocks {
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
-# every failing endpoint, up to 100 a group
-puts "FAILING ENDPOINTS"
-report_checks -path_delay min_max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -digits 1 -fields {slew capacitance fanout}
 report_checks -path_delay min -digits 1 -fields {slew capacitance fanout}
 report_clock_latency -digits 1

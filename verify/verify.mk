@@ -260,8 +260,12 @@ xcheck-broken: $(XCHECK_DEPS)
 xcheck-rtl:
 	tools/xcheck.sh
 
-# The check's own test: the functional mode's clock at 500 ps, so that setup must fail at SS
+# The check's own test: the functional mode's clock at 500 ps, so that setup must fail at SS, and in shift
+# mode scan_in[0] changing 1 ns before the clock's mean arrival, so that the first flop of chain 0 misses
+# hold at FF. Both misses must be named as not in the open items. Where the summary names no unlisted
+# shift hold at FF, the target ends with success, as a bad input that is not caught must.
 FLAT_BROKEN := $(VERIFY)/flat_broken
+FLAT_BROKEN_HOLD := set_input_delay {*}$$core -min -1000 [get_ports {scan_in[0]}]
 
 .PHONY: flat-timing-broken
 
@@ -270,12 +274,16 @@ flat-timing-broken: $(FLAT)/top/parasitics.spef $(FLAT)/tile/parasitics.spef ver
 	cp $(TOP_SDCS) $(FLAT_BROKEN)/sdc/
 	sed -i 's/^set clk_period 740.7$$/set clk_period 500/' $(FLAT_BROKEN)/sdc/func.sdc
 	grep -q "^set clk_period 500$$" $(FLAT_BROKEN)/sdc/func.sdc
+	echo '$(FLAT_BROKEN_HOLD)' >> $(FLAT_BROKEN)/sdc/shift.sdc
+	grep -qxF '$(FLAT_BROKEN_HOLD)' $(FLAT_BROKEN)/sdc/shift.sdc
 	$(call flat_session,func,SS,$(FLAT_BROKEN)/sdc/func.sdc,$(FLAT_BROKEN)/func_SS.rpt)
 	$(call flat_session,shift,FF,$(FLAT_BROKEN)/sdc/shift.sdc,$(FLAT_BROKEN)/shift_FF.rpt)
 	python3 verify/flat_timing.py --top $(FLAT)/top --tile $(FLAT)/tile \
 	    --reports $(FLAT_BROKEN)/func_SS.rpt $(FLAT_BROKEN)/shift_FF.rpt --pending signoff/pending \
-	    | tee $(FLAT_BROKEN)/summary.txt; \
-	    exit $${PIPESTATUS[0]}
+	    | tee $(FLAT_BROKEN)/summary.txt; status=$${PIPESTATUS[0]}; \
+	    grep -q "^FLAT TIMING FAIL.*not in the open items:.*flat-timing-hold-shift-FF-" $(FLAT_BROKEN)/summary.txt \
+	    || { echo "flat-timing-broken: no unlisted hold miss in shift at FF was named"; exit 0; }; \
+	    exit $$status
 
 # Test views of the final layouts: scan shift and capture, MBIST with faults in several macros, and the chain
 # order for the tester. Everything goes to VERIFY_C, and the chain order to HANDOFF.
