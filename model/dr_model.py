@@ -16,6 +16,7 @@ ENGINE_LATENCY = 24
 ENGINE_INTERVAL = 4
 REFIT_OVERHEAD = 11
 IDLE_WAIT = 2
+WRITE_QUEUE = 15
 
 # Register map
 ADDR_ID = 0x000
@@ -175,8 +176,10 @@ class EventResult:
         to the last survivor, from the specification's throughput formulas."""
         ring = ring_length(cells_per_tile)
         sweeps = self.sweeps[0].refit_wait() + sum(ring + 4 + sweep.refit_wait() for sweep in self.sweeps[1:])
-        interval = len(self.candidates) + previous_survivors + ring + 1 + sweeps
-        latency = 2 * ring + 18 + sweeps
+        stops = max(0, previous_survivors - WRITE_QUEUE)
+        held = min(stops, max(0, ring - len(self.candidates) + INBUF_DEPTH))
+        interval = len(self.candidates) + stops + ring + 1 + sweeps
+        latency = 2 * ring + 18 + held + sweeps
         return interval, latency
 
 

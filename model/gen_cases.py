@@ -225,6 +225,34 @@ def pathological(case):
         for result in block.events))
 
 
+def full_back_to_back(case):
+    case.notes.append('five pathological events back to back, for the interval and latency limits')
+    for _ in range(5):
+        case.event(events.pathological_event(case.rng, case.config, case.capacity).records())
+    case.drain()
+    case.check('every track refitted in every sweep, every track survives', lambda block: all(
+        [sweep.refits for sweep in result.sweeps] == [case.capacity] * 3 and len(result.survivors) == case.capacity
+        for result in block.events))
+
+
+def lone_between_full(case):
+    # 15 survivor reads fill the write queue and 20 more fall after the next event's last candidate
+    lone = 35
+    case.notes.append('pathological events with an event of %d lone tracks before each, whose survivors sit in'
+                      % lone)
+    case.notes.append('the first cells and are read while the next load ends')
+    for number in range(7):
+        if number % 2:
+            case.event(case.realistic(lone, duplicate_share=0.0, fake_share=0.0, missing_share=0.0))
+        else:
+            case.event(events.pathological_event(case.rng, case.config, case.capacity).records())
+    case.drain()
+    case.check('every track survives, the full events refit every track in every sweep', lambda block: all(
+        len(result.survivors) == len(result.candidates)
+        and (len(result.candidates) == lone or [sweep.refits for sweep in result.sweeps] == [case.capacity] * 3)
+        for result in block.events))
+
+
 def random_small(case):
     case.notes.append('random small events with register writes between them, two of them clamped')
     case.notes.append('layers outside the hit mask carry random fields, with hit ids that other tracks use')
@@ -427,6 +455,8 @@ CASES = [
     ('late_winner', late_winner),
     ('refit_one_tile', refit_one_tile),
     ('pathological', pathological),
+    ('full_back_to_back', full_back_to_back),
+    ('lone_between_full', lone_between_full),
     ('random_small', random_small),
     ('layer_constants', layer_constants),
     ('refits_by_tile', refits_by_tile),

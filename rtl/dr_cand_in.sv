@@ -28,6 +28,7 @@ module dr_cand_in
   input  logic take_drain,
   input  logic take_space,
   input  logic take_survivor_read,
+  input  logic take_writes_full,
   output logic pop,
   output logic empty
 );
@@ -71,7 +72,7 @@ module dr_cand_in
   logic take_drop_outside;
 
   assign take_store = take_loading && head_valid && (!take_open || !head_sop) && take_advance && !take_drain
-                      && !take_survivor_read && take_space;
+                      && !(take_survivor_read && take_writes_full) && take_space;
   assign take_drop_past = !take_loading && head_valid && take_open && !head_sop;
   assign take_drop_outside = head_valid && !take_open && !head_sop;
   assign pop = take_store || take_drop_past || take_drop_outside;

@@ -51,6 +51,8 @@ module dr_chain_control
 
   // Event buffer
   input  logic survivor_read,
+  input  logic writes_waiting,
+  input  logic writes_full,
   output logic candidate_write,
   output logic [SRAM_ADDRESS_W-1:0] candidate_address,
   output logic [SRAM_ADDRESS_W-1:0] sweep_base,
@@ -148,7 +150,7 @@ module dr_chain_control
   logic buffer_idle;
 
   assign space = RING_BUFFER ? (used < (SRAM_ADDRESS_W + 1)'(SRAM_WORDS)) : 1'b1;
-  assign buffer_idle = (half_busy == '0) && (used == '0);
+  assign buffer_idle = (half_busy == '0) && (used == '0) && !writes_waiting;
 
   // Drain marker contents: the event's parity and last index, used to free its records
   logic drain_marker_parity;
@@ -182,7 +184,7 @@ module dr_chain_control
                  && (RING_BUFFER || !half_busy[next_parity]);
   assign first_store = (state == LOAD) && !open;
   assign store = (state == LOAD) && head_valid && (first_store || !head_sop) && ring_advance && !ring_drain
-                 && !survivor_read && space;
+                 && !(survivor_read && writes_full) && space;
   assign last_store = head_eop || (count == LAST_SLOT);
   assign close_with_marker = (state == LOAD) && head_valid && open && head_sop && ring_advance && !ring_drain;
   assign close_plain = (state != LOAD) && head_valid && open && head_sop;
@@ -417,6 +419,15 @@ module dr_chain_control
   end
 
   assign event_in_chain = (state != IDLE) || open || !buffer_idle || !output_idle;
+
+  // Each held-back write stands for a survivor read that met a candidate, and the previous event has
+  // at most RING_SLOTS - 12 survivors, so the port has at least 14 free cycles to spare for the
+  // queue between an event's last candidate and the end of its first sweep. Its survivor reads and
+  // the next use of its records then follow its writes.
+  a_writes_done_at_sweep_end: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    !sweep_done || !writes_waiting
+  );
 
   a_store_in_capacity: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n)

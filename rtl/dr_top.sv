@@ -234,6 +234,7 @@ module dr_top
   logic take_drain;
   logic take_space;
   logic survivor_read_copy;
+  logic writes_full_copy;
 
   dr_cand_in u_cand_in (
     .clk(clk),
@@ -255,6 +256,7 @@ module dr_top
     .take_drain(take_drain),
     .take_space(take_space),
     .take_survivor_read(survivor_read_copy),
+    .take_writes_full(writes_full_copy),
     .pop(pop),
     .empty(inbuf_empty)
   );
@@ -277,6 +279,8 @@ module dr_top
   logic insert_last;
   logic survivor_read;
   logic [SRAM_ADDRESS_W-1:0] survivor_address;
+  logic writes_waiting;
+  logic writes_full;
   logic candidate_write;
   logic [SRAM_ADDRESS_W-1:0] candidate_address;
   logic [SRAM_ADDRESS_W-1:0] sweep_base;
@@ -325,6 +329,8 @@ module dr_top
     .insert_parity(insert_parity),
     .insert_last(insert_last),
     .survivor_read(survivor_read),
+    .writes_waiting(writes_waiting),
+    .writes_full(writes_full),
     .candidate_write(candidate_write),
     .candidate_address(candidate_address),
     .sweep_base(sweep_base),
@@ -417,6 +423,9 @@ module dr_top
     .mbist_write(mbist_write),
     .mbist_address(mbist_address),
     .mbist_write_data(mbist_write_data),
+    .writes_waiting(writes_waiting),
+    .writes_full(writes_full),
+    .writes_full_copy(writes_full_copy),
     .read_data(read_data)
   );
 
@@ -437,7 +446,7 @@ module dr_top
     .req_track(refit_req_track),
     .req_mask(refit_req_mask),
     .req_ready(refit_req_ready),
-    .port_taken(mbist_select || survivor_read || candidate_write),
+    .port_taken(mbist_select || survivor_read || candidate_write || writes_waiting),
     .sweep_base(sweep_base),
     .refit_read(refit_read),
     .refit_address(refit_address),

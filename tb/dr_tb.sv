@@ -559,6 +559,10 @@ module dr_tb;
   realtime sop_time[$];
   longint close_cycle[$];
   longint last_credit_cycle = 0;
+
+  // cycle in which each event's first candidate leaves the input buffer, seen by its credit
+  longint sop_sequences[$];
+  longint sop_credit_cycle[$];
   bit junk_when_idle = 1'b1;
 
   function automatic bit config_pending();
@@ -587,6 +591,7 @@ module dr_tb;
       end
       event_open = 1'b1;
       last_sop_sequence = sequence_number;
+      sop_sequences.push_back(sequence_number);
       sop_cycle.push_back(cycle);
       sop_time.push_back($realtime);
     end
@@ -605,6 +610,7 @@ module dr_tb;
       event_open = 1'b0;
       events_closed = 0;
       last_sop_sequence = -1;
+      sop_sequences.delete();
       cand_valid <= 1'b0;
       cand_sop <= 1'b0;
       cand_eop <= 1'b0;
@@ -616,6 +622,10 @@ module dr_tb;
         finder_credits++;
         credits_total++;
         last_credit_cycle = cycle;
+        if (sop_sequences.size() > 0 && credits_total == sop_sequences[0] + 1 + INBUF_DEPTH) begin
+          sop_credit_cycle.push_back(cycle);
+          void'(sop_sequences.pop_front());
+        end
         if (finder_credits > INBUF_DEPTH)
           fail($sformatf("%0d candidate credits in hand, more than the input buffer holds (%0d beats sent, %0d credits)", finder_credits, beats_sent, credits_total));
       end
@@ -1176,6 +1186,7 @@ module dr_tb;
 
   task automatic clear_metrics();
     sop_cycle.delete();
+    sop_credit_cycle.delete();
     sop_time.delete();
     close_cycle.delete();
     surv_eop_cycle.delete();
@@ -1354,6 +1365,46 @@ module dr_tb;
     play_case("pathological");
     report_interval("pathological_interval_cycles");
     report_latency("pathological_latency_cycles");
+  endtask
+
+  // The requirements' limits at 16 cells a tile, on cases played with a receiver that never
+  // runs out of credits. At other sizes the run only prints its figures.
+  localparam int INTERVAL_LIMIT = 1080;
+  localparam int LATENCY_LIMIT = 1100;
+
+  task automatic play_limits(input string name, input string figure, input int events_expected);
+    longint worst_interval = 0;
+    longint worst_latency = 0;
+    int events;
+    receiver_depth = 255;
+    play_case(name);
+    if (sop_credit_cycle.size() != events_expected)
+      fail($sformatf("%s: %0d first candidates left the input buffer, expected %0d", name, sop_credit_cycle.size(), events_expected));
+    for (int number = 1; number < sop_credit_cycle.size(); number++) begin
+      longint interval = sop_credit_cycle[number] - sop_credit_cycle[number - 1];
+      $display("event %0d: first candidate taken %0d cycles after the previous event's", number, interval);
+      if (interval > worst_interval) worst_interval = interval;
+    end
+    events = (close_cycle.size() < surv_eop_cycle.size()) ? close_cycle.size() : surv_eop_cycle.size();
+    if (events != events_expected) fail($sformatf("%s: %0d events closed and drained, expected %0d", name, events, events_expected));
+    for (int number = 0; number < events; number++) begin
+      longint latency = surv_eop_cycle[number] - close_cycle[number] - 1;
+      $display("event %0d: last survivor %0d cycles after the last candidate", number, latency);
+      if (latency > worst_latency) worst_latency = latency;
+    end
+    $display("FIGURE %s_interval_cycles %0d", figure, worst_interval);
+    $display("FIGURE %s_latency_cycles %0d", figure, worst_latency);
+    if (CELLS == 16) begin
+      if (worst_interval > INTERVAL_LIMIT)
+        fail($sformatf("%s: interval of %0d cycles, over the limit of %0d", name, worst_interval, INTERVAL_LIMIT));
+      if (worst_latency > LATENCY_LIMIT)
+        fail($sformatf("%s: latency of %0d cycles, over the limit of %0d", name, worst_latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic run_throughput();
+    play_limits("full_back_to_back", "full", 5);
+    play_limits("lone_between_full", "lone_full", 7);
   endtask
 
   // events made by the bench, checked against its own reference for events without refits
@@ -2210,6 +2261,7 @@ module dr_tb;
       "workload": run_workload();
       "cases": run_cases();
       "intervals": run_intervals();
+      "throughput": run_throughput();
       "directed": run_directed();
       "backpressure": run_backpressure();
       "skew": run_skew();

@@ -1,8 +1,11 @@
-# Top-level testbench in the four-state simulator, all twelve runs at 6 and at 18 cells a tile (make bench-6 bench-18)
+# Top-level testbench in the four-state simulator, all thirteen runs at 6 and at 18 cells a tile (make bench-6
+# bench-18), and at 16, the size of the requirements, the runs that measure throughput (make bench-16), where
+# throughput also fails on the interval and latency limits
 BENCH_OUT   := $(BUILD)/bench/make
-BENCH_RUNS  := workload cases intervals directed backpressure skew mbist_traffic reset_core reset_tap \
+BENCH_RUNS  := workload cases intervals throughput directed backpressure skew mbist_traffic reset_core reset_tap \
                reset_min reset_phase tap
 BENCH_SIZES := 6 18
+BENCH_16_RUNS := throughput workload intervals
 BENCH_RTL   := $(call design_files,designs/top.json)
 BENCH_TB    := tb/dr_tb_pkg.sv tb/fakeram_256x64.sv tb/dr_tb.sv
 
@@ -10,8 +13,8 @@ BENCH_TB    := tb/dr_tb_pkg.sv tb/fakeram_256x64.sv tb/dr_tb.sv
 BENCH_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v \
                INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v OA_RVT_TT_201020.v)
 
-.PHONY: bench $(addprefix bench-,$(BENCH_SIZES))
-bench: $(addprefix bench-,$(BENCH_SIZES))
+.PHONY: bench bench-16 $(addprefix bench-,$(BENCH_SIZES))
+bench: $(addprefix bench-,$(BENCH_SIZES)) bench-16
 
 # One run, judged by its last verdict line and by the simulator's ERROR lines, which failed assertions
 # print (the four-state simulator goes on after them); the verdict file stands only for a pass, so that
@@ -30,6 +33,7 @@ bench-$(1): $(BENCH_OUT)/c$(1)/$(2)/verdict
 endef
 
 $(foreach size,$(BENCH_SIZES),$(foreach run,$(BENCH_RUNS),$(eval $(call bench_run,$(size),$(run)))))
+$(foreach run,$(BENCH_16_RUNS),$(eval $(call bench_run,16,$(run))))
 
 # Unit bench of the register file's counters, counted past 0x01000000 (tests/units/run.sh runs it with the
 # other unit benches). Its own test is sign-off's top mutant 1 in a copy of dr_regs: the carry of

@@ -198,10 +198,12 @@ def test_claims_agree_with_the_pairwise_rule():
 
 
 def test_estimate_follows_the_throughput_formula():
-    # Rows of the specification's table: the workload at 6 cells a tile, and every track refitted
-    # at 16 back to back
-    rows = [(6, 48, 32, ((30, 6), (24, 5), (16, 2)), (427, 424)),
-            (16, 128, 128, ((128, 16), (128, 16), (128, 16)), (1089, 990))]
+    # Rows of the specification's table: the workload at 6 cells a tile, every track refitted at 16
+    # back to back and after an event of 35 lone tracks, and every track refitted at 18 back to back
+    rows = [(6, 48, 32, ((30, 6), (24, 5), (16, 2)), (412, 441)),
+            (16, 128, 128, ((128, 16), (128, 16), (128, 16)), (1074, 1010)),
+            (16, 128, 35, ((128, 16), (128, 16), (128, 16)), (981, 1010)),
+            (18, 144, 144, ((144, 18), (144, 18), (144, 18)), (1192, 1112))]
     for cells_per_tile, candidates, previous, sweeps, bounds in rows:
         result = dr_model.EventResult([0] * candidates, False, CONFIG)
         for number, (refits, busiest) in enumerate(sweeps, 1):
