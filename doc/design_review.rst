@@ -43,9 +43,10 @@ First review
        so survivor reads waited and the last survivor left 1,130 to 1,260
        cycles after the last candidate.
      - high
-     - Port order survivor read, candidate write, refit read. Credits only for
-       write slots that the port can give. The bounds are derived with the
-       port included.
+     - Port order survivor read, candidate write, refit read. A write that
+       meets a survivor read waits in a write queue of 15 records, and the load
+       stops only when the queue is full. The bounds are derived with the port
+       included.
      - ``+test=workload`` (interval and latency figures), ``+test=cases``
        (``heavy_pair``)
    * - 4
@@ -164,10 +165,12 @@ Second review
        cycles against 1,080.
      - high
      - Engine interval 4, and load-pass refits overlap the load.
-     - ``+test=intervals`` (``refit_one_tile``, ``pathological``)
-     - bound derived in :doc:`plan`, 907 cycles for this case at 16 cells a
-       tile. Two events back to back with every track refitted measure 1,082
-       cycles, 2 over, which is open.
+     - ``+test=intervals`` (``refit_one_tile``, ``pathological``),
+       ``+test=throughput`` (``full_back_to_back``, ``lone_between_full``)
+     - bound derived in :doc:`plan`, 892 cycles for this case at 16 cells a
+       tile. Events back to back with every track refitted in every sweep
+       measure 1,068 cycles at 16 cells, with the survivor reads' writes in
+       the write queue.
 
 The RTL assertions named above report to the simulator log, and the
 testbench's verdict does not count them yet. In the runs of commit 000434b at 6

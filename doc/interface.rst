@@ -211,8 +211,9 @@ asserted. The core reset is released at the second rising edge of ``clk`` after
 later. The unit then waits 16 cycles and sends 8 credits, one a cycle, so the
 finder sees them at the 21st to 28th rising edges after ``rst_n`` rises. From
 then on it sends one credit for each beat that leaves the input buffer, two
-cycles after it leaves. A stored beat leaves when the event buffer port gives
-it a write slot. A beat dropped as outside an event, or past the capacity,
+cycles after it leaves. A stored beat leaves when the chain takes it, unless a
+survivor read holds the port while the write queue is full (see `Event buffer
+port`_). A beat dropped as outside an event, or past the capacity,
 still leaves the buffer and is credited. The finder's credit count must
 therefore start from 0 at every ``rst_n``. The finder must not leave reset more
 than 8 cycles before or after the block (see `Reset release`_).
@@ -427,19 +428,22 @@ are served as follows.
    * - requests in one cycle
      - served
    * - survivor read and candidate write
-     - the read. The write waits in the input buffer, and no credit is sent
-       for that slot.
+     - the read. The write joins the write queue of 15 records, which writes
+       its oldest record in each cycle that no survivor read takes. Only when
+       the queue is full does the candidate wait in the input buffer, and no
+       credit is sent for that slot.
    * - survivor read and refit read
      - the survivor read. The refit request waits and gets no ready.
    * - candidate write and refit read
-     - the write. The refit reads of an event only begin after its last write,
-       so this meets only a refit of an earlier event, which never happens
-       since an event's refits are done before its drain.
+     - the write. The refit reads of an event only begin after its last write
+       and once the write queue is empty, so this meets only a refit of an
+       earlier event, which never happens since an event's refits are done
+       before its drain.
    * - refit reads from several tiles
      - one tile, round robin over the tiles that request
    * - MBIST and anything else
      - cannot happen. MBIST takes the port only when the chain, the event
-       buffer and the output are idle and the input buffer is empty with
+       buffer with its write queue and the output are idle and the input buffer is empty with
        credits held back.
 
 

@@ -307,7 +307,7 @@ macro k, so one access reads or writes a whole record.
 Up to 16 cells a tile an event fits in one half of the 256 words. The half is
 chosen by the event's parity and the record is at address 128 times the parity
 plus the track index. The buffer then holds two events. A half is busy from its
-event's first write until the read of its last survivor record has been issued,
+event's first candidate until the read of its last survivor record has been issued,
 or until its drain ends when it has no survivor. The first candidate of an
 event leaves the input buffer only into a free half, so a later event never
 overwrites one that is still draining, however short the events are.
@@ -322,16 +322,26 @@ The port takes one access a cycle. When several meet in one cycle they are
 served in this order:
 
 #. survivor read of the draining event,
-#. candidate write,
+#. candidate write, held-back writes first,
 #. refit read.
 
-Input credits are returned only for write slots that the port can give, so a
-drain paces the next load. The refit reads of an event start only after its
-last candidate has been written, so a record is always written before it is
-read. MBIST owns the port in MBIST mode, and takes it only when the chain, the
-buffer and the output are idle and candidate credits are held back, so it meets
-no other access. In scan mode the macro outputs are replaced by the registered
-write data.
+A candidate write that meets a survivor read is held back in the write queue,
+16 slots of a record and its address in front of the port, one of which is
+always free, so the queue holds 15 writes. While writes are held back, every
+new one joins them, and the queue writes its oldest record in each cycle that
+no survivor read takes. The load therefore stops for a cycle only when the
+queue is full and a survivor read holds the port, and an input credit is
+returned for every candidate that the chain takes. Refit reads wait until the
+queue is empty, so a record is always written before it is read. Each held-back
+write stands for a survivor read that met a candidate, and the previous event
+has at most P - 12 survivors (P is the ring length, see Throughput), so the
+port has at least 14 free cycles to spare between an event's last candidate
+and the end of its first sweep. The queue is therefore empty before the
+event's own survivor reads and before its records are used again, which an
+assertion in the chain control checks. MBIST owns the port in MBIST mode,
+and takes it only when the chain, the buffer with its queue and the output are
+idle and candidate credits are held back, so it meets no other access. In scan
+mode the macro outputs are replaced by the registered write data.
 
 The macro's Liberty model is typical only, with a clock to output delay of 218
 ps. Every figure in this document that rests on it is an estimate.
@@ -405,8 +415,17 @@ The testbench run ``+test=workload`` plays it and prints ``FIGURE
 event_interval_cycles`` (the mean spacing of the events' first candidates after
 the first event) and ``FIGURE survivor_latency_cycles`` (the longest time from
 an event's last candidate to its last survivor). The sign-off run at 6 cells a
-tile also gives the switching activity for the power analysis, and the run at
-16 gives the figures that the requirements are stated for.
+tile also gives the switching activity for the power analysis.
+
+The hardest events are checked by ``+test=throughput``. It plays
+``full_back_to_back`` (five events in which every track is refitted in every
+sweep and every track survives) and ``lone_between_full`` (such events with an
+event of 35 lone tracks before each) with a receiver that returns up to 255
+credits. It takes each interval from the credits of the events' first
+candidates, that is from the cycles in which they leave the input buffer, and
+prints the longest interval and latency of each case. At 16 cells a tile it
+fails when an interval exceeds 1,080 cycles or a latency 1,100. ``make
+bench-16`` runs it with ``workload`` and ``intervals`` at 16 cells.
 
 Event sequence
 ~~~~~~~~~~~~~~
@@ -417,9 +436,9 @@ The chain control runs every event through the same sequence:
    configuration beat leaves in the same cycle. When the previous event's
    drain starts in the same cycle, which is the usual case at full rate, the
    drain marker takes the head one cycle after the first candidate.
-#. the load, one candidate a cycle into the chain and the event buffer, one
-   cycle for the drain marker, and one cycle more for each survivor read of
-   the previous event, which comes first at the port,
+#. the load, one candidate a cycle into the chain and to the event buffer,
+   one cycle for the drain marker, and one cycle more for each survivor read
+   of the previous event that finds the write queue full,
 #. for each sweep, a pass that ends in the cycle in which the last mask of
    the sweep becomes final (P - 2 cycles after the last candidate in the load
    pass, P + 2 cycles after the start of a rotation), two cycles in which the
@@ -444,31 +463,51 @@ tile's tail is shorter by that much. This gives
    x_1 \le E + 11 + (I - 1)(r_1 - 1), \qquad
    x_s = E + 11 + \max(R_s - 1,\; I (r_s - 1)) \quad (s \ge 2).
 
-With N candidates and S survivors of the previous event, the interval and the
-latency are
+The port has no free cycle during a full-rate load, so a survivor read of the
+previous event that meets a candidate moves one write into the queue, and only
+the reads that come with Q = 15 writes held back stop the load. With N
+candidates and S survivors of the previous event, the interval and the latency
+are
 
 .. math::
 
-   T = N + S + P + 1 + x_1 + \sum_{s \ge 2} (P + 4 + x_s), \qquad
-   \Lambda \le 2P + 18 + x_1 + \sum_{s \ge 2} (P + 4 + x_s).
+   T = N + \max(0, S - Q) + P + 1 + x_1 + \sum_{s \ge 2} (P + 4 + x_s),
 
-In the latency, 9 cycles are the longest stay of the last candidate in the
-input register and input buffer, and P + 9 cycles bring the lowest-index
-survivor and the drain's end marker through the drain rotation and the west
-turn to the output queue, read the survivor's record and send it through the
-output registers. The survivor reads of the previous event start a few cycles
-after the first candidate of the load, and all of them fall within the load.
-The formulas are upper bounds, since x_1 assumes the busiest tile to be the
-last one and its refitting cells to be its last ones.
+   \Lambda \le 2P + 18 + H + x_1 + \sum_{s \ge 2} (P + 4 + x_s), \qquad
+   H = \min(\max(0, S - Q),\; P - N + 8).
 
-The table gives the bounds with E = 24 at 16 cells a tile (P = 140) and at 6 (P
-= 60). For the workload it takes the largest figure of any of its events in
-each column, so the bound holds for every event. Beside the bounds it gives the
-figures measured by the testbench on the RTL of commit 000434b (the same as at
-acd4364): the runs ``+test=workload`` and ``+test=intervals`` at 16 cells a
-tile (built with ``DR_CELLS_PER_TILE`` set to 16) and ``+test=workload`` at 6.
-The workload's measured interval is the mean over its events and its latency
-the worst.
+After a full load the held-back writes and the last survivor reads take the
+port for about Q + P - N = 27 cycles at most. That delays only the first
+tiles' load-pass refits, whose masks become final first, so the bound on x_1
+stands.
+
+In the latency, 9 + H cycles are the longest stay of the last candidate in the
+input register and input buffer. H counts the previous event's survivor reads
+that stop the load after the last candidate has arrived. Such a read finds the
+queue full, so H is at most S - Q. The last candidate arrives only after N - 8
+candidates have left the input buffer, and the previous event's last survivor
+read comes within P cycles of the drain's start, so H is also at most P - N + 8,
+20 cycles for a full event at any size. H reaches that when the previous event
+has Q + 20 survivors in its first cells, which reach the tail last
+(``lone_between_full``). P + 9 cycles bring the lowest-index survivor and the
+drain's end marker through the drain rotation and the west turn to the output
+queue, read the survivor's record and send it through the output registers.
+Survivor reads keep their place ahead of the writes, so a drain is not slowed
+by the next load. The formulas are upper bounds, since x_1 assumes the busiest
+tile to be the last one and its refitting cells to be its last ones, and the
+latency assumes a receiver that keeps up with one beat a cycle. Above 16 cells
+a tile a load also waits for the records that the previous event releases at
+the end of its drain when the two events need more than 256, which T leaves
+out.
+
+The table gives the bounds with E = 24, P = 140 at 16 cells a tile, 60 at 6 and
+156 at 18. For the workload it takes the largest figure of any of its events in
+each column, so the bound holds for every event. The measured figures are those
+of the testbench on the RTL of commit b864446: ``+test=workload``,
+``+test=intervals`` and ``+test=throughput`` at each size (``make bench-6
+bench-16 bench-18``). The workload's measured interval is the mean over its
+events and its latency the worst. The receiver holds 16 beats in the workload
+and intervals runs and 255 in the throughput run, and neither paces the drain.
 
 .. list-table::
    :header-rows: 1
@@ -488,17 +527,17 @@ the worst.
      - 68, 41, 17
      - 12, 8, 3
      - 68, 75, 51
-     - 834
-     - 780
-     - 803
-     - 764
+     - 819
+     - 800
+     - 787
+     - 763
    * - 16 refits in one tile in every sweep, at 16 (``refit_one_tile``)
      - 80
      - 52, 39, 16
      - 16, 16, 16
      - 80, 95, 95
-     - 907
-     - 856
+     - 892
+     - 876
      -
      - 856
    * - every track refitted in every sweep, all surviving, at 16, after an
@@ -507,47 +546,87 @@ the worst.
      - 128, 128, 128
      - 16, 16, 16
      - 80, 162, 162
-     - 1,041
-     - 990
+     - 1,026
+     - 1,010
      -
      -
-   * - the same, back to back (``pathological``)
+   * - the same, back to back (``full_back_to_back``)
      - 128
      - 128, 128, 128
      - 16, 16, 16
      - 80, 162, 162
-     - 1,089
-     - 990
-     - 1,082
-     - 998
+     - 1,074
+     - 1,010
+     - 1,068
+     - 981
+   * - the same after 35 lone tracks (``lone_between_full``)
+     - 35
+     - 128, 128, 128
+     - 16, 16, 16
+     - 80, 162, 162
+     - 981
+     - 1,010
+     - 974
+     - 1,000
    * - workload at 6
      - 32
      - 30, 24, 16
      - 6, 5, 2
      - 50, 58, 50
-     - 427
-     - 424
-     - 411
-     - 411
+     - 412
+     - 441
+     - 394
+     - 426
+   * - every track, back to back, at 6 (``full_back_to_back``)
+     - 48
+     - 48, 48, 48
+     - 6, 6, 6
+     - 50, 82, 82
+     - 484
+     - 500
+     - 476
+     - 469
+   * - the same after 35 lone tracks, at 6 (``lone_between_full``)
+     - 35
+     - 48, 48, 48
+     - 6, 6, 6
+     - 50, 82, 82
+     - 471
+     - 500
+     - 466
+     - 492
+   * - every track, back to back, at 18 (``full_back_to_back``)
+     - 144
+     - 144, 144, 144
+     - 18, 18, 18
+     - 86, 178, 178
+     - 1,192
+     - 1,112
+     - 1,184
+     - 1,081
+   * - the same after 35 lone tracks, at 18 (``lone_between_full``)
+     - 35
+     - 144, 144, 144
+     - 18, 18, 18
+     - 86, 178, 178
+     - 1,083
+     - 1,112
+     - 1,078
+     - 1,104
 
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
 refits only after the load. With the interval at 4 and the load-pass refits
-overlapping the load, its bound is 907. The run measures its latency only,
-because the case holds one event. Every latency is within 1,100 cycles.
+overlapping the load, its bound is 892. The run measures its latency only,
+because the case holds one event. Without the write queue the full events back
+to back measured 1,084 cycles, since each of the 128 survivor reads then
+stopped the load.
 
-The event in which every track is refitted in every sweep and every track
-survives is bound by the SRAM port, which must serve 128 refit reads after each
-rotation, and by the survivor reads of the previous event during its load. Its
-bound meets the interval when the event before it has at most 119 survivors.
-Two such events back to back measure 1,082 cycles, 2 over the interval of
-1,080, and this is an open point of the design. When an event needs more than
-the interval, the block holds back candidate credits, so no candidate is lost.
-The measured latency of that case is 8 cycles above its bound because the
-testbench's receiver holds 8 beats, which is less than the credit round trip of
-the survivor stream, so a drain of 128 survivors is paced by the credits and
-the ring holds. With the receiver set to 16 beats in a copy of the testbench,
-the same run measures 982 cycles. The latency bound assumes a receiver that
-keeps up with one beat a cycle.
+By the bounds the interval of 1,080 cycles holds from 6 up to 16 cells a tile
+(1,074 at 16, 1,133 at 17), and the latency of 1,100 cycles up to 17 (1,061 at
+17, 1,112 at 18). At 18 cells neither holds: full events back to back run 1,184
+cycles apart, and after 35 lone tracks the last survivor of a full event leaves
+1,104 cycles after its last candidate. When an event needs more than the
+interval, the block holds back candidate credits, so no candidate is lost.
 
 
 Clocks
