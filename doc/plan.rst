@@ -617,9 +617,7 @@ and intervals runs and 255 in the throughput run, and neither paces the drain.
 The one-busy-tile event gave 1,123 cycles with an engine interval of 8 and
 refits only after the load. With the interval at 4 and the load-pass refits
 overlapping the load, its bound is 892. The run measures its latency only,
-because the case holds one event. Without the write queue the full events back
-to back measured 1,084 cycles, since each of the 128 survivor reads then
-stopped the load.
+because the case holds one event.
 
 By the bounds the interval of 1,080 cycles holds from 6 up to 16 cells a tile
 (1,074 at 16, 1,133 at 17), and the latency of 1,100 cycles up to 17 (1,061 at
