@@ -715,11 +715,15 @@ the pin has no enable.
 
 The start level drops with ``jtag_trst_n`` and in Test-Logic-Reset. The result
 is only captured behind the done flag, synchronized into TCK, so it is static
-whenever it is read.
+whenever it is read. ``rst_n`` clears the result, so it also clears the
+synchronized flag, at once and ahead of the ``clk`` edge at which the result
+changes. A capture near the assertion of ``rst_n`` therefore reads either the
+result held before it or all 0.
 
-``rst_n`` does not reset the TAP, so after power-up the TAP must be reset by
-``jtag_trst_n`` or by five TCK cycles with ``jtag_tms`` high before the block
-is used. An unknown start level would otherwise hold back candidate credits.
+Apart from that flag, ``rst_n`` does not reset the TAP, so after power-up the
+TAP must be reset by ``jtag_trst_n`` or by five TCK cycles with ``jtag_tms``
+high before the block is used. An unknown start level would otherwise hold back
+candidate credits.
 ``jtag_trst_n`` may be asserted at any time, but it must be released while
 ``jtag_tms`` is high. The TAP then stays in Test-Logic-Reset at the first TCK
 edges after the release, whatever their timing, so the release needs no
@@ -742,10 +746,10 @@ MBIST run
    ``STATUS[2]`` fall, and credits resume. The result stays readable until the
    next start.
 
-``rst_n`` during a run clears the MBIST engine and its result, and if the start
-level is still high a new run is requested after the release. Dropping the
-start level, by ``MBIST_CTRL``, Test-Logic-Reset or ``jtag_trst_n``, stops a
-run at once and releases the port.
+``rst_n``, in a run or after one, clears the MBIST engine and its result, and
+if the start level is still high a new run is requested after the release.
+Dropping the start level, by ``MBIST_CTRL``, Test-Logic-Reset or
+``jtag_trst_n``, stops a run at once and releases the port.
 
 
 Test pins

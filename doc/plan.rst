@@ -661,7 +661,12 @@ synchronous, single-cycle paths of the faster clock. The counters run on
 ``clk``: the MBIST start level, which goes through a two-flop synchronizer into
 ``clk``, and the MBIST done flag, which goes through one into ``tck``. The
 MBIST result is static while done is high and is read only behind the
-synchronized done flag, so its bits need no synchronizer.
+synchronized done flag, so its bits need no synchronizer. The synchronized flag
+falls two ``tck`` edges after done, so the core reset, which clears done and
+the result at the same ``clk`` edge, clears the synchronizer at once. A new run
+clears the result after done has fallen, and the instruction scan between
+loading ``MBIST_CTRL`` and capturing ``MBIST_STATUS`` outlasts the
+synchronizer.
 
 
 Clock tree
@@ -789,7 +794,10 @@ Every register except the synchronizers and the TAP has a synchronous reset,
 because ASAP7 has no scan flop with an asynchronous reset. While the core reset
 is asserted the AXI clock gate is held open, so ``axi_clk`` runs and the AXI
 registers see the reset whatever ``axi_aclken`` does. ``jtag_trst_n`` resets
-the TAP asynchronously.
+the TAP asynchronously, and the core reset also clears the TAP's done
+synchronizer asynchronously. That clear is released from the core reset
+synchronizer, when done is already low, and in scan mode it follows ``rst_n``
+through the same bypass as the rest of the core.
 
 .. list-table::
    :header-rows: 1
@@ -801,11 +809,11 @@ the TAP asynchronously.
    * - ``rst_n``
      - Clears the chain, input buffer, event buffer state, refit queues and
        engines, output, credit counts, AXI slave, registers (to their reset
-       values) and counters (to 0), and the MBIST engine and its result. An
-       open AXI transfer is dropped without a response. The SRAM contents are
-       kept but no longer belong to any event. The TAP keeps its state and
-       its MBIST start level. If that level is still high, a new MBIST run is
-       requested after the release.
+       values) and counters (to 0), the MBIST engine and its result, and the
+       TAP's synchronized done flag. An open AXI transfer is dropped without a
+       response. The SRAM contents are kept but no longer belong to any event.
+       The TAP keeps the rest of its state and its MBIST start level. If that
+       level is still high, a new MBIST run is requested after the release.
      - 16 ``clk`` cycles with ``clk`` running
    * - ``jtag_trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected and drops the

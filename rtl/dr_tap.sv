@@ -2,12 +2,14 @@
 // The state machine and the shift registers run on the rising edge of TCK. The
 // instruction, the MBIST start level and TDO change on the falling edge, as the
 // standard asks. The MBIST result is read only once the synchronized done flag
-// is seen, so the result bus is static whenever it is captured.
+// is seen, so the result bus is static whenever it is captured. The core reset
+// clears that flag as well as TRST does, because it also clears the result.
 module dr_tap #(
   parameter logic [31:0] IDCODE = 32'h1D501001
 ) (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        core_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -48,6 +50,7 @@ module dr_tap #(
   logic [31:0] idcode_shift;
   logic control_shift;
   logic [73:0] status_shift;
+  logic done_rst_n;
   logic done_tck;
   logic select_idcode;
   logic select_control;
@@ -89,12 +92,17 @@ module dr_tap #(
   assign select_control = (instruction == INSTR_MBIST_CTRL);
   assign select_status = (instruction == INSTR_MBIST_STATUS);
 
-  // Done flag into TCK
+  // Done flag into TCK, cleared by TRST and by the core reset
+  // The core reset clears the flag at once, ahead of the clk edge that clears the result, so a
+  // capture never takes the cleared result behind a stale done. Its release comes two clk edges
+  // after rst_n rises, when done is already low.
+  assign done_rst_n = trst_n && core_rst_n;
+
   dr_sync #(
     .WIDTH(1)
   ) u_done_sync (
     .clk(tck),
-    .rst_n(trst_n),
+    .rst_n(done_rst_n),
     .d(mbist_done),
     .q(done_tck)
   );

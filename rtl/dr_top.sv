@@ -193,6 +193,7 @@ module dr_top
   dr_tap u_tap (
     .tck(jtag_tck),
     .trst_n(jtag_trst_n),
+    .core_rst_n(core_rst_n),
     .tms(jtag_tms),
     .tdi(jtag_tdi),
     .tdo(jtag_tdo),

@@ -58,7 +58,7 @@ reason = "the MBIST done flag is taken into tck by a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail*", "u_mbist.first_fail_address*"]
-reason = "the MBIST result is static from before done rises, and the TAP captures it only while the synchronized done flag is high"
+reason = "the MBIST result is static from before done rises until the core reset or the next run clears it, and the TAP captures it only while the synchronized done flag is high. The core reset clears that flag at once, ahead of the clk edge that clears the result, and the next run clears the result only after done has fallen, while the instruction scan between its MBIST_CTRL update and the next capture of MBIST_STATUS outlasts the synchronizer"
 
 # Resets
 # The reset pin also drops the AXI ready outputs at once, and through them reaches the registers that
@@ -75,6 +75,14 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist", "tap"]
 reason = "the core reset asserts at once and is released through the reset synchronizer"
+
+# The core reset also clears the TAP's done synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.second_stage"]
+to = ["u_tap.u_done_sync.*"]
+modes = ["func", "mbist", "tap"]
+reason = "the core reset clears the TAP's done synchronizer at once, so that the synchronized done flag is low before the MBIST result clears, and releases it two clk edges after rst_n rises, when the done flag at the synchronizer's input is already low"
 
 [[crossing]]
 scheme = "other"

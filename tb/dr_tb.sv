@@ -1181,6 +1181,10 @@ module dr_tb;
     end
   end
 
+  // time of the last Capture-DR edge
+  realtime capture_dr_ns = 0.0;
+  always @(posedge jtag_tck) if (tap_state == TAP_CAPTURE_DR) capture_dr_ns = $realtime;
+
   //--------------------------------------------------------------------------------------------
   // resets, waits and checks shared by the runs
 
@@ -1638,6 +1642,8 @@ module dr_tb;
     check_register(ADDRESS_STATUS, 32'h0, "STATUS after MBIST and traffic");
   endtask
 
+  bit idcode_scan_running = 1'b0;
+
   // rst_n alone: with the input buffer full, with a write open and axi_aclken low, in traffic
   task automatic run_reset_core();
     logic [127:0] data_out;
@@ -1718,10 +1724,12 @@ module dr_tb;
     queue_random_event(CAPACITY, 8, 2);
     while (sop_cycle.size() < 2) @(posedge clk);
     cycles($urandom_range(400, 100));
+    idcode_scan_running = 1'b1;
     fork
       begin
         tap_idle();
         check_idcode("across rst_n");
+        idcode_scan_running = 1'b0;
       end
     join_none
     pulse_rst_n(20, 0.6);
@@ -1729,6 +1737,100 @@ module dr_tb;
     queue_random_event(scaled(40), 3, 1);
     queue_random_event(CAPACITY, 8, 2);
     check_register(COUNTER_BASE, 32'h0, "EVENTS_IN in the first cycle after the reset");
+    wait_outputs();
+    check_model_counters();
+
+    // the IDCODE scan across the reset ends before the next use of the TAP
+    while (idcode_scan_running) @(posedge jtag_tck);
+    reset_at_status_capture(30.0);
+    case_name = "after rst_n at MBIST_STATUS captures";
+    queue_random_event(scaled(20), 2, 1);
+    wait_outputs();
+    check_model_counters();
+  endtask
+
+  // A failing march, then rst_n swept across a Capture-DR of MBIST_STATUS, from just after the
+  // capture edge to 50 ns before it, with the start level left high and dropped. The reset clears
+  // the result, so a capture must read either the result held before it or all 0. Each point
+  // takes a march of its own, so reset_core takes a coarse step and reset_status a fine one.
+  task automatic reset_at_status_capture(input realtime step_ns);
+    logic [127:0] data_out;
+    logic [73:0] held;
+    logic [73:0] status;
+    realtime capture_at;
+    realtime fall_at;
+    int held_reads[2] = '{0, 0};
+    int zero_reads[2] = '{0, 0};
+
+    case_name = "rst_n at a capture of MBIST_STATUS";
+    dr_tb_pkg::fault_enable = 1'b1;
+    dr_tb_pkg::fault_macro = 6;
+    dr_tb_pkg::fault_address = 8'hFF;
+    dr_tb_pkg::fault_bit = 63;
+    dr_tb_pkg::fault_value = 1'b1;
+    tap_idle();
+    mbist_start(1'b1);
+    mbist_wait_done(20, held);
+    mbist_check(held, 6, 8'hFF);
+
+    for (int level = 0; level < 2; level++) begin
+      mbist_start(level == 1);
+      for (realtime offset_ns = (level == 0) ? -1.0 : -2.5; offset_ns <= 50.0; offset_ns += step_ns) begin
+        // With the level low each point needs a march of its own, with it high the reset restarts one
+        if (level == 0) begin
+          mbist_start(1'b1);
+          cycles(2800);
+          mbist_start(1'b0);
+        end else begin
+          cycles(2800);
+        end
+        tap_instruction(4'h5);
+
+        // The scan below captures at its third rising edge of TCK, 60 ns from here
+        capture_at = $realtime + 60.0;
+        fall_at = capture_at - offset_ns;
+        fork
+          begin
+            real phase;
+            #(fall_at - $realtime - 2.0 * period_ns);
+            @(posedge clk);
+            phase = (fall_at - $realtime - period_ns) / period_ns;
+            pulse_rst_n(16, (phase < 0.0) ? 0.0 : (phase > 1.0) ? 1.0 : phase);
+          end
+        join_none
+        tap_shift_dr('0, 74, data_out);
+        status = data_out[73:0];
+        while (!rst_n) @(posedge clk);
+        if (capture_dr_ns < capture_at - 0.01 || capture_dr_ns > capture_at + 0.01)
+          fail($sformatf("MBIST_STATUS captured at %0.3f ns, expected at %0.3f ns", capture_dr_ns, capture_at));
+
+        if (status === held) begin
+          held_reads[level]++;
+        end else if (status === '0) begin
+          zero_reads[level]++;
+        end else begin
+          fail($sformatf("MBIST_STATUS %h with rst_n %0.2f ns before its capture, start level %0d: expected the held %h or 0",
+                         status, offset_ns, level, held));
+        end
+      end
+      if (held_reads[level] == 0 || zero_reads[level] == 0)
+        fail($sformatf("start level %0d: %0d captures read the held result and %0d read 0, so the sweep missed one side",
+                       level, held_reads[level], zero_reads[level]));
+    end
+    $display("MBIST_STATUS captures around rst_n: %0d held and %0d zero with the level low, %0d held and %0d zero with it high",
+             held_reads[0], zero_reads[0], held_reads[1], zero_reads[1]);
+
+    mbist_start(1'b0);
+    dr_tb_pkg::fault_enable = 1'b0;
+  endtask
+
+  // rst_n at captures of MBIST_STATUS, in a sweep of 3 ns steps
+  task automatic run_reset_status();
+    pulse_rst_n(20);
+    pulse_trst_n(40.0);
+    reset_at_status_capture(3.0);
+    case_name = "after rst_n at MBIST_STATUS captures";
+    queue_random_event(scaled(20), 2, 1);
     wait_outputs();
     check_model_counters();
   endtask
@@ -2250,6 +2352,7 @@ module dr_tb;
     case (test_name)
       "workload": watchdog_ns = 60000.0;
       "tap", "reset_phase", "reset_tap", "mbist_traffic": watchdog_ns = 200000.0;
+      "reset_status": watchdog_ns = 300000.0;
       default: watchdog_ns = 100000.0;
     endcase
     $display("run %s, %0d cells a tile, capacity %0d, clk period %0.4f ns", test_name, CELLS, CAPACITY, period_ns);
@@ -2267,6 +2370,7 @@ module dr_tb;
       "skew": run_skew();
       "mbist_traffic": run_mbist_traffic();
       "reset_core": run_reset_core();
+      "reset_status": run_reset_status();
       "reset_tap": run_reset_tap();
       "reset_min": run_reset_min();
       "reset_phase": run_reset_phase();

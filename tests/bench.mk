@@ -1,9 +1,11 @@
-# Top-level testbench in the four-state simulator, all thirteen runs at 6 and at 18 cells a tile (make bench-6
-# bench-18), and at 16, the size of the requirements, the runs that measure throughput (make bench-16), where
-# throughput also fails on the interval and latency limits
+# Top-level testbench in the four-state simulator, every run at 6 and at 18 cells a tile (make bench-6 bench-18),
+# and at 16, the size of the requirements, the runs that measure throughput (make bench-16), where throughput
+# also fails on the interval and latency limits. reset_status is the fine sweep of rst_n across MBIST_STATUS
+# captures, whose coarse form is part of reset_core; sign-off's runs, which design.json holds to twelve, leave
+# it out.
 BENCH_OUT   := $(BUILD)/bench/make
 BENCH_RUNS  := workload cases intervals throughput directed backpressure skew mbist_traffic reset_core reset_tap \
-               reset_min reset_phase tap
+               reset_min reset_phase tap reset_status
 BENCH_SIZES := 6 18
 BENCH_16_RUNS := throughput workload intervals
 BENCH_RTL   := $(call design_files,designs/top.json)

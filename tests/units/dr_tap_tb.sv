@@ -7,6 +7,7 @@ module dr_tap_tb;
 
   logic tck = 1'b0;
   logic trst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
@@ -19,6 +20,7 @@ module dr_tap_tb;
   dr_tap dut (
     .tck(tck),
     .trst_n(trst_n),
+    .core_rst_n(core_rst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
