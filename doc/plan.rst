@@ -824,7 +824,8 @@ through the same bypass as the rest of the core.
 
 Each unit and each tile registers the core reset once more at its input and
 resets from that copy, so a register sees the reset from the second edge after
-``rst_n`` falls. The 16 cycles cover that edge, the two synchronizer stages, at
+``rst_n`` falls. The MBIST engine resets from the synchronizer's output itself,
+and sees the reset from the first edge. The 16 cycles cover that edge, the two synchronizer stages, at
 least one edge of ``axi_clk`` with the gate held open, and every pipeline that
 the reset must clear, with margin. The testbench run ``+test=reset_min``
 applies each reset at its minimum length, alone and together. While the core
