@@ -35,7 +35,7 @@ proc cand_hold_vt {master vt} {
     [ord::get_db] findMaster $name
 }
 
-# The buffers from a port to its first load that is not a buffer, in order, each with its output net
+# The buffers from a port to its port register, in order, through any gate that has that one load
 proc port_buffers {port_name} {
     set buffers {}
     set net [[$::block findBTerm $port_name] getNet]
@@ -44,10 +44,13 @@ proc port_buffers {port_name} {
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
         set master [$inst getMaster]
-        if {![string match BUF* [$master getName]]} break
-        set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-        lappend buffers $inst
-        set net [$output getNet]
+        set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+        if {[$master isSequential] || [llength $outputs] != 1} break
+        # The control inputs pass the port register's reset gate on the way, whose hold buffers follow it
+        if {[string match BUF* [$master getName]]} {
+            lappend buffers $inst
+        }
+        set net [[lindex $outputs 0] getNet]
     }
     return [list $buffers $net]
 }
