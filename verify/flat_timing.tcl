@@ -32,7 +32,7 @@ read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # summary lines, each with its failing endpoints, worst first
-set endpoint_cap 200
+set endpoint_cap 600
 foreach {check side} {setup max hold min} {
     set wns [sta::format_time [sta::worst_slack_cmd $side] 2]
     set tns [sta::format_time [sta::total_negative_slack_cmd $side] 2]
