@@ -73,3 +73,39 @@ mutant-proofs:
 
 mutant-proof-%:
 	python3 scripts/mutants/mutant_proof.py $* --out $(MUTANT_PROOF_OUT)
+
+# Hand-made mutants of the event buffer's write queue, which stand in for sign-off's mutant group at the
+# top while that group cannot build the top's bench (signoff/pending, top:mutants). Each must make the
+# throughput run at 6 cells fail, by a wrong survivor or a failed assertion. A mutant that passes, an edit
+# that changes nothing, or a run without a verdict fails the target. queue-mutants-broken is its own
+# test: an edit that keeps the function, which must survive, so that target must fail.
+QUEUE_MUTANTS_OUT := $(BUILD)/bench/queue_mutants
+QUEUE_MUTANTS     := 1 2 3 4
+QUEUE_MUTANT_1 := s/write_data = queue_data\[read_pointer\];/write_data = queue_data[write_pointer];/
+QUEUE_MUTANT_2 := s/read_pointer <= read_pointer + 1'b1;/read_pointer <= read_pointer;/
+QUEUE_MUTANT_3 := s/assign direct_write = candidate_write \&\& !writes_waiting \&\& !survivor_read;/assign direct_write = candidate_write \&\& !survivor_read;/
+QUEUE_MUTANT_4 := s/address = queue_address\[read_pointer\];/address = queue_address[write_pointer];/
+QUEUE_MUTANT_broken := s/read_pointer <= read_pointer + 1'b1;/read_pointer <= 1'b1 + read_pointer;/
+
+define queue_mutant
+.PHONY: queue-mutant-$(1)
+queue-mutant-$(1):
+	@rm -rf $(QUEUE_MUTANTS_OUT)/m$(1) && mkdir -p $(QUEUE_MUTANTS_OUT)/m$(1)/rtl
+	@cp $(BENCH_RTL) $(QUEUE_MUTANTS_OUT)/m$(1)/rtl/
+	sed -i -e "$(QUEUE_MUTANT_$(1))" $(QUEUE_MUTANTS_OUT)/m$(1)/rtl/dr_event_buffer.sv
+	@! cmp -s rtl/dr_event_buffer.sv $(QUEUE_MUTANTS_OUT)/m$(1)/rtl/dr_event_buffer.sv || { echo 'QUEUE MUTANT $(1): the edit changed nothing'; exit 2; }
+	@printf '%s\n' $(addprefix $(abspath $(QUEUE_MUTANTS_OUT)/m$(1)/rtl)/,$(notdir $(BENCH_RTL))) $(abspath $(BENCH_TB)) \
+	    $(addprefix '-v ',$(BENCH_CELLS)) > $(QUEUE_MUTANTS_OUT)/m$(1)/files.f
+	@echo '+test=throughput +case_folder=$(abspath tests/cases/c6)' > $(QUEUE_MUTANTS_OUT)/m$(1)/plusargs
+	-$$(call simulate_netlist,dr_tb,$(QUEUE_MUTANTS_OUT)/m$(1),DR_CELLS_PER_TILE=6)
+	@cd $(QUEUE_MUTANTS_OUT)/m$(1) && verdict=$$$$(grep '^BENCH' sim.log | tail -1); \
+	    if [ -z "$$$$verdict" ]; then echo "QUEUE MUTANT $(1): the run gave no verdict"; exit 1; fi; \
+	    if [ "$$$$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR' sim.log; then echo "QUEUE MUTANT $(1) SURVIVED"; exit 1; fi; \
+	    echo "QUEUE MUTANT $(1) KILLED ($$$$verdict, $$$$(grep -c '^ERROR' sim.log) error lines)"
+endef
+
+$(foreach mutant,$(QUEUE_MUTANTS) broken,$(eval $(call queue_mutant,$(mutant))))
+
+.PHONY: queue-mutants queue-mutants-broken
+queue-mutants: $(addprefix queue-mutant-,$(QUEUE_MUTANTS))
+queue-mutants-broken: queue-mutant-broken
