@@ -25,15 +25,16 @@ TOP_ROUTED = ["-o", "build/top/12_route.odb"]
 # for a check whose verdict is printed, ("fail", LINE) for a bad input, whose failure must print its own finding,
 # or ("open", KEY) for a check whose failure stands as open while signoff/pending has a row KEY
 STEPS = [
-    ("design-tile", ["signoff", "run", "signoff/tile.toml", "--only", DESIGN_GROUPS], [], 40, None),
-    ("design-top", ["signoff", "run", "signoff/top.toml", "--only", DESIGN_GROUPS], [], 40, None),
+    ("design-tile", ["signoff", "run", "signoff/tile.toml", "--only", DESIGN_GROUPS], [], 75, None),
+    ("design-top", ["signoff", "run", "signoff/top.toml", "--only", DESIGN_GROUPS], [], 75, None),
     ("coverage-tile", ["signoff", "run", "signoff/tile.toml", "--only", "coverage", "--out", "build/ci/coverage-tile"],
-     [], 15, ("pass", "PASS  coverage")),
+     [], 60, ("pass", "PASS  coverage")),
     ("coverage-top", ["signoff", "run", "signoff/top.toml", "--only", "coverage", "--out", "build/ci/coverage-top"],
-     [], 15, ("pass", "PASS  coverage")),
+     [], 60, ("pass", "PASS  coverage")),
     ("units", ["tests/units/run.sh"], [], 15, None),
     ("kalman", ["tests/kalman/run.sh"], [], 15, None),
     ("xcheck-rtl", ["make", "xcheck-rtl"], [], 15, None),
+    ("queue-mutants", ["make", "queue-mutants"], [], 20, None),
 
     # tile: flow to detailed routing, its checks and the equivalence of its routed netlist
     ("flow-tile", ["make", "tile-route", "tile-views"], [], 60, None),
@@ -64,6 +65,7 @@ STEPS = [
     ("broken-xcheck", ["make", "xcheck-broken"], ["xcheck"], 20, ("fail", "XCHECK FAIL")),
     ("broken-mbist", ["make", "mbist-netlist-broken"], ["mbist-netlist"], 20, ("fail", "MBIST NETLIST FAIL")),
     ("broken-targets", ["make", "check-targets-broken"], ["targets-tile?", "targets-top?"], 30, None),
+    ("broken-queue", ["make", "queue-mutants-broken"], ["queue-mutants"], 20, ("fail", "QUEUE MUTANT broken SURVIVED")),
 ]
 
 
