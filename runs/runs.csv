@@ -80,3 +80,6 @@ top_tile_395,d5db060,top,eco,16.7,0.0,4.0,,0,,73360,
 top_tile_395,58d9350,top,eco,3.2,0.0,6.5,,0,,73362,
 top_tile_395,ec8d937,top,eco,13.3,0.0,6.5,,0,,73362,
 top_tile_395,df9cb52,top,eco,19.1,0.0,6.5,,0,,73362,
+top_write_queue,a16fe65,tile,route,26.4,0.0,14.9,,0,,57974,
+top_write_queue,495ece2,top,route,-17.0,-135.0,7.3,,0,,111891,
+top_write_queue,a7ed834,top,eco,1.2,0.0,7.4,,0,,112284,

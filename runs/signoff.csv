@@ -1,23 +1,23 @@
 name,figure,value
-tile,bench_event_interval_cycles,411
-tile,bench_heavy_end_ns,3126
+tile,bench_event_interval_cycles,394
+tile,bench_heavy_end_ns,3007
 tile,bench_heavy_start_ns,91
-tile,bench_pathological_interval_cycles,490
-tile,bench_pathological_latency_cycles,470
+tile,bench_pathological_interval_cycles,475
+tile,bench_pathological_latency_cycles,469
 tile,bench_refit_one_tile_latency_cycles,420
-tile,bench_survivor_latency_cycles,411
-tile,cell_area_um2,8451.92
+tile,bench_survivor_latency_cycles,426
+tile,cell_area_um2,8454.9
 tile,core_area_um2,11374.2
 tile,die_area_um2,11839.6
 tile,excepted_endpoints,0
-tile,exceptions,6
-tile,hold_slack_ns,0.015234
+tile,exceptions,5
+tile,hold_slack_ns,0.015368
 tile,period_ns,0.7407
-tile,power_mw,32.0161
-tile,setup_slack_ns,0.036374
+tile,power_mw,32.1203
+tile,setup_slack_ns,0.028857
 tile,synth_cells,50761
-tile,timed_endpoints,57249
-tile,wire_length_um,275477
+tile,timed_endpoints,66715
+tile,wire_length_um,274680
 top,bench_event_interval_cycles,411
 top,bench_heavy_end_ns,3126
 top,bench_heavy_start_ns,91

@@ -1,0 +1,121 @@
+Top: write queue, MBIST status under the core reset, scan_en in capture
+=======================================================================
+
+Four changes to a design that was laid out and signed off went in together, so that both levels
+were laid out once more: a write queue in front of the event buffer's port, the TAP's done flag
+cleared by the core reset, capture with ``scan_en`` free at both levels, and flat timing's open
+items keyed to their endpoints. The tile was rebuilt from its route stage at a16fe65 in
+``/var/cache/roseburg/buildB`` and its files are unchanged since. The top was laid out at 495ece2,
+its ECO stage ran again at a7ed834, and its sign-off and the project's checks ran at f8ef808, all in
+``/var/cache/roseburg/buildF``. The project's checks on the routed top before its ECO stage, which
+is the layout that CI's flow reaches, ran in ``/var/cache/roseburg/buildC``.
+
+Write queue
+-----------
+
+At 16 cells a tile, five events in which every track is refitted in every sweep and survives ran
+1,084 cycles apart against 1,080. Each of the previous event's 128 survivor reads took the port
+ahead of a candidate write and stopped the load for a cycle. A queue of 15 records now takes the
+writes that meet a survivor read and writes them in the cycles that no survivor read takes
+(``doc/plan.rst``, Event buffer and Throughput). Deferring the survivor reads instead was judged
+and dropped: the previous event's last survivor would leave about N + S cycles after its drain
+starts instead of about P + 9, about 108 cycles more latency, over the 1,100 of the requirements.
+
+============================================ ============== =============
+bench run (cycles)                           before         after
+============================================ ============== =============
+throughput at 16, full back to back          1,084, FAIL    1,068
+throughput at 16, latency                    982            981
+intervals at 16, pathological                1,082          1,067
+workload at 16, interval and latency         803, 764       787, 763
+workload at 6, interval and latency          411, 411       394, 426
+============================================ ============== =============
+
+The queue holds 8,336 more registers. The top synthesizes to 71,058 cells (37,823 before, against
+sign-off's bar of 1.5 times 52,000) and 83,910 um2 with the tiles and SRAMs, and places 112,284
+cells without taps after its ECO stage (73,362 before).
+
+MBIST status under the core reset
+---------------------------------
+
+A core reset 0.5 to 39.5 ns ahead of a Capture-DR of MBIST_STATUS after a failing march read
+"done, every macro passed": the synchronized done flag stayed high for two TCK edges after the
+result cleared. The core reset now clears the done synchronizer as well. The bench run
+``reset_status`` sweeps ``rst_n`` in 3 ns steps around the capture edge with the start level high
+and low, and failed before the change with ``MBIST_STATUS 0000000000000000001 with rst_n 29.00 ns
+before its capture ... expected the held 003fc00000000000103 or 0``. After it, every capture reads
+the held result or all 0 (1 held and 17 zero at each level).
+
+The bench has no delays, so a capture edge that falls within a few ps of the clear is not covered,
+and the reading rests on the clear reaching the synchronizer before the clk edge that clears the
+result. A run that starts when ``scan_mode`` falls with the start level high clears the result two
+TCK edges before the flag falls. The TAP cannot capture in that time, since the instruction scan
+from an MBIST_CTRL update to the next capture is longer, but no test shows it.
+
+scan_en in capture
+------------------
+
+Every mode held ``scan_en`` by case analysis, so its path from the pin to the scan flops had no
+check. Capture now leaves it free at both levels with its 40% budget, the tile's views carry its
+checks, the route stage repairs its hold with it free and the top's ECO stage does so again on
+sign-off's parasitics. On the tile, capture's hold from ``scan_en`` read -35.7 ps at SS and -25.6 ps
+at FF on one scan flop of the latest leaf before, and passes after (the worst hold in capture +14.9
+ps at FF), with 37 buffers on the tree and 57,974 cells (57,948 before). On the top, flat timing
+reads capture's hold at +3.0 ps at FF.
+
+Layouts
+-------
+
+=================================== =================== ===================================
+stage                               tile (a16fe65)      top (495ece2, ECO a7ed834)
+=================================== =================== ===================================
+route, by the tables                +26.4 / +14.9 ps    -17.0 / +7.3 ps, 111,891 cells
+ECO                                 none                +1.2 / +7.4 ps, 112,284 cells
+router violations                   0                   0
+=================================== =================== ===================================
+
+The routed top misses setup on its candidate inputs: their port registers hang on the top's
+shallow tree, the queue's registers moved the clock's mean arrival from which the budget counts,
+and the inputs carry five hold buffers each for FF. The ECO stage's candidate step made 513 of the
+515 inputs' hold buffers LVT or took them out, to a setup floor of 26 ps in its own reading. At
+495ece2 the step followed an input's buffers only to the first gate, so the three control inputs,
+which pass the port register's reset gate, were left as they were and flat timing read them -10.4
+ps at SS (``u_cand_in.port_eop``). a7ed834 follows the path through that gate, and the step then
+read ``cand_eop`` from +4.3 to +28.8 ps. The signal slew step found no driver to upsize on this
+top.
+
+The first GDS of the ECO stage was written from the routed DEF, since one make call built the ECO
+database and the GDS and fixed the final layout when it started; sign-off's lvs group failed on it
+(76,329 wires and 16,288 cells apart) and that run was stopped. The GDS was written again from the
+ECO DEF in a make call of its own. The ECO stage read sign-off's parasitics of the routed top
+(the three SPEF files of a run of its parasitics group, whose timing of every mode was stopped
+once they were written).
+
+Sign-off
+--------
+
+The tile of a16fe65 passed sign-off whole at 495ece2: ``SIGNOFF PASS tile: 26 passed``, setup
++28.9 ps, hold +15.4 ps, IR drop 0.52% at 32.1 mW (``runs/signoff/tile_495ece2.txt``). Its bench
+group took 37 minutes, nearly all of it in the simulator's build of the top's bench, against about
+15 before the write queue.
+
+Sign-off's mutant group cannot build the top's bench. The netlist that it writes for mutation holds
+the write queue's select mask as one line of 109,429 characters (``assign _000251_ = ~ {
+_063460_[15], ...``), and its simulator stops with "Too many preprocessor tokens on a line
+(>40000)". The RTL builds and passes the same bench in sign-off's bench group. The row
+``top:mutants`` holds it open with a ``tool:`` reason, and ``make queue-mutants`` stands in: four
+hand-made mutants of the queue, each of which the throughput run at 6 cells fails on the survivors
+of ``full_back_to_back`` (beat 48 of the second event), while an edit that keeps the function
+passes, so that ``make queue-mutants-broken`` fails as it must.
+
+Sign-off's whole run of the top of a7ed834, started at f8ef808 with 11 jobs, had not ended when
+this record was written: the groups up to drc had passed and the mutant group had failed as above
+(``runs/signoff/top_a7ed834_partial.txt``). Its timing runs each took about 7 minutes a mode and
+corner. A first whole run on the ECO stage of 495ece2 was stopped once its lvs group had failed on
+the GDS written from the routed DEF.
+
+The project's checks on the final top of a7ed834 at f8ef808: scan flush, final-netlist scan, the
+four-state reset check, both MBIST runs and the chain order pass, flat timing passes, and the target
+check ends OPEN on the rows of the candidate window, the AXI registers' skew and one clock pin.
+On CI's routed top before its ECO stage the route check, flat timing and the target check end
+OPEN on their rows (``/var/cache/roseburg/buildC``).
