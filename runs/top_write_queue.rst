@@ -108,11 +108,20 @@ hand-made mutants of the queue, each of which the throughput run at 6 cells fail
 of ``full_back_to_back`` (beat 48 of the second event), while an edit that keeps the function
 passes, so that ``make queue-mutants-broken`` fails as it must.
 
-Sign-off's whole run of the top of a7ed834, started at f8ef808 with 11 jobs, had not ended when
-this record was written: the groups up to drc had passed and the mutant group had failed as above
-(``runs/signoff/top_a7ed834_partial.txt``). Its timing runs each took about 7 minutes a mode and
-corner. A first whole run on the ECO stage of 495ece2 was stopped once its lvs group had failed on
-the GDS written from the routed DEF.
+Sign-off's whole run of the top of a7ed834, started at f8ef808 with 11 jobs, had not ended after
+3.5 hours, when the session that ran it closed; it was in its constraint audits. Every group that
+had ended passed but two (``runs/signoff/top_a7ed834_partial.txt``): mutants, as above, and slack,
+118 of 120 items::
+
+    fail hold/shift/FF: -0.002379 ns (at least 0), rst_n to u_axi_slave.write_data_held$_SDFFE_PP0P_/D
+    fail hold/capture/FF: -0.002379 ns (at least 0), rst_n to u_axi_slave.write_data_held$_SDFFE_PP0P_/D
+
+In the test modes ``rst_n`` reaches the AXI slave's synchronous reset through the scan-mode bypass
+with a least input delay of 0 from the clock's mean arrival. Flat timing read hold in shift and
+capture at +6.9 ps at FF, and the ECO stage's reset step buffers only the reset synchroniser's
+stages. The row ``top:slack:hold/*/FF`` holds it open. A hold buffer ahead of that register in the
+ECO stage was not tried. A first whole run on the ECO stage of 495ece2 was stopped once its lvs
+group had failed on the GDS written from the routed DEF.
 
 The project's checks on the final top of a7ed834 at f8ef808: scan flush, final-netlist scan, the
 four-state reset check, both MBIST runs and the chain order pass, flat timing passes, and the target
