@@ -18,14 +18,20 @@ BENCH_CELLS := $(addprefix $(PLATFORM)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_2
 .PHONY: bench bench-16 $(addprefix bench-,$(BENCH_SIZES))
 bench: $(addprefix bench-,$(BENCH_SIZES)) bench-16
 
+# The simulator's file list and plusargs of one run, over the RTL files given, which are the design's own
+# or a mutated copy of them: $(call bench_inputs,FOLDER,RTL,CELLS,RUN)
+define bench_inputs
+	@printf '%s\n' $(abspath $(2) $(BENCH_TB)) $(addprefix '-v ',$(BENCH_CELLS)) > $(1)/files.f
+	@echo '+test=$(4) +case_folder=$(abspath tests/cases/c$(3))' > $(1)/plusargs
+endef
+
 # One run, judged by its last verdict line and by the simulator's ERROR lines, which failed assertions
 # print (the four-state simulator goes on after them); the verdict file stands only for a pass, so that
 # a failed run is run again: $(call bench_run,CELLS,RUN)
 define bench_run
 $(BENCH_OUT)/c$(1)/$(2)/verdict: $(BENCH_RTL) $(BENCH_TB) $(wildcard tests/cases/c$(1)/*) tests/bench.mk
 	@rm -rf $$(@D) && mkdir -p $$(@D)
-	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_TB)) $(addprefix '-v ',$(BENCH_CELLS)) > $$(@D)/files.f
-	@echo '+test=$(2) +case_folder=$(abspath tests/cases/c$(1))' > $$(@D)/plusargs
+	$$(call bench_inputs,$$(@D),$(BENCH_RTL),$(1),$(2))
 	$$(call simulate_netlist,dr_tb,$$(@D),DR_CELLS_PER_TILE=$(1))
 	grep '^BENCH' $$(@D)/sim.log | tail -1 | tee $$(@D)/last_verdict
 	grep -qx 'BENCH PASS' $$(@D)/last_verdict && ! grep -q '^ERROR' $$(@D)/sim.log || { grep ERROR $$(@D)/sim.log | head; exit 1; }
@@ -94,9 +100,7 @@ queue-mutant-$(1):
 	@cp $(BENCH_RTL) $(QUEUE_MUTANTS_OUT)/m$(1)/rtl/
 	sed -i -e "$(QUEUE_MUTANT_$(1))" $(QUEUE_MUTANTS_OUT)/m$(1)/rtl/dr_event_buffer.sv
 	@! cmp -s rtl/dr_event_buffer.sv $(QUEUE_MUTANTS_OUT)/m$(1)/rtl/dr_event_buffer.sv || { echo 'QUEUE MUTANT $(1): the edit changed nothing'; exit 2; }
-	@printf '%s\n' $(addprefix $(abspath $(QUEUE_MUTANTS_OUT)/m$(1)/rtl)/,$(notdir $(BENCH_RTL))) $(abspath $(BENCH_TB)) \
-	    $(addprefix '-v ',$(BENCH_CELLS)) > $(QUEUE_MUTANTS_OUT)/m$(1)/files.f
-	@echo '+test=throughput +case_folder=$(abspath tests/cases/c6)' > $(QUEUE_MUTANTS_OUT)/m$(1)/plusargs
+	$$(call bench_inputs,$(QUEUE_MUTANTS_OUT)/m$(1),$(addprefix $(QUEUE_MUTANTS_OUT)/m$(1)/rtl/,$(notdir $(BENCH_RTL))),6,throughput)
 	-$$(call simulate_netlist,dr_tb,$(QUEUE_MUTANTS_OUT)/m$(1),DR_CELLS_PER_TILE=6)
 	@cd $(QUEUE_MUTANTS_OUT)/m$(1) && verdict=$$$$(grep '^BENCH' sim.log | tail -1); \
 	    if [ -z "$$$$verdict" ]; then echo "QUEUE MUTANT $(1): the run gave no verdict"; exit 1; fi; \
