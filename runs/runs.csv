@@ -83,3 +83,4 @@ top_tile_395,df9cb52,top,eco,19.1,0.0,6.5,,0,,73362,
 top_write_queue,a16fe65,tile,route,26.4,0.0,14.9,,0,,57974,
 top_write_queue,495ece2,top,route,-17.0,-135.0,7.3,,0,,111891,
 top_write_queue,a7ed834,top,eco,1.2,0.0,7.4,,0,,112284,
+top_write_queue,e1b8646,top,eco,1.2,0.0,7.4,,0,,112286,

@@ -128,3 +128,37 @@ four-state reset check, both MBIST runs and the chain order pass, flat timing pa
 check ends OPEN on the rows of the candidate window, the AXI registers' skew and one clock pin.
 On CI's routed top before its ECO stage the route check, flat timing and the target check end
 OPEN on their rows (``/var/cache/roseburg/buildC``).
+
+Reset hold in the test modes
+----------------------------
+
+In shift and capture ``rst_n`` reaches the AXI slave's synchronous resets through the scan-mode
+bypass, from a least input delay of 0 after the clock's mean arrival. Sign-off's timing of the top
+of a7ed834 read the hold of ``u_axi_slave.write_data_held`` from ``rst_n`` at -2.4 ps at FF (+12.1
+ps at TT, +35.8 ps at SS); the next endpoint from ``rst_n`` kept +18.6 ps at FF, and setup from
+``rst_n`` kept +465.9 ps or more at SS in every mode. The register hangs on the AXI clock gate's
+branch, which sign-off read 63 ps after the reference register that the port budget counts from.
+Flat timing had read that hold at +6.9 ps.
+
+The reset step of the ECO stage (``flow/top/eco_reset_hold.tcl``) now also walks from ``rst_n``
+through its input buffers to the first net with other loads, keeps the load pins there whose
+fan-out reaches that register (one AND5 input of the AXI slave's reset logic), and puts two BUFx2
+ahead of each. The ECO stage ran again from the routed top of 495ece2 at e1b8646, on the same
+parasitics of sign-off, with four threads as before:
+
+=================================== ===================================
+top, ECO stage                      e1b8646
+=================================== ===================================
+setup / hold, the stage's reading   +1.2 / +7.4 ps
+router violations                   0
+cells                               112,286 (two more than at a7ed834)
+flat timing, setup at SS            +11.2 ps (every mode)
+flat timing, hold at FF             +3.2 ps in func, mbist and tap (the output ``cand_credit``),
+                                    +7.4 ps in shift and capture
+=================================== ===================================
+
+The project's checks on it, at e1b8646 in ``/var/cache/roseburg/buildF``: the route check, flat
+timing, the scan flush, final-netlist scan, the four-state reset check, both MBIST runs and the
+chain order pass; the target check ends OPEN on the rows of the candidate window (-61.4 against
+-59.1 ps at SS, 24 of 516 ends), the AXI registers' skew and one clock pin, with the last two at the
+figures of a7ed834.
