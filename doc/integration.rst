@@ -108,7 +108,7 @@ the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``
 of ``clk``, here at the smallest input slew). The mean arrival, from which the
 port budgets count, was read on the same layout and parasitics when the views
 were written (runs record "Hand-off views", section "Views of the top of
-df9cb52"):
+e1b8646"):
 
 .. list-table::
    :header-rows: 1
@@ -119,21 +119,27 @@ df9cb52"):
      - TT
      - FF
    * - earliest register
-     - 212.9 ps
-     - 167.1 ps
-     - 142.7 ps
+     - 235.3 ps
+     - 185.8 ps
+     - 159.8 ps
    * - mean, ``clk``
-     - 294.5 ps
-     - 229.3 ps
-     - 194.4 ps
+     - 296.6 ps
+     - 232.5 ps
+     - 198.4 ps
    * - latest register
-     - 387.2 ps
-     - 299.5 ps
-     - 251.9 ps
+     - 400.2 ps
+     - 312.2 ps
+     - 264.6 ps
    * - mean, ``axi_clk``
-     - 311.1 ps
-     - 242.1 ps
-     - 205.5 ps
+     - 340.1 ps
+     - 265.9 ps
+     - 226.7 ps
+
+The same Liberty views give ``clk`` a ``minimum_period`` of 820.3 ps at SS
+(617.3 ps at TT, 513.1 ps at FF), above the 740.7 ps period, where sign-off's
+minimum-period check of the block reads 712.3 ps and its setup is met at SS.
+The paths behind the view's figure have not been traced, so it stands as an
+open point of the hand-off.
 
 ``axi_aclken`` comes from the chip's clock controller, is timed to ``clk``, and
 must be high in every second ``clk`` cycle, exactly the cycle that ends on a

@@ -161,3 +161,52 @@ What the sections above say of the views' form (one session a corner, the tile's
 those the top was built on, the boundary paths that leave out the SRAMs) was not checked again on
 these files.
 
+
+Views of the top of e1b8646
+---------------------------
+
+``make handoff`` ran again at e1b8646 (build folder ``/var/cache/roseburg/buildF``, four threads,
+from 07:14 to 09:24), on the routed tile of a16fe65 and the top routed at 495ece2 after its ECO
+stage of e1b8646. The manifest lists one local change for every file, ``signoff/pending``, which no
+hand-off rule reads. It wrote the same 28 files; the tile's LEF, netlist and Liberty views equal
+those that the top was built on, as the rule checks. Most of the time went into sign-off's
+parasitics group of the top (about two hours, beside sign-off's whole run of the same top).
+
+=================== ============== ==============
+file, in bytes      tile           top
+=================== ============== ==============
+GDS                 75,628,852     331,081,524
+LEF                 147,564        426,594
+netlist             11,681,351     79,603,350
+Liberty SS          2,289,523      3,702,057
+Liberty TT          2,280,358      3,686,604
+Liberty FF          2,267,858      3,672,133
+SPEF, each corner   94,071,156     247,612,817
+SDC func            410,504        558,110
+SDC mbist                          558,110
+SDC tap                            558,043
+SDC shift           411,397        526,347
+SDC capture         411,355        526,305
+=================== ============== ==============
+
+The tile's capture constraints now differ from its shift constraints, since capture leaves
+``scan_en`` free.
+
+The clock of the top as a block, from its Liberty views (smallest input slew, rising edge) and the
+views runs' own print of the mean:
+
+======================================== ========== ========== ==========
+``clk`` at the registers, rising edge    SS         TT         FF
+======================================== ========== ========== ==========
+earliest (``min_clock_tree_path``)       235.3 ps   185.8 ps   159.8 ps
+mean                                     296.6 ps   232.5 ps   198.4 ps
+latest (``max_clock_tree_path``)         400.2 ps   312.2 ps   264.6 ps
+mean of ``axi_clk``                      340.1 ps   265.9 ps   226.7 ps
+======================================== ========== ========== ==========
+
+The top's Liberty views give ``clk`` a ``minimum_period`` of 820.3 ps at SS (617.3 ps at TT, 513.1
+ps at FF), above the 740.7 ps period, where sign-off's minimum-period check of the same top reads
+712.3 ps (at ``u_tile_0/clk``, as the tile's own view gives) and its worst setup in func at SS
++23.6 ps. Which paths the view's figure comes from was not traced. The earlier views' figure was not
+recorded, so whether it is new is not known. A chip team that reads the Liberty's minimum period would take the
+block to be slower than it is; this stands as an open point of the hand-off.
