@@ -300,11 +300,11 @@ workload's power (0.8% in the tiles and 1.6% in the top grid), which is 3% at
 that budget.
 
 The power and the top grid's drop are those of sign-off's whole run of the
-final top of df9cb52 (runs record "Top: laid out on the 395-row tile", section
-"Sign-off of df9cb52"), at TT on the workload at 740.7 ps, with activity from
+final top of e1b8646 (runs record "Top: write queue, MBIST status under the core
+reset, scan_en in capture", section "Sign-off of e1b8646"), at TT on the workload at 740.7 ps, with activity from
 the testbench's workload run at 6 cells a tile. That run has no cell delays, so
-glitch power is left out. The tiles count with the 32.02 mW of the tile's own
-sign-off run (the tile of e391cee). The drop is static, with ideal supplies at
+glitch power is left out. The tiles count with the 32.12 mW of the tile's own
+sign-off run (the tile of a16fe65). The drop is static, with ideal supplies at
 points along every strap under each bump. The figures at 1.25 times the power
 are scaled, since the static drop follows the current, and were not run. Every
 figure here rests on the SRAMs being taken at 3 mW each, as the specification
@@ -319,24 +319,24 @@ assumes, and is an estimate.
      - 1.25 times the workload
      - limit at the workload
    * - power of the block
-     - 354.6 mW
-     - 443.2 mW
+     - 376.8 mW
+     - 471.0 mW
      -
    * - of which the eight tiles
-     - 256.1 mW (8 x 32.02)
-     - 320.2 mW
+     - 257.0 mW (8 x 32.12)
+     - 321.2 mW
      -
    * - of which the eight SRAMs
      - 24 mW (assumed)
      - 30 mW
      -
    * - drop in the top grid, VDD
-     - 1.33% (9.3 mV, in u_tile_2)
-     - 1.67%
+     - 1.37% (9.6 mV, at the spine's west edge)
+     - 1.71%
      - 1.6%
    * - drop in the top grid, VSS
-     - 1.26% (8.9 mV, in u_tile_1)
-     - 1.58%
+     - 1.28% (9.0 mV, in the spine)
+     - 1.60%
      - 1.6%
    * - drop in the tile
      - 0.52% (VDD 0.51%, VSS 0.52%)

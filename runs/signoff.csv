@@ -18,23 +18,23 @@ tile,setup_slack_ns,0.028857
 tile,synth_cells,50761
 tile,timed_endpoints,66715
 tile,wire_length_um,274680
-top,bench_event_interval_cycles,411
-top,bench_heavy_end_ns,3126
+top,bench_event_interval_cycles,394
+top,bench_heavy_end_ns,3007
 top,bench_heavy_start_ns,91
-top,bench_pathological_interval_cycles,490
-top,bench_pathological_latency_cycles,470
+top,bench_pathological_interval_cycles,475
+top,bench_pathological_latency_cycles,469
 top,bench_refit_one_tile_latency_cycles,420
-top,bench_survivor_latency_cycles,411
-top,cell_area_um2,10942.1
+top,bench_survivor_latency_cycles,426
+top,cell_area_um2,17161.9
 top,core_area_um2,159752
 top,die_area_um2,161006
-top,excepted_endpoints,2797
-top,exceptions,18
-top,hold_slack_ns,0.005893
-top,max_delays_ns,22.2221
+top,excepted_endpoints,2817
+top,exceptions,20
+top,hold_slack_ns,0.007343
+top,max_delays_ns,32.2221
 top,period_ns,0.7407
-top,power_mw,354.55
-top,setup_slack_ns,0.026456
-top,synth_cells,37807
-top,timed_endpoints,161090
-top,wire_length_um,1.25659e+06
+top,power_mw,376.809
+top,setup_slack_ns,0.023558
+top,synth_cells,71042
+top,timed_endpoints,265479
+top,wire_length_um,1.49286e+06

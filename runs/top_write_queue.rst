@@ -162,3 +162,25 @@ timing, the scan flush, final-netlist scan, the four-state reset check, both MBI
 chain order pass; the target check ends OPEN on the rows of the candidate window (-61.4 against
 -59.1 ps at SS, 24 of 516 ends), the AXI registers' skew and one clock pin, with the last two at the
 figures of a7ed834.
+
+Sign-off of e1b8646
+-------------------
+
+Sign-off's whole run of the top of e1b8646 ran in ``/var/cache/roseburg/buildF`` with 12 jobs
+(``make signoff-run-top``), from a worktree that held e1b8646's files with the slack row already
+taken out of ``signoff/pending``, from 06:46 to 13:10. It ended ``SIGNOFF OPEN top (not signed off): 27 passed; open: mutants``
+(``runs/signoff/top_e1b8646.txt``).
+
+* slack: 120 of 120. Hold of ``rst_n`` into ``u_axi_slave.write_data_held`` at FF in shift and
+  capture +20.8 ps (-2.4 ps on the top of a7ed834); the worst hold of the top +7.3 ps at FF and its
+  worst setup +23.6 ps at SS.
+* ir: VDD 1.37% (9.6 mV, at the spine's west edge) and VSS 1.28% (9.0 mV, in the spine) against
+  1.6%, at 376.8 mW on the workload, the tiles counted at 32.12 mW each.
+* mutants: the same error as at f8ef808, so the ``tool:`` row ``top:mutants`` stays.
+* lock: not applicable, since the run's folder has no lock beside it; ``signoff lock`` in the
+  repository at e1b8646 reads LOCK PASS.
+
+The run took 6.4 hours. Its timing group ran the fifteen modes and corners one after another
+(7 to 15 minutes each) and then audited the constraints of each mode at SS (about 28 minutes each),
+one at a time; the drop analysis of each rail waited for them. A hand-off run of the same top,
+beside it, took most of two hours in the parasitics group for the same reason.
