@@ -301,8 +301,9 @@ that budget.
 
 The power and the top grid's drop are those of sign-off's whole run of the
 final top of e1b8646 (runs record "Top: write queue, MBIST status under the core
-reset, scan_en in capture", section "Sign-off of e1b8646"), at TT on the workload at 740.7 ps, with activity from
-the testbench's workload run at 6 cells a tile. That run has no cell delays, so
+reset, scan_en in capture", section "Sign-off of e1b8646"), at TT on the
+workload at 740.7 ps, with activity from the testbench's workload run at 6 cells
+a tile. That run has no cell delays, so
 glitch power is left out. The tiles count with the 32.12 mW of the tile's own
 sign-off run (the tile of a16fe65). The drop is static, with ideal supplies at
 points along every strap under each bump. The figures at 1.25 times the power

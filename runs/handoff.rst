@@ -207,6 +207,6 @@ mean of ``axi_clk``                      340.1 ps   265.9 ps   226.7 ps
 The top's Liberty views give ``clk`` a ``minimum_period`` of 820.3 ps at SS (617.3 ps at TT, 513.1
 ps at FF), above the 740.7 ps period, where sign-off's minimum-period check of the same top reads
 712.3 ps (at ``u_tile_0/clk``, as the tile's own view gives) and its worst setup in func at SS
-+23.6 ps. Which paths the view's figure comes from was not traced. The earlier views' figure was not
-recorded, so whether it is new is not known. A chip team that reads the Liberty's minimum period would take the
-block to be slower than it is; this stands as an open point of the hand-off.
++23.6 ps. Which paths the view's figure comes from was not traced. The earlier views' figure was
+not recorded, so whether it is new is not known. A chip team that reads the Liberty's minimum
+period would take the block to be slower than it is; this stands as an open point of the hand-off.

@@ -168,8 +168,8 @@ Sign-off of e1b8646
 
 Sign-off's whole run of the top of e1b8646 ran in ``/var/cache/roseburg/buildF`` with 12 jobs
 (``make signoff-run-top``), from a worktree that held e1b8646's files with the slack row already
-taken out of ``signoff/pending``, from 06:46 to 13:10. It ended ``SIGNOFF OPEN top (not signed off): 27 passed; open: mutants``
-(``runs/signoff/top_e1b8646.txt``).
+taken out of ``signoff/pending``, from 06:46 to 13:10. It ended
+``SIGNOFF OPEN top (not signed off): 27 passed; open: mutants`` (``runs/signoff/top_e1b8646.txt``).
 
 * slack: 120 of 120. Hold of ``rst_n`` into ``u_axi_slave.write_data_held`` at FF in shift and
   capture +20.8 ps (-2.4 ps on the top of a7ed834); the worst hold of the top +7.3 ps at FF and its
@@ -182,5 +182,6 @@ taken out of ``signoff/pending``, from 06:46 to 13:10. It ended ``SIGNOFF OPEN t
 
 The run took 6.4 hours. Its timing group ran the fifteen modes and corners one after another
 (7 to 15 minutes each) and then audited the constraints of each mode at SS (about 28 minutes each),
-one at a time; the drop analysis of each rail waited for them. A hand-off run of the same top,
+one at a time; the drop analysis of each rail ran between those audits (VDD from 11:10 to 11:16,
+VSS from 12:16 to 12:21). A hand-off run of the same top,
 beside it, took most of two hours in the parasitics group for the same reason.
