@@ -316,10 +316,10 @@ Registers
    * - 0x00C
      - ``STATUS``
      - RO
-     - [0] an event is loading, sweeping or draining, or survivor beats are
-       still to be sent. [1] MBIST owns the SRAM port, from its grant until
-       the start level falls. [2] MBIST is requested, from the start level
-       until it falls. Bits 31 to 3 read 0.
+     - [0] an event is open at the input, loading, sweeping or draining, or
+       survivor beats are still to be sent. [1] MBIST owns the SRAM port,
+       from its grant until the start level falls. [2] MBIST is requested,
+       from the start level until it falls. Bits 31 to 3 read 0.
    * - 0x010 + 4k
      - ``LAYER_GEOM[k]``
      - RW
