@@ -17,6 +17,11 @@ handoff_input = $(abspath $(1))
 # $(call handoff_record,FILES,TARGET,LOG)
 handoff_record = python3 scripts/handoff_manifest.py record --ledger $(HANDOFF_LEDGER) --target $(2) --log $(3) $(1)
 
+# Every corner's timing view must give clk a minimum period within the period of the constraints that it
+# was timed with, or the chip cannot clock the block at its rate
+# $(call view_period,SDC,VIEWS)
+view_period = python3 scripts/view_period.py --sdc $(1) $(2)
+
 # Each level's final layout is copied once, with its dates, and every view is made from the copy: the
 # flow rewrote the top while its parasitics were being extracted, and the views then mixed two layouts.
 # The copies keep the stages' names, which the view scripts read.
@@ -67,11 +72,12 @@ handoff-tile-views: $(HANDOFF_TILE)/dr_tile.lef
 
 $(HANDOFF_TILE)/dr_tile.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/dr_tile_$(corner).lib): $(HANDOFF_TILE)/dr_tile.lef ;
 
-$(HANDOFF_TILE)/dr_tile.lef: $(HANDOFF_TILE_LAYOUT).copied flow/common/views.tcl $(TILE_COMMON)
+$(HANDOFF_TILE)/dr_tile.lef: $(HANDOFF_TILE_LAYOUT).copied flow/common/views.tcl $(TILE_COMMON) scripts/view_period.py
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_LOGS)
 	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_LAYOUT).odb,$(HANDOFF_LOGS)/tile_views_SS.log,$(TILE_VIEWS_SDC),SS)
 	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_LAYOUT).odb,$(HANDOFF_LOGS)/tile_views_TT.log,$(TILE_VIEWS_SDC),TT)
 	$(call pnr_script,tile,flow/common/views.tcl,$(HANDOFF_TILE_LAYOUT).odb,$(HANDOFF_LOGS)/tile_views_FF.log,$(TILE_VIEWS_SDC),FF)
+	$(call view_period,$(TILE_VIEWS_SDC),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/dr_tile_$(corner).lib))
 	for view in dr_tile.lef dr_tile.v $(foreach corner,$(HANDOFF_CORNERS),dr_tile_$(corner).lib); do \
 	    cmp -s $(HANDOFF_TILE_VIEWS)/$$view $(TILE_VIEWS)/$$view \
 	        || { echo "$(TILE_VIEWS)/$$view is not the final tile's: the top was built on other views"; exit 1; }; \
@@ -144,11 +150,12 @@ $(HANDOFF_TOP_VIEWS)/dr_top.v: $(HANDOFF_TOP)/dr_top.lef ;
 $(HANDOFF_TOP)/dr_top.lef: export FLOW_VIEWS = $(HANDOFF_TOP_VIEWS)
 $(HANDOFF_TOP)/dr_top.lef: export FLOW_SPEF = $(HANDOFF_TOP)
 $(HANDOFF_TOP)/dr_top.lef: $(HANDOFF_TOP_LAYOUT).copied $(HANDOFF_TOP)/dr_top_SS.spef $(HANDOFF_TILE)/dr_tile.lef \
-        flow/top/views.tcl flow/top/views.sdc $(TOP_COMMON)
+        flow/top/views.tcl flow/top/views.sdc $(TOP_COMMON) scripts/view_period.py
 	mkdir -p $(HANDOFF_TOP_VIEWS) $(HANDOFF_LOGS)
 	$(call pnr_script,top,flow/top/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_LOGS)/top_views_SS.log,flow/top/views.sdc,SS)
 	$(call pnr_script,top,flow/top/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_LOGS)/top_views_TT.log,flow/top/views.sdc,TT)
 	$(call pnr_script,top,flow/top/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_LOGS)/top_views_FF.log,flow/top/views.sdc,FF)
+	$(call view_period,flow/top/views.sdc,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/dr_top_$(corner).lib))
 	$(foreach view,dr_top.lef $(foreach corner,$(HANDOFF_CORNERS),dr_top_$(corner).lib),ln -f $(HANDOFF_TOP_VIEWS)/$(view) $(HANDOFF_TOP)/$(view) &&) true
 	$(call handoff_record,$(HANDOFF_TOP)/dr_top.lef,handoff-top-views,$(HANDOFF_LOGS)/top_views_SS.log)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_record,$(HANDOFF_TOP)/dr_top_$(corner).lib,handoff-top-views,$(HANDOFF_LOGS)/top_views_$(corner).log) &&) true

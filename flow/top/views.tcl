@@ -29,6 +29,13 @@ if {$corner eq "SS"} {
 
 read_spef $::env(FLOW_SPEF)/${design}_$corner.spef
 
+# The model is timed as sign-off times the block, by the settings that the build gives for the closing
+# reports. With the stages' aim, whose crosstalk and share on late data sign-off does not count, the
+# minimum period of clk read 820 ps at SS, where its slowest path between registers needs 716.
+if {[info exists ::env(FLOW_REPORT_HOOK)] && $::env(FLOW_REPORT_HOOK) ne ""} {
+    source $::env(FLOW_REPORT_HOOK)
+}
+
 # The port budgets count from the mean clock arrival at the registers, which the chip must know
 foreach clock {clk axi_clk} {
     puts [format "mean arrival of %s at the registers at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock]]
