@@ -20,9 +20,11 @@
 # 16 ps under the step's reading, since the hold buffers that the stage's own repair adds have no
 # parasitics yet when the step reads them; the target check then read the class's least setup margin
 # at zero skew as 56.5 ps, on those inputs, against port registers captured up to 57.5 ps early. Each
-# ps of floor gives those inputs about a ps of margin, so the floor of 26 ps aims at about 62 ps, 4 to
-# 5 ps clear of the skew (runs/top_tile_395.rst).
-set cand_setup_floor 26
+# ps of floor gives those inputs about a ps of margin (runs/top_tile_395.rst). On the top of e1b8646 a
+# floor of 26 ps left that margin at 59.1 ps against port registers captured 61.4 ps early, since the
+# write queue's registers moved the clock's mean arrival from which the budget counts, so the floor of
+# 32 ps aims at about 65 ps.
+set cand_setup_floor 32
 set cand_hold_floor 5
 
 if {[info exists ::env(FLOW_REPORT_HOOK)] && $::env(FLOW_REPORT_HOOK) ne ""} {
