@@ -108,7 +108,7 @@ the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``
 of ``clk``, here at the smallest input slew). The mean arrival, from which the
 port budgets count, was read on the same layout and parasitics when the views
 were written (runs record "Hand-off views", section "Views of the top of
-e1b8646"):
+b7e554d"):
 
 .. list-table::
    :header-rows: 1
@@ -119,27 +119,29 @@ e1b8646"):
      - TT
      - FF
    * - earliest register
-     - 235.3 ps
-     - 185.8 ps
-     - 159.8 ps
+     - 236.0 ps
+     - 186.5 ps
+     - 160.5 ps
    * - mean, ``clk``
-     - 296.6 ps
-     - 232.5 ps
-     - 198.4 ps
+     - 297.3 ps
+     - 233.1 ps
+     - 199.0 ps
    * - latest register
-     - 400.2 ps
-     - 312.2 ps
-     - 264.6 ps
+     - 399.6 ps
+     - 311.6 ps
+     - 264.1 ps
    * - mean, ``axi_clk``
-     - 340.1 ps
-     - 265.9 ps
-     - 226.7 ps
+     - 320.3 ps
+     - 253.0 ps
+     - 218.0 ps
 
-The same Liberty views give ``clk`` a ``minimum_period`` of 820.3 ps at SS
-(617.3 ps at TT, 513.1 ps at FF), above the 740.7 ps period, where sign-off's
-minimum-period check of the block reads 712.3 ps and its setup is met at SS.
-The paths behind the view's figure have not been traced, so it stands as an
-open point of the hand-off.
+The same Liberty views give ``clk`` a ``minimum_period`` of 716.7 ps at SS
+(530.5 ps at TT, 441.4 ps at FF), within the 740.7 ps period. The views are
+timed as sign-off times the block, by the tables alone on sign-off's
+parasitics. The tile's own views, on which the top was built and signed off,
+are slower than that reading (712.3 ps of minimum period at SS, against 705.7
+ps), so boundary paths through a tile read pessimistic by up to a few tens of
+ps.
 
 ``axi_aclken`` comes from the chip's clock controller, is timed to ``clk``, and
 must be high in every second ``clk`` cycle, exactly the cycle that ends on a

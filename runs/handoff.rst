@@ -210,3 +210,90 @@ ps at FF), above the 740.7 ps period, where sign-off's minimum-period check of t
 +23.6 ps. Which paths the view's figure comes from was not traced. The earlier views' figure was
 not recorded, so whether it is new is not known. A chip team that reads the Liberty's minimum
 period would take the block to be slower than it is; this stands as an open point of the hand-off.
+
+The minimum period of the top's views
+-------------------------------------
+
+The views of the top of e1b8646 gave ``clk`` a ``minimum_period`` of 820.3 ps at SS, above the
+period. Its path is ``u_event_buffer.read_pointer[2]`` into
+``u_event_buffer.u_sram_6.write_data_q[35]``, which the views session read at -79.6 ps of setup
+and sign-off at +33.5 ps. The clock side was the same in both, and the data took 734.7 ps against
+621.8. The views session sourced the stages' settings of the layout tool, whose aim for the layout
+counts crosstalk, a share on late data (1.04 on this top) and the stacking of gate inputs, none of
+which sign-off counts; the flow's closing reports leave them out. The view misstated the block:
+with the closing reports' settings the same session wrote 715.8 ps at SS, from
+``u_refit_arbiter.granted_1[2]`` into ``u_event_buffer.u_sram_0.address_q[0]`` (+24.9 ps, sign-off
++25.2 ps), and no path of the block needs more than the 740.7 ps period. The other arcs moved with
+it: on average about 63 ps less setup, 22 ps less hold and 35 ps less clock-to-output at SS, and
+the sampled port paths then read within about 11 ps of sign-off, but for ``cand_credit`` and
+``surv_data[0]``, 23 to 40 ps apart, whose cause was not traced.
+
+``flow/top/views.tcl`` now sources the closing reports' settings after the parasitics are read.
+``scripts/view_period.py`` reads the period of ``clk`` from the constraints that a level's views
+were timed with and the ``minimum_period`` of ``clk`` from each view, and both view rules of
+``handoff.mk`` run it before the views are linked into the hand-off. On the views of e1b8646 it
+fails::
+
+    view_period: .../handoff/top/dr_top_SS.lib at SS: minimum period of clk 820.3 ps is above its
+    period of 740.7 ps (flow/top/views.sdc)
+
+and it fails as well on a view with no ``minimum_period``, a missing file, a cut Liberty file and
+constraints whose period it cannot resolve. It reads only the constraint lines that set the period
+(numeric ``set``, ``source`` of a literal path and ``create_clock -period``), so a view written
+with the stages' settings still passes at TT and FF.
+
+The tile's views are written by ``flow/common/views.tcl`` with the stages' settings as well. Read
+again with the closing reports' settings, its minimum period is 705.7 ps at SS against 712.3 ps in
+its views (411.4 against 414.7 ps at FF), and its arcs read 15 to 52 ps faster on average. Its
+views are therefore pessimistic, the top is built on them, and sign-off times the tiles at the top
+with them; they stay as they are until the top is laid out again.
+
+Views of the top of b7e554d
+---------------------------
+
+``make handoff`` ran again at b7e554d (build folder ``/var/cache/roseburg/buildF``, four threads,
+from 16:21 to 17:35), on the routed tile of a16fe65 and the top routed at 495ece2 after its ECO
+stage of b7e554d, beside sign-off's runs of the same top. The tile's views were written again, since
+their rule now runs the period check, and equal those that the top was built on; the tile's GDS,
+parasitics and constraints were kept from the run at e1b8646. The top's parasitics group took 72
+minutes. The manifest lists 28 files, and the top's views list one local change, the README's
+picture, which no hand-off rule reads.
+
+=================== ============== ==============
+file, in bytes      tile           top
+=================== ============== ==============
+GDS                 75,628,852     331,112,334
+LEF                 147,564        426,594
+netlist             11,681,351     79,602,683
+Liberty SS          2,289,523      3,508,112
+Liberty TT          2,280,358      3,457,720
+Liberty FF          2,267,858      3,398,955
+SPEF, each corner   94,071,156     247,609,702
+SDC func            410,504        533,932
+SDC mbist                          533,932
+SDC tap                            533,865
+SDC shift           411,397        526,347
+SDC capture         411,355        526,305
+=================== ============== ==============
+
+The period check passed on both levels' views:
+
+======================================== ========== ========== ==========
+``minimum_period`` of ``clk``            SS         TT         FF
+======================================== ========== ========== ==========
+tile                                     712.3 ps   517.0 ps   414.7 ps
+top                                      716.7 ps   530.5 ps   441.4 ps
+======================================== ========== ========== ==========
+
+The clock of the top as a block, from its Liberty views (smallest input slew, rising edge) and the
+views runs' own print of the mean. The AXI branch now comes 20 ps earlier at SS than on the top of
+e1b8646, since the ECO stage hangs its gate one level higher on the clk tree:
+
+======================================== ========== ========== ==========
+``clk`` at the registers, rising edge    SS         TT         FF
+======================================== ========== ========== ==========
+earliest (``min_clock_tree_path``)       236.0 ps   186.5 ps   160.5 ps
+mean                                     297.3 ps   233.1 ps   199.0 ps
+latest (``max_clock_tree_path``)         399.6 ps   311.6 ps   264.1 ps
+mean of ``axi_clk``                      320.3 ps   253.0 ps   218.0 ps
+======================================== ========== ========== ==========

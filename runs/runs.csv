@@ -84,3 +84,4 @@ top_write_queue,a16fe65,tile,route,26.4,0.0,14.9,,0,,57974,
 top_write_queue,495ece2,top,route,-17.0,-135.0,7.3,,0,,111891,
 top_write_queue,a7ed834,top,eco,1.2,0.0,7.4,,0,,112284,
 top_write_queue,e1b8646,top,eco,1.2,0.0,7.4,,0,,112286,
+top_write_queue,b7e554d,top,eco,1.2,0.0,3.9,,0,117915,112283,73

@@ -185,3 +185,59 @@ The run took 6.4 hours. Its timing group ran the fifteen modes and corners one a
 one at a time; the drop analysis of each rail ran between those audits (VDD from 11:10 to 11:16,
 VSS from 12:16 to 12:21). A hand-off run of the same top,
 beside it, took most of two hours in the parasitics group for the same reason.
+
+Targets of the final top
+------------------------
+
+The target check on the final top of e1b8646 missed three targets that the top of df9cb52 had met,
+and each had had one attempt. The write queue's registers deepened the spine's tree, and the ECO
+steps that had closed them fell short. Each was traced on that top with sign-off's parasitics, and
+the ECO stage ran again from the routed top of 495ece2 at b7e554d, on the same parasitics and with
+four threads as before.
+
+Clock-pin slew. The clock step's copy of a slow net's driver takes the loads that are not slow, so
+that the slow branch has the driver to itself. On ``clknet_1_0__f__023158_`` of the AXI branch it
+left four leaf buffers on the driver, 34 to 103 um away, and the leaf 87 um away
+(``clkbuf_leaf_13__023158_``, which clocks one register, ``u_axi_slave.reg_read_address[11]``)
+read 60.6 ps at SS. A slow load farther than 80 um from its driver now gets a copy of its own: the
+leaves 87 and 103 um away on that net, and one leaf 93 um away on ``clknet_7_0__f_clk``.
+
+Candidate window. The candidate step trims the inputs' hold buffers to a setup floor in its own
+reading, and a ps of floor gives about a ps of margin. The floor of 26 ps left the class's least
+setup margin at 59.1 ps against port registers captured 61.4 ps early. The floor is now 32 ps, and
+the step trims 515 inputs, two more than before.
+
+AXI registers. The read data registers hang on the branch behind ``u_axi_clock_gate`` and are
+captured at FF about 50 ps after the ``u_regs`` counters that feed them, while the class's least
+hold margin is 37.3 ps (``u_regs.cfg_layer_err[129]`` into ``u_refit_arbiter.spine_data[321]``).
+That margin is the path's own and does not move with the clocks. The branch's registers launched
+into clk registers at most 7.7 ps late, so the branch had room to come 13 to 29 ps earlier at FF.
+The tree stage hangs the gate on the clk tree through a buffer of its own
+(``u_axi_clock_gate.u_cell_clock_buffer``), chosen on placement estimates. Its input now moves one
+level up, to the input net of the driver that it stands beside (``clknet_6_6_0_clk`` to
+``clknet_5_2_0_clk``, 12.1 ps earlier at FF in the step's reading), and the gate takes SLVT before
+LVT (5.0 ps more). With LVT alone ``u_axi_slave.accepting``, fed by the reset synchronizer, was
+still captured 38.3 ps late against 37.1 ps. Larger sizes of the gate's clock buffer read from 0.2
+ps faster to 5.6 ps slower at FF in the step, so the buffer stays BUFx6f.
+
+=================================== ========================= =========================
+final top                           e1b8646                   b7e554d
+=================================== ========================= =========================
+ECO stage, setup / hold             +1.2 / +7.4 ps            +1.2 / +3.9 ps
+router violations, cells            0, 112,286                0, 112,283
+clock-pin slew, SS / TT / FF        60.6 / 56.5 / 55.7 ps     58.1 / 48.0 / 47.2 ps
+candidate window, SS                -61.4 against -59.1 ps    -61.1 against -64.8 ps
+AXI registers, SS                   +81.6 against +80.7 ps    +64.1 against +80.3 ps
+AXI registers, TT                   +57.8 against +53.8 ps    +38.9 against +53.6 ps
+AXI registers, FF                   +50.1 against +37.3 ps    +36.6 against +37.1 ps
+target check                        OPEN, three targets       PASS
+flat timing, setup at SS            +11.2 ps                  +17.4 ps
+flat timing, hold at FF             +3.2 ps (func)            +7.4 ps (every mode)
+=================================== ========================= =========================
+
+The AXI class at FF keeps 0.5 ps, at ``u_axi_slave.accepting``; the branch's registers now launch
+into clk registers at most 14.4 ps late there.
+
+The project's checks on this top, at b7e554d in ``/var/cache/roseburg/buildF``: the route check,
+the scan flush, final-netlist scan, the four-state reset check, both MBIST runs, the chain order,
+flat timing and the target check pass.
