@@ -301,9 +301,9 @@ workload's power (0.8% in the tiles and 1.6% in the top grid), which is 3% at
 1.25 times that power. The drop in the chip's own bumps and package is outside
 that budget.
 
-The power and the top grid's drop are those of sign-off's whole run of the
-final top of e1b8646 (runs record "Top: write queue, MBIST status under the core
-reset, scan_en in capture", section "Sign-off of e1b8646"), at TT on the
+The power and the top grid's drop are those of sign-off's run of the final top
+of b7e554d (runs record "Top: write queue, MBIST status under the core reset,
+scan_en in capture", section "Sign-off of b7e554d"), at TT on the
 workload at 740.7 ps, with activity from the testbench's workload run at 6 cells
 a tile. That run has no cell delays, so
 glitch power is left out. The tiles count with the 32.12 mW of the tile's own
@@ -322,8 +322,8 @@ assumes, and is an estimate.
      - 1.25 times the workload
      - limit at the workload
    * - power of the block
-     - 376.8 mW
-     - 471.0 mW
+     - 376.9 mW
+     - 471.1 mW
      -
    * - of which the eight tiles
      - 257.0 mW (8 x 32.12)
@@ -334,12 +334,12 @@ assumes, and is an estimate.
      - 30 mW
      -
    * - drop in the top grid, VDD
-     - 1.37% (9.6 mV, at the spine's west edge)
-     - 1.71%
+     - 1.30% (9.1 mV, at the spine's west edge)
+     - 1.62%
      - 1.6%
    * - drop in the top grid, VSS
-     - 1.28% (9.0 mV, in the spine)
-     - 1.60%
+     - 1.20% (8.4 mV, at the spine's west edge)
+     - 1.49%
      - 1.6%
    * - drop in the tile
      - 0.52% (VDD 0.51%, VSS 0.52%)

@@ -241,3 +241,49 @@ into clk registers at most 14.4 ps late there.
 The project's checks on this top, at b7e554d in ``/var/cache/roseburg/buildF``: the route check,
 the scan flush, final-netlist scan, the four-state reset check, both MBIST runs, the chain order,
 flat timing and the target check pass.
+
+Sign-off of b7e554d
+-------------------
+
+A whole run of the top takes over six hours, since its timing group times the fifteen modes and
+corners and then audits each mode's constraints one after another. Sign-off of the top of b7e554d
+therefore ran as runs with ``--only`` side by side, each in a folder of its own under
+``/var/cache/roseburg/buildF/signoff``, from a worktree at b7e554d, while the tile ran whole beside
+them (``runs/signoff/top_b7e554d.txt``, ``runs/signoff/tile_d749c66.txt``):
+
+=================================================================== ====== =========================
+groups (``--only``)                                                 folder verdict
+=================================================================== ====== =========================
+parasitics, corners, slack, clocks, electrical                      timing 5 passed
+sdc, constrained, exceptions                                        audit  3 passed
+lock, design, bench, coverage, mutants, rtl, crossings              rtl    6 passed, mutants open
+size, structure, equiv, gatesim, frozen, placement, macros, grid,   layout 12 passed
+routing, antenna, power, ir, drc, lvs, rebuilt
+levels, goals, record, faults                                       levels levels passed, 2 errors
+bench, size, goals, record                                          goals  3 passed, goals error
+bench, placement, goals, record                                     goals2 4 passed
+=================================================================== ====== =========================
+
+Each run ends ``SIGNOFF PARTIAL``, or ``SIGNOFF FAIL`` where goals or record lacked figures. Goals
+compare figures of the bench and placement groups, and record needs some figure, so both ended in
+error in the levels run, which measured none, and goals again beside bench and size, which do not
+measure the die area; the last run passed both. Together the runs hold every check of the top's
+configuration: 29 passed, none failed, mutants open, and frozen, antenna, rebuilt and faults not
+applicable. Mutants stays open on its ``tool:`` row with the same error in the simulator's build of
+the mutated netlist. The timing and audit runs each timed every mode before the audits, and each
+took 2.8 hours beside the others.
+
+* slack: 120 of 120. Worst setup +24.2 ps at SS in func (``u_event_buffer.u_sram_0.address_q[0]``),
+  worst hold +6.5 ps at FF in func (``u_cand_in.port_data[123]``), where the top of e1b8646 read
+  +23.6 and +7.3 ps.
+* ir: VDD 1.30% (9.1 mV) and VSS 1.20% (8.4 mV) against 1.6%, both at the spine's west edge, at
+  119.9 mW of the top's own on the workload, 376.9 mW with the tiles at 32.12 mW each.
+* drc, lvs, routing: pass, no router violation.
+* lock: pass.
+
+``runs/signoff.csv`` keeps the top's figures of the whole run of e1b8646, since none of these runs
+recorded its figures.
+
+The tile of a16fe65 passed sign-off whole again: ``SIGNOFF PASS tile: 27 passed``, setup +28.9 ps,
+hold +15.4 ps, IR drop 0.52% at 32.1 mW, the same figures as at 495ece2, and its lock group now
+passes too.
