@@ -216,9 +216,10 @@ The tree stage hangs the gate on the clk tree through a buffer of its own
 (``u_axi_clock_gate.u_cell_clock_buffer``), chosen on placement estimates. Its input now moves one
 level up, to the input net of the driver that it stands beside (``clknet_6_6_0_clk`` to
 ``clknet_5_2_0_clk``, 12.1 ps earlier at FF in the step's reading), and the gate takes SLVT before
-LVT (5.0 ps more). With LVT alone ``u_axi_slave.accepting``, fed by the reset synchronizer, was
-still captured 38.3 ps late against 37.1 ps. Larger sizes of the gate's clock buffer read from 0.2
-ps faster to 5.6 ps slower at FF in the step, so the buffer stays BUFx6f.
+LVT (5.0 ps more). With the level move and an LVT gate, ``u_axi_slave.accepting``, fed by the
+reset synchronizer, was still captured 38.3 ps late against 37.1 ps. Larger sizes of the gate's
+clock buffer read from 0.2 ps faster to 5.6 ps slower at FF in the step, so the buffer stays
+BUFx6f.
 
 =================================== ========================= =========================
 final top                           e1b8646                   b7e554d
